@@ -1,0 +1,444 @@
+Dupion-BRE specification
+========================
+
+Dupion-BRE is the beam-refinement and channel-reconstruction engine of a 5G mmWave handset modem.
+The modem carries two of them, one for each antenna module. Firmware steps the module's eight-element
+array through twelve known phase-shifter settings while the base station sends repeated reference-signal
+resources. The block correlates the FFT output of those resources against the known reference sequence,
+and then reconstructs for every tone the eight-element channel vector by regularized least squares. From
+the channel it forms 32 virtual beams, and it reports their power, their SINR against the measured noise
+floor, and the best four. The channel estimates leave on a stream to the rest of the receiver.
+
+The block also carries the modem's 264-bit demapper-to-decoder LLR bus from its west edge to its east
+edge through three pipeline stages, because the bus has to cross the block's slot in the floorplan.
+
+It is one flat block in ASAP7 with 19 SRAM macros, clocked at 1.0625 GHz (941 ps). The ports, the
+streams and the registers are given in the interface document (Dupion-BRE interface). This document
+gives the function, the arithmetic, the schedule, the clocking and the physical plan.
+
+Operation
+---------
+
+A measurement goes like this:
+
+1. Firmware writes the measurement matrix (AMAT), the beam codebook (CODE), the reference sequence
+   (REFSEQ) and CONFIG (repetitions R and the regularization LAMBDA), and sets START.
+2. The block prepares the regularized Gram matrix of each of the four subbands and its Cholesky factor
+   from AMAT while the measurement runs.
+3. The correlator takes 12 R resources from the FFT stream: R repetitions of each setting in turn. It strips
+   the reference symbols and adds the repetitions of setting s into measurement bank s.
+4. After the last beat the lanes run the refinement over the 256 tones. The estimates stream out as they
+   are written, and the synthesis unit accumulates the noise floor and the beam powers.
+5. The synthesis unit computes the SINR of each beam and the best four. STATUS.DONE sets, BUSY
+   clears, and ``irq`` rises if enabled.
+
+A refinement with four lanes finishes within 36,000 cycles of the last measurement beat, with
+``est_ready`` held high. With L lanes the limit is 144,000 / L cycles. The block is built with
+``LANES`` = 4 (``rtl/bre_pkg.sv``), and the design works for 3 to 5.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - function
+   * - ``bre_llr_pipe``
+     - three 264-bit stages of the LLR bus, no reset, no enable
+   * - ``bre_correlator``
+     - FFT input registers, framing, reference strip, repetition scaling, read-modify-write into the banks
+   * - ``bre_meas_bank`` (x12)
+     - measurement SRAM, port mux between correlator and fetch, address and read stations
+   * - ``bre_sequencer``
+     - preparation and tone programs, coefficient SRAMs (AMAT, CHOL, CODE) and their fetch, table port
+   * - ``bre_lane`` (x LANES)
+     - complex multiply-accumulate lane with two tone contexts
+   * - ``bre_rsqrt``
+     - pipelined reciprocal square root, one result a cycle
+   * - ``bre_power``
+     - squares of residuals and beam outputs
+   * - ``bre_synthesis``
+     - noise and beam accumulators, SINR division, best four, report registers
+   * - ``bre_est_writer``, ``bre_est_stream``
+     - writes of the estimates into EST0 to EST3, and the 128-bit output stream
+   * - ``bre_ahb_slave``, ``bre_regs``
+     - AHB-Lite slave in the ``hclk`` domain, registers and table port in the ``clk`` domain
+   * - ``bre_cdc_handshake``, ``bre_sync``, ``bre_reset_sync``, ``bre_clock_gate``
+     - crossing, synchronizers, reset synchronizer and clock-gate wrapper
+
+Correlator
+----------
+
+Each tone x = I + jQ is multiplied by the conjugate of its reference symbol s = a + jb (a, b = +1 or -1).
+That needs no multiplier::
+
+    re = a I + b Q
+    im = a Q - b I
+
+The results are 17-bit. Each is then shifted right by n = REP_LOG2 bits with rounding (add 2^(n-1) first
+when n > 0), so that the sum of R full-scale repetitions still fits 17 bits. The first repetition of a setting
+writes the scaled value into the bank word of its tone, and later ones add to it, saturating each of I and Q
+at -65,536 and 65,535. A beat is handled in four cycles, two reads and two writes of the single-port bank.
+
+For example, with R = 2 and symbol 1 + j, the tone I = Q = 20,000 gives re = 40,000 and im = 0. Each
+repetition is scaled to 20,000, and the two add up to 40,000 without clipping.
+
+A bank word is ``{Q[16:0], I[16:0]}``. The lanes use bits 16:1 of each as their 16-bit operand y[s].
+
+Preparation
+-----------
+
+For each subband b (tones 64b to 64b+63), with A the 12 x 8 block of AMAT for b::
+
+    G = A^H A + LAMBDA I = L L^H
+
+The factor is stored pre-scaled in CHOL, 64 complex entries a subband: R_i = 1/L_ii, the forward rows
+F_ij = L_ij / L_ii (j < i) and the backward rows B_ij = conj(L_ji) / L_ii (j > i). A solve row then starts
+with R_i times its own input and ends on the product with the newest result, so the solves never wait for
+a division. The preparation runs on the lanes, while the measurement is being accumulated:
+
+* Gram. Each tone context of each lane takes one column i of A into its operand slots (through the read
+  stations of the measurement banks) and runs the projection program on it, which leaves column i of
+  A^H A in its vector slots.
+* Cholesky. Step j (j = 0 to 7) computes in every context t_ji = G_ji - sum over k < j of conj(U_kj) U_ki,
+  where U = L^H and the U_kj of earlier steps are broadcast from a scratch area of AMAT. The pivot
+  d_j = t_jj + LAMBDA goes through the reciprocal square root, and every context scales its t_ji by
+  r_j = 1/sqrt(d_j) to get U_ji.
+* Pre-scaling. R_i = r_i, F_ij = conj(r_i U_ji) and B_ij = r_i U_ij are written to CHOL.
+
+With three lanes there are six contexts for eight columns, so columns 6 and 7 take a second round. The
+preparation takes about 3,000 cycles, less than the 6,144 cycles of the shortest measurement (R = 1 at
+one beat in four cycles), so it never delays the refinement.
+
+Refinement
+----------
+
+The lanes work in lock step. One coefficient (AMAT, CHOL or CODE entry) is read a cycle and broadcast to
+every lane, and each lane multiplies it by one of its own operands. A lane holds two tone contexts; each
+has the 12 measurements y[0..11] of its tone and one vector v[0..7] that holds z, then w, then h in place.
+A tone group is one tone a lane, and a pass is two groups, one a context. The contexts alternate every
+cycle, so a result is needed again at the earliest four cycles after it was issued, which is the lane's
+latency.
+
+For each tone, in each context:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 12 10
+
+   * - phase
+     - operation
+     - cycles
+     - shift
+   * - projection
+     - z_i = sum over k of conj(A_ki) y_k
+     - 96
+     - 16
+   * - forward solve
+     - w_i = R_i z_i - sum over j < i of F_ij w_j
+     - 36
+     - 10
+   * - gap
+     - one empty slot, because backward row 7 needs w_7
+     - 1
+     -
+   * - backward solve
+     - h_i = R_i w_i - sum over j > i of B_ij h_j, i from 7 down to 0
+     - 36
+     - 10
+   * - residual
+     - r_k = y_k - sum over i of A_ki h_i, sent to the power unit
+     - 96
+     - 12
+   * - beams
+     - b_j = sum over i of conj(C_ji) h_i, j = 0..31, sent to the power unit
+     - 256
+     - 14
+   * - total
+     -
+     - 521
+     -
+
+The measurements of the next groups are loaded into the operand slots during the beam phase, when only
+the vector slots are read. The power unit squares the residuals and beam outputs, so the squares cost no
+lane cycles. The synthesis unit accumulates the noise floor N over all residuals of the 256 tones and
+each beam's power P_j over the tones. Then::
+
+    SINR_j = min(65535, floor(P_j * 256 / max(N, 1)))
+
+is computed by two sequential dividers, and the best four beams are kept in a sorted list in which a beam
+replaces an entry only when its SINR is strictly greater, so ties go to the lower beam index.
+
+Groups never cross a subband. Subband b has ceil(64/L) groups of L consecutive tones; in the last group
+of a subband some lanes may have no tone, and their results are dropped. Both contexts of a pass may
+belong to different subbands, since each context fetches its own coefficients on its own cycles.
+
+The estimate writer takes h from lane l's operand reads during beam l (which read h_0 to h_7 in order) and
+writes two elements a word into EST0 to EST3. Since only one lane is written during each beam, the
+single-port EST banks never see two writes in a cycle.
+
+Arithmetic
+----------
+
+Every lane result is formed the same way. A lane multiplies 16-bit complex operands exactly (four 16 x 16
+products), adds or subtracts the product into a 40-bit accumulator, and at the end of an output rounds and
+saturates::
+
+    out = sat16((acc + 2^(S-1)) >> S)      (arithmetic shift, each of I and Q)
+
+with S the shift of the phase above (Gram 18, Cholesky and pre-scaling 10). sat16 clamps to -32,768 and
+32,767. The residual's accumulator starts at y_k shifted left by 12. No accumulator can overflow: the
+largest sum is twelve products of 2^30.5, below 2^35.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - quantity
+     - format
+     - range
+   * - FFT tones, measurements y, z, w, h, residuals, beams
+     - 16-bit integer
+     - full scale 32,767
+   * - bank words
+     - 17-bit integer
+     - saturating
+   * - AMAT, CODE entries
+     - Q1.14
+     - +-2.0
+   * - Gram entries, U, R_i, F_ij, B_ij, LAMBDA
+     - Q5.10
+     - +-32.0
+   * - pivot d_j
+     - 17-bit, Q5.10
+     - 
+   * - noise N, beam powers P_j
+     - 44-bit and 40-bit unsigned
+     - exact
+
+The reciprocal square root returns r = floor(sqrt(floor(2^30 / d))), which equals floor(2^15 / sqrt(d)),
+so r is 1/sqrt(d) in Q5.10 when d is in Q5.10. It is pipelined (one divide step or one root step a stage)
+and takes one pivot a cycle.
+
+LAMBDA must be at least 64 (1/16). Then R_i is at most 4.0, and with AMAT entries of modulus up to
+sqrt(2), |F_ij| and |B_ij| stay below sqrt((24 + LAMBDA)/LAMBDA) = 19.6, inside Q5.10. A pivot at or below
+64 (which with a legal LAMBDA only a lost column gives) saturates r at 4096 and sets STATUS.PIVOT_SAT.
+Any lane result of the preparation that clamps sets STATUS.COEF_SAT. For example, two elements with
+equal phases in all twelve settings and LAMBDA = 64 give G_00 = G_11 = 12 + 1/16 and G_10 = 12, so
+L_11^2 is about 2 LAMBDA and F_10 is about 12 / sqrt(12.06 x 0.125) = 9.8, which fits.
+
+Schedule and cycle budget
+-------------------------
+
+A pass takes 2 x 521 = 1,042 cycles. The passes for L lanes and the limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - groups
+     - passes
+     - pass cycles
+     - limit
+     - margin for fill, drain and the report
+   * - 3
+     - 88
+     - 44
+     - 45,848
+     - 48,000
+     - 2,152
+   * - 4
+     - 64
+     - 32
+     - 33,344
+     - 36,000
+     - 2,656
+   * - 5
+     - 52
+     - 26
+     - 27,092
+     - 28,800
+     - 1,708
+
+Fill takes the first y loads (2L cycles), the four-cycle fetch and the lane latency, about 20 cycles. The
+drain is the last results through the power unit and the accumulators, about 10 cycles. The report takes
+two dividers of 17 cycles for 16 beams each, about 300 cycles, and ``irq`` is then synchronized into
+``hclk`` in about 8 ``clk`` cycles. ``model/schedule.py`` counts this for each LANES, and the testbench's
+workload run measures it (``FIGURE refine_cycles``).
+
+Memories
+--------
+
+All memories are single-port ASAP7 SRAM macros clocked by ``clk``. While ``scan_en`` is high every chip
+enable is held low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 20 52
+
+   * - macro
+     - count
+     - names
+     - contents
+   * - ``fakeram7_256x34``
+     - 12
+     - MEAS0 to MEAS11
+     - accumulated measurements of setting s, word t = tone t
+   * - ``fakeram_256x64``
+     - 1
+     - AMAT
+     - words 0-191: A, two entries a word; words 192-255: preparation scratch
+   * - ``fakeram_256x64``
+     - 4
+     - EST0 to EST3
+     - EST e word t = {h_2e+1, h_2e} of tone t
+   * - ``fakeram7_128x64``
+     - 1
+     - CHOL
+     - 32 words a subband, two pre-scaled entries a word
+   * - ``fakeram7_128x64``
+     - 1
+     - CODE
+     - 32 beams x 8 elements, two entries a word
+
+CHOL entry e of a subband is at word 32b + e/2 (even e in the low half). The forward entry (i, j), j <= i,
+is e = i(i+1)/2 + j, where j = i holds R_i. The backward entry (i, j), i < j, is e = 36 + 7i - i(i-1)/2 +
+(j - i - 1).
+
+The shipped simulation models of the 256-word macros OR each write into the old word, and the 128-word
+macro ships none, so the project keeps its own overwrite models in ``tb/models/`` and names them in the
+sign-off configuration.
+
+Operand fetch
+~~~~~~~~~~~~~
+
+A fetch takes exactly four cycles from the sequencer's address register to a lane's operand register:
+address station, SRAM, read station, operand register. Every station is a register placed next to its
+macro, so each hop is one cycle of wire and logic. The triangular solves are recurrences that run on this
+fetch, so the distance from the lanes to the farthest bank can't be pipelined away. It is closed by the
+floorplan (below). Assertions in the sequencer check the alignment in simulation.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` drives one tree for every register, every clock gate and all 19 SRAM clock pins. ``hclk`` drives
+only the AHB slave and the ``hclk`` side of the crossings. The two are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - AHB transfer request, ``hclk`` to ``clk``
+     - two-flop synchronizer; address, write flag and data held in registers without reset until acknowledged
+   * - acknowledge, read data, error flag, ``clk`` to ``hclk``
+     - two-flop synchronizer; read data held until the request falls
+   * - main side released (``main_alive``), ``clk`` to ``hclk``
+     - two-flop synchronizer
+   * - DONE and IRQ_ENABLE to ``irq``
+     - two-flop synchronizer, then a register
+   * - ``hresetn`` into ``clk``
+     - two-flop synchronizer, clears the ``clk`` side of the crossing only
+   * - ``rst_n`` into ``clk``
+     - two-flop reset synchronizer
+
+No ASAP7 scan flop has an asynchronous reset, so every register resets synchronously. The behaviour of
+each reset alone is given in the interface document (section "Resets"). In short, no port accepts a
+transfer while the logic behind it is in reset: ``fft_ready`` and ``est_valid`` are low in a main reset, and
+the AHB slave answers ERROR for registers in the ``clk`` domain until that side of the crossing has been
+released. A request that waited in the crossing when the main domain was reset is never performed after
+the reset, because the ``clk`` side accepts a request only after it has seen the request line low.
+
+Full scan uses 16 chains stitched by location after placement. No chain mixes ``clk`` and ``hclk``
+registers, so no lockup latches are needed, and no chain ends on the first stage of a synchronizer. Clock
+gates are ``ICGx1_ASAP7_75t_R`` cells behind ``bre_clock_gate``, with the test enable on ``scan_en``. The
+gated groups are each lane's operand slots, the synthesis accumulators, and the correlator's working
+registers.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - ``clk``
+     - 941 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF; uncertainty 28 ps setup, 8 ps hold
+   * - ``hclk``
+     - 2.5 ns, asynchronous to ``clk``
+   * - scan shift
+     - both clocks at 10 ns
+   * - FFT stream
+     - 425 ps input and output budget
+   * - LLR bus
+     - 520 ps input and output budget, exactly three cycles
+   * - estimate stream
+     - 425 ps
+   * - AHB and ``irq``
+     - 1.0 ns each way
+   * - other ports
+     - 40% of their clock's period
+   * - port registers
+     - within 30 ps of the mean clock arrival
+   * - operand fetch
+     - four cycles, one per hop
+
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loads 4 fF. SLVT cells are at most 25% of all cells,
+for the handset's standby budget; LVT and RVT are free.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long side east-west, in the slot between the FFT and the decoder.
+The data flow west to east: FFT in, correlator, banks, lanes, estimate banks, stream out. Signal routing
+uses M1 to M7; M8 and M9 carry power only. The north edge has no pins, because the RF control block abuts
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, west to east
+     - north row
+     - middle band
+     - south row
+   * - west edge
+     - logic
+     - LLR stage 1, FFT input, correlator
+     - logic
+   * - bank field
+     - MEAS0-5 in three pin-facing pairs
+     - correlator writes, address and read stations
+     - MEAS6-11 in three pin-facing pairs
+   * - lane zone
+     - LLR stage 2, lanes
+     - lanes, sequencer, rsqrt, power unit
+     - lanes, AHB slave, registers, clock and scan pins
+   * - coefficient column
+     - AMAT, pins west
+     - logic
+     - CHOL and CODE stacked, pins west
+   * - estimate field
+     - EST0-1, pin-facing pair
+     - synthesis unit, estimate writer
+     - EST2-3, pin-facing pair
+   * - east edge
+     - logic
+     - estimate stream, LLR stage 3
+     - logic
+
+Macros are placed R0 (pins west) or MY (pins east) so that their M4 pins face a logic channel, and are
+never rotated. The floorplan script (``flow/floorplan.py``) derives every coordinate from the synthesized
+area at 52% utilization of cells and macros; its sizes and the bus plan (``flow/bus_plan.rst``) record the
+numbers of the current run. The LLR bus crosses over the north macro row on M6, with stage 1 at the west
+edge, stage 2 at the north end of the lane zone and stage 3 at the east edge.
+
+Power
+-----
+
+The grid has M1 and M2 rails and M5 to M9 straps over the whole core, the macro rows included, so that
+each macro's M4 supply pins are fed by M5 and M6 from every side. The block's ``VDD`` and ``VSS`` pins are
+its M9 straps. The static drop limit is 3% a rail, with 3 mW for each 256-word macro and 2 mW for each
+128-word macro. That limit is for this block alone: the chip's own grid above it has a share of its own.
