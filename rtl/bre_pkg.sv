@@ -39,6 +39,13 @@ package bre_pkg;
   // pivot floor and saturated reciprocal square root
   localparam int LAMBDA_MIN = 64;
   localparam int RSQRT_SAT = 4096;
-  localparam int RSQRT_LAT = 40;
+  localparam int RSQRT_LAT = 14;
+
+  // power unit and synthesis
+  localparam int POWER_BITS = 31;
+  localparam int POWER_LAT = 2;
+  localparam int NOISE_BITS = 44;
+  localparam int BEAM_POWER_BITS = 40;
+  localparam int SINR_BITS = 16;
 
 endpackage

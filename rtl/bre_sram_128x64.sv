@@ -1,0 +1,26 @@
+// Single-port 128 x 64 memory (CHOL, CODE) around the fakeram7_128x64 macro
+module bre_sram_128x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic chip_enable;
+
+  // The macro stays idle while scan shifts, whatever the logic in front of it holds.
+  assign chip_enable = ce & ~scan_en;
+
+  fakeram7_128x64 u_macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (chip_enable)
+  );
+
+endmodule

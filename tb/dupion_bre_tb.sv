@@ -1,0 +1,1512 @@
+// Self-checking top-level testbench of dupion_bre
+module dupion_bre_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // register map
+  localparam logic [11:0] ID_ADDR = 12'h000;
+  localparam logic [11:0] CONFIG_ADDR = 12'h004;
+  localparam logic [11:0] CONTROL_ADDR = 12'h008;
+  localparam logic [11:0] STATUS_ADDR = 12'h00C;
+  localparam logic [11:0] IRQ_ENABLE_ADDR = 12'h010;
+  localparam logic [11:0] BEST_ADDR = 12'h014;
+  localparam logic [11:0] NOISE_ADDR = 12'h018;
+  localparam logic [11:0] LANES_ADDR = 12'h01C;
+  localparam logic [11:0] REFSEQ_ADDR = 12'h100;
+  localparam logic [11:0] SINR_ADDR = 12'h200;
+  localparam logic [11:0] POWER_ADDR = 12'h280;
+  localparam logic [11:0] AMAT_ADDR = 12'h400;
+  localparam logic [11:0] CODE_ADDR = 12'hC00;
+  localparam logic [31:0] ID_VALUE = 32'h4252_4501;
+
+  localparam int PIVOT_SAT_BIT = 2;
+  localparam int PREP_DONE_BIT = 4;
+
+  localparam int AMAT_ENTRIES = 384;
+  localparam int CODE_ENTRIES = 256;
+  localparam int REFSEQ_WORDS = 16;
+  localparam int BEAMS = 32;
+  localparam int REPORT_WORDS = 3 + 2 * BEAMS;
+  localparam int RESOURCE_BEATS = 128;
+  localparam int SET_BEATS = 512;
+  localparam int MAX_BEATS = 12 * 8 * RESOURCE_BEATS;
+  localparam int REFINE_LANE_CYCLES = 144000;
+  localparam int CASE_SLOTS = 2;
+
+  localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_BUSY = 2'b01;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ = 2'b11;
+  localparam logic [2:0] SIZE_WORD = 3'b010;
+
+  localparam int RESULT_OKAY = 0;
+  localparam int RESULT_ERROR = 1;
+  localparam int RESULT_ABORTED = 2;
+
+  localparam int EST_HIGH = 0;
+  localparam int EST_LOW = 1;
+  localparam int EST_RANDOM = 2;
+
+  // ports
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic fft_valid = 1'b0;
+  logic fft_first = 1'b0;
+  logic [63:0] fft_data = '0;
+  wire fft_ready;
+  logic [263:0] llr_in = '0;
+  wire [263:0] llr_out;
+  wire est_valid;
+  wire est_first;
+  wire [127:0] est_data;
+  logic est_ready = 1'b0;
+  logic hsel = 1'b0;
+  logic hwrite = 1'b0;
+  wire hready;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = TRANS_IDLE;
+  logic [2:0] hsize = SIZE_WORD;
+  logic [31:0] hwdata = '0;
+  wire [31:0] hrdata;
+  wire hreadyout;
+  wire hresp;
+  wire irq;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  // a second slave on the bus owns hready while its own data phase waits
+  logic other_phase = 1'b0;
+  logic other_ready = 1'b1;
+  assign hready = other_phase ? other_ready : hreadyout;
+
+  dupion_bre dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .fft_valid(fft_valid),
+    .fft_first(fft_first),
+    .fft_data(fft_data),
+    .fft_ready(fft_ready),
+    .llr_in(llr_in),
+    .llr_out(llr_out),
+    .est_valid(est_valid),
+    .est_first(est_first),
+    .est_data(est_data),
+    .est_ready(est_ready),
+    .hsel(hsel),
+    .hwrite(hwrite),
+    .hready(hready),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .irq(irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  real clk_period = 0.941;
+  real hclk_period = 2.5;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int errors = 0;
+  longint watchdog_cycles = 200000;
+
+  // xorshift state, so that a run repeats on every simulator
+  int unsigned random_state = 32'h1234_5678;
+
+  // test cases from the reference model
+  logic [31:0] case_config [CASE_SLOTS];
+  logic [31:0] case_refseq [CASE_SLOTS][REFSEQ_WORDS];
+  logic [31:0] case_amat [CASE_SLOTS][AMAT_ENTRIES];
+  logic [31:0] case_code [CASE_SLOTS][CODE_ENTRIES];
+  logic [63:0] case_fft [CASE_SLOTS][MAX_BEATS];
+  int case_beats [CASE_SLOTS];
+  logic [127:0] case_est [CASE_SLOTS][SET_BEATS];
+  logic [31:0] case_report [CASE_SLOTS][REPORT_WORDS];
+  string case_label [CASE_SLOTS];
+
+  // Main clock domain
+  //
+  // Every input of the clk domain changes a quarter period after a rising edge, and the
+  // registered outputs are sampled at the same moment, so the value seen at tick n is the
+  // one the block holds until edge n+1.
+
+  longint cycle = 0;
+  bit main_checks = 1'b0;
+
+  // main reset
+  int rst_low_left = 16;
+  longint rst_fall_tick = 0;
+  longint rst_rise_tick = -1000;
+
+  // LLR bus
+  logic [263:0] llr_history [3];
+  int llr_driven = 0;
+
+  // FFT stream
+  typedef struct packed {
+    logic first;
+    logic last;
+    logic [63:0] data;
+  } beat_t;
+
+  beat_t fft_queue [$];
+  logic fft_last = 1'b0;
+  bit fft_taken = 1'b0;
+  int fft_gap_max = 0;
+  int fft_gap_left = 0;
+  bit [2:0] accept_history = '0;
+  longint fft_accepted = 0;
+  longint last_beat_cycle = -1;
+
+  // estimate stream
+  int est_mode = EST_HIGH;
+  int est_phase_left = 0;
+  int est_expect [$];
+  int est_beat = 0;
+  int est_sets_done = 0;
+  longint est_received = 0;
+  bit est_ignore = 1'b1;
+  bit est_stalled = 1'b0;
+  logic est_first_held = 1'b0;
+  logic [127:0] est_data_held = '0;
+
+  // irq timing
+  longint irq_rise_cycle = -1;
+  logic irq_last = 1'b0;
+
+  // AHB master
+  //
+  // Transfers are queued and issued in order with the usual pipelining: the address phase
+  // of the next transfer is held while the data phase of the current one waits. Each
+  // transfer carries its expected response, which is checked when it completes.
+
+  localparam int EXPECT_NONE = 0;
+  localparam int EXPECT_OKAY = 1;
+  localparam int EXPECT_ERROR = 2;
+
+  // transfer records, indexed by transfer number
+  logic [11:0] transfer_address [int];
+  logic transfer_write [int];
+  logic [31:0] transfer_wdata [int];
+  logic [2:0] transfer_size [int];
+  logic [1:0] transfer_trans [int];
+  logic transfer_select [int];
+  int transfer_other_waits [int];
+  logic transfer_after_main_reset [int];
+  int transfer_expect [int];
+  logic [31:0] transfer_expected [int];
+  logic [31:0] transfer_mask [int];
+
+  int ahb_queue [$];
+  int address_phase = 0;
+  int data_phase = 0;
+  bit address_valid = 1'b0;
+  bit data_valid = 1'b0;
+  int ahb_next_id = 0;
+  int ahb_completed = 0;
+  int ahb_taken = 0;
+  int ahb_result [int];
+  logic [31:0] ahb_rdata [int];
+  longint ahb_taken_tick [int];
+  longint hcycle = 0;
+  bit ahb_checks = 1'b0;
+  bit bus_took = 1'b0;
+  logic sampled_ready = 1'b1;
+  logic sampled_resp = 1'b0;
+  logic [31:0] sampled_rdata = '0;
+  logic earlier_ready = 1'b1;
+  logic earlier_resp = 1'b0;
+  int data_waits = 0;
+  int other_left = 0;
+  int hreset_low_left = 8;
+  int hreset_low_ticks = 0;
+  longint hreset_rise_tick = -1000;
+
+  // test state
+  int lanes = 4;
+  logic [31:0] amat_image [AMAT_ENTRIES];
+  logic [31:0] code_image [CODE_ENTRIES];
+
+  // Checks and test steps, kept in a class so that the simulator compiles each once
+  class bench;
+
+    static function automatic int unsigned random_word();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 17);
+      random_state = random_state ^ (random_state << 5);
+      return random_state;
+    endfunction
+
+    static function automatic int random_below(int limit);
+      return int'(random_word() % limit);
+    endfunction
+
+    static task automatic finish_run();
+      $display("test %s ends at %0.3f ns, clk cycle %0d, after %0d AHB transfers", test_name, $realtime, cycle, ahb_completed);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d check(s) failed in test %s", errors, test_name);
+      end
+      $finish;
+    endtask
+
+    static task automatic fail(string message);
+      errors++;
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+      if (errors >= 10) begin
+        finish_run();
+      end
+    endtask
+
+    static function automatic string register_name(logic [11:0] address);
+      if (address >= CODE_ADDR) return $sformatf("CODE entry %0d", (address - CODE_ADDR) >> 2);
+      if (address >= AMAT_ADDR && address < 12'hA00) return $sformatf("AMAT entry %0d", (address - AMAT_ADDR) >> 2);
+      if (address >= POWER_ADDR && address < 12'h300) return $sformatf("POWER[%0d]", (address - POWER_ADDR) >> 2);
+      if (address >= SINR_ADDR && address < POWER_ADDR) return $sformatf("SINR[%0d]", (address - SINR_ADDR) >> 2);
+      if (address >= REFSEQ_ADDR && address < 12'h140) return $sformatf("REFSEQ[%0d]", (address - REFSEQ_ADDR) >> 2);
+      case (address)
+        ID_ADDR: return "ID";
+        CONFIG_ADDR: return "CONFIG";
+        CONTROL_ADDR: return "CONTROL";
+        STATUS_ADDR: return "STATUS";
+        IRQ_ENABLE_ADDR: return "IRQ_ENABLE";
+        BEST_ADDR: return "BEST";
+        NOISE_ADDR: return "NOISE";
+        LANES_ADDR: return "LANES";
+        default: return $sformatf("address 0x%03h", address);
+      endcase
+    endfunction
+
+    // Reads one hex value a line and fails unless the file has exactly `count` lines.
+    static task automatic read_hex_file(string path, int count, output logic [127:0] values [$]);
+      int fd;
+      string line;
+      logic [127:0] value;
+      values = {};
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        fail($sformatf("cannot open %s", path));
+        finish_run();
+      end
+      while (!$feof(fd)) begin
+        line = "";
+        void'($fgets(line, fd));
+        if (line.len() > 1) begin
+          if ($sscanf(line, "%h", value) != 1) begin
+            fail($sformatf("%s: unreadable line '%s'", path, line));
+            finish_run();
+          end
+          values.push_back(value);
+        end
+      end
+      $fclose(fd);
+      if (values.size() != count) begin
+        fail($sformatf("%s has %0d lines, expected %0d", path, values.size(), count));
+        finish_run();
+      end
+    endtask
+
+    static task automatic load_case(int slot, string name);
+      string folder;
+      logic [127:0] values [$];
+      int repetitions;
+      folder = {"tests/cases/", name, "/"};
+      case_label[slot] = name;
+      read_hex_file({folder, "config.hex"}, 1, values);
+      case_config[slot] = values[0][31:0];
+      repetitions = 1 << case_config[slot][1:0];
+      read_hex_file({folder, "refseq.hex"}, REFSEQ_WORDS, values);
+      for (int w = 0; w < REFSEQ_WORDS; w++) case_refseq[slot][w] = values[w][31:0];
+      read_hex_file({folder, "amat.hex"}, AMAT_ENTRIES, values);
+      for (int n = 0; n < AMAT_ENTRIES; n++) case_amat[slot][n] = values[n][31:0];
+      read_hex_file({folder, "code.hex"}, CODE_ENTRIES, values);
+      for (int n = 0; n < CODE_ENTRIES; n++) case_code[slot][n] = values[n][31:0];
+      case_beats[slot] = 12 * repetitions * RESOURCE_BEATS;
+      read_hex_file({folder, "fft.hex"}, case_beats[slot], values);
+      for (int b = 0; b < case_beats[slot]; b++) case_fft[slot][b] = values[b][63:0];
+      read_hex_file({folder, "est.hex"}, SET_BEATS, values);
+      for (int b = 0; b < SET_BEATS; b++) case_est[slot][b] = values[b];
+      read_hex_file({folder, "report.hex"}, REPORT_WORDS, values);
+      for (int r = 0; r < REPORT_WORDS; r++) case_report[slot][r] = values[r][31:0];
+      $display("case %s: CONFIG 0x%08h, %0d beats", name, case_config[slot], case_beats[slot]);
+    endtask
+
+    // The synchronized reset starts two clk edges after rst_n falls and ends two or three
+    // after it rises, so the port registers must be low from fall+4 to rise+2.
+    static function automatic bit main_quiet(longint tick);
+      if (tick < rst_fall_tick + 4) return 1'b0;
+      return !rst_n || tick <= rst_rise_tick + 2;
+    endfunction
+
+    static function automatic bit main_settling(longint tick);
+      return !rst_n || tick <= rst_rise_tick + 6 || tick < rst_fall_tick + 4;
+    endfunction
+
+    static task automatic main_reset_pulse(int low_cycles);
+      rst_low_left = low_cycles;
+      wait (!rst_n);
+      wait (rst_n);
+    endtask
+
+    static task automatic wait_cycles(int count);
+      longint target;
+      target = cycle + longint'(count);
+      wait (cycle >= target);
+    endtask
+
+    // AHB transfers, checked by the master when they complete
+    static function automatic int issue(logic [11:0] address, bit write, logic [31:0] wdata, int expect_kind,
+                                 logic [31:0] expected = '0, logic [31:0] mask = '0, logic [2:0] size = SIZE_WORD,
+                                 logic [1:0] trans = TRANS_NONSEQ, bit select = 1'b1, int other_waits = 0,
+                                 bit after_main_reset = 1'b0);
+      int id;
+      id = ahb_next_id;
+      transfer_address[id] = address;
+      transfer_write[id] = write;
+      transfer_wdata[id] = wdata;
+      transfer_size[id] = size;
+      transfer_trans[id] = trans;
+      transfer_select[id] = select;
+      transfer_other_waits[id] = other_waits;
+      transfer_after_main_reset[id] = after_main_reset;
+      transfer_expect[id] = expect_kind;
+      transfer_expected[id] = expected;
+      transfer_mask[id] = mask;
+      ahb_queue.push_back(id);
+      ahb_next_id++;
+      return id;
+    endfunction
+
+    static function automatic int write_ok(logic [11:0] address, logic [31:0] data);
+      return issue(address, 1'b1, data, EXPECT_OKAY);
+    endfunction
+
+    static function automatic int read_ok(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+      return issue(address, 1'b0, '0, EXPECT_OKAY, expected, mask);
+    endfunction
+
+    static function automatic int read_any(logic [11:0] address);
+      return issue(address, 1'b0, '0, EXPECT_OKAY);
+    endfunction
+
+    static function automatic int write_err(logic [11:0] address, logic [31:0] data, logic [2:0] size = SIZE_WORD);
+      return issue(address, 1'b1, data, EXPECT_ERROR, '0, '0, size);
+    endfunction
+
+    static function automatic int read_err(logic [11:0] address, logic [2:0] size = SIZE_WORD);
+      return issue(address, 1'b0, '0, EXPECT_ERROR, '0, '0, size);
+    endfunction
+
+    static function automatic string result_name(int result);
+      case (result)
+        RESULT_OKAY: return "OKAY";
+        RESULT_ERROR: return "ERROR";
+        default: return "aborted by the AHB reset";
+      endcase
+    endfunction
+
+    static function automatic string transfer_name(int id);
+      string size_note;
+      size_note = (transfer_size[id] == SIZE_WORD) ? "" : $sformatf(" (hsize %0d)", transfer_size[id]);
+      if (transfer_write[id]) begin
+        return $sformatf("write of 0x%08h to %s%s", transfer_wdata[id], register_name(transfer_address[id]), size_note);
+      end
+      return $sformatf("read of %s%s", register_name(transfer_address[id]), size_note);
+    endfunction
+
+    static function automatic bit own_transfer(int id);
+      return transfer_select[id] && transfer_trans[id][1];
+    endfunction
+
+    static task automatic ahb_wait(int id);
+      wait (ahb_completed > id);
+    endtask
+
+    static task automatic ahb_sync();
+      wait (ahb_completed == ahb_next_id);
+    endtask
+
+    static task automatic wait_hclk(int count);
+      longint target;
+      target = hcycle + longint'(count);
+      wait (hcycle >= target);
+    endtask
+
+    static task automatic ahb_reset_pulse(int low_cycles);
+      hreset_low_left = low_cycles;
+      wait (!hresetn);
+      wait (hresetn);
+    endtask
+
+    // Reads a register that the test needs; the read must get OKAY.
+    static task automatic read_value(logic [11:0] address, output logic [31:0] data);
+      int id;
+      id = read_any(address);
+      ahb_wait(id);
+      data = ahb_rdata[id];
+    endtask
+
+    // Polls ID until the crossing answers; returns the number of ERROR responses seen first.
+    static task automatic wait_alive(output int error_count);
+      int id;
+      error_count = 0;
+      id = issue(ID_ADDR, 1'b0, '0, EXPECT_NONE);
+      ahb_wait(id);
+      while (ahb_result[id] != RESULT_OKAY) begin
+        error_count++;
+        if (error_count > 20) begin
+          fail("the register crossing still answers ERROR after 20 transfers");
+          finish_run();
+        end
+        id = issue(ID_ADDR, 1'b0, '0, EXPECT_NONE);
+        ahb_wait(id);
+      end
+      if (ahb_rdata[id] !== ID_VALUE) fail($sformatf("ID reads 0x%08h", ahb_rdata[id]));
+    endtask
+
+    // test steps
+    static task automatic read_lanes();
+      logic [31:0] data;
+      read_value(LANES_ADDR, data);
+      if (data < 3 || data > 5) begin
+        fail($sformatf("LANES reads %0d, outside 3 to 5", data));
+      end else begin
+        lanes = int'(data);
+      end
+    endtask
+
+    static task automatic program_registers(int slot);
+      void'(write_ok(CONFIG_ADDR, case_config[slot]));
+      for (int w = 0; w < REFSEQ_WORDS; w++) void'(write_ok(REFSEQ_ADDR + 12'(4 * w), case_refseq[slot][w]));
+      ahb_sync();
+    endtask
+
+    static task automatic program_tables(int slot);
+      program_registers(slot);
+      for (int n = 0; n < AMAT_ENTRIES; n++) void'(write_ok(AMAT_ADDR + 12'(4 * n), case_amat[slot][n]));
+      for (int n = 0; n < CODE_ENTRIES; n++) void'(write_ok(CODE_ADDR + 12'(4 * n), case_code[slot][n]));
+      ahb_sync();
+    endtask
+
+    static task automatic start_measurement(int slot);
+      void'(write_ok(CONTROL_ADDR, 32'h1));
+      ahb_sync();
+      est_expect.push_back(slot);
+      last_beat_cycle = -1;
+      void'(read_ok(STATUS_ADDR, 32'h1));
+      ahb_sync();
+      wait_hclk(4);
+      if (irq !== 1'b0) fail("irq high after START cleared DONE");
+    endtask
+
+    // Queues `count` beats of a case from `first_beat` on, behind `padding` beats without
+    // fft_first. With `noisy`, inner beats may carry fft_first and a few beats come between
+    // resources; the correlator must ignore both.
+    static task automatic queue_beats(int slot, int first_beat, int count, int padding, bit noisy);
+      beat_t beat;
+      for (int j = 0; j < padding; j++) begin
+        beat.first = 1'b0;
+        beat.last = 1'b0;
+        beat.data = {random_word(), random_word()};
+        fft_queue.push_back(beat);
+      end
+      for (int b = first_beat; b < first_beat + count; b++) begin
+        if (noisy && b % RESOURCE_BEATS == 0 && b > 0) begin
+          for (int j = random_below(4); j > 0; j--) begin
+            beat.first = 1'b0;
+            beat.last = 1'b0;
+            beat.data = {random_word(), random_word()};
+            fft_queue.push_back(beat);
+          end
+        end
+        beat.first = b % RESOURCE_BEATS == 0;
+        if (noisy && b % RESOURCE_BEATS != 0 && random_below(16) == 0) beat.first = 1'b1;
+        beat.last = b == case_beats[slot] - 1;
+        beat.data = case_fft[slot][b];
+        fft_queue.push_back(beat);
+      end
+    endtask
+
+    // Beats while idle or after the last measurement beat are dropped, fft_first or not.
+    static task automatic queue_spare_beats(int count);
+      beat_t beat;
+      for (int j = 0; j < count; j++) begin
+        beat.first = j % 2 == 0;
+        beat.last = 1'b0;
+        beat.data = {random_word(), random_word()};
+        fft_queue.push_back(beat);
+      end
+    endtask
+
+    static task automatic wait_irq(int limit);
+      longint deadline;
+      deadline = cycle + longint'(limit);
+      wait (irq === 1'b1 || cycle > deadline);
+      wait_cycles(1);
+      if (irq !== 1'b1) begin
+        fail($sformatf("no irq within %0d clk cycles of the last measurement beat (cycle %0d), %0d estimate beats received",
+                       limit, last_beat_cycle, est_received));
+        finish_run();
+      end
+      if (last_beat_cycle < 0 || irq_rise_cycle < last_beat_cycle) begin
+        fail($sformatf("irq rose at cycle %0d, before the last measurement beat (cycle %0d)", irq_rise_cycle, last_beat_cycle));
+      end
+    endtask
+
+    static task automatic wait_irq_level(bit level, string what);
+      longint deadline;
+      deadline = hcycle + 6;
+      wait (irq === level || hcycle > deadline);
+      if (irq !== level) fail($sformatf("irq still %b six hclk cycles after %s", irq, what));
+    endtask
+
+    static function automatic logic [11:0] report_address(int r);
+      if (r == 0) return STATUS_ADDR;
+      if (r == 1) return BEST_ADDR;
+      if (r == 2) return NOISE_ADDR;
+      if (r < 3 + BEAMS) return SINR_ADDR + 12'(4 * (r - 3));
+      return POWER_ADDR + 12'(4 * (r - 3 - BEAMS));
+    endfunction
+
+    // STATUS shows DONE and the flags of the report, with BUSY clear.
+    static task automatic check_report(int slot);
+      void'(read_ok(STATUS_ADDR, case_report[slot][0] | 32'h2));
+      for (int r = 1; r < REPORT_WORDS; r++) void'(read_ok(report_address(r), case_report[slot][r]));
+      ahb_sync();
+    endtask
+
+    static task automatic wait_sets(int count, int limit);
+      longint deadline;
+      deadline = cycle + longint'(limit);
+      wait (est_sets_done >= count || cycle > deadline);
+      if (est_sets_done < count) begin
+        fail($sformatf("%0d estimate set(s) and %0d beats arrived, expected %0d sets", est_sets_done, est_beat, count));
+        finish_run();
+      end
+    endtask
+
+    static task automatic check_reset_values();
+      for (int a = 0; a < 12'h20; a = a + 4) begin
+        void'(read_ok(12'(a), (12'(a) == ID_ADDR) ? ID_VALUE : (12'(a) == LANES_ADDR) ? lanes : 32'h0));
+      end
+      for (int w = 0; w < REFSEQ_WORDS; w++) void'(read_ok(REFSEQ_ADDR + 12'(4 * w), 32'h0));
+      for (int j = 0; j < BEAMS; j++) void'(read_ok(SINR_ADDR + 12'(4 * j), 32'h0));
+      for (int j = 0; j < BEAMS; j++) void'(read_ok(POWER_ADDR + 12'(4 * j), 32'h0));
+      ahb_sync();
+    endtask
+
+    // One measurement of a case: START, the beats, irq, the report and the estimate set.
+    static task automatic run_case(int slot, int padding, bit noisy, int set_count);
+      start_measurement(slot);
+      queue_beats(slot, 0, case_beats[slot], padding, noisy);
+      queue_spare_beats(6);
+      wait (last_beat_cycle >= 0);
+      wait_irq(REFINE_LANE_CYCLES / 3 + 20000);
+      check_report(slot);
+      wait_sets(set_count, 20000);
+    endtask
+
+    // tests
+    static task automatic test_workload();
+      string name;
+      int refine_cycles;
+      if (!$value$plusargs("case=%s", name)) name = "workload";
+      load_case(0, name);
+      read_lanes();
+      $display("FIGURE lanes %0d", lanes);
+      void'(write_ok(IRQ_ENABLE_ADDR, 32'h1));
+      program_tables(0);
+      queue_spare_beats(10);
+      wait (fft_queue.size() == 0 && !fft_valid);
+
+      est_mode = EST_HIGH;
+      start_measurement(0);
+      queue_beats(0, 0, case_beats[0], 3, 1'b0);
+      queue_spare_beats(6);
+      wait (last_beat_cycle >= 0);
+      wait_irq(REFINE_LANE_CYCLES / 3 + 20000);
+      refine_cycles = int'(irq_rise_cycle - last_beat_cycle);
+      $display("FIGURE refine_cycles %0d", refine_cycles);
+      if (refine_cycles > REFINE_LANE_CYCLES / lanes) begin
+        fail($sformatf("refinement took %0d clk cycles, the limit for %0d lanes is %0d", refine_cycles, lanes,
+                       REFINE_LANE_CYCLES / lanes));
+      end
+      check_report(0);
+      wait_sets(1, 20000);
+
+      // irq follows DONE and IRQ_ENABLE, and only DONE is write-1-to-clear
+      void'(write_ok(IRQ_ENABLE_ADDR, 32'h0));
+      ahb_sync();
+      wait_irq_level(1'b0, "IRQ_ENABLE was cleared");
+      void'(write_ok(IRQ_ENABLE_ADDR, 32'h1));
+      ahb_sync();
+      wait_irq_level(1'b1, "IRQ_ENABLE was set again");
+      void'(write_ok(STATUS_ADDR, 32'hFFFF_FFFD));
+      void'(read_ok(STATUS_ADDR, case_report[0][0] | 32'h2));
+      void'(write_ok(STATUS_ADDR, 32'h2));
+      ahb_sync();
+      wait_irq_level(1'b0, "DONE was cleared");
+      void'(read_ok(STATUS_ADDR, case_report[0][0]));
+      ahb_sync();
+      wait_cycles(100);
+      if (irq !== 1'b0) fail("irq rose again with DONE cleared");
+    endtask
+
+    static task automatic test_case(string default_case);
+      string name;
+      if (!$value$plusargs("case=%s", name)) name = default_case;
+      load_case(0, name);
+      read_lanes();
+      void'(write_ok(IRQ_ENABLE_ADDR, 32'h1));
+      program_tables(0);
+      est_mode = EST_HIGH;
+      run_case(0, 5, 1'b0, 1);
+    endtask
+
+    static task automatic test_degenerate();
+      logic [31:0] status;
+      test_case("degenerate");
+      read_value(STATUS_ADDR, status);
+      if (!status[PIVOT_SAT_BIT]) fail($sformatf("STATUS 0x%08h without PIVOT_SAT after a lost AMAT column", status));
+
+      // with every SINR equal, ties go to the lower beam index
+      if (case_report[0][2] == 0) void'(read_ok(BEST_ADDR, 32'h0302_0100));
+
+      // the flags stay until the next START, which clears them but not the report
+      void'(write_ok(STATUS_ADDR, 32'hFFFF_FFFD));
+      void'(read_ok(STATUS_ADDR, status));
+      void'(write_ok(STATUS_ADDR, 32'h2));
+      void'(read_ok(STATUS_ADDR, status & ~32'h2));
+      void'(write_ok(CONTROL_ADDR, 32'h1));
+      void'(read_ok(STATUS_ADDR, 32'h1));
+      void'(read_ok(BEST_ADDR, case_report[0][1]));
+      ahb_sync();
+      wait_irq_level(1'b0, "DONE was cleared");
+    endtask
+
+    static task automatic test_stalls();
+      string first_case;
+      string second_case;
+      if (!$value$plusargs("case=%s", first_case)) first_case = "workload";
+      if (!$value$plusargs("case2=%s", second_case)) second_case = "degenerate";
+      load_case(0, first_case);
+      load_case(1, second_case);
+      read_lanes();
+      void'(write_ok(IRQ_ENABLE_ADDR, 32'h1));
+      program_tables(0);
+
+      // gaps on fft_valid, stray fft_first, and random est_ready
+      fft_gap_max = 6;
+      est_mode = EST_RANDOM;
+      start_measurement(0);
+      queue_beats(0, 0, case_beats[0], 7, 1'b1);
+      queue_spare_beats(4);
+      wait (last_beat_cycle >= 0);
+
+      // est_ready falls in the middle of a tone and stays low through the next measurement
+      wait (est_sets_done > 0 || est_beat >= 81);
+      est_mode = EST_LOW;
+      if (est_sets_done > 0) fail("the first set was complete before the stall");
+      wait_irq(REFINE_LANE_CYCLES / 3 + 20000);
+      check_report(0);
+      void'(write_ok(STATUS_ADDR, 32'h2));
+      program_tables(1);
+      start_measurement(1);
+      void'(read_ok(BEST_ADDR, case_report[0][1]));
+      fft_gap_max = 0;
+      queue_beats(1, 0, case_beats[1], 2, 1'b1);
+      wait (last_beat_cycle >= 0);
+
+      // The refinement must wait for the tones of the first set that are still unsent, so
+      // no report may come within a whole refinement time.
+      wait_cycles(REFINE_LANE_CYCLES / lanes + 2000);
+      if (irq !== 1'b0 || irq_rise_cycle > last_beat_cycle) begin
+        fail("irq rose while the stream still held unsent tones of the previous set");
+      end
+      void'(read_ok(STATUS_ADDR, 32'h1, 32'h3));
+      void'(read_ok(BEST_ADDR, case_report[0][1]));
+      void'(read_ok(NOISE_ADDR, case_report[0][2]));
+      ahb_sync();
+      if (est_sets_done != 0) fail("the first estimate set completed while est_ready was low");
+
+      est_mode = EST_RANDOM;
+      wait_irq(REFINE_LANE_CYCLES / 3 + 40000);
+      check_report(1);
+      wait_sets(2, 40000);
+    endtask
+
+    // A minimum-length main reset against a waiting write. The write may have been performed
+    // before the reset or not at all, and never after it, so every register reads its reset
+    // value afterwards and the next transfers get their own data.
+    static task automatic main_reset_during_write(int delay, logic [11:0] address);
+      int id;
+      int error_count;
+      id = issue(address, 1'b1, 32'h1, EXPECT_NONE);
+      wait (ahb_taken > id);
+      wait_cycles(delay);
+      rst_low_left = 4;
+      ahb_wait(id);
+      if (ahb_result[id] == RESULT_ABORTED) fail("write aborted with no AHB reset");
+      wait_alive(error_count);
+      void'(read_ok(STATUS_ADDR, 32'h0));
+      void'(read_ok(IRQ_ENABLE_ADDR, 32'h0));
+      ahb_sync();
+      $display("main reset %0d clk cycles after the write to %s was taken: %s", delay, register_name(address),
+               result_name(ahb_result[id]));
+    endtask
+
+    static task automatic test_main_reset();
+      int first_id;
+      int error_count;
+      load_case(0, "workload");
+      read_lanes();
+      for (int delay = 0; delay < 12; delay++) begin
+        main_reset_during_write(delay, (delay % 2 == 0) ? CONTROL_ADDR : IRQ_ENABLE_ADDR);
+      end
+
+      // reset in the middle of a resource, with accesses during it
+      void'(write_ok(IRQ_ENABLE_ADDR, 32'h1));
+      program_tables(0);
+      est_mode = EST_HIGH;
+      start_measurement(0);
+      queue_beats(0, 0, case_beats[0], 0, 1'b0);
+      wait (fft_accepted >= 3 * RESOURCE_BEATS + 60);
+      rst_low_left = 1000000;
+      wait (!rst_n);
+      wait_hclk(6);
+      void'(read_err(ID_ADDR));
+      void'(write_err(CONFIG_ADDR, case_config[0]));
+      void'(read_err(STATUS_ADDR));
+      ahb_sync();
+
+      // a write and a read in the first hclk cycle after the reset
+      first_id = issue(IRQ_ENABLE_ADDR, 1'b1, 32'h1, EXPECT_ERROR, '0, '0, SIZE_WORD, TRANS_NONSEQ, 1'b1, 0, 1'b1);
+      void'(issue(ID_ADDR, 1'b0, '0, EXPECT_NONE, '0, '0, SIZE_WORD, TRANS_NONSEQ, 1'b1, 0, 1'b1));
+      wait_cycles(4);
+      rst_low_left = 0;
+      ahb_sync();
+      if (ahb_result[first_id + 1] == RESULT_OKAY && ahb_rdata[first_id + 1] !== ID_VALUE) begin
+        fail($sformatf("ID read just after rst_n rose: 0x%08h", ahb_rdata[first_id + 1]));
+      end
+      wait_alive(error_count);
+      $display("crossing released after %0d ERROR responses", error_count + 1 + (ahb_result[first_id + 1] != RESULT_OKAY));
+      check_reset_values();
+      if (irq !== 1'b0) fail("irq high after the main reset");
+      fft_queue = {};
+      wait (!fft_valid);
+
+      // framing after the reset: the stream restarts in the middle of a resource
+      void'(write_ok(IRQ_ENABLE_ADDR, 32'h1));
+      program_registers(0);
+      est_mode = EST_RANDOM;
+      start_measurement(0);
+      queue_beats(0, 5 * RESOURCE_BEATS + 61, 67, 0, 1'b0);
+      queue_beats(0, 0, case_beats[0], 0, 1'b0);
+      wait (last_beat_cycle >= 0);
+
+      // reset in the middle of a tone on the estimate stream
+      wait (est_beat >= 301 || est_sets_done > 0);
+      est_mode = EST_LOW;
+      if (est_sets_done > 0) fail("estimate set finished before the reset point");
+      wait_cycles(20);
+      main_reset_pulse(6);
+      est_mode = EST_HIGH;
+      wait_alive(error_count);
+      check_reset_values();
+      wait_cycles(1000);
+
+      // a full measurement afterwards
+      void'(write_ok(IRQ_ENABLE_ADDR, 32'h1));
+      program_registers(0);
+      run_case(0, 3, 1'b0, 1);
+
+      // irq falls with the main reset, and the report clears
+      if (irq !== 1'b1) fail("irq low with DONE and IRQ_ENABLE set");
+      main_reset_pulse(5);
+      wait_irq_level(1'b0, "the main reset");
+      wait_alive(error_count);
+      check_reset_values();
+    endtask
+
+    // An AHB reset with a write in flight. The write may or may not have been performed, but
+    // never with other data or at another address, and the first transfers after the reset are
+    // taken.
+    static task automatic ahb_reset_during_write(int delay, int word);
+      int id;
+      int first_id;
+      int next_word;
+      logic [31:0] old_value;
+      logic [31:0] data;
+      old_value = case_refseq[0][word];
+      next_word = (word + 1) % REFSEQ_WORDS;
+      id = issue(REFSEQ_ADDR + 12'(4 * word), 1'b1, ~old_value, EXPECT_NONE);
+      wait (ahb_taken > id);
+      wait_hclk(delay);
+      hreset_low_left = 4 + delay % 3;
+      wait (!hresetn);
+      first_id = read_ok(REFSEQ_ADDR + 12'(4 * next_word), case_refseq[0][next_word]);
+      void'(read_ok(CONFIG_ADDR, case_config[0]));
+      ahb_sync();
+      if (ahb_taken_tick[first_id] != hreset_rise_tick + 1) begin
+        fail($sformatf("first transfer after hresetn taken at hclk tick %0d, hresetn rose at %0d",
+                       ahb_taken_tick[first_id], hreset_rise_tick));
+      end
+      read_value(REFSEQ_ADDR + 12'(4 * word), data);
+      if (data !== old_value && data !== ~old_value) begin
+        fail($sformatf("REFSEQ[%0d] reads 0x%08h after its write of 0x%08h was cut by hresetn (old value 0x%08h)",
+                       word, data, ~old_value, old_value));
+      end
+      void'(write_ok(REFSEQ_ADDR + 12'(4 * word), old_value));
+      ahb_sync();
+    endtask
+
+    static task automatic test_ahb_reset();
+      int id;
+      int first_id;
+      load_case(0, "workload");
+      read_lanes();
+      void'(write_ok(IRQ_ENABLE_ADDR, 32'h1));
+      program_tables(0);
+      for (int delay = 0; delay < 10; delay++) ahb_reset_during_write(delay, delay);
+      for (int w = 0; w < REFSEQ_WORDS; w++) void'(read_ok(REFSEQ_ADDR + 12'(4 * w), case_refseq[0][w]));
+      void'(read_ok(CONFIG_ADDR, case_config[0]));
+      void'(read_ok(IRQ_ENABLE_ADDR, 32'h1));
+      ahb_sync();
+
+      // the engine runs on through AHB resets in the measurement, the refinement and the stream
+      est_mode = EST_RANDOM;
+      start_measurement(0);
+      queue_beats(0, 0, case_beats[0], 2, 1'b0);
+      for (int pulse = 0; pulse < 6; pulse++) begin
+        if (pulse == 2) wait (last_beat_cycle >= 0);
+        if (pulse == 4) wait (est_beat >= 200 || est_sets_done > 0);
+        for (int j = 0; j < 3; j++) begin
+          id = issue(STATUS_ADDR, 1'b0, '0, EXPECT_NONE);
+          void'(issue(IRQ_ENABLE_ADDR, 1'b1, 32'h1, EXPECT_NONE));
+        end
+        wait (ahb_taken > id);
+        wait_hclk(pulse % 4);
+        hreset_low_left = 4 + pulse;
+        wait (!hresetn);
+        if (pulse % 2 == 0) begin
+          first_id = write_ok(IRQ_ENABLE_ADDR, 32'h1);
+          void'(read_ok(IRQ_ENABLE_ADDR, 32'h1));
+        end else begin
+          first_id = read_ok(CONFIG_ADDR, case_config[0]);
+          void'(write_ok(IRQ_ENABLE_ADDR, 32'h1));
+        end
+        ahb_sync();
+        if (ahb_taken_tick[first_id] != hreset_rise_tick + 1) begin
+          fail("first transfer after hresetn not taken in the first hclk cycle");
+        end
+      end
+      wait (last_beat_cycle >= 0);
+      wait_irq(REFINE_LANE_CYCLES / 3 + 20000);
+      check_report(0);
+      wait_sets(1, 20000);
+    endtask
+
+    static function automatic bit unmapped(int address);
+      return (address >= 12'h020 && address < 12'h100) || (address >= 12'h140 && address < 12'h200) ||
+             (address >= 12'h300 && address < 12'h400) || (address >= 12'hA00 && address < 12'hC00);
+    endfunction
+
+    static task automatic check_table_images(int stride);
+      for (int n = 0; n < AMAT_ENTRIES; n = n + stride) void'(read_ok(AMAT_ADDR + 12'(4 * n), amat_image[n]));
+      for (int n = 0; n < CODE_ENTRIES; n = n + stride) void'(read_ok(CODE_ADDR + 12'(4 * n), code_image[n]));
+      ahb_sync();
+    endtask
+
+    static task automatic test_ahb();
+      int error_count;
+      logic [31:0] pattern [REFSEQ_WORDS];
+      logic [31:0] held;
+      logic [31:0] status;
+      longint deadline;
+      read_lanes();
+      check_reset_values();
+
+      // IDLE and BUSY transfers get a zero-wait OKAY, and another slave's transfers are not ours
+      void'(issue(CONFIG_ADDR, 1'b1, 32'hFFFF_FFFF, EXPECT_OKAY, '0, '0, SIZE_WORD, TRANS_IDLE));
+      void'(issue(CONFIG_ADDR, 1'b1, 32'hFFFF_FFFF, EXPECT_OKAY, '0, '0, SIZE_WORD, TRANS_BUSY));
+      void'(issue(CONFIG_ADDR, 1'b1, 32'h0100_0002, EXPECT_OKAY, '0, '0, SIZE_WORD, TRANS_NONSEQ, 1'b0, 3));
+      void'(issue(IRQ_ENABLE_ADDR, 1'b1, 32'h1, EXPECT_OKAY, '0, '0, SIZE_WORD, TRANS_NONSEQ, 1'b0, 0));
+      void'(issue(ID_ADDR, 1'b0, '0, EXPECT_OKAY, '0, '0, SIZE_WORD, TRANS_NONSEQ, 1'b0, 2));
+      void'(read_ok(CONFIG_ADDR, 32'h0));
+      void'(read_ok(IRQ_ENABLE_ADDR, 32'h0));
+
+      // our address phase waits while the other slave holds hready low
+      void'(issue(CONFIG_ADDR, 1'b1, 32'h0040_0001, EXPECT_OKAY, '0, '0, SIZE_WORD, TRANS_NONSEQ, 1'b0, 5));
+      void'(write_ok(CONFIG_ADDR, 32'h0080_0002));
+      void'(issue(ID_ADDR, 1'b0, '0, EXPECT_OKAY, '0, '0, SIZE_WORD, TRANS_NONSEQ, 1'b0, 4));
+      void'(read_ok(CONFIG_ADDR, 32'h0080_0002));
+      void'(issue(CONFIG_ADDR, 1'b0, '0, EXPECT_OKAY, 32'h0080_0002, '1, SIZE_WORD, TRANS_SEQ));
+
+      // fields
+      void'(write_ok(CONFIG_ADDR, 32'hFFFF_FFFF));
+      void'(read_ok(CONFIG_ADDR, 32'hFFFF_0003));
+      void'(write_ok(CONFIG_ADDR, 32'h1234_5678));
+      void'(read_ok(CONFIG_ADDR, 32'h1234_0000));
+      void'(write_ok(CONFIG_ADDR, 32'h0400_0002));
+      void'(read_ok(CONFIG_ADDR, 32'h0400_0002));
+      void'(write_ok(IRQ_ENABLE_ADDR, 32'hFFFF_FFFF));
+      void'(read_ok(IRQ_ENABLE_ADDR, 32'h1));
+      void'(write_ok(IRQ_ENABLE_ADDR, 32'hFFFF_FFFE));
+      void'(read_ok(IRQ_ENABLE_ADDR, 32'h0));
+      void'(write_ok(STATUS_ADDR, 32'hFFFF_FFFF));
+      void'(read_ok(STATUS_ADDR, 32'h0));
+      void'(write_ok(CONTROL_ADDR, 32'hFFFF_FFFE));
+      void'(read_ok(STATUS_ADDR, 32'h0));
+      void'(read_ok(CONTROL_ADDR, 32'h0));
+      for (int w = 0; w < REFSEQ_WORDS; w++) begin
+        pattern[w] = random_word();
+        void'(write_ok(REFSEQ_ADDR + 12'(4 * w), pattern[w]));
+      end
+      for (int w = 0; w < REFSEQ_WORDS; w++) void'(read_ok(REFSEQ_ADDR + 12'(4 * w), pattern[w]));
+
+      // writes to read-only registers are ignored
+      void'(write_ok(ID_ADDR, 32'hA5A5_5A5A));
+      void'(write_ok(BEST_ADDR, 32'hFFFF_FFFF));
+      void'(write_ok(NOISE_ADDR, 32'hFFFF_FFFF));
+      void'(write_ok(LANES_ADDR, 32'hFFFF_FFFF));
+      for (int j = 0; j < BEAMS; j = j + 5) begin
+        void'(write_ok(SINR_ADDR + 12'(4 * j), 32'hFFFF_FFFF));
+        void'(write_ok(POWER_ADDR + 12'(4 * j), 32'hFFFF_FFFF));
+      end
+      void'(read_ok(ID_ADDR, ID_VALUE));
+      void'(read_ok(LANES_ADDR, lanes));
+      void'(read_ok(BEST_ADDR, 32'h0));
+      void'(read_ok(NOISE_ADDR, 32'h0));
+      for (int j = 0; j < BEAMS; j = j + 5) begin
+        void'(read_ok(SINR_ADDR + 12'(4 * j), 32'h0));
+        void'(read_ok(POWER_ADDR + 12'(4 * j), 32'h0));
+      end
+
+      // unmapped and misaligned addresses and other sizes get ERROR and change nothing
+      for (int a = 0; a < 4096; a = a + 4) begin
+        if (unmapped(a)) begin
+          void'(write_err(12'(a), 32'hFFFF_FFFF));
+          void'(read_err(12'(a)));
+        end
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        void'(write_err(CONFIG_ADDR + 12'(offset), 32'h0));
+        void'(read_err(CONFIG_ADDR + 12'(offset)));
+        void'(write_err(REFSEQ_ADDR + 12'(offset), 32'h0));
+        void'(write_err(AMAT_ADDR + 12'(offset), 32'h0));
+        void'(read_err(CODE_ADDR + 12'(offset)));
+      end
+      for (int size = 0; size < 8; size++) begin
+        if (3'(size) != SIZE_WORD) begin
+          void'(write_err(CONFIG_ADDR, 32'h0, 3'(size)));
+          void'(read_err(CONFIG_ADDR, 3'(size)));
+          void'(write_err(REFSEQ_ADDR, 32'h0, 3'(size)));
+          void'(write_err(AMAT_ADDR + 12'h4, 32'h0, 3'(size)));
+        end
+      end
+      void'(read_ok(CONFIG_ADDR, 32'h0400_0002));
+      for (int w = 0; w < REFSEQ_WORDS; w++) void'(read_ok(REFSEQ_ADDR + 12'(4 * w), pattern[w]));
+      void'(read_ok(IRQ_ENABLE_ADDR, 32'h0));
+      ahb_sync();
+
+      // every table entry written and read back
+      for (int n = 0; n < AMAT_ENTRIES; n++) begin
+        amat_image[n] = random_word();
+        void'(write_ok(AMAT_ADDR + 12'(4 * n), amat_image[n]));
+      end
+      for (int n = 0; n < CODE_ENTRIES; n++) begin
+        code_image[n] = random_word();
+        void'(write_ok(CODE_ADDR + 12'(4 * n), code_image[n]));
+      end
+      check_table_images(1);
+
+      // a rewritten word reads its new value, with bits cleared as well as set
+      for (int n = 0; n < 16; n++) begin
+        amat_image[n] = ~amat_image[n];
+        void'(write_ok(AMAT_ADDR + 12'(4 * n), amat_image[n]));
+      end
+      for (int n = 240; n < CODE_ENTRIES; n++) begin
+        code_image[n] = ~code_image[n];
+        void'(write_ok(CODE_ADDR + 12'(4 * n), code_image[n]));
+      end
+      for (int n = 0; n < 16; n++) void'(read_ok(AMAT_ADDR + 12'(4 * n), amat_image[n]));
+      for (int n = 240; n < CODE_ENTRIES; n++) void'(read_ok(CODE_ADDR + 12'(4 * n), code_image[n]));
+
+      // an even entry waits in the holding register, which both tables share
+      held = ~amat_image[20];
+      void'(write_ok(AMAT_ADDR + 12'(4 * 20), held));
+      void'(read_ok(AMAT_ADDR + 12'(4 * 20), amat_image[20]));
+      void'(write_ok(CODE_ADDR + 12'(4 * 7), 32'h1357_9BDF));
+      code_image[6] = held;
+      code_image[7] = 32'h1357_9BDF;
+      void'(read_ok(CODE_ADDR + 12'(4 * 6), code_image[6]));
+      void'(read_ok(CODE_ADDR + 12'(4 * 7), code_image[7]));
+      void'(write_ok(AMAT_ADDR + 12'(4 * 21), 32'h2468_ACE0));
+      amat_image[20] = held;
+      amat_image[21] = 32'h2468_ACE0;
+      void'(read_ok(AMAT_ADDR + 12'(4 * 20), amat_image[20]));
+      void'(read_ok(AMAT_ADDR + 12'(4 * 21), amat_image[21]));
+
+      // while BUSY, CONFIG, CONTROL, REFSEQ and the tables are closed
+      void'(write_ok(IRQ_ENABLE_ADDR, 32'h1));
+      void'(write_ok(CONTROL_ADDR, 32'h1));
+      void'(read_ok(STATUS_ADDR, 32'h1));
+      void'(write_err(CONFIG_ADDR, 32'h0100_0001));
+      void'(read_ok(CONFIG_ADDR, 32'h0400_0002));
+      void'(write_err(CONTROL_ADDR, 32'h1));
+      void'(write_err(REFSEQ_ADDR + 12'(4 * 3), ~pattern[3]));
+      void'(read_ok(REFSEQ_ADDR + 12'(4 * 3), pattern[3]));
+      void'(read_err(AMAT_ADDR + 12'(4 * 5)));
+      void'(write_err(AMAT_ADDR + 12'(4 * 4), 32'h0));
+      void'(write_err(AMAT_ADDR + 12'(4 * 5), 32'h0));
+      void'(read_err(CODE_ADDR + 12'(4 * 9)));
+      void'(write_err(CODE_ADDR + 12'(4 * 8), 32'h0));
+      void'(write_err(CODE_ADDR + 12'(4 * 9), 32'h0));
+      void'(read_ok(ID_ADDR, ID_VALUE));
+      void'(write_ok(STATUS_ADDR, 32'hFFFF_FFFF));
+      void'(read_ok(STATUS_ADDR, 32'h1, 32'h3));
+      ahb_sync();
+      if (irq !== 1'b0) fail("irq high while BUSY");
+
+      // the preparation finishes on its own, with no measurement beats
+      deadline = cycle + 12000;
+      status = 0;
+      while (!status[PREP_DONE_BIT] && cycle < deadline) read_value(STATUS_ADDR, status);
+      if ((status & 32'hFFFF_FFF3) !== 32'h11) begin
+        fail($sformatf("STATUS 0x%08h after START with no beats, expected BUSY and PREP_DONE", status));
+      end
+
+      // a main reset ends BUSY, clears the registers and keeps the tables
+      main_reset_pulse(8);
+      wait_alive(error_count);
+      check_reset_values();
+      check_table_images(3);
+      void'(read_ok(AMAT_ADDR + 12'(4 * 4), amat_image[4]));
+      void'(read_ok(AMAT_ADDR + 12'(4 * 5), amat_image[5]));
+      void'(read_ok(CODE_ADDR + 12'(4 * 8), code_image[8]));
+      void'(read_ok(CODE_ADDR + 12'(4 * 9), code_image[9]));
+      ahb_sync();
+    endtask
+
+    static task automatic test_llr();
+      wait_cycles(200);
+      main_reset_pulse(4);
+      wait_cycles(60);
+      ahb_reset_pulse(4);
+      wait_cycles(60);
+      rst_low_left = 12;
+      hreset_low_left = 5;
+      wait (!rst_n && !hresetn);
+      wait (rst_n && hresetn);
+      wait_cycles(300);
+    endtask
+
+  endclass
+
+  // Per-cycle drivers and monitors. They stay outside the class because the simulator
+  // only sees the ports change when they are written from module scope.
+
+  task automatic check_llr();
+    if (llr_driven >= 3 && llr_out !== llr_history[2]) begin
+      bench::fail($sformatf("llr_out 0x%066h, expected llr_in of three cycles earlier 0x%066h", llr_out, llr_history[2]));
+    end
+  endtask
+
+  task automatic drive_llr();
+    logic [263:0] value;
+    for (int w = 0; w < 9; w++) value[w * 32 +: 32] = bench::random_word();
+    llr_history[2] = llr_history[1];
+    llr_history[1] = llr_history[0];
+    llr_history[0] = value;
+    llr_in = value;
+    if (llr_driven < 3) llr_driven++;
+  endtask
+
+  task automatic check_main_outputs();
+    logic expected_ready;
+    if (!main_checks) return;
+    if (bench::main_quiet(cycle)) begin
+      if (fft_ready !== 1'b0) bench::fail("fft_ready high during the main reset");
+      if (est_valid !== 1'b0) bench::fail("est_valid high during the main reset");
+    end else if (!bench::main_settling(cycle)) begin
+      expected_ready = !(|accept_history);
+      if (fft_ready !== expected_ready) begin
+        bench::fail($sformatf("fft_ready %b, expected %b (beats accepted in the last three cycles: %b)",
+                       fft_ready, expected_ready, accept_history));
+      end
+    end
+
+    // estimate beats stay put while they wait
+    if (est_stalled && rst_n && !bench::main_settling(cycle)) begin
+      if (est_valid !== 1'b1) bench::fail("est_valid fell while est_ready was low");
+      else if (est_first !== est_first_held || est_data !== est_data_held) begin
+        bench::fail($sformatf("estimate beat changed while est_ready was low: %b %032h, then %b %032h",
+                       est_first_held, est_data_held, est_first, est_data));
+      end
+    end
+    if (est_valid === 1'b1 && !est_ignore && est_expect.size() == 0 && !bench::main_settling(cycle)) begin
+      bench::fail("est_valid high with no estimate set due");
+    end
+  endtask
+
+  task automatic drive_fft();
+    beat_t beat;
+    if (fft_taken) begin
+      fft_taken = 1'b0;
+      fft_valid = 1'b0;
+      fft_gap_left = (fft_gap_max > 0) ? bench::random_below(fft_gap_max + 1) : 0;
+    end
+    if (!fft_valid) begin
+      if (fft_gap_left > 0) begin
+        fft_gap_left--;
+      end else if (fft_queue.size() > 0) begin
+        beat = fft_queue.pop_front();
+        fft_valid = 1'b1;
+        fft_first = beat.first;
+        fft_last = beat.last;
+        fft_data = beat.data;
+      end
+    end
+    if (!fft_valid) begin
+      fft_first = 1'(bench::random_word());
+      fft_data = {bench::random_word(), bench::random_word()};
+    end
+
+    // the beat is taken at the coming edge
+    accept_history = {accept_history[1:0], fft_valid && fft_ready === 1'b1};
+    if (fft_valid && fft_ready === 1'b1) begin
+      fft_taken = 1'b1;
+      fft_accepted++;
+      if (fft_last) begin
+        last_beat_cycle = cycle + 1;
+      end
+    end
+  endtask
+
+  task automatic take_estimate();
+    int slot;
+    if (est_ignore) return;
+    if (est_expect.size() == 0) begin
+      bench::fail($sformatf("estimate beat %032h with no set due", est_data));
+      return;
+    end
+    slot = est_expect[0];
+    if (est_first !== (est_beat == 0)) begin
+      bench::fail($sformatf("est_first %b on beat %0d of the %s set", est_first, est_beat, case_label[slot]));
+    end
+    if (est_data !== case_est[slot][est_beat]) begin
+      bench::fail($sformatf("estimate beat %0d (tone %0d, h%0d-h%0d) of the %s set: expected %032h, got %032h",
+                     est_beat, est_beat / 2, (est_beat % 2) * 4, (est_beat % 2) * 4 + 3,
+                     case_label[slot], case_est[slot][est_beat], est_data));
+    end
+    est_beat++;
+    est_received++;
+    if (est_beat == SET_BEATS) begin
+      void'(est_expect.pop_front());
+      est_beat = 0;
+      est_sets_done++;
+    end
+  endtask
+
+  task automatic drive_estimate();
+    case (est_mode)
+      EST_HIGH: est_ready = 1'b1;
+      EST_LOW: est_ready = 1'b0;
+      default: begin
+        if (est_phase_left == 0) begin
+          est_ready = !est_ready;
+          est_phase_left = est_ready ? 1 + bench::random_below(48) : 1 + bench::random_below(24);
+        end
+        est_phase_left--;
+      end
+    endcase
+    if (est_valid === 1'b1 && est_ready) begin
+      take_estimate();
+    end
+    est_stalled = est_valid === 1'b1 && !est_ready;
+    est_first_held = est_first;
+    est_data_held = est_data;
+  endtask
+
+  task automatic drive_main_reset();
+    if (rst_low_left > 0) begin
+      if (rst_n) begin
+        rst_fall_tick = cycle;
+        est_ignore = 1'b1;
+      end
+      rst_n = 1'b0;
+      rst_low_left--;
+    end else if (!rst_n) begin
+      rst_n = 1'b1;
+      rst_rise_tick = cycle;
+    end
+
+    // a reset drops the set being sent and any set not yet started
+    if (est_ignore && rst_n && cycle == rst_rise_tick + 3) begin
+      est_ignore = 1'b0;
+      est_expect = {};
+      est_beat = 0;
+    end
+  endtask
+
+  task automatic main_tick();
+    cycle++;
+    if (irq === 1'b1 && irq_last !== 1'b1) irq_rise_cycle = cycle;
+    irq_last = irq;
+    check_llr();
+    check_main_outputs();
+    drive_main_reset();
+    drive_fft();
+    drive_estimate();
+    drive_llr();
+    if (cycle > watchdog_cycles) begin
+      bench::fail($sformatf("watchdog: test %s still running after %0d clk cycles", test_name, cycle));
+      bench::finish_run();
+    end
+  endtask
+
+  task automatic ahb_complete(int result, logic [31:0] rdata);
+    int id;
+    id = data_phase;
+    ahb_result[id] = result;
+    ahb_rdata[id] = rdata;
+    ahb_completed++;
+    if (transfer_expect[id] == EXPECT_OKAY && result != RESULT_OKAY) begin
+      bench::fail($sformatf("%s: %s, expected OKAY", bench::transfer_name(id), bench::result_name(result)));
+    end else if (transfer_expect[id] == EXPECT_OKAY && (rdata & transfer_mask[id]) !== (transfer_expected[id] & transfer_mask[id])) begin
+      bench::fail($sformatf("%s: expected 0x%08h (mask 0x%08h), got 0x%08h", bench::transfer_name(id), transfer_expected[id],
+                     transfer_mask[id], rdata));
+    end else if (transfer_expect[id] == EXPECT_ERROR && result != RESULT_ERROR) begin
+      bench::fail($sformatf("%s: %s, expected ERROR", bench::transfer_name(id), bench::result_name(result)));
+    end
+  endtask
+
+  task automatic ahb_abort();
+    if (data_valid) begin
+      ahb_complete(RESULT_ABORTED, '0);
+      data_valid = 1'b0;
+    end
+    if (address_valid) begin
+      data_phase = address_phase;
+      ahb_complete(RESULT_ABORTED, '0);
+      address_valid = 1'b0;
+    end
+
+    // the fabric's master is reset too, so nothing queued before the reset is issued after it
+    while (ahb_queue.size() > 0) begin
+      data_phase = ahb_queue.pop_front();
+      ahb_complete(RESULT_ABORTED, '0);
+    end
+    other_phase = 1'b0;
+  endtask
+
+  task automatic ahb_edge();
+    if (bus_took) begin
+      if (data_valid) begin
+        if (bench::own_transfer(data_phase)) begin
+          if (sampled_resp && !(earlier_resp && !earlier_ready)) begin
+            bench::fail($sformatf("%s: ERROR response without its first cycle", bench::transfer_name(data_phase)));
+          end
+          ahb_complete(sampled_resp ? RESULT_ERROR : RESULT_OKAY, sampled_rdata);
+        end else begin
+          ahb_complete(RESULT_OKAY, '0);
+        end
+      end
+      data_valid = address_valid;
+      data_phase = address_phase;
+      address_valid = 1'b0;
+      data_waits = 0;
+      if (data_valid) begin
+        ahb_taken_tick[data_phase] = hcycle;
+        ahb_taken++;
+        other_left = transfer_select[data_phase] ? 0 : transfer_other_waits[data_phase];
+      end
+    end else if (data_valid) begin
+      data_waits++;
+      if (data_waits > 80) begin
+        bench::fail($sformatf("%s still waiting after 80 hclk cycles", bench::transfer_name(data_phase)));
+        bench::finish_run();
+      end
+    end
+  endtask
+
+  task automatic ahb_drive();
+    bit ready_now;
+    if (!address_valid && hresetn && ahb_queue.size() > 0) begin
+      if (!transfer_after_main_reset[ahb_queue[0]] || rst_n) begin
+        address_phase = ahb_queue.pop_front();
+        address_valid = 1'b1;
+      end
+    end
+    if (address_valid) begin
+      hsel = transfer_select[address_phase];
+      haddr = transfer_address[address_phase];
+      hwrite = transfer_write[address_phase];
+      hsize = transfer_size[address_phase];
+      htrans = transfer_trans[address_phase];
+    end else begin
+      hsel = bench::random_below(4) == 0;
+      haddr = 12'(bench::random_word());
+      hwrite = 1'(bench::random_word());
+      hsize = 3'(bench::random_word());
+      htrans = TRANS_IDLE;
+    end
+    if (data_valid && transfer_write[data_phase]) begin
+      hwdata = transfer_wdata[data_phase];
+    end else begin
+      hwdata = bench::random_word();
+    end
+
+    // ready for the coming edge
+    if (data_valid && !transfer_select[data_phase]) begin
+      other_phase = 1'b1;
+      other_ready = other_left == 0;
+      if (other_left > 0) other_left--;
+      ready_now = other_ready;
+    end else begin
+      other_phase = 1'b0;
+      other_ready = 1'b1;
+      ready_now = hreadyout === 1'b1;
+    end
+    bus_took = ready_now;
+  endtask
+
+  task automatic check_slave_outputs();
+    if (!ahb_checks) return;
+    if (!hresetn) begin
+      if (hreset_low_ticks >= 2 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+        bench::fail($sformatf("hreadyout %b hresp %b during the AHB reset", hreadyout, hresp));
+      end
+    end else if (data_valid && bench::own_transfer(data_phase)) begin
+      if (sampled_resp && !sampled_ready && !(hreadyout === 1'b1 && hresp === 1'b1)) begin
+        bench::fail($sformatf("%s: ERROR response not completed in its second cycle", bench::transfer_name(data_phase)));
+      end
+    end else if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+      bench::fail($sformatf("hreadyout %b hresp %b with no transfer of ours in its data phase", hreadyout, hresp));
+    end
+  endtask
+
+  task automatic hclk_tick();
+    hcycle++;
+    if (hresetn) begin
+      ahb_edge();
+    end
+    if (hreset_low_left > 0) begin
+      if (hresetn) begin
+        ahb_abort();
+        hreset_low_ticks = 0;
+      end
+      hresetn = 1'b0;
+      hreset_low_left--;
+      hreset_low_ticks++;
+    end else if (!hresetn) begin
+      hresetn = 1'b1;
+      hreset_rise_tick = hcycle;
+      address_valid = 1'b0;
+      data_valid = 1'b0;
+    end
+    check_slave_outputs();
+    ahb_drive();
+    earlier_ready = sampled_ready;
+    earlier_resp = sampled_resp;
+    sampled_ready = hreadyout;
+    sampled_resp = hresp;
+    sampled_rdata = hrdata;
+    if (!hresetn) begin
+      bus_took = 1'b0;
+      sampled_ready = 1'b1;
+      sampled_resp = 1'b0;
+    end
+  endtask
+
+  // clocks
+  initial begin : clk_generator
+    real edge_time;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    edge_time = clk_period / 2.0;
+    forever begin
+      #(edge_time - $realtime);
+      clk = ~clk;
+      edge_time = edge_time + clk_period / 2.0;
+    end
+  end
+
+  // hclk is 2.5 ns with its own phase, so the two edges drift against each other
+  initial begin : hclk_generator
+    real edge_time;
+    edge_time = 0.37;
+    forever begin
+      #(edge_time - $realtime);
+      hclk = ~hclk;
+      edge_time = edge_time + hclk_period / 2.0;
+    end
+  end
+
+  initial begin : main_domain
+    llr_history[0] = '0;
+    llr_history[1] = '0;
+    llr_history[2] = '0;
+    forever begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+      main_tick();
+    end
+  end
+
+  initial begin : ahb_domain
+    forever begin
+      @(posedge hclk);
+      #(hclk_period / 4.0);
+      hclk_tick();
+    end
+  end
+
+  initial begin : test_sequence
+    int error_count;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
+    if (random_state == 0) random_state = 1;
+    case (test_name)
+      "rep8": watchdog_cycles = 200000;
+      "stalls": watchdog_cycles = 300000;
+      "main_reset": watchdog_cycles = 220000;
+      "ahb": watchdog_cycles = 120000;
+      "llr": watchdog_cycles = 10000;
+      default: watchdog_cycles = 150000;
+    endcase
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+
+    wait (cycle == 6);
+    main_checks = 1'b1;
+    ahb_checks = 1'b1;
+    wait (hresetn && rst_n);
+    bench::wait_alive(error_count);
+    case (test_name)
+      "workload": bench::test_workload();
+      "rep8": bench::test_case("rep8");
+      "degenerate": bench::test_degenerate();
+      "stalls": bench::test_stalls();
+      "main_reset": bench::test_main_reset();
+      "ahb_reset": bench::test_ahb_reset();
+      "ahb": bench::test_ahb();
+      "llr": bench::test_llr();
+      default: bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench::wait_cycles(20);
+    bench::finish_run();
+  end
+
+endmodule
