@@ -89,6 +89,11 @@ module bre_regs
   logic [4:0]  beam_index;
 
   // decode
+  // The table is written and read by word. Yosys's SystemVerilog front end got the write through a
+  // part-select at 32 * index wrong, which showed as wrong reference symbols in the mutant bench.
+  logic [15:0][31:0] refseq_words;
+
+  assign refseq_words = refseq;
   assign refseq_index = bus_addr[5:2];
   assign beam_index = bus_addr[6:2];
   assign amat_word = bus_addr[10:3] - 8'h80;
@@ -132,7 +137,7 @@ module bre_regs
     end else if (sel_lanes) begin
       read_value = 32'(LANES);
     end else if (sel_refseq) begin
-      read_value = refseq[32 * refseq_index +: 32];
+      read_value = refseq_words[refseq_index];
     end else if (sel_sinr) begin
       read_value = {16'd0, sinr[beam_index]};
     end else if (sel_power) begin
@@ -205,8 +210,10 @@ module bre_regs
             if (sel_irq_enable) begin
               irq_enable <= bus_wdata[0];
             end
-            if (sel_refseq) begin
-              refseq[32 * refseq_index +: 32] <= bus_wdata;
+            for (int word = 0; word < 16; word++) begin
+              if (sel_refseq && refseq_index == 4'(word)) begin
+                refseq[32 * word +: 32] <= bus_wdata;
+              end
             end
           end
         end
