@@ -1,7 +1,7 @@
 package bre_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int CONTEXTS = 2 * LANES;
   localparam int SETTINGS = 12;
   localparam int ELEMENTS = 8;
