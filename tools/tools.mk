@@ -1,0 +1,43 @@
+# Tools of the flow and their command lines, included by the Makefile
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+
+# layout: OpenROAD-flow-scripts runs every step in laypnr
+export OPENROAD_EXE := $(shell command -v $(LAYOUT_TOOL))
+layout_tool_found = $(if $(OPENROAD_EXE),,$(error $(LAYOUT_TOOL) is not on PATH))
+
+# synthesis: $(call synthesize,OUT_DIR,FILE_LIST,SDC)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(SYNTH_VT) > $(1)/synth.log 2>&1
+
+# equivalence reference: $(call equiv_reference,OUT_FILE,FILE_LIST,LIBERTY_FILES)
+equiv_reference = $(SYNTH_TOOL) ref --top $(TOP) --threads $(THREADS) $(foreach lib,$(3),--lib $(lib)) \
+	--remove-port scan_out --findings $(1).findings -o $(1) -F $(2)
+
+# equivalence job, written into the folder where it runs: $(call equiv_job,JOB,CLOCKS,LIBERTY_FILES,WALL_SECONDS)
+define equiv_job
+{ echo "input_paths:"; \
+  echo "  - ['ref/$(TOP).v', 'ref/$(TOP).v.boxes']"; \
+  echo "  - ['net/$(TOP).v', 'ref/$(TOP).v.boxes']"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(3)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(subst $(eval) ,$(comma) ,$(strip $(2)))]"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['stages']"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: $(4)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'equiv.log'"; } > $(1)
+endef
+comma := ,
+equiv_run = $(EQUIV_TOOL) --config $(1)
+
+# simulation: $(call simulate,FILE_LIST,TOP,SEED)
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
