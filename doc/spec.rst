@@ -219,7 +219,7 @@ largest sum is twelve products of 2^30.5, below 2^35.
      - exact
 
 The reciprocal square root returns r = floor(sqrt(floor(2^30 / d))), which equals floor(2^15 / sqrt(d)),
-so r is 1/sqrt(d) in Q5.10 when d is in Q5.10. It is pipelined (one divide step or one root step a stage)
+so r is 1/sqrt(d) in Q5.10 when d is in Q5.10. It is pipelined, with two divide steps or one root step a stage, 14 stages in all,
 and takes one pivot a cycle.
 
 LAMBDA must be at least 64 (1/16). Then R_i is at most 4.0, and with AMAT entries of modulus up to

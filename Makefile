@@ -1,0 +1,298 @@
+# dupion_bre: synthesis, layout, equivalence, views and sign-off
+
+TOP := dupion_bre
+BUILD ?= build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+EQUIV_WALL_S ?= 1800
+PYTHON ?= python3
+
+# threshold-voltage flavours for synthesis; the specification caps SLVT at 25% of cells
+SYNTH_VT ?= LVT RVT
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD_ABS := $(abspath $(BUILD))
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+FLOW_WORK := $(BUILD_ABS)/flow
+RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
+PLACE_DIR := $(BUILD)/place
+FINAL_DIR := $(BUILD)/final
+VIEWS_DIR := $(BUILD)/views
+EQUIV_DIR := $(BUILD)/equiv
+EARLY_DIR := $(BUILD)/early
+
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SCRIPTS = $(sort $(wildcard flow/*.tcl flow/*.py))
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+FLOW_RUN = $(layout_tool_found)$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+	WORK_HOME=$(FLOW_WORK) BUILD_DIR=$(BUILD_ABS) NUM_CORES=$(THREADS)
+
+# RTL sources in the order of design.json, unless RTL_FILES names them. Synthesis and the
+# equivalence reference read the same copy, taken when synthesis starts.
+RTL_LIST := $(SYNTH_DIR)/rtl.f
+ifdef RTL_FILES
+RTL_SOURCES := $(RTL_FILES)
+else
+RTL_SOURCES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+endif
+
+# LEFs for the floorplan script: technology, both cell flavours, macros
+FLOORPLAN_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(foreach macro,fakeram7_256x34 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Liberty for the equivalence check: the cells' functions and the macros' pins
+EQUIV_LIBS := $(foreach vt,RVT LVT,$(foreach group,SIMPLE_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+	$(foreach macro,fakeram7_256x34 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# inputs of each stage, by content
+synth_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+synth_SETTINGS = $(SYNTH_VT)
+floorplan_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_SCRIPTS) tools/tools.mk
+gplace_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) $(FLOW_SCRIPTS)
+place_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG) $(FLOW_SCRIPTS)
+cts_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_SCRIPTS)
+route_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_CONFIG) $(FLOW_SCRIPTS)
+final_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_CONFIG) $(FLOW_SCRIPTS)
+views_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_CONFIG)
+ci_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FUNC_SDC) flow/ci_checks.tcl scripts/check_floorplan.py $(FLOW_CONFIG)
+equiv_INPUTS = $(RTL_LIST) $(PLACE_DIR)/placed.v $(SYNTH_DIR)/$(TOP).v tools/tools.mk
+early_INPUTS = $(PLACE_DIR)/placed.def $(FUNC_SDC) $(SHIFT_SDC) $(wildcard signoff/*.toml) $(RTL_SOURCES)
+
+# outputs of each stage; a missing one runs the stage again
+synth_OUTPUTS = $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/stages/ladder.txt
+floorplan_OUTPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.odb.def
+gplace_OUTPUTS = $(RESULTS)/3_3_place_gp.odb $(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v
+place_OUTPUTS = $(RESULTS)/3_place.odb
+cts_OUTPUTS = $(RESULTS)/4_cts.odb
+route_OUTPUTS = $(RESULTS)/5_route.odb
+final_OUTPUTS = $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v
+views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+
+.PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
+	check-llr check-fetch check-slvt check-reset-x test-checks test-model drop
+
+FORCE:
+
+# Stages run again when the contents of their inputs change, never by a file's date. A stage's
+# .want file holds the digest of its inputs and is rewritten only when that digest changes, or
+# when an output of the stage is missing. Its .done file is made after the stage passes.
+$(STAMPS)/%.want: FORCE
+	@mkdir -p $(@D)
+	@missing=0; for file in $($*_INPUTS); do [ -f "$$file" ] || { echo "$*: missing input $$file"; missing=1; }; done; \
+	  [ $$missing = 0 ]
+	@for file in $($*_OUTPUTS); do [ -f "$$file" ] || rm -f $@; done
+	@{ sha256sum $($*_INPUTS) | sed 's|$(BUILD_ABS)/||; s|$(BUILD)/||'; echo "$(THREADS) $($*_SETTINGS)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+synth: $(STAMPS)/synth.done
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.want
+	@[ -n "$(RTL_SOURCES)" ] || { echo "synth: no RTL sources (design.json)"; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp --parents $(RTL_SOURCES) $(SYNTH_DIR)/rtl/
+	printf '$(abspath $(SYNTH_DIR))/rtl/%s\n' $(RTL_SOURCES) > $(RTL_LIST)
+	$(call synthesize,$(SYNTH_DIR),$(RTL_LIST),$(FUNC_SDC)) || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/summary.txt
+	touch $@
+
+# floorplan: netlist into the flow, outline, macros, taps, grid and scan flops
+floorplan: $(STAMPS)/floorplan.done
+
+$(STAMPS)/floorplan.want: $(STAMPS)/synth.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.want
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --lef $(FLOORPLAN_LEFS) --build $(BUILD)/floorplan
+	$(FLOW_RUN) do-yosys do-1_synth
+	$(FLOW_RUN) do-floorplan
+	$(FLOW_RUN) 2_floorplan.odb.def
+	touch $@
+
+# global placement, with the scan chains stitched
+gplace: $(STAMPS)/gplace.done
+
+$(STAMPS)/gplace.want: $(STAMPS)/floorplan.done
+$(STAMPS)/gplace.done: $(STAMPS)/gplace.want
+	$(FLOW_RUN) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW_RUN) 3_3_place_gp.odb.def 3_3_place_gp.odb.v
+	mkdir -p $(PLACE_DIR)
+	cp $(RESULTS)/3_3_place_gp.odb.def $(PLACE_DIR)/placed.def
+	cp $(RESULTS)/3_3_place_gp.odb.v $(PLACE_DIR)/placed.v
+	touch $@
+
+# detailed placement and its timing at the slow corner
+place: $(STAMPS)/place.done
+
+$(STAMPS)/place.want: $(STAMPS)/gplace.done
+$(STAMPS)/place.done: $(STAMPS)/place.want
+	$(FLOW_RUN) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=3_timing \
+	  REPORT_ODB=3_place.odb REPORT_SDC=$(abspath $(FUNC_SDC))
+	touch $@
+
+# clock tree
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/cts.want: $(STAMPS)/place.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.want
+	$(FLOW_RUN) do-cts
+	touch $@
+
+# routing
+route: $(STAMPS)/route.done
+
+$(STAMPS)/route.want: $(STAMPS)/cts.done
+$(STAMPS)/route.done: $(STAMPS)/route.want
+	$(FLOW_RUN) do-route
+	touch $@
+
+# fill, final report, GDS, and the files that sign-off reads
+final: $(STAMPS)/final.done
+
+$(STAMPS)/final.want: $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.want
+	$(FLOW_RUN) do-finish
+	$(FLOW_RUN) do-gds
+	$(FLOW_RUN) 6_final.odb.def
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.odb.def $(FINAL_DIR)/$(TOP).def
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	touch $@
+
+# hand-off views: one session for each corner, from constraints without driving cells
+views: $(STAMPS)/views.done
+
+$(STAMPS)/views.want: $(STAMPS)/final.done
+$(STAMPS)/views.done: $(STAMPS)/views.want
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_views.odb
+	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
+	$(FLOW_RUN) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
+	$(FLOW_RUN) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
+	cp $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(RESULTS)/$(TOP).lef $(VIEWS_DIR)/
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/floorplan/llr_pin_order_*.txt $(VIEWS_DIR)/
+	touch $@
+
+# CI: synthesis, floorplan and global placement, held to the constraints and the floorplan
+ci-flow: $(STAMPS)/ci.done
+
+$(STAMPS)/ci.want: $(STAMPS)/gplace.done
+$(STAMPS)/ci.done: $(STAMPS)/ci.want
+	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks \
+	  CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(abspath $(FUNC_SDC))
+	$(PYTHON) scripts/check_floorplan.py --floorplan-def $(RESULTS)/2_floorplan.odb.def \
+	  --placed-def $(PLACE_DIR)/placed.def --chains $(RESULTS)/scan_chains.txt --config $(FLOW_CONFIG) \
+	  --lef $(FLOORPLAN_LEFS)
+	touch $@
+
+# equivalence of the last netlist of ci-flow with the RTL, in the build folder's real path
+equiv: $(STAMPS)/equiv.done
+
+$(STAMPS)/equiv.want: $(STAMPS)/ci.done
+$(STAMPS)/equiv.done: $(STAMPS)/equiv.want
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
+	$(call equiv_reference,$(EQUIV_DIR)/ref/$(TOP).v,$(RTL_LIST),$(EQUIV_LIBS))
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"output\s+(\[\d+:\d+\]\s+)?scan_out\s*;", r"wire \1scan_out;", text); \
+	  text = re.sub(r",\s*scan_out\b(?=[\s,)])", "", text, count=1); \
+	  open(sys.argv[2], "w").write(text)' $(PLACE_DIR)/placed.v $(EQUIV_DIR)/net/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	cd $$(realpath $(EQUIV_DIR)) && $(call equiv_job,job.yaml,clk hclk,$(EQUIV_LIBS),$(EQUIV_WALL_S)) && \
+	  $(call equiv_run,job.yaml) 2>&1 | tee equiv.out
+	touch $@
+
+# sign-off's early checks on the placed design
+early: $(STAMPS)/early.done
+
+$(STAMPS)/early.want: $(STAMPS)/gplace.done
+$(STAMPS)/early.done: $(STAMPS)/early.want
+	rm -rf $(EARLY_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/placed.def --out $(EARLY_DIR)
+	touch $@
+
+# full sign-off of the final layout, then the project's own checks on the final netlist
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory check-llr check-fetch CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory check-slvt CHECK_DEF=$(FINAL_DIR)/$(TOP).def
+	$(MAKE) --no-print-directory check-reset-x
+
+# own checks: LLR stage count, fetch latency, SLVT share, four-state reset
+CHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+CHECK_DEF ?= $(FINAL_DIR)/$(TOP).def
+
+check-llr:
+	$(PYTHON) scripts/check_llr_stages.py $(CHECK_NETLIST)
+
+check-fetch:
+	$(PYTHON) scripts/check_fetch.py $(CHECK_NETLIST)
+
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py $(CHECK_DEF)
+
+check-reset-x:
+	RESET_X_SIMULATOR=tools/sim_reset_x.sh $(PYTHON) scripts/check_reset_x.py --work $(BUILD)/reset_x
+
+test-checks:
+	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py tests/test_check_floorplan.py
+
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+	$(PYTHON) model/schedule.py
+	$(PYTHON) model/make_cases.py --check
+
+# static drop estimate of the placed design with the specification's macro powers
+drop: place
+	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/pdn_drop.tcl)
+
+# CI: every step runs, and the last line counts the steps that passed and failed
+CI_STEPS ?= bench test-model test-checks ci-flow equiv early ci-own-checks
+
+ci:
+	@passed=0; failed=0; failed_steps=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci step $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; fi; \
+	done; \
+	[ -z "$$failed_steps" ] || echo "failed steps:$$failed_steps"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+
+ci-test-model: test-model
+ci-test-checks: test-checks
+ci-ci-flow: ci-flow
+ci-equiv: equiv
+ci-early: early
+
+ci-ci-own-checks: ci-flow
+	$(MAKE) --no-print-directory check-llr check-fetch CHECK_NETLIST=$(PLACE_DIR)/placed.v
+	$(MAKE) --no-print-directory check-slvt CHECK_DEF=$(PLACE_DIR)/placed.def
+	$(MAKE) --no-print-directory check-reset-x
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(PLACE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(EARLY_DIR)

@@ -1,0 +1,92 @@
+"""Each own check passes its small good case and fails every bad one"""
+
+import glob
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests/cases")
+UNPARSED = os.path.join(CASES, "llr_stages_bad/unparsed.v")
+
+
+def run(script, *arguments):
+    command = [sys.executable, os.path.join(ROOT, "scripts", script), *arguments]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=900)
+    print(result.stdout, result.stderr)
+    return result.returncode
+
+
+def bad_cases(check):
+    files = sorted(glob.glob(os.path.join(CASES, f"{check}_bad", "*")))
+    assert files, f"no bad cases for {check}"
+    return files
+
+
+# LLR stages
+
+def test_llr_good():
+    assert run("check_llr_stages.py", os.path.join(CASES, "llr_stages_good/netlist.v")) == 0
+
+
+@pytest.mark.parametrize("case", bad_cases("llr_stages"), ids=os.path.basename)
+def test_llr_bad(case):
+    assert run("check_llr_stages.py", case) != 0
+
+
+# fetch
+
+def test_fetch_good():
+    assert run("check_fetch.py", "--count", "2", os.path.join(CASES, "fetch_good/netlist.v")) == 0
+
+
+@pytest.mark.parametrize("case", bad_cases("fetch"), ids=os.path.basename)
+def test_fetch_bad(case):
+    assert run("check_fetch.py", "--count", "2", case) != 0
+
+
+def test_fetch_wrong_macro_count():
+    assert run("check_fetch.py", os.path.join(CASES, "fetch_good/netlist.v")) != 0
+
+
+# SLVT share
+
+@pytest.mark.parametrize("case", [os.path.join(CASES, "slvt_good/design.def"),
+                                  os.path.join(CASES, "llr_stages_good/netlist.v")], ids=os.path.basename)
+def test_slvt_good(case):
+    assert run("check_slvt.py", case) == 0
+
+
+@pytest.mark.parametrize("case", bad_cases("slvt"), ids=os.path.basename)
+def test_slvt_bad(case):
+    assert run("check_slvt.py", case) != 0
+
+
+# reset in four states
+
+def test_reset_x_good(tmp_path):
+    rtl = os.path.join(CASES, "reset_x_good/dupion_bre.sv")
+    assert run("check_reset_x.py", "--rtl", rtl, "--work", str(tmp_path)) == 0
+
+
+@pytest.mark.parametrize("case", bad_cases("reset_x"), ids=os.path.basename)
+def test_reset_x_bad(case, tmp_path):
+    assert run("check_reset_x.py", "--rtl", case, "--work", str(tmp_path)) != 0
+
+
+# inputs that cannot be read
+
+@pytest.mark.parametrize("script", ["check_llr_stages.py", "check_fetch.py", "check_slvt.py"])
+def test_unparsed_netlist(script):
+    assert run(script, UNPARSED) != 0
+
+
+@pytest.mark.parametrize("script", ["check_llr_stages.py", "check_fetch.py", "check_slvt.py"])
+def test_missing_netlist(script, tmp_path):
+    assert run(script, str(tmp_path / "absent.v")) != 0
+
+
+def test_reset_x_missing_rtl(tmp_path):
+    assert run("check_reset_x.py", "--rtl", str(tmp_path / "absent.sv"), "--work", str(tmp_path)) != 0
