@@ -31,7 +31,7 @@ EARLY_DIR := $(BUILD)/early
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 FLOW_CONFIG ?= flow/config.mk
-FLOW_SCRIPTS = $(sort $(wildcard flow/*.tcl flow/*.py))
+FLOW_SCRIPTS = $(sort $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl flow/*.py)))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -83,7 +83,7 @@ final_OUTPUTS = $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(T
 views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
 
 .PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
-	check-llr check-fetch check-slvt check-reset-x test-checks test-model drop
+	check-llr check-fetch check-slvt check-reset-x test-checks test-model drop picture
 
 FORCE:
 
@@ -296,3 +296,12 @@ ci-ci-own-checks: ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(PLACE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(EARLY_DIR)
+
+# layout pictures of the placed and the routed design
+PICTURE_LEFS = $(FLOORPLAN_LEFS)
+picture:
+	mkdir -p $(BUILD)/pictures
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_OUT=$(BUILD)/pictures/final.png \
+	  PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PLACE_DIR)/placed.def PICTURE_OUT=$(BUILD)/pictures/placed.png \
+	  PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl

@@ -163,9 +163,9 @@ proc scan_buffer_level {block buffer parent groups prefix} {
   set made {}
   set index 0
   foreach group $groups {
-    set name ${prefix}_$index
-    set net [odb::dbNet_create $block $name]
-    set inst [odb::dbInst_create $block $buffer $name]
+    # A net and an instance never share a name, which a netlist reader would refuse.
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    set inst [odb::dbInst_create $block $buffer ${prefix}_buf_$index]
     set x 0
     set y 0
     foreach item $group {
