@@ -341,7 +341,21 @@ foreach chain $chain_list {
     set tied [$sink getNet]
   }
   $sink disconnect
-  $sink connect $net
+  if {$sink eq $scan_out} {
+    # No port buffer survived synthesis (the tie drove the port), so the chain gets its own, placed
+    # at its last flop. Every switching port needs a buffer of its own.
+    set last [lindex $order end]
+    set port_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buf_$index]
+    set port_net [odb::dbNet_create $block scan_out_net_$index]
+    lassign [$last getLocation] x y
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $net
+    [$port_buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+  } else {
+    $sink connect $net
+  }
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set loads 0
     foreach iterm [$tied getITerms] {
