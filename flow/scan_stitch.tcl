@@ -341,6 +341,11 @@ foreach chain $chain_list {
     set tied [$sink getNet]
   }
   $sink disconnect
+  # A tie net that kept the port's name would be written as the port itself, with the tie as a second
+  # driver of it and its other loads reading the chain, so it gets a name of its own.
+  if {$tied ne "NULL" && [$tied getName] eq [$scan_out getName]} {
+    $tied rename scan_tie_net_$index
+  }
   if {$sink eq $scan_out} {
     # No port buffer survived synthesis (the tie drove the port), so the chain gets its own, placed
     # at its last flop. Every switching port needs a buffer of its own.
