@@ -83,7 +83,7 @@ final_OUTPUTS = $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(T
 views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
 
 .PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
-	check-llr check-fetch check-slvt check-reset-x test-checks test-model drop picture
+	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture
 
 FORCE:
 
@@ -237,6 +237,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-llr check-fetch CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) --no-print-directory check-slvt CHECK_DEF=$(FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory check-reset-x
+	$(MAKE) --no-print-directory check-scan-flush SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 
 # own checks: LLR stage count, fetch latency, SLVT share, four-state reset
 CHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
@@ -253,6 +254,12 @@ check-slvt:
 
 check-reset-x:
 	RESET_X_SIMULATOR=tools/sim_reset_x.sh $(PYTHON) scripts/check_reset_x.py --work $(BUILD)/reset_x
+
+SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+
+check-scan-flush:
+	SCAN_FLUSH_SIMULATOR=tools/sim_scan_flush.sh $(PYTHON) scripts/check_scan_flush.py --netlist $(SCAN_NETLIST) \
+	  --chains $(RESULTS)/scan_chains.txt --work $(BUILD)/scan_flush
 
 test-checks:
 	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py tests/test_check_floorplan.py
@@ -293,6 +300,7 @@ ci-ci-own-checks: ci-flow
 	$(MAKE) --no-print-directory check-llr check-fetch CHECK_NETLIST=$(PLACE_DIR)/placed.v
 	$(MAKE) --no-print-directory check-slvt CHECK_DEF=$(PLACE_DIR)/placed.def
 	$(MAKE) --no-print-directory check-reset-x
+	$(MAKE) --no-print-directory check-scan-flush SCAN_NETLIST=$(PLACE_DIR)/placed.v
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(PLACE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(EARLY_DIR)

@@ -90,3 +90,63 @@ def test_missing_netlist(script, tmp_path):
 
 def test_reset_x_missing_rtl(tmp_path):
     assert run("check_reset_x.py", "--rtl", str(tmp_path / "absent.sv"), "--work", str(tmp_path)) != 0
+
+
+# scan shift
+
+SCAN_GOOD = os.path.join(CASES, "scan_flush_good")
+
+
+def run_scan_flush(tmp_path, netlist=None, chains=None, *arguments):
+    command = [sys.executable, os.path.join(ROOT, "scripts/check_scan_flush.py"),
+               "--netlist", netlist or os.path.join(SCAN_GOOD, "netlist.v"),
+               "--chains", chains or os.path.join(SCAN_GOOD, "scan_chains.txt"),
+               "--work", str(tmp_path / "work"), *arguments]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=900)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout
+
+
+def test_scan_flush_good(tmp_path):
+    code, output = run_scan_flush(tmp_path)
+    assert code == 0
+    assert output.count(" pass\n") == 16
+
+
+# a bad chain list (.txt) goes with the good netlist, a bad netlist (.v) with the good chain list
+@pytest.mark.parametrize("case", bad_cases("scan_flush"), ids=os.path.basename)
+def test_scan_flush_bad(case, tmp_path):
+    if case.endswith(".txt"):
+        code, output = run_scan_flush(tmp_path, chains=case)
+    else:
+        code, output = run_scan_flush(tmp_path, netlist=case)
+    assert code == 1
+    assert any(line.split()[4:5] == ["FAIL:"] for line in output.splitlines())
+
+
+def test_scan_flush_missing_chains(tmp_path):
+    code, _ = run_scan_flush(tmp_path, chains=str(tmp_path / "absent.txt"))
+    assert code == 2
+
+
+def test_scan_flush_no_build(tmp_path):
+    with open(os.path.join(SCAN_GOOD, "netlist.v")) as handle:
+        text = handle.read()
+    netlist = tmp_path / "netlist.v"
+    netlist.write_text(text.replace("BUFx2_ASAP7_75t_R scan_out_buf_0", "BUFx2_UNKNOWN scan_out_buf_0"))
+    code, _ = run_scan_flush(tmp_path, netlist=str(netlist))
+    assert code == 2
+
+
+def test_scan_flush_simulator_fails(tmp_path):
+    code, _ = run_scan_flush(tmp_path, None, None, "--simulator", "false")
+    assert code == 2
+
+
+def test_scan_flush_timeout(tmp_path):
+    simulator = tmp_path / "slow.sh"
+    simulator.write_text("#!/bin/sh\nsleep 60\n")
+    simulator.chmod(0o755)
+    code, output = run_scan_flush(tmp_path, None, None, "--simulator", str(simulator), "--timeout", "2")
+    assert code == 2
+    assert "ran past" in output
