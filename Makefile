@@ -31,7 +31,8 @@ EARLY_DIR := $(BUILD)/early
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 FLOW_CONFIG ?= flow/config.mk
-FLOW_SCRIPTS = $(sort $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl flow/*.py)))
+# the scripts that the layout stages run; reports and pictures stay out, so that they never rebuild a stage
+FLOW_SCRIPTS = flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -83,7 +84,8 @@ final_OUTPUTS = $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(T
 views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
 
 .PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
-	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture
+	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
+	bus-slack check-port-skew
 
 FORCE:
 
@@ -178,7 +180,6 @@ $(STAMPS)/final.done: $(STAMPS)/final.want
 # hand-off views: one session for each corner, from constraints without driving cells
 views: $(STAMPS)/views.done
 
-$(STAMPS)/views.want: $(STAMPS)/final.done
 $(STAMPS)/views.done: $(STAMPS)/views.want
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
@@ -238,6 +239,22 @@ signoff: final
 	$(MAKE) --no-print-directory check-slvt CHECK_DEF=$(FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory check-reset-x
 	$(MAKE) --no-print-directory check-scan-flush SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory bus-slack check-port-skew
+
+# bus plan's slack and the port registers' clock arrivals, one session a corner, on sign-off's extraction
+BUS_DIR := $(BUILD_ABS)/bus_slack
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+BUS_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/parasitics
+bus_slack_run = $(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/bus_slack.tcl) RUN_LOG_NAME_STEM=bus_slack_$(1) \
+	BUS_CORNER=$(1) BUS_SPEF=$(BUS_SPEF_DIR)/$(2).spef BUS_ODB=$(RESULTS)/6_final.odb \
+	BUS_SDC=$(abspath $(FUNC_SDC)) BUS_OUT=$(BUS_DIR)
+
+bus-slack:
+	$(call bus_slack_run,slow,SS)
+	$(call bus_slack_run,fast,FF)
+
+check-port-skew:
+	$(PYTHON) scripts/check_port_skew.py $(BUS_DIR)/port_arrival_slow.txt $(BUS_DIR)/port_arrival_fast.txt
 
 # own checks: LLR stage count, fetch latency, SLVT share, four-state reset
 CHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v

@@ -150,3 +150,30 @@ def test_scan_flush_timeout(tmp_path):
     code, output = run_scan_flush(tmp_path, None, None, "--simulator", str(simulator), "--timeout", "2")
     assert code == 2
     assert "ran past" in output
+
+
+# port register skew
+
+PORT_SKEW_GOOD = sorted(glob.glob(os.path.join(CASES, "port_skew_good", "*.txt")))
+
+
+def test_port_skew_good():
+    assert len(PORT_SKEW_GOOD) == 2
+    assert run("check_port_skew.py", *PORT_SKEW_GOOD) == 0
+
+
+def test_port_skew_tight_limit():
+    assert run("check_port_skew.py", "--limit", "5", *PORT_SKEW_GOOD) == 1
+
+
+@pytest.mark.parametrize("case", bad_cases("port_skew"), ids=os.path.basename)
+def test_port_skew_bad(case):
+    assert run("check_port_skew.py", "--corners", "slow", case) != 0
+
+
+def test_port_skew_missing_corner():
+    assert run("check_port_skew.py", os.path.join(CASES, "port_skew_good/slow.txt")) != 0
+
+
+def test_port_skew_missing_report(tmp_path):
+    assert run("check_port_skew.py", str(tmp_path / "absent.txt"), *PORT_SKEW_GOOD) != 0
