@@ -275,7 +275,7 @@ check-reset-x:
 SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 
 check-scan-flush:
-	SCAN_FLUSH_SIMULATOR=tools/sim_scan_flush.sh $(PYTHON) scripts/check_scan_flush.py --netlist $(SCAN_NETLIST) \
+	SCAN_FLUSH_SIMULATOR=$(abspath tools/sim_scan_flush.sh) $(PYTHON) scripts/check_scan_flush.py --netlist $(SCAN_NETLIST) \
 	  --chains $(RESULTS)/scan_chains.txt --work $(BUILD)/scan_flush
 
 test-checks:
