@@ -429,6 +429,31 @@ it.
      - estimate stream, LLR stage 3
      - logic
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 2e791bd (``LANES`` = 3). From then on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The outline is derived once from the frozen
+netlist (run r05, ``build/floorplan/floorplan_report.txt``) and is fixed from then on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, synthesized
+     - 8,148.8 um2 (52,583 cells, 13,804 flops)
+   * - growth of the flops to scan flops
+     - 1,006.3 um2
+   * - 19 SRAM macros
+     - 8,734.2 um2
+   * - core area at 52%
+     - (8,148.8 + 1,006.3 + 8,734.2) / 0.52 = 34,402 um2
+   * - core, 2:1, snapped to the row height (0.27 um) and the track grids
+     - 265.248 x 129.600 um = 34,376 um2, 52.04% utilization
+   * - die, with a 2.16 um margin on each side
+     - 269.568 x 133.920 um = 36,101 um2
+
 Macros are placed R0 (pins west) or MY (pins east) so that their M4 pins face a logic channel, and are
 never rotated. The floorplan script (``flow/floorplan.py``) derives every coordinate from the synthesized
 area at 52% utilization of cells and macros; its sizes and the bus plan (``flow/bus_plan.rst``) record the
