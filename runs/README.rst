@@ -68,9 +68,9 @@ Each run that decided something has its record beside this file.
    * - r06
      - d589dbf
      - GDS, whole sign-off
-     - R06_WNS
+     - routed +26.3
      - 0
-     - R06_HOLD
+     - +12.8
      - 55
      - 0
      - 19,469 um2, 57%
