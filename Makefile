@@ -81,7 +81,8 @@ place_OUTPUTS = $(RESULTS)/3_place.odb
 cts_OUTPUTS = $(RESULTS)/4_cts.odb
 route_OUTPUTS = $(RESULTS)/5_route.odb
 final_OUTPUTS = $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v
-views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
+	$(VIEWS_DIR)/$(TOP)_typical.lib
 
 .PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
@@ -187,7 +188,9 @@ $(STAMPS)/views.done: $(STAMPS)/views.want
 	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
 	$(FLOW_RUN) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
 	$(FLOW_RUN) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
-	cp $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(RESULTS)/$(TOP).lef $(VIEWS_DIR)/
+	$(FLOW_RUN) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical \
+	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	cp $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(RESULTS)/$(TOP)_typical.lib $(RESULTS)/$(TOP).lef $(VIEWS_DIR)/
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
 	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
