@@ -165,8 +165,8 @@ AHB-Lite slave
 --------------
 
 The slave accepts 32-bit transfers at word addresses. Every register and table sits in the ``clk`` domain
-behind a request/acknowledge crossing, so every NONSEQ or SEQ transfer has wait states (about seven
-``hclk`` cycles). IDLE and BUSY transfers get a zero-wait OKAY. An ERROR response takes the usual two
+behind a request/acknowledge crossing, so every NONSEQ or SEQ transfer has four to eight wait states
+in ``hclk`` cycles. IDLE and BUSY transfers get a zero-wait OKAY. An ERROR response takes the usual two
 cycles (``hreadyout`` low with ``hresp`` high, then both high). A transfer gets ERROR, and changes
 nothing, in these cases:
 

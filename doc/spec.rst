@@ -33,8 +33,9 @@ A measurement goes like this:
    clears, and ``irq`` rises if enabled.
 
 A refinement with four lanes finishes within 36,000 cycles of the last measurement beat, with
-``est_ready`` held high. With L lanes the limit is 144,000 / L cycles. The block is built with
-``LANES`` = 4 (``rtl/bre_pkg.sv``), and the design works for 3 to 5.
+``est_ready`` held high. With L lanes the limit is 144,000 / L cycles. The design works for 3 to 5
+lanes, and the block is built with ``LANES`` = 3 (``rtl/bre_pkg.sv``), the count that comes nearest
+the planned 50,000 cells (run r01 in ``runs/``).
 
 Units
 -----
@@ -109,8 +110,8 @@ a division. The preparation runs on the lanes, while the measurement is being ac
 * Pre-scaling. R_i = r_i, F_ij = conj(r_i U_ji) and B_ij = r_i U_ij are written to CHOL.
 
 With three lanes there are six contexts for eight columns, so columns 6 and 7 take a second round. The
-preparation takes about 3,000 cycles, less than the 6,144 cycles of the shortest measurement (R = 1 at
-one beat in four cycles), so it never delays the refinement.
+preparation took 4,165 cycles with three lanes and 2,893 with four or five in a simulation of the
+sequencer with the real lanes, less than the 6,144 cycles of the shortest measurement (R = 1 at one beat in four cycles), so it never delays the refinement.
 
 Refinement
 ----------
