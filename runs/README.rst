@@ -74,6 +74,15 @@ Each run that decided something has its record beside this file.
      - 55
      - 0
      - 19,469 um2, 57%
+   * - r07
+     - 6749778
+     - clean rebuild, whole sign-off
+     - routed +26.3
+     - 0
+     - +12.8
+     - 55
+     - 0
+     - 19,469 um2, 57%
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um from r03 on (34,376 um2). Cell counts are synthesized standard cells; the routed
