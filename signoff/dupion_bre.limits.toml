@@ -79,3 +79,10 @@ max = 144000
 figure = "bench_lanes"
 min = 3
 max = 5
+
+# Outline, fixed at RTL freeze: a 2:1 rectangle at 52% starting utilization of the frozen netlist
+# (die 269.568 x 133.920 um from the derivation in the specification; an exact 2:1 die at the same
+# height, 267.840 x 133.920 um, also fits).
+[[goal]]
+figure = "die_area_um2"
+max = 36101
