@@ -12,6 +12,9 @@ layout_tool_found = $(if $(OPENROAD_EXE),,$(error $(LAYOUT_TOOL) is not on PATH)
 # synthesis: $(call synthesize,OUT_DIR,FILE_LIST,SDC)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(SYNTH_VT) > $(1)/synth.log 2>&1
 
+# the timing estimate's summary line from the synthesis log: $(call synthesis_summary,OUT_DIR)
+synthesis_summary = grep -h "FLOW-040" $(1)/synth.log
+
 # equivalence reference: $(call equiv_reference,OUT_FILE,FILE_LIST,LIBERTY_FILES)
 equiv_reference = $(SYNTH_TOOL) ref --top $(TOP) --threads $(THREADS) $(foreach lib,$(3),--lib $(lib)) \
 	--remove-port scan_out --findings $(1).findings -o $(1) -F $(2)
