@@ -111,7 +111,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.want
 	cp --parents $(RTL_SOURCES) $(SYNTH_DIR)/rtl/
 	printf '$(abspath $(SYNTH_DIR))/rtl/%s\n' $(RTL_SOURCES) > $(RTL_LIST)
 	$(call synthesize,$(SYNTH_DIR),$(RTL_LIST),$(FUNC_SDC)) || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	$(call synthesis_summary,$(SYNTH_DIR))
 	cat $(SYNTH_DIR)/summary.txt
 	touch $@
 
