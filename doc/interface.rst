@@ -12,97 +12,133 @@ Ports
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 6 8 8 60
+   :widths: 17 5 6 6 6 6 54
 
    * - port
      - dir
      - width
      - clock
+     - edge
+     - layer
      - function
    * - ``clk``
      - in
      - 1
      -
+     - south
+     - M5
      - main clock
    * - ``rst_n``
      - in
      - 1
      - async
+     - south
+     - M5
      - main-domain reset, active low, synchronized inside the block
    * - ``hclk``
      - in
      - 1
      -
+     - south
+     - M5
      - AHB fabric clock
    * - ``hresetn``
      - in
      - 1
      - hclk
+     - south
+     - M5
      - AHB reset, active low, released by the fabric on an ``hclk`` edge
    * - ``fft_valid``, ``fft_first``
      - in
      - 1
      - clk
+     - west
+     - M6
      - FFT beat valid, first beat of a resource
    * - ``fft_data``
      - in
      - 64
      - clk
+     - west
+     - M6
      - tone 2k in bits 31:0, tone 2k+1 in bits 63:32, I in the low 16 bits of each
    * - ``fft_ready``
      - out
      - 1
      - clk
+     - west
+     - M6
      - beat accepted when ``fft_valid`` and ``fft_ready`` are both high
    * - ``llr_in``
      - in
      - 264
      - clk
+     - west
+     - M4
      - demapper-to-decoder LLR bus, west side
    * - ``llr_out``
      - out
      - 264
      - clk
+     - east
+     - M4
      - ``llr_in`` delayed by exactly three ``clk`` cycles, east side
    * - ``est_valid``, ``est_first``
      - out
      - 1
      - clk
+     - east
+     - M6
      - estimate beat valid, first beat of an estimate set
    * - ``est_data``
      - out
      - 128
      - clk
+     - east
+     - M6
      - four complex coefficients, 32 bits each
    * - ``est_ready``
      - in
      - 1
      - clk
+     - east
+     - M6
      - beat taken when ``est_valid`` and ``est_ready`` are both high
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``
      - in
      -
      - hclk
+     - south
+     - M5
      - AHB-Lite slave inputs
    * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
      - out
      -
      - hclk
+     - south
+     - M5
      - AHB-Lite slave outputs
    * - ``irq``
      - out
      - 1
      - hclk
+     - south
+     - M5
      - level interrupt, high while STATUS.DONE and IRQ_ENABLE are both set
    * - ``scan_en``
      - in
      - 1
      -
+     - south
+     - M5
      - scan shift enable, low in functional mode
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - 16
      -
+     - south
+     - M5
      - scan chains, stitched by the layout flow (``scan_out`` is low in the RTL)
 
 Every complex value is packed as ``{Q[15:0], I[15:0]}``, two's complement, I in the low half.

@@ -1,0 +1,719 @@
+#!/usr/bin/env python3
+"""Check of the hand-off views of dupion_bre against the interface, the floorplan and the constraints."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ("slow", "typical", "fast")
+CLOCKS = ("clk", "hclk")
+
+# the block's supply pins are its M9 straps
+SUPPLY_PINS = {"VDD": ("POWER", "M9"), "VSS": ("GROUND", "M9")}
+
+# An AHB-Lite slave tells transfers apart by htrans[1] alone, so htrans[0] reaches no register and
+# has no timing arc (it is on the sign-off configuration's list of unread inputs).
+UNREAD_INPUTS = {"htrans[0]"}
+
+# the specification's slow corner
+SLOW_VOLTAGE = 0.63
+SLOW_TEMPERATURE = 100.0
+
+
+class Findings:
+    def __init__(self):
+        self.lines = []
+
+    def fail(self, topic, text):
+        self.lines.append(f"{topic}: {text}")
+        print(f"{topic}: {text}")
+
+    def note(self, topic, text):
+        print(f"note {topic}: {text}")
+
+
+def nm(text):
+    return int(round(float(text) * 1000))
+
+
+def bits_of(name, width):
+    match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", name)
+    if match:
+        base, high, low = match.group(1), int(match.group(2)), int(match.group(3))
+        return [f"{base}[{b}]" for b in range(min(high, low), max(high, low) + 1)]
+    if width in (None, 1):
+        return [name]
+    return [f"{name}[{b}]" for b in range(width)]
+
+
+# interface document
+
+def read_list_tables(path):
+    """Every list-table of an RST file as (section, header, rows)."""
+    lines = path.read_text().splitlines()
+    tables = []
+    section = ""
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if index + 1 < len(lines) and re.fullmatch(r"[-=~^]{3,}", lines[index + 1]) and line.strip():
+            section = line.strip()
+        if line.strip() != ".. list-table::":
+            index += 1
+            continue
+        index += 1
+        rows = []
+        while index < len(lines):
+            text = lines[index]
+            if text.strip().startswith(":") and not rows:
+                index += 1
+                continue
+            if not text.strip():
+                index += 1
+                if index < len(lines) and lines[index].startswith("   "):
+                    continue
+                break
+            if not text.startswith("   "):
+                break
+            body = text[3:]
+            if body.startswith("* - "):
+                rows.append([body[4:].strip()])
+            elif body.rstrip() == "* -":
+                rows.append([""])
+            elif body.startswith("  - ") and rows:
+                rows[-1].append(body[4:].strip())
+            elif body.rstrip() == "  -" and rows:
+                rows[-1].append("")
+            elif body.startswith("    ") and rows:
+                rows[-1][-1] = (rows[-1][-1] + " " + body.strip()).strip()
+            else:
+                raise ValueError(f"{path}:{index + 1}: unparsed list-table line: {text.strip()}")
+            index += 1
+        if rows:
+            tables.append((section, rows[0], rows[1:]))
+    return tables
+
+
+def read_ports(path, findings):
+    """Port bits of the interface's Ports table: bit -> direction, clock, edge, layer."""
+    try:
+        tables = read_list_tables(path)
+    except (OSError, ValueError) as error:
+        findings.fail("interface", str(error))
+        return {}
+    table = next(((h, r) for s, h, r in tables if s == "Ports"), None)
+    if table is None:
+        findings.fail("interface", f"{path} has no list-table in a section Ports")
+        return {}
+    header = [cell.lower() for cell in table[0]]
+    for column in ("port", "dir", "width", "clock"):
+        if column not in header:
+            findings.fail("interface", f"Ports table has no column {column}")
+            return {}
+    placed = "edge" in header and "layer" in header
+    if not placed:
+        findings.fail("interface", "the Ports table has no edge and layer columns")
+        return {}
+    ports = {}
+    for row in table[1]:
+        if len(row) != len(header):
+            findings.fail("interface", f"Ports row {row[0]!r} has {len(row)} cells, the header {len(header)}")
+            continue
+        cell = dict(zip(header, row))
+        names = re.findall(r"``([^`]+)``", cell["port"])
+        if not names or re.sub(r"``[^`]+``|[,\s]", "", cell["port"]):
+            findings.fail("interface", f"unparsed port cell {cell['port']!r}")
+            continue
+        directions = [d.strip() for d in cell["dir"].split(",")]
+        if len(directions) == 1:
+            directions *= len(names)
+        if len(directions) != len(names) or not set(directions) <= {"in", "out"}:
+            findings.fail("interface", f"unparsed direction {cell['dir']!r} of {cell['port']!r}")
+            continue
+        width = None
+        if cell["width"]:
+            if not cell["width"].isdigit():
+                findings.fail("interface", f"unparsed width {cell['width']!r} of {cell['port']!r}")
+                continue
+            width = int(cell["width"])
+        clock = cell["clock"].strip()
+        if clock not in ("", "async") + CLOCKS:
+            findings.fail("interface", f"unparsed clock {clock!r} of {cell['port']!r}")
+            continue
+        for name, direction in zip(names, directions):
+            bits = bits_of(name, width)
+            if width is not None and "[" in name and len(bits) != width:
+                findings.fail("interface", f"{name} has {len(bits)} bits, width {width}")
+            edge = cell.get("edge", "").strip().lower() or None
+            layer = cell.get("layer", "").strip() or None
+            if placed and (edge not in ("west", "east", "south", "north") or not re.fullmatch(r"M\d", layer or "")):
+                findings.fail("interface", f"unparsed edge {edge!r} or layer {layer!r} of {name}")
+                continue
+            for bit in bits:
+                ports[bit] = {"dir": direction, "clock": clock, "edge": edge, "layer": layer}
+    if not placed:
+        findings.fail("interface", "the Ports table has no edge and layer columns")
+        return {}
+    return ports
+
+
+# DEF and LEF
+
+def read_die(path, findings):
+    units = None
+    try:
+        with open(path) as stream:
+            for line in stream:
+                match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", line)
+                if match:
+                    units = int(match.group(1))
+                if line.lstrip().startswith("DIEAREA"):
+                    points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                    if units is None or len(points) != 2:
+                        findings.fail("def", f"unparsed DIEAREA (units {units}): {line.strip()}")
+                        return None
+                    (x1, y1), (x2, y2) = [(int(x), int(y)) for x, y in points]
+                    return (round((x2 - x1) * 1000 / units), round((y2 - y1) * 1000 / units))
+                if line.lstrip().startswith(("COMPONENTS", "PINS", "NETS")):
+                    break
+    except OSError as error:
+        findings.fail("def", str(error))
+        return None
+    findings.fail("def", f"no DIEAREA in {path}")
+    return None
+
+
+def lef_statements(text):
+    """LEF statements as token lists. A block opener or an END stands alone on its line."""
+    statements = []
+    current = []
+    for line in text.splitlines():
+        tokens = re.findall(r'"[^"]*"|;|[^\s;]+', line.split("#", 1)[0])
+        if not current and tokens and ";" not in tokens and tokens[0] in ("END", "PIN", "MACRO", "PORT", "OBS", "UNITS"):
+            statements.append(tokens)
+            continue
+        for token in tokens:
+            if token == ";":
+                statements.append(current)
+                current = []
+            else:
+                current.append(token)
+    if current:
+        statements.append(current)
+    return statements
+
+
+def read_lef(path, top, findings):
+    """Size and pins of the top macro: pin -> direction, use, shapes (layer, rect in nm)."""
+    try:
+        statements = lef_statements(path.read_text())
+    except OSError as error:
+        findings.fail("lef", str(error))
+        return None, {}
+    size = None
+    pins = {}
+    stack = []
+    pin = None
+    for words in statements:
+        keyword = words[0] if words else ""
+        context = stack[-1] if stack else "LIBRARY"
+        if keyword == "END":
+            if not stack:
+                if words[1:] != ["LIBRARY"]:
+                    findings.fail("lef", f"unmatched END {' '.join(words[1:])}")
+                continue
+            closed = stack.pop()
+            if closed == "PIN":
+                pin = None
+            continue
+        if context == "LIBRARY":
+            if keyword in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"):
+                continue
+            if keyword == "UNITS":
+                stack.append("UNITS")
+                continue
+            if keyword == "MACRO" and len(words) == 2:
+                stack.append("MACRO" if words[1] == top else "OTHER")
+                continue
+        elif context in ("UNITS", "OTHER"):
+            if keyword in ("PIN", "MACRO", "UNITS") and context == "OTHER" and len(words) == 2:
+                stack.append("OTHER")
+            elif keyword in ("PORT", "OBS") and context == "OTHER":
+                stack.append("OTHER")
+            continue
+        elif context == "MACRO":
+            if keyword in ("CLASS", "FOREIGN", "SYMMETRY", "SITE", "PROPERTY"):
+                continue
+            if keyword == "ORIGIN" and len(words) == 3:
+                if nm(words[1]) or nm(words[2]):
+                    findings.fail("lef", f"ORIGIN {words[1]} {words[2]}, the check expects 0 0")
+                continue
+            if keyword == "SIZE" and len(words) == 4 and words[2] == "BY":
+                size = (nm(words[1]), nm(words[3]))
+                continue
+            if keyword == "PIN" and len(words) == 2:
+                pin = pins.setdefault(words[1], {"dir": None, "use": "SIGNAL", "shapes": []})
+                stack.append("PIN")
+                continue
+            if keyword == "OBS" and len(words) == 1:
+                stack.append("OBS")
+                continue
+        elif context == "PIN":
+            if keyword == "DIRECTION" and len(words) == 2:
+                pin["dir"] = words[1].upper()
+                continue
+            if keyword == "USE" and len(words) == 2:
+                pin["use"] = words[1].upper()
+                continue
+            if keyword in ("SHAPE",) or keyword.startswith("ANTENNA"):
+                continue
+            if keyword == "PORT" and len(words) == 1:
+                stack.append("PORT")
+                pin["layer"] = None
+                continue
+        elif context in ("PORT", "OBS"):
+            if keyword == "LAYER" and len(words) >= 2:
+                if context == "PORT":
+                    pin["layer"] = words[1]
+                continue
+            if keyword == "RECT":
+                numbers = words[3:] if len(words) > 1 and words[1] == "MASK" else words[1:]
+                if len(numbers) == 4 and all(re.fullmatch(r"-?\d+(\.\d+)?", n) for n in numbers):
+                    if context == "PORT":
+                        if pin.get("layer") is None:
+                            findings.fail("lef", "RECT before LAYER in a PORT")
+                            continue
+                        x1, y1, x2, y2 = (nm(n) for n in numbers)
+                        pin["shapes"].append((pin["layer"], (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+                    continue
+            if keyword in ("POLYGON", "VIA") and context == "OBS":
+                continue
+        findings.fail("lef", f"unparsed statement in {context}: {' '.join(words)[:80]}")
+        return None, {}
+    if stack:
+        findings.fail("lef", f"{path} ends inside {stack[-1]}")
+    if size is None:
+        findings.fail("lef", f"no SIZE of macro {top} in {path}")
+    return size, pins
+
+
+def edges_touched(rect, size):
+    x1, y1, x2, y2 = rect
+    width, height = size
+    touched = set()
+    if x1 == 0:
+        touched.add("west")
+    if x2 == width:
+        touched.add("east")
+    if y1 == 0:
+        touched.add("south")
+    if y2 == height:
+        touched.add("north")
+    return touched
+
+
+def check_lef(size, pins, die, ports, findings):
+    if size and die and size != die:
+        findings.fail("lef", f"SIZE {size[0] / 1000:.3f} x {size[1] / 1000:.3f} um, "
+                      f"die {die[0] / 1000:.3f} x {die[1] / 1000:.3f} um in the DEF")
+    if size is None:
+        return
+    for name, pin in sorted(pins.items()):
+        if not pin["shapes"]:
+            findings.fail("lef", f"pin {name} has no shape")
+            continue
+        if any("north" in edges_touched(rect, size) for _, rect in pin["shapes"]):
+            findings.fail("lef", f"pin {name} on the north edge")
+    for name, (use, layer) in SUPPLY_PINS.items():
+        pin = pins.get(name)
+        if pin is None:
+            findings.fail("lef", f"no supply pin {name}")
+            continue
+        if pin["use"] != use:
+            findings.fail("lef", f"{name} has USE {pin['use']}, expected {use}")
+        layers = {shape_layer for shape_layer, _ in pin["shapes"]}
+        if layers - {layer}:
+            findings.fail("lef", f"{name} on {', '.join(sorted(layers))}, expected {layer} only")
+    signal = {n: p for n, p in pins.items() if p["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(ports) - set(signal)):
+        findings.fail("lef", f"no pin {name}")
+    for name in sorted(set(signal) - set(ports)):
+        findings.fail("lef", f"pin {name} is not in the interface's Ports table")
+    for name in sorted(set(ports) & set(signal)):
+        port, pin = ports[name], signal[name]
+        expected_dir = {"in": "INPUT", "out": "OUTPUT"}[port["dir"]]
+        if pin["dir"] != expected_dir:
+            findings.fail("lef", f"pin {name} is {pin['dir']}, the interface gives {expected_dir}")
+        if not pin["shapes"] or not port["edge"]:
+            continue
+        layers = {layer for layer, _ in pin["shapes"]}
+        if layers != {port["layer"]}:
+            findings.fail("lef", f"pin {name} on {', '.join(sorted(layers))}, expected {port['layer']}")
+        touched = set().union(*(edges_touched(rect, size) for _, rect in pin["shapes"]))
+        if touched != {port["edge"]}:
+            where = ", ".join(sorted(touched)) or "no edge"
+            findings.fail("lef", f"pin {name} on {where}, expected the {port['edge']} edge")
+
+
+def pin_height(pin):
+    _, (x1, y1, x2, y2) = pin["shapes"][0]
+    return (y1 + y2) // 2
+
+
+# LLR pin orders
+
+def read_pin_order(path, port, die, findings):
+    heights = {}
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        findings.fail("pin order", str(error))
+        return heights
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text:
+            continue
+        if text.startswith("#"):
+            match = re.search(r"die (\d+\.\d+) x (\d+\.\d+) um", text)
+            if match and die and (nm(match.group(1)), nm(match.group(2))) != die:
+                findings.fail("pin order", f"{path.name} was written for a die of {match.group(1)} x "
+                              f"{match.group(2)} um, the DEF's is {die[0] / 1000:.3f} x {die[1] / 1000:.3f} um")
+            continue
+        match = re.fullmatch(r"(\w+)\[(\d+)\]\s+(\d+(?:\.\d+)?)", text)
+        if not match:
+            findings.fail("pin order", f"{path.name}:{number}: unparsed line {text!r}")
+            continue
+        if match.group(1) != port:
+            findings.fail("pin order", f"{path.name}:{number}: {match.group(1)} in the file of {port}")
+            continue
+        bit = int(match.group(2))
+        if bit in heights:
+            findings.fail("pin order", f"{path.name}:{number}: {port}[{bit}] given twice")
+        heights[bit] = nm(match.group(3))
+    return heights
+
+
+def check_pin_orders(floorplan, views, pins, ports, die, findings):
+    orders = {}
+    for edge, port in (("west", "llr_in"), ("east", "llr_out")):
+        name = f"llr_pin_order_{edge}.txt"
+        source = floorplan / name
+        orders[port] = read_pin_order(source, port, die, findings)
+        shipped = views / name
+        if not shipped.is_file():
+            findings.fail("views", f"missing {shipped}")
+        elif source.is_file() and shipped.read_bytes() != source.read_bytes():
+            findings.fail("views", f"{shipped} differs from {source}")
+        width = len([b for b in ports if b.startswith(port + "[")])
+        if width == 0:
+            findings.fail("pin order", f"the interface has no {port} bits")
+        for bit in range(width):
+            name_bit = f"{port}[{bit}]"
+            if bit not in orders[port]:
+                findings.fail("pin order", f"{source.name} lacks {name_bit}")
+                continue
+            pin = pins.get(name_bit)
+            if pin is None or not pin["shapes"]:
+                continue
+            if pin_height(pin) != orders[port][bit]:
+                findings.fail("pin order", f"{name_bit} at y {pin_height(pin) / 1000:.3f} um in the LEF, "
+                              f"{orders[port][bit] / 1000:.3f} um in {source.name}")
+        for bit in sorted(set(orders[port]) - set(range(width))):
+            findings.fail("pin order", f"{source.name} has {port}[{bit}], beyond the port's {width} bits")
+    for bit in sorted(set(orders["llr_in"]) & set(orders["llr_out"])):
+        if orders["llr_in"][bit] != orders["llr_out"][bit]:
+            findings.fail("pin order", f"llr_in[{bit}] at {orders['llr_in'][bit] / 1000:.3f} um, "
+                          f"llr_out[{bit}] at {orders['llr_out'][bit] / 1000:.3f} um")
+        pin_in, pin_out = pins.get(f"llr_in[{bit}]"), pins.get(f"llr_out[{bit}]")
+        if pin_in and pin_out and pin_in["shapes"] and pin_out["shapes"] \
+                and pin_height(pin_in) != pin_height(pin_out):
+            findings.fail("lef", f"llr_in[{bit}] at y {pin_height(pin_in) / 1000:.3f} um, "
+                          f"llr_out[{bit}] at {pin_height(pin_out) / 1000:.3f} um")
+
+
+# Liberty
+
+LIBERTY_TOKEN = re.compile(r'\s+|/\*.*?\*/|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"/]+|/', re.S)
+
+
+def liberty_tokens(text):
+    """Tokens of a Liberty file with their line numbers."""
+    text = re.sub(r"\\\r?\n", " \n", text)
+    line = 1
+    position = 0
+    tokens = []
+    for match in LIBERTY_TOKEN.finditer(text):
+        if match.start() != position:
+            raise ValueError(f"line {line}: unparsed text")
+        position = match.end()
+        token = match.group()
+        if token[0].isspace() or token.startswith("/*"):
+            line += token.count("\n")
+            continue
+        tokens.append((token, line))
+    if position != len(text):
+        raise ValueError(f"line {line}: unparsed text")
+    return tokens
+
+
+def unquote(token):
+    return token[1:-1] if token.startswith('"') else token
+
+
+def read_liberty(path):
+    """Liberty as nested groups: {'type', 'args', 'attrs', 'groups'}."""
+    tokens = liberty_tokens(path.read_text())
+    root = {"type": None, "args": [], "attrs": {}, "groups": []}
+    stack = [root]
+    index = 0
+    count = len(tokens)
+    while index < count:
+        token, line = tokens[index]
+        if token == "}":
+            if len(stack) == 1:
+                raise ValueError(f"line {line}: unbalanced }}")
+            stack.pop()
+            index += 1
+            continue
+        following = tokens[index + 1][0] if index + 1 < count else None
+        if following == ":":
+            end = index + 2
+            while end < count and tokens[end][0] not in (";", "{", "}", ":", "(", ")"):
+                end += 1
+            if end >= count or tokens[end][0] != ";" or end == index + 2:
+                raise ValueError(f"line {line}: unparsed attribute {token}")
+            stack[-1]["attrs"].setdefault(token, " ".join(unquote(t) for t, _ in tokens[index + 2:end]))
+            index = end + 1
+            continue
+        if following == "(":
+            end = index + 2
+            args = []
+            while end < count and tokens[end][0] != ")":
+                if tokens[end][0] in ("(", "{", "}", ";", ":"):
+                    raise ValueError(f"line {tokens[end][1]}: unparsed arguments of {token}")
+                if tokens[end][0] != ",":
+                    args.append(unquote(tokens[end][0]))
+                end += 1
+            after = tokens[end + 1][0] if end + 1 < count else None
+            if after == "{":
+                group = {"type": token, "args": args, "attrs": {}, "groups": []}
+                stack[-1]["groups"].append(group)
+                stack.append(group)
+                index = end + 2
+            elif after == ";":
+                stack[-1]["attrs"].setdefault(token, args)
+                index = end + 2
+            else:
+                raise ValueError(f"line {line}: unparsed statement {token}")
+            continue
+        raise ValueError(f"line {line}: unparsed token {token!r}")
+    if len(stack) != 1:
+        raise ValueError(f"{len(stack) - 1} groups left open at the end")
+    return root
+
+
+def liberty_pins(cell):
+    pins = {}
+    for group in cell["groups"]:
+        if group["type"] == "pin":
+            for name in group["args"]:
+                pins[name] = group
+        elif group["type"] == "bus":
+            pins.update(liberty_pins(group))
+    return pins
+
+
+def arcs(pin):
+    return {(g["attrs"].get("related_pin", ""), g["attrs"].get("timing_type", "combinational"))
+            for g in pin["groups"] if g["type"] == "timing"}
+
+
+def clock_of_port(bit, port, scan_clocks):
+    if port["clock"]:
+        return port["clock"]
+    return scan_clocks.get(bit, "")
+
+
+def check_liberty(path, corner, top, lef_pins, ports, scan_clocks, held_ports, unread_seen, findings):
+    try:
+        library = read_liberty(path)
+    except (OSError, ValueError) as error:
+        findings.fail(f"liberty {corner}", f"{path.name}: {error}")
+        return None
+    libraries = [g for g in library["groups"] if g["type"] == "library"]
+    if len(libraries) != 1:
+        findings.fail(f"liberty {corner}", f"{len(libraries)} library groups")
+        return None
+    library = libraries[0]
+    cells = [g for g in library["groups"] if g["type"] == "cell" and g["args"] == [top]]
+    if len(cells) != 1:
+        findings.fail(f"liberty {corner}", f"{len(cells)} cells named {top}")
+        return None
+    pins = liberty_pins(cells[0])
+    signal = {n for n, p in lef_pins.items() if p["use"] not in ("POWER", "GROUND")}
+    for name in sorted(signal - set(pins)):
+        findings.fail(f"liberty {corner}", f"no pin {name}")
+    for name in sorted(set(pins) - signal):
+        findings.fail(f"liberty {corner}", f"pin {name} is not in the LEF")
+    for clock in CLOCKS:
+        if clock in pins and pins[clock]["attrs"].get("clock") != "true":
+            findings.fail(f"liberty {corner}", f"{clock} is not a clock")
+    for name in sorted(set(pins) & set(ports)):
+        pin, port = pins[name], ports[name]
+        direction = pin["attrs"].get("direction")
+        expected = {"in": "input", "out": "output"}[port["dir"]]
+        if direction != expected:
+            findings.fail(f"liberty {corner}", f"{name} is {direction}, the interface gives {expected}")
+            continue
+        if name in CLOCKS:
+            continue
+        found = arcs(pin)
+        if name in held_ports and not found:
+            continue
+        if name in UNREAD_INPUTS and not found:
+            unread_seen.add(name)
+            continue
+        clock = clock_of_port(name, port, scan_clocks)
+        if port["clock"] == "async":
+            if not any(kind.startswith(("setup_", "recovery_")) and related in CLOCKS for related, kind in found):
+                findings.fail(f"liberty {corner}", f"{name} has no setup or recovery arc to a clock")
+            continue
+        if clock not in CLOCKS:
+            findings.fail(f"liberty {corner}", f"{name}: no clock in the interface or the constraints")
+            continue
+        if expected == "input":
+            for kind in ("setup", "hold"):
+                if not any(r == clock and k.startswith(kind + "_") for r, k in found):
+                    findings.fail(f"liberty {corner}", f"{name} has no {kind} constraint to {clock}")
+        elif not any(r == clock and k in ("rising_edge", "falling_edge") for r, k in found):
+            findings.fail(f"liberty {corner}", f"{name} has no delay from {clock}")
+    try:
+        return float(library["attrs"]["nom_voltage"]), float(library["attrs"]["nom_temperature"])
+    except (KeyError, ValueError):
+        findings.fail(f"liberty {corner}", "no nom_voltage or nom_temperature")
+        return None
+
+
+# constraints
+
+def read_scan_clocks(func_sdc, ports, findings):
+    """Clock of each scan_in and scan_out bit, from the functional constraints' chain list."""
+    try:
+        text = func_sdc.read_text()
+    except OSError as error:
+        findings.fail("sdc", str(error))
+        return {}, set()
+    held = set(re.findall(r"^\s*set_case_analysis\s+[01]\s+\[get_ports\s+\{?(\w+)\}?\]", text, re.M))
+    match = re.search(r"^\s*set\s+fabric_chains\s+\{([\d\s]*)\}", text, re.M)
+    clocks = {}
+    unclocked = [b for b, p in ports.items() if not p["clock"] and b.split("[")[0] in ("scan_in", "scan_out")]
+    if unclocked and not match:
+        findings.fail("sdc", f"{func_sdc.name} has no fabric_chains list for the scan ports' clocks")
+        return clocks, held
+    fabric = {int(n) for n in match.group(1).split()} if match else set()
+    for bit in unclocked:
+        chain = int(re.search(r"\[(\d+)\]", bit).group(1))
+        clocks[bit] = "hclk" if chain in fabric else "clk"
+    if unclocked:
+        findings.note("interface", "the Ports table gives no clock for scan_in and scan_out; chains "
+                      f"{', '.join(str(c) for c in sorted(fabric))} on hclk, the rest on clk, "
+                      f"from {func_sdc.name}")
+    return clocks, held
+
+
+def check_sdc(views, references, findings):
+    shipped = {p.name for p in views.glob("*.sdc")}
+    for reference in references:
+        copy = views / reference.name
+        if not reference.is_file():
+            findings.fail("sdc", f"missing {reference}")
+        elif not copy.is_file():
+            findings.fail("sdc", f"missing {copy}")
+        elif copy.read_bytes() != reference.read_bytes():
+            findings.fail("sdc", f"{copy} differs from {reference}")
+    for name in sorted(shipped - {r.name for r in references}):
+        findings.fail("sdc", f"{views / name} is not one of the sign-off constraints")
+
+
+def check_files(views, top, findings):
+    expected = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}.spef"] + [f"{top}_{c}.lib" for c in CORNERS]
+    for name in expected:
+        path = views / name
+        if not path.is_file() or path.stat().st_size == 0:
+            findings.fail("views", f"missing or empty {path}")
+    gds = views / f"{top}.gds"
+    if gds.is_file():
+        with open(gds, "rb") as stream:
+            if stream.read(4) != b"\x00\x06\x00\x02":
+                findings.fail("views", f"{gds.name} does not start with a GDS header record")
+    spef = views / f"{top}.spef"
+    if spef.is_file():
+        with open(spef, "rb") as stream:
+            if not stream.read(64).lstrip().startswith(b"*SPEF"):
+                findings.fail("views", f"{spef.name} does not start with *SPEF")
+    netlist = views / f"{top}.v"
+    if netlist.is_file():
+        with open(netlist, errors="replace") as stream:
+            if not any(re.match(rf"\s*module\s+{top}\b", line) for line in stream):
+                findings.fail("views", f"{netlist.name} has no module {top}")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", required=True, type=Path, help="views folder")
+    parser.add_argument("--def", dest="def_file", required=True, type=Path, help="DEF of the final layout")
+    parser.add_argument("--floorplan", required=True, type=Path, help="folder with the LLR pin-order files")
+    parser.add_argument("--interface", required=True, type=Path, help="interface document")
+    parser.add_argument("--sdc", required=True, nargs="+", type=Path,
+                        help="constraints that sign-off read, functional mode first")
+    parser.add_argument("--top", default="dupion_bre")
+    args = parser.parse_args(argv)
+    findings = Findings()
+
+    try:
+        if not args.views.is_dir():
+            findings.fail("views", f"no folder {args.views}")
+        ports = read_ports(args.interface, findings)
+        die = read_die(args.def_file, findings)
+        check_files(args.views, args.top, findings)
+
+        size, pins = read_lef(args.views / f"{args.top}.lef", args.top, findings)
+        check_lef(size, pins, die, ports, findings)
+        check_pin_orders(args.floorplan, args.views, pins, ports, die, findings)
+
+        scan_clocks, held = read_scan_clocks(args.sdc[0], ports, findings)
+        for port in sorted(held):
+            findings.note("liberty", f"{port} is held by set_case_analysis in {args.sdc[0].name}, "
+                          "so it may have no arcs")
+        corners = {}
+        unread_seen = set()
+        for corner in CORNERS:
+            path = args.views / f"{args.top}_{corner}.lib"
+            if path.is_file():
+                corners[corner] = check_liberty(path, corner, args.top, pins, ports, scan_clocks, held,
+                                                unread_seen, findings)
+        for port in sorted(unread_seen):
+            findings.note("liberty", f"{port} is an unread input and has no arcs")
+        if all(corners.get(c) for c in CORNERS):
+            voltages = [corners[c][0] for c in CORNERS]
+            if not voltages[0] < voltages[1] < voltages[2]:
+                findings.fail("liberty", "nominal voltages not rising from slow to typical to fast: "
+                              + ", ".join(f"{c} {v} V" for c, v in zip(CORNERS, voltages)))
+            if corners["slow"] != (SLOW_VOLTAGE, SLOW_TEMPERATURE):
+                findings.fail("liberty", f"slow corner at {corners['slow'][0]} V, {corners['slow'][1]} C, "
+                              f"expected {SLOW_VOLTAGE} V, {SLOW_TEMPERATURE} C")
+
+        check_sdc(args.views, args.sdc, findings)
+    except Exception as error:
+        findings.fail("check", f"stopped by {type(error).__name__}: {error}")
+
+    if findings.lines:
+        print(f"views: FAIL ({len(findings.lines)})")
+        return 1
+    print("views: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

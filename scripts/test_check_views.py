@@ -1,0 +1,425 @@
+"""Tests of check_views.py on a small made-up block with the port groups of dupion_bre."""
+
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_views  # noqa: E402
+
+TOP = "dupion_bre"
+WIDTH, HEIGHT = 20.0, 10.0
+
+INTERFACE = """\
+Interface
+=========
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 8 60{extra_widths}
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function{extra_header}
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock{clk_extra}
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB fabric clock{hclk_extra}
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - main reset{rst_extra}
+   * - ``fft_valid``
+     - in
+     - 1
+     - clk
+     - FFT beat valid{fft_extra}
+   * - ``llr_in``
+     - in
+     - 2
+     - clk
+     - LLR bus, west side{llr_in_extra}
+   * - ``llr_out``
+     - out
+     - 2
+     - clk
+     - LLR bus, east side{llr_out_extra}
+   * - ``est_valid``
+     - out
+     - 1
+     - clk
+     - estimate beat valid{est_extra}
+   * - ``hsel``, ``htrans[1:0]``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs{hsel_extra}
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - level interrupt{irq_extra}
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable{scan_en_extra}
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - 2
+     -
+     - scan chains{scan_extra}
+"""
+
+EXTRA_ROWS = ["clk", "hclk", "rst", "fft", "llr_in", "llr_out", "est", "hsel", "irq", "scan_en", "scan"]
+PLACED = {"clk": ("south", "M5"), "hclk": ("south", "M5"), "rst": ("south", "M5"), "fft": ("west", "M4"),
+          "llr_in": ("west", "M4"), "llr_out": ("east", "M4"), "est": ("east", "M4"),
+          "hsel": ("south", "M5"), "irq": ("south", "M5"), "scan_en": ("south", "M5"), "scan": ("south", "M5")}
+
+# pin, direction, layer, rect
+PINS = [
+    ("clk", "INPUT", "M5", (10.0, 0, 10.024, 0.084)),
+    ("hclk", "INPUT", "M5", (11.0, 0, 11.024, 0.084)),
+    ("rst_n", "INPUT", "M5", (9.0, 0, 9.024, 0.084)),
+    ("fft_valid", "INPUT", "M4", (0, 3.0, 0.084, 3.024)),
+    ("llr_in[0]", "INPUT", "M4", (0, 5.0, 0.084, 5.024)),
+    ("llr_in[1]", "INPUT", "M4", (0, 5.096, 0.084, 5.12)),
+    ("llr_out[0]", "OUTPUT", "M4", (19.916, 5.0, 20.0, 5.024)),
+    ("llr_out[1]", "OUTPUT", "M4", (19.916, 5.096, 20.0, 5.12)),
+    ("est_valid", "OUTPUT", "M4", (19.916, 3.0, 20.0, 3.024)),
+    ("hsel", "INPUT", "M5", (12.0, 0, 12.024, 0.084)),
+    ("htrans[0]", "INPUT", "M5", (12.5, 0, 12.524, 0.084)),
+    ("htrans[1]", "INPUT", "M5", (13.0, 0, 13.024, 0.084)),
+    ("irq", "OUTPUT", "M5", (13.5, 0, 13.524, 0.084)),
+    ("scan_en", "INPUT", "M5", (8.0, 0, 8.024, 0.084)),
+    ("scan_in[0]", "INPUT", "M5", (7.0, 0, 7.024, 0.084)),
+    ("scan_in[1]", "INPUT", "M5", (7.5, 0, 7.524, 0.084)),
+    ("scan_out[0]", "OUTPUT", "M5", (6.0, 0, 6.024, 0.084)),
+    ("scan_out[1]", "OUTPUT", "M5", (6.5, 0, 6.524, 0.084)),
+]
+
+FUNC_SDC = """\
+create_clock -name clk -period 941 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_case_analysis 0 [get_ports scan_en]
+set fabric_chains {1}
+"""
+SHIFT_SDC = "create_clock -name clk -period 10000 [get_ports clk]\n"
+
+CORNER_VALUES = {"slow": (0.63, 100.0), "typical": (0.70, 25.0), "fast": (0.77, 0.0)}
+
+
+def lef_text(pins, size=(WIDTH, HEIGHT)):
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "UNITS", "    DATABASE MICRONS 1000 ;",
+             "END UNITS", "", f"MACRO {TOP}", f"  FOREIGN {TOP} 0 0 ;", "  CLASS BLOCK ;",
+             f"  SIZE {size[0]} BY {size[1]} ;"]
+    for name, direction, layer, rect in pins:
+        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", "    PORT",
+                  f"      LAYER {layer} ;", "        RECT  " + " ".join(str(v) for v in rect) + " ;",
+                  "    END", f"  END {name}"]
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        lines += [f"  PIN {name}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER M9 ;",
+                  "        RECT  2 1 3.6 9 ;", "    END", f"  END {name}"]
+    lines += ["  OBS", "    LAYER M1 ;", f"     RECT  0 0 {size[0]} {size[1]} ;", "  END", f"END {TOP}",
+              "END LIBRARY", ""]
+    return "\n".join(lines)
+
+
+def timing(related, kind):
+    table = 'cell_rise(scalar) {\n          values("10");\n        }' if kind == "rising_edge" else \
+        'rise_constraint(scalar) {\n          values("10");\n        }'
+    return f"""      timing() {{
+        related_pin : "{related}";
+        timing_type : {kind};
+        {table}
+      }}
+"""
+
+
+def liberty_arcs():
+    arcs = {"clk": [], "hclk": [], "rst_n": [("clk", "setup_rising")], "scan_en": [], "htrans[0]": []}
+    for name in ("fft_valid", "llr_in[0]", "llr_in[1]", "scan_in[0]"):
+        arcs[name] = [("clk", "setup_rising"), ("clk", "hold_rising")]
+    for name in ("hsel", "htrans[1]", "scan_in[1]"):
+        arcs[name] = [("hclk", "setup_rising"), ("hclk", "hold_rising")]
+    for name in ("llr_out[0]", "llr_out[1]", "est_valid", "scan_out[0]"):
+        arcs[name] = [("clk", "rising_edge")]
+    for name in ("irq", "scan_out[1]"):
+        arcs[name] = [("hclk", "rising_edge")]
+    return arcs
+
+
+def liberty_text(corner, arcs, directions):
+    voltage, temperature = CORNER_VALUES[corner]
+    body = ""
+    for name, pin_arcs in arcs.items():
+        clock = "      clock : true;\n" if name in ("clk", "hclk") else ""
+        body += f'    pin("{name}") {{\n      direction : {directions[name]};\n{clock}'
+        body += "".join(timing(related, kind) for related, kind in pin_arcs)
+        body += "    }\n"
+    return f"""/* made up for the test */
+library ({TOP}) {{
+  comment : "";
+  time_unit : "1ps";
+  nom_temperature : {temperature};
+  nom_voltage : {voltage};
+  voltage_map("VDD", {voltage});
+  lu_table_template(template_1) {{
+    variable_1 : related_pin_transition;
+    index_1("0,5,10,\\
+20");
+  }}
+  cell ("{TOP}") {{
+    area : 200;
+    pg_pin("VDD") {{
+      pg_type : primary_power;
+    }}
+{body}  }}
+}}
+"""
+
+
+def pin_order(edge, port, heights, die="20.000 x 10.000"):
+    lines = [f"# {TOP} {port} on the {edge} edge, layer M4", f"# die {die} um; y of each pin in um"]
+    lines += [f"{port}[{bit}] {y:.3f}" for bit, y in enumerate(heights)]
+    return "\n".join(lines) + "\n"
+
+
+def make_block(root, interface=None, pins=None, arcs=None, size=(WIDTH, HEIGHT), die=(20000, 10000),
+               west=None, east=None):
+    pins = PINS if pins is None else pins
+    arcs = liberty_arcs() if arcs is None else arcs
+    views = root / "views"
+    floorplan = root / "floorplan"
+    constraints = root / "constraints"
+    for folder in (views, floorplan, constraints):
+        folder.mkdir(parents=True, exist_ok=True)
+    if interface is None:
+        interface = placed_interface()
+    (root / "interface.rst").write_text(interface)
+    (root / "final.def").write_text(f"VERSION 5.8 ;\nDESIGN {TOP} ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+                                    f"DIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;\nCOMPONENTS 0 ;\nEND COMPONENTS\n")
+    (views / f"{TOP}.lef").write_text(lef_text(pins, size))
+    directions = {name: {"INPUT": "input", "OUTPUT": "output"}[d] for name, d, _, _ in PINS}
+    for corner in check_views.CORNERS:
+        (views / f"{TOP}_{corner}.lib").write_text(liberty_text(corner, arcs, directions))
+    (views / f"{TOP}.gds").write_bytes(b"\x00\x06\x00\x02\x02\x58")
+    (views / f"{TOP}.spef").write_text('*SPEF "IEEE 1481-1998"\n')
+    (views / f"{TOP}.v").write_text(f"module {TOP} (clk);\n  input clk;\nendmodule\n")
+    (constraints / f"{TOP}_func.sdc").write_text(FUNC_SDC)
+    (constraints / f"{TOP}_shift.sdc").write_text(SHIFT_SDC)
+    for name in (f"{TOP}_func.sdc", f"{TOP}_shift.sdc"):
+        (views / name).write_bytes((constraints / name).read_bytes())
+    orders = {"west": pin_order("west", "llr_in", [5.012, 5.108]) if west is None else west,
+              "east": pin_order("east", "llr_out", [5.012, 5.108]) if east is None else east}
+    for edge, text in orders.items():
+        (floorplan / f"llr_pin_order_{edge}.txt").write_text(text)
+        (views / f"llr_pin_order_{edge}.txt").write_text(text)
+    return root
+
+
+def placed_interface(**changes):
+    extra = {f"{row}_extra": "\n     - {}\n     - {}".format(*changes.get(row, PLACED[row])) for row in EXTRA_ROWS}
+    return INTERFACE.format(extra_widths=" 6 6", extra_header="\n     - edge\n     - layer", **extra)
+
+
+def run(root, capsys):
+    code = check_views.main(["--views", str(root / "views"), "--def", str(root / "final.def"),
+                             "--floorplan", str(root / "floorplan"), "--interface", str(root / "interface.rst"),
+                             "--sdc", str(root / "constraints" / f"{TOP}_func.sdc"),
+                             str(root / "constraints" / f"{TOP}_shift.sdc")])
+    lines = capsys.readouterr().out.strip().splitlines()
+    return code, lines
+
+
+def findings(lines):
+    return [line for line in lines[:-1] if not line.startswith("note ")]
+
+
+def moved(name, **changes):
+    result = []
+    for pin, direction, layer, rect in PINS:
+        if pin == name:
+            layer = changes.get("layer", layer)
+            rect = changes.get("rect", rect)
+        result.append((pin, direction, layer, rect))
+    return result
+
+
+def test_good_block_passes(tmp_path, capsys):
+    code, lines = run(make_block(tmp_path), capsys)
+    assert lines[-1] == "views: pass", lines
+    assert code == 0
+    assert not findings(lines)
+
+
+def test_size_other_than_die(tmp_path, capsys):
+    code, lines = run(make_block(tmp_path, die=(20160, 10000)), capsys)
+    assert code == 1 and lines[-1].startswith("views: FAIL")
+    assert any("SIZE 20.000 x 10.000 um, die 20.160 x 10.000 um" in line for line in lines)
+
+
+def test_pin_on_north_edge(tmp_path, capsys):
+    pins = moved("irq", rect=(13.5, 9.916, 13.524, 10.0))
+    code, lines = run(make_block(tmp_path, pins=pins), capsys)
+    assert code == 1
+    assert "lef: pin irq on the north edge" in lines
+    assert "lef: pin irq on north, expected the south edge" in lines
+
+
+def test_pin_on_wrong_layer(tmp_path, capsys):
+    code, lines = run(make_block(tmp_path, pins=moved("fft_valid", layer="M6")), capsys)
+    assert code == 1
+    assert "lef: pin fft_valid on M6, expected M4" in lines
+
+
+def test_pin_off_the_edge(tmp_path, capsys):
+    code, lines = run(make_block(tmp_path, pins=moved("est_valid", rect=(19.0, 3.0, 19.084, 3.024))), capsys)
+    assert code == 1
+    assert "lef: pin est_valid on no edge, expected the east edge" in lines
+
+
+def test_missing_lef_pin(tmp_path, capsys):
+    pins = [pin for pin in PINS if pin[0] != "scan_out[1]"]
+    code, lines = run(make_block(tmp_path, pins=pins), capsys)
+    assert code == 1
+    assert "lef: no pin scan_out[1]" in lines
+    assert "liberty slow: pin scan_out[1] is not in the LEF" in lines
+
+
+def test_unparsed_lef_statement(tmp_path, capsys):
+    root = make_block(tmp_path)
+    lef = root / "views" / f"{TOP}.lef"
+    lef.write_text(lef.read_text().replace("    USE SIGNAL ;\n", "    USE SIGNAL ;\n    TAPERRULE odd ;\n", 1))
+    code, lines = run(root, capsys)
+    assert code == 1
+    assert any(line.startswith("lef: unparsed statement in PIN: TAPERRULE") for line in lines)
+
+
+def test_llr_height_against_pin_order(tmp_path, capsys):
+    east = pin_order("east", "llr_out", [5.012, 5.204])
+    code, lines = run(make_block(tmp_path, east=east), capsys)
+    assert code == 1
+    assert "pin order: llr_out[1] at y 5.108 um in the LEF, 5.204 um in llr_pin_order_east.txt" in lines
+    assert "pin order: llr_in[1] at 5.108 um, llr_out[1] at 5.204 um" in lines
+
+
+def test_llr_in_and_out_apart_in_the_lef(tmp_path, capsys):
+    pins = moved("llr_out[1]", rect=(19.916, 5.192, 20.0, 5.216))
+    east = pin_order("east", "llr_out", [5.012, 5.204])
+    code, lines = run(make_block(tmp_path, pins=pins, east=east), capsys)
+    assert code == 1
+    assert "lef: llr_in[1] at y 5.108 um, llr_out[1] at 5.204 um" in lines
+
+
+def test_pin_order_unparsed_and_short(tmp_path, capsys):
+    west = pin_order("west", "llr_in", [5.012]) + "llr_in[1] five\n"
+    code, lines = run(make_block(tmp_path, west=west), capsys)
+    assert code == 1
+    assert "pin order: llr_pin_order_west.txt:4: unparsed line 'llr_in[1] five'" in lines
+    assert "pin order: llr_pin_order_west.txt lacks llr_in[1]" in lines
+
+
+def test_pin_order_of_another_die(tmp_path, capsys):
+    west = pin_order("west", "llr_in", [5.012, 5.108], die="20.160 x 10.000")
+    code, lines = run(make_block(tmp_path, west=west), capsys)
+    assert code == 1
+    assert any("written for a die of 20.160 x 10.000 um" in line for line in lines)
+
+
+def test_missing_hold_and_delay(tmp_path, capsys):
+    arcs = liberty_arcs()
+    arcs["llr_in[0]"] = [("clk", "setup_rising")]
+    arcs["irq"] = []
+    arcs["scan_in[1]"] = [("clk", "setup_rising"), ("clk", "hold_rising")]
+    code, lines = run(make_block(tmp_path, arcs=arcs), capsys)
+    assert code == 1
+    for corner in check_views.CORNERS:
+        assert f"liberty {corner}: llr_in[0] has no hold constraint to clk" in lines
+        assert f"liberty {corner}: irq has no delay from hclk" in lines
+        assert f"liberty {corner}: scan_in[1] has no setup constraint to hclk" in lines
+
+
+def test_clock_not_marked(tmp_path, capsys):
+    root = make_block(tmp_path)
+    typical = root / "views" / f"{TOP}_typical.lib"
+    typical.write_text(typical.read_text().replace('pin("hclk") {\n      direction : input;\n      clock : true;',
+                                                   'pin("hclk") {\n      direction : input;'))
+    code, lines = run(root, capsys)
+    assert code == 1
+    assert lines[:-1].count("liberty typical: hclk is not a clock") == 1
+
+
+def test_unparsed_liberty(tmp_path, capsys):
+    root = make_block(tmp_path)
+    fast = root / "views" / f"{TOP}_fast.lib"
+    fast.write_text(fast.read_text().replace("area : 200;", "area 200;"))
+    code, lines = run(root, capsys)
+    assert code == 1
+    assert any(line.startswith(f"liberty fast: {TOP}_fast.lib: line") for line in lines)
+
+
+def test_missing_corner_and_sdc_copy(tmp_path, capsys):
+    root = make_block(tmp_path)
+    (root / "views" / f"{TOP}_typical.lib").unlink()
+    (root / "views" / f"{TOP}_shift.sdc").write_text(SHIFT_SDC + "# edited\n")
+    code, lines = run(root, capsys)
+    assert code == 1
+    assert any(line.startswith("views: missing or empty") and line.endswith("_typical.lib") for line in lines)
+    assert any(line.startswith("sdc: ") and "differs from" in line for line in lines)
+
+
+def test_corners_swapped(tmp_path, capsys):
+    root = make_block(tmp_path)
+    slow, fast = (root / "views" / f"{TOP}_{c}.lib" for c in ("slow", "fast"))
+    text = slow.read_text()
+    slow.write_text(fast.read_text())
+    fast.write_text(text)
+    code, lines = run(root, capsys)
+    assert code == 1
+    assert any(line.startswith("liberty: nominal voltages not rising") for line in lines)
+
+
+def test_interface_columns_are_used(tmp_path, capsys):
+    interface = placed_interface(llr_out=("east", "M6"))
+    code, lines = run(make_block(tmp_path, interface=interface), capsys)
+    assert code == 1
+    assert "lef: pin llr_out[0] on M4, expected M6" in lines
+
+
+def test_interface_without_columns_fails(tmp_path, capsys):
+    interface = INTERFACE.format(extra_widths="", extra_header="", **{f"{row}_extra": "" for row in EXTRA_ROWS})
+    code, lines = run(make_block(tmp_path, interface=interface), capsys)
+    assert code == 1
+    assert "interface: the Ports table has no edge and layer columns" in lines
+
+
+def test_missing_files(tmp_path, capsys):
+    root = make_block(tmp_path)
+    (root / "views" / "llr_pin_order_east.txt").unlink()
+    (root / "final.def").write_text("VERSION 5.8 ;\nCOMPONENTS 0 ;\n")
+    code, lines = run(root, capsys)
+    assert code == 1
+    assert any(line.startswith("def: no DIEAREA") for line in lines)
+    assert any(line.startswith("views: missing") and line.endswith("llr_pin_order_east.txt") for line in lines)
+
+
+@pytest.mark.parametrize("cell", ["``hsel`` and more", "hsel"])
+def test_unparsed_port_cell(tmp_path, capsys, cell):
+    interface = placed_interface().replace("``hsel``, ``htrans[1:0]``", cell)
+    code, lines = run(make_block(tmp_path, interface=interface), capsys)
+    assert code == 1
+    assert any(line.startswith("interface: unparsed port cell") for line in lines)
