@@ -31,8 +31,11 @@ EARLY_DIR := $(BUILD)/early
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 FLOW_CONFIG ?= flow/config.mk
-# the scripts that the layout stages run; reports and pictures stay out, so that they never rebuild a stage
-FLOW_SCRIPTS = flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl
+# the scripts that each layout stage runs; reports and pictures stay out, so that they never rebuild a stage
+FLOORPLAN_SCRIPTS = flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl
+GPLACE_SCRIPTS = flow/post_gpl.tcl flow/port_registers.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/hold_repair.tcl
+ROUTE_SCRIPTS = flow/post_grt.tcl flow/hold_repair.tcl
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -62,12 +65,12 @@ EQUIV_LIBS := $(foreach vt,RVT LVT,$(foreach group,SIMPLE_$(vt)_SS_nldm_211120.l
 # inputs of each stage, by content
 synth_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
 synth_SETTINGS = $(SYNTH_VT)
-floorplan_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_SCRIPTS) tools/tools.mk
-gplace_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) $(FLOW_SCRIPTS)
-place_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG) $(FLOW_SCRIPTS)
-cts_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_SCRIPTS)
-route_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_CONFIG) $(FLOW_SCRIPTS)
-final_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_CONFIG) $(FLOW_SCRIPTS)
+floorplan_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) tools/tools.mk
+gplace_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) $(GPLACE_SCRIPTS)
+place_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG)
+cts_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) $(FLOW_CONFIG) $(CTS_SCRIPTS)
+route_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_CONFIG) $(ROUTE_SCRIPTS)
+final_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_CONFIG)
 views_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_CONFIG)
 ci_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FUNC_SDC) flow/ci_checks.tcl scripts/check_floorplan.py $(FLOW_CONFIG)
 equiv_INPUTS = $(RTL_LIST) $(PLACE_DIR)/placed.v $(SYNTH_DIR)/$(TOP).v tools/tools.mk
@@ -86,7 +89,7 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 
 .PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
-	bus-slack check-port-skew
+	bus-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree
 
 FORCE:
 
@@ -195,7 +198,25 @@ $(STAMPS)/views.done: $(STAMPS)/views.want
 	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/floorplan/llr_pin_order_*.txt $(VIEWS_DIR)/
+	cp $(RESULTS)/scan_chains_leaf.txt $(VIEWS_DIR)/$(TOP)_scan_chains.txt
 	touch $@
+
+# hand-off views against the interface, the final DEF's die, the LLR pin orders and the sign-off constraints
+check-views:
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/$(TOP).def --floorplan $(BUILD)/floorplan \
+	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC)
+
+# Release from a clean checkout into a fresh build folder, so that the views come from the layout
+# that was signed off. Sign-off reads its files under build/, so BUILD must be build or its target.
+release:
+	@[ -z "$$(git status --porcelain)" ] || { git status --short; echo "release: the checkout has changes"; exit 1; }
+	@[ "$$(realpath -m build)" = "$$(realpath -m $(BUILD))" ] || \
+	  { echo "release: BUILD is $(BUILD), but sign-off reads build/"; exit 1; }
+	@[ ! -e $(STAMPS) ] || { echo "release: $(BUILD) already holds stages; start from a fresh build folder"; exit 1; }
+	@echo "release: commit $$(git rev-parse HEAD), $(THREADS) threads, into $(BUILD_ABS)"
+	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory check-views
 
 # CI: synthesis, floorplan and global placement, held to the constraints and the floorplan
 ci-flow: $(STAMPS)/ci.done
@@ -241,8 +262,9 @@ signoff: final
 	$(MAKE) --no-print-directory check-llr check-fetch CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) --no-print-directory check-slvt CHECK_DEF=$(FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory check-reset-x
-	$(MAKE) --no-print-directory check-scan-flush SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
-	$(MAKE) --no-print-directory bus-slack check-port-skew
+	$(MAKE) --no-print-directory check-scan-flush SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v \
+	  SCAN_CHAINS=$(RESULTS)/scan_chains_leaf.txt
+	$(MAKE) --no-print-directory bus-slack check-port-skew check-llr-span check-clock-tree
 
 # bus plan's slack and the port registers' clock arrivals, one session a corner, on sign-off's extraction
 BUS_DIR := $(BUILD_ABS)/bus_slack
@@ -258,6 +280,55 @@ bus-slack:
 
 check-port-skew:
 	$(PYTHON) scripts/check_port_skew.py $(BUS_DIR)/port_arrival_slow.txt $(BUS_DIR)/port_arrival_fast.txt
+
+# clock sinks by floorplan region and the clocks' skew, one session a corner, on sign-off's extraction;
+# the targets are derived in the specification's clocking section
+CLOCK_DIR := $(BUILD_ABS)/clock_tree
+CLOCK_SPEF_DIR ?= $(BUS_SPEF_DIR)
+CLOCK_PATHS ?= 2000
+CLOCK_TARGETS ?= --target clk:insertion=340 --target clk:global_skew=47 --target clk:setup_skew@slow=94 \
+	--target clk:hold_skew@fast=40 \
+	--target hclk:insertion=150 --target hclk:global_skew=25 --target hclk:local_skew=25
+clock_report_run = $(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$(1) \
+	CLOCK_CORNER=$(1) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$(2).spef CLOCK_ODB=$(RESULTS)/6_final.odb \
+	CLOCK_SDC=$(abspath $(FUNC_SDC)) CLOCK_OUT=$(CLOCK_DIR) CLOCK_PATHS=$(CLOCK_PATHS)
+
+clock-report:
+	$(call clock_report_run,slow,SS)
+	$(call clock_report_run,fast,FF)
+
+check-clock-tree: clock-report
+	$(PYTHON) scripts/check_clock_tree.py --floorplan $(BUILD)/floorplan/floorplan.json --rst $(CLOCK_DIR)/clock_tree.rst \
+	  $(CLOCK_TARGETS) $(CLOCK_DIR)/clock_sinks_slow.txt $(CLOCK_DIR)/clock_sinks_fast.txt
+
+# hold buffers by path class, and hold slack per endpoint of a saved step against sign-off's extraction
+hold-classes:
+	$(PYTHON) scripts/hold_classes.py $(FINAL_DIR)/$(TOP).v
+
+HOLD_DIR := $(BUILD_ABS)/hold_slack
+HOLD_SPEF_DIR ?= $(BUS_SPEF_DIR)
+HOLD_BOUND ?= 60
+hold_slack_run = $(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/hold_slack.tcl) RUN_LOG_NAME_STEM=hold_slack_$(1)_$(2)_$(3) \
+	HOLD_CORNER=$(1) HOLD_ODB=$(RESULTS)/$(2).odb \
+	$(if $(filter global_route placement,$(3)),HOLD_PARASITICS=$(3),HOLD_SPEF=$(HOLD_SPEF_DIR)/$(3).spef) \
+	HOLD_SDC=$(abspath $(FUNC_SDC)) HOLD_BOUND=$(4) HOLD_OUT=$(HOLD_DIR)/$(1)_$(2)_$(3).txt
+
+hold-margin:
+	mkdir -p $(HOLD_DIR)
+	$(call hold_slack_run,fast,6_final,FF,$(HOLD_BOUND))
+	$(call hold_slack_run,fast,5_1_grt,global_route,200)
+	$(PYTHON) scripts/compare_hold.py $(HOLD_DIR)/fast_5_1_grt_global_route.txt $(HOLD_DIR)/fast_6_final_FF.txt --below 40
+
+# longest unbuffered routed span of every LLR bit, from the final database
+SPAN_DIR := $(BUILD_ABS)/llr_span
+LLR_SPAN_UM ?= 90
+
+check-llr-span:
+	rm -f $(SPAN_DIR)/llr_span.txt
+	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/llr_span.tcl) RUN_LOG_NAME_STEM=llr_span \
+	  SPAN_ODB=$(RESULTS)/6_final.odb SPAN_OUT=$(SPAN_DIR)
+	$(PYTHON) scripts/check_llr_span.py $(SPAN_DIR)/llr_span.txt --max-span-um $(LLR_SPAN_UM) \
+	  --rst $(SPAN_DIR)/llr_span.rst
 
 # own checks: LLR stage count, fetch latency, SLVT share, four-state reset
 CHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
@@ -276,13 +347,16 @@ check-reset-x:
 	RESET_X_SIMULATOR=tools/sim_reset_x.sh $(PYTHON) scripts/check_reset_x.py --work $(BUILD)/reset_x
 
 SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+SCAN_CHAINS ?= $(RESULTS)/scan_chains_leaf.txt
 
 check-scan-flush:
 	SCAN_FLUSH_SIMULATOR=$(abspath tools/sim_scan_flush.sh) $(PYTHON) scripts/check_scan_flush.py --netlist $(SCAN_NETLIST) \
-	  --chains $(RESULTS)/scan_chains.txt --work $(BUILD)/scan_flush
+	  --chains $(SCAN_CHAINS) --work $(BUILD)/scan_flush
 
 test-checks:
-	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py tests/test_check_floorplan.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py tests/test_check_floorplan.py \
+	  scripts/test_check_llr_span.py scripts/test_check_views.py scripts/test_check_clock_tree.py \
+	  scripts/test_congestion_map.py scripts/test_bus_plan_table.py
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -320,16 +394,25 @@ ci-ci-own-checks: ci-flow
 	$(MAKE) --no-print-directory check-llr check-fetch CHECK_NETLIST=$(PLACE_DIR)/placed.v
 	$(MAKE) --no-print-directory check-slvt CHECK_DEF=$(PLACE_DIR)/placed.def
 	$(MAKE) --no-print-directory check-reset-x
-	$(MAKE) --no-print-directory check-scan-flush SCAN_NETLIST=$(PLACE_DIR)/placed.v
+	$(MAKE) --no-print-directory check-scan-flush SCAN_NETLIST=$(PLACE_DIR)/placed.v \
+	  SCAN_CHAINS=$(RESULTS)/scan_chains.txt
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(PLACE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(EARLY_DIR)
 
-# layout pictures of the placed and the routed design
+# layout pictures of the placed and the routed design, and the map of the router's overflow
 PICTURE_LEFS = $(FLOORPLAN_LEFS)
+picture_regions = $$($(PYTHON) -c 'import json, sys; regions = json.load(open(sys.argv[1]))["port_register_regions_um"]; \
+	print(" ".join(f"port_registers_{name} " + " ".join(map(str, box)) for name, box in regions.items()))' \
+	$(BUILD)/floorplan/floorplan.json)
+picture_run = PICTURE_REGIONS="$(picture_regions)" \
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(1) PICTURE_OUT=$(BUILD_ABS)/pictures/$(2).png PICTURE_WIDTH=700 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
 picture:
 	mkdir -p $(BUILD)/pictures
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_OUT=$(BUILD)/pictures/final.png \
-	  PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PLACE_DIR)/placed.def PICTURE_OUT=$(BUILD)/pictures/placed.png \
-	  PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+	$(call picture_run,$(PLACE_DIR)/placed.def,placed)
+	$(call picture_run,$(FINAL_DIR)/$(TOP).def,final)
+	$(PYTHON) scripts/congestion_map.py $(FLOW_WORK)/reports/asap7/$(TOP)/base/congestion.rpt \
+	  --floorplan $(BUILD)/floorplan/floorplan.json --def $(FINAL_DIR)/$(TOP).def --lef $(PICTURE_LEFS) \
+	  --out $(BUILD)/pictures/congestion.png

@@ -383,4 +383,32 @@ foreach {interface clock inputs outputs} $interfaces {
 }
 puts $report "end"
 close $report
+# worst slack of each port group, for the run records
+proc worst_slack {direction ports delay} {
+    set paths [find_timing_paths -$direction [get_ports $ports] -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+        error "bus_slack: no $delay path $direction $ports"
+    }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+set port_groups {
+    "FFT in" from {fft_valid fft_first fft_data*}
+    "fft_ready out" to {fft_ready}
+    "LLR in" from {llr_in*}
+    "LLR out" to {llr_out*}
+    "estimate out" to {est_valid est_first est_data*}
+    "est_ready in" from {est_ready}
+    "AHB in" from {hsel hwrite hready haddr* htrans[1] hsize* hwdata*}
+    "AHB out" to {hrdata* hreadyout hresp}
+    "irq out" to {irq}
+}
+set report [open $::env(BUS_OUT)/port_slack_$corner.txt w]
+puts $report "corner $corner, functional constraints, worst slack of each port group in ps"
+puts $report [format "%-14s %8s %8s" group setup hold]
+foreach {group direction ports} $port_groups {
+    puts $report [format "%-14s %8s %8s" $group [worst_slack $direction $ports max] [worst_slack $direction $ports min]]
+}
+puts $report "end"
+close $report
+
 puts "bus_slack: $corner corner written to $::env(BUS_OUT), $negative of [llength $rows] hops with negative slack"

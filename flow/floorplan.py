@@ -15,12 +15,15 @@ TAP_ROW_MIN = 14.0
 CORE_MARGIN_ROWS = 8
 CHANNEL_LAYERS = ("M3", "M5")
 CHANNEL_TRACK_SHARE = 0.5
-SIDE_PIN_LAYER = "M4"
-SIDE_PIN_TRACKS = 2
+LLR_PIN_LAYER = "M4"
+LLR_PIN_TRACKS = 3
+STREAM_PIN_LAYER = "M6"
+STREAM_PIN_TRACKS = 2
 SOUTH_PIN_LAYER = "M5"
 SOUTH_PIN_TRACKS = 4
 
-REGISTER_DENSITY = 0.5
+REGISTER_DENSITY = 0.3
+BANK_BAND_DENSITY = 45
 PORT_LOGIC_DEPTH = 2
 
 SCAN_TWIN = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
@@ -37,7 +40,7 @@ ROLES = (
     + [(f"EST{e}", WIDE_MASTER, r"est[^0-9]*([0-9]+)", e) for e in range(4)]
 )
 
-# port groups by edge, in placement order
+# port groups by edge: the LLR bus on one layer, the stream beside it on another
 WEST_GROUPS = [["llr_in"], ["fft_valid", "fft_first", "fft_data", "fft_ready"]]
 EAST_GROUPS = [["llr_out"], ["est_valid", "est_first", "est_data", "est_ready"]]
 SOUTH_WEST_OF_CLOCK = ["scan_out", "scan_in", "scan_en", "rst_n"]
@@ -288,7 +291,7 @@ def main():
     # grids
     site_width, row_height = sites["asap7sc7p5t"]
     x_grid = math.lcm(nm(site_width), *(nm(layers[l][1]) for l in CHANNEL_LAYERS))
-    y_grid = math.lcm(2 * nm(row_height), nm(layers[SIDE_PIN_LAYER][1]))
+    y_grid = math.lcm(2 * nm(row_height), nm(layers[LLR_PIN_LAYER][1]))
     margin = CORE_MARGIN_ROWS * nm(row_height)
     margin = snap_up(margin, y_grid)
 
@@ -316,15 +319,19 @@ def main():
     placed_area = cell_area + scan_growth + macro_area
 
     # outline
-    # the die is the 2:1 outline, so the core is wider than twice its height by the margins
+    # The die is exactly ASPECT:1, so the core is wider than ASPECT times its height by the margins.
+    # The height is solved for the target utilization and snapped to the row grid, and the width
+    # then follows from the aspect alone.
     core_target = placed_area / UTILIZATION
-    widening = um(margin) * (ASPECT - 1)
+    widening = 2 * um(margin) * (ASPECT - 1)
     height = (-widening + math.sqrt(widening * widening + 4 * ASPECT * core_target)) / (2 * ASPECT)
     core_height = snap(nm(height), y_grid)
-    core_width = snap(nm(core_target / um(core_height)), x_grid)
-    utilization = placed_area / (um(core_width) * um(core_height))
-    die_width = core_width + 2 * margin
     die_height = core_height + 2 * margin
+    die_width = int(ASPECT * die_height)
+    core_width = die_width - 2 * margin
+    if ASPECT * die_height != die_width or core_width % x_grid:
+        sys.exit(f"floorplan: a {ASPECT}:1 die of height {um(die_height)} um puts the core off the x grid")
+    utilization = placed_area / (um(core_width) * um(core_height))
 
     # macros by role
     roles = find_roles(instances)
@@ -382,26 +389,28 @@ def main():
         sys.exit(f"floorplan: the lane zone is {um(lane_zone):.1f} um wide")
 
     # pins
+    # The LLR bus runs straight across, so llr_in[n] and llr_out[n] share a height. Its pins and
+    # the stream's sit on two layers, each group centred on the band between the bank rows.
     band_low = margin + size["MEAS6"][1]
     band_high = margin + north
-    side_pitch = SIDE_PIN_TRACKS * nm(layers[SIDE_PIN_LAYER][1])
-    side_offset = nm(layers[SIDE_PIN_LAYER][1]) // 4
-    # the LLR bus runs straight across: llr_in[n] and llr_out[n] share a height
-    groups = {"west": [port_bits(ports, g) for g in WEST_GROUPS],
-              "east": [port_bits(ports, g) for g in EAST_GROUPS]}
-    count = max(sum(len(b) for b in bits) + len(bits) - 1 for bits in groups.values())
-    top = (band_low + band_high) // 2 + count * side_pitch // 2
-    top = top // side_pitch * side_pitch + side_offset
-    pin_rows = {}
-    for edge, bits in groups.items():
-        y = top
-        rows = []
-        for group in bits:
-            for bit in reversed(group):
-                rows.append((bit, y))
-                y -= side_pitch
-            y -= side_pitch
-        pin_rows[edge] = rows
+    band_middle = (band_low + band_high) // 2
+    pin_rows = {"west": [], "east": []}
+    pin_layer = {}
+    pin_pitch = {}
+    for edge, groups in (("west", WEST_GROUPS), ("east", EAST_GROUPS)):
+        for group, layer, tracks in ((groups[0], LLR_PIN_LAYER, LLR_PIN_TRACKS),
+                                     (groups[1], STREAM_PIN_LAYER, STREAM_PIN_TRACKS)):
+            bits = port_bits(ports, group)
+            track = nm(layers[layer][1])
+            pitch = tracks * track
+            top = band_middle + (len(bits) - 1) * pitch // 2
+            top = top // pitch * pitch + track // 4
+            if top - (len(bits) - 1) * pitch < band_low + nm(HALO) or top > band_high - nm(HALO):
+                sys.exit(f"floorplan: {len(bits)} {edge} pins at {um(pitch)} um do not fit between the bank rows")
+            for offset, bit in enumerate(reversed(bits)):
+                pin_rows[edge].append((bit, top - offset * pitch))
+                pin_layer[bit] = layer
+            pin_pitch[group[0]] = pitch
     south_pitch = SOUTH_PIN_TRACKS * nm(layers[SOUTH_PIN_LAYER][1])
     south_offset = nm(layers[SOUTH_PIN_LAYER][1]) // 4
     clock_x = (die_width // 2) // south_pitch * south_pitch + south_offset
@@ -426,15 +435,15 @@ def main():
     # end of the lane zone, halfway between them
     scan_flop = nm(scan_flop_lef["width"]) * nm(scan_flop_lef["height"])
     guides = {}
+    # The edge regions fill the band between the bank rows, so that the wires into them spread
+    # over its whole height.
+    low = snap_up(band_low + nm(HALO), y_grid)
+    high = (band_high - nm(HALO)) // y_grid * y_grid
     for edge, groups in (("west", WEST_GROUPS), ("east", EAST_GROUPS)):
-        ys = [y for _, y in pin_rows[edge]]
-        span = snap_up(max(ys) - min(ys), y_grid)
         bits = sum(len(port_bits(ports, g)) for g in groups)
-        width = snap_up(int(bits * scan_flop / REGISTER_DENSITY / span), x_grid)
-        low = (min(ys) + max(ys)) // 2 - span // 2
-        low = max(margin + size["MEAS6"][1] + nm(HALO), low // y_grid * y_grid)
+        width = snap_up(int(bits * scan_flop / REGISTER_DENSITY / (high - low)), x_grid)
         x0 = margin if edge == "west" else margin + core_width - width
-        guides[edge] = (x0, low, x0 + width, low + span)
+        guides[edge] = (x0, low, x0 + width, high)
     stage_bits = len(port_bits(ports, ["llr_in"]))
     stage_width = snap_up(lane_zone // 4, x_grid)
     stage_height = snap_up(int(stage_bits * scan_flop / REGISTER_DENSITY / stage_width), y_grid)
@@ -445,9 +454,9 @@ def main():
     llr = {}
     for edge, port in (("west", "llr_in"), ("east", "llr_out")):
         rows = sorted((y, bit) for bit, y in pin_rows[edge] if bit.startswith(port + "["))
-        lines = [f"# Written by flow/floorplan.py: dupion_bre {port} on the {edge} edge, layer {SIDE_PIN_LAYER}",
+        lines = [f"# Written by flow/floorplan.py: dupion_bre {port} on the {edge} edge, layer {LLR_PIN_LAYER}",
                  f"# die {um(die_width):.3f} x {um(die_height):.3f} um; y of each pin from the die's lower edge "
-                 f"in um, pitch {um(side_pitch):.3f} um"]
+                 f"in um, pitch {um(pin_pitch['llr_in']):.3f} um"]
         lines += [f"{bit} {um(y):.3f}" for y, bit in rows]
         llr[edge] = "\n".join(lines) + "\n"
     for folder in [build] + ([Path(args.pin_order)] if args.pin_order else []):
@@ -476,6 +485,12 @@ def main():
         tcl.append(f"set left [$macro({left}) getBBox]")
         tcl.append(f"set right [$macro({right}) getBBox]")
         tcl.append("[odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]] setSoft")
+    # The lanes' operand registers lean towards the read stations and spill into the bank field's
+    # band, where the LLR bus turns north to stage 2: run r12 overflowed four gcell edges there, with
+    # 135 lane flops in 20 x 8 um. A density limit on the band keeps the lanes in their zone.
+    band = (um(guides["west"][2]), um(band_low + nm(HALO)), um(margin + lane_x), um(band_high - nm(HALO)))
+    tcl += ["", "# bank field band: stations and the correlator, not the lanes",
+            f"create_blockage -region {{{' '.join(f'{v:.3f}' for v in band)}}} -max_density {BANK_BAND_DENSITY}"]
     tcl += ["", "# port registers, found by their paths to the ports, in guide regions beside them",
             "set stage1 [registers_after [port_nets {llr_in*}] $depth]",
             "set stage2 [registers_after [output_nets $stage1] $depth]",
@@ -495,7 +510,7 @@ def main():
     for edge in ("west", "east"):
         x = 0 if edge == "west" else die_width
         for bit, y in pin_rows[edge]:
-            tcl.append(f"place_pin -pin_name {{{bit}}} -layer {SIDE_PIN_LAYER} -location {{{um(x):.3f} {um(y):.3f}}} "
+            tcl.append(f"place_pin -pin_name {{{bit}}} -layer {pin_layer[bit]} -location {{{um(x):.3f} {um(y):.3f}}} "
                        f"-force_to_die_boundary")
     for bit, x in south:
         tcl.append(f"place_pin -pin_name {{{bit}}} -layer {SOUTH_PIN_LAYER} -location {{{um(x):.3f} 0}} "
@@ -516,6 +531,14 @@ def main():
         "die": [um(die_width), um(die_height)],
         "core": [um(margin), um(margin), um(margin + core_width), um(margin + core_height)],
         "halo_um": HALO,
+        "pins": {group: {"layer": pin_layer[bit], "pitch_um": um(pin_pitch[group]),
+                         "low_um": um(min(y for b, y in pin_rows[edge] if pin_layer[b] == pin_layer[bit]
+                                          and b.split("[")[0] in groups_of[group])),
+                         "high_um": um(max(y for b, y in pin_rows[edge] if pin_layer[b] == pin_layer[bit]
+                                           and b.split("[")[0] in groups_of[group]))}
+                 for edge, group, bit, groups_of in
+                 [(e, g[0], port_bits(ports, g)[0], {g[0]: g}) for e, gs in
+                  (("west", WEST_GROUPS), ("east", EAST_GROUPS)) for g in gs]},
         "columns_um": {
             "west strip": um(place["MEAS0"][0]),
             "bank field": um(lane_x - place["MEAS0"][0]),

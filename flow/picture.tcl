@@ -1,11 +1,138 @@
-# Layout picture of a DEF, for the README and the run records.
-# Environment: PICTURE_LEFS (technology first), PICTURE_DEF, PICTURE_OUT, PICTURE_RESOLUTION (um a pixel)
+# Layout picture of a DEF: macros, port-register regions, lane zone and the LLR bus
+# Environment: PICTURE_LEFS (technology first), PICTURE_DEF, PICTURE_OUT, PICTURE_WIDTH (pixels),
+# PICTURE_REGIONS (name and box in um of each region)
 
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
 
-# supply straps hide the cells, so they stay out of the picture
-save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} $::env(PICTURE_OUT)
+# port-register regions of the floorplan, which the flow removes after global placement
+set dbu [$block getDbUnitsPerMicron]
+foreach {name x0 y0 x1 y1} $::env(PICTURE_REGIONS) {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+}
+
+# LLR bus, walked forward from the llr_in ports. A flop's D pin ends a segment and its output
+# starts the next, so the bus falls into the segments in, stage 1 to 2, stage 2 to 3, and out.
+set segment {}
+foreach bterm [$block getBTerms] {
+    if {[string match llr_in* [$bterm getName]]} {
+        lappend segment [$bterm getNet]
+    }
+}
+set llr_segments {}
+set seen [dict create]
+while {$segment ne {}} {
+    set next {}
+    set names {}
+    while {$segment ne {}} {
+        set segment [lassign $segment net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        lappend names [$net getName]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set flop [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+            if {$flop && [[$iterm getMTerm] getName] ne "D"} continue
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                if {$flop} {
+                    lappend next [$output getNet]
+                } else {
+                    lappend segment [$output getNet]
+                }
+            }
+        }
+    }
+    puts "LLR segment [llength $llr_segments]: [llength $names] nets"
+    lappend llr_segments $names
+    set segment $next
+}
+if {[llength $llr_segments] != 4} {
+    error "LLR bus has [llength $llr_segments] segments from llr_in, expected 4"
+}
+
+# The gui commands work only inside the GUI. gui::show runs them there and returns their errors,
+# where openroad -gui would wait at its prompt after an error.
+proc draw {} {
+    global block die core llr_segments
+
+    # routing and cell pins hidden, so that the macros show as outlines
+    foreach control {Nets/Signal Nets/Power Nets/Ground Nets/Clock Misc/Instances/Names} {
+        gui::set_display_controls $control visible false
+    }
+    foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5} {
+        gui::set_display_controls Layers/$layer visible false
+    }
+
+    set group 0
+    foreach names $llr_segments {
+        foreach name $names {
+            gui::highlight_net $name $group
+        }
+        incr group
+    }
+    gui::select Region * {} {} true 4
+
+    # Macros in the top and bottom rows are named outside the die, clear of the bus, and the
+    # names ending in an odd digit go one line further out, because paired banks sit close.
+    set west_edge [$die xMin]
+    set east_edge [$die xMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        regsub {(\.u_sram)?\.u_macro$} [$inst getName] {} name
+        regsub {^.*\.} $name {} name
+        set name [string toupper [string map {u_ {} _bank {} _ {}} $name]]
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set offset [expr {[regexp {[13579]$} $name] ? 4.5 : 1.0}]
+        if {[$box yMax] >= [$core yMax] - 1000} {
+            gui::add_label $x [expr {[$die yMax] / 1000.0 + $offset}] $name "bottom center" white 6
+        } elseif {[$box yMin] <= [$core yMin] + 1000} {
+            gui::add_label $x [expr {[$die yMin] / 1000.0 - $offset}] $name "top center" white 6
+        } else {
+            gui::add_label $x [expr {([$box yMin] + [$box yMax]) / 2000.0}] $name center white 6
+        }
+        if {[$box xMax] < [$die xMax] / 2} {
+            set west_edge [expr {max($west_edge, [$box xMax])}]
+        } else {
+            set east_edge [expr {min($east_edge, [$box xMin])}]
+        }
+    }
+
+    # port-register regions, named below the box, or above the die for one at its top edge
+    foreach region [$block getRegions] {
+        set name [string map {port_registers_ {}} [$region getName]]
+        foreach box [$region getBoundaries] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+            if {[$box yMax] >= [$core yMax] - 1000} {
+                gui::add_label $x [expr {[$die yMax] / 1000.0 + 1.0}] $name "bottom center" white 6
+            } else {
+                gui::add_label $x [expr {[$box yMin] / 1000.0 - 1.0}] $name "top center" white 6
+            }
+        }
+    }
+
+    set y [expr {([$die yMin] + 0.1 * [$die dy]) / 1000.0}]
+    gui::add_ruler [expr {$west_edge / 1000.0}] $y [expr {$east_edge / 1000.0}] $y "lane zone"
+
+    # legend in the bottom margin, in the highlight groups' colours
+    set x [expr {$west_edge / 1000.0 + 4}]
+    foreach {text colour} {"LLR in" green "stage 1 to 2" yellow "stage 2 to 3" cyan "out" magenta \
+        "port-register regions" red} {
+        gui::add_label $x [expr {[$die yMin] / 1000.0 - 2.5}] $text "top left" $colour 6
+        set x [expr {$x + 1.5 * [string length $text] + 4}]
+    }
+
+    set margin 9.0
+    save_image -width $::env(PICTURE_WIDTH) -area [list [expr {[$die xMin] / 1000.0}] \
+        [expr {[$die yMin] / 1000.0 - $margin}] [expr {[$die xMax] / 1000.0}] \
+        [expr {[$die yMax] / 1000.0 + $margin}]] $::env(PICTURE_OUT)
+}
+gui::show draw false

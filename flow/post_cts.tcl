@@ -1,8 +1,47 @@
-# after the tree: port budgets now count from the registers' mean clock arrival
+# After the tree (ORFS POST_CTS_TCL): scan order by leaf, timing repair, trunk rule
+
+set block [ord::get_db_block]
+
+# scan chains in leaf order
+# Within each chain the flops of one leaf are made consecutive, in their order along the chain, so
+# that most shift paths stay inside one leaf and need no hold delay. The first and last flops keep
+# their places, so the scan ports and the chain's end rule stay as they were.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# timing repair
+# Port budgets now count from the registers' mean clock arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
 estimate_parasitics -placement
-repair_timing_helper
+
+# long wires
+# The bus plan allows at most 90 um of unbuffered routed wire on the LLR bus. A limit of 60 um on
+# the estimate leaves room for the router's detours around the bank rows; at 75 um, run r08 still
+# routed 12 LLR nets over 90 um.
+repair_design -max_wire_length 60
+repair_timing_helper -setup
+source [file join [file dirname [info script]] hold_repair.tcl]
+repair_hold_with_delay_cells
 detailed_placement
 check_placement -verbose
+
+# trunk rule on the nets above the leaves
+set trunk 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf && [llength [$net getITerms]] > 1} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk
+  }
+}
+puts "post_cts: clock_trunk rule on $trunk nets"

@@ -17,7 +17,7 @@ MAIN_CLOCK = "clk"
 MAIN_REGIONS = COLUMNS + ["LLR stages", SRAM]
 KINDS = ("register", "gate", "sram")
 HEADER = "columns clock kind pin master x y late early"
-FIGURES = ("global_skew", "local_skew", "insertion")
+FIGURES = ("global_skew", "local_skew", "setup_skew", "hold_skew", "insertion")
 
 
 class Unreadable(Exception):
@@ -199,24 +199,26 @@ class Floorplan:
         return None
 
 
-def parse_targets(args, clocks):
-    """Limits by clock and figure, from the general options and the --target ones."""
+def parse_targets(args, clocks, corners):
+    """Limits by clock, figure and corner (None for every corner), from the general options and the --target ones."""
     limits = {}
     for figure, value in (("global_skew", args.max_global_skew_ps), ("local_skew", args.max_local_skew_ps),
                           ("insertion", args.max_insertion_ps)):
         if value is not None:
             for clock in clocks:
-                limits[clock, figure] = value
+                limits[clock, figure, None] = value
     for text in args.target:
-        match = re.fullmatch(r"([\w.]+):(\w+)=([-+0-9.eE]+)", text)
+        match = re.fullmatch(r"([\w.]+):(\w+)(?:@([\w.-]+))?=([-+0-9.eE]+)", text)
         if not match:
-            raise Unreadable(f"target '{text}' is not CLOCK:FIGURE=PS")
-        clock, figure, value = match.groups()
+            raise Unreadable(f"target '{text}' is not CLOCK:FIGURE=PS or CLOCK:FIGURE@CORNER=PS")
+        clock, figure, corner, value = match.groups()
         if clock not in clocks:
             raise Unreadable(f"target '{text}' names clock {clock}, the reports have {', '.join(sorted(clocks))}")
         if figure not in FIGURES:
             raise Unreadable(f"target '{text}': figure must be one of {', '.join(FIGURES)}")
-        limits[clock, figure] = number(value, f"target '{text}'")
+        if corner is not None and corner not in corners:
+            raise Unreadable(f"target '{text}' names corner {corner}, the reports have {', '.join(sorted(corners))}")
+        limits[clock, figure, corner] = number(value, f"target '{text}'")
     if not limits:
         raise Unreadable("no targets given (--max-global-skew-ps, --max-local-skew-ps, --max-insertion-ps, --target)")
     return limits
@@ -254,6 +256,7 @@ def clock_table(corners):
             rows.append({"corner": corner, "clock": clock, "sinks": len(times), "global_skew": max(times) - min(times),
                          "insertion": max(times), "setup": setup, "hold": hold,
                          "local_skew": max(setup["skew"], hold["skew"]),
+                         "setup_skew": setup["skew"], "hold_skew": hold["skew"],
                          "timer_setup": timer[clock, "setup"], "timer_hold": timer[clock, "hold"]})
     return rows
 
@@ -324,8 +327,9 @@ def main():
     parser.add_argument("--max-local-skew-ps", type=float,
                         help="limit on each clock's worst hurting skew over its setup and hold register pairs")
     parser.add_argument("--max-insertion-ps", type=float, help="limit on each clock's largest insertion delay")
-    parser.add_argument("--target", action="append", default=[], metavar="CLOCK:FIGURE=PS",
-                        help=f"limit for one clock, FIGURE one of {', '.join(FIGURES)}; may be repeated")
+    parser.add_argument("--target", action="append", default=[], metavar="CLOCK:FIGURE[@CORNER]=PS",
+                        help=f"limit for one clock, FIGURE one of {', '.join(FIGURES)}, in one corner or in all; "
+                        "a corner's own limit wins; may be repeated")
     parser.add_argument("--column-gap-um", type=float, default=1.0,
                         help="largest core width that the listed columns may leave uncovered")
     parser.add_argument("--sram-neighbours", type=int, default=20,
@@ -354,7 +358,7 @@ def main():
         pin_sets = {corner: {(sink["clock"], sink["pin"]) for sink in entry[1]} for corner, entry in corners.items()}
         if len({frozenset(pins) for pins in pin_sets.values()}) != 1:
             raise Unreadable("the corners list different clock sinks, so they were not made from one database")
-        limits = parse_targets(args, wanted_clocks)
+        limits = parse_targets(args, wanted_clocks, corners)
         check_macros(corners, floorplan)
         regions = region_table(corners, floorplan)
         clocks = clock_table(corners)
@@ -403,8 +407,10 @@ def main():
     checks = []
     for row in clocks:
         for figure in FIGURES:
-            if (row["clock"], figure) in limits:
-                checks.append((row["corner"], row["clock"], figure, row[figure], limits[row["clock"], figure]))
+            # a corner's target wins over the one for all corners
+            limit = limits.get((row["clock"], figure, row["corner"]), limits.get((row["clock"], figure, None)))
+            if limit is not None:
+                checks.append((row["corner"], row["clock"], figure, row[figure], limit))
     misses = 0
     for corner, clock, figure, value, limit in checks:
         met = value <= limit

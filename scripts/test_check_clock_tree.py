@@ -93,6 +93,36 @@ def test_local_skew(tmp_path, limit, local, code):
     assert (code_seen, last) == (code, "clock tree: pass" if code == 0 else "clock tree: FAIL (2 misses)")
 
 
+# setup and hold skew each against its own limit
+@pytest.mark.parametrize("targets, code", [(["clk:setup_skew=30", "clk:hold_skew=50"], 0),
+                                           (["clk:setup_skew=30", "clk:hold_skew=40"], 1),
+                                           (["clk:setup_skew=20", "clk:hold_skew=50"], 1)])
+def test_setup_and_hold_skew(tmp_path, targets, code):
+    options = [text for target in targets for text in ("--target", target)]
+    code_seen, last = run(tmp_path, *options, slow=corner_text("slow", local=(25.0, 45.0)),
+                          fast=corner_text("fast", 0.6, local=(25.0, 45.0)))
+    assert code_seen == code
+
+
+# Insertion is 262 ps in the slow corner and 157.2 ps in the fast one.
+@pytest.mark.parametrize("targets, code, last", [
+    (["clk:insertion=300", "clk:insertion@fast=150"], 1, "clock tree: FAIL (1 misses)"),
+    (["clk:insertion@fast=150", "clk:insertion=300"], 1, "clock tree: FAIL (1 misses)"),
+    (["clk:insertion=200", "clk:insertion@slow=270"], 0, "clock tree: pass"),
+    (["clk:insertion@slow=270", "clk:insertion@fast=160"], 0, "clock tree: pass"),
+])
+def test_corner_target(tmp_path, targets, code, last):
+    options = [text for target in targets for text in ("--target", target)]
+    assert run(tmp_path, *options) == (code, last)
+
+
+def test_corner_target_lines(tmp_path, capsys):
+    run(tmp_path, "--target", "clk:insertion=300", "--target", "clk:insertion@fast=150")
+    lines = capsys.readouterr().out.splitlines()
+    assert "slow   clk   insertion      262.0 ps, limit 300 ps: met" in lines
+    assert "fast   clk   insertion      157.2 ps, limit 150 ps: MISSED" in lines
+
+
 def test_missed_insertion(tmp_path):
     code, last = run(tmp_path, "--max-insertion-ps", "150")
     assert (code, last) == (1, "clock tree: FAIL (2 misses)")
@@ -158,7 +188,10 @@ def test_bad_input(tmp_path, case):
 
 
 @pytest.mark.parametrize("options", [[], ["--target", "sclk:global_skew=10"], ["--target", "clk:jitter=10"],
-                                     ["--target", "clk=10"]])
+                                     ["--target", "clk=10"], ["--target", "clk:insertion@typical=300"],
+                                     ["--target", "sclk:insertion@fast=300"], ["--target", "clk:insertion@=300"],
+                                     ["--target", "clk:insertion@fast@slow=300"],
+                                     ["--target", "clk:insertion=300", "--target", "clk:insertion@typical=300"]])
 def test_bad_target(tmp_path, options):
     code, last = run(tmp_path, *options)
     assert (code, last) == (2, "clock tree: FAIL (cannot check)")
