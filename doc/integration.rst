@@ -1,100 +1,326 @@
 Dupion-BRE integration notes
 ============================
 
-These notes are for the team that places Dupion-BRE in the modem. The block is one flat hard macro. The
-modem carries two copies, one for each antenna module, and both use the same views.
+Dupion-BRE is one flat hard block with 19 SRAM macros inside. It sits in the modem's slot between the
+FFT on the west and the decoder on the east, with the RF control block abutting its north edge. The
+modem carries two copies, one for each antenna module, and both use the same views. These notes give
+what the chip needs to place, power, clock and time the block. The ports and registers are in the
+interface document (Dupion-BRE interface), the design in the specification.
 
-Placement and neighbours
-------------------------
+Figures marked r06 were measured on the layout of runs r06 and r07 (die 269.568 x 133.920 um). The
+layout is being rebuilt on the exact 2:1 outline below, and those figures will be refreshed from it.
 
-The block is a 2:1 rectangle, long side east-west. It sits in the slot between the FFT (west) and the
-decoder (east), with the RF control block abutting its north edge, which has no pins. The pins are:
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 267.840 x 133.920 um, exactly 2:1, long side east-west
+   * - core
+     - 263.520 x 129.600 um, with a 2.16 um margin on every side
+   * - orientation
+     - R0 as delivered: ``llr_in`` and the FFT stream on the west edge, ``llr_out`` and the estimate
+       stream on the east edge, AHB, clocks, resets and scan on the south edge, no pins on the north edge
+
+The block must be placed R0. A mirror would turn the LLR bus and the streams away from the neighbours
+that drive and take them, and would put the south pins against the RF control block.
+
+Pins
+----
+
+Every signal pin is a 0.024 um wide stub on the die edge, 0.084 um deep. The side pins are on M4 at
+two tracks (0.096 um), the south pins on M5 at four tracks (0.192 um).
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins
+     - layer
+     - pitch
+     - pins, from south to north or west to east
    * - west
-     - ``llr_in[263:0]``, ``fft_valid``, ``fft_first``, ``fft_data[63:0]``, ``fft_ready``
+     - M4
+     - 0.096 um
+     - ``fft_valid``, ``fft_first``, ``fft_data[0]`` to ``[63]``, ``fft_ready``, then ``llr_in[0]`` to ``[263]``
    * - east
-     - ``llr_out[263:0]``, ``est_valid``, ``est_first``, ``est_data[127:0]``, ``est_ready``
+     - M4
+     - 0.096 um
+     - ``est_valid``, ``est_first``, ``est_data[0]`` to ``[127]``, ``est_ready``, then ``llr_out[0]`` to ``[263]``
    * - south
-     - AHB, ``irq``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - 0.192 um
+     - ``scan_out``, ``scan_in``, ``scan_en``, ``rst_n``, ``clk``, ``hclk``, ``hresetn``, AHB inputs and
+       outputs, ``irq``
    * - north
+     -
+     -
      - none
 
-The LLR pins follow the order in ``flow/llr_pin_order_west.txt`` and ``flow/llr_pin_order_east.txt``, written
-by the floorplan script, so that the demapper and the decoder can route the bus straight in and out.
+``clk`` sits at the middle of the south edge (x = 134.784 um, r06) and ``hclk`` one pin east of it.
+The south row spans 23.6 um (x = 128.256 to 151.872 um, r06) and the LLR pins the band from 60.684 to
+85.932 um above the die's lower edge (r06).
 
-Timing at the boundary
-----------------------
+LLR pin order
+~~~~~~~~~~~~~
 
-The block's port budgets assume a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load at every port, and are
-counted from the mean clock arrival at the block's registers:
+The views ship the pin order for both neighbours: ``llr_pin_order_west.txt`` for the demapper, which
+drives ``llr_in``, and ``llr_pin_order_east.txt`` for the decoder, which takes ``llr_out``. Each file
+starts with comment lines that name the edge, the layer, the die and the pitch, followed by one line per
+bit with its height in um from the die's lower edge::
+
+    llr_in[0] 60.684
+    llr_in[1] 60.780
+
+Bit n of ``llr_in`` and bit n of ``llr_out`` sit at the same height, so the bus runs straight through the
+block and both neighbours can keep one order. The floorplan script writes both files with the layout,
+and the views check holds them against the LEF.
+
+Layers, blockages and abutment
+------------------------------
+
+The block routes its signals on M2 to M7 over M1 cell rails. M8 and M9 carry its power grid and
+nothing else. The LEF abstract blocks M1 to M9 over the whole outline, so the chip routes neither
+signals nor its own straps across the block. Everything at chip level goes around it, or reaches the
+power pins from above.
+
+The north edge has no pins, and the block's cells stay 2.16 um inside every edge. The RF control block
+can therefore abut the north edge directly.
+
+Power
+-----
+
+The block's ``VDD`` and ``VSS`` pins are its M9 straps. They run north-south over the core height, 1.6 um
+wide at a pitch of 8.64 um for each net, with ``VSS`` 2.6 um west of ``VDD``. The layout of r06 has 31
+``VDD`` and 32 ``VSS`` straps. Below them M8 to M5 straps and the M1 and M2 rails cover the whole core,
+the macro rows included.
+
+The specification allows the block's own grid a static drop of 3% a rail, with 3 mW for each 256-word
+macro and 2 mW for each 128-word macro. Sign-off's analysis takes the M9 pins as ideal supplies, because
+no bump map of the chip was given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, r06
+     - value
+   * - power, workload at TT
+     - 134.8 mW, of which 111.8 mW the macros' estimates (about 190 mA at 0.70 V)
+   * - static drop on ``VDD``
+     - 0.77% (5.4 mV at 0.70 V)
+   * - static drop on ``VSS``
+     - 0.71% (5.0 mV)
+
+That drop is the block's share of the chip's budget. The chip's grid must feed every M9 strap along its
+length from above, as the analysis assumed, and keep its own drop at the straps within the chip's share.
+Feeding the straps at one end only would add a drop that the block's figures do not include.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+     - mean arrival at the registers, SS / FF (r06)
+   * - ``clk``
+     - 941 ps (1.0625 GHz)
+     - every register of the engine, the LLR stages, all clock gates and all 19 SRAMs
+     - 257.2 ps / 140.2 ps
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - the AHB slave and the ``hclk`` side of the register crossing
+     - 76.8 ps / 41.5 ps
+
+The two clocks are asynchronous. Every crossing between them is inside the block, so the chip needs no
+phase relation between them. Both enter on M5 at the middle of the south edge.
+
+The port budgets below are counted from the mean clock arrival at the block's registers, and every port
+register is clocked within 30 ps of that mean (6.3 ps worst in r06). The chip can therefore treat the
+block's clock as one sink with the insertion delay above. Each Liberty model gives it as the clock pin's
+minimum and maximum clock-tree path.
+
+Port timing
+-----------
+
+The budget of a port is the time that the neighbour may use outside the block. An input must be valid
+at the pin within its budget after the clock edge, and an output leaves the neighbour its budget from
+the pin to the capturing register, setup included. The minimum delays are 0 ps, so the block holds with
+inputs that change right at the edge, and its outputs never change before it. The budgets assume a
+``BUFx4_ASAP7_75t_R`` driver and a 4 fF load at every port.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
+     - ports
      - clock
-     - inside the block
-     - left for the outside
+     - budget outside, each way
    * - FFT stream
+     - ``fft_valid``, ``fft_first``, ``fft_data`` in, ``fft_ready`` out
      - ``clk``
-     - 425 ps each way
-     - 516 ps
+     - 425 ps
    * - LLR bus
+     - ``llr_in`` in, ``llr_out`` out
      - ``clk``
-     - 520 ps each way
-     - 421 ps
+     - 520 ps
    * - estimate stream
+     - ``est_valid``, ``est_first``, ``est_data`` out, ``est_ready`` in
      - ``clk``
-     - 425 ps each way
-     - 516 ps
-   * - AHB, ``irq``
+     - 425 ps
+   * - AHB slave
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``, ``hwdata``, ``hresetn`` in,
+       ``hrdata``, ``hreadyout``, ``hresp`` out
      - ``hclk``
-     - 1.0 ns each way
-     - 1.5 ns
-   * - scan
-     - shift clock
-     - 40% of 10 ns
-     - 6 ns
+     - 1.0 ns
+   * - interrupt
+     - ``irq`` out
+     - ``hclk``
+     - 1.0 ns
+   * - main reset
+     - ``rst_n`` in
+     - ``clk``
+     - 376.4 ps, and 1317.4 ps to the reset synchronizer (budget and one ``clk`` period), without hold
+   * - scan, functional mode
+     - ``scan_en``, ``scan_in``, ``scan_out`` of chains 0 to 14
+     - ``clk``
+     - 376.4 ps
+   * - scan, functional mode
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 1.0 ns
+   * - every port in scan shift
+     -
+     - both at 10 ns
+     - 4.0 ns
 
-Every port register sits within 30 ps of the mean clock arrival, so the outside can treat the block's
-clock as one point. The decoder's schedule counts the three LLR stages inside the block: ``llr_out`` is
-``llr_in`` three ``clk`` cycles later.
+The LLR bus is registered three times inside the block: ``llr_out`` equals ``llr_in`` of exactly three
+``clk`` cycles earlier, in every cycle. The stages have no reset and no enable, so the bus keeps running
+through either reset. The decoder's schedule counts these three cycles. Its neighbours meet the bus's
+budget with the same 520 ps at both edges: the demapper from its clock edge to ``llr_in``, and the
+decoder from ``llr_out`` to its registers.
 
-The Liberty views (one per corner) are written from constraints without the driving-cell lines, each with
-one corner loaded, so that the fast view carries the fast clock-to-output.
+Resets
+------
 
-Clocks and resets
------------------
+Every register of the block resets synchronously, because no ASAP7 scan flop has an asynchronous reset.
+So each clock must run while its reset is asserted.
 
-``clk`` and ``hclk`` are asynchronous, and no path between them needs alignment outside the block.
-``rst_n`` may be asynchronous; the block synchronizes it. ``hresetn`` must be released on an ``hclk``
-edge, as an AHB fabric does, because it resets the AHB slave directly. Each reset must be held for at
-least four cycles of its clock. Either reset may be applied alone; the interface document (section
-"Resets") gives what each does.
+.. list-table::
+   :header-rows: 1
 
-Power
------
+   * - reset
+     - at the pin
+     - what it does alone
+   * - ``rst_n``
+     - active low, may be asynchronous, at least four ``clk`` cycles; synchronized inside, released two
+       or three ``clk`` cycles after the pin rises
+     - resets the whole ``clk`` domain and drops a partly sent estimate set; SRAM contents are kept; the
+       AHB slave answers ERROR for registers until the main side is released
+   * - ``hresetn``
+     - active low, released on an ``hclk`` edge as an AHB fabric does, at least four ``hclk`` cycles
+     - resets the AHB slave and the ``clk`` side of the crossing; a measurement or refinement runs on
+       and the estimate stream keeps sending
 
-``VDD`` and ``VSS`` are the block's M9 straps. The chip's grid connects to them from above. Signal
-routing stays on M1 to M7. The specification's static drop limit of 3% covers this block's own grid; the
-chip's grid above it has its own share of the drop budget.
+The two resets need no order. Either may be asserted alone or both together. At power-up both must be
+asserted, because each resets only its own side. The interface document (section "Resets") gives what happens to a transfer that a reset
+meets.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, with ``scan_en`` high in shift. The ``hclk``
-registers have chains of their own. Each chain's length and order are listed in the build's chain file
-(``build/layout/scan_chains.txt``). ASAP7's scan flop has only an inverted output, so a chain may invert
-data between flops; the chain file records the polarity of each chain end to end.
+Full scan uses 16 chains from ``scan_in[n]`` to ``scan_out[n]``. No chain mixes the clocks, so no lockup
+latches are needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain (r06)
+   * - 0 to 14
+     - ``clk``
+     - 913 or 914
+   * - 15
+     - ``hclk``
+     - 104
+
+Both clocks shift at 10 ns. ``scan_en`` must be high through the whole shift and low in functional
+operation. It is timed as a ``clk`` input, so the test controller drives it from a ``clk`` register
+within the budgets above. While it is high every SRAM chip enable is held low and every clock gate is
+open. The stitch records each chain's order, and whether its ``scan_out`` is inverted, in the chain file
+of the build (``flow/results/asap7/dupion_bre/base/scan_chains.txt`` in the build folder).
+
+Timing models
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - corner
+   * - ``dupion_bre_slow.lib``
+     - SS, 0.63 V, 100 C
+   * - ``dupion_bre_typical.lib``
+     - TT, 0.70 V, 25 C
+   * - ``dupion_bre_fast.lib``
+     - FF, 0.77 V, 0 C
+
+The models are extracted from the routed block in functional mode, one session for each corner with
+only that corner's libraries loaded. The block was signed off for setup at SS and for hold at SS, TT
+and FF, and the chip can use the three models in the same way. The constraints they were written from have no driving cell, so the input
+transition is an index of the tables and the chip's own drivers apply. ``scan_en`` is held low in
+functional mode and has no arcs. ``htrans[0]`` is not read by the slave and has none either. Scan
+shift is not modelled. It can be timed with the netlist, the SPEF and the shift-mode constraints.
+
+The layout tool leaves out path exceptions given with ``-to`` when it writes a model. The functional
+constraints bound the path from ``hresetn`` into the ``clk`` domain (its synchronizer) to 1941 ps without
+a hold check, and the models show it as setup and hold arcs of ``hresetn`` against ``clk``. At chip level
+those arcs must be treated as the bounded path of the constraints, not as a synchronous input of
+``clk``.
+
+The SRAM macros have a typical timing view only, so every path through a macro is timed with it at all
+three corners, with a 10% derate in place of the 5% on-chip variation. The figures that rest on it are
+estimates:
+
+* the minimum period of ``clk`` in each model, which covers the paths into and out of the macros
+  (920.8 ps slow, 646.5 ps typical, 500.3 ps fast, r06),
+* any port arc whose path reaches a macro pin,
+* the block's setup slack at SS from sign-off (+26.3 ps, r06).
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views``: GDS, the LEF abstract, Liberty for the
-slow, typical and fast corners, the netlist, SPEF for each corner and the SDC of each mode. The SRAM
-simulation models in ``tb/models/`` replace the platform's models, which OR each write into the old word.
+``make views`` writes the hand-off views to the views folder of the build (``build/views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``dupion_bre.gds``
+     - layout
+   * - ``dupion_bre.lef``
+     - abstract with pins and blockages
+   * - ``dupion_bre_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models
+   * - ``dupion_bre.v``
+     - routed netlist
+   * - ``dupion_bre.spef``
+     - parasitics of the routed block as the flow extracted them
+   * - ``dupion_bre_func.sdc``, ``dupion_bre_shift.sdc``
+     - constraints of the two modes, the files that sign-off read
+   * - ``llr_pin_order_west.txt``, ``llr_pin_order_east.txt``
+     - LLR pin order for the demapper and the decoder
+
+Every view is rebuilt from the repository by ``make release``, run in a clean checkout with a fresh build
+folder (``build``, or a link of that name to a cache folder). It runs the whole flow and sign-off
+(``make signoff``), writes the views and checks them (``make check-views``). The check holds the LEF
+against the die of the final layout and the pin edges and layers, the LLR pins against the pin-order
+files, the three models against the LEF's ports and clocks, and the shipped constraints against those
+that sign-off read. Its last line is ``views: pass``.

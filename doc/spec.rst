@@ -353,10 +353,96 @@ released. A request that waited in the crossing when the main domain was reset i
 the reset, because the ``clk`` side accepts a request only after it has seen the request line low.
 
 Full scan uses 16 chains stitched by location after placement. No chain mixes ``clk`` and ``hclk``
-registers, so no lockup latches are needed, and no chain ends on the first stage of a synchronizer. Clock
-gates are ``ICGx1_ASAP7_75t_R`` cells behind ``bre_clock_gate``, with the test enable on ``scan_en``. The
-gated groups are each lane's operand slots, the synthesis accumulators, and the correlator's working
-registers.
+registers, so no lockup latches are needed, and no chain ends on the first stage of a synchronizer. Once
+the clock tree is built, each chain is reordered so that the flops of one clock leaf follow each other,
+in their order along the chain, with the first and last flop kept in place (``flow/scan_reorder.tcl``).
+Shift paths then stay inside one leaf, where the skew is a few picoseconds. In run r10 this took the leaf
+changes along the chains from 7,715 to 1,027, and the hold buffers on scan paths from 7,849 (run r06) to
+544. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``bre_clock_gate``, with the test enable on
+``scan_en``. The gated groups are each lane's operand slots, the synthesis accumulators, and the
+correlator's working registers.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge (x = 133.8 um), inside the lane zone, and has 13,700
+register sinks, 48 clock gates and the 19 SRAM clock pins. ``hclk`` enters 24 pins further east and
+clocks only the 104 registers of the AHB slave and the ``hclk`` side of the crossings, which placement
+keeps beside the south pins. The tree builder builds both trees from the settings below
+(``CTS_ARGS`` in ``flow/config.mk``, with ``flow/cts.tcl`` before it and ``flow/post_cts.tcl`` after it).
+
+The root buffer of ``clk`` (``BUFx24_ASAP7_75t_R``) stands about 37 um north of the pin, in the lane
+zone, and the trunk branches from there in four more levels: east and west into the two halves of the
+die, then into the bank field, the lane zone, the coefficient column and the estimate field, and down
+to the leaves. The lane zone holds 72% of the sinks, so the root is placed at their middle rather than
+at the pin. The LLR stage regions at both edges and at the north end of the lane zone are leaves of
+the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - choice
+     - setting
+     - reason
+   * - cells
+     - ``BUFx12f``, ``BUFx16f``, ``BUFx24`` (RVT), root ``BUFx24``
+     - buffers only, so every sink sees the same edge; RVT for the standby leakage; few, strong
+       sizes keep five levels from the root to the 40 um clusters
+   * - leaves
+     - at most 40 sinks within 40 um
+     - 40 clock pins (about 0.6 fF each) and 40 um of wire load a ``BUFx12f`` at the builder's
+       37.5 ps slew aim, well inside the 60 ps limit at TT; in run r09, 24-sink clusters needed six
+       levels and 320 ps of insertion
+   * - SRAM clock pins
+     - a leaf buffer of its own for each macro
+     - each pin loads 25 fF, as much as 40 register pins. Hung on a register leaf (run r08), a
+       macro delayed that leaf by up to 120 ps and broke the slew limit
+   * - clock gates
+     - placed with their group, built and balanced below the gate
+     - placement puts each ``ICGx1`` at the middle of the registers that it drives; the builder
+       builds the gated branch and delays the gate's input so that its leaves arrive with the others
+   * - layers
+     - M4 to M7 (``MIN_CLK_ROUTING_LAYER``), estimated with M5's resistance
+     - keeps the trees off the pin-access layers M2 and M3; the platform estimates clock wire at
+       about 51 ohm/um, M5 has 19
+   * - trunk rule
+     - ``clock_trunk``, double width and double spacing on M4 to M7, on every net above the leaves
+     - halves the trunk's resistance and keeps coupling off the most shared part of the tree; the
+       leaves keep the default rule for pin access
+   * - ``hclk``
+     - the same cells, one level of leaves
+     - 104 sinks within about 20 um of the AHB pins
+
+The targets come from the setup and hold budgets of the 941 ps period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+   * - insertion delay of ``clk``
+     - at most 340 ps at SS
+     - the 5% derate counts late on the launch and early on the capture clock path below their common
+       point, up to 10% of the insertion for pairs that part at the root (the fetch buses, the LLR
+       stages); 34 ps, 3.6% of the period, is what we allow for it
+   * - global skew of ``clk``
+     - at most 47 ps at every corner, late arrivals
+     - 5% of the period; the port registers must also stay within 30 ps of their clock's mean
+   * - setup skew, launch minus capture
+     - at most 94 ps at SS
+     - 10% of the period, over the 2,000 most critical register pairs
+   * - hold skew, capture minus launch
+     - at most 40 ps at FF
+     - ``SDFHx1`` launches 43 ps after its clock at FF and one inverter adds about 5 ps; against the
+       8 ps hold uncertainty a one-gate path then needs no delay cell
+   * - ``hclk``
+     - insertion at most 150 ps, skew at most 25 ps
+     - no path of ``hclk`` crosses the die
+
+``make check-clock-tree`` measures these from the routed database at SS and FF on sign-off's
+extraction, by floorplan region, and fails on a miss. The figures of the signed-off layout are in the
+README and its run record.
 
 Timing targets
 --------------
@@ -389,6 +475,22 @@ Timing targets
 
 Every port is driven by ``BUFx4_ASAP7_75t_R`` and loads 4 fF. SLVT cells are at most 25% of all cells,
 for the handset's standby budget; LVT and RVT are free.
+
+Flow margins
+~~~~~~~~~~~~
+
+The flow repairs setup with no margin, because sign-off's setup slack has come out above the flow's
+own final figure (+26.3 against +20.2 ps in runs r05 and r06, +33.4 against +26.9 ps in run r08). It
+repairs hold to 12 ps beyond the 8 ps uncertainty
+(``HOLD_SLACK_MARGIN``), because its hold estimate reads better than sign-off. On the layout of run r08,
+``make hold-margin`` compared the global-route estimate with sign-off's extraction at FF on the 19,829
+endpoints below 40 ps: the estimate was higher by 0.7 ps at the median, 8.0 ps at the 99th
+percentile and 22.2 ps at most, on an SRAM write-data pin that the estimate put at 40 ps. 12 ps covers
+the 99th percentile with 4 ps to spare, and the endpoints that the repair brings down to the margin are
+the well-estimated ones: with 12 ps, sign-off's worst hold slack at FF was +10.2 ps. Up to run r07 the
+margin was 20 ps, and hold was built from chains of ``BUFx2`` because the platform's don't-use list
+bars the kit's delay cells. The flow now frees ``HB1xp67`` to ``HB4xp67`` for hold repair alone
+(``flow/hold_repair.tcl``).
 
 Floorplan
 ---------
@@ -450,16 +552,36 @@ netlist (run r05, ``build/floorplan/floorplan_report.txt``) and is fixed from th
      - 8,734.2 um2
    * - core area at 52%
      - (8,148.8 + 1,006.3 + 8,734.2) / 0.52 = 34,402 um2
-   * - core, 2:1, snapped to the row height (0.27 um) and the track grids
-     - 265.248 x 129.600 um = 34,376 um2, 52.04% utilization
-   * - die, with a 2.16 um margin on each side
-     - 269.568 x 133.920 um = 36,101 um2
+   * - core height h, from h (2h + 2m) = 34,402 um2 with the margin m = 2.16 um
+     - 130.07 um, snapped to the 2.16 um grid (two rows and the M4 pitch): 129.600 um
+   * - die, exactly 2:1
+     - 133.920 x 267.840 um = 35,869 um2
+   * - core
+     - 263.520 x 129.600 um = 34,152 um2, 52.38% utilization
+
+The core width 2h + 2m falls on the 0.432 um grid of the sites and the M3 and M5 pitches by itself,
+because 2m is ten grid steps. Before this derivation (up to run r07) the die was 269.568 x 133.920 um,
+an aspect of 2.013, because the width had been snapped from the area and not from the aspect.
 
 Macros are placed R0 (pins west) or MY (pins east) so that their M4 pins face a logic channel, and are
 never rotated. The floorplan script (``flow/floorplan.py``) derives every coordinate from the synthesized
 area at 52% utilization of cells and macros; its sizes and the bus plan (``flow/bus_plan.rst``) record the
 numbers of the current run. The LLR bus crosses over the north macro row on M6, with stage 1 at the west
 edge, stage 2 at the north end of the lane zone and stage 3 at the east edge.
+
+The side pins sit in the band between the bank rows (y = 46.2 to 87.8 um). The 264 LLR pins of each
+side are on M4 at a pitch of three tracks (0.144 um), so ``llr_in[n]`` and ``llr_out[n]`` share a
+height and the bus spans 37.9 um. The stream pins lie on M6 at two tracks (0.128 um), centred on the
+same band (FFT 8.4 um, estimates 16.6 um). Up to run r07 all side pins were on M4 at 0.096 um, and
+every overflowed gcell edge of global routing lay where they entered the block. The south pins are on
+M5 at four tracks, with ``clk`` at the middle of the die.
+
+Each edge's port registers are kept in a region that fills the band between the bank rows and is wide
+enough for a density of 30% (10.4 um in the west, 12.5 um in the east). Placement alone pulls them
+against the region's inner edge, towards their far drivers and loads (116 flops in one 1 um column in run r09), so after global
+placement they are set out in columns over the region in the order of their pins
+(``flow/port_registers.tcl``), each about level with its pin. LLR stage 2 has a region of its own at
+the north end of the lane zone.
 
 Power
 -----
