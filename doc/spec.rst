@@ -406,7 +406,8 @@ the same tree.
      - keeps the trees off the pin-access layers M2 and M3; the platform estimates clock wire at
        about 51 ohm/um, M5 has 19
    * - trunk rule
-     - ``clock_trunk``, double width and double spacing on M4 to M7, on every net above the leaves
+     - ``clock_trunk``, double width and double spacing on M4 to M7, on the nets of the ``clk`` tree
+       above its leaves
      - halves the trunk's resistance and keeps coupling off the most shared part of the tree; the
        leaves keep the default rule for pin access
    * - ``hclk``

@@ -89,6 +89,20 @@ Own checks
      - SLVT cells at most 25% of the standard cells
    * - ``scripts/check_reset_x.py``
      - a four-state simulation from X: no control output is unknown after reset
+   * - ``scripts/check_scan_flush.py``
+     - a pattern shifted through every scan chain of the final netlist comes out intact
+   * - ``scripts/check_port_skew.py``
+     - registers on port paths within 30 ps of their clock's mean arrival, at SS and FF
+   * - ``scripts/check_clock_tree.py``
+     - insertion delay, global skew and the worst setup and hold skew of register pairs of each clock,
+       at SS and FF, against the targets of the specification's clocking section
+   * - ``scripts/check_llr_span.py``
+     - the longest unbuffered routed span of every LLR bit at most 90 um (the bus plan's rule)
+   * - ``scripts/bus_plan_table.py``
+     - non-negative routed slack of every bus-plan hop at SS and FF
+   * - ``scripts/check_views.py``
+     - the hand-off views against the interface's pin edges and layers, the die, the LLR pin orders
+       and the sign-off constraints
 
-Each is seen to fail on a small bad input in ``tests/cases/`` (``scripts/test_checks.py`` and
-``tests/test_check_floorplan.py``), and each fails when its input is missing or cannot be read.
+Each is seen to fail on a small bad input (``tests/cases/`` and the ``test_*.py`` files beside the
+scripts), and each fails when its input is missing or cannot be read.

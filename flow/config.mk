@@ -52,11 +52,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
 # The specification's clocking section derives these: RVT buffers from x12 to x24, leaf clusters of
-# at most 40 registers within 40 um.
+# at most 40 registers within 40 um, the builder's skew held to 30 ps so that routing stays within
+# the 47 ps target.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_R \
 	-buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
-	-sink_clustering_size 40 -sink_clustering_max_diameter 40 -apply_ndr none
+	-sink_clustering_size 40 -sink_clustering_max_diameter 40 -max_skew 30 -apply_ndr none
 # Port budgets follow the built tree, so timing is repaired after the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

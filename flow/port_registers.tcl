@@ -151,6 +151,24 @@ proc spread_region {edge} {
 spread_region west
 spread_region east
 
+# reset synchronizer in the middle of the die
+# Its output resets every register and, in the same cycle, masks fft_ready at the west edge and
+# est_valid at the east edge. From the middle both ports are half the die away; run r13 left it at
+# the east edge, and the path to fft_ready missed setup by 18.6 ps.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set synchronizer 0
+foreach inst [$block getInsts] {
+  if {[string match u_reset_sync* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    incr synchronizer
+  }
+}
+if {$synchronizer != 2} {
+  error "port registers: $synchronizer reset synchronizer flops, the RTL has 2"
+}
+
 # The regions only guide global placement. The legalizer keeps every cell that is not a member out
 # of a region, so in run r11 it pushed the port buffers and the hold cells of the port paths to the
 # regions' inner edges, and every port net crossed the region there. They are removed here, with the

@@ -26,10 +26,31 @@ repair_hold_with_delay_cells
 detailed_placement
 check_placement -verbose
 
-# trunk rule on the nets above the leaves
+# trunk rule on the nets of the clk tree above its leaves
+# The gated branches below the clock gates are short and local, so they keep the default rule: with
+# it, two gated roots took the last vertical track at the coefficient column's edge (run r13).
+proc reaches_clk_port {net} {
+  for {set hops 0} {$hops < 32} {incr hops} {
+    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk"} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set trunk 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  if {[$net getSigType] ne "CLOCK" || ![reaches_clk_port $net]} {
     continue
   }
   set leaf 0
