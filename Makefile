@@ -257,8 +257,10 @@ $(STAMPS)/early.done: $(STAMPS)/early.want
 	touch $@
 
 # full sign-off of the final layout, then the project's own checks on the final netlist
+SIGNOFF_ARGS ?=
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check-llr check-fetch CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) --no-print-directory check-slvt CHECK_DEF=$(FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory check-reset-x
