@@ -164,6 +164,7 @@ route: $(STAMPS)/route.done
 
 $(STAMPS)/route.want: $(STAMPS)/cts.done
 $(STAMPS)/route.done: $(STAMPS)/route.want
+	rm -f $(FLOW_WORK)/reports/asap7/$(TOP)/base/congestion*.rpt
 	$(FLOW_RUN) do-route
 	touch $@
 
@@ -417,4 +418,4 @@ picture:
 	$(call picture_run,$(FINAL_DIR)/$(TOP).def,final)
 	$(PYTHON) scripts/congestion_map.py $(FLOW_WORK)/reports/asap7/$(TOP)/base/congestion.rpt \
 	  --floorplan $(BUILD)/floorplan/floorplan.json --def $(FINAL_DIR)/$(TOP).def --lef $(PICTURE_LEFS) \
-	  --out $(BUILD)/pictures/congestion.png
+	  --log $(FLOW_WORK)/logs/asap7/$(TOP)/base/5_1_grt.log --out $(BUILD)/pictures/congestion.png

@@ -356,9 +356,9 @@ Full scan uses 16 chains stitched by location after placement. No chain mixes ``
 registers, so no lockup latches are needed, and no chain ends on the first stage of a synchronizer. Once
 the clock tree is built, each chain is reordered so that the flops of one clock leaf follow each other,
 in their order along the chain, with the first and last flop kept in place (``flow/scan_reorder.tcl``).
-Shift paths then stay inside one leaf, where the skew is a few picoseconds. In run r10 this took the leaf
-changes along the chains from 7,715 to 1,027, and the hold buffers on scan paths from 7,849 (run r06) to
-544. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``bre_clock_gate``, with the test enable on
+Shift paths then stay inside one leaf, where the skew is a few picoseconds. In run r15 this took the leaf
+changes along the chains from 7,581 to 1,016, and the hold buffers on scan paths from 7,849 (run r06) to
+771. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``bre_clock_gate``, with the test enable on
 ``scan_en``. The gated groups are each lane's operand slots, the synthesis accumulators, and the
 correlator's working registers.
 
@@ -366,17 +366,18 @@ Clock trees
 ~~~~~~~~~~~
 
 ``clk`` enters at the middle of the south edge (x = 133.8 um), inside the lane zone, and has 13,700
-register sinks, 48 clock gates and the 19 SRAM clock pins. ``hclk`` enters 24 pins further east and
-clocks only the 104 registers of the AHB slave and the ``hclk`` side of the crossings, which placement
-keeps beside the south pins. The tree builder builds both trees from the settings below
+register sinks, 48 clock gates and the 19 SRAM clock pins. ``hclk`` enters beside it, 0.192 um east,
+and clocks only the 104 registers of the AHB slave and the ``hclk`` side of the crossings, which
+placement keeps in a patch of 13 x 10 um just above the AHB pins (x = 141 to 154 um in run r15).
+The tree builder builds both trees from the settings below
 (``CTS_ARGS`` in ``flow/config.mk``, with ``flow/cts.tcl`` before it and ``flow/post_cts.tcl`` after it).
 
-The root buffer of ``clk`` (``BUFx24_ASAP7_75t_R``) stands about 37 um north of the pin, in the lane
-zone, and the trunk branches from there in four more levels: east and west into the two halves of the
-die, then into the bank field, the lane zone, the coefficient column and the estimate field, and down
-to the leaves. The lane zone holds 72% of the sinks, so the root is placed at their middle rather than
-at the pin. The LLR stage regions at both edges and at the north end of the lane zone are leaves of
-the same tree.
+The root buffer of ``clk`` (``BUFx24_ASAP7_75t_R``) stands 48 um north of the pin, at (138.5, 48.1) um
+in run r15, in the lane zone, where 72% of the sinks are. It drives one ``BUFx24`` for the west half of
+the die, at (107.8, 76.7) um, from which the trunk reaches the bank field and the west edge over the
+band, and one for the east half, at (186.5, 50.0) um, for the coefficient column, the estimate field
+and the east edge. Three to five more levels lead to 532 leaf buffers. The LLR stage 2 region at the
+north end of the lane zone and the edge regions are leaves of the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -387,12 +388,17 @@ the same tree.
    * - cells
      - ``BUFx12f``, ``BUFx16f``, ``BUFx24`` (RVT), root ``BUFx24``
      - buffers only, so every sink sees the same edge; RVT for the standby leakage; few, strong
-       sizes keep five levels from the root to the 40 um clusters
+       sizes keep five to seven levels from the root to the 40 um clusters
    * - leaves
      - at most 40 sinks within 40 um
      - 40 clock pins (about 0.6 fF each) and 40 um of wire load a ``BUFx12f`` at the builder's
        37.5 ps slew aim, well inside the 60 ps limit at TT; in run r09, 24-sink clusters needed six
        levels and 320 ps of insertion
+   * - skew limit of the builder
+     - 30 ps (``-max_skew``)
+     - with it the builder balanced its tree to 16.8 ps and expected routing to add 27 ps
+       (CTS-0912), inside the 47 ps target; with no limit, run r14's tree came to 41.9 ps and routed
+       to 47.8 ps
    * - SRAM clock pins
      - a leaf buffer of its own for each macro
      - each pin loads 25 fF, as much as 40 register pins. Hung on a register leaf (run r08), a
@@ -412,7 +418,7 @@ the same tree.
        leaves keep the default rule for pin access
    * - ``hclk``
      - the same cells, one level of leaves
-     - 104 sinks within about 20 um of the AHB pins
+     - 104 sinks in 13 x 10 um above the AHB pins
 
 The targets come from the setup and hold budgets of the 941 ps period:
 

@@ -9,7 +9,7 @@ Each run that decided something has its record beside this file.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 10 14 10 10 10 10 10 18
+   :widths: 6 12 14 12 8 8 12 6 14
 
    * - run
      - commit
@@ -84,10 +84,86 @@ Each run that decided something has its record beside this file.
      - 0
      - 19,469 um2, 57%
 
+   * - r08
+     - 4637439 + tree
+     - GDS, sign-off slack, electrical, clocks
+     - routed +33.4
+     - 0
+     - +10.2
+     - 70 (73)
+     - 
+     - 18,844 um2, 55%
+   * - r09
+     - 4637439 + tree
+     - GDS, own reports
+     - 
+     - 
+     - 
+     - 99 (106), 123 after repair
+     - 
+     - 
+   * - r10
+     - 4637439 + tree
+     - GDS, own reports
+     - flow +11.2
+     - flow 0
+     - 
+     - 24, 10 after repair
+     - 
+     - 18,955 um2, 56%
+   * - r11
+     - 4637439 + tree
+     - detailed routing, stopped
+     - 
+     - 
+     - 
+     - 61, 56 after repair
+     - 
+     - 
+   * - r12
+     - ffc2dbe
+     - GDS, sign-off slack, electrical, clocks
+     - routed +7.6 (flow +1.6)
+     - 0
+     - +10.7
+     - 4
+     - 
+     - 18,930 um2, 55%
+   * - r13
+     - ffc2dbe + band limit
+     - GDS, own reports
+     - placed +20.4, flow -18.6
+     - 
+     - 
+     - 1
+     - 
+     - 
+   * - r14
+     - ffc2dbe + synchronizer
+     - GDS, own reports
+     - placed +17.4, flow +21.7
+     - flow 0
+     - 
+     - 0
+     - 
+     - 18,961 um2, 56%
+   * - r15
+     - 124514f
+     - GDS, whole sign-off
+     - R15_WNS
+     - 0
+     - R15_HOLD
+     - 0
+     - 0
+     - 18,892 um2, 55%
+
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
-265.2 x 129.6 um from r03 on (34,376 um2). Cell counts are synthesized standard cells; the routed
-design adds the clock tree, hold buffers, taps and the scan-enable tree (68,499 cells without fill,
-decap and taps in r06).
+265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell
+counts are synthesized standard cells; the routed design adds the clock tree, hold buffers, taps and
+the scan-enable tree. Overflow is given as overflowed gcell edges (tracks over capacity) from the
+router's log. Runs r09 to r14 were judged with the flow's own reports and the project's reports on the
+flow's extraction; "flow" marks the flow's final slack where sign-off did not run. A commit with "+"
+names the committed state and the change that the run tried, committed with the next commit.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by ``signoff run
 --record``.

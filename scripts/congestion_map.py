@@ -100,6 +100,22 @@ def read_floorplan(path):
     return plan
 
 
+def read_log_total(path):
+    """Tracks over capacity in the first final congestion report of the global-route log."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines):
+        if "Final congestion report" in line:
+            for row in lines[number + 1:number + 16]:
+                found = re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$", row)
+                if found:
+                    return int(found.group(1))
+            fail(f"{path}: no Total line after the final congestion report")
+    fail(f"{path}: no final congestion report")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="congestion report of global routing")
@@ -108,9 +124,21 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="macro LEFs")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--width", type=int, default=700, help="image width in pixels")
+    parser.add_argument("--log", required=True, help="log of the global-route step, whose first routing the report shows")
     args = parser.parse_args()
 
-    edges = read_report(args.report)
+    # The router writes no report when nothing overflows, so an old one can be left from an earlier
+    # run. The report must add up to the log's total, and may be missing only when that is 0.
+    total = read_log_total(args.log)
+    if Path(args.report).exists():
+        edges = read_report(args.report)
+        if sum(edge["overflow"] for edge in edges) != total:
+            fail(f"{args.report} adds up to {sum(edge['overflow'] for edge in edges)} tracks, the log to {total}: "
+                 f"the report is not of this run")
+    elif total == 0:
+        edges = []
+    else:
+        fail(f"no report {args.report}, and the log gives {total} tracks over capacity")
     plan = read_floorplan(args.floorplan)
     sizes = read_macro_sizes(args.lef)
     macros = plan["macros"]

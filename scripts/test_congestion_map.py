@@ -12,13 +12,26 @@ BLOCK = ("violation type: Horizontal congestion\n\tsrcs: net:a net:b\n\tcomment:
          "\tbbox = (7.4100, 6.6900) - (7.9800, 7.2600) on Layer -\n")
 
 
-def run(tmp_path, report):
-    (tmp_path / "c.rpt").write_text(report)
+LOG = ("[INFO GRT-0096] Final congestion report:\n"
+       "Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion\n"
+       "---------------------------------------------------------------------------------------\n"
+       "M2              631807        103264           16.34%             1 /  0 /  {total}\n"
+       "---------------------------------------------------------------------------------------\n"
+       "Total          4209404        943942           22.42%             1 /  0 /  {total}\n")
+
+
+def run(tmp_path, report, total=None):
+    if total is None:
+        total = (report or "").count("violation type")
+    (tmp_path / "grt.log").write_text(LOG.format(total=total))
+    if report is not None:
+        (tmp_path / "c.rpt").write_text(report)
     (tmp_path / "f.json").write_text(json.dumps(PLAN))
     (tmp_path / "m.lef").write_text(LEF)
     (tmp_path / "d.def").write_text(DEF)
     return subprocess.run([sys.executable, str(SCRIPT), str(tmp_path / "c.rpt"), "--floorplan", str(tmp_path / "f.json"),
-                           "--def", str(tmp_path / "d.def"), "--lef", str(tmp_path / "m.lef"), "--out", str(tmp_path / "m.png")],
+                           "--def", str(tmp_path / "d.def"), "--lef", str(tmp_path / "m.lef"), "--out", str(tmp_path / "m.png"),
+                           "--log", str(tmp_path / "grt.log")],
                           capture_output=True, text=True)
 
 
@@ -41,3 +54,18 @@ def test_unparsed_line_fails(tmp_path):
 
 def test_cut_report_fails(tmp_path):
     assert run(tmp_path, BLOCK[:60]).returncode != 0
+
+
+def test_no_report_with_zero_total(tmp_path):
+    result = run(tmp_path, None, total=0)
+    assert result.returncode == 0 and "0 overflowed gcell edges" in result.stdout
+
+
+def test_no_report_with_overflow_fails(tmp_path):
+    result = run(tmp_path, None, total=3)
+    assert result.returncode != 0 and "the log gives 3" in result.stderr
+
+
+def test_stale_report_fails(tmp_path):
+    result = run(tmp_path, BLOCK, total=0)
+    assert result.returncode != 0 and "not of this run" in result.stderr
