@@ -7,8 +7,7 @@ modem carries two copies, one for each antenna module, and both use the same vie
 what the chip needs to place, power, clock and time the block. The ports and registers are in the
 interface document (Dupion-BRE interface), the design in the specification.
 
-Figures marked r06 were measured on the layout of runs r06 and r07 (die 269.568 x 133.920 um). The
-layout is being rebuilt on the exact 2:1 outline below, and those figures will be refreshed from it.
+Figures with a run name were measured on the layout of that run (``runs/``).
 
 Outline
 -------
@@ -32,8 +31,9 @@ that drive and take them, and would put the south pins against the RF control bl
 Pins
 ----
 
-Every signal pin is a 0.024 um wide stub on the die edge, 0.084 um deep. The side pins are on M4 at
-two tracks (0.096 um), the south pins on M5 at four tracks (0.192 um).
+Every signal pin is a stub on the die edge. The 264 LLR pins of each side are on M4 at three tracks
+(0.144 um) and the stream pins on M6 at two tracks (0.128 um), both groups centred on the band between
+the bank rows. The south pins are on M5 at four tracks (0.192 um).
 
 .. list-table::
    :header-rows: 1
@@ -44,25 +44,33 @@ two tracks (0.096 um), the south pins on M5 at four tracks (0.192 um).
      - pins, from south to north or west to east
    * - west
      - M4
-     - 0.096 um
-     - ``fft_valid``, ``fft_first``, ``fft_data[0]`` to ``[63]``, ``fft_ready``, then ``llr_in[0]`` to ``[263]``
+     - 0.144 um
+     - ``llr_in[0]`` to ``[263]``, y = 47.964 to 85.836 um
+   * - west
+     - M6
+     - 0.128 um
+     - ``fft_valid``, ``fft_first``, ``fft_data[0]`` to ``[63]``, ``fft_ready``, y = 62.736 to 71.184 um
    * - east
      - M4
-     - 0.096 um
-     - ``est_valid``, ``est_first``, ``est_data[0]`` to ``[127]``, ``est_ready``, then ``llr_out[0]`` to ``[263]``
+     - 0.144 um
+     - ``llr_out[0]`` to ``[263]``, y = 47.964 to 85.836 um
+   * - east
+     - M6
+     - 0.128 um
+     - ``est_valid``, ``est_first``, ``est_data[0]`` to ``[127]``, ``est_ready``, y = 58.640 to 75.280 um
    * - south
      - M5
      - 0.192 um
      - ``scan_out``, ``scan_in``, ``scan_en``, ``rst_n``, ``clk``, ``hclk``, ``hresetn``, AHB inputs and
-       outputs, ``irq``
+       outputs, ``irq``, x = 127.308 to 150.924 um
    * - north
      -
      -
      - none
 
-``clk`` sits at the middle of the south edge (x = 134.784 um, r06) and ``hclk`` one pin east of it.
-The south row spans 23.6 um (x = 128.256 to 151.872 um, r06) and the LLR pins the band from 60.684 to
-85.932 um above the die's lower edge (r06).
+``clk`` sits at the middle of the south edge (x = 133.836 um) and ``hclk`` one pin east of it
+(x = 134.028 um). The floorplan script derives every pin place from the netlist and the outline, so
+these figures hold for any layout of the frozen netlist.
 
 LLR pin order
 ~~~~~~~~~~~~~
@@ -72,8 +80,8 @@ drives ``llr_in``, and ``llr_pin_order_east.txt`` for the decoder, which takes `
 starts with comment lines that name the edge, the layer, the die and the pitch, followed by one line per
 bit with its height in um from the die's lower edge::
 
-    llr_in[0] 60.684
-    llr_in[1] 60.780
+    llr_in[0] 47.964
+    llr_in[1] 48.108
 
 Bit n of ``llr_in`` and bit n of ``llr_out`` sit at the same height, so the bus runs straight through the
 block and both neighbours can keep one order. The floorplan script writes both files with the layout,
@@ -253,8 +261,10 @@ latches are needed.
 Both clocks shift at 10 ns. ``scan_en`` must be high through the whole shift and low in functional
 operation. It is timed as a ``clk`` input, so the test controller drives it from a ``clk`` register
 within the budgets above. While it is high every SRAM chip enable is held low and every clock gate is
-open. The stitch records each chain's order, and whether its ``scan_out`` is inverted, in the chain file
-of the build (``flow/results/asap7/dupion_bre/base/scan_chains.txt`` in the build folder).
+open. The chain list in the views (``dupion_bre_scan_chains.txt``) gives each chain's flops in shift
+order and whether its ``scan_out`` is inverted (``SDFHx1`` has only an inverted output, so a chain of odd
+length inverts). The order follows the clock tree's leaves, as the specification's clocking section
+describes.
 
 Timing models
 -------------
@@ -317,6 +327,8 @@ Views
      - constraints of the two modes, the files that sign-off read
    * - ``llr_pin_order_west.txt``, ``llr_pin_order_east.txt``
      - LLR pin order for the demapper and the decoder
+   * - ``dupion_bre_scan_chains.txt``
+     - the scan chains, flop by flop in shift order
 
 Every view is rebuilt from the repository by ``make release``, run in a clean checkout with a fresh build
 folder (``build``, or a link of that name to a cache folder). It runs the whole flow and sign-off

@@ -63,6 +63,25 @@ more and hold checked again (``flow/post_grt.tcl``). Nets are cut at 60 um.
      - +26.3, +12.8 ps
      - +33.4, +10.2 ps
 
+Worst paths in sign-off's reports (``scripts/path_excerpt.py``), setup at SS in func and hold at FF in
+func and shift::
+
+    func/SS/setup
+    g_lane[2].u_lane.operand_coef[17]$_DFF_P_ -> g_lane[2].u_lane.product_qq[19]$_DFF_P_: slack +33.4 ps, 21 stages
+          97.5 ps  _088800_/SN (FAx1_ASAP7_75t_L)
+          78.1 ps  g_lane[2].u_lane.operand_coef[17]$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
+          76.1 ps  _071004_/Y (AO33x2_ASAP7_75t_L)
+    func/FF/hold
+    u_est_writer.est_wdata[42]$_DFF_P_ -> u_est_stream.u_est_3.u_macro: slack +10.2 ps, 5 stages
+          44.9 ps  u_est_writer.est_wdata[42]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+          31.6 ps  max_length6251/Y (BUFx3_ASAP7_75t_R)
+          14.6 ps  u_est_stream.u_est_3.u_macro/wd_in[42] (fakeram_256x64)
+    shift/FF/hold
+    u_est_writer.est_wdata[42]$_DFF_P_ -> u_est_stream.u_est_3.u_macro: slack +10.2 ps, 5 stages
+          44.9 ps  u_est_writer.est_wdata[42]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+          31.6 ps  max_length6251/Y (BUFx3_ASAP7_75t_R)
+          14.6 ps  u_est_stream.u_est_3.u_macro/wd_in[42] (fakeram_256x64)
+
 The hold margin was measured on this layout (``make hold-margin``): against sign-off's extraction at FF
 the global-route estimate overstates hold slack by 0.7 ps at the median, 8.0 ps at the 99th
 percentile and 22.2 ps at most (an SRAM write-data pin whose estimate was 40 ps). With 12 ps the

@@ -13,6 +13,25 @@ the repairs, all in the bank field's band (x = 50 to 64 um, y = 78 to 79 um)::
 Sign-off passed slack (36 of 36) and electrical (13 of 13): the slew repair after hold cleared r08's
 misses. Setup was +7.6 ps at SS, hold +10.7 ps at FF.
 
+Worst paths in sign-off's reports (``scripts/path_excerpt.py``), setup at SS in func and hold at FF in
+func and shift::
+
+    func/SS/setup
+    g_lane[0].u_lane.operand_data[1]$_DFF_P_ -> g_lane[0].u_lane.product_qi[29]$_DFF_P_: slack +7.6 ps, 25 stages
+          83.2 ps  g_lane[0].u_lane.operand_data[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+          78.3 ps  _073205_/Y (OA332x1_ASAP7_75t_R)
+          46.3 ps  max_length13263/Y (BUFx4f_ASAP7_75t_R)
+    func/FF/hold
+    haddr[8] -> u_ahb_slave.write_addr[8]$_SDFFE_PP0P_: slack +10.7 ps, 4 stages
+          16.1 ps  _070107_/Y (AO32x1_ASAP7_75t_R)
+          15.9 ps  input78/Y (BUFx2_ASAP7_75t_R)
+           0.7 ps  haddr[8] (in)
+    shift/FF/hold
+    haddr[8] -> u_ahb_slave.write_addr[8]$_SDFFE_PP0P_: slack +10.7 ps, 4 stages
+          16.1 ps  _070107_/Y (AO32x1_ASAP7_75t_R)
+          15.9 ps  input78/Y (BUFx2_ASAP7_75t_R)
+           0.7 ps  haddr[8] (in)
+
 Diagnosis of the last four edges. Those gcells hold the turn of the LLR bus from the band to
 stage 2 at the north end of the lane zone, with its 60 um repeaters, and 135 flops of the lanes'
 operand slots, which placement had pulled west out of the lane zone towards the read stations. The
