@@ -102,8 +102,8 @@ Power
 -----
 
 The block's ``VDD`` and ``VSS`` pins are its M9 straps. They run north-south over the core height, 1.6 um
-wide at a pitch of 8.64 um for each net, with ``VSS`` 2.6 um west of ``VDD``. The layout of r06 has 31
-``VDD`` and 32 ``VSS`` straps. Below them M8 to M5 straps and the M1 and M2 rails cover the whole core,
+wide at a pitch of 8.64 um for each net, with ``VSS`` 2.6 um west of ``VDD``. The layout of r15 has 30
+``VDD`` and 31 ``VSS`` straps. Below them M8 to M5 straps and the M1 and M2 rails cover the whole core,
 the macro rows included.
 
 The specification allows the block's own grid a static drop of 3% a rail, with 3 mW for each 256-word
@@ -113,14 +113,14 @@ no bump map of the chip was given.
 .. list-table::
    :header-rows: 1
 
-   * - figure, r06
+   * - figure, r15
      - value
    * - power, workload at TT
-     - 134.8 mW, of which 111.8 mW the macros' estimates (about 190 mA at 0.70 V)
+     - 134.4 mW, of which 111.8 mW the macros' estimates (about 190 mA at 0.70 V)
    * - static drop on ``VDD``
-     - 0.77% (5.4 mV at 0.70 V)
+     - 0.73% (5.1 mV at 0.70 V)
    * - static drop on ``VSS``
-     - 0.71% (5.0 mV)
+     - 0.67% (4.7 mV)
 
 That drop is the block's share of the chip's budget. The chip's grid must feed every M9 strap along its
 length from above, as the analysis assumed, and keep its own drop at the straps within the chip's share.
@@ -135,21 +135,21 @@ Clocks
    * - clock
      - period
      - drives
-     - mean arrival at the registers, SS / FF (r06)
+     - mean arrival at the registers, SS / FF (r15)
    * - ``clk``
      - 941 ps (1.0625 GHz)
      - every register of the engine, the LLR stages, all clock gates and all 19 SRAMs
-     - 257.2 ps / 140.2 ps
+     - 293.7 ps / 162.7 ps
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - the AHB slave and the ``hclk`` side of the register crossing
-     - 76.8 ps / 41.5 ps
+     - 81.1 ps / 44.1 ps
 
 The two clocks are asynchronous. Every crossing between them is inside the block, so the chip needs no
 phase relation between them. Both enter on M5 at the middle of the south edge.
 
 The port budgets below are counted from the mean clock arrival at the block's registers, and every port
-register is clocked within 30 ps of that mean (6.3 ps worst in r06). The chip can therefore treat the
+register is clocked within 30 ps of that mean (9.9 ps worst in r15). The chip can therefore treat the
 block's clock as one sink with the insertion delay above. Each Liberty model gives it as the clock pin's
 minimum and maximum clock-tree path.
 
@@ -250,7 +250,7 @@ latches are needed.
 
    * - chains
      - clock
-     - flops a chain (r06)
+     - flops a chain (r15)
    * - 0 to 14
      - ``clk``
      - 913 or 914
@@ -299,9 +299,9 @@ three corners, with a 10% derate in place of the 5% on-chip variation. The figur
 estimates:
 
 * the minimum period of ``clk`` in each model, which covers the paths into and out of the macros
-  (920.8 ps slow, 646.5 ps typical, 500.3 ps fast, r06),
+  (923.8 ps slow, 653.7 ps typical, 510.7 ps fast, r15),
 * any port arc whose path reaches a macro pin,
-* the block's setup slack at SS from sign-off (+26.3 ps, r06).
+* the block's setup slack at SS from sign-off (+23.2 ps, r15).
 
 Views
 -----

@@ -150,9 +150,9 @@ Each run that decided something has its record beside this file.
    * - r15
      - 124514f
      - GDS, whole sign-off
-     - R15_WNS
+     - routed +23.2 (flow +17.3)
      - 0
-     - R15_HOLD
+     - +11.1
      - 0
      - 0
      - 18,892 um2, 55%
