@@ -405,8 +405,10 @@ north end of the lane zone and the edge regions are leaves of the same tree.
        macro delayed that leaf by up to 120 ps and broke the slew limit
    * - clock gates
      - placed with their group, built and balanced below the gate
-     - placement puts each ``ICGx1`` at the middle of the registers that it drives; the builder
-       builds the gated branch and delays the gate's input so that its leaves arrive with the others
+     - placement puts each ``ICGx1`` at the middle of the registers that it drives, and the builder
+       feeds it from the ungated tree at the depth where its own branch below makes up the rest: the
+       48 gates' clock pins arrive 123 to 197 ps after the pin at SS (run r15), against about 320 ps
+       at the registers
    * - layers
      - M4 to M7 (``MIN_CLK_ROUTING_LAYER``), estimated with M5's resistance
      - keeps the trees off the pin-access layers M2 and M3; the platform estimates clock wire at

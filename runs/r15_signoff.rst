@@ -190,6 +190,14 @@ Before and after, against the layout of runs r06 and r07:
      - 269.568 x 133.920 um (2.013:1), 36,101 um2
      - 267.840 x 133.920 um (2:1), 35,869 um2
 
+By mode, corner and class: the 771 buffers on scan paths serve shift alone, since ``scan_en = 0``
+turns the SI paths off in the functional mode, and the 256 on SRAM inputs, 35 on input ports, one on
+a crossing and 2,435 on functional paths serve both modes. The fast corner binds every class: sign-off's
+worst hold slack is +11.1 ps at FF, +19.6 ps at TT and +35.5 ps at SS. What binds is the 8 ps hold
+uncertainty with the 12 ps margin on top, against the skew of the pairs; at the ports it is the
+inputs' 0 ps minimum delay, which counts from the mean clock arrival (the worst path, ``hwdata[3]``,
+is an AHB input).
+
 The hold margin was measured again on this layout (``make hold-margin``): on the 19,336 endpoints
 under 40 ps at FF the global-route estimate reads 0.6 ps higher than sign-off at the median, 6.8 ps
 at the 99th percentile and 17.2 ps at most (an SRAM address pin estimated at 40 ps), so the 12 ps
