@@ -376,8 +376,8 @@ The root buffer of ``clk`` (``BUFx24_ASAP7_75t_R``) stands 48 um north of the pi
 in run r15, in the lane zone, where 72% of the sinks are. It drives one ``BUFx24`` for the west half of
 the die, at (107.8, 76.7) um, from which the trunk reaches the bank field and the west edge over the
 band, and one for the east half, at (186.5, 50.0) um, for the coefficient column, the estimate field
-and the east edge. Three to five more levels lead to 532 leaf buffers. The LLR stage 2 region at the
-north end of the lane zone and the edge regions are leaves of the same tree.
+and the east edge. Three to five more levels lead to 532 leaf buffers. The LLR stages and the other
+port registers are leaves of the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -411,8 +411,8 @@ north end of the lane zone and the edge regions are leaves of the same tree.
        at the registers
    * - layers
      - M4 to M7 (``MIN_CLK_ROUTING_LAYER``), estimated with M5's resistance
-     - keeps the trees off the pin-access layers M2 and M3; the platform estimates clock wire at
-       about 51 ohm/um, M5 has 19
+     - keeps the trees off the pin-access layers M2 and M3; the platform's estimate for clock wire
+       is 51.4 ohm/um (``setRC.tcl``), M5 has 19.3
    * - trunk rule
      - ``clock_trunk``, double width and double spacing on M4 to M7, on the nets of the ``clk`` tree
        above its leaves
