@@ -331,7 +331,8 @@ Views
      - the scan chains, flop by flop in shift order
 
 Every view is rebuilt from the repository by ``make release``, run in a clean checkout with a fresh build
-folder (``build``, or a link of that name to a cache folder). It runs the whole flow and sign-off
+folder (``build``, or a link of that name to a cache folder); with ``THREADS=8`` it repeats the layout of
+release 1.0 exactly (run r16). It runs the whole flow and sign-off
 (``make signoff``), writes the views and checks them (``make check-views``). The check holds the LEF
 against the die of the final layout and the pin edges and layers, the LLR pins against the pin-order
 files, the three models against the LEF's ports and clocks, and the shipped constraints against those

@@ -156,6 +156,15 @@ Each run that decided something has its record beside this file.
      - 0
      - 0
      - 18,892 um2, 55%
+   * - r16
+     - 58abdc5 (v1.0)
+     - clean checkout, whole sign-off, views
+     - routed +23.2
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 18,892 um2, 55%
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell
