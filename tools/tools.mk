@@ -44,3 +44,7 @@ equiv_run = $(EQUIV_TOOL) --config $(1)
 
 # simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# one bench run with its plusargs, four states, no timing checks, one thread:
+# $(call simulate_bench,FILE_LIST,TOP,PLUSARGS,LOG)
+simulate_bench = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --threads 1 --build-threads 1 $(3) > $(4) 2>&1
