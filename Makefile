@@ -89,7 +89,8 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 
 .PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
-	bus-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree
+	bus-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
+	trace-compare
 
 FORCE:
 
@@ -356,10 +357,56 @@ check-scan-flush:
 	SCAN_FLUSH_SIMULATOR=$(abspath tools/sim_scan_flush.sh) $(PYTHON) scripts/check_scan_flush.py --netlist $(SCAN_NETLIST) \
 	  --chains $(SCAN_CHAINS) --work $(BUILD)/scan_flush
 
+# bench runs with a monitor bound into the design, on copies of the RTL in the build folder
+TRACE_DIR := $(BUILD)/trace
+BENCH_TOP := dupion_bre_tb
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; plusargs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	print(" ".join(arg[len("+test="):] for arg in plusargs if arg.startswith("+test=")))' 2>/dev/null)
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_MODELS := $(wildcard tb/models/*.sv) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+design_files = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
+
+# file list of an RTL copy, the models, the bench and one monitor: $(call bench_file_list,RTL_ROOT,RTL_FILES,MONITOR,OUT)
+bench_file_list = { printf '$(abspath $(1))/%s\n' $(2); printf '%s\n' $(abspath $(BENCH_MODELS) $(BENCH_FILES) $(3)); } > $(4)
+
+# Every output port in every clk and hclk cycle of every bench run, on the RTL of REF_COMMIT and on
+# the working tree's. The simulator runs in the checkout, where the bench finds its cases.
+REF_COMMIT ?= 58abdc5
+BENCH_RUN_SECONDS ?= 600
+TRACE_LOGS = $(foreach side,reference new,$(foreach run,$(BENCH_RUNS),$(TRACE_DIR)/$(side)/$(run).log))
+
+trace-compare:
+	@[ -n "$(BENCH_RUNS)" ] && [ -n "$(RTL_SOURCES)" ] || { echo "trace-compare: no bench runs or RTL sources (design.json)"; exit 1; }
+	git rev-parse --verify --quiet $(REF_COMMIT)^{commit} > /dev/null || { echo "trace-compare: no commit $(REF_COMMIT)"; exit 1; }
+	rm -rf $(TRACE_DIR)/reference $(TRACE_DIR)/new
+	mkdir -p $(TRACE_DIR)/reference $(TRACE_DIR)/new
+	git archive $(REF_COMMIT) design.json rtl | tar -x -C $(TRACE_DIR)/reference
+	cp --parents $(RTL_SOURCES) $(TRACE_DIR)/new/
+	$(call bench_file_list,$(TRACE_DIR)/reference,$$($(design_files) $(TRACE_DIR)/reference/design.json),tests/trace/port_trace.sv,$(TRACE_DIR)/reference/files.f)
+	$(call bench_file_list,$(TRACE_DIR)/new,$(RTL_SOURCES),tests/trace/port_trace.sv,$(TRACE_DIR)/new/files.f)
+	@echo "trace-compare: $(words $(TRACE_LOGS)) runs, $(THREADS) at a time, reference $$(git rev-parse --short $(REF_COMMIT))"
+	$(MAKE) --no-print-directory -j $(THREADS) $(TRACE_LOGS)
+	@status=0; \
+	$(PYTHON) scripts/compare_traces.py $(TRACE_DIR)/reference $(TRACE_DIR)/new $(BENCH_RUNS) || status=1; \
+	for log in $(TRACE_LOGS); do \
+	  if [ "$$(cat $${log%.log}.status)" != 0 ] || ! grep -q '^BENCH PASS' $$log; then \
+	    echo "FAIL: the bench run of $$log did not pass (simulator exit $$(cat $${log%.log}.status))"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# A failed or timed-out run leaves its log and exit status, and the comparison reports it.
+$(TRACE_LOGS): $(TRACE_DIR)/%.log:
+	@echo "bench run $*"
+	@status=0; \
+	timeout $(BENCH_RUN_SECONDS) $(call simulate_bench,$(@D)/files.f,$(BENCH_TOP),+test=$(notdir $*) \
+	  +port_trace=$(abspath $(TRACE_DIR)/$*).trace,$@) || status=$$?; \
+	echo $$status > $(TRACE_DIR)/$*.status
+
 test-checks:
 	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py tests/test_check_floorplan.py \
 	  scripts/test_check_llr_span.py scripts/test_check_views.py scripts/test_check_clock_tree.py \
-	  scripts/test_congestion_map.py scripts/test_bus_plan_table.py
+	  scripts/test_congestion_map.py scripts/test_bus_plan_table.py scripts/test_compare_traces.py
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model

@@ -103,6 +103,9 @@ Own checks
    * - ``scripts/check_views.py``
      - the hand-off views against the interface's pin edges and layers, the die, the LLR pin orders
        and the sign-off constraints
+   * - ``scripts/compare_traces.py``
+     - every output port in every ``clk`` and ``hclk`` cycle of the eight bench runs, equal on the RTL
+       of a reference commit and on the working tree's (``make trace-compare``)
 
 Each is seen to fail on a small bad input (``tests/cases/`` and the ``test_*.py`` files beside the
 scripts), and each fails when its input is missing or cannot be read.

@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+"""Port traces of the bench runs on two RTL versions, compared cycle by cycle"""
+
+import argparse
+import os
+import re
+import sys
+
+LINE_RE = re.compile(r"(clk|hclk) (\d+)((?: [a-z_]+=[0-9a-fA-FxXzZ]+)+)")
+DOMAINS = ("clk", "hclk")
+
+
+class TraceError(Exception):
+    pass
+
+
+def read_trace(path):
+    """Lines of each clock domain in order, as (line number, cycle, text).
+
+    The two domains are asynchronous, so their lines are compared apart and the order in which
+    two edges of the same instant were written does not matter."""
+    if not os.path.isfile(path):
+        raise TraceError(f"missing trace {path}")
+    domains = {domain: [] for domain in DOMAINS}
+    with open(path, errors="replace") as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.rstrip("\n")
+            match = LINE_RE.fullmatch(text)
+            if not match:
+                raise TraceError(f"{path}:{number}: unparsed line {text[:100]!r}")
+            domain, cycle = match.group(1), int(match.group(2))
+            lines = domains[domain]
+            expected = lines[-1][1] + 1 if lines else 1
+            if cycle != expected:
+                raise TraceError(f"{path}:{number}: {domain} cycle {cycle} where {expected} was due")
+            lines.append((number, cycle, text))
+    if not any(domains.values()):
+        raise TraceError(f"empty trace {path}")
+    return domains
+
+
+def fields(text):
+    return dict(item.split("=", 1) for item in text.split()[2:])
+
+
+def compare_domain(domain, reference, new):
+    """First difference of one domain as text lines, or an empty list."""
+    for (ref_number, cycle, ref_text), (new_number, _, new_text) in zip(reference, new):
+        if ref_text != new_text:
+            ref_fields = fields(ref_text)
+            new_fields = fields(new_text)
+            names = sorted(set(ref_fields) | set(new_fields))
+            changed = [name for name in names if ref_fields.get(name) != new_fields.get(name)]
+            return [f"first difference in {domain} cycle {cycle} ({', '.join(changed)})",
+                    f"  reference line {ref_number}: {ref_text}",
+                    f"  new line {new_number}: {new_text}"]
+    if len(reference) != len(new):
+        return [f"{domain} lines differ in number: reference {len(reference)}, new {len(new)}, "
+                f"the first {min(len(reference), len(new))} alike"]
+    return []
+
+
+def compare_run(name, reference_path, new_path):
+    try:
+        reference = read_trace(reference_path)
+        new = read_trace(new_path)
+    except (OSError, TraceError) as error:
+        print(f"FAIL {name}: {error}")
+        return False
+    report = []
+    for domain in DOMAINS:
+        report += compare_domain(domain, reference[domain], new[domain])
+    if report:
+        print(f"FAIL {name}: {report[0]}")
+        for line in report[1:]:
+            print(line)
+        return False
+    counts = ", ".join(f"{len(reference[domain])} {domain}" for domain in DOMAINS)
+    print(f"PASS {name}: {counts} lines alike")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare the port traces RUN.trace of two folders.")
+    parser.add_argument("reference", help="folder with the traces of the reference RTL")
+    parser.add_argument("new", help="folder with the traces of the RTL under test")
+    parser.add_argument("runs", nargs="+", help="bench runs, each traced as RUN.trace in both folders")
+    args = parser.parse_args()
+
+    failed = [run for run in args.runs if not compare_run(run, os.path.join(args.reference, f"{run}.trace"),
+                                                          os.path.join(args.new, f"{run}.trace"))]
+    if failed:
+        print(f"FAIL: {len(failed)} of {len(args.runs)} runs differ or could not be compared: {' '.join(failed)}")
+        return 1
+    print(f"PASS: all {len(args.runs)} runs alike at the ports")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,117 @@
+"""The port trace comparison passes equal traces and fails every bad one"""
+
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+RUN = "workload"
+
+
+def trace_lines(clk_cycles=12, hclk_every=3):
+    lines = []
+    hclk_cycle = 0
+    for cycle in range(1, clk_cycles + 1):
+        lines.append(f"clk {cycle} fft_ready={cycle % 4 == 0:d} llr_out={cycle:066x} est_valid=0 est_first=0 "
+                     f"est_data={'x' * 32 if cycle < 3 else format(cycle * 7, '032x')} scan_out=0000")
+        if cycle % hclk_every == 0:
+            hclk_cycle += 1
+            lines.append(f"hclk {hclk_cycle} hrdata={hclk_cycle:08x} hreadyout=1 hresp=0 irq=0")
+    return lines
+
+
+def compare(tmp_path, reference, new):
+    folders = []
+    for side, lines in (("reference", reference), ("new", new)):
+        folder = tmp_path / side
+        folder.mkdir()
+        if lines is not None:
+            (folder / f"{RUN}.trace").write_text("".join(line + "\n" for line in lines))
+        folders.append(str(folder))
+    command = [sys.executable, os.path.join(ROOT, "scripts/compare_traces.py"), *folders, RUN]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout
+
+
+def test_equal(tmp_path):
+    status, text = compare(tmp_path, trace_lines(), trace_lines())
+    assert status == 0
+    assert f"PASS {RUN}: 12 clk, 4 hclk lines alike" in text
+
+
+def test_domains_interleaved_otherwise(tmp_path):
+    reference = trace_lines()
+    new = list(reference)
+    new[2], new[3] = new[3], new[2]
+    assert new[2].startswith("hclk")
+    status, _ = compare(tmp_path, reference, new)
+    assert status == 0
+
+
+def test_changed_value(tmp_path):
+    reference = trace_lines()
+    new = [line.replace("est_valid=0", "est_valid=1") if line.startswith("clk 7 ") else line for line in reference]
+    status, text = compare(tmp_path, reference, new)
+    assert status != 0
+    assert "clk cycle 7 (est_valid)" in text
+
+
+def test_unknown_against_value(tmp_path):
+    reference = trace_lines()
+    new = [line.replace("x" * 32, "0" * 32) for line in reference]
+    status, text = compare(tmp_path, reference, new)
+    assert status != 0
+    assert "clk cycle 1 (est_data)" in text
+
+
+def test_missing_trace(tmp_path):
+    status, text = compare(tmp_path, trace_lines(), None)
+    assert status != 0
+    assert "missing trace" in text
+
+
+def test_empty_trace(tmp_path):
+    status, text = compare(tmp_path, [], trace_lines())
+    assert status != 0
+    assert "empty trace" in text
+
+
+def test_short_trace(tmp_path):
+    reference = trace_lines()
+    status, text = compare(tmp_path, reference, reference[:-1])
+    assert status != 0
+    assert "differ in number" in text
+
+
+def test_longer_trace(tmp_path):
+    status, _ = compare(tmp_path, trace_lines(12), trace_lines(13))
+    assert status != 0
+
+
+def test_bad_line(tmp_path):
+    reference = trace_lines()
+    new = [line.replace("scan_out=0000", "scan_out=") if line.startswith("clk 5 ") else line for line in reference]
+    status, text = compare(tmp_path, reference, new)
+    assert status != 0
+    assert "unparsed line" in text
+
+
+def test_cycle_skipped(tmp_path):
+    reference = trace_lines()
+    new = [line for line in reference if not line.startswith("clk 5 ")]
+    status, text = compare(tmp_path, reference, new)
+    assert status != 0
+    assert "clk cycle 6 where 5 was due" in text
+
+
+def test_second_run_missing(tmp_path):
+    reference = trace_lines()
+    status, _ = compare(tmp_path, reference, reference)
+    assert status == 0
+    command = [sys.executable, os.path.join(ROOT, "scripts/compare_traces.py"), str(tmp_path / "reference"),
+               str(tmp_path / "new"), RUN, "rep8"]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "FAIL rep8" in result.stdout
