@@ -90,7 +90,7 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 .PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
-	trace-compare
+	trace-compare gate-duty gate-estimate
 
 FORCE:
 
@@ -357,7 +357,7 @@ check-scan-flush:
 	SCAN_FLUSH_SIMULATOR=$(abspath tools/sim_scan_flush.sh) $(PYTHON) scripts/check_scan_flush.py --netlist $(SCAN_NETLIST) \
 	  --chains $(SCAN_CHAINS) --work $(BUILD)/scan_flush
 
-# bench runs with a monitor bound into the design, on copies of the RTL in the build folder
+# bench runs with monitors bound into the design, on copies of the RTL in the build folder
 TRACE_DIR := $(BUILD)/trace
 BENCH_TOP := dupion_bre_tb
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; plusargs = json.load(open("design.json"))["bench"]["plusargs"]; \
@@ -403,10 +403,29 @@ $(TRACE_LOGS): $(TRACE_DIR)/%.log:
 	  +port_trace=$(abspath $(TRACE_DIR)/$*).trace,$@) || status=$$?; \
 	echo $$status > $(TRACE_DIR)/$*.status
 
+# open cycles of every clock gate in the workload run, on the working tree's RTL
+gate-duty:
+	@[ -n "$(RTL_SOURCES)" ] || { echo "gate-duty: no RTL sources (design.json)"; exit 1; }
+	rm -rf $(TRACE_DIR)/duty $(TRACE_DIR)/gate_duty.txt
+	mkdir -p $(TRACE_DIR)/duty
+	cp --parents $(RTL_SOURCES) $(TRACE_DIR)/duty/
+	$(call bench_file_list,$(TRACE_DIR)/duty,$(RTL_SOURCES),tests/trace/gate_duty.sv,$(TRACE_DIR)/duty/files.f)
+	timeout $(BENCH_RUN_SECONDS) $(call simulate_bench,$(TRACE_DIR)/duty/files.f,$(BENCH_TOP),+test=workload,$(TRACE_DIR)/duty/workload.log) || \
+	  { tail -n 20 $(TRACE_DIR)/duty/workload.log; exit 1; }
+	grep -q '^BENCH PASS' $(TRACE_DIR)/duty/workload.log || { tail -n 20 $(TRACE_DIR)/duty/workload.log; exit 1; }
+	grep '^GATE ' $(TRACE_DIR)/duty/workload.log > $(TRACE_DIR)/gate_duty.txt.new || { echo "gate-duty: no gate reported"; exit 1; }
+	mv $(TRACE_DIR)/gate_duty.txt.new $(TRACE_DIR)/gate_duty.txt
+	@echo "gate-duty: $$(wc -l < $(TRACE_DIR)/gate_duty.txt) gates in $(TRACE_DIR)/gate_duty.txt"
+
+# clock pin power that each gate saves at the workload, from the duty and the synthesized netlist
+gate-estimate: synth gate-duty
+	$(PYTHON) scripts/gate_estimate.py $(TRACE_DIR)/gate_duty.txt $(SYNTH_DIR)/$(TOP).v
+
 test-checks:
 	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py tests/test_check_floorplan.py \
 	  scripts/test_check_llr_span.py scripts/test_check_views.py scripts/test_check_clock_tree.py \
-	  scripts/test_congestion_map.py scripts/test_bus_plan_table.py scripts/test_compare_traces.py
+	  scripts/test_congestion_map.py scripts/test_bus_plan_table.py scripts/test_compare_traces.py \
+	  scripts/test_gate_estimate.py
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model

@@ -106,6 +106,10 @@ Own checks
    * - ``scripts/compare_traces.py``
      - every output port in every ``clk`` and ``hclk`` cycle of the eight bench runs, equal on the RTL
        of a reference commit and on the working tree's (``make trace-compare``)
+   * - ``scripts/gate_estimate.py``
+     - every clock gate of the synthesized netlist has a duty from the workload run and every duty
+       its gate; prints the registers and SRAMs behind each gate and the clock pin power it saves
+       (``make gate-estimate``)
 
 Each is seen to fail on a small bad input (``tests/cases/`` and the ``test_*.py`` files beside the
 scripts), and each fails when its input is missing or cannot be read.
