@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Port traces of the bench runs on two RTL versions, compared cycle by cycle"""
 
+# The comparison was seen to fail on a scratch copy of the RTL in which bre_ahb_slave drove irq
+# inverted: all eight runs failed at hclk cycle 11, llr among them, whose bench run still passed.
+
 import argparse
 import os
 import re
@@ -44,20 +47,22 @@ def fields(text):
 
 
 def compare_domain(domain, reference, new):
-    """First difference of one domain as text lines, or an empty list."""
+    """First difference of one domain as its reference line number and text lines, or None."""
     for (ref_number, cycle, ref_text), (new_number, _, new_text) in zip(reference, new):
         if ref_text != new_text:
             ref_fields = fields(ref_text)
             new_fields = fields(new_text)
             names = sorted(set(ref_fields) | set(new_fields))
             changed = [name for name in names if ref_fields.get(name) != new_fields.get(name)]
-            return [f"first difference in {domain} cycle {cycle} ({', '.join(changed)})",
-                    f"  reference line {ref_number}: {ref_text}",
-                    f"  new line {new_number}: {new_text}"]
+            return ref_number, [f"first difference in {domain} cycle {cycle} ({', '.join(changed)})",
+                                f"  reference line {ref_number}: {ref_text}",
+                                f"  new line {new_number}: {new_text}"]
     if len(reference) != len(new):
-        return [f"{domain} lines differ in number: reference {len(reference)}, new {len(new)}, "
-                f"the first {min(len(reference), len(new))} alike"]
-    return []
+        common = min(len(reference), len(new))
+        after = reference[common][0] if common < len(reference) else float("inf")
+        return after, [f"{domain} lines differ in number: reference {len(reference)}, new {len(new)}, "
+                       f"the first {common} alike"]
+    return None
 
 
 def compare_run(name, reference_path, new_path):
@@ -67,9 +72,10 @@ def compare_run(name, reference_path, new_path):
     except (OSError, TraceError) as error:
         print(f"FAIL {name}: {error}")
         return False
-    report = []
-    for domain in DOMAINS:
-        report += compare_domain(domain, reference[domain], new[domain])
+    # the earlier difference first, since a later one may only follow from it
+    differences = [result for result in (compare_domain(domain, reference[domain], new[domain]) for domain in DOMAINS)
+                   if result is not None]
+    report = [line for _, lines in sorted(differences, key=lambda item: item[0]) for line in lines]
     if report:
         print(f"FAIL {name}: {report[0]}")
         for line in report[1:]:

@@ -57,6 +57,16 @@ def test_changed_value(tmp_path):
     assert "clk cycle 7 (est_valid)" in text
 
 
+def test_earlier_difference_first(tmp_path):
+    reference = trace_lines()
+    new = [line.replace("est_first=0", "est_first=1") if line.startswith("clk 9 ") else
+           line.replace("irq=0", "irq=1") if line.startswith("hclk 2 ") else line for line in reference]
+    status, text = compare(tmp_path, reference, new)
+    assert status != 0
+    assert "FAIL workload: first difference in hclk cycle 2 (irq)" in text
+    assert "first difference in clk cycle 9 (est_first)" in text
+
+
 def test_unknown_against_value(tmp_path):
     reference = trace_lines()
     new = [line.replace("x" * 32, "0" * 32) for line in reference]
