@@ -403,19 +403,23 @@ $(TRACE_LOGS): $(TRACE_DIR)/%.log:
 	  +port_trace=$(abspath $(TRACE_DIR)/$*).trace,$@) || status=$$?; \
 	echo $$status > $(TRACE_DIR)/$*.status
 
-# open cycles of every clock gate in the workload run, on the working tree's RTL
+# open cycles of every clock gate in the workload run, on the working tree's RTL, and each SRAM's
+# clock edges against its accesses
 gate-duty:
 	@[ -n "$(RTL_SOURCES)" ] || { echo "gate-duty: no RTL sources (design.json)"; exit 1; }
 	rm -rf $(TRACE_DIR)/duty $(TRACE_DIR)/gate_duty.txt
 	mkdir -p $(TRACE_DIR)/duty
 	cp --parents $(RTL_SOURCES) $(TRACE_DIR)/duty/
-	$(call bench_file_list,$(TRACE_DIR)/duty,$(RTL_SOURCES),tests/trace/gate_duty.sv,$(TRACE_DIR)/duty/files.f)
+	$(call bench_file_list,$(TRACE_DIR)/duty,$(RTL_SOURCES),tests/trace/gate_duty.sv tests/trace/sram_edges.sv,$(TRACE_DIR)/duty/files.f)
 	timeout $(BENCH_RUN_SECONDS) $(call simulate_bench,$(TRACE_DIR)/duty/files.f,$(BENCH_TOP),+test=workload,$(TRACE_DIR)/duty/workload.log) || \
 	  { tail -n 20 $(TRACE_DIR)/duty/workload.log; exit 1; }
 	grep -q '^BENCH PASS' $(TRACE_DIR)/duty/workload.log || { tail -n 20 $(TRACE_DIR)/duty/workload.log; exit 1; }
 	grep '^GATE ' $(TRACE_DIR)/duty/workload.log > $(TRACE_DIR)/gate_duty.txt.new || { echo "gate-duty: no gate reported"; exit 1; }
 	mv $(TRACE_DIR)/gate_duty.txt.new $(TRACE_DIR)/gate_duty.txt
 	@echo "gate-duty: $$(wc -l < $(TRACE_DIR)/gate_duty.txt) gates in $(TRACE_DIR)/gate_duty.txt"
+	@sram=$$(grep -c '^SRAM ' $(TRACE_DIR)/duty/workload.log || true); \
+	  [ "$$sram" = 19 ] || { echo "gate-duty: $$sram SRAMs reported their clock edges, the design has 19"; exit 1; }
+	@echo "gate-duty: every SRAM's clock edges equal its accesses"
 
 # clock pin power that each gate saves at the workload, from the duty and the synthesized netlist
 gate-estimate: synth gate-duty

@@ -46,14 +46,30 @@ def fields(text):
     return dict(item.split("=", 1) for item in text.split()[2:])
 
 
-def compare_domain(domain, reference, new):
-    """First difference of one domain as its reference line number and text lines, or None."""
+def conforms(reference, new):
+    """A value conforms where every digit equals the reference's, or the reference's digit is unknown.
+
+    An unknown reference digit (x or X) stands for any value, so a register that now resets one cycle
+    sooner, before the reset has reached the ports, still conforms. An unknown new digit where the
+    reference was known does not."""
+    if reference is None or new is None or len(reference) != len(new):
+        return False
+    return all(ref_digit == new_digit or ref_digit in "xX" for ref_digit, new_digit in zip(reference, new))
+
+
+def compare_domain(domain, reference, new, refined):
+    """First difference of one domain as its reference line number and text lines, or None.
+
+    refined counts the lines that differ only where the reference was unknown."""
     for (ref_number, cycle, ref_text), (new_number, _, new_text) in zip(reference, new):
         if ref_text != new_text:
             ref_fields = fields(ref_text)
             new_fields = fields(new_text)
             names = sorted(set(ref_fields) | set(new_fields))
-            changed = [name for name in names if ref_fields.get(name) != new_fields.get(name)]
+            changed = [name for name in names if not conforms(ref_fields.get(name), new_fields.get(name))]
+            if not changed:
+                refined[domain] += 1
+                continue
             return ref_number, [f"first difference in {domain} cycle {cycle} ({', '.join(changed)})",
                                 f"  reference line {ref_number}: {ref_text}",
                                 f"  new line {new_number}: {new_text}"]
@@ -73,7 +89,9 @@ def compare_run(name, reference_path, new_path):
         print(f"FAIL {name}: {error}")
         return False
     # the earlier difference first, since a later one may only follow from it
-    differences = [result for result in (compare_domain(domain, reference[domain], new[domain]) for domain in DOMAINS)
+    refined = {domain: 0 for domain in DOMAINS}
+    differences = [result for result in (compare_domain(domain, reference[domain], new[domain], refined)
+                                         for domain in DOMAINS)
                    if result is not None]
     report = [line for _, lines in sorted(differences, key=lambda item: item[0]) for line in lines]
     if report:
@@ -82,7 +100,8 @@ def compare_run(name, reference_path, new_path):
             print(line)
         return False
     counts = ", ".join(f"{len(reference[domain])} {domain}" for domain in DOMAINS)
-    print(f"PASS {name}: {counts} lines alike")
+    known = ", ".join(f"{refined[domain]} {domain}" for domain in DOMAINS)
+    print(f"PASS {name}: {counts} lines alike; lines known only where the reference was unknown: {known}")
     return True
 
 

@@ -67,9 +67,9 @@ def test_earlier_difference_first(tmp_path):
     assert "first difference in clk cycle 9 (est_first)" in text
 
 
-def test_unknown_against_value(tmp_path):
-    reference = trace_lines()
-    new = [line.replace("x" * 32, "0" * 32) for line in reference]
+def test_unknown_where_reference_known(tmp_path):
+    new = trace_lines()
+    reference = [line.replace("x" * 32, "0" * 32) for line in new]
     status, text = compare(tmp_path, reference, new)
     assert status != 0
     assert "clk cycle 1 (est_data)" in text
@@ -125,3 +125,21 @@ def test_second_run_missing(tmp_path):
     print(result.stdout)
     assert result.returncode != 0
     assert "FAIL rep8" in result.stdout
+
+
+def test_value_where_reference_unknown(tmp_path):
+    new = trace_lines()
+    new[0] = new[0].replace("x" * 32, "0" * 32)
+    status, text = compare(tmp_path, trace_lines(), new)
+    assert status == 0
+    assert "lines known only where the reference was unknown: 1 clk, 0 hclk" in text
+
+
+def test_partly_known_digit_changed(tmp_path):
+    reference = trace_lines()
+    reference[0] = reference[0].replace("x" * 32, "x" * 31 + "5")
+    new = trace_lines()
+    new[0] = new[0].replace("x" * 32, "0" * 31 + "6")
+    status, text = compare(tmp_path, reference, new)
+    assert status == 1
+    assert "first difference in clk cycle 1 (est_data)" in text
