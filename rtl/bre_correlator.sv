@@ -100,6 +100,11 @@ module bre_correlator (
 
   logic        work_en;
   logic        work_clk;
+  logic        launch_gclk;
+  logic        tone_gclk;
+  logic        delta_gclk;
+  logic        wdata_gclk;
+  logic        address_gclk;
   logic        slot_first_q;
   logic        slot_last_q;
   logic [6:0]  slot_pair_q;
@@ -242,44 +247,77 @@ module bre_correlator (
     .gclk    (work_clk)
   );
 
+  // The slot stages below gate the working clock once more, each with the stage bits that load it.
+  bre_clock_gate u_launch_gate (
+    .clk     (work_clk),
+    .en      (launch),
+    .scan_en (scan_en),
+    .gclk    (launch_gclk)
+  );
+
+  bre_clock_gate u_tone_gate (
+    .clk     (work_clk),
+    .en      (stage_q[1]),
+    .scan_en (scan_en),
+    .gclk    (tone_gclk)
+  );
+
+  bre_clock_gate u_delta_gate (
+    .clk     (work_clk),
+    .en      (stage_q[1] | stage_q[3]),
+    .scan_en (scan_en),
+    .gclk    (delta_gclk)
+  );
+
+  bre_clock_gate u_wdata_gate (
+    .clk     (work_clk),
+    .en      (stage_q[3] | stage_q[5]),
+    .scan_en (scan_en),
+    .gclk    (wdata_gclk)
+  );
+
   // slot context
   // The odd write is issued after the next slot may have started, so it takes its address from the tail
   // registers, one cycle behind. The slot registers belong to their own slot up to L+4.
+  always_ff @(posedge launch_gclk) begin
+    slot_first_q <= first_repeat;
+    slot_last_q <= last_pair & last_repeat & last_setting;
+    slot_pair_q <= pair_q;
+    slot_setting_q <= setting_q;
+  end
+
   always_ff @(posedge work_clk) begin
-    if (launch) begin
-      slot_first_q <= first_repeat;
-      slot_last_q <= last_pair & last_repeat & last_setting;
-      slot_pair_q <= pair_q;
-      slot_setting_q <= setting_q;
-    end
     tail_pair_q <= slot_pair_q;
     tail_setting_q <= slot_setting_q;
   end
 
   // strip, then shift
-  always_ff @(posedge work_clk) begin
-    if (launch) begin
-      raw_even_q <= strip(data_q[31:0], symbols_q[1:0], shift_q);
-      raw_odd_q <= strip(data_q[63:32], symbols_q[3:2], shift_q);
-    end
-    if (stage_q[1]) begin
-      tone_odd_q <= scale(raw_odd_q, shift_q);
-    end
+  always_ff @(posedge launch_gclk) begin
+    raw_even_q <= strip(data_q[31:0], symbols_q[1:0], shift_q);
+    raw_odd_q <= strip(data_q[63:32], symbols_q[3:2], shift_q);
+  end
+
+  always_ff @(posedge tone_gclk) begin
+    tone_odd_q <= scale(raw_odd_q, shift_q);
   end
 
   // read-modify-write
-  // delta_q holds the even tone for the add in L+3, then the odd tone for the add in L+5.
   always_ff @(posedge work_clk) begin
     rdata_q <= corr_rdata;
     delta_first_q <= slot_first_q;
+  end
+
+  // delta_q holds the even tone for the add in L+3, then the odd tone for the add in L+5.
+  always_ff @(posedge delta_gclk) begin
     if (stage_q[1]) begin
       delta_q <= scale(raw_even_q, shift_q);
-    end else if (stage_q[3]) begin
+    end else begin
       delta_q <= tone_odd_q;
     end
-    if (stage_q[3] | stage_q[5]) begin
-      corr_wdata_q <= accumulate(delta_first_q, rdata_q, delta_q);
-    end
+  end
+
+  always_ff @(posedge wdata_gclk) begin
+    corr_wdata_q <= accumulate(delta_first_q, rdata_q, delta_q);
   end
 
   // bank port, relative to the slot start L
@@ -294,7 +332,14 @@ module bre_correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  bre_clock_gate u_address_gate (
+    .clk     (clk),
+    .en      (rst | launch | stage_q[2] | stage_q[3] | stage_q[5]),
+    .scan_en (scan_en),
+    .gclk    (address_gclk)
+  );
+
+  always_ff @(posedge address_gclk) begin
     if (rst) begin
       corr_bank_q <= 4'd0;
       corr_addr_q <= 8'd0;
@@ -307,7 +352,7 @@ module bre_correlator (
     end else if (stage_q[3]) begin
       corr_bank_q <= slot_setting_q;
       corr_addr_q <= {slot_pair_q, 1'b0};
-    end else if (stage_q[5]) begin
+    end else begin
       corr_bank_q <= tail_setting_q;
       corr_addr_q <= {tail_pair_q, 1'b1};
     end

@@ -43,6 +43,7 @@ module bre_est_stream (
   logic         capture;
   logic         tone_sent;
   logic         set_end;
+  logic         set_restart;
 
   // A set waiting behind an older one is completely written, because its last pass needed the older set
   // sent in full.
@@ -108,6 +109,8 @@ module bre_est_stream (
   // Set bookkeeping follows one cycle after the last beat, so that est_ready only reaches register
   // enables. Nothing is read in that cycle, because every tone of the set has been read.
   logic set_ended;
+  logic sent_gclk;
+  logic read_gclk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -117,41 +120,70 @@ module bre_est_stream (
     end
   end
 
+  assign set_restart = (set_ended && (set_queued || set_begin)) || (set_begin && !set_active);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       set_active <= 1'b0;
       set_queued <= 1'b0;
-      sent_count <= '0;
-      read_tone <= '0;
-    end else begin
-      if (tone_sent) begin
-        sent_count <= sent_count + 9'd1;
-      end
-      if (read_go && !replay) begin
-        read_tone <= read_tone + 9'd1;
-      end
-
-      if ((set_ended && (set_queued || set_begin)) || (set_begin && !set_active)) begin
-        set_active <= 1'b1;
-        set_queued <= 1'b0;
-        sent_count <= '0;
-        read_tone <= '0;
-      end else if (set_ended) begin
-        set_active <= 1'b0;
-      end else if (set_begin) begin
-        set_queued <= 1'b1;
-      end
+    end else if (set_restart) begin
+      set_active <= 1'b1;
+      set_queued <= 1'b0;
+    end else if (set_ended) begin
+      set_active <= 1'b0;
+    end else if (set_begin) begin
+      set_queued <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      upper_data <= {est_rdata[3], est_rdata[2]};
+  // tone counters; a restart wins over a count
+  bre_clock_gate u_sent_gate (
+    .clk     (clk),
+    .en      (rst | set_restart | tone_sent),
+    .scan_en (scan_en),
+    .gclk    (sent_gclk)
+  );
+
+  always_ff @(posedge sent_gclk) begin
+    if (rst || set_restart) begin
+      sent_count <= '0;
+    end else begin
+      sent_count <= sent_count + 9'd1;
     end
+  end
+
+  bre_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (rst | set_restart | (read_go & ~replay)),
+    .scan_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk) begin
+    if (rst || set_restart) begin
+      read_tone <= '0;
+    end else begin
+      read_tone <= read_tone + 9'd1;
+    end
+  end
+
+  // upper register
+  logic upper_gclk;
+
+  bre_clock_gate u_upper_gate (
+    .clk     (clk),
+    .en      (capture),
+    .scan_en (scan_en),
+    .gclk    (upper_gclk)
+  );
+
+  always_ff @(posedge upper_gclk) begin
+    upper_data <= {est_rdata[3], est_rdata[2]};
   end
 
   // read in flight; a read whose data found no room is issued again
   logic read_first;
+  logic pending_gclk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -167,11 +199,16 @@ module bre_est_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_go) begin
-      pending_tone <= issue_tone;
-      read_first <= issue_tone == '0;
-    end
+  bre_clock_gate u_pending_gate (
+    .clk     (clk),
+    .en      (read_go),
+    .scan_en (scan_en),
+    .gclk    (pending_gclk)
+  );
+
+  always_ff @(posedge pending_gclk) begin
+    pending_tone <= issue_tone;
+    read_first <= issue_tone == '0;
   end
 
   // port and upper registers
@@ -189,7 +226,16 @@ module bre_est_stream (
   end
 
   // The port is cleared in reset, so that a reset leaves no unknown value on it.
-  always_ff @(posedge clk) begin
+  logic port_gclk;
+
+  bre_clock_gate u_port_gate (
+    .clk     (clk),
+    .en      (rst | capture | (port_take & upper_valid)),
+    .scan_en (scan_en),
+    .gclk    (port_gclk)
+  );
+
+  always_ff @(posedge port_gclk) begin
     if (rst) begin
       est_data <= '0;
       est_first <= 1'b0;
@@ -198,7 +244,7 @@ module bre_est_stream (
       est_data <= {est_rdata[1], est_rdata[0]};
       est_first <= read_first;
       port_odd <= 1'b0;
-    end else if (port_take && upper_valid) begin
+    end else begin
       est_data <= upper_data;
       est_first <= 1'b0;
       port_odd <= 1'b1;

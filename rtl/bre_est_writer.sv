@@ -6,6 +6,7 @@ module bre_est_writer
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
 
   input  logic [LANES-1:0]        tap_valid,
   input  logic [LANES-1:0]        tap_ctx,
@@ -61,6 +62,7 @@ module bre_est_writer
   logic [2:0]  element_lane;
   logic [2:0]  element_index;
   logic [31:0] element_data;
+  logic        element_gclk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -70,7 +72,16 @@ module bre_est_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The element registers load only with a take and hold otherwise. Every reader below qualifies them
+  // with element_valid.
+  bre_clock_gate u_element_gate (
+    .clk     (clk),
+    .en      (take),
+    .scan_en (scan_en),
+    .gclk    (element_gclk)
+  );
+
+  always_ff @(posedge element_gclk) begin
     element_ok <= take_ok;
     element_ctx <= take_ctx;
     element_lane <= take_lane;
@@ -81,13 +92,19 @@ module bre_est_writer
   // even element waits for its odd partner
   logic [31:0] held [2];
   logic [7:0]  tone;
+  logic        held_gclk;
 
   assign tone = (element_ctx ? tone_base1 : tone_base0) + 8'(element_lane);
 
-  always_ff @(posedge clk) begin
-    if (element_valid && !element_index[0]) begin
-      held[element_ctx] <= element_data;
-    end
+  bre_clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (element_valid & ~element_index[0]),
+    .scan_en (scan_en),
+    .gclk    (held_gclk)
+  );
+
+  always_ff @(posedge held_gclk) begin
+    held[element_ctx] <= element_data;
   end
 
   always_ff @(posedge clk) begin
@@ -98,16 +115,37 @@ module bre_est_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // write word
+  // The word loads with every odd element, a superset of the cycles that raise est_we. The stream uses
+  // est_addr and est_wdata only while est_we is set, so the word it holds between writes is never read.
+  logic write_gclk;
+
+  bre_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (element_valid & element_index[0]),
+    .scan_en (scan_en),
+    .gclk    (write_gclk)
+  );
+
+  always_ff @(posedge write_gclk) begin
     est_addr <= tone;
     est_wdata <= {element_data, held[element_ctx]};
   end
 
   // tones of the newest set that the stream may send
-  always_ff @(posedge clk) begin
+  logic count_gclk;
+
+  bre_clock_gate u_count_gate (
+    .clk     (clk),
+    .en      (rst | set_begin | pass_done),
+    .scan_en (scan_en),
+    .gclk    (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk) begin
     if (rst || set_begin) begin
       written_count <= '0;
-    end else if (pass_done) begin
+    end else begin
       written_count <= pass_end;
     end
   end

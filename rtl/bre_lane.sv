@@ -39,7 +39,9 @@ module bre_lane
   output logic                       tap_ctx,
   output logic [4:0]                 tap_src,
   output logic [7:0]                 tap_tag,
-  output logic [31:0]                tap_data
+  output logic [31:0]                tap_data,
+
+  output logic                       busy
 );
 
   localparam int WORD = 2 * SAMPLE_BITS;
@@ -263,12 +265,23 @@ module bre_lane
   assign sum_q = base_q + signed_term(product_iq, product_neg_iq) + signed_term(product_qi, product_neg_qi)
                  + ACC_BITS'(product_neg_iq) + ACC_BITS'(product_neg_qi);
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (product_valid && product_ctx == 1'(c)) begin
-        acc_i[c] <= sum_i;
-        acc_q[c] <= sum_q;
-      end
+  // The accumulators have no reset, so their enables carry no reset term.
+  for (genvar c = 0; c < 2; c++) begin : g_acc
+    logic acc_en;
+    logic acc_gclk;
+
+    assign acc_en = product_valid & (product_ctx == 1'(c));
+
+    bre_clock_gate u_acc_gate (
+      .clk(clk),
+      .en(acc_en),
+      .scan_en(scan_en),
+      .gclk(acc_gclk)
+    );
+
+    always_ff @(posedge acc_gclk) begin
+      acc_i[c] <= sum_i;
+      acc_q[c] <= sum_q;
     end
   end
 
@@ -280,7 +293,22 @@ module bre_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The round and result stages load only for the last product of an op and hold stale values otherwise.
+  // Their readers qualify them with round_valid or res_valid, and the valids stay on clk. Both gates also
+  // open during reset, so that all lanes leave reset with equal res_ctx, which the sequencer checks.
+  logic round_en;
+  logic round_gclk;
+
+  assign round_en = rst | (product_valid & product_last);
+
+  bre_clock_gate u_round_gate (
+    .clk(clk),
+    .en(round_en),
+    .scan_en(scan_en),
+    .gclk(round_gclk)
+  );
+
+  always_ff @(posedge round_gclk) begin
     round_ctx <= product_ctx;
     round_wb <= product_wb;
     round_dest <= product_dest;
@@ -327,11 +355,26 @@ module bre_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic res_en;
+  logic res_gclk;
+
+  assign res_en = rst | round_valid;
+
+  bre_clock_gate u_res_gate (
+    .clk(clk),
+    .en(res_en),
+    .scan_en(scan_en),
+    .gclk(res_gclk)
+  );
+
+  always_ff @(posedge res_gclk) begin
     res_ctx <= round_ctx;
     res_tag <= round_tag;
     res_data <= result;
     res_sat <= result_sat;
   end
+
+  // Work in flight takes every valid, because the valids sit behind the lane array gate and must clear.
+  assign busy = operand_valid | product_valid | round_valid | res_valid;
 
 endmodule

@@ -28,6 +28,7 @@ module bre_meas_bank (
   logic [33:0] sram_rdata;
   logic        fetch_read_q;
   logic [31:0] read_station_q;
+  logic        read_gclk;
 
   // address station
   always_ff @(posedge clk) begin
@@ -76,11 +77,18 @@ module bre_meas_bank (
     end
   end
 
+  bre_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (stage_en | fetch_read_q),
+    .scan_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
   // staging wins over a fetch read in the same cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_gclk) begin
     if (stage_en) begin
       read_station_q <= stage_data;
-    end else if (fetch_read_q) begin
+    end else begin
       read_station_q <= {sram_rdata[33:18], sram_rdata[16:1]};
     end
   end

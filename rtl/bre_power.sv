@@ -7,6 +7,7 @@ module bre_power
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             scan_en,
   input  logic [LANES-1:0]                 res_valid,
   input  logic [LANES-1:0][7:0]            res_tag,
   input  logic [LANES-1:0][31:0]           res_data,
@@ -27,6 +28,10 @@ module bre_power
     logic [4:0]                    taken_index;
     logic signed [SAMPLE_BITS-1:0] taken_i;
     logic signed [SAMPLE_BITS-1:0] taken_q;
+    logic                          taken_en;
+    logic                          taken_gclk;
+    logic                          square_en;
+    logic                          square_gclk;
 
     assign kind = res_tag[l][7:6];
     assign counted = res_valid[l] & (kind == TAG_RESIDUAL | kind == TAG_BEAM)
@@ -41,7 +46,17 @@ module bre_power
       end
     end
 
-    always_ff @(posedge clk) begin
+    // The data registers load only behind their valid, and synthesis reads pw_* only with pw_valid.
+    assign taken_en = rst | counted;
+
+    bre_clock_gate u_taken_gate (
+      .clk(clk),
+      .en(taken_en),
+      .scan_en(scan_en),
+      .gclk(taken_gclk)
+    );
+
+    always_ff @(posedge taken_gclk) begin
       taken_beam <= kind == TAG_BEAM;
       taken_index <= res_tag[l][4:0];
       taken_i <= res_data[l][SAMPLE_BITS-1:0];
@@ -57,7 +72,16 @@ module bre_power
       end
     end
 
-    always_ff @(posedge clk) begin
+    assign square_en = rst | taken_valid;
+
+    bre_clock_gate u_square_gate (
+      .clk(clk),
+      .en(square_en),
+      .scan_en(scan_en),
+      .gclk(square_gclk)
+    );
+
+    always_ff @(posedge square_gclk) begin
       pw_beam[l] <= taken_beam;
       pw_index[l] <= taken_index;
       pw_value[l] <= POWER_BITS'(taken_i * taken_i) + POWER_BITS'(taken_q * taken_q);

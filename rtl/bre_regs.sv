@@ -8,6 +8,7 @@ module bre_regs
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   // register bus from the crossing
   input  logic              bus_valid,
@@ -83,6 +84,12 @@ module bre_regs
   logic        sel_table;
   logic        mapped;
   logic        refused;
+  logic        config_write;
+  logic        irq_enable_write;
+  logic        refseq_write;
+  logic        hold_write;
+  logic        table_request;
+  logic        rdata_load;
   logic [31:0] read_value;
   logic [7:0]  amat_word;
   logic [3:0]  refseq_index;
@@ -117,6 +124,18 @@ module bre_regs
           || sel_best || sel_noise || sel_lanes || sel_refseq || sel_sinr
           || sel_power || sel_table;
     refused = busy && (sel_table || (bus_write && (sel_config || sel_control || sel_refseq)));
+  end
+
+  // load conditions of the held registers
+  // Each is the branch of the bus decode below that assigns the group, with mapped and refused worked
+  // out for its own address, so that the clock gates see a short path from the crossing's registers.
+  always_comb begin
+    config_write = bus_valid && bus_write && sel_config && !busy;
+    irq_enable_write = bus_valid && bus_write && sel_irq_enable;
+    refseq_write = bus_valid && bus_write && sel_refseq && !busy;
+    hold_write = bus_valid && sel_table && !busy && bus_write && !bus_addr[2];
+    table_request = bus_valid && sel_table && !busy && !(bus_write && !bus_addr[2]);
+    rdata_load = (bus_valid && !sel_table) || (tbl_pending && tbl_ack);
   end
 
   // read data
@@ -155,16 +174,7 @@ module bre_regs
       done <= 1'b0;
       pivot_flag <= 1'b0;
       coef_flag <= 1'b0;
-      irq_enable <= 1'b0;
-      rep_log2 <= '0;
-      lambda <= '0;
-      refseq <= '0;
-      hold <= '0;
       tbl_req <= 1'b0;
-      tbl_we <= 1'b0;
-      tbl_sel <= 1'b0;
-      tbl_addr <= '0;
-      tbl_high <= 1'b0;
       tbl_pending <= 1'b0;
       irq_main <= 1'b0;
     end else begin
@@ -179,24 +189,15 @@ module bre_regs
         end else if (sel_table) begin
           bus_error <= 1'b0;
           if (bus_write && !bus_addr[2]) begin
-            hold <= bus_wdata;
             bus_done <= 1'b1;
           end else begin
             tbl_req <= 1'b1;
-            tbl_we <= bus_write;
-            tbl_sel <= sel_code;
-            tbl_addr <= sel_code ? {1'b0, bus_addr[9:3]} : amat_word;
-            tbl_high <= bus_addr[2];
             tbl_pending <= 1'b1;
           end
         end else begin
           bus_done <= 1'b1;
           bus_error <= 1'b0;
           if (bus_write) begin
-            if (sel_config) begin
-              rep_log2 <= bus_wdata[1:0];
-              lambda <= bus_wdata[31:16];
-            end
             if (sel_control && bus_wdata[0]) begin
               start <= 1'b1;
               busy <= 1'b1;
@@ -206,14 +207,6 @@ module bre_regs
             end
             if (sel_status && bus_wdata[1]) begin
               done <= 1'b0;
-            end
-            if (sel_irq_enable) begin
-              irq_enable <= bus_wdata[0];
-            end
-            for (int word = 0; word < 16; word++) begin
-              if (sel_refseq && refseq_index == 4'(word)) begin
-                refseq[32 * word +: 32] <= bus_wdata;
-              end
             end
           end
         end
@@ -240,16 +233,124 @@ module bre_regs
     end
   end
 
-  // read data and table write word
-  always_ff @(posedge clk) begin
+  // configuration and interrupt enable
+  logic config_gclk;
+
+  bre_clock_gate u_config_gate (
+    .clk(clk),
+    .en(rst | config_write | irq_enable_write),
+    .scan_en(scan_en),
+    .gclk(config_gclk)
+  );
+
+  always_ff @(posedge config_gclk) begin
+    if (rst) begin
+      rep_log2 <= '0;
+      lambda <= '0;
+      irq_enable <= 1'b0;
+    end else begin
+      if (config_write) begin
+        rep_log2 <= bus_wdata[1:0];
+        lambda <= bus_wdata[31:16];
+      end
+      if (irq_enable_write) begin
+        irq_enable <= bus_wdata[0];
+      end
+    end
+  end
+
+  // reference sequence, one gate a word
+  for (genvar word = 0; word < 16; word++) begin : g_refseq
+    logic refseq_gclk;
+
+    bre_clock_gate u_refseq_gate (
+      .clk(clk),
+      .en(rst | (refseq_write & (refseq_index == 4'(word)))),
+      .scan_en(scan_en),
+      .gclk(refseq_gclk)
+    );
+
+    always_ff @(posedge refseq_gclk) begin
+      if (rst) begin
+        refseq[32 * word +: 32] <= '0;
+      end else begin
+        refseq[32 * word +: 32] <= bus_wdata;
+      end
+    end
+  end
+
+  // low half of a table write
+  logic hold_gclk;
+
+  bre_clock_gate u_hold_gate (
+    .clk(clk),
+    .en(rst | hold_write),
+    .scan_en(scan_en),
+    .gclk(hold_gclk)
+  );
+
+  always_ff @(posedge hold_gclk) begin
+    if (rst) begin
+      hold <= '0;
+    end else begin
+      hold <= bus_wdata;
+    end
+  end
+
+  // table request fields
+  logic request_gclk;
+
+  bre_clock_gate u_request_gate (
+    .clk(clk),
+    .en(rst | table_request),
+    .scan_en(scan_en),
+    .gclk(request_gclk)
+  );
+
+  always_ff @(posedge request_gclk) begin
+    if (rst) begin
+      tbl_we <= 1'b0;
+      tbl_sel <= 1'b0;
+      tbl_addr <= '0;
+      tbl_high <= 1'b0;
+    end else begin
+      tbl_we <= bus_write;
+      tbl_sel <= sel_code;
+      tbl_addr <= sel_code ? {1'b0, bus_addr[9:3]} : amat_word;
+      tbl_high <= bus_addr[2];
+    end
+  end
+
+  // read data to the crossing
+  logic rdata_gclk;
+
+  bre_clock_gate u_rdata_gate (
+    .clk(clk),
+    .en(rdata_load),
+    .scan_en(scan_en),
+    .gclk(rdata_gclk)
+  );
+
+  always_ff @(posedge rdata_gclk) begin
     if (bus_valid && !sel_table) begin
       bus_rdata <= read_value;
-    end else if (tbl_pending && tbl_ack) begin
+    end else begin
       bus_rdata <= tbl_high ? tbl_rdata[63:32] : tbl_rdata[31:0];
     end
-    if (bus_valid) begin
-      tbl_wdata <= {bus_wdata, hold};
-    end
+  end
+
+  // table write word
+  logic wdata_gclk;
+
+  bre_clock_gate u_wdata_gate (
+    .clk(clk),
+    .en(bus_valid),
+    .scan_en(scan_en),
+    .gclk(wdata_gclk)
+  );
+
+  always_ff @(posedge wdata_gclk) begin
+    tbl_wdata <= {bus_wdata, hold};
   end
 
 endmodule

@@ -7,6 +7,7 @@ module bre_rsqrt
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [16:0] in_d,
   output logic        out_valid,
@@ -31,8 +32,27 @@ module bre_rsqrt
   logic [ROOT_BITS-1:0]    root_view [ROOT_BITS+1];
   logic [ROOT_BITS-1:0]    rest_view [ROOT_BITS];
 
+  // The gate stays open while any pivot is in flight. Between pivots the stages hold stale data, which is
+  // safe because the sequencer takes out_r only with out_valid.
+  logic pipe_en;
+  logic pipe_gclk;
+
+  always_comb begin
+    pipe_en = rst | in_valid | out_valid;
+    for (int s = 0; s <= DIVIDE_STAGES; s++) begin
+      pipe_en = pipe_en | valid_q[s];
+    end
+  end
+
+  bre_clock_gate u_pipe_gate (
+    .clk(clk),
+    .en(pipe_en),
+    .scan_en(scan_en),
+    .gclk(pipe_gclk)
+  );
+
   // input register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_gclk) begin
     if (rst) begin
       valid_q[0] <= 1'b0;
     end else begin
@@ -40,7 +60,7 @@ module bre_rsqrt
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_gclk) begin
     sat_q[0] <= $signed(in_d) <= 17'sd64;
     divisor_q[0] <= in_d[DIVISOR_BITS-1:0];
   end
@@ -73,7 +93,7 @@ module bre_rsqrt
     assign first_step = divide_step(remainder, divisor_q[s-1]);
     assign second_step = divide_step(first_step[DIVISOR_BITS-1:0], divisor_q[s-1]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_gclk) begin
       if (rst) begin
         valid_q[s] <= 1'b0;
       end else begin
@@ -81,13 +101,13 @@ module bre_rsqrt
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_gclk) begin
       sat_q[s] <= sat_q[s-1];
       pair_q[s] <= {first_step[DIVISOR_BITS], second_step[DIVISOR_BITS]};
     end
 
     if (s < DIVIDE_STAGES) begin : g_carry
-      always_ff @(posedge clk) begin
+      always_ff @(posedge pipe_gclk) begin
         divisor_q[s] <= divisor_q[s-1];
         remainder_q[s] <= second_step[DIVISOR_BITS-1:0];
       end
@@ -118,7 +138,7 @@ module bre_rsqrt
 
       assign difference = (j + 1)'(trial_rest - (j + 2)'(trial));
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge pipe_gclk) begin
         root_out <= root_next;
         rest_q <= take ? difference : trial_rest[j:0];
       end
@@ -130,7 +150,7 @@ module bre_rsqrt
   end
 
   // output register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_gclk) begin
     if (rst) begin
       out_valid <= 1'b0;
       out_sat <= 1'b0;
@@ -140,7 +160,7 @@ module bre_rsqrt
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_gclk) begin
     if (sat_q[DIVIDE_STAGES]) begin
       out_r <= 16'(RSQRT_SAT);
     end else begin

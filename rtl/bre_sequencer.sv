@@ -948,14 +948,23 @@ module bre_sequencer
   end
 
   // groups of the pass
-  always_ff @(posedge clk) begin
+  logic pass_gclk;
+
+  bre_clock_gate u_pass_gate (
+    .clk(clk),
+    .en(begin_refine | advance_pass),
+    .scan_en(scan_en),
+    .gclk(pass_gclk)
+  );
+
+  always_ff @(posedge pass_gclk) begin
     if (begin_refine) begin
       pass <= '0;
       group_band[0] <= '0;
       group_offset[0] <= '0;
       group_band[1] <= '0;
       group_offset[1] <= 6'(LANES);
-    end else if (advance_pass) begin
+    end else begin
       pass <= pass + 6'd1;
       for (int c = 0; c < 2; c++) begin
         group_band[c] <= next_band[c];
@@ -965,13 +974,22 @@ module bre_sequencer
   end
 
   // Valid lanes and tone bases change during the forward solve, when no result of another pass is left.
-  always_ff @(posedge clk) begin
+  logic groups_gclk;
+
+  bre_clock_gate u_groups_gate (
+    .clk(clk),
+    .en(rst | show_groups),
+    .scan_en(scan_en),
+    .gclk(groups_gclk)
+  );
+
+  always_ff @(posedge groups_gclk) begin
     if (rst) begin
       lane_ok0 <= '0;
       lane_ok1 <= '0;
       tone_base0 <= '0;
       tone_base1 <= '0;
-    end else if (show_groups) begin
+    end else begin
       lane_ok0 <= lane_mask(group_offset[0]);
       lane_ok1 <= lane_mask(group_offset[1]);
       tone_base0 <= {group_band[0], group_offset[0]};
@@ -991,10 +1009,18 @@ module bre_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (end_pass) begin
-      pass_end <= current_end;
-    end
+  // end of the pass's tones
+  logic pass_end_gclk;
+
+  bre_clock_gate u_pass_end_gate (
+    .clk(clk),
+    .en(end_pass),
+    .scan_en(scan_en),
+    .gclk(pass_end_gclk)
+  );
+
+  always_ff @(posedge pass_end_gclk) begin
+    pass_end <= current_end;
   end
 
   // results of the preparation
@@ -1053,6 +1079,26 @@ module bre_sequencer
     end
   end
 
+  // The entry, pivot and scale captures below load only while a preparation result arrives. Each of them
+  // is read only in the cycle after its own match (entry_hit, pivot_take, scratch_write), so the values
+  // they keep between results are never used.
+  logic prep_any;
+  logic result_gclk;
+
+  always_comb begin
+    prep_any = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      prep_any |= prep_result[l];
+    end
+  end
+
+  bre_clock_gate u_result_gate (
+    .clk(clk),
+    .en(rst | prep_any),
+    .scan_en(scan_en),
+    .gclk(result_gclk)
+  );
+
   // CHOL entries from lane 0, registered once and then paired into words
   logic        entry_take;
   logic        entry_hit;
@@ -1076,7 +1122,7 @@ module bre_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_gclk) begin
     entry_action <= result_action[0];
     entry_param <= result_param[0];
     entry_result <= res_data[0];
@@ -1104,9 +1150,20 @@ module bre_sequencer
     end else if (entry_hit) begin
       entry_count <= entry_count + 6'd1;
     end
-    if (entry_hit && !entry_count[0]) begin
-      entry_low <= entry_value;
-    end
+  end
+
+  // first entry of each CHOL word
+  logic entry_gclk;
+
+  bre_clock_gate u_entry_gate (
+    .clk(clk),
+    .en(entry_hit & ~entry_count[0]),
+    .scan_en(scan_en),
+    .gclk(entry_gclk)
+  );
+
+  always_ff @(posedge entry_gclk) begin
+    entry_low <= entry_value;
   end
 
   always_ff @(posedge clk) begin
@@ -1135,15 +1192,29 @@ module bre_sequencer
 
   logic [15:0] lambda_seen;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_gclk) begin
     lambda_seen <= lambda;
     pivot_value <= pivot_real;
+  end
+
+  // rsqrt_d is taken by the reciprocal square root only with rsqrt_valid
+  logic pivot_gclk;
+
+  bre_clock_gate u_pivot_gate (
+    .clk(clk),
+    .en(rst | pivot_take),
+    .scan_en(scan_en),
+    .gclk(pivot_gclk)
+  );
+
+  always_ff @(posedge pivot_gclk) begin
     rsqrt_d <= {pivot_value[15], pivot_value} + {1'b0, lambda_seen};
   end
 
   bre_rsqrt u_rsqrt (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (rsqrt_valid),
     .in_d      (rsqrt_d),
     .out_valid (root_valid),
@@ -1151,10 +1222,17 @@ module bre_sequencer
     .out_sat   (root_sat)
   );
 
-  always_ff @(posedge clk) begin
-    if (root_valid) begin
-      root[step] <= root_value[12:0];
-    end
+  logic root_gclk;
+
+  bre_clock_gate u_root_gate (
+    .clk(clk),
+    .en(root_valid),
+    .scan_en(scan_en),
+    .gclk(root_gclk)
+  );
+
+  always_ff @(posedge root_gclk) begin
+    root[step] <= root_value[12:0];
   end
 
   always_ff @(posedge clk) begin
@@ -1178,7 +1256,7 @@ module bre_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_gclk) begin
     scratch_row <= scratch_column;
     scratch_word <= scratch_data;
   end
@@ -1217,6 +1295,20 @@ module bre_sequencer
     code_we <= gen_code_we;
     code_addr <= gen_code_addr;
     fetch_addr <= gen_fetch_addr;
+  end
+
+  // The write word is used only in the cycle after a write is set up: a result write, a table access in
+  // G_IDLE or a factor write in G_SCALE. The gate opens for a superset of these, taken from the state.
+  logic write_gclk;
+
+  bre_clock_gate u_write_gate (
+    .clk(clk),
+    .en(rst | scratch_write | chol_write | (state == G_SCALE) | (state == G_IDLE && table_pending)),
+    .scan_en(scan_en),
+    .gclk(write_gclk)
+  );
+
+  always_ff @(posedge write_gclk) begin
     if (scratch_write) begin
       write_data <= {32'd0, scratch_word};
     end else if (chol_write) begin
@@ -1257,6 +1349,19 @@ module bre_sequencer
     chol_station_addr <= chol_addr;
     code_station_we <= code_we;
     code_station_addr <= code_addr;
+  end
+
+  // the macros take the station's write word only with their write enable
+  logic station_gclk;
+
+  bre_clock_gate u_station_gate (
+    .clk(clk),
+    .en(rst | amat_we | chol_we | code_we),
+    .scan_en(scan_en),
+    .gclk(station_gclk)
+  );
+
+  always_ff @(posedge station_gclk) begin
     station_wdata <= write_data;
   end
 

@@ -10,16 +10,28 @@ module bre_sram_128x64 (
 );
 
   logic chip_enable;
+  logic macro_gclk;
 
   // The macro stays idle while scan shifts, whatever the logic in front of it holds.
   assign chip_enable = ce & ~scan_en;
+
+  // The macro's clock pin sees only the edges of an access. Its read word holds in between, as it did
+  // on the edges with ce_in low.
+  bre_clock_gate #(
+    .DRIVE(4)
+  ) u_macro_gate (
+    .clk     (clk),
+    .en      (ce),
+    .scan_en (scan_en),
+    .gclk    (macro_gclk)
+  );
 
   fakeram7_128x64 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_gclk),
     .ce_in   (chip_enable)
   );
 

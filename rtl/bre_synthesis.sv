@@ -32,7 +32,9 @@ module bre_synthesis
   logic [NOISE_BITS-1:0]                 noise_acc;
   logic [BEAMS-1:0][BEAM_POWER_BITS-1:0] beam_view;
   logic                                  fetch;
+  logic                                  fetch_valid;
   logic [5:0]                            issue_beam;
+  logic                                  tail_active;
 
   // START and rst both clear the accumulators
   assign acc_clear = clear | rst;
@@ -79,9 +81,31 @@ module bre_synthesis
     end
   end
 
-  // The beam select also serves the dividers' reads after finish.
-  always_ff @(posedge clk) begin
+  // The sum and the select load every cycle in which they can change. A sum is zero without a valid lane,
+  // so the gate stays shut only while it already holds zero, and the select likewise.
+  logic sum_gclk;
+  logic select_gclk;
+
+  bre_clock_gate u_sum_gate (
+    .clk(clk),
+    .en(rst | pw_any | sum_noise | sum_beam),
+    .scan_en(scan_en),
+    .gclk(sum_gclk)
+  );
+
+  always_ff @(posedge sum_gclk) begin
     sum_value <= lane_sum;
+  end
+
+  // The beam select also serves the dividers' reads after finish.
+  bre_clock_gate u_select_gate (
+    .clk(clk),
+    .en(rst | pw_is_beam | sum_beam | tail_active | fetch_valid),
+    .scan_en(scan_en),
+    .gclk(select_gclk)
+  );
+
+  always_ff @(posedge select_gclk) begin
     select <= '0;
     if (pw_is_beam) begin
       select[pw_beam_index] <= 1'b1;
@@ -143,7 +167,6 @@ module bre_synthesis
   // accumulators, with two cycles to spare.
   logic [FINISH_DELAY-1:0] finish_delay;
   logic                    tail_start;
-  logic                    tail_active;
   logic                    report_load;
 
   always_ff @(posedge clk) begin
@@ -167,7 +190,6 @@ module bre_synthesis
   end
 
   // beam fetch for the dividers
-  logic       fetch_valid;
   logic       fetch_divider;
   logic [1:0] divider_free;
 
@@ -210,6 +232,7 @@ module bre_synthesis
     logic [NOISE_BITS:0]       candidate;
     logic [NOISE_BITS+1:0]     difference;
     logic                      take;
+    logic                      divider_gclk;
 
     assign load = fetch_valid & (fetch_divider == 1'(d));
     assign first = count == 5'(QUOTIENT_BITS);
@@ -232,11 +255,18 @@ module bre_synthesis
       end
     end
 
-    always_ff @(posedge clk) begin
+    bre_clock_gate u_divider_gate (
+      .clk(clk),
+      .en(load | (count != '0)),
+      .scan_en(scan_en),
+      .gclk(divider_gclk)
+    );
+
+    always_ff @(posedge divider_gclk) begin
       if (load) begin
         rest <= NOISE_BITS'(beam_read[BEAM_POWER_BITS-1:8]);
         low <= {beam_read[7:0], 8'h00};
-      end else if (count != '0) begin
+      end else begin
         rest <= take ? difference[NOISE_BITS-1:0] : candidate[NOISE_BITS-1:0];
         if (!first) begin
           low <= low << 1;
@@ -252,23 +282,34 @@ module bre_synthesis
   logic                 result_valid;
   logic [SINR_BITS-1:0] result_sinr;
   logic [4:0]           result_beam;
+  logic                 rank_gclk;
 
   assign result_valid = |divider_done;
   assign result_sinr = divider_done[1] ? divider_sinr[1] : divider_sinr[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_beam <= '0;
       report_load <= 1'b0;
       report_valid <= 1'b0;
     end else begin
-      if (tail_start) begin
-        result_beam <= '0;
-      end else if (result_valid) begin
-        result_beam <= result_beam + 5'd1;
-      end
       report_load <= result_valid & (result_beam == 5'(BEAMS - 1));
       report_valid <= report_load;
+    end
+  end
+
+  // The result count and the best four share a gate, which opens for rst, tail_start and each result.
+  bre_clock_gate u_rank_gate (
+    .clk(clk),
+    .en(rst | tail_start | result_valid),
+    .scan_en(scan_en),
+    .gclk(rank_gclk)
+  );
+
+  always_ff @(posedge rank_gclk) begin
+    if (rst | tail_start) begin
+      result_beam <= '0;
+    end else begin
+      result_beam <= result_beam + 5'd1;
     end
   end
 
@@ -303,10 +344,10 @@ module bre_synthesis
 
   assign moves = {beats[RANKS-2:0], 1'b0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rank_gclk) begin
     if (rst | tail_start) begin
       rank_filled <= '0;
-    end else if (result_valid) begin
+    end else begin
       for (int k = 0; k < RANKS; k++) begin
         if (beats[k]) begin
           rank_filled[k] <= moves[k] ? rank_filled[k-1] : 1'b1;
@@ -315,7 +356,7 @@ module bre_synthesis
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rank_gclk) begin
     if (result_valid) begin
       for (int k = 0; k < RANKS; k++) begin
         if (beats[k]) begin

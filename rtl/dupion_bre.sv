@@ -139,6 +139,7 @@ module dupion_bre
   logic [LANES-1:0][31:0]         tap_data;
   logic [LANES-1:0]               lane_ok0;
   logic [LANES-1:0]               lane_ok1;
+  logic [LANES-1:0]               lane_busy;
 
   // power and synthesis
   logic [LANES-1:0]               pw_valid;
@@ -219,6 +220,7 @@ module dupion_bre
   bre_regs u_regs (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .bus_valid    (bus_valid),
     .bus_addr     (bus_addr),
     .bus_write    (bus_write),
@@ -571,9 +573,23 @@ module dupion_bre
 
   // lanes
   // Bank k feeds operand slot y[k] of every lane, straight from its read station.
+  // The lane array's clock runs only while an op or an operand load is issued or still in a lane. The
+  // lanes move in lock step, so each lane's gate takes its own lane's busy and the enable stays local.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic lane_en;
+    logic lane_gclk;
+
+    assign lane_en = rst | op_valid | (|yload_en) | lane_busy[l];
+
+    bre_clock_gate u_lane_gate (
+      .clk     (clk),
+      .en      (lane_en),
+      .scan_en (scan_en),
+      .gclk    (lane_gclk)
+    );
+
     bre_lane u_lane (
-      .clk          (clk),
+      .clk          (lane_gclk),
       .rst          (rst),
       .scan_en      (scan_en),
       .op_valid     (op_valid),
@@ -602,7 +618,8 @@ module dupion_bre
       .tap_ctx      (tap_ctx[l]),
       .tap_src      (tap_src[l]),
       .tap_tag      (tap_tag[l]),
-      .tap_data     (tap_data[l])
+      .tap_data     (tap_data[l]),
+      .busy         (lane_busy[l])
     );
   end
 
@@ -610,6 +627,7 @@ module dupion_bre
   bre_power u_power (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .res_valid (res_valid),
     .res_tag   (res_tag),
     .res_data  (res_data),
@@ -643,6 +661,7 @@ module dupion_bre
   bre_est_writer u_est_writer (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .tap_valid     (tap_valid),
     .tap_ctx       (tap_ctx),
     .tap_src       (tap_src),

@@ -14,6 +14,8 @@ MACRO_CLOCK_MW = 2.859
 
 DUTY_RE = re.compile(r"GATE (\S+) (\d+) (\d+)")
 GATE_CELL_SUFFIX = ".u_icg"
+# the wrapper picks its cell's drive in a generate block of its own (g_x1, g_x4)
+GATE_CELL_RE = re.compile(r"(?:\.g_x\d+)?\.u_icg$")
 
 
 class EstimateError(Exception):
@@ -113,8 +115,7 @@ def main():
             if not gn.CLOCK_GATE_RE.match(instance.cell):
                 continue
             name = instance.name
-            if name.endswith(GATE_CELL_SUFFIX):
-                name = name[:-len(GATE_CELL_SUFFIX)]
+            name = GATE_CELL_RE.sub("", name)
             gates[name] = gate_loads(graph, index)
     except EstimateError as error:
         print(f"FAIL: cannot estimate: {error}")
