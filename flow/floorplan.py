@@ -22,6 +22,14 @@ STREAM_PIN_TRACKS = 2
 SOUTH_PIN_LAYER = "M5"
 SOUTH_PIN_TRACKS = 4
 
+# The outline was derived once, at RTL freeze, from the synthesized areas of that netlist, and stays
+# fixed. The clock gates of release 1.1 took out enable multiplexers, so later netlists are smaller;
+# the outline and the edge strips still come from the frozen areas, and the report gives the
+# utilization of the netlist at hand.
+FROZEN_CELL_AREA = 8148.762
+FROZEN_SCAN_GROWTH = 1006.312
+FROZEN_GROWTH_LIMIT = 1.05
+
 REGISTER_DENSITY = 0.3
 BANK_BAND_DENSITY = 45
 PORT_LOGIC_DEPTH = 2
@@ -317,12 +325,16 @@ def main():
             flops += 1
             scan_growth += lefs[twin]["width"] * lefs[twin]["height"] - area
     placed_area = cell_area + scan_growth + macro_area
+    frozen_area = FROZEN_CELL_AREA + FROZEN_SCAN_GROWTH + macro_area
+    if placed_area > FROZEN_GROWTH_LIMIT * frozen_area:
+        sys.exit(f"floorplan: {placed_area:.1f} um2 to place, more than {FROZEN_GROWTH_LIMIT} times the "
+                 f"{frozen_area:.1f} um2 of the frozen outline")
 
     # outline
     # The die is exactly ASPECT:1, so the core is wider than ASPECT times its height by the margins.
     # The height is solved for the target utilization and snapped to the row grid, and the width
     # then follows from the aspect alone.
-    core_target = placed_area / UTILIZATION
+    core_target = frozen_area / UTILIZATION
     widening = 2 * um(margin) * (ASPECT - 1)
     height = (-widening + math.sqrt(widening * widening + 4 * ASPECT * core_target)) / (2 * ASPECT)
     core_height = snap(nm(height), y_grid)
@@ -350,7 +362,7 @@ def main():
 
     # edge strips hold their edge's port registers at the mean cell density
     free_area = um(core_width) * um(core_height) - macro_area
-    density = (cell_area + scan_growth) / free_area
+    density = (FROZEN_CELL_AREA + FROZEN_SCAN_GROWTH) / free_area
     scan_flop_lef = lefs["SDFHx1_ASAP7_75t_R"]
     flop_area = scan_flop_lef["width"] * scan_flop_lef["height"]
     strips = {}
@@ -573,8 +585,10 @@ def main():
         f"  core                   {um(core_width):.3f} x {um(core_height):.3f} um = "
         f"{um(core_width) * um(core_height):.1f} um2",
         f"  die                    {um(die_width):.3f} x {um(die_height):.3f} um (aspect {die_width / die_height:.3f})",
-        f"  utilization            {100 * utilization:.2f}% (target {100 * UTILIZATION:.0f}%)",
-        f"  cell density outside macros {100 * density:.1f}%",
+        f"  utilization            {100 * utilization:.2f}% (outline: {100 * UTILIZATION:.0f}% of the frozen "
+        f"{frozen_area:.1f} um2)",
+        f"  cell density outside macros {100 * (cell_area + scan_growth) / free_area:.1f}% "
+        f"(strips sized at the frozen {100 * density:.1f}%)",
         "",
         "Columns (core x, um)",
     ]
