@@ -70,3 +70,13 @@ reason = "the answer is held from before the acknowledge rises until the request
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "an AHB-Lite slave tells transfers from IDLE and BUSY by htrans[1] alone; NONSEQ and SEQ are handled alike"
+
+# release 1.1 power targets at the workload (TT), from the release 1.0 power report; they rest on the macro models
+[[goal]]
+figure = "power_mw"
+max = 115.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.0
