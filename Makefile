@@ -89,7 +89,7 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 
 .PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
-	bus-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
+	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
 	trace-compare gate-duty gate-estimate
 
 FORCE:
@@ -269,6 +269,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-scan-flush SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v \
 	  SCAN_CHAINS=$(RESULTS)/scan_chains_leaf.txt
 	$(MAKE) --no-print-directory bus-slack check-port-skew check-llr-span check-clock-tree
+	$(MAKE) --no-print-directory trace-compare gate-duty
 
 # bus plan's slack and the port registers' clock arrivals, one session a corner, on sign-off's extraction
 BUS_DIR := $(BUILD_ABS)/bus_slack
@@ -281,6 +282,15 @@ bus_slack_run = $(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/bus_slack.tcl) RUN_LOG
 bus-slack:
 	$(call bus_slack_run,slow,SS)
 	$(call bus_slack_run,fast,FF)
+
+# setup and hold slack at every clock gate's enable pin, one session a corner, on sign-off's extraction
+gate_slack_run = $(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/gate_enable_slack.tcl) RUN_LOG_NAME_STEM=gate_enable_slack_$(1) \
+	GATE_CORNER=$(1) GATE_SPEF=$(BUS_SPEF_DIR)/$(2).spef GATE_ODB=$(RESULTS)/6_final.odb \
+	GATE_SDC=$(abspath $(FUNC_SDC)) GATE_OUT=$(BUS_DIR)
+
+gate-enable-slack:
+	$(call gate_slack_run,slow,SS)
+	$(call gate_slack_run,fast,FF)
 
 check-port-skew:
 	$(PYTHON) scripts/check_port_skew.py $(BUS_DIR)/port_arrival_slow.txt $(BUS_DIR)/port_arrival_fast.txt
@@ -469,6 +479,7 @@ ci-ci-own-checks: ci-flow
 	$(MAKE) --no-print-directory check-reset-x
 	$(MAKE) --no-print-directory check-scan-flush SCAN_NETLIST=$(PLACE_DIR)/placed.v \
 	  SCAN_CHAINS=$(RESULTS)/scan_chains.txt
+	$(MAKE) --no-print-directory gate-duty
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(PLACE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(EARLY_DIR)
