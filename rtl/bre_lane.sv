@@ -238,8 +238,10 @@ module bre_lane
   end
 
   // accumulate stage
-  logic signed [ACC_BITS-1:0] acc_i [2];
-  logic signed [ACC_BITS-1:0] acc_q [2];
+  // The accumulators are packed arrays. Each context's half is on a gated clock of its own, and an
+  // unpacked array written on two clocks is read by some tools as a memory with two write clocks.
+  logic [1:0][ACC_BITS-1:0]   acc_i;
+  logic [1:0][ACC_BITS-1:0]   acc_q;
   logic signed [ACC_BITS-1:0] base_i;
   logic signed [ACC_BITS-1:0] base_q;
   logic signed [ACC_BITS-1:0] sum_i;
