@@ -64,7 +64,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 # the flow's estimate against sign-off's extraction at the fast corner, measured in run r08
 export HOLD_SLACK_MARGIN = 12
-export SETUP_SLACK_MARGIN = 0
+# Long paths through chains of wire-length buffers lost 33 ps or more between the global-route
+# estimate and sign-off's extraction in run r18 (the correlator's pair_q to symbols_q, +21 ps or
+# better at global route, -11.8 ps at sign-off), so setup is repaired to 40 ps at SS.
+export SETUP_SLACK_MARGIN = 40
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
