@@ -113,3 +113,107 @@ the first review, C1 to C5 from a second one. Bench runs are named by their plus
      - START, CONFIG and REFSEQ writes and any table access while BUSY get ERROR and change nothing;
        STATUS.BUSY shows the state.
      - bench ``test=ahb``
+
+Release 1.1 clock gating
+------------------------
+
+The clock gating of release 1.1 changes the architecture, so its plan went through the same review
+before it was built: one reviewer who had no part in it, given the requirements and the plan alone,
+worked the gates' enable timing, the SRAM clock pins behind a gate, scan shift, the first access after
+each reset and after an idle stretch, and reads of data that a closed gate holds. Scan shift with every
+gate open and SRAM read data held between edges showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A gate's clock pin was fed 100 to 200 ps after the clock pin at SS in release 1.0, against about
+       320 ps at the registers, so an enable launched by a register has 485 to 580 ps where a
+       register-to-register path has about 715 ps. Three planned enables were not register outputs: the
+       address station's (the first fetch cycle's bank decode, up to 200 um from the farthest bank), the
+       lane array's "op issued" term, and the chip enables of the shared SRAMs.
+     - serious
+     - The address stations stay on the open clock. The lane term is ``op_valid``, the sequencer's issue
+       register, with the lane's own stage valids. The SRAM gates are x4 cells that sit at the leaves
+       (G5), and every enable is formed from registers through a few gates.
+     - sign-off ``slack``, setup at SS, which times every gate's enable pin (run r17)
+   * - G2
+     - The reset term of about 100 gates hangs on ``rst``, which also drives the synchronous reset of
+       13,804 registers through four or five buffer levels, and the earliest gates leave 440 to 480 ps.
+     - moderate
+     - None in the RTL. ``rst`` is the reset synchronizer's register, and the repair buffers its tree
+       against the gates' required times. A copy of the synchronizer's last stage for the gates was the
+       fallback, and was not needed.
+     - sign-off ``slack``, paths from ``u_reset_sync.rst`` to the gates' enable pins (run r17)
+   * - G3
+     - One ``ICGx1`` a lane drives about 550 registers and eight gates. It can drive only the first buffer
+       of a branch, so the lane's registers sit about 190 ps below the gate, and the insertion delay grows.
+     - moderate
+     - The tree builder builds each lane's branch below its gate and balances it with the open registers;
+       the insertion and skew targets are derived again for the gated tree (specification, section
+       "Clock trees").
+     - ``make check-clock-tree`` at SS and FF (run r17)
+   * - G4
+     - An ``ICGx1`` in front of an SRAM clock pin (26 fF) gives a 371 ps edge at SS, beyond the macro's
+       227 ps and the cells' 320 ps limit, and 190 ps of delay.
+     - serious
+     - The SRAM gates are ``ICGx4_ASAP7_75t_R`` (``bre_clock_gate`` with ``DRIVE`` = 4): 78 ps and a 99 ps
+       edge at SS.
+     - sign-off ``clocks`` (clock slew) and ``electrical`` (run r17)
+   * - G5
+     - If the gate's own clock pin were balanced like a register, the macro would be clocked 190 ps late at
+       SS and 81 ps at FF, which costs 85 ps more hold delay on each of the 1,044 SRAM input pins. Fed high
+       in the tree, a single-sink gate can't be trimmed below.
+     - serious
+     - The macro's clock pin is the balanced sink, reached through its gate, and the gate is the x4 cell,
+       whose delay scales from FF to SS about as the buffers' do.
+     - ``make check-clock-tree``: SRAM clock pins against their 20 nearest registers at SS and FF; hold
+       buffers by class (run r17)
+   * - G6
+     - Groups gated by a valid have no reset in their enable, so after a reset in mid-traffic they keep
+       their old value where release 1.0 loaded new don't-care values.
+     - moderate
+     - No fix needed: these registers had no reset in release 1.0 either, and every reader qualifies them
+       with a valid bit that resets. The specification says which groups have no reset.
+     - ``make trace-compare`` (runs ``main_reset``, ``ahb_reset``); the four-state reset check
+   * - G7
+     - The plan named only ``rst`` in the enables, but some registers may reset on the synchronized AHB
+       reset, and a gate that does not open for it would keep their old value.
+     - moderate
+     - No gated group resets on ``hresetn``. Its synchronized copy clears only the ``clk`` side of the
+       crossing, which stays on the open clock.
+     - bench ``test=ahb_reset`` and ``make trace-compare``
+   * - G8
+     - A gate held open changes nothing at the ports (the 19 SRAM gates and every gate by valid), so the
+       bench, the trace comparison and equivalence can't see it; one open SRAM gate costs 2.82 mW.
+     - moderate
+     - The gate duty run counts each SRAM's clock edges against its accesses and fails on a difference.
+       Sign-off's mutant check replaces a mutant that a proof shows to change no output. A held-open gate
+       by valid is left to the power figures.
+     - ``make gate-duty``, seen to fail with one macro gate held open
+   * - G9
+     - The power unit's 225 registers can save at most 0.28 mW, not the planned 0.35 mW.
+     - minor
+     - Estimate corrected (0.27 mW at the measured duty).
+     - ``make gate-estimate``
+   * - G10
+     - The 115 mW total is met through the macro model, which charges the clock pin on every edge; the
+       real macro's saving is unknown.
+     - minor
+     - The total is marked as an estimate on the macro models; the logic figure (at most 20 mW) rests on
+       the cells alone.
+     - sign-off ``power`` (run r17)
+   * - G11
+     - The counts look inconsistent: 12 context gates where a lane has two contexts, and 384 read station
+       bits where the banks drive 408.
+     - minor
+     - No fault: three lanes with two contexts and two slot groups each have 12 context gates, and a read
+       station holds bits 16:1 of I and Q, 32 of the 34 bits of a bank word (specification, section
+       "Correlator").
+     - ``make gate-estimate`` counts

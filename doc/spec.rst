@@ -358,9 +358,140 @@ the clock tree is built, each chain is reordered so that the flops of one clock 
 in their order along the chain, with the first and last flop kept in place (``flow/scan_reorder.tcl``).
 Shift paths then stay inside one leaf, where the skew is a few picoseconds. In run r15 this took the leaf
 changes along the chains from 7,581 to 1,016, and the hold buffers on scan paths from 7,849 (run r06) to
-771. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``bre_clock_gate``, with the test enable on
-``scan_en``. The gated groups are each lane's operand slots, the synthesis accumulators, and the
-correlator's working registers.
+771. Every clock gate is an ICG cell behind ``bre_clock_gate``, with the test enable on ``scan_en``, so
+every gate is open while the chains shift (section "Clock gating").
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.1 puts 102 clock gates in front of the registers and SRAMs that hold their value most of the
+time, in addition to the 48 of release 1.0, which held the lanes' operand slots, the synthesis
+accumulators and the correlator's working registers. Release 1.0's sign-off power report at the workload
+(134.40 mW) showed where the power went: 56.78 mW came from the macro models, of which 19 x 2.859 mW
+was the internal power of the SRAM clock pins, charged on every edge whether ``ce_in`` was high or not,
+and the 13,804 registers drew 9.63 mW, mostly at their clock pins. A register that holds its value costs
+about 1.25 uW at the workload when its clock runs, and 0.002 uW behind a closed gate.
+
+We use two kinds of gate. A group that the RTL loads only under a condition (``if (load) q <= d``, with
+or without a reset) moves to a gated clock whose enable is exactly that condition, the reset included,
+and its hold multiplexer goes away. Such a group changes on exactly the same edges as before, in any
+state. A pipeline whose registers loaded on every edge, valid or not, is gated by the valid that enters
+it, or by any work in flight for a whole unit. Its data registers then hold their last valid value
+instead of loading don't-care values, which is allowed only where every reader qualifies them with the
+valid. These groups had no reset in release 1.0 and have none now, so after a reset they hold their old
+value until their next valid; the valid bits themselves reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gates
+     - registers
+     - enable
+     - kind
+     - open cycles at the workload
+   * - SRAM clock pins, in each wrapper
+     - 19 (``ICGx4``)
+     - 19 macros
+     - the macro's chip enable; ``ce_in`` stays ``ce & ~scan_en``
+     - exact
+     - MEAS 1.38%, EST 0.68%, AMAT 26.3%, CHOL 8.6%, CODE 30.3%
+   * - lane array, one gate a lane
+     - 3
+     - 933, and the lanes' 24 inner gates
+     - reset, an op issued (``op_valid``), an operand load, or a valid in any lane stage
+     - busy
+     - 65.1%
+   * - lane accumulators, round and result stages
+     - 12
+     - 660
+     - product valid of that context; round and result valid
+     - exact, busy
+     - 8.9 to 32.3%
+   * - reciprocal square root
+     - 1
+     - 576
+     - reset, an input, or a valid in any stage
+     - busy
+     - 0.66%
+   * - power unit, input and square stages
+     - 6
+     - 225
+     - reset, a counted result; reset, the input stage's valid
+     - busy
+     - 5.0 to 5.2%
+   * - bank read stations
+     - 12
+     - 384
+     - staging or a fetch read
+     - exact
+     - 0.40%
+   * - estimate stream
+     - 5
+     - 286
+     - capture, a beat taken, a read issued, set start (port, upper, pending, counters)
+     - exact
+     - 0.34 to 0.71%
+   * - estimate writer
+     - 4
+     - 185
+     - element taken, even or odd element, pass done
+     - exact, busy
+     - 0.08 to 2.83%
+   * - correlator
+     - 5
+     - 199
+     - the stage bits that load each group
+     - exact
+     - 4.1 to 16.5%
+   * - control and table registers (``bre_regs``)
+     - 21
+     - 670
+     - reset or the write or access that assigns them (one gate for each reference sequence word)
+     - exact
+     - 0.02 to 0.98%
+   * - sequencer
+     - 9
+     - 439
+     - their load conditions (pass, groups, entries, roots, results, pivot, table write words)
+     - exact, busy
+     - 0.04 to 1.01%
+   * - synthesis unit
+     - 5
+     - 312
+     - their load conditions (sum, select, dividers, ranking)
+     - exact
+     - 0.07 to 7.79%
+
+Open cycles are from a simulation of the workload run (``make gate-duty``), which also checks that every
+SRAM gets exactly one clock edge for each access. In all, 12,179 of the 13,804 registers sit behind a
+gate. The operand fetch path (address stations, coefficient and issue registers), the LLR stages, the
+one-cycle flags and the crossings stay on the open clock: the fetch has no cycle to spare for an
+enable, the LLR stages load every cycle, and the flags change too often to gain.
+
+Estimate before layout (``make gate-estimate``, clock pin power only, with the figures above): the new
+gates save 51.90 mW of SRAM clock pin power and 5.05 mW of register clock pin power, which gives about
+77 mW at the workload, about 60 mW of it in the macros (55 mW of the specification's fixed per-macro
+estimates) and about 17.6 mW of logic. The clock buffers below a closed gate stop as well, which this
+estimate leaves out. Figures that rest on the macro models are estimates: the models are typical-only
+and charge the clock pin on every edge.
+
+Enable timing. A gate's clock pin lies higher in the tree than the registers it feeds, so its enable
+has less of the cycle than a register-to-register path. Every enable is therefore formed from registers
+through a few gates: ``op_valid`` is the sequencer's issue register, each lane's gate takes its own
+lane's stage valids, and the SRAM gates take the chip enable that their macro took before. The address
+stations stay on the open clock, because their enable would be the combinational bank decode of the
+first fetch cycle. The gates in front of the SRAMs are ``ICGx4_ASAP7_75t_R`` (``DRIVE`` = 4), because an
+``ICGx1`` gives a 370 ps edge into the 26 fF of a macro clock pin at SS.
+
+Resets. Every exact group with a reset has the reset in its enable, so the gate opens for it. No gated
+group resets on the AHB reset: the registers that the synchronized ``hresetn`` clears are the ``clk``
+side of the crossing, which stays on the open clock. The lanes' stage valids are behind the lane gate,
+and the enable includes the reset, so they clear within the reset's four cycles.
+
+Scan. In shift every gate is open through its test enable, the cascaded ones too, and every SRAM's
+``ce_in`` is low, so the macros neither read nor write. In capture the gates follow their functional
+enables.
 
 Clock trees
 ~~~~~~~~~~~
@@ -431,10 +562,12 @@ The targets come from the setup and hold budgets of the 941 ps period:
      - target
      - derivation
    * - insertion delay of ``clk``
-     - at most 340 ps at SS
+     - at most 420 ps at SS (340 ps up to release 1.0)
      - the 5% derate counts late on the launch and early on the capture clock path below their common
        point, up to 10% of the insertion for pairs that part at the root (the fetch buses, the LLR
-       stages); 34 ps, 3.6% of the period, is what we allow for it
+       stages). Release 1.0 allowed 34 ps for it, 3.6% of the period, with an open tree of 340 ps.
+       Since release 1.1 most registers sit below a gate, which adds the ``ICGx1`` and the first
+       buffer of its branch (about 40 ps each at SS), so 420 ps and 42 ps, 4.5% of the period
    * - global skew of ``clk``
      - at most 47 ps at every corner, late arrivals
      - 5% of the period; the port registers must also stay within 30 ps of their clock's mean
@@ -567,6 +700,18 @@ netlist (run r05, ``build/floorplan/floorplan_report.txt``) and is fixed from th
      - 133.920 x 267.840 um = 35,869 um2
    * - core
      - 263.520 x 129.600 um = 34,152 um2, 52.38% utilization
+
+The floorplan script keeps these frozen areas as constants, and later netlists are placed in the same
+outline. The clock gates of release 1.1 removed enable multiplexers, so its netlist has 7,878.7 um2 of
+standard cells (49,454 cells) and fills the core to 51.59%. The script stops if a netlist grows past 1.05
+times the frozen area.
+
+The RTL freeze was lifted once, for the clock gating of release 1.1 and for nothing else. The reason is
+the power report of release 1.0 (run r16, ``power/instances.tsv`` of sign-off): every SRAM took its clock
+on every edge, which the macro models charge whether the macro is enabled or not, most registers took
+every edge while holding their value, and the plan's gate over the whole lane array had not been built.
+The change was reviewed before it was built (Dupion-BRE design review, section "Release 1.1 clock
+gating"), and it changes no cycle at the ports (section "Clock gating" below).
 
 The core width 2h + 2m falls on the 0.432 um grid of the sites and the M3 and M5 pitches by itself,
 because 2m is ten grid steps. Before this derivation (up to run r07) the die was 269.568 x 133.920 um,

@@ -42,30 +42,41 @@ Bench runs
 Mutants and coverage
 --------------------
 
-Sign-off's mutant check draws its mutants from the RTL. The last run caught enough of them to pass
-both bars, and three survived:
+Sign-off's mutant check draws its mutants from the RTL. On the gated RTL of release 1.1 it caught 28 of
+30 (the bar is 26) and 18 of 20 in control logic (the bar is 14). Release 1.0's RTL had 29 of 30 and 18
+of 20, but the draw follows each expression's text, so the two draws are not the same mutants. The
+survivors:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - survivor
-     - why no test at the ports catches it
+     - why no run of the bench catches it
    * - ``bre_sequencer.sv:437``, the case match for G_GRAM stuck at 1 in ``slot_gen``
      - It only feeds the shift and tag fields of empty slots (valid low). Everything that reads
-       them is gated by the valid bit.
-   * - ``bre_rsqrt.sv:80``, ``valid_q[s] <= valid_q[s-1]`` stuck at 1
-     - It only changes stage 6 during a reset, which then copies stage 5; stage 5 is already clear
-       from the second reset cycle, and a reset lasts at least four cycles.
-   * - ``bre_cdc_handshake.sv:221``, ``bus_done`` stuck at 1 in ``active && bus_done``
-     - The answer registers reload on every cycle of an access instead of once; the last load is
-       the same, and the ``hclk`` side reads them only after the acknowledge.
+       them is gated by the valid bit. Also a survivor in release 1.0.
+   * - ``bre_rsqrt.sv:100``, ``valid_q[s] <= valid_q[s-1]`` stuck at 1
+     - It only changes a stage's valid during a reset, which the stage before has already cleared, and
+       a reset lasts at least four cycles. Also a survivor in release 1.0.
+   * - ``bre_est_writer.sv:140``, ``set_begin`` stuck at 0 in the enable of the written count
+     - The written count is not cleared when a set begins. No bench run begins a set while the stream
+       is idle with a stale count; in ``stalls`` the second set begins while the first is still
+       being sent and is fully written by then. This is a gap in the bench.
+   * - ``bre_sequencer.sv:1091``, ``prep_any`` stuck at 1
+     - It only holds the result registers' gate open, which costs power and changes no value.
 
-These were judged by simulation, not by proof: a copy of the bench folded every output port into a
-signature at every clock edge, and for the eight runs and a further random run of about 5,000
-transfers with resets the signatures were equal with and without each mutant. They are a known
-weakness of the bench: a test that could tell them apart would have to use resets shorter than the
-specification allows.
+The two survivors that release 1.0 also had were judged by simulation: a copy of the bench folded
+every output port into a signature at every clock edge, and the signatures were equal with and
+without each mutant. The ``set_begin`` survivor was judged the same way with the port trace
+comparison (all eight runs equal with it applied). The ``prep_any`` survivor was judged by reading the RTL
+only. Runs on earlier versions of the gated RTL also let through lane 1's ``taken_index[1]`` stuck at
+0 (the lanes work in lock step and the synthesis unit ORs the indices of all lanes with a valid
+result, so the others mask it), bank 7's SRAM address bit 0 inverted at every access (which only
+moves each word of that bank to its neighbour's address) and divider 1's quotient load stuck at 0
+(its old value is shifted out before the result is read); the run on the released RTL caught or
+replaced them. The bench is locked for release 1.1, so no test was added
+for the survivors; they are a known weakness. The final figures are those of the release run.
 
 Coverage of lines and branches passes sign-off's bars on the eight runs.
 
@@ -105,7 +116,12 @@ Own checks
        and the sign-off constraints
    * - ``scripts/compare_traces.py``
      - every output port in every ``clk`` and ``hclk`` cycle of the eight bench runs, equal on the RTL
-       of a reference commit and on the working tree's (``make trace-compare``)
+       of a reference commit (release 1.0's by default) and on the working tree's
+       (``make trace-compare``). Where the reference shows an unknown value, any value conforms, so a
+       register that now resets a cycle sooner, before the reset has reached the ports, passes.
+   * - ``tests/trace/sram_edges.sv``
+     - in the workload run of ``make gate-duty``, every SRAM's clock edges equal its accesses, so a
+       gate held open in front of a macro fails
    * - ``scripts/gate_estimate.py``
      - every clock gate of the synthesized netlist has a duty from the workload run and every duty
        its gate; prints the registers and SRAMs behind each gate and the clock pin power it saves

@@ -165,6 +165,42 @@ Each run that decided something has its record beside this file.
      - 0
      - 0
      - 18,892 um2, 55%
+   * - r17
+     - 8a0c0e0, 9ce4b85
+     - GDS, whole sign-off (rtl failed)
+     - routed +11.7 (flow +4.4)
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 18,842 um2, 55%
+   * - r18
+     - 8a0c0e0 + packed accumulators, correlator gates on clk
+     - GDS, sign-off subset
+     - routed -11.8 (flow -23.2)
+     - -11.8
+     - 
+     - 
+     - 
+     - 
+   * - r19
+     - r18 with the cascaded correlator gates and a 40 ps setup margin
+     - GDS, sign-off subset
+     - routed +65.8 (flow +57.6)
+     - 0
+     - +8.1
+     - 
+     - 
+     - 
+   * - r20
+     - r19 with the correlator gates on clk
+     - GDS, sign-off subset
+     - routed +28.5 (flow +21.4)
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell
