@@ -142,7 +142,8 @@ gate open and SRAM read data held between edges showed no fault.
      - The address stations stay on the open clock. The lane term is ``op_valid``, the sequencer's issue
        register, with the lane's own stage valids. The SRAM gates are x4 cells that sit at the leaves
        (G5), and every enable is formed from registers through a few gates.
-     - sign-off ``slack``, setup at SS, which times every gate's enable pin (run r17)
+     - sign-off ``slack``, setup at SS, which times every gate's enable pin; worst enable +84.1 ps at SS
+       (``make gate-enable-slack``, run r21)
    * - G2
      - The reset term of about 100 gates hangs on ``rst``, which also drives the synchronous reset of
        13,804 registers through four or five buffer levels, and the earliest gates leave 440 to 480 ps.
@@ -150,7 +151,8 @@ gate open and SRAM read data held between edges showed no fault.
      - None in the RTL. ``rst`` is the reset synchronizer's register, and the repair buffers its tree
        against the gates' required times. A copy of the synchronizer's last stage for the gates was the
        fallback, and was not needed.
-     - sign-off ``slack``, paths from ``u_reset_sync.rst`` to the gates' enable pins (run r17)
+     - sign-off ``slack``; the worst path from ``u_reset_sync.rst`` to a gate's enable has +169.4 ps at SS
+       (``make gate-enable-slack``, run r21)
    * - G3
      - One ``ICGx1`` a lane drives about 550 registers and eight gates. It can drive only the first buffer
        of a branch, so the lane's registers sit about 190 ps below the gate, and the insertion delay grows.
@@ -158,14 +160,14 @@ gate open and SRAM read data held between edges showed no fault.
      - The tree builder builds each lane's branch below its gate and balances it with the open registers;
        the insertion and skew targets are derived again for the gated tree (specification, section
        "Clock trees").
-     - ``make check-clock-tree`` at SS and FF (run r17)
+     - ``make check-clock-tree`` at SS and FF (run r21)
    * - G4
      - An ``ICGx1`` in front of an SRAM clock pin (26 fF) gives a 371 ps edge at SS, beyond the macro's
        227 ps and the cells' 320 ps limit, and 190 ps of delay.
      - serious
      - The SRAM gates are ``ICGx4_ASAP7_75t_R`` (``bre_clock_gate`` with ``DRIVE`` = 4): 78 ps and a 99 ps
        edge at SS.
-     - sign-off ``clocks`` (clock slew) and ``electrical`` (run r17)
+     - sign-off ``clocks`` (clock slew) and ``electrical`` (run r21)
    * - G5
      - If the gate's own clock pin were balanced like a register, the macro would be clocked 190 ps late at
        SS and 81 ps at FF, which costs 85 ps more hold delay on each of the 1,044 SRAM input pins. Fed high
@@ -173,8 +175,8 @@ gate open and SRAM read data held between edges showed no fault.
      - serious
      - The macro's clock pin is the balanced sink, reached through its gate, and the gate is the x4 cell,
        whose delay scales from FF to SS about as the buffers' do.
-     - ``make check-clock-tree``: SRAM clock pins against their 20 nearest registers at SS and FF; hold
-       buffers by class (run r17)
+     - ``make check-clock-tree``: SRAM clock pins within -11.5 to +13.6 ps of their 20 nearest registers at
+       FF; hold buffers by class (run r21)
    * - G6
      - Groups gated by a valid have no reset in their enable, so after a reset in mid-traffic they keep
        their old value where release 1.0 loaded new don't-care values.
@@ -208,7 +210,7 @@ gate open and SRAM read data held between edges showed no fault.
      - minor
      - The total is marked as an estimate on the macro models; the logic figure (at most 20 mW) rests on
        the cells alone.
-     - sign-off ``power`` (run r17)
+     - sign-off ``power`` (run r21)
    * - G11
      - The counts look inconsistent: 12 context gates where a lane has two contexts, and 384 read station
        bits where the banks drive 408.

@@ -102,7 +102,7 @@ Power
 -----
 
 The block's ``VDD`` and ``VSS`` pins are its M9 straps. They run north-south over the core height, 1.6 um
-wide at a pitch of 8.64 um for each net, with ``VSS`` 2.6 um west of ``VDD``. The layout of r15 has 30
+wide at a pitch of 8.64 um for each net, with ``VSS`` 2.6 um west of ``VDD``. The layout of release 1.1 (run r21) has 30
 ``VDD`` and 31 ``VSS`` straps. Below them M8 to M5 straps and the M1 and M2 rails cover the whole core,
 the macro rows included.
 
@@ -113,14 +113,14 @@ no bump map of the chip was given.
 .. list-table::
    :header-rows: 1
 
-   * - figure, r15
+   * - figure, r21 (release 1.1)
      - value
    * - power, workload at TT
-     - 134.4 mW, of which 111.8 mW the macros' estimates (about 190 mA at 0.70 V)
+     - 75.1 mW, of which 59.9 mW the macros' estimates (about 107 mA at 0.70 V)
    * - static drop on ``VDD``
-     - 0.73% (5.1 mV at 0.70 V)
+     - 0.47% (3.3 mV at 0.70 V)
    * - static drop on ``VSS``
-     - 0.67% (4.7 mV)
+     - 0.45% (3.1 mV)
 
 That drop is the block's share of the chip's budget. The chip's grid must feed every M9 strap along its
 length from above, as the analysis assumed, and keep its own drop at the straps within the chip's share.
@@ -135,21 +135,23 @@ Clocks
    * - clock
      - period
      - drives
-     - mean arrival at the registers, SS / FF (r15)
+     - mean arrival at the registers, SS / FF (r21)
    * - ``clk``
      - 941 ps (1.0625 GHz)
      - every register of the engine, the LLR stages, all clock gates and all 19 SRAMs
-     - 293.7 ps / 162.7 ps
+     - 373.8 ps / 208.9 ps
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - the AHB slave and the ``hclk`` side of the register crossing
-     - 81.1 ps / 44.1 ps
+     - 84.5 ps / 45.6 ps
 
 The two clocks are asynchronous. Every crossing between them is inside the block, so the chip needs no
-phase relation between them. Both enter on M5 at the middle of the south edge.
+phase relation between them. Inside the block 150 clock gates stop the clock of the SRAMs and of most
+registers while they are idle; the chip sees none of them, and they are all open while ``scan_en`` is
+high. Both enter on M5 at the middle of the south edge.
 
 The port budgets below are counted from the mean clock arrival at the block's registers, and every port
-register is clocked within 30 ps of that mean (9.9 ps worst in r15). The chip can therefore treat the
+register is clocked within 30 ps of that mean (8.9 ps worst in r21). The chip can therefore treat the
 block's clock as one sink with the insertion delay above. Each Liberty model gives it as the clock pin's
 minimum and maximum clock-tree path.
 
@@ -250,7 +252,7 @@ latches are needed.
 
    * - chains
      - clock
-     - flops a chain (r15)
+     - flops a chain (r21)
    * - 0 to 14
      - ``clk``
      - 913 or 914
@@ -299,9 +301,11 @@ three corners, with a 10% derate in place of the 5% on-chip variation. The figur
 estimates:
 
 * the minimum period of ``clk`` in each model, which covers the paths into and out of the macros
-  (923.8 ps slow, 653.7 ps typical, 510.7 ps fast, r15),
+  (883.4 ps slow, 624.1 ps typical, 483.8 ps fast, r21),
 * any port arc whose path reaches a macro pin,
-* the block's setup slack at SS from sign-off (+23.2 ps, r15).
+* the block's setup slack at SS from sign-off (+65.8 ps, r21),
+* the power figures, whose macro share rests on the macro models and the specification's per-macro
+  estimates.
 
 Views
 -----
@@ -332,7 +336,7 @@ Views
 
 Every view is rebuilt from the repository by ``make release``, run in a clean checkout with a fresh build
 folder (``build``, or a link of that name to a cache folder); with ``THREADS=8`` it repeats the layout of
-release 1.0 exactly (run r16). It runs the whole flow and sign-off
+release 1.1 exactly (run r21). It runs the whole flow and sign-off
 (``make signoff``), writes the views and checks them (``make check-views``). The check holds the LEF
 against the die of the final layout and the pin edges and layers, the LLR pins against the pin-order
 files, the three models against the LEF's ports and clocks, and the shipped constraints against those

@@ -1,9 +1,99 @@
-Dupion-BRE release 1.0
-======================
+Dupion-BRE release notes
+========================
+
+Each release is identified by its commit. A release's views are rebuilt from that commit by
+``make release`` in a fresh build folder.
+
+Release 1.1
+-----------
+
+Release 1.1 cuts the block's power at the workload from 134.40 mW to 75.11 mW, with the same
+outline, die and pins as release 1.0 and every cycle of the function unchanged. The layout of commit
+42c3e4c was built and signed off from a clean checkout by ``make release THREADS=8 SIGNOFF_ARGS=--record``
+in a fresh build folder (run r21), which renewed ``runs/signoff.csv``. The run ended with::
+
+    SIGNOFF PASS dupion_bre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    own check check-clock-tree: failed, pending in tb/pending
+    views: pass
+
+Every own check passed but the ``clk`` tree's hold skew at FF, which is listed in ``tb/pending``
+(below).
+
+What changed. The RTL freeze was lifted for this change alone. 102 clock gates were added to the 48 of
+release 1.0 (specification, section "Clock gating"): one in front of each SRAM's clock pin, inside its
+wrapper, one for each lane over the whole lane array when it has no work, and gates on the register
+groups that hold their value most of the time (bank read stations, the estimate stream and writer,
+the sequencer, the synthesis unit, the reciprocal square root, the power unit, the correlator and the
+control registers), in place of their hold multiplexers. 12,179 of the 13,804 registers now sit behind
+a gate. The change was reviewed before it was built (Dupion-BRE design review, section "Release 1.1
+clock gating"). All eight bench runs give the same ports in every cycle as release 1.0's RTL, and the
+refinement still takes 46,177 cycles. The flow repairs setup to a 40 ps margin (run r18), and the
+``clk`` insertion target was derived again for the gated tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - power at the workload, TT (estimate)
+     - 134.40 mW
+     - 75.11 mW
+   * - macros, 55.0 mW of it the specification's estimates
+     - 111.78 mW
+     - 59.89 mW
+   * - logic: sequential, combinational, clock network
+     - 22.62 mW: 9.63, 8.25, 4.74
+     - 15.22 mW: 4.75, 7.51, 2.96
+   * - leakage
+     - 2.471 mW
+     - 2.474 mW
+   * - clock gates, registers behind a gate
+     - 48, 7,497 of 13,804
+     - 150, 12,179 of 13,804
+   * - cells synthesized, placed
+     - 52,583, 62,553
+     - 49,454, 61,979
+   * - standard-cell area
+     - 10,011.8 um2
+     - 10,043.0 um2
+   * - hold buffers
+     - 3,498 (771 on scan paths)
+     - 4,226 (999 on scan paths)
+   * - worst setup at SS, worst hold at FF
+     - +23.2 ps, +11.1 ps
+     - +65.8 ps, +8.1 ps
+   * - ``clk`` insertion and global skew at SS, hold skew at FF
+     - 328.8, 23.0, 39.5 ps
+     - 414.8, 28.4, 49.2 ps
+   * - refinement cycles
+     - 46,177
+     - 46,177
+
+The power figures rest on the SRAMs' typical-only models and the specification's per-macro estimates,
+so they are estimates. The views are the same files as in release 1.0 (below), written from the new
+layout. Pins, pin orders, outline and layers are unchanged, and so are the interface's ports and
+registers. The timing models' minimum periods of ``clk`` are 883.4 ps (slow), 624.1 ps (typical) and 483.8 ps (fast), estimates that rest on the SRAMs'
+typical-only views.
+
+Known limitations of release 1.1:
+
+* The ``clk`` tree's hold skew at FF is 49.2 ps against its 40 ps target (``tb/pending``). No gated
+  layout met it (40.4 to 50.3 ps, runs r17 to r20), because the tree builder balances the gated branches
+  against the open tree less closely than one tree's leaves. Hold is met at sign-off, with 4,226 hold
+  buffers against release 1.0's 3,498.
+* The SRAMs have typical timing views only; paths through them, the macro power and the models'
+  minimum periods are estimates.
+* The static drop (0.47% on VDD) is computed with the block's own M9 pins as ideal supplies.
+* Four mutants survive the bench (Dupion-BRE verification, section "Mutants and coverage"); the
+  bench is locked for this release, so no test was added.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the Dupion-BRE block to chip integration: the layout of commit 124514f, on the exact
 2:1 outline of 267.840 x 133.920 um, built and signed off again from a clean checkout of commit 58abdc5
-by ``make release THREADS=8`` in a fresh build folder (run r16). The repository's tag ``v1.0`` marks that
+by ``make release THREADS=8`` in a fresh build folder (run r16). Release 1.0 is identified by that
 commit.
 
 The release run ended with::
@@ -18,7 +108,7 @@ bus at exactly three cycles and the operand fetch at four. Run records: ``runs/r
 ``runs/r16_release_1_0.rst``.
 
 Delivered
----------
+~~~~~~~~~
 
 ``make release`` writes every view into ``build/views`` from the layout that it has just signed off, and
 ``make check-views`` holds them to the interface and the sign-off constraints:
@@ -47,7 +137,7 @@ The integration notes (Dupion-BRE integration notes) say how to place, power, cl
 with them, and the bus plan (``flow/bus_plan.rst``) gives every long bus with its routed slack.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The SRAMs have typical timing views only. Every path through a macro is timed with them at all
   corners with a 10% derate, so the slack of those paths, the timing models' minimum periods and the

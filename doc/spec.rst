@@ -497,7 +497,7 @@ Clock trees
 ~~~~~~~~~~~
 
 ``clk`` enters at the middle of the south edge (x = 133.8 um), inside the lane zone, and has 13,700
-register sinks, 48 clock gates and the 19 SRAM clock pins. ``hclk`` enters beside it, 0.192 um east,
+register sinks, 150 clock gates (48 up to release 1.0) and the 19 SRAM clock pins. ``hclk`` enters beside it, 0.192 um east,
 and clocks only the 104 registers of the AHB slave and the ``hclk`` side of the crossings, which
 placement keeps in a patch of 13 x 10 um just above the AHB pins (x = 141 to 154 um in run r15).
 The tree builder builds both trees from the settings below
@@ -531,7 +531,8 @@ port registers are leaves of the same tree.
        (CTS-0912), inside the 47 ps target; with no limit, run r14's tree came to 41.9 ps and routed
        to 47.8 ps
    * - SRAM clock pins
-     - a leaf buffer of its own for each macro
+     - a leaf buffer of its own for each macro (since release 1.1 for the macro's gate, which drives
+       the pin)
      - each pin loads 25 fF, as much as 40 register pins. Hung on a register leaf (run r08), a
        macro delayed that leaf by up to 120 ps and broke the slew limit
    * - clock gates
@@ -539,7 +540,7 @@ port registers are leaves of the same tree.
      - placement puts each ``ICGx1`` at the middle of the registers that it drives, and the builder
        feeds it from the ungated tree at the depth where its own branch below makes up the rest: the
        48 gates' clock pins arrive 123 to 197 ps after the pin at SS (run r15), against about 320 ps
-       at the registers
+       at the registers; the 150 gates of release 1.1 arrive at 149 to 324 ps (run r21), against 386 to 415 ps
    * - layers
      - M4 to M7 (``MIN_CLK_ROUTING_LAYER``), estimated with M5's resistance
      - keeps the trees off the pin-access layers M2 and M3; the platform's estimate for clock wire
@@ -552,6 +553,17 @@ port registers are leaves of the same tree.
    * - ``hclk``
      - the same cells, one level of leaves
      - 104 sinks in 13 x 10 um above the AHB pins
+
+Release 1.1 puts most registers and every SRAM behind a gate. The tree builder feeds each gate from
+the open tree at the depth where the gate's own branch below makes up the rest, so the gates join the
+tree at different heights (run r21, late arrivals at SS): the three lane-array gates at 149 to 161 ps,
+since a whole lane's branch of buffers and eight further gates hangs below each; the 24 gates behind
+them at 244 to 324 ps; the 19 SRAM gates, which drive their macro's clock pin directly, at 303 to
+324 ps; and the other 104 gates at 186 to 319 ps. The registers then arrive at 386 to 415 ps and the
+SRAM clock pins at 389 to 414 ps, each SRAM pin within -11.5 to +13.6 ps of its 20 nearest registers
+at FF. The builder's skew limit holds each branch, but it balances the gated branches against the
+open tree less closely than the leaves of one tree, and the hold skew target below was missed by
+every gated layout (runs r17 to r21).
 
 The targets come from the setup and hold budgets of the 941 ps period:
 
@@ -621,9 +633,12 @@ for the handset's standby budget; LVT and RVT are free.
 Flow margins
 ~~~~~~~~~~~~
 
-The flow repairs setup with no margin, because sign-off's setup slack has come out above the flow's
-own final figure (+26.3 against +20.2 ps in runs r05 and r06, +33.4 against +26.9 ps in run r08). It
-repairs hold to 12 ps beyond the 8 ps uncertainty
+Up to release 1.0 the flow repaired setup with no margin, because sign-off's setup slack had come out
+above the flow's own final figure (+26.3 against +20.2 ps in runs r05 and r06, +33.4 against +26.9 ps
+in run r08). Since run r19 it repairs setup to 40 ps at SS (``SETUP_SLACK_MARGIN``): in run r18 one
+correlator path through five wire-length buffers, left at +21 ps or better by the repair after global
+routing, came out at -11.8 ps at sign-off, a loss of at least 33 ps. With the margin, sign-off's worst
+setup slack is +65.8 ps (run r21). The flow repairs hold to 12 ps beyond the 8 ps uncertainty
 (``HOLD_SLACK_MARGIN``), because its hold estimate reads better than sign-off. On the layout of run r08,
 ``make hold-margin`` compared the global-route estimate with sign-off's extraction at FF on the 19,829
 endpoints below 40 ps: the estimate was higher by 0.7 ps at the median, 8.0 ps at the 99th

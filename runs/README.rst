@@ -157,7 +157,7 @@ Each run that decided something has its record beside this file.
      - 0
      - 18,892 um2, 55%
    * - r16
-     - 58abdc5 (v1.0)
+     - 58abdc5 (release 1.0)
      - clean checkout, whole sign-off, views
      - routed +23.2
      - 0
@@ -201,6 +201,15 @@ Each run that decided something has its record beside this file.
      - 0
      - 0
      - 
+   * - r21
+     - 42c3e4c (release 1.1)
+     - clean checkout, whole sign-off, views
+     - routed +65.8 (flow +57.6)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 18,924 um2, 55%
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell
