@@ -16,8 +16,9 @@ in a fresh build folder (run r21), which renewed ``runs/signoff.csv``. The run e
     own check check-clock-tree: failed, pending in tb/pending
     views: pass
 
-Every own check passed but the ``clk`` tree's hold skew at FF, which is listed in ``tb/pending``
-(below).
+Every own check passed but the clock-tree check, whose hold skew target at FF is missed and listed in
+``tb/pending`` (below), so release 1.1 is not fully signed off until that target is met. Hold itself
+is met at sign-off.
 
 What changed. The RTL freeze was lifted for this change alone. 102 clock gates were added to the 48 of
 release 1.0 (specification, section "Clock gating"): one in front of each SRAM's clock pin, inside its
