@@ -80,8 +80,9 @@ typical-only views.
 Known limitations of release 1.1:
 
 * The ``clk`` tree's hold skew at FF is 49.2 ps against its 40 ps target (``tb/pending``). No gated
-  layout met it (40.4 to 50.3 ps, runs r17 to r20), because the tree builder balances the gated branches
-  against the open tree less closely than one tree's leaves. Hold is met at sign-off, with 4,226 hold
+  layout met it (40.4 to 50.3 ps, runs r17 to r23), because the tree builder balances the gated branches
+  against the open tree less closely than one tree's leaves and the ``ICGx1`` delay scales between FF
+  and SS unlike the buffers. Hold is met at sign-off, with 4,226 hold
   buffers against release 1.0's 3,498.
 * The SRAMs have typical timing views only; paths through them, the macro power and the models'
   minimum periods are estimates.

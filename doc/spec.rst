@@ -562,8 +562,10 @@ them at 244 to 324 ps; the 19 SRAM gates, which drive their macro's clock pin di
 324 ps; and the other 104 gates at 186 to 319 ps. The registers then arrive at 386 to 415 ps and the
 SRAM clock pins at 389 to 414 ps, each SRAM pin within -11.5 to +13.6 ps of its 20 nearest registers
 at FF. The builder's skew limit holds each branch, but it balances the gated branches against the
-open tree less closely than the leaves of one tree, and the hold skew target below was missed by
-every gated layout (runs r17 to r21).
+open tree less closely than the leaves of one tree, and the ``ICGx1`` delay grows 2.34 times from FF
+to SS where the buffers' grows 1.72 to 1.90 times, so a branch balanced at one corner is off at the
+other. The hold skew target below was missed by every gated layout (runs r17 to r23); with every
+gate on the x4 cell it came to 43.6 ps (run r23).
 
 The targets come from the setup and hold budgets of the 941 ps period:
 

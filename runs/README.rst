@@ -210,6 +210,24 @@ Each run that decided something has its record beside this file.
      - 0
      - 0
      - 18,924 um2, 55%
+   * - r22
+     - 42c3e4c + ``-balance_levels``
+     - GDS, not signed off (same tree as r19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r23
+     - 42c3e4c + every gate ``ICGx4``
+     - GDS, sign-off subset
+     - routed -28.6 (flow -37.3)
+     - -28.6
+     - 
+     - 
+     - 
+     - 
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell
