@@ -258,6 +258,28 @@ $(STAMPS)/early.done: $(STAMPS)/early.want
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/placed.def --out $(EARLY_DIR)
 	touch $@
 
+# ECO of release 1.2 on release 1.1's routed database. The sources of release 1.1 stay as they are,
+# and the patches in eco/ are applied to a copy of them in the build folder. Sign-off reads the copy
+# through its own design.json, whose paths are rewritten to point into the copy.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SOURCES = design.json $(RTL_SOURCES) $(BENCH_FILES) $(wildcard model/*.py)
+eco_src_INPUTS = $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
+eco_src_OUTPUTS = $(ECO_SRC)/design.json
+
+eco-src: $(STAMPS)/eco_src.done
+
+$(STAMPS)/eco_src.done: $(STAMPS)/eco_src.want
+	@[ -n "$(ECO_PATCHES)" ] || { echo "eco-src: no patches in eco/"; exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do echo "eco-src: $$patch"; patch -p1 -s -N -d $(ECO_SRC) < $$patch; done
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC)
+	touch $@
+
 # full sign-off of the final layout, then the project's own checks on the final netlist
 SIGNOFF_ARGS ?=
 

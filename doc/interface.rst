@@ -125,7 +125,8 @@ Ports
      - hclk
      - south
      - M5
-     - level interrupt, high while STATUS.DONE and IRQ_ENABLE are both set
+     - level interrupt, high while STATUS.DONE and IRQ_ENABLE.DONE are both set, or (from release 1.2)
+       a saturation flag and IRQ_ENABLE.SAT
    * - ``scan_en``
      - in
      - 1
@@ -250,7 +251,8 @@ Register map
      - IRQ_ENABLE
      - RW
      - 0
-     - [0] ``irq`` follows DONE
+     - [0] DONE: ``irq`` follows STATUS.DONE; [1] SAT (from release 1.2): ``irq`` follows PIVOT_SAT or
+       COEF_SAT
    * - 0x014
      - BEST
      - R
@@ -266,6 +268,12 @@ Register map
      - R
      - lanes
      - number of multiply-accumulate lanes
+   * - 0x020
+     - SAT_INFO (from release 1.2)
+     - R
+     - 0
+     - [1:0] subband of the first pivot saturation; [15:8] first tone of the subband of the first
+       coefficient saturation (64 b for subband b)
    * - 0x100 + 4w
      - REFSEQ[w], w = 0..15
      - RW
@@ -300,6 +308,56 @@ has been written.
 The reference symbol of a tone is 2 bits {b1, b0} and stands for (1 - 2 b0) + j (1 - 2 b1), so the four
 5G QPSK points without their 1/sqrt(2) factor.
 
+Saturation report
+~~~~~~~~~~~~~~~~~
+
+This register and IRQ_ENABLE.SAT are part of the block from release 1.2. STATUS.PIVOT_SAT and
+STATUS.COEF_SAT tell that a refinement saturated, and SAT_INFO tells where. Both kinds of saturation
+happen in the preparation, which works on one subband at a time (subband b serves tones 64b to
+64b+63). A pivot saturation is a pivot at or below 64 in a Cholesky step, and a coefficient saturation is
+any clamped result of the preparation (specification, section "Arithmetic").
+
+SAT_INFO[1:0] holds the subband in which the first pivot saturation since START happened.
+SAT_INFO[15:8] holds the first tone of the subband in which the first coefficient saturation since START
+happened, so 0, 64, 128 or 192: a clamped coefficient belongs to its subband's factor and reaches every
+tone of that subband. Each field takes its value in the cycle in which its STATUS flag sets, holds it
+until the next START, and reads 0 while its flag is clear. The preparation finishes one subband before
+it starts the next, so all saturations of one cycle belong to one subband, and that one is recorded.
+Later saturations change nothing.
+
+With IRQ_ENABLE.SAT set, ``irq`` is also high while PIVOT_SAT or COEF_SAT is set, with the timing
+given for DONE below. The flags clear only at START and at a main-domain reset, so an interrupt
+handler that wants no second interrupt for the same measurement clears IRQ_ENABLE.SAT. Clearing
+DONE leaves the flags, SAT_INFO and the interrupt from SAT as they are.
+
+Where a saturation meets another event, the outcome is this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - event in the same cycle
+     - outcome
+   * - START performed
+     - the saturation wins: the flag is set after START and the field holds this saturation's
+       subband. It can't happen in operation, because START is refused while BUSY is set and the
+       preparation runs only while BUSY is set.
+   * - W1C of DONE performed
+     - both take effect: DONE clears, the flag sets and the field takes the subband
+   * - read of SAT_INFO or STATUS performed
+     - the read returns the state before the cycle: the flag clear and the field 0. The next read
+       returns both set. STATUS and SAT_INFO always agree.
+   * - a second saturation of the other kind
+     - both flags set, each field takes the subband
+
+``rst_n`` clears both flags, SAT_INFO and IRQ_ENABLE, so ``irq`` falls. ``hresetn`` alone changes
+none of them: ``irq`` is low while the ``hclk`` domain is in reset and rises again two or three
+``hclk`` cycles after the reset ends if its condition still holds.
+
+With IRQ_ENABLE.SAT clear and 0x020 never accessed, every port behaves cycle for cycle as in release
+1.1. Release 1.1 answered 0x020 with ERROR, and release 1.2 answers a read with SAT_INFO and a write
+with OKAY, changing nothing. A write of 1 to IRQ_ENABLE bit 1 was ignored in release 1.1.
+
 Tables
 ~~~~~~
 
@@ -324,7 +382,9 @@ Interrupt
 ~~~~~~~~~
 
 ``irq`` is a register output in the ``hclk`` domain. It rises two or three ``hclk`` cycles after DONE and
-IRQ_ENABLE are both set in the ``clk`` domain and falls the same time after either clears.
+IRQ_ENABLE.DONE are both set in the ``clk`` domain and falls the same time after either clears. From
+release 1.2 the same holds for a saturation flag (PIVOT_SAT or COEF_SAT) with IRQ_ENABLE.SAT, and the
+two conditions are OR-ed in the ``clk`` domain before the synchronizer.
 
 Resets
 ------
