@@ -48,3 +48,27 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 # one bench run with its plusargs, four states, no timing checks, one thread:
 # $(call simulate_bench,FILE_LIST,TOP,PLUSARGS,LOG)
 simulate_bench = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --threads 1 --build-threads 1 $(3) > $(4) 2>&1
+
+# ECO proof: the release's synthesized netlist with the patch against the patched RTL's, register by
+# register, in the folder where it runs: $(call eco_equiv_job,JOB,CLOCKS,LIBERTY_FILES,WALL_SECONDS)
+define eco_equiv_job
+{ echo "input_paths:"; \
+  echo "  - ['in/new.v']"; \
+  echo "  - ['in/patched.v']"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(3)))]"; \
+  echo "mode: strict"; \
+  echo "clock: [$(subst $(eval) ,$(comma) ,$(strip $(2)))]"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: $(4)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'equiv.log'"; } > $(1)
+endef
+
+# exit 0 when equal, 1 with the differing endpoints in DIFFERENCES (INSTANCE/PIN a line), else 2:
+# $(call eco_equiv_run,JOB,DIFFERENCES)
+eco_equiv_run = status=0; $(EQUIV_TOOL) --config $(1) > equiv.out 2>&1 || status=$$?; \
+	tail -n 3 equiv.out; $(PYTHON) $(abspath tools/equiv_differences.py) report.json $$status $(2)
