@@ -87,7 +87,9 @@ final_OUTPUTS = $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(T
 views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
 	$(VIEWS_DIR)/$(TOP)_typical.lib
 
-.PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
+.PHONY: synth floorplan gplace place cts route final views views-release ci-flow equiv early signoff clean ci \
+	eco-src eco-synth eco-patch eco-layout eco-final eco-except signoff-release signoff-eco eco-trace-compare \
+	check-views-release ci-eco-bench ci-eco-test-model \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
 	trace-compare gate-duty gate-estimate
@@ -183,33 +185,58 @@ $(STAMPS)/final.done: $(STAMPS)/final.want
 	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
 	touch $@
 
-# hand-off views: one session for each corner, from constraints without driving cells
-views: $(STAMPS)/views.done
+# hand-off views: one session for each corner, from constraints without driving cells;
+# $(call write_views,RESULTS,FLOW_VARIANT,VIEWS_DIR)
+define write_views
+	mkdir -p $(3)
+	grep -v '^set_driving_cell' $(1)/6_final.sdc > $(1)/6_views.sdc
+	cp $(1)/6_final.odb $(1)/6_views.odb
+	cp $(1)/6_final.spef $(1)/6_views.spef
+	$(FLOW_RUN) FLOW_VARIANT=$(2) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
+	$(FLOW_RUN) FLOW_VARIANT=$(2) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
+	$(FLOW_RUN) FLOW_VARIANT=$(2) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical \
+	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	cp $(1)/$(TOP)_slow.lib $(1)/$(TOP)_fast.lib $(1)/$(TOP)_typical.lib $(1)/$(TOP).lef $(3)/
+	cp $(1)/6_final.gds $(3)/$(TOP).gds
+	cp $(1)/6_final.v $(3)/$(TOP).v
+	cp $(1)/6_final.spef $(3)/$(TOP).spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/floorplan/llr_pin_order_*.txt $(3)/
+	cp $(1)/scan_chains_leaf.txt $(3)/$(TOP)_scan_chains.txt
+endef
+
+# release 1.1's views, which the ECO's are checked against
+views-release: $(STAMPS)/views.done
 
 $(STAMPS)/views.done: $(STAMPS)/views.want
-	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_views.odb
-	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
-	$(FLOW_RUN) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
-	$(FLOW_RUN) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
-	$(FLOW_RUN) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical \
-	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-	cp $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(RESULTS)/$(TOP)_typical.lib $(RESULTS)/$(TOP).lef $(VIEWS_DIR)/
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/floorplan/llr_pin_order_*.txt $(VIEWS_DIR)/
-	cp $(RESULTS)/scan_chains_leaf.txt $(VIEWS_DIR)/$(TOP)_scan_chains.txt
+	$(call write_views,$(RESULTS),base,$(VIEWS_DIR))
 	touch $@
 
-# hand-off views against the interface, the final DEF's die, the LLR pin orders and the sign-off constraints
-check-views:
+# release 1.2's views, of the ECO layout
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+eco_views_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/scan_chains_leaf.txt \
+	$(FUNC_SDC) $(SHIFT_SDC) $(FLOW_CONFIG)
+eco_views_OUTPUTS = $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP)_slow.lib
+
+views: $(STAMPS)/eco_views.done
+
+$(STAMPS)/eco_views.want: $(STAMPS)/eco_final.done
+$(STAMPS)/eco_views.done: $(STAMPS)/eco_views.want
+	$(call write_views,$(ECO_RESULTS),eco,$(ECO_VIEWS_DIR))
+	touch $@
+
+# hand-off views against the interface, the final DEF's die, the LLR pin orders and the sign-off
+# constraints; the ECO's LEF must also have release 1.1's size, pins and shapes
+check-views-release:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/$(TOP).def --floorplan $(BUILD)/floorplan \
 	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC)
 
-# Release from a clean checkout into a fresh build folder, so that the views come from the layout
-# that was signed off. Sign-off reads its files under build/, so BUILD must be build or its target.
+check-views:
+	$(PYTHON) scripts/check_views.py --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL)/$(TOP).def --floorplan $(BUILD)/floorplan \
+	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC) --same-pins-as $(VIEWS_DIR)/$(TOP).lef
+
+# Release from a clean checkout into a fresh build folder, so that the views come from the layouts
+# that were signed off: release 1.1's, and the ECO of release 1.2 on it. Sign-off reads its files
+# under build/, so BUILD must be build or its target.
 release:
 	@[ -z "$$(git status --porcelain)" ] || { git status --short; echo "release: the checkout has changes"; exit 1; }
 	@[ "$$(realpath -m build)" = "$$(realpath -m $(BUILD))" ] || \
@@ -217,8 +244,8 @@ release:
 	@[ ! -e $(STAMPS) ] || { echo "release: $(BUILD) already holds stages; start from a fresh build folder"; exit 1; }
 	@echo "release: commit $$(git rev-parse HEAD), $(THREADS) threads, into $(BUILD_ABS)"
 	$(MAKE) --no-print-directory signoff
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory views-release views
+	$(MAKE) --no-print-directory check-views-release check-views
 
 # CI: synthesis, floorplan and global placement, held to the constraints and the floorplan
 ci-flow: $(STAMPS)/ci.done
@@ -280,6 +307,114 @@ $(STAMPS)/eco_src.done: $(STAMPS)/eco_src.want
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC)
 	touch $@
 
+# synthesis of the patched RTL with release 1.1's script, settings and constraints
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_RTL_SOURCES = $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
+eco_synth_INPUTS = $(ECO_SRC)/design.json $(ECO_RTL_SOURCES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+eco_synth_SETTINGS = $(SYNTH_VT)
+eco_synth_OUTPUTS = $(ECO_SYNTH)/$(TOP).v
+
+eco-synth: $(STAMPS)/eco_synth.done
+
+$(STAMPS)/eco_synth.want: $(STAMPS)/eco_src.done
+$(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.want
+	rm -rf $(ECO_SYNTH)
+	mkdir -p $(ECO_SYNTH)
+	printf '$(abspath $(ECO_SRC))/%s\n' $(RTL_SOURCES) > $(ECO_SYNTH)/rtl.f
+	$(call synthesize,$(ECO_SYNTH),$(ECO_SYNTH)/rtl.f,$(FUNC_SDC)) || { tail -n 40 $(ECO_SYNTH)/synth.log; exit 1; }
+	$(call synthesis_summary,$(ECO_SYNTH))
+	cat $(ECO_SYNTH)/summary.txt
+	touch $@
+
+# The patch: endpoints that differ by function (scripts/eco_patch.py), applied by flow/eco.tcl to
+# release 1.1's synthesized netlist and proved equal to the patched RTL's netlist by the equivalence
+# checker. An endpoint that the checker still finds different joins the patch, up to ECO_ROUNDS times.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PROOF := $(ECO_PATCH_DIR)/proof
+ECO_FINAL := $(ECO_DIR)/final
+ECO_ROUNDS ?= 10
+ECO_RUN = $(FLOW_RUN) FLOW_VARIANT=eco
+eco_script_run = $(ECO_RUN) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_PATCH=$(abspath $(ECO_PATCH_DIR))/patch.tcl \
+	BASE_RESULTS_DIR=$(RESULTS)
+eco_patch_INPUTS = $(ECO_SYNTH)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).v $(RESULTS)/6_final.sdc \
+	scripts/eco_patch.py scripts/gate_netlist.py flow/eco.tcl tools/tools.mk tools/equiv_differences.py $(FLOW_CONFIG)
+eco_patch_OUTPUTS = $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/summary.json
+
+eco-patch: $(STAMPS)/eco_patch.done
+
+$(STAMPS)/eco_patch.want: $(STAMPS)/final.done $(STAMPS)/eco_synth.done
+$(STAMPS)/eco_patch.done: $(STAMPS)/eco_patch.want
+	rm -rf $(ECO_PATCH_DIR)
+	mkdir -p $(ECO_PROOF)/in $(ECO_RESULTS)
+	cp $(SYNTH_DIR)/$(TOP).v $(ECO_RESULTS)/eco_0_synth.v
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
+	cp $(ECO_SYNTH)/$(TOP).v $(ECO_PROOF)/in/new.v
+	: > $(ECO_PATCH_DIR)/changed.txt
+	@round=1; while :; do \
+	  echo "eco-patch: round $$round"; \
+	  $(PYTHON) scripts/eco_patch.py --old $(SYNTH_DIR)/$(TOP).v --new $(ECO_SYNTH)/$(TOP).v --routed $(FINAL_DIR)/$(TOP).v \
+	    --changed $(ECO_PATCH_DIR)/changed.txt --tcl $(ECO_PATCH_DIR)/patch.tcl --summary $(ECO_PATCH_DIR)/summary.json; \
+	  $(eco_script_run) RUN_LOG_NAME_STEM=eco_netlist ECO_LOG=$(abspath $(ECO_PROOF))/eco_netlist.txt \
+	    ECO_NETLIST=$(abspath $(ECO_PROOF))/in/patched.v > $(ECO_PROOF)/eco_netlist_$$round.log 2>&1 || \
+	    { tail -n 20 $(ECO_PROOF)/eco_netlist_$$round.log; exit 1; }; \
+	  cd $$(realpath $(ECO_PROOF)); \
+	  $(call eco_equiv_job,job.yaml,clk hclk,$(EQUIV_LIBS),$(EQUIV_WALL_S)); \
+	  if $(call eco_equiv_run,job.yaml,differences.txt); then result=0; else result=$$?; fi; \
+	  cp report.json report_$$round.json; \
+	  cd $(CURDIR); \
+	  if [ $$result = 0 ]; then echo "eco-patch: the patched netlist is proved equal to the new one in round $$round"; break; fi; \
+	  [ $$result = 1 ] || { echo "eco-patch: the equivalence check gave no answer"; exit 1; }; \
+	  [ $$round -lt $(ECO_ROUNDS) ] || { echo "eco-patch: still different after $(ECO_ROUNDS) rounds"; exit 1; }; \
+	  echo "eco-patch: the check names $$(wc -l < $(ECO_PROOF)/differences.txt) more endpoints"; \
+	  cat $(ECO_PROOF)/differences.txt >> $(ECO_PATCH_DIR)/changed.txt; sort -u -o $(ECO_PATCH_DIR)/changed.txt $(ECO_PATCH_DIR)/changed.txt; \
+	  round=$$((round + 1)); \
+	done
+	touch $@
+
+# the ECO on release 1.1's routed database by flow/eco.tcl, which saves a database after each step
+eco_layout_INPUTS = $(ECO_PATCH_DIR)/patch.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains_leaf.txt \
+	flow/eco.tcl flow/hold_repair.tcl $(FLOW_CONFIG)
+eco_layout_OUTPUTS = $(ECO_RESULTS)/6_1_fill.odb
+
+eco-layout: $(STAMPS)/eco_layout.done
+
+$(STAMPS)/eco_layout.want: $(STAMPS)/eco_patch.done
+$(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.want
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
+	$(eco_script_run) RUN_LOG_NAME_STEM=eco ECO_LOG=$(abspath $(ECO_PATCH_DIR))/eco.txt
+	touch $@
+
+# final report, GDS and the files that sign-off reads, by the flow's own finish on the ECO's database
+eco_final_INPUTS = $(ECO_RESULTS)/6_1_fill.odb $(RESULTS)/6_final.sdc $(FLOW_CONFIG)
+eco_final_OUTPUTS = $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).v
+
+eco-final: $(STAMPS)/eco_final.done
+
+$(STAMPS)/eco_final.want: $(STAMPS)/eco_layout.done
+$(STAMPS)/eco_final.done: $(STAMPS)/eco_final.want
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_RUN) do-6_report
+	$(ECO_RUN) do-gds
+	$(ECO_RUN) 6_final.odb.def
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.odb.def $(ECO_FINAL)/$(TOP).def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(TOP).gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(TOP).v
+	touch $@
+
+# The locked bench on release 1.1's RTL and on the patched copy, every port in every cycle. Only reads
+# of IRQ_ENABLE may differ, in bit 1, which now holds. The locked bench never accesses 0x020, and may
+# fail only on its read-back of IRQ_ENABLE.
+RELEASE_1_1 := 42c3e4c
+ECO_TRACE_EXPLAIN = --explain '0x010:0x2=IRQ_ENABLE bit 1 (SAT) keeps the 1 that the bench writes'
+
+eco-trace-compare: eco-src
+	$(MAKE) --no-print-directory trace-compare REF_COMMIT=$(RELEASE_1_1) TRACE_NEW_ROOT=$(ECO_SRC) TRACE_DIR=$(ECO_DIR)/trace \
+	  TRACE_EXPLAIN="$(ECO_TRACE_EXPLAIN)" TRACE_BENCH_FAILS_EXPLAINED='read of IRQ_ENABLE'
+
 # full sign-off of the final layout, then the project's own checks on the final netlist
 SIGNOFF_ARGS ?=
 
@@ -287,12 +422,21 @@ SIGNOFF_ARGS ?=
 # with its figure and cause; a listed check that passes fails, so that its row is removed. Every own
 # check runs even when sign-off fails, and the target fails at the end.
 PENDING := tb/pending
+# The key in tb/pending is the target's name, or a third argument (the ECO's checks take an eco- prefix).
 own_check = if $(MAKE) --no-print-directory $(1) $(2); then \
-	  if grep -q '^$(1)[[:space:]]' $(PENDING) 2>/dev/null; then echo "own check $(1): passed, but $(PENDING) lists it"; status=1; fi; \
-	elif grep '^$(1)[[:space:]]' $(PENDING) 2>/dev/null; then echo "own check $(1): failed, pending in $(PENDING)"; \
-	else echo "own check $(1): failed"; status=1; fi
+	  if grep -q '^$(or $(3),$(1))[[:space:]]' $(PENDING) 2>/dev/null; then \
+	    echo "own check $(or $(3),$(1)): passed, but $(PENDING) lists it"; status=1; fi; \
+	elif grep '^$(or $(3),$(1))[[:space:]]' $(PENDING) 2>/dev/null; then echo "own check $(or $(3),$(1)): failed, pending in $(PENDING)"; \
+	else echo "own check $(or $(3),$(1)): failed"; status=1; fi
 
-signoff: final
+# both levels: release 1.1's layout, then the ECO of release 1.2 on it
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-release: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(call own_check,check-llr,CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v); \
@@ -308,8 +452,34 @@ signoff: final
 	$(call own_check,gate-duty); \
 	exit $$status
 
+# the ECO's sign-off and the same own checks on its layout, its patched RTL and its chain list
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco
+ECO_CHECK_VARS = RESULTS=$(ECO_RESULTS) BUS_SPEF_DIR=$(abspath $(ECO_SIGNOFF_OUT))/parasitics \
+	BUS_DIR=$(BUILD_ABS)/eco/bus_slack CLOCK_DIR=$(BUILD_ABS)/eco/clock_tree SPAN_DIR=$(BUILD_ABS)/eco/llr_span
+
+eco-except:
+	$(PYTHON) scripts/eco_except.py $(ECO_CONFIG) $(ECO_PATCH_DIR)/summary.json $(ECO_PATCH_DIR)/removed.txt
+
+signoff-eco: eco-final
+	@status=0; \
+	$(PYTHON) scripts/eco_except.py --check $(ECO_CONFIG) $(ECO_PATCH_DIR)/summary.json $(ECO_PATCH_DIR)/removed.txt || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(call own_check,check-llr,CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v,eco-check-llr); \
+	$(call own_check,check-fetch,CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v,eco-check-fetch); \
+	$(call own_check,check-slvt,CHECK_DEF=$(ECO_FINAL)/$(TOP).def,eco-check-slvt); \
+	$(call own_check,check-reset-x,RESET_X_RTL="$(ECO_RTL_SOURCES)" RESET_X_WORK=$(ECO_DIR)/reset_x,eco-check-reset-x); \
+	$(call own_check,check-scan-flush,SCAN_NETLIST=$(ECO_FINAL)/$(TOP).v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains_leaf.txt \
+	  SCAN_WORK=$(ECO_DIR)/scan_flush,eco-check-scan-flush); \
+	$(call own_check,bus-slack,$(ECO_CHECK_VARS),eco-bus-slack); \
+	$(call own_check,check-port-skew,$(ECO_CHECK_VARS),eco-check-port-skew); \
+	$(call own_check,check-llr-span,$(ECO_CHECK_VARS),eco-check-llr-span); \
+	$(call own_check,check-clock-tree,$(ECO_CHECK_VARS),eco-check-clock-tree); \
+	$(call own_check,eco-trace-compare,,eco-trace-compare); \
+	$(call own_check,gate-duty,DUTY_ROOT=$(ECO_SRC) TRACE_DIR=$(ECO_DIR)/trace,eco-gate-duty); \
+	exit $$status
+
 # bus plan's slack and the port registers' clock arrivals, one session a corner, on sign-off's extraction
-BUS_DIR := $(BUILD_ABS)/bus_slack
+BUS_DIR ?= $(BUILD_ABS)/bus_slack
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 BUS_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/parasitics
 bus_slack_run = $(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/bus_slack.tcl) RUN_LOG_NAME_STEM=bus_slack_$(1) \
@@ -334,7 +504,7 @@ check-port-skew:
 
 # clock sinks by floorplan region and the clocks' skew, one session a corner, on sign-off's extraction;
 # the targets are derived in the specification's clocking section
-CLOCK_DIR := $(BUILD_ABS)/clock_tree
+CLOCK_DIR ?= $(BUILD_ABS)/clock_tree
 CLOCK_SPEF_DIR ?= $(BUS_SPEF_DIR)
 CLOCK_PATHS ?= 2000
 CLOCK_TARGETS ?= --target clk:insertion=420 --target clk:global_skew=47 --target clk:setup_skew@slow=94 \
@@ -371,7 +541,7 @@ hold-margin:
 	$(PYTHON) scripts/compare_hold.py $(HOLD_DIR)/fast_5_1_grt_global_route.txt $(HOLD_DIR)/fast_6_final_FF.txt --below 40
 
 # longest unbuffered routed span of every LLR bit, from the final database
-SPAN_DIR := $(BUILD_ABS)/llr_span
+SPAN_DIR ?= $(BUILD_ABS)/llr_span
 LLR_SPAN_UM ?= 90
 
 check-llr-span:
@@ -394,18 +564,29 @@ check-fetch:
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(CHECK_DEF)
 
+RESET_X_WORK ?= $(BUILD)/reset_x
+RESET_X_RTL ?=
+
 check-reset-x:
-	RESET_X_SIMULATOR=tools/sim_reset_x.sh $(PYTHON) scripts/check_reset_x.py --work $(BUILD)/reset_x
+	RESET_X_SIMULATOR=tools/sim_reset_x.sh $(PYTHON) scripts/check_reset_x.py --work $(RESET_X_WORK) \
+	  $(if $(strip $(RESET_X_RTL)),--rtl $(RESET_X_RTL))
 
 SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 SCAN_CHAINS ?= $(RESULTS)/scan_chains_leaf.txt
 
+SCAN_WORK ?= $(BUILD)/scan_flush
+
 check-scan-flush:
 	SCAN_FLUSH_SIMULATOR=$(abspath tools/sim_scan_flush.sh) $(PYTHON) scripts/check_scan_flush.py --netlist $(SCAN_NETLIST) \
-	  --chains $(SCAN_CHAINS) --work $(BUILD)/scan_flush
+	  --chains $(SCAN_CHAINS) --work $(SCAN_WORK)
 
 # bench runs with monitors bound into the design, on copies of the RTL in the build folder
-TRACE_DIR := $(BUILD)/trace
+TRACE_DIR ?= $(BUILD)/trace
+# the RTL under test is copied from this folder's RTL sources: the checkout, or the ECO's patched copy
+TRACE_NEW_ROOT ?= .
+# addresses whose transfers may differ, with their reasons, and the bench checks that may fail for them
+TRACE_EXPLAIN ?=
+TRACE_BENCH_FAILS_EXPLAINED ?=
 BENCH_TOP := dupion_bre_tb
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; plusargs = json.load(open("design.json"))["bench"]["plusargs"]; \
 	print(" ".join(arg[len("+test="):] for arg in plusargs if arg.startswith("+test=")))' 2>/dev/null)
@@ -428,16 +609,22 @@ trace-compare:
 	rm -rf $(TRACE_DIR)/reference $(TRACE_DIR)/new
 	mkdir -p $(TRACE_DIR)/reference $(TRACE_DIR)/new
 	git archive $(REF_COMMIT) design.json rtl | tar -x -C $(TRACE_DIR)/reference
-	cp --parents $(RTL_SOURCES) $(TRACE_DIR)/new/
+	cd $(TRACE_NEW_ROOT) && cp --parents $(RTL_SOURCES) $(abspath $(TRACE_DIR))/new/
 	$(call bench_file_list,$(TRACE_DIR)/reference,$$($(design_files) $(TRACE_DIR)/reference/design.json),tests/trace/port_trace.sv,$(TRACE_DIR)/reference/files.f)
 	$(call bench_file_list,$(TRACE_DIR)/new,$(RTL_SOURCES),tests/trace/port_trace.sv,$(TRACE_DIR)/new/files.f)
 	@echo "trace-compare: $(words $(TRACE_LOGS)) runs, $(THREADS) at a time, reference $$(git rev-parse --short $(REF_COMMIT))"
 	$(MAKE) --no-print-directory -j $(THREADS) $(TRACE_LOGS)
 	@status=0; \
-	$(PYTHON) scripts/compare_traces.py $(TRACE_DIR)/reference $(TRACE_DIR)/new $(BENCH_RUNS) || status=1; \
+	$(PYTHON) scripts/compare_traces.py $(TRACE_DIR)/reference $(TRACE_DIR)/new $(BENCH_RUNS) $(TRACE_EXPLAIN) || status=1; \
 	for log in $(TRACE_LOGS); do \
-	  if [ "$$(cat $${log%.log}.status)" != 0 ] || ! grep -q '^BENCH PASS' $$log; then \
-	    echo "FAIL: the bench run of $$log did not pass (simulator exit $$(cat $${log%.log}.status))"; status=1; \
+	  if [ "$$(cat $${log%.log}.status)" != 0 ]; then \
+	    echo "FAIL: the bench run of $$log ended with simulator exit $$(cat $${log%.log}.status)"; status=1; \
+	  elif grep -q '^BENCH PASS' $$log; then :; \
+	  elif [ -n "$(TRACE_BENCH_FAILS_EXPLAINED)" ] && [[ $$log == */new/* ]] && grep -q '^BENCH FAIL at' $$log && \
+	       ! grep '^BENCH FAIL at' $$log | grep -Evq '$(TRACE_BENCH_FAILS_EXPLAINED)'; then \
+	    echo "bench run $$log failed only on the explained registers: $$(grep -c '^BENCH FAIL at' $$log) checks"; \
+	  else \
+	    echo "FAIL: the bench run of $$log did not pass"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
@@ -450,13 +637,14 @@ $(TRACE_LOGS): $(TRACE_DIR)/%.log:
 	  +port_trace=$(abspath $(TRACE_DIR)/$*).trace,$@) || status=$$?; \
 	echo $$status > $(TRACE_DIR)/$*.status
 
-# open cycles of every clock gate in the workload run, on the working tree's RTL, and each SRAM's
-# clock edges against its accesses
+# open cycles of every clock gate in the workload run, on the working tree's RTL (or the copy in
+# DUTY_ROOT), and each SRAM's clock edges against its accesses
+DUTY_ROOT ?= .
 gate-duty:
 	@[ -n "$(RTL_SOURCES)" ] || { echo "gate-duty: no RTL sources (design.json)"; exit 1; }
 	rm -rf $(TRACE_DIR)/duty $(TRACE_DIR)/gate_duty.txt
 	mkdir -p $(TRACE_DIR)/duty
-	cp --parents $(RTL_SOURCES) $(TRACE_DIR)/duty/
+	cd $(DUTY_ROOT) && cp --parents $(RTL_SOURCES) $(abspath $(TRACE_DIR))/duty/
 	$(call bench_file_list,$(TRACE_DIR)/duty,$(RTL_SOURCES),tests/trace/gate_duty.sv tests/trace/sram_edges.sv,$(TRACE_DIR)/duty/files.f)
 	timeout $(BENCH_RUN_SECONDS) $(call simulate_bench,$(TRACE_DIR)/duty/files.f,$(BENCH_TOP),+test=workload,$(TRACE_DIR)/duty/workload.log) || \
 	  { tail -n 20 $(TRACE_DIR)/duty/workload.log; exit 1; }
@@ -488,7 +676,7 @@ drop: place
 	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/pdn_drop.tcl)
 
 # CI: every step runs, and the last line counts the steps that passed and failed
-CI_STEPS ?= bench test-model test-checks ci-flow equiv early ci-own-checks
+CI_STEPS ?= bench test-model test-checks ci-flow equiv early ci-own-checks eco-bench eco-test-model
 
 ci:
 	@passed=0; failed=0; failed_steps=""; \
@@ -503,6 +691,14 @@ ci:
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+
+# release 1.2: the patched copy's bench, and its model with the saturation cases
+ci-eco-bench: eco-src
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-eco-ci
+
+ci-eco-test-model: eco-src
+	BRE_PROJECT_ROOT=$(CURDIR) $(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
+	BRE_PROJECT_ROOT=$(CURDIR) $(PYTHON) $(ECO_SRC)/model/make_cases.py --check
 
 ci-test-model: test-model
 ci-test-checks: test-checks

@@ -328,7 +328,13 @@ Later saturations change nothing.
 With IRQ_ENABLE.SAT set, ``irq`` is also high while PIVOT_SAT or COEF_SAT is set, with the timing
 given for DONE below. The flags clear only at START and at a main-domain reset, so an interrupt
 handler that wants no second interrupt for the same measurement clears IRQ_ENABLE.SAT. Clearing
-DONE leaves the flags, SAT_INFO and the interrupt from SAT as they are.
+DONE leaves the flags, SAT_INFO and the interrupt from SAT as they are. Because the flags of the
+last measurement stay set, firmware writes START before it sets IRQ_ENABLE.SAT again, or the old
+flags raise ``irq`` at once.
+
+A field of 0 is also a valid subband, so firmware reads STATUS first and uses a field only when its
+flag was set. Once set, a field keeps its value until the next START, so the order of the two reads
+does not matter after that.
 
 Where a saturation meets another event, the outcome is this:
 
@@ -384,7 +390,10 @@ Interrupt
 ``irq`` is a register output in the ``hclk`` domain. It rises two or three ``hclk`` cycles after DONE and
 IRQ_ENABLE.DONE are both set in the ``clk`` domain and falls the same time after either clears. From
 release 1.2 the same holds for a saturation flag (PIVOT_SAT or COEF_SAT) with IRQ_ENABLE.SAT, and the
-two conditions are OR-ed in the ``clk`` domain before the synchronizer.
+two conditions are OR-ed in the ``clk`` domain before the synchronizer. Counted in time, the condition
+is registered one ``clk`` cycle after it holds and then passes two synchronizer stages and the output
+register, so ``irq`` changes 5.9 to 8.5 ns after the condition at the specified periods (2.4 to 3.4
+``hclk`` periods).
 
 Resets
 ------

@@ -761,3 +761,126 @@ The grid has M1 and M2 rails and M5 to M9 straps over the whole core, the macro 
 each macro's M4 supply pins are fed by M5 and M6 from every side. The block's ``VDD`` and ``VSS`` pins are
 its M9 straps. The static drop limit is 3% a rail, with 3 mW for each 256-word macro and 2 mW for each
 128-word macro. That limit is for this block alone: the chip's own grid above it has a share of its own.
+
+Release 1.2: saturation report by ECO
+-------------------------------------
+
+Release 1.2 adds IRQ_ENABLE.SAT and the SAT_INFO register (interface, section "Saturation report") to
+the taped-out layout of release 1.1, as a functional ECO on its routed database. The sources of release
+1.1 (``rtl/``, ``tb/``, ``model/``, the flow scripts) stay as they are, so that ``make`` still rebuilds
+release 1.1's database exactly. The RTL, bench and model changes are patches in ``eco/``, which
+``make eco-src`` applies to a copy in the build folder.
+
+RTL change
+~~~~~~~~~~
+
+We add seven registers, change the inputs of six existing ones and widen the AHB slave's map by one word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - register
+     - clock
+     - function
+   * - ``u_sequencer.sat_band[1:0]``
+     - ``clk``
+     - the subband under preparation, taken in the cycle that forms ``pivot_sat`` and ``coef_sat``,
+       so both arrive in ``bre_regs`` with the subband they belong to
+   * - ``u_regs.pivot_band[1:0]``, ``u_regs.coef_band[1:0]``
+     - ``clk``
+     - the subband of the first saturation of each kind since START, loaded when the saturation comes
+       while the flag is clear or in the cycle of START, reset by ``rst``
+   * - ``u_regs.irq_enable_sat``
+     - gate ``u_config_gate``
+     - IRQ_ENABLE bit 1, written with bit 0 and under the same gate
+   * - ``u_regs.irq_main`` (changed)
+     - ``clk``
+     - ``(DONE and IRQ_ENABLE.DONE) or ((PIVOT_SAT or COEF_SAT) and IRQ_ENABLE.SAT)``
+   * - ``u_regs.bus_rdata[0, 1, 14, 15]``, ``u_regs.bus_error`` (changed)
+     - as before
+     - the read data of 0x020 and of IRQ_ENABLE bit 1, and 0x020 mapped
+   * - ``u_ahb_slave`` address decode (changed)
+     - ``hclk``
+     - 0x020 mapped, so that its transfers enter the crossing instead of getting ERROR at once
+
+``irq_main`` stays the only source of the ``irq`` synchronizer in ``hclk``, so the crossing is the same
+two-flop synchronizer as before and ``irq`` keeps its timing. The band registers need no gate of their
+own: they are six flops on the ungated tree (``sat_band``, ``pivot_band`` and ``coef_band``), about
+7.5 uW of clock pin power at the workload. The preparation moves to the next subband only after the last CHOL write of the current
+one (state ``G_ENTRY_END``), which comes after the last lane result and the last clamp of that subband,
+so ``sat_band`` belongs to the saturation. The bench checks it against the model in cases whose first
+saturations lie in different subbands.
+
+The coefficient field gives the first tone of a subband (64 b) and not a single tone, because a
+coefficient saturation is a clamp in the preparation of one subband's factor, which serves all of
+that subband's tones. Two saturations of one cycle are always of one subband.
+
+Patch estimate
+~~~~~~~~~~~~~~
+
+``scripts/eco_patch.py`` compares the synthesized netlists of release 1.1 and of the patched RTL by
+function (random words on every register, port and macro output, evaluated through each cell's Liberty
+function), and takes every endpoint that differs, or that a new register reaches, as changed. Synthesis
+of the patched RTL with release 1.1's script and settings gives 49,701 cells against 49,454, because it
+restructures logic far from the change, so the structure of the new netlist alone would have named
+5,894 endpoints. By function it names six (``bus_error``, ``bus_rdata`` bits 0, 1, 14 and 15, and
+``irq_main``) and the seven new registers. The estimate before the ECO script was written:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - quantity
+     - estimate
+   * - cells copied from the new netlist (their cones down to nets that release 1.1 already has)
+     - 91
+   * - registers added
+     - 7
+   * - cells added by timing repair (hold buffers on the new paths)
+     - about 20
+   * - cells added
+     - about 120
+   * - cells removed (old cones left without a load)
+     - 80
+   * - nets touched (new, loaded, unloaded, scan and clock leaves)
+     - about 450
+
+Its own targets, set in the ECO's sign-off configuration as goals at twice the estimate: at most 240
+cells added and 900 nets rerouted, setup slack at SS of +40 ps or more (the flow's margin), and power at
+the workload of at most 75.9 mW (release 1.1 plus 1%) besides the power goals of release 1.1.
+
+ECO steps
+~~~~~~~~~
+
+``flow/eco.tcl`` runs on a copy of release 1.1's ``6_final.odb`` and saves a database after each step:
+
+1. Netlist. The copied cells and the new registers (as their scan twins ``SDFH``) are created, the
+   changed endpoints are moved to their new cones, and the cells of the old cones that drive nothing any
+   more are swept (``eco_1_netlist.odb``).
+2. Placement. Fill cells are taken out, each new cell starts at the mean of the pins it connects to,
+   and detailed placement runs with every other cell locked, so only new cells move.
+3. Clock. Each new register hangs on the nearest leaf net of its own branch that has fewer than the
+   tree's 40 registers: the ungated ``clk`` tree for the band registers, ``u_config_gate``'s branch for
+   ``irq_enable_sat``.
+4. Scan. Each new register joins a ``clk`` chain right after the nearest scan register on its own
+   leaf, so that the shift path between them sees no skew, and never after a chain's last register, so
+   all 16 chains keep their ends. Each added register inverts the rest of its chain once, and the ECO
+   writes its own chain list (``scan_chains_leaf.txt``) with each chain's length and polarity
+   (``eco_2_place.odb``).
+5. Repair. Slew, setup at the flow's 40 ps margin and hold with the delay cells, in functional and
+   shift paths alike (the flow's constraints leave ``scan_en`` free), run on placement estimates with
+   every cell and net of release 1.1 that the patch did not touch marked don't-touch
+   (``eco_3_repair.odb``).
+6. Routing. The wires of every net whose pins changed are destroyed, global routing runs incrementally,
+   and detailed routing routes them (``eco_4_route.odb``).
+7. Repair after routing. The new registers add load and wire to their clock leaves, which moves the
+   arrival at every register on those leaves. Parasitics are extracted, and setup and hold are repaired
+   once more, now also on the data inputs of every register on a touched leaf, and routed again
+   (``eco_5_route.odb``).
+8. Fill. Release 1.1's fill cells go back wherever no new cell stands, and new fill closes the rest
+   (``6_1_fill.odb``). The flow's own final report and GDS merge then run on it.
+
+With ``scan_en`` low, the ports behave cycle for cycle as in release 1.1 while IRQ_ENABLE.SAT is clear
+and 0x020 is never accessed. In scan shift they don't: the touched chains are longer and may have the
+other polarity, so test patterns of release 1.1 must be regenerated from the ECO's chain list.

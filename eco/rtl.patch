@@ -1,6 +1,18 @@
+diff -ru a/rtl/bre_ahb_slave.sv b/rtl/bre_ahb_slave.sv
+--- a/rtl/bre_ahb_slave.sv
++++ b/rtl/bre_ahb_slave.sv
+@@ -56,7 +56,7 @@
+   assign take = hsel && hready && htrans[1] && hreadyout;
+ 
+   always_comb begin
+-    mapped = (haddr < 12'h020)
++    mapped = (haddr < 12'h024)
+           || (haddr >= 12'h100 && haddr < 12'h140)
+           || (haddr >= 12'h200 && haddr < 12'h300)
+           || (haddr >= 12'h400 && haddr < 12'hA00)
 diff -ru a/rtl/bre_regs.sv b/rtl/bre_regs.sv
---- a/rtl/bre_regs.sv	2026-12-21 23:04:18.183546116 +0000
-+++ b/rtl/bre_regs.sv	2026-12-21 23:04:24.047588914 +0000
+--- a/rtl/bre_regs.sv
++++ b/rtl/bre_regs.sv
 @@ -37,6 +37,7 @@
    input  logic              prep_done,
    input  logic              pivot_sat,
@@ -126,8 +138,8 @@ diff -ru a/rtl/bre_regs.sv b/rtl/bre_regs.sv
      end
    end
 diff -ru a/rtl/bre_sequencer.sv b/rtl/bre_sequencer.sv
---- a/rtl/bre_sequencer.sv	2026-12-21 23:04:18.183819774 +0000
-+++ b/rtl/bre_sequencer.sv	2026-12-21 23:04:24.040887691 +0000
+--- a/rtl/bre_sequencer.sv
++++ b/rtl/bre_sequencer.sv
 @@ -23,6 +23,7 @@
    output logic                    prep_done,
    output logic                    pivot_sat,
@@ -150,8 +162,8 @@ diff -ru a/rtl/bre_sequencer.sv b/rtl/bre_sequencer.sv
    logic        scratch_write;
    logic [2:0]  scratch_row;
 diff -ru a/rtl/dupion_bre.sv b/rtl/dupion_bre.sv
---- a/rtl/dupion_bre.sv	2026-12-21 23:04:18.184310177 +0000
-+++ b/rtl/dupion_bre.sv	2026-12-21 23:04:24.041777215 +0000
+--- a/rtl/dupion_bre.sv
++++ b/rtl/dupion_bre.sv
 @@ -83,6 +83,7 @@
    logic                           prep_done;
    logic                           pivot_sat;

@@ -659,6 +659,25 @@ def check_files(views, top, findings):
                 findings.fail("views", f"{netlist.name} has no module {top}")
 
 
+def check_same_pins(path, top, size, pins, findings):
+    if not path.is_file():
+        findings.fail("lef", f"no earlier LEF {path}")
+        return
+    earlier = Findings()
+    earlier_size, earlier_pins = read_lef(path, top, earlier)
+    for line in earlier.lines:
+        findings.fail("lef", f"earlier LEF {path.name}: {line}")
+    if earlier_size != size:
+        findings.fail("lef", f"SIZE differs from {path.name}: {size} against {earlier_size}")
+    for name in sorted(set(pins) | set(earlier_pins)):
+        if name not in pins or name not in earlier_pins:
+            findings.fail("lef", f"pin {name} only in {'the earlier' if name in earlier_pins else 'this'} LEF")
+        elif sorted(pins[name]["shapes"]) != sorted(earlier_pins[name]["shapes"]):
+            findings.fail("lef", f"pin {name} has other shapes than in {path.name}")
+    if not earlier.lines and earlier_size == size and set(pins) == set(earlier_pins):
+        print(f"views: {len(pins)} LEF pins with the shapes of {path}")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, type=Path, help="views folder")
@@ -668,6 +687,8 @@ def main(argv=None):
     parser.add_argument("--sdc", required=True, nargs="+", type=Path,
                         help="constraints that sign-off read, functional mode first")
     parser.add_argument("--top", default="dupion_bre")
+    parser.add_argument("--same-pins-as", type=Path,
+                        help="LEF of an earlier release whose size, pins and shapes this one must equal")
     args = parser.parse_args(argv)
     findings = Findings()
 
@@ -680,6 +701,8 @@ def main(argv=None):
 
         size, pins = read_lef(args.views / f"{args.top}.lef", args.top, findings)
         check_lef(size, pins, die, ports, findings)
+        if args.same_pins_as:
+            check_same_pins(args.same_pins_as, args.top, size, pins, findings)
         check_pin_orders(args.floorplan, args.views, pins, ports, die, findings)
 
         scan_clocks, held = read_scan_clocks(args.sdc[0], ports, findings)

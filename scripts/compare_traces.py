@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Port traces of the bench runs on two RTL versions, compared cycle by cycle"""
+"""Port traces of the bench runs on two RTL versions, compared cycle by cycle
+
+Where a change is meant to show at some register addresses, --explain names them: a difference in
+the hclk outputs during the data phase of a transfer to such an address is counted under its reason
+and the comparison goes on. Every other difference fails, and so does an explanation never used."""
 
 # The comparison was seen to fail on a scratch copy of the RTL in which bre_ahb_slave drove irq
 # inverted: all eight runs failed at hclk cycle 11, llr among them, whose bench run still passed.
@@ -57,11 +61,70 @@ def conforms(reference, new):
     return all(ref_digit == new_digit or ref_digit in "xX" for ref_digit, new_digit in zip(reference, new))
 
 
-def compare_domain(domain, reference, new, refined):
-    """First difference of one domain as its reference line number and text lines, or None.
+class Explanation:
+    """A register address whose transfers may differ, in the read data bits of a mask or in any output"""
+
+    def __init__(self, text):
+        match = re.fullmatch(r"(0x[0-9a-fA-F]+)(?::(0x[0-9a-fA-F]+))?=(.+)", text)
+        if not match:
+            raise argparse.ArgumentTypeError(f"--explain wants ADDRESS[:READ_MASK]=REASON, not {text!r}")
+        self.address = int(match.group(1), 16)
+        self.mask = int(match.group(2), 16) if match.group(2) else None
+        self.reason = match.group(3)
+        self.used = 0
+
+    def covers(self, address, changed, ref_fields, new_fields):
+        if address != self.address:
+            return False
+        if self.mask is None:
+            return all(name in ("hrdata", "hresp", "hreadyout") for name in changed)
+        if changed != ["hrdata"]:
+            return False
+        try:
+            difference = int(ref_fields["hrdata"], 16) ^ int(new_fields["hrdata"], 16)
+        except ValueError:
+            return False
+        return difference & ~self.mask == 0
+
+
+def data_phase_addresses(lines):
+    """For each hclk line, the address of the transfer in its data phase (or None between transfers)
+    and the address of the last transfer that ended, whose read data hrdata still holds.
+
+    A transfer's address phase is a cycle with hsel, htrans[1] and hready high, and its data phase
+    runs from the next cycle until hreadyout is high, ERROR's second cycle included."""
+    addresses = []
+    pending = None
+    current = None
+    held = None
+    for _, _, text in lines:
+        values = fields(text)
+        if "haddr" not in values:
+            return None
+        addresses.append((current, held))
+        try:
+            ready = values["hreadyout"] == "1"
+            starts = values["hsel"] == "1" and int(values["htrans"], 16) & 2 and values["hready"] == "1"
+            address = int(values["haddr"], 16)
+        except ValueError:
+            starts = False
+            ready = True
+        if ready and current is not None:
+            held = current
+            current = None
+        if starts:
+            pending = address & ~3
+        if current is None and pending is not None:
+            current, pending = pending, None
+    return addresses
+
+
+def compare_domain(domain, reference, new, refined, explanations=()):
+    """First unexplained difference of one domain as its reference line number and text lines, or None.
 
     refined counts the lines that differ only where the reference was unknown."""
-    for (ref_number, cycle, ref_text), (new_number, _, new_text) in zip(reference, new):
+    addresses = data_phase_addresses(reference) if domain == "hclk" and explanations else None
+    for line_index, ((ref_number, cycle, ref_text), (new_number, _, new_text)) in enumerate(zip(reference, new)):
         if ref_text != new_text:
             ref_fields = fields(ref_text)
             new_fields = fields(new_text)
@@ -70,7 +133,19 @@ def compare_domain(domain, reference, new, refined):
             if not changed:
                 refined[domain] += 1
                 continue
-            return ref_number, [f"first difference in {domain} cycle {cycle} ({', '.join(changed)})",
+            address = None
+            if addresses:
+                current, held = addresses[line_index]
+                # read data that a wait state or an idle bus still shows belongs to the transfer that ended last
+                waiting = ref_fields.get("hreadyout") == "0" and new_fields.get("hreadyout") == "0"
+                address = held if (waiting or current is None) and changed == ["hrdata"] else current
+            covering = [item for item in explanations if address is not None
+                        and item.covers(address, changed, ref_fields, new_fields)]
+            if covering:
+                covering[0].used += 1
+                continue
+            where = f", transfer to 0x{address:03x}" if address is not None else ""
+            return ref_number, [f"first difference in {domain} cycle {cycle} ({', '.join(changed)}{where})",
                                 f"  reference line {ref_number}: {ref_text}",
                                 f"  new line {new_number}: {new_text}"]
     if len(reference) != len(new):
@@ -81,7 +156,7 @@ def compare_domain(domain, reference, new, refined):
     return None
 
 
-def compare_run(name, reference_path, new_path):
+def compare_run(name, reference_path, new_path, explanations=()):
     try:
         reference = read_trace(reference_path)
         new = read_trace(new_path)
@@ -90,7 +165,8 @@ def compare_run(name, reference_path, new_path):
         return False
     # the earlier difference first, since a later one may only follow from it
     refined = {domain: 0 for domain in DOMAINS}
-    differences = [result for result in (compare_domain(domain, reference[domain], new[domain], refined)
+    differences = [result for result in (compare_domain(domain, reference[domain], new[domain], refined,
+                                                        explanations)
                                          for domain in DOMAINS)
                    if result is not None]
     report = [line for _, lines in sorted(differences, key=lambda item: item[0]) for line in lines]
@@ -110,10 +186,24 @@ def main():
     parser.add_argument("reference", help="folder with the traces of the reference RTL")
     parser.add_argument("new", help="folder with the traces of the RTL under test")
     parser.add_argument("runs", nargs="+", help="bench runs, each traced as RUN.trace in both folders")
+    parser.add_argument("--explain", action="append", type=Explanation, default=[],
+                        help="ADDRESS[:READ_MASK]=REASON: transfers to ADDRESS may differ (in the read data bits "
+                             "of READ_MASK only, where given)")
     args = parser.parse_args()
 
-    failed = [run for run in args.runs if not compare_run(run, os.path.join(args.reference, f"{run}.trace"),
-                                                          os.path.join(args.new, f"{run}.trace"))]
+    failed = []
+    for run in args.runs:
+        used_before = [item.used for item in args.explain]
+        if not compare_run(run, os.path.join(args.reference, f"{run}.trace"), os.path.join(args.new, f"{run}.trace"),
+                           args.explain):
+            failed.append(run)
+        for item, before in zip(args.explain, used_before):
+            if item.used > before:
+                print(f"  {run}: {item.used - before} hclk lines differ at 0x{item.address:03x}: {item.reason}")
+    for item in args.explain:
+        if not item.used:
+            print(f"FAIL: no difference at 0x{item.address:03x}, which --explain names ({item.reason})")
+            failed.append(f"explain-0x{item.address:03x}")
     if failed:
         print(f"FAIL: {len(failed)} of {len(args.runs)} runs differ or could not be compared: {' '.join(failed)}")
         return 1

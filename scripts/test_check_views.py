@@ -423,3 +423,29 @@ def test_unparsed_port_cell(tmp_path, capsys, cell):
     code, lines = run(make_block(tmp_path, interface=interface), capsys)
     assert code == 1
     assert any(line.startswith("interface: unparsed port cell") for line in lines)
+
+
+def test_same_pins_as_an_earlier_lef(tmp_path, capsys):
+    earlier = make_block(tmp_path / "earlier")
+    root = make_block(tmp_path / "now")
+    extra = ["--same-pins-as", str(earlier / "views" / f"{TOP}.lef")]
+    code = check_views.main(["--views", str(root / "views"), "--def", str(root / "final.def"),
+                             "--floorplan", str(root / "floorplan"), "--interface", str(root / "interface.rst"),
+                             "--sdc", str(root / "constraints" / f"{TOP}_func.sdc"),
+                             str(root / "constraints" / f"{TOP}_shift.sdc"), *extra])
+    lines = capsys.readouterr().out.strip().splitlines()
+    assert code == 0 and lines[-1] == "views: pass", lines
+    assert any("LEF pins with the shapes of" in line for line in lines)
+
+
+def test_pin_moved_from_an_earlier_lef(tmp_path, capsys):
+    earlier = make_block(tmp_path / "earlier", pins=moved("est_valid", rect=(19.916, 3.5, 20.0, 3.524)))
+    root = make_block(tmp_path / "now")
+    code = check_views.main(["--views", str(root / "views"), "--def", str(root / "final.def"),
+                             "--floorplan", str(root / "floorplan"), "--interface", str(root / "interface.rst"),
+                             "--sdc", str(root / "constraints" / f"{TOP}_func.sdc"),
+                             str(root / "constraints" / f"{TOP}_shift.sdc"),
+                             "--same-pins-as", str(earlier / "views" / f"{TOP}.lef")])
+    lines = capsys.readouterr().out.strip().splitlines()
+    assert code == 1
+    assert any("pin est_valid has other shapes than in" in line for line in lines), lines

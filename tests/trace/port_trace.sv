@@ -11,7 +11,12 @@ module port_trace (
   input logic [31:0]  hrdata,
   input logic         hreadyout,
   input logic         hresp,
-  input logic         irq
+  input logic         irq,
+  input logic         hsel,
+  input logic [11:0]  haddr,
+  input logic [1:0]   htrans,
+  input logic         hwrite,
+  input logic         hready
 );
 
   string  trace_path;
@@ -39,8 +44,8 @@ module port_trace (
 
   always @(posedge hclk) begin
     hclk_cycle++;
-    $fwrite(trace_file, "hclk %0d hrdata=%h hreadyout=%b hresp=%b irq=%b\n",
-            hclk_cycle, hrdata, hreadyout, hresp, irq);
+    $fwrite(trace_file, "hclk %0d hrdata=%h hreadyout=%b hresp=%b irq=%b hsel=%b haddr=%h htrans=%h hwrite=%b hready=%b\n",
+            hclk_cycle, hrdata, hreadyout, hresp, irq, hsel, haddr, htrans, hwrite, hready);
   end
 
   final begin

@@ -1,0 +1,512 @@
+028dff2800affffbfe9bfe19fd90005c
+fee9022800c60160ffb4fdc6fed7ffc3
+028aff6000bf0029fec3fe17fda40010
+febe021200cb0172ff94fdbcfeb7ff9e
+0282ff6000ae0032fed8fe0ffd91000f
+fea801f800be016dffb9fdc1fea2ff9e
+0276ff5a00990032fee3fe12fda6fff2
+fea601ec00b60178ffc5fdaffeb0ff81
+027cff9b0082003dff12fdeafda6ffe6
+fe8501c800bf0169ffe2fdacfea4ff6d
+026fff96006e003bff26fdf0fdb9ffcc
+fe7f01c5009a0178ffdafd99fea2ff5b
+0242ffb5005a0036ff57fde5fdcbff9d
+fe6101a200af0180fff0fd98fea0ff31
+025fffc2005f0062ff47fdd7fdb8ff85
+fe530196008b017affe3fd9cfe91ff2f
+0243ffca0041003dff6bfdbdfdc9ff72
+fe41017c009501770010fd82fea3ff25
+0241ffc1003f003bff8dfddbfdeaff59
+fe31015000800182001cfd8dfeb1ff27
+024affe800260033ff91fdbbfdc3ff33
+fe27013d0069015e001bfdaafe94ff08
+0222000000130053ffc4fdaafdd1ff23
+fe0c013a007701650033fd87fe88fef1
+0220000900180057ffecfda7fde8ff0e
+fdf8011c00800160003dfd8bfe8afef2
+0224001900030055ffd9fda7fdf8ff09
+fe0000ff005301710058fd81fe99feef
+0214002500020051000bfd9afdeffece
+fdf900ff00500148004ffd90fe8efed1
+01f70041ffee006e0039fd96fe17feb3
+fdc500dd005e01570073fd87fe7ffeb6
+01f70036ffc7005d0041fda3fe27feb2
+fdcd00b8003601670073fd8afe8afe9e
+01f80075ffd9007f005cfd74fe24fe8e
+fdbd00b1002a013d006ffd91fe7cfe8e
+01d5005bffb40066006dfd99fe3ffe6b
+fdb3008d002d01530090fd97fe8efe81
+01e1006aff980057007dfd9afe3efe5f
+fdc60075001c0131008ffd91fe93fe7b
+01ba006fff9e005d00a2fd8efe47fe5d
+fda90054fffc014c00b7fda6fe9dfe84
+01a7009cff90007e00c2fd7cfe5bfe42
+fd9f0047000a013a00b0fda5fe91fe62
+01aa00adff72006c00c5fd83fe7cfe2c
+fd9a001ffff5012300c5fda2fe95fe4c
+018600a9ff54005d00f3fd85fe8dfe22
+fd830010fff0012000defda6feb0fe37
+017f00b7ff6300660105fd8cfea9fdf9
+fd89fffcfff8011700e1fdc3feabfe35
+016a00bdff56004f0127fda9feb3fdd4
+fd8dffd1fff6011700effdc4febafe1b
+015300c3ff43005a0143fd9ffea5fde4
+fd93ffcfffbb00f700fffdcdfebdfe2f
+014100ccff3d00480155fd93fecbfdd0
+fd77ffb9ffd000ea0114fdd6fec9fe14
+014400f0ff1f00560162fd90feebfda8
+fd79ff98ffd500ee011ffddbfec0fdf4
+011d00f5ff1f005a018bfd9bfef5fd87
+fd74ff70ffc200cb010efde0fed9fde3
+00fd00e1ff0100370199fdbafefbfda2
+fd7cff42ffb500d80134fe07fef8fddf
+00ef00f4fefe006801c0fdb9ff2afd80
+fd5fff46ffba00bd013afdeffecdfdc5
+00ec010efefd005801c8fdc1ff35fd68
+fd71ff1dffb000bf0136fe16fed8fdce
+00ee0110ff01004401d2fdabff3bfd51
+fd6aff18ffb20095014bfe27feedfdc5
+00d4010efed8003f01e7fdc0ff64fd6a
+fd77ff00ffa100aa0172fe34fefffdd3
+00b300fefecd002b01f8fdf0ff76fd42
+fd6dfed6ff9000970162fe43ff16fdb9
+008e0103fec3002e0218fdedff97fd40
+fd81febbff9700860178fe3eff10fda8
+00830134febb00280239fde4ffa7fd2d
+fd6bfeb3ff9200720183fe5aff29fda0
+007c0134fec200190244fde2ffb6fd18
+fd70feb7ff99006a018cfe67ff2bfdad
+007a0143febe00270253fde6ffc6fd1f
+fd73fe8cff9a004f018cfe8bff28fd9d
+0064013efea900100266fdfdffdcfd16
+fd8afe7aff7d003d0194fe9bff45fd94
+0043014ffeaa0011027bfe01ffedfd1b
+fd91fe5bff760047019ffeb0ff36fd97
+00110143fe7d00090291fe280015fd13
+fd94fe2bff81001c01b5fea8ff75fd7f
+0000013cfe6efff10298fe33001cfd18
+fd87fe1aff6c001701b6fedeff7efd72
+fffc0143fe81fff80294fe420047fcf7
+fda8fe11ff63000d01a5fef0ff68fd7b
+ffff0142fe77fff102b0fe48004efd0c
+fdb1fdf4ff66fff501b6fefeff7dfd88
+ffdb0142fe60fff202aefe6b007afcfd
+fdc9fddeff63ffe801b6fefeff9ffd6f
+ffc0013efe55ffe002ccfe7b0081fcf6
+fdc0fdbcff65ffd301acff1dffb6fd63
+ffb0014cfe5fffd402e1fe6a0087fd06
+fdc9fdccff5bffc201ddff28ffbefd6f
+ffae014cfe6bffd402eefe87008efcea
+fdd2fdbcff6cff9701ceff5bffb2fd79
+ff940139fe63ffbf02f3fe9900cefcf4
+fdd5fd89ff74ffa001e8ff69ffd8fd86
+ff8a0151fe62ffcb02e9fea100c6fcf9
+fdebfd94ff73ff9101d9ff81ffd0fd76
+ff6e0143fe6bffab0305feb100d5fcee
+fe09fd86ff7fff7501c4ff8efff3fd94
+ff4e012ffe57ff9a0323feea00f4fce8
+fe09fd61ff78ff7601dfffad0003fd91
+ff640146fe69ff9e0311fed10100fd02
+fe14fd6cff77ff5701daffc90000fd97
+ff240139fe3fff97032eff050133fced
+fe1dfd35ff7dff4a01c6ffda002afd78
+ff2e0155fe4cff9a033bfef60129fcfe
+fe1efd31ff7bff3c01cd00060021fd8c
+ff100151fe55ff810342ff0e0133fd01
+fe34fd38ff8bff2501e10012003dfd86
+ff110123fe53ff7c0323ff2d0166fd18
+fe54fd23ff7dff1201d10017005cfda6
+fee9012ffe55ff700343ff43016cfd0a
+fe6afd17ff93fefe01c8002c0068fd9f
+feed012cfe44ff5b0339ff4f0173fd10
+fe70fd03ff8ffeea01c90059006ffd96
+fee6012efe4dff42032cff66018efd21
+fe96fcfaff97fee801c500750089fda8
+fec10109fe59ff3b032fff7101a0fd33
+feb1fcf6ff8efedd01c4007b00b6fdc2
+fec50120fe5dff400355ff800195fd28
+fea7fcedffa4fec001b6009c009ffdc9
+fe3a01a9fd74feda0350ffe401a1fd01
+fdb6fcc7ff8eff2302140037012cfd20
+fe4f018cfd8efedd0360fff901a4fd28
+fde3fcd1ffaaff0a020a0048010cfd3f
+fe3b017bfda1fec90349001b01d1fd24
+fe0bfcaeffa1fef501f500860139fd58
+fe240192fd94fec40343001d01c6fd26
+fe07fcc5ffb1fef0020400780134fd57
+fe1d0178fda6feb10344002c01e3fd3e
+fe22fcaaffbafedf01ef0093014dfd6b
+fe14015bfdbdfeb5034c004001e0fd4b
+fe46fcb3ffc8fecc01e600ae0154fd82
+fdfe0158fdb6fea50342006601f7fd5a
+fe36fcadffcefeda01f800c50176fd73
+fdee0146fdc6fe950341006b01f8fd72
+fe55fcaaffb8febb01cb00e7018afda5
+fdf50133fdddfe8e033800890206fd6a
+fe77fc8effd7fea201e100fe018dfdbf
+fdd80131fdeffe7f031700950225fd96
+fea2fc96ffeafea701c7011601a1fdbf
+fde90116fdfdfe7b032800ae0220fd95
+fea7fc9cffe7fe8f01ba012201b0fddf
+fdd20106fe01fe64031900b70238fdab
+fec8fc76fff7fe8901aa015601bdfdf6
+fdd90112fe12fe5e030000d3024efdc8
+fed8fc660007fe8301af017001c7fe15
+fdcd0105fe1afe67030000e8024bfdce
+fee8fc970009fe890194017101e3fe07
+fdba00e3fe3afe4102eb00e6025ffde7
+ff03fc710009fe760190018e01eefe30
+fdba00e0fe48fe4302d601010263fdf3
+ff1cfc70000dfe5e017c01a201f7fe60
+fdac00f6fe58fe3b02be01120267fe00
+ff42fc8c002ffe67018401c00207fe54
+fdab00bafe6afe2702b801280272fe1e
+ff58fc7d0034fe61016e01d90227fe7b
+fdab00b9fe89fe2802a20144026cfe28
+ff78fc790048fe50016101f2020ffe8b
+fda70093feb2fe27029b01370275fe4e
+ff81fc76002bfe480136021d0223fec5
+fda50096feb6fe280285014b0271fe51
+ffa1fc940036fe38013c02230234fed8
+fda30086fed6fe2a0274014e0283fe7e
+ffe3fca4005cfe360114022a024bfeeb
+fda3006cfeedfe18025601570294fe7a
+ffe6fc81005bfe3001230260024fff17
+fda9005ffef6fe22025001690286fe84
+ffdffc9e0067fe2900fb026f0240ff26
+fdb50059ff1cfe24022401870287fead
+0011fcbe007efe2900ec02690251ff3e
+fdb70041ff33fe25022701880299fec8
+002dfcbf0084fe3900cc027f0267ff68
+fdb70025ff59fe1f020c01800287fee1
+0049fcca007dfe2600b702a00253ff9c
+fdac0023ff6bfe1401ef019a027ffef7
+0064fccb0090fe3500b202ae026bffb4
+fdcb001cff75fe1701e301b30281ff10
+0078fce300a7fe21009502aa0266ffb8
+fdcffffbffa5fe2701b501b20285ff15
+008ffcdb00b8fe18008602cf025cffeb
+fdd2fff4ffb3fe3901ac01bb0288ff32
+00a9fd0f00c4fe1e006202de02650002
+fdcfffedffd7fe18018c01c3028dff50
+00cbfcf200cafe1b006002f702650031
+fdd1ffd8ffe7fe2d017f01d1026eff5f
+00cefd1600c6fe27003802fb026e003b
+fdd9ffbefffcfe2b016801ca0276ff72
+00d3fd2d00cbfe23002f02fc027e006a
+fdfcffca001efe37014f01c8026fff9a
+0103fd3e00defe2d0018030602730075
+fdfbffa30045fe3d012e01cb0268ffad
+012dfd4300e1fe2efffb031f026900ad
+fe10ffa80054fe3a011801de0272ffc6
+013afd5a0117fe3ffff60316026f00b4
+fe02ff8f0075fe3a00fe01d10259ffd8
+0144fd560107fe2cffdd0322027000e9
+fe15ff910091fe4a00eb01e80249fff4
+015efd860107fe37ffcd033b026c00f4
+fe3cff7f00a1fe6900d601e202490006
+0178fd900124fe2fff92034602450116
+fe38ff6800c1fe5f00bb01f102420019
+0186fda10113fe37ff8803500253013b
+fe5bff6900eefe7c00a601e8022c0030
+01acfdbf013cfe42ff7b034302490162
+fe6eff5c00fbfe98008b01e8022d0044
+01b2fdf20138fe40ff4303460239018a
+fe6aff4b010dfe87006901ec021e0069
+01bafdee0140fe5bff48034402450192
+fe86ff3c013dfeb0005401d50218008a
+01d0fe220144fe78ff29035c023001ad
+fe8aff3c0160febc003001d801f90095
+01fefe3e0150fe76ff12037b021d01d4
+feabff30016ffeb9002301de01ef009d
+0215fe2e0158fe64feef0373020f0201
+fea6ff25017afed5001701ef01da00a9
+01f9fe54015cfe83fee7036a020601fc
+feb6ff20019dfeefffe101d501d300be
+0219fe76017afe7bfedd036a01fb022c
+fed4ff0001c3ff0bffed01c801cd00dd
+0241fea70179fe88fe99036d01cf024e
+fef0ff0501cbff0cffbf01db01bc00e4
+023efeaa0174fe93fe8a036901e10264
+feffff1b01e2ff1fff9e01c201ad0102
+024bfedb0184feb5fe7b035101ca0270
+ff14ff070205ff2fff9001a901970109
+025bfef40194feacfe68035a01a802a5
+ff20ff00021bff4eff7301b301880127
+025fff0d017cfec6fe5e035401b802c7
+ff25ff09021bff53ff6701b3017a013b
+0260ff21017ffedbfe46034d01a202c9
+ff4ffefc023aff7cff5d019c01720152
+0290ff46019cfed4fe180335017c02e4
+ff70feed025fff8cff46019d015e0154
+0299ff5f019ffef3fe0d033b017d0301
+ff84ff06026affaaff11019b013b0164
+029fff9901a1ff04fdf6033701610302
+ff8efee40280ffbcff0d019201280175
+02afff9e01afff03fdd7032d014c032f
+ff9efeff0294ffdffedc018201120187
+02aaffbb01a6ff17fdd7031801240339
+ffc6fed702aafff0fee5018501090190
+02acffd601aeff10fdb40308011c035e
+ffdefee802ca0018fec1017600f8019e
+02bafff301acff36fda60310010e0373
+ffecfee702c7002dfec4016c00e301c0
+02b7001801a4ff38fd7c02fd00e80389
+ffeefee602cf002dfead015100c701ba
+02ae002201a8ff57fd7c02e100dd038c
+fff6ff8201f80039feb1016700750190
+01e1006901bbffa70000000000e902f6
+fff6ff8e01ef004dfe97016d006d01ad
+01d4009c01b6ffec0000000000f10301
+0000ffa30208005cfe880156005501b6
+01c500a3019cffd90000000000ba0308
+0008ff9f020e0060fe760157004701c2
+01b900c3019dffee0000000000aa0313
+0030ffb50207007cfe5b0150002f01d7
+01bf00ea01a900130000000000940330
+0023ffac021a007dfe45013d001c01ce
+01b400fe019f001000000000008c0322
+0030ffc2020f00abfe400134000901c8
+01bd010f0194002600000000006c0339
+0037ffc10218009bfe2f011effea01d5
+01a701160180003e00000000004f034b
+0068ffc5023600d4fe320104ffe301cd
+018f013a017800510000000000440348
+004effdc022200cdfe100102ffba01c6
+019e013e017b00630000000000370349
+0080ffda022e00f6fe1000eeffb001d7
+017f015d0169007900000000001e034d
+007cffe9022200f2fdf500f9ffa001dd
+01820167016800a300000000001a0361
+0091fffb02260119fdfb00e2ff8301dc
+01770178017500c000000000000c0366
+0099ffe902340118fde800ceff7c01dd
+0170019f015e00c600000000fff6035f
+009ffffe02310128fdf200c5ff6d01db
+017a019c015a00db00000000ffd50364
+00a000120224012efdca00b9ff4f01e2
+014c01a7013700eb00000000ffca035f
+00b400130234014cfdbb00a1ff3b01df
+014b01bf012700ee00000000ffa50355
+00b9001c023b0163fdc00085ff2f01c9
+014701c6012b011000000000ffa70351
+00d0001d022f0175fdc00075ff2301d7
+013601e20122012c00000000ff8f0368
+00ca00160230018afd8d006dff1501e7
+013101fd0111013500000000ff740367
+00e300370232019dfda80050fee401db
+012a01f4010c014700000000ff570364
+00f20042022601a1fd92004cfee001c9
+011e021400fe014e00000000ff46033d
+00e30046022a01b0fd8e0046fec901d2
+0107021200f3016800000000ff300347
+00f0004b021901c0fd830046fed201da
+0102022b00e2018b00000000ff20034c
+00f20076020701d5fd8e0022fead01c1
+00dd022600c8018100000000ff05033f
+01040071022001f3fd92002cfea001c3
+00e3023b00b8019a00000000ff0e0334
+0103007e020101f9fd7d0012fe9701b4
+00d40246009c01aa00000000fef00342
+010d00860202020afd8dfff6fe8501ae
+00cb024a008e01c000000000fec90337
+0120009e01d5021ffd8dfffdfe7e01ae
+00be0264008201e200000000fec20323
+010c00ab01e10216fd8cffe7fe6a0195
+00a6025f006b01d800000000fea40315
+012600ab01e50233fd7bffd4fe7501a7
+009d027c004f01f600000000fe9d030b
+011d00a301d3023cfd7bffc7fe550197
+008b026e005901fd00000000fe8f0303
+012a00c801c2023cfd7dffc6fe4c019c
+0074027b003001f300000000fe7402e8
+012b00d601bd0250fd9aff9ffe3a017e
+0069027b002601ff00000000fe6602d8
+012600ca01c20266fd92ff9dfe3e0169
+0065027e000f020400000000fe5b02ce
+012f00d901a60266fd8eff87fe1c0173
+004e0284fffb021e00000000fe4702c3
+013f00f0017f028efdaaff79fe1c0167
+00340281ffee023100000000fe4102b5
+013a00e801940283fd93ff6afe200163
+0026028bffe2024800000000fe4402a5
+012000fb0171027ffda2ff5cfe070145
+00200275ffce024300000000fe220298
+0123011801500287fdb3ff5afe0f0137
+000e027cffb0024a00000000fe13027c
+0118010e01600278fd98ff51fe0a013d
+fffd0296ff9c025a00000000fe040271
+0128012301390293fdb5ff43fe0b0130
+ffed0284ff82025900000000fdf1025b
+0113011d01380280fdaeff31fdf60127
+ffef027bff6b025900000000fdf40247
+01150139011b0298fdb9ff36fdff011a
+fff40279ff5f025e00000000fded022b
+01290136010c02bcfde6ff2bfdf60113
+ffd40275ff46027e00000000fde50222
+0122013e010a02a2fdd4ff18fdfb00fe
+ffba0275ff35027500000000fdc40206
+01120139010602b8fdd8fefbfdf200f2
+ffa80280ff1f026900000000fdca01ef
+00fc013b00e702affdeefefcfde100da
+ff9e026cff02026d00000000fdbc01d7
+00fe014d00d902acfdf7fef9fdf300d5
+ff9b0259fef1027c00000000fdb701c0
+00fa015100c402c3fdfdfef5fdea00c4
+ff89027ffee3027700000000fdbb01a7
+00f4014e00bd02b5fdfffef8fdf300c7
+ff8c026dfec7028b00000000fda40188
+00e0017b0088029cfe1bfefbfded00bd
+ff7b0243fea9027400000000fd9c017d
+00e40166007e02a9fe1ffee1fdf400a0
+ff6e024afea3026f00000000fd9d0160
+00da0171006a02b1fe38fedcfdec0099
+ff6a0249fe87028000000000fd9a0148
+00d6016f006002a9fe4efecefdff0083
+ff580230fe80026b00000000fd8c0116
+00d70187004202b9fe60fed0fdf40083
+ff430238fe63026700000000fd89010c
+00df0179003202a9fe64fec6fe0e007a
+ff2b0233fe45026f00000000fd8900ff
+00d30186002002b2fe84feccfe20005b
+ff390220fe44027400000000fd9400d8
+00b50175001002a5fe70febefe05005a
+ff250213fe2a025800000000fd8a00b8
+00b90179ffec029bfe92feb5fe0c004b
+ff1c0206fe18026000000000fd9900ae
+00ad0188ffe30291fe9efeb1fe0c003b
+ff0e0205fe0b026900000000fd97007e
+00940181ffc7027efe98fec3fe1a004a
+ff1301f9fde0024c00000000fd7f0069
+00920176ffac027afeaefecafe2c0038
+ff0e01ecfde6024300000000fd9f0046
+008e019cff8a027afedffec0fe2b0014
+fefe01c9fdc5024c00000000fd8a0040
+014a0164ff160484fe52fe62fe95010d
+00e80296fdd8037e00000000fe4eff53
+01590173ff10048bfe46fe5dfeb10117
+0100028efdd2038100000000fe53ff0e
+011e016dfee40461fe65fe5dfe9800f5
+00d80276fdaf035d00000000fe44ff28
+012d017cfeb80459fe75fe57feb000f1
+00d0029afd91035800000000fe68fefd
+011d0188fea60436fea3fe69fea200e0
+00a50268fd83034d00000000fe75fefe
+01060174fe7c0424feaefe5afeb400de
+00ae0281fd5f033200000000fe71fee0
+00fb0172fe5a0410feaafe49fead00ed
+009a027ffd71031e00000000fe79feb9
+00f90199fe1e03f8feeffe4bfe9400e8
+0085027efd2d032b00000000feb0fec1
+00d301a8fdeb03b9ff05fe6afe9500c9
+0058028dfcfa02ff00000000fea5fedf
+00b30180fddd03b3ff0afe68feb100ae
+006a027cfcf302ea00000000febffea7
+00cf0184fdba0397ff19fe5efeb500b7
+00670295fcea02d500000000feb5fe83
+00aa0192fd920373ff49fe66feae00ab
+0054026dfcc402c600000000fecffe98
+00b10176fd6c0359ff37fe6afecd00b0
+004f029ffcc602a500000000fec8fe71
+009d018ffd3d0337ff5afe58fec500b0
+001e029cfca402a400000000fefdfe64
+006e0191fd4402faff5cfe6cfec4007b
+ffef0260fca7025700000000fedffe57
+00720198fce802caffa9fe71fea6008d
+ffd50280fc68026900000000ff28fe78
+00580193fcf902bbffadfe79fec80078
+ffdd0262fc77024200000000ff2dfe48
+003e0183fcb70294ffb6fe8afed90075
+ffd50275fc4f023200000000ff43fe4a
+00330190fcbe0268ffcbfe9cfedd0064
+ffc5024cfc5101fe00000000ff45fe49
+00210176fc9b0241ffe9fe7ffed00064
+ffa70245fc5a01f600000000ff65fe21
+fff50178fc7902070006fea0fed60039
+ff98023efc2101bb00000000ff62fe36
+ffe9016ffc8601be001afebcfee70026
+ff6e0212fc2b019900000000ff61fe2f
+ffeb0164fc6e01b5002dfeccfeec0038
+ff7b0219fc25019b00000000ff78fe14
+ffdb015cfc3401a20030fea3fefe0049
+ff71022dfc17017b00000000ffa5fdff
+ffc8015cfc1101560054feb9feed0030
+ff4e0228fc0d015b00000000ffbcfdff
+ffb20166fc18010e008afeb6fee40023
+ff0801eefc02013300000000ffcdfe11
+ffa90151fbf000e90080fee8fef8001d
+ff1a020efbe7010400000000ffccfe0a
+ffa7014bfbd400d8008dfedcfef5002a
+ff1d020efbf2010600000000ffe8fde0
+ff88015afbbb00a800abfeecfef30015
+ff0801f7fbe300d5000000000009fdf6
+ff66013cfb9b006c00c9fef5fef00010
+fefd020dfbdf00af000000000011fe0e
+ff4f0136fba8004400d3ff05ff09fff9
+fefc01d3fbdd009300000000003bfdf8
+ff35010dfbbdfff500d7ff2dff25ffdb
+feda01a7fbef0050000000000015fdfd
+ff4a0100fb90ffea00d9ff1aff2b000b
+fef101cffbe4004f000000000036fde6
+ff110102fb8affb400f6ff26ff2efff2
+fed601b1fbe8001e00000000004dfddd
+ff0b0101fb78ff760119ff46ff2effde
+feb5018cfbd30005000000000061fe0e
+ff0800e8fb6cff3e011aff49ff31ffdb
+fe97019ffbe9ffd600000000007dfde3
+fedc00d9fb74ff150142ff6dff4cffc7
+feae016bfbeaffac00000000007dfe06
+fed600dbfb76fee60135ff7dff4fffe1
+fe9c0161fbf2ff9800000000008afdf3
+fee300bbfb67febc013cff89ff54ffca
+fea1016ffbf2ff6d0000000000a3fde7
+fecc00a9fb74fe87014effa2ff5affc2
+fe970147fbfeff620000000000a4fdeb
+fecd009efb71fe5c0164ff8dff5effd1
+fe760131fc1fff370000000000dafde4
+fe9e00a9fb7ffe19017effa8ff69ffae
+fe5d0107fc13ff070000000000dbfe04
+feae008ffb60fdfd0191ffcaff6effc0
+fe6a0126fc19fef90000000000fbfe08
+fea8006cfb6bfdc7018effc3ff73ffb8
+fe5a0117fc2afed70000000000fefdef
+fe910067fb7bfd8f01abffddff82ffb2
+fe3600eefc46fe9f000000000115fe14
+fe80004bfb63fd5f019ffff8ff7eff92
+fe4c010ffc37fe7700000000011afe1f
+fe710036fb87fd2201a60002ff8bff92
+fe3700d2fc5afe5a000000000110fe1f
+fe660005fb92fd0501990005ffa4ff95
+fe4300c2fc66fe4600000000012cfe2e
+fe700010fb93fce101b5002affb7ffaf
+fe2e00c7fc81fe38000000000146fe35
+fe550014fb98fca801b9002bff9dff95
+fe2400b4fc8afe05000000000158fe2c
+fe50fff3fbadfc6401c90036ffa2ff8c
+fdfe00a4fca4fdcb000000000159fe40
+fe3dffcbfbc2fc4801ca0058ffc8ff89
+fe170075fcc2fdb100000000015efe40
+fe5dffbafbc5fc2001e20052ffcfff8f
+fdf50091fccafdab00000000017afe47
+fe40ffc6fbecfbfa01d00064ffccff9c
+fdf3005bfcf7fd8c000000000187fe59
+fe30ff9afbfffbcc01dd0077ffc9ff84
+fdf80041fd01fd6b00000000018bfe75
+fe44ff9efc09fbb401eb0083ffe5ff97
+fde90054fd26fd5b0000000001a9fe64
+fe42ff6afc2efb8501d7007cffe3ff99
+fdf00035fd4ffd2e0000000001a5fe5d
+fe31ff5ffc17fb6901c800a4ffeaff9a
+fdfd004bfd49fd1c0000000001a5fe82
+fe39ff45fc33fb3c01d600a0ffe0ff91
+fdf80037fd6cfd0c0000000001a8fe89
+fe2bff2dfc54fb1101e300d1fff6ff79
+fe07000bfd78fcf30000000001aefeb9
+fe1dff17fc5afb1e01d500dafffeff93
+fe2a000efd8ffcdf0000000001bffec4
+fe2cff06fc8efae601dd00defff9ff8d
+fe08fffbfdc6fcc50000000001cbfebd
+fe15ff01fc95fac901ea010e0000ff7a
+fe09ffd7fdb6fcb60000000001e1fef2
+fe1dfeebfcd4fa8f01e100f9000cff81
+fdefffbbfdf8fc910000000001d7fedf

@@ -1,0 +1,1 @@
+00004002

@@ -1,0 +1,512 @@
+ff450283fde5ff7400c401f70194fddb
+0024ffab004ffd470172fe3aff3e0138
+ff330277fde9ff7400d401cb019afddd
+0027ff99003efd250152fe4fff33013c
+ff3f0273fdfcff6f00bf01bd0181fe02
+0019ff700040fd2f0159fe3fff53013e
+ff320289fde4ff9600cb01c50174fdea
+0022ff910041fd3d0171fe4cff410157
+ff570269fe01ff8e00b701b10170fdfa
+0006ff70004bfd170138fe31ff5d015d
+ff330254fdf5ff8500c501a2015efe03
+0001ff65002cfd270135fe51ff6f0144
+ff4a0261fe08ffae00b8018e0156fe06
+fff5ff460017fd0e0130fe48ff68015b
+ff470255fdefff9b00c801850157fe03
+ffecff4c002dfd1c0116fe6fff5f0149
+ff360232fdfdffb400d7016c0146fe0a
+ffd4ff38003ffcf40116fe61ff6b0163
+ff3b0212fe17ff9f00d201650158fe2d
+ffc7ff2f0041fcfe0102fe50ff800155
+ff6c022efe4affb000c101590136fe2d
+ffc2ff0d0024fd0000eefe34ffa9016a
+ff6a021ffe26ffb500d3013f0134fe2e
+ffcdff050024fd0a00e5fe49ff800179
+ff740209fe1bffbf00d201280136fe3e
+ffb8fef00023fcf100e9fe69ff8d0181
+ff680215fe2affb900e0011a0120fe1c
+ffc4fee60021fd0e00c0fe66ff8b017b
+ff8901e3fe42ffd000b60122011cfe72
+ffa3fed30017fd1100d4fe4effb40171
+ff8d01e3fe48ffd800c701130109fe6d
+ff94fec6002ffd0d00c9fe46ffb70186
+ff7801d8fe56ffe800ca01010105fe63
+ff90feb20018fcf200bbfe58ffbc0180
+ff8f01befe60ffe100d700f80105fe7e
+ff77febe0019fcf600abfe54ffa80170
+ff7c01b4fe66ffec00c800e5010ffe93
+ff7dfe9f000afcf0008efe53ffda0167
+ff9801affe69fff200ce00c600ebfe90
+ff76fe940019fcf200a3fe43ffcf01a3
+ff8a0184fe62ffd400da00b600f4fe9a
+ff63fe8a000bfcdb0061fe76ffca0183
+ff9c019ffe88ffff00d000ad00d5fe99
+ff5ffe7cfffefcf4006dfe66fff80185
+ffa20180fe8b000200c000a500d1feb5
+ff51fe6efffbfd050061fe68fff5018c
+ff8e018afe9b002800ba008100abfea6
+ff4efe65fff8fcf70069fe75ffed0183
+ffba016afea9000400dd008900b9fed6
+ff4afe54fffdfcee0056fe5d00020182
+ffba0150feb7fff100df006500a5fecb
+ff3afe3dfff3fcf20020fe810013017b
+ffd1014efea8003200dd004a00a1fedb
+ff46fe320001fcf60050fe61001101a7
+ffcc0137febe000700e6005d00a3feed
+ff39fe2d0014fcef0013fe6a000c017c
+ffd9012dfecf001900e500370081feeb
+ff37fe230001fcf20012fe6c0025019a
+ffd4012cfec9003b00ee0032006afeff
+ff29fe170003fd020027fe8b00130193
+fff5010dfed1002200e10032007dff11
+ff19fdf7ffedfd0dfff9fe83002a0185
+fff40107fedd003b00cf00070050ff16
+ff0efdfeffebfd0d0019fe7f004b019e
+fff000ecfee5005400e7fffe0049ff19
+ff09fdddffeafcf4fffcfe940046018f
+fff200d3fef9002500edfff6005eff2d
+fef9fdf0ffe4fd1affd1fe89003f016f
+fff200deff19005400e0ffe70054ff45
+fef4fdcbffe1fd0cffd8fe7d005f0190
+001000d0fefb007300deffbf0023ff3a
+ff08fdcbfff1fd0affebfe9b004d01a9
+001100acff1c00680108ffc10025ff49
+fef1fdc00003fd03ffc3fe8b005c018f
+00230094ff2d005200fcffc10028ff55
+feedfdb10000fd1dffaefe9200700188
+002700a8ff34006c00eaffb00026ff69
+feeefdbcffe9fd1cffb1fe89006a0188
+0028008aff3f006200f8ffa00009ff66
+fefbfdafffe6fd1aff80feb200840187
+003d0080ff49008500e8ff8d0006ff86
+fedefda4fff4fd31ffb6fe9c008a0189
+003c0055ff5800670101ff84000cff9a
+fed6fd97ffeffd38ff70fe9b00940176
+00320062ff65007c00f5ff6effefff92
+fed6fda4ffe9fd3eff8afeab00a0017f
+003a003fff86008600fdff6fffe8ffb4
+fec8fd88ffd1fd48ff76feb600a90174
+004f0031ff9100840101ff5effceffb6
+fec5fd85fff4fd4dff6cfea300b30172
+0053001fff8200a200e4ff38ffbbffc9
+feadfd6cffd2fd58ff85fed500b4017c
+00620010ffbc00aa00fcff50ffb8ffdb
+feaafd73fff7fd68ff6bfea100c2016c
+006a0001ffba009500f5ff4bffb5ffde
+feb4fd61ffd6fd73ff2ffebe00d40154
+007ffff0ffce00bd00e1ff2cff9d0000
+fea6fd50ffcafd73ff63fed000e3016c
+009affeaffc300bc00eeff1bff86ffe0
+fea3fd46fff1fd82ff3dfece00e80171
+0077ffedffc900eb00e7fef2ff7affe3
+fe9dfd49ffe9fd81ff5afec700d50188
+009effa9ffe100c100f8fefeff880025
+fe8bfd44ffe9fd97ff34febd01010169
+0095ffb2fff300e200f5fee8ff55fffc
+fe88fd2effdafd80ff22feda0101015f
+00b4ffaa000300c500f4fee0ff5a0029
+fea9fd44ffe5fda8ff04fecb010e015b
+0091ffa4001a00d300fcfec5ff57001d
+fe98fd34ffc8fd96fef6fef0010a014b
+0098ff8a000e00d800eefeceff3b0038
+fe81fd39ffcffda9ff07ff0401050152
+00abff7b001b00dc00fffeb9ff510043
+fe84fd1dffdbfdc1fef4fef0010c014c
+00cdff750031010800ebfeb7ff200041
+fe88fd0dffcffdd3ff0dfef101320153
+00c4ff600042011600e8feb3ff130052
+fe96fd1affc7fdcffee7fef8013b0141
+00cfff500054010700ecfe92fef80052
+fe98fd11ffc8fdcdfee2fefc01420155
+00ccff390063010300f8fe97ff07006f
+fe89fd0cffc8fdf8fed7ff0201450130
+00dfff3b0073011800eefe89ff02007c
+fe86fd0effd4fdfefed4fef601570151
+00e6ff310085011300e5fe82fedc008d
+fe8bfd0cffc3fe07febaff1501680133
+00f5ff22007e013b00ddfe7bfeca009f
+fe7afd09ffccfe14fee6ff1901600138
+0107fef8008c013a00defe69febe0099
+fe75fcf2ffb8fe31000000000194012e
+011eff0100a2014700defe62febf00a6
+fe7bfce1ffbcfe390000000001960118
+0127fee800c8015500e2fe4afe9100b6
+fe72fcfeffd2fe4500000000018c0122
+0128fed900e2015e00d1fe53fe9100b7
+fe77fcdfffbffe43000000000197011a
+012cfecd00ee017300c8fe4cfe8c00be
+fe78fce2ffc6fe530000000001970113
+0129febc00e5017700ddfe2dfe7b00db
+fe73fcf4ffd3fe590000000001b00110
+0148febb0107016a00d7fe1bfe8100f2
+fe7ffcf6ffb7fe6d0000000001c30110
+0150fea700eb016600d4fe20fe6c00de
+fe78fce2ffb3fe930000000001d2010d
+015dfea80120016e00c7fe1afe6800ed
+fe6cfce2ffc2fe8b0000000001c3010c
+014efe94012201a100cffe1ffe4f00e4
+fe85fce4ffcefe9b0000000001c500de
+015ffe83012701a500c3fe11fe4200f4
+fe81fcecffb8febd0000000001dc00eb
+0175fe79011e018600cafe19fe3700f9
+fe71fceaffaafecf0000000002010104
+016efe830140019900bcfe06fe39011d
+fe7cfce1ffb1fec50000000001fd00e3
+016dfe78015b01b000bbfdf6fe290126
+fe7dfcf1ffc6fed800000000020000de
+0188fe57014f019b00affdf6fe1f0114
+fe7efcf2ffbbfef000000000020300d6
+0190fe4e016f01b200a7fdf9fe160121
+fe64fcf0ffbcff0200000000021700d3
+018cfe5a017a01af00b2fdf5fe07012f
+fe7efcecffa3ff0000000000022200e6
+0181fe37017a01ce00b9fddbfdf1013d
+fe7afcfaffbbff1700000000022800d2
+01a6fe2a019b01bd00a3fde2fdf3014f
+fe82fcf9ffa6ff2c00000000023900d6
+01b4fe18018d01b900b3fdddfdde015f
+fe78fd14ffb2ff3600000000024900d2
+01abfe1b01aa01d40098fdc0fdde0157
+fe7afd06ff9fff5000000000023e00d2
+01b1fe0b01cf01df009dfdc4fdc40161
+fe81fcfcffacff5700000000022e00cf
+01b1fe0801b601f60093fdc4fdc2014c
+fe88fd11ffc0ff8000000000023d00a9
+01c0fdec01b101df007ffdd1fdc60163
+fe7afd0cff99ff8b00000000025900c0
+01d2fdef01c801f70089fdccfdb40177
+fe8efd29ffb0ff7e00000000025b00ac
+01c9fdf801e601f20084fdb1fdb50185
+fe7ffd28ff9fffa600000000025b00aa
+01dafdef01e501f9008efdbdfda20172
+fe8bfd2aff90ffbb00000000026700b9
+01e1fde801df01fc0076fda9fdad017e
+fe94fd21ff86ffd30000000002800090
+01d2fdc501e3021e0075fdc0fd8b017d
+fe7dfd33ff9affee000000000275008a
+01d0fdd301f702010073fdc7fd930188
+fe87fd35ff92ffe400000000027b0099
+01f0fdbf01f702150055fda8fd9a0187
+fe93fd51ff9500060000000002980097
+01e9fdc201fa020e0062fda0fd8001a2
+fe8efd47ff8800060000000002980085
+01f0fdbf01fa020b004cfdb0fd7e01a1
+fe8dfd4bff76002400000000029c008a
+01ebfdc402380218004dfda1fd7b01ac
+fea2fd43ff7b001b00000000028b0089
+0214fd990205022e0050fdaefd72019c
+fe84fd5fff8400500000000002a50075
+01f0fdb1022d02250048fd9ffd7501b8
+fe98fd54ff79005600000000029b007c
+0212fd9b022902130040fd9dfd6201a5
+fe97fd69ff6200680000000002a40094
+0204fd9f023602210023fda7fd8001a2
+fea3fd78ff6a007d0000000002ad0066
+0212fd94022e023e003dfd94fd6201a9
+fea2fd93ff6e00960000000002c30065
+0210fd9402350232002cfda6fd5d01c0
+fe9cfd8eff64009d0000000002cc0060
+020afd870233024b002cfd97fd5901b0
+febbfdacff7b00ba0000000002c70053
+021afd800246023a0012fda1fd4a01c1
+feb5fdb7ff6500af0000000002cd0063
+0208fd750249024e0023fdaafd4601c3
+febbfdb1ff5c00cf0000000002d6005e
+0217fd760235024f0012fd9afd4d01bc
+febafdd2ff5300e90000000002e90053
+0224fd8d0270023e0018fda2fd4301d4
+fea9fdbfff5000e50000000002c90058
+020cfd8502600254fffffd8efd4c01e1
+febefdddff5e01000000000002e10054
+0216fd93026102440005fd98fd4901cc
+febffde2ff4001100000000002dd0055
+020dfd7d027f025dfff7fda0fd3501dc
+fec8fde5ff5401220000000002d10047
+0212fd780269026affeefd94fd4801c0
+fed5fe08ff55012e0000000002d8002f
+0221fd720262025efff4fd99fd3f01d9
+fed2fe0aff4c013a0000000002e0002c
+020bfd7c0283024cffddfd9bfd3401db
+fedafe13ff50014d0000000002e00041
+0219fd830282023dffd4fd9ffd3c01e4
+fec8fe19ff4501680000000002ed0040
+0221fd75027e024fffbffd99fd3201da
+fec9fe24ff4701740000000002e6003b
+0203fd7202860268ffd0fd9ffd3f01e8
+fedcfe3bff3d01820000000002d70018
+021efd7802770256ffb9fda3fd4101d5
+feddfe3aff2b01950000000002ea002d
+0211fd79026b0260ffbdfd8dfd3901db
+feeefe4fff3601b90000000002f2001b
+0218fd7402800251ffa6fda7fd3401cb
+fecbfe5bff3001bb0000000002df0020
+020efd720280026cffa7fda5fd3501e2
+feecfe67ff2c01cf0000000002e40008
+0211fd6f027a0261ff96fdb8fd2201e0
+fedffe80ff2a01cb0000000002e60028
+020dfd8c02980254ffa4fdaffd4401d7
+fedffe8cff2201d90000000002dd0023
+0213fd7b0287024dff85fda7fd4b01d3
+feeefe9dff1501dd0000000002e60021
+0214fd7602820247ff80fdb3fd5a01cc
+fef4fea6ff1401f00000000002d70020
+020dfd7302890250ff75fdbffd3901d2
+fee3feb5ff1201f50000000002d20017
+01fefd76027c0251ff6afdb0fd4d01d4
+fef2feb4ff0b02180000000002df0013
+0403fbff052104dd0026fba9fef9feaf
+0377fdf8fe2101dbffc5006a04b803ba
+0414fc08052805120046fbacff3ffe9e
+03b6fe2cfe2401b8fff9008b04b603df
+0405fbf5053304f00021fbb6ff1afea1
+0395fe11fe2601edffd2007804d303d1
+040efbff053304e60009fb99ff16fe88
+038bfdfcfe1301f5ffe2008d04e703bd
+03e9fc02052404e20007fbc6ff18fe9e
+0381fe37fe3b0205ffdb00a204b703a6
+03e8fc19050304df0012fbcfff34fec6
+0385fe80fe250205ffd400ae049d039f
+03f0fc2b050104e30020fbc7ff46febf
+0394fe7afe170218ffdb00b4048a03bf
+03cffc0f051404c0fffbfbcfff15feb6
+038ffe51fe04021dffc900a904ab0397
+03e7fc20050d04d0ffdffbcfff28fea5
+037ffe6cfe0a0242fff600d704a30394
+03c0fc0c050c04abffc6fbe4ff05fea7
+0371fe5cfe1e0258ffc100c404bd037d
+03c6fc3804e604afffc9fbdbff3bfead
+0371fe97fdfa024effd600c504880381
+03c0fc2204d404b3ffbbfbddff2cfeb8
+0368feb2fe140264ffd700ea047a036e
+03a9fc3504cb049affb1fc0fff23fec0
+0356fec8fe260251ffd600f9046d0357
+0381fc3404e60486ffb3fc09ff1bfecb
+034dfec0fe13027affca00f3046f0349
+0393fc6704bf0495ffbafc0cff58fed9
+0366fef7fe130269ffea010704460363
+038efc5704bf0483ffb4fc15ff4dfed4
+0360ff06fe1e0279ffe101160461034b
+037afc6804a1047dff95fc21ff57fede
+0359ff16fe0d028cffe9011a042c0345
+0369fc6b04990467ff8ffc12ff4afee7
+033aff29fe1102a1ffcc012f04370341
+0370fc3f04b2045cff67fc1eff35fec4
+0348ff08fe1102baffc401270466032f
+0369fc5804930451ff57fc34ff4ffec8
+034cff21fe0702adffe101270439031d
+036dfc7004900466ff86fc23ff7ffed7
+036fff51fe0902aafff9013c0436034b
+0332fc8104720429ff5bfc43ff4cfeea
+0321ff51fe1002aeffde014f041302ff
+0324fc9304690425ff65fc48ff78fee9
+0327ff62fe0002b6ffde015f03fe02f8
+031bfc91045003f6ff3afc55ff41fef7
+02f7ff5cfe1402d9ffd00165040902d7
+0317fcad04550415ff58fc6fff75fee6
+031fff92fe1102b3ffee016803dc02fb
+0309fcad04410409ff5efc71ff89fef5
+0326ffa1fdfc02b7fffc017303d002eb
+030ffca3042d040dff3cfc60ff94fef4
+0323ffbefe0402cafff2017903ce02fc
+02e8fcaa042503dfff3dfc82ff88ff09
+0308ffc2fe1102e7ffd5018103ae02d7
+02dcfcba040503cfff2dfc98ff86ff0e
+02f7ffe1fe1302e7ffd1019303a302bd
+02ddfcbb041e039ffefafc7dff6efee6
+02e1ffa3fdfc02f8ffe6017303da02a0
+0295fcd403e003a7ff0afcbfff8aff24
+02c4fff6fe2402fdffce01a3036f028f
+02a2fce903e9038aff0dfca5ff87ff05
+02d2ffebfe0a02f8ffd3019a03780292
+0277fd0503ae036cff05fcd3ff9bff42
+029f001dfe2602eaffd601c503580250
+0296fd0803b90375fef2fcd0ffa9ff29
+02a8002cfe0c02f4fff001aa03570264
+0262fd0c03960354feeefcecff9dff2c
+02890037fe140314ffd201bd03270257
+024cfd20039e032afed9fce7ff9dff3b
+028f0035fe0e02ffffda01d003300230
+0235fd1c038c0308febafcf6ff94ff3f
+0262002efe280321ffb901bc0354021b
+0217fd26036902fafecffd18ff95ff58
+02640063fe1e02f8ffc201cd02f101ff
+01fefd2b035802d7fea6fd30ff7bff53
+02370059fe24030dffb601cf02f201e3
+01f7fd49035a02e6fed6fd1fffbfff53
+025a0077fe3402fcffd501e002ed0208
+01d6fd68032d02a4fe8afd27ffa8ff73
+02100077fe480318ffb2021102e101be
+01bdfd6a030f0293fea2fd54ff9bff8e
+01ee00a0fe36031bffaf01f002b701ab
+01c6fd6d02f2028bfe90fd5dff9bff88
+01da009dfe330324ffa301ef0298019e
+01bafd8003050294feabfd5dffcfff6e
+022800b6fe1c0310ffc701ee028801c3
+0187fd8102d10244fe87fd8fff8fff9a
+01c500c8fe4c0321ffa2020302650158
+0154fd9702c3021cfe78fd98ffa9ffa4
+01ab00b1fe440329ffa3020a024c0141
+0173fdbd02a40230fe96fd83ffcfff9a
+01c700f9fe300322ffae021002310179
+0140fdbe0293021afe82fda0ffe1ffb7
+01c300fefe4a0301ffae021d021c0156
+013ffdbf029b0207fe73fda5ffd7ff94
+01bf00f3fe570311ffb6021502150156
+0124fdd0028001e3fe64fdbfffd7ffad
+019a0107fe670327ff9302120202012f
+00edfddf024801a3fe6afdebffdbffd0
+0160010efe590312ff8c021901d300df
+00f9fdf2023501affe75fdf5ffe2ffdb
+015a0140fe67030effa7023201b200eb
+00c7fdfd0229017afe62fe14ffe5ffe5
+0151012ffe7d030cff95023d01a700d5
+00abfe0b0229014cfe43fe04ffd2ffdc
+0130010ffe6d030bff81022401c500aa
+00a6fe150204013dfe37fe29ffd3fff8
+010d012afe700338ff6d0223019a0098
+0085fe2601f2010dfe30fe28ffd3ffe6
+01060124fe7d0304ff800227018e0083
+005dfe2401e60110fe33fe48ffdd0001
+010a014efe7f0309ff71022c01690073
+0069fe5001b000f2fe3efe56ffd90011
+00cd0163fe86031eff6f02410130006b
+003dfe5a019000dffe2ffe6f0000002b
+00c90184fe9c02f0ff8d024d01130042
+0018fe6d016d00acfe2afe7fffec0044
+00950189feb102f6ff82026000fa0020
+0006fe51019b0083fe15fe6cffd70015
+00a9014cfeb10302ff6f023d012a0016
+fffbfe650172008dfe23feadfffa0039
+009e0196fec002feff5f024200df000b
+fff2fe6901700084fe0ffe960011000f
+00bb0181febd02f0ff73023a00f0001c
+ffd3fe94013d0028fe01feb7ffec0057
+004d0182fec602f7ff65024700d5ffc3
+002efd4801da0019fe88fef700b501ab
+fffe017aff690313000000000017fefb
+0004fdb201870011fe74ff080094018b
+ffed01a3ff5402fc00000000ffe4ff0f
+ffcdfda40186ffccfe6eff0100c30161
+ffe1019fff6202e200000000ffd0ff05
+ff42fda30169ff73fe60fef600eb0134
+ffca01aaff6802bc00000000ffb7ff04
+ff2bfdb1014dff5afe5cfefe00fe0120
+ffba01acff6902b400000000ff97ff0e
+ff18fe0f010cff57fe41ff0b00ff0115
+ffb701c7ff5a029b00000000ff8aff20
+fe94fe0400f2fef5fe2eff13011300cf
+ffa001e9ff53028000000000ff5aff2b
+fe23fe3000bdfe9cfe31ff14013f0090
+ff7401efff63024f00000000ff28ff35
+fe6efe3e00c2fecffe39ff27011e00ae
+ff9f0208ff6a025c00000000ff38ff2f
+fdf5fe570098fe73fe31ff1a01450070
+ff7f0209ff5f024900000000ff0fff41
+fd89fe620077fe2ffe1dff1701710051
+ff460208ff70022400000000fee8ff42
+fd58fe95003ffe09fe03ff2301840005
+ff460226ff6a01fd00000000fecbff47
+fd23fea7002afddafe08ff270197ffff
+ff440242ff6b01df00000000feb0ff44
+fce4feb40011fdb2fe0cff1901a90005
+ff330239ff6f01da00000000fe94ff5f
+fca6fe87001cfd76fe04ff1f01d8ffde
+ff100221ff8001bf00000000fe73ff3d
+fc8ffef2ffd4fd74fe09ff3001bbffae
+ff150252ff7001a800000000fe75ff5b
+fbfcfeedffb9fcfcfde8ff3b01f8ff86
+fed90266ff72017f00000000fe2aff50
+fc26ff2eff8dfd1dfdf3ff4601e2ff80
+ff000284ff75016400000000fe2dff69
+fb87ff32ff6bfcb0fde7ff2f0212ff39
+fec9027cff72013b00000000fe00ff6d
+fb81ff50ff49fc9efdeeff380210ff22
+fed10279ff79014900000000fdf3ff65
+fb53ff52ff4bfc6cfdeeff440235ff20
+fed00271ff90012900000000fddbff5c
+fad5ff42ff35fc11fdd7ff3b0265fee2
+fea10270ff8400fd00000000fdadff63
+fabbff4eff20fbfbfde8ff470266feda
+fe9a027dff9500ef00000000fda7ff5d
+fa8fffb2fee0fbdffdd7ff5c0267fe9e
+fe95029eff8000e200000000fd89ff6f
+fa40ffabfec2fbabfdd7ff66027ffe8d
+fe7e02a5ff8c00bb00000000fd6cff7c
+fa430007fe81fbbffdd3ff72024efe7f
+fe8e02c8ff8100ae00000000fd65ff8c
+f9b50003fe70fb3dfdbdff6c02a1fe21
+fe5e02b4ff8b007500000000fd3eff87
+f9e2ffe1fe8cfb45fde0ff6502a5fe39
+fe8a02bcffa1006a00000000fd3fff6e
+f9450033fe2bfaf0fdc2ff7f02b6fdf6
+fe3a02d3ff99004d00000000fcf6ffaa
+f9490021fe4dfadafdc2ff7302d9fe04
+fe5d02acffaf003a00000000fcf0ff7e
+f8fe006dfdfffab4fdc9ff7302c8fdda
+fe3f02e7ff9d001a00000000fce7ffa9
+f8d8004ffe01fa97fdceff8702e1fdb3
+fe3c02ebff92001700000000fcc6ff9d
+f8bd0059fdfcfa6bfdd4ff810302fdb9
+fe3102c2ffc5fff100000000fca3ff9a
+f83a0076fdbbfa10fdcaff850319fd59
+fdff02dcffb1ffbb00000000fc81ffa4
+f86100bafd97fa30fdc9ff960303fd68
+fe2302fcffacffc000000000fc96ffb0
+f7ef00acfd99f9d6fdc1ff89033cfd4a
+fdf702dfffc8ffa300000000fc4eff9c
+f7ec00b5fd85f9cefdd4ff98033bfd3e
+fdfe02faffbcff8800000000fc5cffb0
+f75f009dfd7df963fdc8ff890373fcf9
+fdd102eaffd0ff5200000000fc1affa8
+f79400b4fd6bf976fdd2ff9d0360fd05
+fdfb02e1ffceff6000000000fc23ffb6
+f7530111fd30f95cfdc7ffae0352fcde
+fde402fcffe5ff4900000000fc17ffbf
+f71300e0fd35f91dfdd5ff9f038efcbb
+fdd402ebffe3ff1700000000fbfaffa7
+f6d80107fd18f8fefdc9ffb50394fcaf
+fdcd02f2fff4fef800000000fbe8ffb7
+f6ff0140fcfff910fdd1ffcd0374fca5
+fde20307ffe1ff0300000000fbe2ffc1
+f70f016dfcdbf91ffddaffd30376fc8b
+fddc0320ffd2fee800000000fbd4ffc6
+f6c20172fccaf8ebfde3ffce0371fc84
+fdef0304ffeffee800000000fbc7ffbb
+f6a800e3fd28f89dfdffffcc03dafc7c
+fdc702e0001cfec700000000fb9dffa2
+f6120158fcbcf848fdeeffd003d1fc33
+fda90306000afe8800000000fb73ffb4
+f61f014cfcb8f84cfdf5ffd403c6fc35
+fdab02f00016fe8700000000fb60ffba
+f603015cfcb0f832fdf9ffe703e1fc26
+fda202e1000bfe6c00000000fb5bffc1
+f65001befc79f870fe05000303b8fc2f
+fdd503010015fe7200000000fb73ffc7
+f58401a9fc5af7e2fdf2fff803e9fbbb
+fd7d0318001efe2600000000fb39ffde
+f59001aafc5ef7ddfdf4000a03eefbcb
+fd7a02fb0035fe2600000000fb2cffd5
+f56d01c7fc4cf7cafdee000103f3fbc5
+fd7c02fb0025fe0e00000000fb2affc1
+f57901dcfc38f7c8fe05000203fafba3
+fd8802f70038fe0a00000000fb27ffce
+f55001cbfc44f79ffe0200080410fb9a
+fd9302ed003cfdf100000000fb10ffc6
+f55501ddfc3af7a9fe1500220406fba7
+fda102f2004bfdcc00000000fb11ffc1
+f4ee021bfbfaf75dfe19001f0416fb5a
+fd7303130046fdb600000000fae5ffdf
+f4eb0224fbeff75bfe1d00250417fb3f
+fd7b02f30053fd9e00000000faf4ffdd
+f52201f3fc14f76cfe3100300416fb69
+fd9802d60067fdb700000000fae9ffc6
+f4830202fbf7f704fe0e001f0453fb26
+fd4c02de007cfd7b00000000fac3ffc3
+f4b80232fbdaf724fe3200430430fb1a
+fd7102eb0063fd6a00000000fabeffe2
+f4aa0243fbd0f71efe400045042afb0d
+fd7702eb006bfd5a00000000fabcffd8
+f4b4026dfbbdf714fe4f005e042dfb04
+fd7202e80071fd5d00000000fac2ffdf
+f48c0293fb8ff6fafe5400500416faf7
+fd8702f20073fd5800000000fab7ffea
