@@ -259,6 +259,12 @@ $(STAMPS)/ci.done: $(STAMPS)/ci.want
 	  --lef $(FLOORPLAN_LEFS)
 	touch $@
 
+# a netlist with scan_out turned from an output into a wire, for the equivalence checks: IN OUT
+drop_scan_out = $(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"output\s+(\[\d+:\d+\]\s+)?scan_out\s*;", r"wire \1scan_out;", text); \
+	  text = re.sub(r",\s*scan_out\b(?=[\s,)])", "", text, count=1); \
+	  open(sys.argv[2], "w").write(text)'
+
 # equivalence of the last netlist of ci-flow with the RTL, in the build folder's real path
 equiv: $(STAMPS)/equiv.done
 
@@ -267,10 +273,7 @@ $(STAMPS)/equiv.done: $(STAMPS)/equiv.want
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
 	$(call equiv_reference,$(EQUIV_DIR)/ref/$(TOP).v,$(RTL_LIST),$(EQUIV_LIBS))
-	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  text = re.sub(r"output\s+(\[\d+:\d+\]\s+)?scan_out\s*;", r"wire \1scan_out;", text); \
-	  text = re.sub(r",\s*scan_out\b(?=[\s,)])", "", text, count=1); \
-	  open(sys.argv[2], "w").write(text)' $(PLACE_DIR)/placed.v $(EQUIV_DIR)/net/$(TOP).v
+	$(drop_scan_out) $(PLACE_DIR)/placed.v $(EQUIV_DIR)/net/$(TOP).v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
 	cd $$(realpath $(EQUIV_DIR)) && $(call equiv_job,job.yaml,clk hclk,$(EQUIV_LIBS),$(EQUIV_WALL_S)) && \
 	  $(call equiv_run,job.yaml) 2>&1 | tee equiv.out
@@ -327,8 +330,8 @@ $(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.want
 	touch $@
 
 # The patch: endpoints that differ by function (scripts/eco_patch.py), applied by flow/eco.tcl to
-# release 1.1's synthesized netlist and proved equal to the patched RTL's netlist by the equivalence
-# checker. An endpoint that the checker still finds different joins the patch, up to ECO_ROUNDS times.
+# release 1.1's routed netlist and proved equal to the patched RTL's netlist by the equivalence
+# checker, scan outputs left out. An endpoint that the checker still finds different joins the patch, up to ECO_ROUNDS times.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_PROOF := $(ECO_PATCH_DIR)/proof
@@ -347,17 +350,18 @@ $(STAMPS)/eco_patch.want: $(STAMPS)/final.done $(STAMPS)/eco_synth.done
 $(STAMPS)/eco_patch.done: $(STAMPS)/eco_patch.want
 	rm -rf $(ECO_PATCH_DIR)
 	mkdir -p $(ECO_PROOF)/in $(ECO_RESULTS)
-	cp $(SYNTH_DIR)/$(TOP).v $(ECO_RESULTS)/eco_0_synth.v
+	cp $(FINAL_DIR)/$(TOP).v $(ECO_RESULTS)/eco_0_synth.v
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
-	cp $(ECO_SYNTH)/$(TOP).v $(ECO_PROOF)/in/new.v
+	$(drop_scan_out) $(ECO_SYNTH)/$(TOP).v $(ECO_PROOF)/in/new.v
 	: > $(ECO_PATCH_DIR)/changed.txt
 	@round=1; while :; do \
 	  echo "eco-patch: round $$round"; \
 	  $(PYTHON) scripts/eco_patch.py --old $(SYNTH_DIR)/$(TOP).v --new $(ECO_SYNTH)/$(TOP).v --routed $(FINAL_DIR)/$(TOP).v \
 	    --changed $(ECO_PATCH_DIR)/changed.txt --tcl $(ECO_PATCH_DIR)/patch.tcl --summary $(ECO_PATCH_DIR)/summary.json; \
 	  $(eco_script_run) RUN_LOG_NAME_STEM=eco_netlist ECO_LOG=$(abspath $(ECO_PROOF))/eco_netlist.txt \
-	    ECO_NETLIST=$(abspath $(ECO_PROOF))/in/patched.v > $(ECO_PROOF)/eco_netlist_$$round.log 2>&1 || \
+	    ECO_NETLIST=$(abspath $(ECO_PROOF))/patched.v > $(ECO_PROOF)/eco_netlist_$$round.log 2>&1 || \
 	    { tail -n 20 $(ECO_PROOF)/eco_netlist_$$round.log; exit 1; }; \
+	  $(drop_scan_out) $(ECO_PROOF)/patched.v $(ECO_PROOF)/in/patched.v; \
 	  cd $$(realpath $(ECO_PROOF)); \
 	  $(call eco_equiv_job,job.yaml,clk hclk,$(EQUIV_LIBS),$(EQUIV_WALL_S)); \
 	  if $(call eco_equiv_run,job.yaml,differences.txt); then result=0; else result=$$?; fi; \
@@ -730,6 +734,8 @@ picture:
 	mkdir -p $(BUILD)/pictures
 	$(call picture_run,$(PLACE_DIR)/placed.def,placed)
 	$(call picture_run,$(FINAL_DIR)/$(TOP).def,final)
+	$(call picture_run,$(ECO_FINAL)/$(TOP).def,eco)
+	PICTURE_CELLS=$(abspath $(ECO_PATCH_DIR))/cells.txt $(call picture_run,$(ECO_FINAL)/$(TOP).def,eco_cells)
 	$(PYTHON) scripts/congestion_map.py $(FLOW_WORK)/reports/asap7/$(TOP)/base/congestion.rpt \
 	  --floorplan $(BUILD)/floorplan/floorplan.json --def $(FINAL_DIR)/$(TOP).def --lef $(PICTURE_LEFS) \
 	  --log $(FLOW_WORK)/logs/asap7/$(TOP)/base/5_1_grt.log --out $(BUILD)/pictures/congestion.png

@@ -3,8 +3,8 @@
 # clock gates and macros keep their names from synthesis, and the cells of the old netlist that the
 # patch reuses were checked against the routed netlist by that script.
 
-# With ECO_NETLIST set, the script patches the synthesized netlist of the release instead, writes it
-# to that file and stops after the sweep, so that the patch can be proved before it touches the layout.
+# With ECO_NETLIST set, the script patches the routed netlist of the release instead, writes it to
+# that file and stops after the sweep, so that the patch can be proved before it touches the layout.
 source $::env(SCRIPTS_DIR)/load.tcl
 set netlist_only [expr {[info exists ::env(ECO_NETLIST)] && $::env(ECO_NETLIST) ne ""}]
 if {$netlist_only} {
@@ -86,7 +86,20 @@ proc eco_net {reference} {
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "eco: no port net $first"
       }
-      return [$bterm getNet]
+      # every input port drives only its port buffer (a delay cell where hold repair resized it), and
+      # new loads join the buffer's output
+      set net [$bterm getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set buffer [[lindex $loads 0] getInst]
+      if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+        error "eco: port $first drives [llength $loads] pins, not one port buffer"
+      }
+      return [[$buffer findITerm Y] getNet]
     }
     constant {
       if {![info exists ::tie_net($first)]} {
@@ -122,8 +135,8 @@ foreach flop $eco_flops {
   if {![regexp {^DFF([HL])QN(x[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> edge drive flavour]} {
     error "eco: new register $name is a $master_name, which has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDF$edge$drive$flavour] $name]
-  [$inst findITerm SE] connect $scan_enable
+  # the database keeps the brackets of a synthesized register's name escaped
+  set inst [odb::dbInst_create $block [$db findMaster SDF$edge$drive$flavour] [string map {[ \\[ ] \\]} $name]]
   lappend new_insts $inst
   lappend new_flops [list $inst $data $clock]
 }
@@ -229,6 +242,7 @@ if {$netlist_only} {
       [$inst findITerm CLK] connect [[[eco_find_inst $source] findITerm GCLK] getNet]
     }
     [$inst findITerm SI] connect $scan_enable
+    [$inst findITerm SE] connect $scan_enable
   }
   write_verilog $::env(ECO_NETLIST)
   close $log
@@ -473,6 +487,9 @@ foreach flop $new_flops {
   set next_si [$next findITerm SI]
   set si_net [$next_si getNet]
   [$inst findITerm SI] connect $si_net
+  set se_net [[[eco_find_inst [lindex $chain_flops($index) $position]] findITerm SE] getNet]
+  [$inst findITerm SE] connect $se_net
+  eco_touch $se_net
   $next_si disconnect
   set qn_net [[$inst findITerm QN] getNet]
   if {$qn_net eq "NULL"} {
@@ -481,7 +498,7 @@ foreach flop $new_flops {
   $next_si connect $qn_net
   eco_touch $si_net
   eco_touch $qn_net
-  set chain_flops($index) [linsert $chain_flops($index) [expr {$position + 1}] [$inst getName]]
+  set chain_flops($index) [linsert $chain_flops($index) [expr {$position + 1}] [string map {\\ {}} [$inst getName]]]
   lassign $chain_info($index) domain inverted
   set chain_info($index) [list $domain [expr {$inverted eq "yes" ? "no" : "yes"}]]
   set same_leaf [expr {[lindex $rank 0] == 0 ? "on its leaf" : "on another leaf"}]
@@ -600,7 +617,7 @@ write_db $results/eco_4_route.odb
 
 # 8. repair on the routed wires: the new registers changed the load of their leaves, so hold is
 # repaired once more on extracted parasitics, now also on the data inputs of every register on those leaves
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 foreach leaf $touched_leaves {
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -662,4 +679,13 @@ global_connect
 eco_note "fill: $restored of [llength $fillers] fill cells back in place"
 
 write_db $results/6_1_fill.odb
+
+# the patch's cells, for the picture and the run record
+set stream [open [file join [file dirname $::env(ECO_LOG)] cells.txt] w]
+foreach name [lsort [array names eco_cell]] {
+  if {[$block findInst $name] ne "NULL"} {
+    puts $stream $name
+  }
+}
+close $stream
 close $log

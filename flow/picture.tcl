@@ -1,6 +1,7 @@
 # Layout picture of a DEF: macros, port-register regions, lane zone and the LLR bus
 # Environment: PICTURE_LEFS (technology first), PICTURE_DEF, PICTURE_OUT, PICTURE_WIDTH (pixels),
-# PICTURE_REGIONS (name and box in um of each region)
+# PICTURE_REGIONS (name and box in um of each region), and PICTURE_CELLS, a file of cell names to
+# highlight (an ECO's cells), with which the picture shows those cells in place of the LLR bus
 
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
@@ -58,6 +59,24 @@ if {[llength $llr_segments] != 4} {
     error "LLR bus has [llength $llr_segments] segments from llr_in, expected 4"
 }
 
+# cells to highlight, and the area around them
+set marked {}
+if {[info exists ::env(PICTURE_CELLS)] && $::env(PICTURE_CELLS) ne ""} {
+    set stream [open $::env(PICTURE_CELLS)]
+    foreach name [split [read $stream] \n] {
+        if {$name eq ""} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "picture: no cell $name in $::env(PICTURE_DEF)"
+        }
+        lappend marked $inst
+    }
+    close $stream
+    if {![llength $marked]} {
+        error "picture: $::env(PICTURE_CELLS) names no cell"
+    }
+}
+
 # The gui commands work only inside the GUI. gui::show runs them there and returns their errors,
 # where openroad -gui would wait at its prompt after an error.
 proc draw {} {
@@ -71,14 +90,25 @@ proc draw {} {
         gui::set_display_controls Layers/$layer visible false
     }
 
-    set group 0
-    foreach names $llr_segments {
-        foreach name $names {
-            gui::highlight_net $name $group
+    global marked
+    if {[llength $marked]} {
+        # an ECO's cells alone, in green, over the placement with every wire hidden
+        foreach layer {V5 M6 V6 M7 V7 M8 V8 M9} {
+            gui::set_display_controls Layers/$layer visible false
         }
-        incr group
+        foreach inst $marked {
+            gui::highlight_inst [$inst getName] 0
+        }
+    } else {
+        set group 0
+        foreach names $llr_segments {
+            foreach name $names {
+                gui::highlight_net $name $group
+            }
+            incr group
+        }
+        gui::select Region * {} {} true 4
     }
-    gui::select Region * {} {} true 4
 
     # Macros in the top and bottom rows are named outside the die, clear of the bus, and the
     # names ending in an odd digit go one line further out, because paired banks sit close.
@@ -107,7 +137,7 @@ proc draw {} {
     }
 
     # port-register regions, named below the box, or above the die for one at its top edge
-    foreach region [$block getRegions] {
+    foreach region [expr {[llength $marked] ? {} : [$block getRegions]}] {
         set name [string map {port_registers_ {}} [$region getName]]
         foreach box [$region getBoundaries] {
             set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
@@ -119,15 +149,20 @@ proc draw {} {
         }
     }
 
-    set y [expr {([$die yMin] + 0.1 * [$die dy]) / 1000.0}]
-    gui::add_ruler [expr {$west_edge / 1000.0}] $y [expr {$east_edge / 1000.0}] $y "lane zone"
+    if {[llength $marked]} {
+        gui::add_label [expr {([$die xMin] + [$die xMax]) / 2000.0}] [expr {[$die yMin] / 1000.0 - 2.5}] \
+            "[llength $marked] ECO cells in green" "top center" green 6
+    } else {
+        set y [expr {([$die yMin] + 0.1 * [$die dy]) / 1000.0}]
+        gui::add_ruler [expr {$west_edge / 1000.0}] $y [expr {$east_edge / 1000.0}] $y "lane zone width (um)"
 
-    # legend in the bottom margin, in the highlight groups' colours
-    set x [expr {$west_edge / 1000.0 + 4}]
-    foreach {text colour} {"LLR in" green "stage 1 to 2" yellow "stage 2 to 3" cyan "out" magenta \
-        "port-register regions" red} {
-        gui::add_label $x [expr {[$die yMin] / 1000.0 - 2.5}] $text "top left" $colour 6
-        set x [expr {$x + 1.5 * [string length $text] + 4}]
+        # legend in the bottom margin, in the highlight groups' colours
+        set x [expr {$west_edge / 1000.0 + 4}]
+        foreach {text colour} {"LLR in" green "stage 1 to 2" yellow "stage 2 to 3" cyan "out" magenta \
+            "port-register regions" red} {
+            gui::add_label $x [expr {[$die yMin] / 1000.0 - 2.5}] $text "top left" $colour 6
+            set x [expr {$x + 1.5 * [string length $text] + 4}]
+        }
     }
 
     set margin 9.0

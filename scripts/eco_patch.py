@@ -322,8 +322,8 @@ def main():
     functions = liberty_functions()
     old = Netlist(args.old, lef, functions)
     new = Netlist(args.new, lef, functions)
-    routed_module = gate_netlist.read_verilog(args.routed)
-    routed_names = {instance.name: instance.cell for instance in routed_module.instances}
+    routed = Netlist(args.routed, lef, functions)
+    routed_names = {instance.name: instance.cell for instance in routed.module.instances}
 
     # changed endpoints: equal by structure, different by the words, or named by the equivalence check
     old_endpoints = old.endpoints()
@@ -377,22 +377,21 @@ def main():
         if name not in routed_names and name not in removed_flops:
             raise SystemExit(f"eco_patch: {name} of the old netlist is not in the routed database")
 
-    # Nets of the old netlist that the routed database still drives under the same cell name. A net
-    # built alike in both netlists is used as it is. So is one with the same word, which keeps the patch
-    # small but can be wrong where the two differ only on patterns that no word hit; the equivalence
-    # check then names the endpoint, and the next round copies its cone by structure alone.
+    # Nets that the routed database drives: the routed netlist of the release, in which timing repair
+    # has resized, split and rebuilt logic since synthesis. A net built alike in it and in the new
+    # netlist (buffers passed through) is used as it is. So is one with the same word, which keeps the
+    # patch small but can be wrong where the two differ only on patterns that no word hit; the
+    # equivalence check then names the endpoint, and the next round copies its cone by structure alone.
     reusable = {}
     reusable_words = {}
-    for index in range(len(old.graph.instances)):
-        if old.kind(index) != "logic":
+    for index in range(len(routed.graph.instances)):
+        if routed.kind(index) != "logic":
             continue
-        name = old.graph.name(index)
-        if name not in routed_names:
-            continue
-        for pin in old.graph.output_pins(index):
-            net = old.graph.pin_net(index, pin)
-            reusable.setdefault(old.net_structure(net, table), (name, pin))
-            reusable_words.setdefault(old.net_signature(net), (name, pin))
+        name = routed.graph.name(index)
+        for pin in routed.graph.output_pins(index):
+            net = routed.graph.pin_net(index, pin)
+            reusable.setdefault(routed.net_structure(net, table), (name, pin))
+            reusable_words.setdefault(routed.net_signature(net), (name, pin))
 
     # copy the cones
     cells = []          # (name, master)
