@@ -219,3 +219,102 @@ gate open and SRAM read data held between edges showed no fault.
        station holds bits 16:1 of I and Q, 32 of the 34 bits of a bank word (specification, section
        "Correlator").
      - ``make gate-estimate`` counts
+
+Release 1.2 saturation report
+-----------------------------
+
+The saturation report adds a register and an interrupt source, so its plan (interface, section
+"Saturation report", and the specification's section "Release 1.2: saturation report by ECO" with the
+RTL patch) went through the same review before the ECO was laid out. One reviewer who had no part in
+it, given the requirements and the plan alone, worked a saturation in the cycle of START and of a
+refused START, the interrupt path through the synchronizer with SAT and DONE together, each reset
+alone with a flag set and the first access after it, the new registers' scan and clock, the ECO cells'
+hold against the existing tree, whether ``sat_band`` belongs to the saturation, and a read of SAT_INFO
+in the cycle a flag sets. The reviewer ran the AHB slave, the crossing and the patched register block
+in the simulator for the timing cases. Without finding S1 every case behaved as the plan says, and
+``sat_band`` was shown to be the saturation's subband in every state of the preparation, the last
+result of a subband included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - SAT_INFO could not be reached: the AHB slave decodes the map itself (``haddr < 0x020`` for the
+       first block), so a read of 0x020 got ERROR at once and never entered the crossing, whatever
+       ``bre_regs`` decoded.
+     - serious
+     - The slave's first block ends at 0x024. The patch estimate and the ECO then also cover every
+       ``hclk`` register that sees the accepted-transfer condition.
+     - bench runs ``ahb``, ``saturation`` and ``sat_reset`` read and write 0x020 (all three failed on the
+       patch without the fix); ``make eco-patch`` proves the ECO netlist equal to the patched RTL's
+   * - S2
+     - A new register hung on an existing clock leaf changes that leaf's load and wire, and the leaf is
+       routed again, which moves the arrival at every register on it after the last repair, and the
+       repair before routing runs on placement estimates.
+     - moderate
+     - ``flow/eco.tcl`` picks only leaves with fewer than 40 registers, extracts the routed patch and
+       repairs setup and hold once more, also on the data inputs of every register of a touched leaf,
+       then routes again.
+     - sign-off ``slack`` of the ECO at SS and FF; ``make check-clock-tree`` on the ECO (run records
+       r24 and r25)
+   * - S3
+     - A new register put in a chain next to the nearest scan register may sit on another leaf, or
+       another domain, or become the chain's end, so its shift paths see the tree's skew.
+     - moderate
+     - Each new register hangs on its leaf first, then joins a chain of its domain after the nearest
+       register on the same leaf (all seven did), never after a chain's last register; hold is repaired
+       in shift paths too, since the flow's constraints leave ``scan_en`` free.
+     - ``make check-scan-flush`` on the ECO netlist with its chain list; sign-off ``slack`` in mode
+       ``shift`` at FF
+   * - S4
+     - A field of 0 is also subband 0, so firmware that reads SAT_INFO in the cycle a flag sets and
+       STATUS after it takes "subband 0" for the real subband.
+     - moderate
+     - Interface: read STATUS first and use a field only when its flag was set; a set field is frozen
+       until START.
+     - bench run ``saturation``: reads around the flag's cycle, each checked against STATUS
+   * - S5
+     - The flags stay set after a measurement, so setting IRQ_ENABLE.SAT again before START raises
+       ``irq`` for the old flags until START clears them.
+     - moderate
+     - Interface: write START before setting IRQ_ENABLE.SAT again.
+     - bench run ``ahb``: setting SAT with a flag set raises ``irq``, as written
+   * - S6
+     - "Every port behaves cycle for cycle as in release 1.1" does not hold in scan shift: the touched
+       chains are longer and may have the other polarity.
+     - moderate
+     - The specification limits the claim to ``scan_en`` low and points test patterns to the ECO's
+       chain list.
+     - ``make eco-trace-compare`` (functional runs); the ECO's chain list in its views
+   * - S7
+     - The plan named no test of either reset alone with a flag set, nor of an access to the new
+       register in the first cycle after a reset.
+     - moderate
+     - Bench tests: ``rst_n`` alone with both flags set, ``hresetn`` alone in mid-refinement, and a read
+       of SAT_INFO in the first cycle after each.
+     - bench runs ``saturation`` and ``sat_reset``
+   * - S8
+     - "Two or three ``hclk`` cycles" is too tight when counted from the condition: the flag is
+       registered one ``clk`` cycle later, so ``irq`` moves 2.46 to 3.34 ``hclk`` periods after it.
+     - minor
+     - Interface: 5.9 to 8.5 ns, 2.4 to 3.4 periods, for DONE and SAT alike.
+     - bench runs ``ahb`` and ``saturation`` hold ``irq`` to a window around each transfer
+   * - S9
+     - Counts in the plan: six ungated band registers, not four; six changed register inputs on the
+       ``clk`` side, not four; a chain that takes two new registers keeps its polarity.
+     - minor
+     - Corrected in the specification.
+     - none needed
+   * - S10
+     - SAT_INFO[15:8] holds 64 b, not a single tone, because a coefficient saturation belongs to a
+       subband's factor; the field can hold only 0, 64, 128 and 192.
+     - minor
+     - None in the design: the preparation knows no tone of a clamp. The interface states it.
+     - bench runs ``saturation`` and ``sat_reset`` against the model's cases with coefficient
+       saturations in subbands 1 and 2

@@ -819,13 +819,15 @@ that subband's tones. Two saturations of one cycle are always of one subband.
 Patch estimate
 ~~~~~~~~~~~~~~
 
-``scripts/eco_patch.py`` compares the synthesized netlists of release 1.1 and of the patched RTL by
-function (random words on every register, port and macro output, evaluated through each cell's Liberty
-function), and takes every endpoint that differs, or that a new register reaches, as changed. Synthesis
-of the patched RTL with release 1.1's script and settings gives 49,701 cells against 49,454, because it
-restructures logic far from the change, so the structure of the new netlist alone would have named
-5,894 endpoints. By function it names six (``bus_error``, ``bus_rdata`` bits 0, 1, 14 and 15, and
-``irq_main``) and the seven new registers. The estimate before the ECO script was written:
+The estimate is read from the RTL change. Registers of the ``clk`` side: ``bus_error``, the four
+``bus_rdata`` bits and ``irq_main``, each through a read multiplexer or an OR of a few terms, about 10
+cells each, and the seven new registers with about 5 cells of input logic each. Registers of the
+``hclk`` side: widening the AHB slave's map changes the condition under which a transfer is taken,
+which every register loaded on an accepted transfer sees: the slave's state and response and its
+write address, and the crossing's request, address, data, direction and tag, about 60 registers at
+3 to 4 cells each above a new decode of about 30 cells. Synthesis of the patched RTL restructures
+logic far from the change (49,701 cells against 49,454), so a cone is copied down to nets that the
+release builds in exactly the same way, and most of the old cones of these registers are left dead.
 
 .. list-table::
    :header-rows: 1
@@ -833,22 +835,45 @@ restructures logic far from the change, so the structure of the new netlist alon
 
    * - quantity
      - estimate
-   * - cells copied from the new netlist (their cones down to nets that release 1.1 already has)
-     - 91
+   * - endpoints changed (register inputs)
+     - about 70
    * - registers added
      - 7
+   * - cells copied into the database
+     - about 350
    * - cells added by timing repair (hold buffers on the new paths)
-     - about 20
+     - about 40
    * - cells added
-     - about 120
+     - about 400
    * - cells removed (old cones left without a load)
-     - 80
+     - about 250
    * - nets touched (new, loaded, unloaded, scan and clock leaves)
-     - about 450
+     - about 1,100
 
-Its own targets, set in the ECO's sign-off configuration as goals at twice the estimate: at most 240
-cells added and 900 nets rerouted, setup slack at SS of +40 ps or more (the flow's margin), and power at
-the workload of at most 75.9 mW (release 1.1 plus 1%) besides the power goals of release 1.1.
+A first estimate, before the design review, counted only the ``clk`` side (about 120 cells added),
+because the first RTL patch had missed the AHB slave's map (design review, section "Release 1.2
+saturation report", finding S1).
+
+Its own targets, set in the ECO's sign-off configuration as goals at twice the estimate: at most 800
+cells added and 2,200 nets rerouted, setup slack at SS of +40 ps or more (the flow's margin), and power
+at the workload of at most 75.9 mW (release 1.1 plus 1%) besides the power goals of release 1.1.
+
+How the patch is found
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_patch.py`` compares the synthesized netlists of release 1.1 and of the patched RTL. A
+register input whose cone is built alike in both (the same cells over the same registers and ports)
+is unchanged. Of the rest, each is evaluated on random words at every register, port and macro
+output, through each cell's Liberty function, and one whose word differs is changed. A change that
+shows only on a rare input (one AHB address) can escape the words, so the patch is then proved:
+``make eco-patch`` applies it to release 1.1's routed netlist with the netlist step of
+``flow/eco.tcl`` and compares the result with the new netlist in the equivalence checker, register by
+register. Every register that the checker still finds different is added, its cone copied by
+structure alone, and the round repeats. The patch is applied to release 1.1's routed netlist, whose
+timing repair has resized and rebuilt logic since synthesis, and reuses only nets that this netlist
+drives. The patch of release 1.2 was proved in the sixth round (67 register inputs, 5 by the words and
+62 named by the checker, 448 cells copied, 127 nets of the database used as they are, 283 cells left
+dead; run r25).
 
 ECO steps
 ~~~~~~~~~

@@ -129,3 +129,72 @@ Own checks
 
 Each is seen to fail on a small bad input (``tests/cases/`` and the ``test_*.py`` files beside the
 scripts), and each fails when its input is missing or cannot be read.
+
+Release 1.2
+-----------
+
+Release 1.2's bench is release 1.1's with ``eco/tb.patch``, in the patched copy that ``make eco-src``
+builds, and it was written from the interface by an engineer who did not write the RTL patch. It keeps
+the eight runs and adds two, within the bench's limit of twelve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it adds
+   * - ``test=ahb``
+     - IRQ_ENABLE bits 1 and 0 read back; SAT_INFO resets to 0; a write to 0x020 gets OKAY and changes
+       nothing; 0x024 to 0x0FC still get ERROR; after a START with random tables SAT_INFO agrees with
+       the STATUS flags; with a flag set, ``irq`` stays low until IRQ_ENABLE.SAT is set and falls when
+       it is cleared; SAT_INFO reads 0 after the main reset
+   * - ``test=saturation``
+     - case ``sat_pivot_first``: eight preparations, each started one ``hclk`` later and ended by
+       ``rst_n``, read SAT_INFO and STATUS back to back around the cycle the first flag sets, and the
+       ``irq`` edge dates the flag; the pivot flag alone raises ``irq``; ``irq`` with DONE and SAT
+       together as IRQ_ENABLE steps through 0, 1, 3 and back, and with a W1C of DONE; both fields keep
+       their first subband over the saturations of subband 3; START clears them; ``hresetn`` alone in
+       mid-refinement with the flags set, and a read of SAT_INFO in the first cycle after it; case
+       ``sat_coef_first`` begins a set while the estimate stream is idle with a stale written count
+   * - ``test=sat_reset``
+     - the same preparation sweep on ``sat_coef_first``; ``rst_n`` alone in mid-refinement with both
+       flags set, and SAT_INFO and STATUS read in the first ``hclk`` cycle after it; a full measurement
+       with SAT masked, where ``irq`` comes with DONE alone
+
+The two cases come from the patched model (``eco/cases/``, generator and commands in
+``eco/README.rst``). In ``sat_pivot_first`` the pivot saturates in subbands 1 and 3 and the
+coefficients clamp in 2 and 3 (SAT_INFO 0x8001), in ``sat_coef_first`` the other way round (0x4002),
+so a field that takes a later subband, or the other kind's, fails.
+
+The bench cannot place a read exactly in the cycle in which a flag sets, because the cycle in which
+the crossing performs a read is not visible at the ports: the sweep gave reads on both sides of the
+flag's cycle, and each is accepted either way. Nor can it see a field that lags its flag by a few
+cycles, since two reads are at least five ``hclk`` cycles apart. A saturation in the same cycle as a
+W1C of DONE or as START is not tried (the second cannot happen in operation). Only the first flag's
+timing is held to ``irq``; the second flag is held only to the reads around it. These are listed
+weaknesses.
+
+On the patched RTL, ``make eco-trace-compare`` runs the locked bench of release 1.1 on release 1.1's
+RTL and on the patched copy and compares every port in every cycle. Seven runs are equal. In ``ahb``
+only the read data of IRQ_ENABLE differ, in bit 1, which the locked bench writes as 1 and which release
+1.1 dropped; the locked bench's three read-back checks of IRQ_ENABLE fail for that reason alone, and
+the comparison allows exactly those. The locked bench never accesses 0x020.
+
+Sign-off's mutants on the ECO configuration caught 29 of 30 and 17 of 20 in control logic, with
+coverage of 99.76% of lines and 99.25% of branches (ten runs). The ``set_begin`` survivor of release
+1.1 is caught by ``saturation``. The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor
+     - why no run of the bench catches it
+   * - ``bre_sequencer.sv:438``, G_GRAM case match stuck at 1; ``bre_sequencer.sv:1092``,
+       ``prep_any`` stuck at 1; ``bre_rsqrt.sv:100``, ``valid_q`` stuck at 1
+     - as for release 1.1 above
+   * - ``bre_sequencer.sv:1063``, bit 0 of the ``ACT_T`` constant in ``sat_hit``
+     - It changes which Cholesky-step clamps count as a coefficient saturation. In 1,500 random
+       subbands of the model at LAMBDA = 64, a counted Cholesky-step clamp never came without a Gram
+       clamp of the same subband, which comes first and sets COEF_SAT and SAT_INFO alike. This was
+       judged from the mutant's text and the model, not by a proof.
