@@ -413,11 +413,15 @@ $(STAMPS)/eco_final.done: $(STAMPS)/eco_final.want
 # of IRQ_ENABLE may differ, in bit 1, which now holds. The locked bench never accesses 0x020, and may
 # fail only on its read-back of IRQ_ENABLE.
 RELEASE_1_1 := 42c3e4c
-ECO_TRACE_EXPLAIN = --explain '0x010:0x2=IRQ_ENABLE bit 1 (SAT) keeps the 1 that the bench writes'
+# The locked bench of release 1.1 writes IRQ_ENABLE bit 1 and reads it back, and its unmapped-address
+# sweep writes and reads 0x020, which now answers OKAY through the crossing (eight cycles) instead of
+# ERROR (two): the ahb run is compared up to that transfer, and its bench checks may fail on those two alone.
+ECO_TRACE_EXPLAIN = --explain '0x010:0x2=IRQ_ENABLE bit 1 (SAT) keeps the 1 that the bench writes' \
+	--explain '0x020=SAT_INFO is mapped from release 1.2, so the unmapped-address sweep gets OKAY there'
 
 eco-trace-compare: eco-src
 	$(MAKE) --no-print-directory trace-compare REF_COMMIT=$(RELEASE_1_1) TRACE_NEW_ROOT=$(ECO_SRC) TRACE_DIR=$(ECO_DIR)/trace \
-	  TRACE_EXPLAIN="$(ECO_TRACE_EXPLAIN)" TRACE_BENCH_FAILS_EXPLAINED='read of IRQ_ENABLE'
+	  TRACE_EXPLAIN="$(ECO_TRACE_EXPLAIN)" TRACE_BENCH_FAILS_EXPLAINED='read of IRQ_ENABLE|address 0x020: OKAY, expected ERROR'
 
 # full sign-off of the final layout, then the project's own checks on the final netlist
 SIGNOFF_ARGS ?=

@@ -175,10 +175,25 @@ timing is held to ``irq``; the second flag is held only to the reads around it. 
 weaknesses.
 
 On the patched RTL, ``make eco-trace-compare`` runs the locked bench of release 1.1 on release 1.1's
-RTL and on the patched copy and compares every port in every cycle. Seven runs are equal. In ``ahb``
-only the read data of IRQ_ENABLE differ, in bit 1, which the locked bench writes as 1 and which release
-1.1 dropped; the locked bench's three read-back checks of IRQ_ENABLE fail for that reason alone, and
-the comparison allows exactly those. The locked bench never accesses 0x020.
+RTL and on the patched copy and compares every port in every cycle (run r25). Seven runs are alike in
+every cycle of both clocks. In ``ahb`` two kinds of transfer differ, both by the change:
+
+* reads of IRQ_ENABLE, in bit 1 of the read data alone (23 ``hclk`` cycles): the locked bench writes
+  the register with bit 1 set, which release 1.1 dropped and release 1.2 keeps;
+* transfers to 0x020, which the bench's unmapped-address sweep writes and reads: release 1.1 answered
+  ERROR in two cycles, release 1.2 answers OKAY through the register crossing in eight (a read gives
+  SAT_INFO, 0 there, and a write is ignored).
+
+The run is alike in every cycle up to the sweep's first transfer to 0x020 (``hclk`` cycle 1,355 of
+18,841, ``clk`` line 3,598), and there the comparison of that run ends: every later transfer of the
+bench comes six cycles later for each such transfer, and the bench then draws its random stimulus
+(LLR words, idle bus values) in another order, so the two runs no longer see the same inputs. The
+rest of ``ahb`` is judged only by the bench's own checks on the patched RTL, which fail on exactly five
+checks, all of the two kinds above (three IRQ_ENABLE read-backs, the write and the read of 0x020);
+the comparison allows no other failed check. That the remaining 93% of ``ahb`` behaves as in release
+1.1 apart from these transfers is therefore not shown by the comparison; it is a listed weakness. The
+comparison script's own tests include a transfer that changes length with and without its
+explanation, and a difference before it (``scripts/test_compare_traces.py``).
 
 Sign-off's mutants on the ECO configuration caught 29 of 30 and 17 of 20 in control logic, with
 coverage of 99.76% of lines and 99.25% of branches (ten runs). The ``set_begin`` survivor of release

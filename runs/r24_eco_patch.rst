@@ -35,67 +35,35 @@ Words, then the equivalence checker
 -----------------------------------
 
 The patch that stands: words find the first changes; flow/eco.tcl applies the patch to release 1.1's
-synthesized netlist; the equivalence checker compares it with the new netlist register by register;
-every register it names joins the patch with its cone copied by structure alone, and the round
-repeats (``make eco-patch``, at most ten rounds).
+netlist; the equivalence checker compares it with the new netlist register by register; every
+register it names joins the patch with its cone copied by structure alone, and the round repeats
+(``make eco-patch``, at most ten rounds). The first version applied the patch to release 1.1's
+synthesized netlist and reused its nets; it was proved in the seventh round (67 inputs, 439 cells
+copied, 132 nets reused). The inputs that the checker added are the ``hclk`` side of the change: the
+AHB slave's state, response and write address, and the crossing's request, tag, direction, address
+and data, each loaded when a transfer is taken, which now includes 0x020. The checker lists at most
+16 points a run, so this took several rounds of about 50 seconds.
 
-.. list-table::
-   :header-rows: 1
+The first whole sign-off of the ECO
+-----------------------------------
 
-   * - round
-     - inputs changed
-     - cells copied
-     - checker names
-   * - 1
-     - 5 (words)
-     - 105
-     - 6
-   * - 2
-     - 5 + 6 named
-     - 279
-     - 1
-   * - 3
-     - 6 + 1
-     - 334
-     - 16
-   * - 4 to 6
-     - 22, 38, 54
-     - 375 to 407
-     - 16, 16, 13
-   * - 7
-     - 67
-     - 439
-     - none: proved equal
+That layout (439 cells copied, 319 swept) went through the whole sign-off of
+``signoff/dupion_bre_eco.toml``. lock, size, placement, structure, design, grid, crossings, frozen
+(with the ``except`` list), slack (36 of 36), corners, macros, lvs, coverage, bench (14 of 14) and
+routing passed. Three checks failed, each on a fault of the ECO script:
 
-The 61 inputs that the checker added are the ``hclk`` side of the change: the AHB slave's state,
-response and write address, and the crossing's request, tag, direction, address and data, each
-loaded when a transfer is taken, which now includes 0x020. The checker lists at most 16 points a run,
-so this took seven rounds of about 50 seconds.
+* parasitics: 17 nets partly routed, all at the new registers' pins. The database keeps a synthesized
+  register's brackets escaped (``coef_band\[0\]``); flow/eco.tcl had created the new registers
+  without the escapes, so the chain and net look-ups that followed found other objects, and the new
+  registers' scan-enable pins had been left out of the touched nets. Fix: names escaped as the database
+  expects, the chain list written without the escapes, and each new register's ``SE`` joined to its
+  chain neighbour's scan-enable net, which is routed again.
+* electrical, port buffers: 43 input ports drove a new cell beside their port buffer. Fix: a new load
+  of a port joins the output of the port's buffer (or of the delay cell that hold repair put there).
+* rtl: four registers differed from the patched RTL. The reuse map came from the synthesized netlist,
+  but timing repair had since rebuilt some of those nets in the routed database, so a reused name no
+  longer carried the same function. Fix: the patch is applied to release 1.1's routed netlist
+  (``6_final.v``) and reuses only what that netlist drives, so the proof of ``make eco-patch`` is made
+  on the netlist that the layout holds.
 
-Layout
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - result
-   * - netlist and sweep
-     - 439 cells and 7 registers added, 67 inputs rewired, 319 dead cells removed
-   * - placement
-     - 87,320 fill cells taken out; new cells legalized with every other cell locked (9 moved more than
-       12 rows from their start, at most 4.4 um)
-   * - clock and scan
-     - the band registers on ``clknet_leaf_51_clk`` and ``clknet_leaf_65_clk``, ``irq_enable_sat`` on the
-       config gate's branch; each joined a chain after a register on its own leaf (0.5 to 9.2 um away)
-   * - repair before routing (placement estimates)
-     - setup -38.4 ps and hold -2.5 ps on the patch, after repair +52.0 and +12.2 ps; 72 cells added
-   * - routing
-     - wires of 643 nets destroyed of 1,106 touched; detailed routing ended with 0 violations
-   * - repair after routing (extracted)
-     - no violation; 24 cells of the patch resized, whose 80 nets were routed again
-   * - fill
-     - 86,801 of release 1.1's fill cells back in place
-
-The step after routing was added after the review's finding S2: the first layouts routed the
-touched clock leaves after the last repair.
+With these fixes the patch proved equal in the sixth round (run r25).

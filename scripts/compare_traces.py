@@ -3,7 +3,13 @@
 
 Where a change is meant to show at some register addresses, --explain names them: a difference in
 the hclk outputs during the data phase of a transfer to such an address is counted under its reason
-and the comparison goes on. Every other difference fails, and so does an explanation never used."""
+and the comparison goes on. Every other difference fails, and so does an explanation never used.
+
+An explanation without a read mask also lets such a transfer take a different number of cycles (an
+address that was unmapped and is now mapped answers through the register crossing instead of with
+ERROR at once). Every later event of that run then moves in time, and the bench draws its later random
+stimulus in another order, so the run is compared only up to that transfer, in both clock domains,
+and the output says so; the bench's own checks judge the rest."""
 
 # The comparison was seen to fail on a scratch copy of the RTL in which bre_ahb_slave drove irq
 # inverted: all eight runs failed at hclk cycle 11, llr among them, whose bench run still passed.
@@ -72,6 +78,7 @@ class Explanation:
         self.mask = int(match.group(2), 16) if match.group(2) else None
         self.reason = match.group(3)
         self.used = 0
+        self.timing = 0
 
     def covers(self, address, changed, ref_fields, new_fields):
         if address != self.address:
@@ -156,6 +163,26 @@ def compare_domain(domain, reference, new, refined, explanations=()):
     return None
 
 
+def retimed_transfer(reference, new, explanations):
+    """The first hclk line (line number, cycle, address) in the data phase of a transfer to an address
+    that an explanation without a read mask names, where the two traces' data phases differ in length;
+    or None."""
+    if not any(item.mask is None for item in explanations):
+        return None
+    ref_addresses = data_phase_addresses(reference)
+    new_addresses = data_phase_addresses(new)
+    if not ref_addresses or not new_addresses:
+        return None
+    free = {item.address for item in explanations if item.mask is None}
+    for index, ((number, cycle, ref_text), (_, _, new_text)) in enumerate(zip(reference, new)):
+        if ref_text == new_text:
+            continue
+        current = ref_addresses[index][0]
+        if current in free and fields(ref_text).get("hreadyout") != fields(new_text).get("hreadyout"):
+            return number, cycle, current
+    return None
+
+
 def compare_run(name, reference_path, new_path, explanations=()):
     try:
         reference = read_trace(reference_path)
@@ -169,7 +196,23 @@ def compare_run(name, reference_path, new_path, explanations=()):
                                                         explanations)
                                          for domain in DOMAINS)
                    if result is not None]
-    report = [line for _, lines in sorted(differences, key=lambda item: item[0]) for line in lines]
+    differences.sort(key=lambda item: item[0])
+    retimed = retimed_transfer(reference["hclk"], new["hclk"], explanations)
+    hclk_first = next((number for number, lines in differences if lines[0].startswith("first difference in hclk")),
+                      None)
+    if retimed and differences and differences[0][0] == hclk_first == retimed[0]:
+        # the earliest difference is a transfer that may take another number of cycles: the two runs
+        # are alike up to it, and every later event of the run moves in time
+        number, cycle, address = retimed
+        for item in explanations:
+            if item.address == address and item.mask is None:
+                item.timing += 1
+        counts = ", ".join(f"{sum(1 for line in reference[domain] if line[0] < number)} {domain}"
+                           for domain in DOMAINS)
+        print(f"PASS {name} up to hclk cycle {cycle} of {len(reference['hclk'])}: {counts} lines alike; there a "
+              f"transfer to 0x{address:03x} takes another number of cycles, and the rest of the run is not compared")
+        return "partial"
+    report = [line for _, lines in differences for line in lines]
     if report:
         print(f"FAIL {name}: {report[0]}")
         for line in report[1:]:
@@ -192,22 +235,34 @@ def main():
     args = parser.parse_args()
 
     failed = []
+    partial = []
     for run in args.runs:
         used_before = [item.used for item in args.explain]
-        if not compare_run(run, os.path.join(args.reference, f"{run}.trace"), os.path.join(args.new, f"{run}.trace"),
-                           args.explain):
+        timing_before = [item.timing for item in args.explain]
+        result = compare_run(run, os.path.join(args.reference, f"{run}.trace"), os.path.join(args.new, f"{run}.trace"),
+                             args.explain)
+        if not result:
             failed.append(run)
+        elif result == "partial":
+            partial.append(run)
         for item, before in zip(args.explain, used_before):
             if item.used > before:
                 print(f"  {run}: {item.used - before} hclk lines differ at 0x{item.address:03x}: {item.reason}")
+        for item, before in zip(args.explain, timing_before):
+            if item.timing > before:
+                print(f"  {run}: the comparison ends at a transfer to 0x{item.address:03x}: {item.reason}")
     for item in args.explain:
-        if not item.used:
+        if not item.used and not item.timing:
             print(f"FAIL: no difference at 0x{item.address:03x}, which --explain names ({item.reason})")
             failed.append(f"explain-0x{item.address:03x}")
     if failed:
         print(f"FAIL: {len(failed)} of {len(args.runs)} runs differ or could not be compared: {' '.join(failed)}")
         return 1
-    print(f"PASS: all {len(args.runs)} runs alike at the ports")
+    if partial:
+        print(f"PASS: all {len(args.runs)} runs alike at the ports, {' '.join(partial)} only up to a transfer "
+              f"that takes another number of cycles")
+    else:
+        print(f"PASS: all {len(args.runs)} runs alike at the ports")
     return 0
 
 

@@ -143,3 +143,95 @@ def test_partly_known_digit_changed(tmp_path):
     status, text = compare(tmp_path, reference, new)
     assert status == 1
     assert "first difference in clk cycle 1 (est_data)" in text
+
+
+def ahb_lines(transfers, idle=3):
+    """A trace of AHB transfers, each (address, response, data-phase cycles, read data), two clk cycles to
+    each hclk cycle, with the clk outputs the same in every run."""
+    hclk = []
+
+    def line(readyout, resp, sel, address, rdata=0):
+        hclk.append(f"hrdata={rdata:08x} hreadyout={readyout} hresp={resp} irq=0 hsel={sel} "
+                    f"haddr={address:03x} htrans={2 if sel else 0} hwrite=0 hready={readyout}")
+
+    for _ in range(idle):
+        line(1, 0, 0, 0)
+    for address, response, cycles, rdata in transfers:
+        line(1, 0, 1, address)
+        for index in range(cycles):
+            last = index == cycles - 1
+            line(1 if last else 0, 1 if response == "error" and (cycles - index) <= 2 else 0, 0, 0,
+                 rdata if last else 0)
+        for _ in range(idle):
+            line(1, 0, 0, 0, rdata)
+    lines = []
+    for index, text in enumerate(hclk, 1):
+        for cycle in (2 * index - 1, 2 * index):
+            lines.append(f"clk {cycle} fft_ready=0 llr_out={cycle:066x} est_valid=0 est_first=0 "
+                         f"est_data={0:032x} scan_out=0000")
+        lines.append(f"hclk {index} {text}")
+    return lines
+
+
+def compare_explained(tmp_path, reference, new, *explain):
+    folders = []
+    for side, lines in (("reference", reference), ("new", new)):
+        folder = tmp_path / side
+        folder.mkdir()
+        (folder / f"{RUN}.trace").write_text("".join(line + "\n" for line in lines))
+        folders.append(str(folder))
+    command = [sys.executable, os.path.join(ROOT, "scripts/compare_traces.py"), *folders, RUN,
+               *[f"--explain={item}" for item in explain]]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout
+
+
+BEFORE = [(0x008, "okay", 3, 0x1234), (0x00c, "okay", 3, 0x5)]
+AFTER = [(0x024, "error", 2, 0), (0x004, "okay", 3, 0x99)]
+
+
+def test_mapped_address_explained(tmp_path):
+    # 0x020 answered ERROR in two cycles and now answers OKAY through the crossing in eight
+    reference = ahb_lines(BEFORE + [(0x020, "error", 2, 0)] + AFTER)
+    new = ahb_lines(BEFORE + [(0x020, "okay", 8, 0)] + AFTER)
+    status, text = compare_explained(tmp_path, reference, new, "0x020=now mapped")
+    assert status == 0
+    assert f"PASS {RUN} up to hclk cycle" in text
+    assert "only up to a transfer" in text
+
+
+def test_mapped_address_unexplained(tmp_path):
+    reference = ahb_lines(BEFORE + [(0x020, "error", 2, 0)] + AFTER)
+    new = ahb_lines(BEFORE + [(0x020, "okay", 8, 0)] + AFTER)
+    status, text = compare_explained(tmp_path, reference, new, "0x010:0x2=another register")
+    assert status != 0
+    assert "transfer to 0x020" in text
+
+
+def test_mapped_address_with_read_mask(tmp_path):
+    # an explanation with a read mask allows read data bits only, never another length
+    reference = ahb_lines(BEFORE + [(0x020, "error", 2, 0)] + AFTER)
+    new = ahb_lines(BEFORE + [(0x020, "okay", 8, 0)] + AFTER)
+    status, _ = compare_explained(tmp_path, reference, new, "0x020:0x3=mask only")
+    assert status != 0
+
+
+def test_difference_before_mapped_address(tmp_path):
+    reference = ahb_lines([(0x008, "okay", 3, 0x1234)] + [(0x020, "error", 2, 0)] + AFTER)
+    new = ahb_lines([(0x008, "okay", 3, 0x1235)] + [(0x020, "okay", 8, 0)] + AFTER)
+    status, text = compare_explained(tmp_path, reference, new, "0x020=now mapped")
+    assert status != 0
+    assert "transfer to 0x008" in text
+
+
+def test_read_data_masked(tmp_path):
+    reference = ahb_lines(BEFORE + [(0x010, "okay", 3, 0x1)] + AFTER)
+    inside = ahb_lines(BEFORE + [(0x010, "okay", 3, 0x3)] + AFTER)
+    status, _ = compare_explained(tmp_path, reference, inside, "0x010:0x2=bit 1")
+    assert status == 0
+    (tmp_path / "reference").rename(tmp_path / "first_reference")
+    (tmp_path / "new").rename(tmp_path / "first_new")
+    outside = ahb_lines(BEFORE + [(0x010, "okay", 3, 0x5)] + AFTER)
+    status, _ = compare_explained(tmp_path, reference, outside, "0x010:0x2=bit 1")
+    assert status != 0
