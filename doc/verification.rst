@@ -185,8 +185,8 @@ every cycle of both clocks. In ``ahb`` two kinds of transfer differ, both by the
   SAT_INFO, 0 there, and a write is ignored).
 
 The run is alike in every cycle up to the sweep's first transfer to 0x020 (``hclk`` cycle 1,355 of
-18,841, ``clk`` line 3,598), and there the comparison of that run ends: every later transfer of the
-bench comes six cycles later for each such transfer, and the bench then draws its random stimulus
+18,841, and the first 3,598 ``clk`` cycles), and there the comparison of that run ends: every later transfer of the
+bench comes five or six cycles later for each such transfer, and the bench then draws its random stimulus
 (LLR words, idle bus values) in another order, so the two runs no longer see the same inputs. The
 rest of ``ahb`` is judged only by the bench's own checks on the patched RTL, which fail on exactly five
 checks, all of the two kinds above (three IRQ_ENABLE read-backs, the write and the read of 0x020);
