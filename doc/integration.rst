@@ -7,7 +7,10 @@ modem carries two copies, one for each antenna module, and both use the same vie
 what the chip needs to place, power, clock and time the block. The ports and registers are in the
 interface document (Dupion-BRE interface), the design in the specification.
 
-Figures with a run name were measured on the layout of that run (``runs/``).
+Figures with a run name were measured on the layout of that run (``runs/``). These notes are for
+release 1.2 (run r26), which is release 1.1's layout with a functional ECO (Dupion-BRE release notes,
+section "Release 1.2"): outline, pins, power pins and clock tree are release 1.1's, and figures that the
+ECO did not change keep release 1.1's run (r21).
 
 Outline
 -------
@@ -102,7 +105,7 @@ Power
 -----
 
 The block's ``VDD`` and ``VSS`` pins are its M9 straps. They run north-south over the core height, 1.6 um
-wide at a pitch of 8.64 um for each net, with ``VSS`` 2.6 um west of ``VDD``. The layout of release 1.1 (run r21) has 30
+wide at a pitch of 8.64 um for each net, with ``VSS`` 2.6 um west of ``VDD``. The layout of release 1.1 (run r21), which release 1.2 keeps, has 30
 ``VDD`` and 31 ``VSS`` straps. Below them M8 to M5 straps and the M1 and M2 rails cover the whole core,
 the macro rows included.
 
@@ -113,7 +116,7 @@ no bump map of the chip was given.
 .. list-table::
    :header-rows: 1
 
-   * - figure, r21 (release 1.1)
+   * - figure, r26 (release 1.2)
      - value
    * - power, workload at TT
      - 75.1 mW, of which 59.9 mW the macros' estimates (about 107 mA at 0.70 V)
@@ -135,15 +138,15 @@ Clocks
    * - clock
      - period
      - drives
-     - mean arrival at the registers, SS / FF (r21)
+     - mean arrival at the registers, SS / FF (r26)
    * - ``clk``
      - 941 ps (1.0625 GHz)
      - every register of the engine, the LLR stages, all clock gates and all 19 SRAMs
-     - 373.8 ps / 208.9 ps
+     - 374.2 ps / 209.2 ps
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - the AHB slave and the ``hclk`` side of the register crossing
-     - 84.5 ps / 45.6 ps
+     - 85.0 ps / 45.9 ps
 
 The two clocks are asynchronous. Every crossing between them is inside the block, so the chip needs no
 phase relation between them. Inside the block 150 clock gates stop the clock of the SRAMs and of most
@@ -151,7 +154,7 @@ registers while they are idle; the chip sees none of them, and they are all open
 high. Both enter on M5 at the middle of the south edge.
 
 The port budgets below are counted from the mean clock arrival at the block's registers, and every port
-register is clocked within 30 ps of that mean (8.9 ps worst in r21). The chip can therefore treat the
+register is clocked within 30 ps of that mean (10.4 ps worst in r26; 8.9 ps in release 1.1, r21). The chip can therefore treat the
 block's clock as one sink with the insertion delay above. Each Liberty model gives it as the clock pin's
 minimum and maximum clock-tree path.
 
@@ -252,10 +255,11 @@ latches are needed.
 
    * - chains
      - clock
-     - flops a chain (r21)
+     - flops a chain (r26)
    * - 0 to 14
      - ``clk``
-     - 913 or 914
+     - 913 or 914; 915, 917 and 915 in chains 7, 8 and 9, which take the seven registers of release
+       1.2's ECO
    * - 15
      - ``hclk``
      - 104
@@ -301,16 +305,18 @@ three corners, with a 10% derate in place of the 5% on-chip variation. The figur
 estimates:
 
 * the minimum period of ``clk`` in each model, which covers the paths into and out of the macros
-  (883.4 ps slow, 624.1 ps typical, 483.8 ps fast, r21),
+  (883.4 ps slow, 624.1 ps typical, 483.8 ps fast, r26; the ``hclk`` minimum period of the slow
+  model, 888.4 ps against 2.5 ns, comes from the ECO's address decode and rests on no macro),
 * any port arc whose path reaches a macro pin,
-* the block's setup slack at SS from sign-off (+65.8 ps, r21),
+* the block's setup slack at SS from sign-off (+65.8 ps, r26),
 * the power figures, whose macro share rests on the macro models and the specification's per-macro
   estimates.
 
 Views
 -----
 
-``make views`` writes the hand-off views to the views folder of the build (``build/views``):
+``make views`` writes the hand-off views of release 1.2 to ``build/eco/views`` (``make views-release``
+writes release 1.1's to ``build/views``):
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +342,8 @@ Views
 
 Every view is rebuilt from the repository by ``make release``, run in a clean checkout with a fresh build
 folder (``build``, or a link of that name to a cache folder); with ``THREADS=8`` it repeats the layout of
-release 1.1 exactly (run r21). It runs the whole flow and sign-off
+release 1.2 exactly (run r26), release 1.1's layout first and the ECO on it. It runs the whole flow
+and sign-off
 (``make signoff``), writes the views and checks them (``make check-views``). The check holds the LEF
 against the die of the final layout and the pin edges and layers, the LLR pins against the pin-order
 files, the three models against the LEF's ports and clocks, and the shipped constraints against those

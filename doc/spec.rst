@@ -850,6 +850,14 @@ release builds in exactly the same way, and most of the old cones of these regis
    * - nets touched (new, loaded, unloaded, scan and clock leaves)
      - about 1,100
 
+The ECO came out at 476 cells added (436 of 448 copied cells, 7 registers, 33 of timing repair), 283
+removed, none of release 1.1's cells resized or moved, and 1,616 nets rerouted (runs r25 and r26).
+More cells were copied than estimated because the checker's rounds copy a named register's whole cone
+by structure. The ECO script touched 1,151 nets (1,125 before the first routing, 26 after the repair
+on the routed wires); sign-off counts 1,616 nets whose wires differ from release 1.1's. The
+difference was not traced net by net: an incremental detailed route may also rewire untouched
+neighbours of the nets it routes, which is the likely cause.
+
 A first estimate, before the design review, counted only the ``clk`` side (about 120 cells added),
 because the first RTL patch had missed the AHB slave's map (design review, section "Release 1.2
 saturation report", finding S1).
