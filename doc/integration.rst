@@ -154,7 +154,7 @@ registers while they are idle; the chip sees none of them, and they are all open
 high. Both enter on M5 at the middle of the south edge.
 
 The port budgets below are counted from the mean clock arrival at the block's registers, and every port
-register is clocked within 30 ps of that mean (10.4 ps worst in r26; 8.9 ps in release 1.1, r21). The chip can therefore treat the
+register is clocked within 30 ps of that mean (10.4 ps worst in r26, and 10.0 ps for release 1.1's layout in the same run). The chip can therefore treat the
 block's clock as one sink with the insertion delay above. Each Liberty model gives it as the clock pin's
 minimum and maximum clock-tree path.
 

@@ -4,6 +4,116 @@ Dupion-BRE release notes
 Each release is identified by its commit. A release's views are rebuilt from that commit by
 ``make release`` in a fresh build folder.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the saturation report to release 1.1: IRQ_ENABLE.SAT, which lets a pivot or
+coefficient saturation raise ``irq``, and the register SAT_INFO at 0x020 with the subband of the first
+saturation of each kind since START (Dupion-BRE interface, section "Saturation report"). It was made
+as a functional ECO on release 1.1's routed database, the way a signed-off block takes a late change:
+release 1.1's sources stay as they are, the RTL, bench and model changes are patches in ``eco/``, and
+``flow/eco.tcl`` copies the changed registers' cones into the database, sweeps the dead gates, places
+only the new cells with every other cell locked, stitches the seven new registers into the scan chains
+next to a register on their own clock leaf, repairs, routes only the touched nets and fills
+(Dupion-BRE specification, section "Release 1.2: saturation report by ECO"). The change was reviewed
+before it was built (Dupion-BRE design review, section "Release 1.2 saturation report").
+
+``make release THREADS=8 SIGNOFF_ARGS=--record`` in a clean checkout of commit c55031f and a fresh
+build folder (run r26) rebuilt release 1.1's routed database, signed it off, made the ECO on it, signed
+that off with ``signoff/dupion_bre_eco.toml`` and wrote and checked both sets of views. It renewed
+``runs/signoff.csv`` for both configurations. The run ended with::
+
+    SIGNOFF PASS dupion_bre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    own check check-clock-tree: failed, pending in tb/pending
+    SIGNOFF PASS dupion_bre_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    own check eco-check-clock-tree: failed, pending in tb/pending
+    views: pass
+    views: 852 LEF pins with the shapes of build/views/dupion_bre.lef
+    views: pass
+
+Every own check passed on both levels but the clock-tree check, whose hold skew target at FF is missed
+by release 1.1's tree, which the ECO keeps (``tb/pending``), so release 1.2 is not fully signed off until
+that target is met. Hold itself is met at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (42c3e4c, r21)
+     - 1.2 (c55031f, r26)
+   * - worst setup at SS, TT, FF
+     - +65.8, +184.7, +245.2 ps
+     - +65.8, +183.0, +243.9 ps
+   * - worst hold at FF
+     - +8.1 ps
+     - +8.3 ps
+   * - power at the workload, TT (estimate)
+     - 75.11 mW
+     - 75.12 mW
+   * - logic power
+     - 15.22 mW
+     - 15.23 mW
+   * - registers, cells placed
+     - 13,804, 61,979
+     - 13,811, 62,172
+   * - ``clk`` insertion and global skew at SS, hold skew at FF
+     - 414.8, 28.4, 49.2 ps
+     - 414.9, 28.5, 49.2 ps
+   * - refinement cycles
+     - 46,177
+     - 46,177
+
+The ECO against its estimate and its goals (sign-off's ``frozen`` and ``goals`` checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - goal
+     - 1.2
+   * - cells added
+     - about 400
+     - at most 800
+     - 476
+   * - cells removed
+     - about 250
+     - 
+     - 283
+   * - cells resized, moved
+     - 
+     - 
+     - 0, 0
+   * - nets rerouted
+     - about 1,100
+     - at most 2,200
+     - 1,616
+   * - setup at SS
+     - 
+     - at least +40 ps
+     - +65.8 ps
+   * - power at the workload
+     - 
+     - at most 75.9 mW
+     - 75.12 mW
+
+For integration. The outline, die, pins, pin orders, layers and power pins are release 1.1's; the LEF's
+852 pins have the same shapes (``make check-views``). The interface gains IRQ_ENABLE bit 1 and SAT_INFO;
+with IRQ_ENABLE.SAT clear and 0x020 never accessed, every port behaves as in release 1.1 in functional
+mode, and a read of 0x020, which got ERROR, now gets OKAY. The scan chains 7, 8 and 9 are two, three and
+two flops longer, so test patterns come from the new chain list in the views. The ``hclk`` minimum
+period of the slow timing model rises from 765.6 to 888.4 ps (the new address decode), against the 2.5
+ns period; ``clk``'s stays 883.4 ps. The views are written to ``build/eco/views``, release 1.1's to
+``build/views``.
+
+Known limitations of release 1.2: those of release 1.1 below, and
+
+* the trace comparison against release 1.1 ends the bench run ``ahb`` at its first transfer to 0x020,
+  after which the run's stimulus differs; the rest of that run is judged by the bench's own checks
+  alone (Dupion-BRE verification, section "Release 1.2");
+* SAT_INFO[15:8] holds the first tone of the saturated subband, not a single tone;
+* the bench cannot place a read of SAT_INFO exactly in the cycle a flag sets.
+
 Release 1.1
 -----------
 
