@@ -419,9 +419,24 @@ RELEASE_1_1 := 42c3e4c
 ECO_TRACE_EXPLAIN = --explain '0x010:0x2=IRQ_ENABLE bit 1 (SAT) keeps the 1 that the bench writes' \
 	--explain '0x020=SAT_INFO is mapped from release 1.2, so the unmapped-address sweep gets OKAY there'
 
+# The second comparison takes the patched RTL with release 1.1's AHB slave, whose map still ends below
+# 0x020, so that the locked bench's ahb run keeps release 1.1's timeline to its end: it shows that the
+# rest of the change (the register block, the sequencer and the interrupt) changes nothing but
+# IRQ_ENABLE bit 1 at the ports, in every cycle of every run.
+ECO_DECODE_SRC := $(ECO_DIR)/trace_decode_src
+
 eco-trace-compare: eco-src
 	$(MAKE) --no-print-directory trace-compare REF_COMMIT=$(RELEASE_1_1) TRACE_NEW_ROOT=$(ECO_SRC) TRACE_DIR=$(ECO_DIR)/trace \
 	  TRACE_EXPLAIN="$(ECO_TRACE_EXPLAIN)" TRACE_BENCH_FAILS_EXPLAINED='read of IRQ_ENABLE|address 0x020: OKAY, expected ERROR'
+	rm -rf $(ECO_DECODE_SRC)
+	mkdir -p $(ECO_DECODE_SRC)
+	cd $(ECO_SRC) && cp --parents $(RTL_SOURCES) $(abspath $(ECO_DECODE_SRC))/
+	git show $(RELEASE_1_1):rtl/bre_ahb_slave.sv > $(ECO_DECODE_SRC)/rtl/bre_ahb_slave.sv
+	! cmp -s $(ECO_SRC)/rtl/bre_ahb_slave.sv $(ECO_DECODE_SRC)/rtl/bre_ahb_slave.sv || \
+	  { echo "eco-trace-compare: the patch leaves the AHB slave as it was"; exit 1; }
+	$(MAKE) --no-print-directory trace-compare REF_COMMIT=$(RELEASE_1_1) TRACE_NEW_ROOT=$(ECO_DECODE_SRC) \
+	  TRACE_DIR=$(ECO_DIR)/trace_decode TRACE_EXPLAIN="--explain '0x010:0x2=IRQ_ENABLE bit 1 (SAT) keeps the 1 that the bench writes'" \
+	  TRACE_BENCH_FAILS_EXPLAINED='read of IRQ_ENABLE'
 
 # full sign-off of the final layout, then the project's own checks on the final netlist
 SIGNOFF_ARGS ?=

@@ -185,15 +185,25 @@ every cycle of both clocks. In ``ahb`` two kinds of transfer differ, both by the
   SAT_INFO, 0 there, and a write is ignored).
 
 The run is alike in every cycle up to the sweep's first transfer to 0x020 (``hclk`` cycle 1,355 of
-18,841, and the first 3,598 ``clk`` cycles), and there the comparison of that run ends: every later transfer of the
-bench comes five or six cycles later for each such transfer, and the bench then draws its random stimulus
-(LLR words, idle bus values) in another order, so the two runs no longer see the same inputs. The
-rest of ``ahb`` is judged only by the bench's own checks on the patched RTL, which fail on exactly five
-checks, all of the two kinds above (three IRQ_ENABLE read-backs, the write and the read of 0x020);
-the comparison allows no other failed check. That the remaining 93% of ``ahb`` behaves as in release
-1.1 apart from these transfers is therefore not shown by the comparison; it is a listed weakness. The
-comparison script's own tests include a transfer that changes length with and without its
-explanation, and a difference before it (``scripts/test_compare_traces.py``).
+18,841, and the first 3,598 ``clk`` cycles), and there the comparison of that run ends: every later
+transfer of the bench comes five or six cycles later for each such transfer, and the bench then draws
+its random stimulus (LLR words, idle bus values) in another order, so the two runs no longer see the
+same inputs. The bench's own checks on the patched RTL fail on exactly five checks there, all of the
+two kinds above (three IRQ_ENABLE read-backs, the write and the read of 0x020); the comparison allows
+no other failed check.
+
+A second comparison covers the rest of ``ahb`` (run r27). It takes the patched RTL with release 1.1's
+AHB slave, whose map still ends below 0x020, so that the only difference from the patched RTL is the
+slave's address bound, and the sweep keeps release 1.1's timeline. All eight runs are then alike with
+release 1.1's RTL in every cycle of both clocks, ``ahb`` to its end (50,055 ``clk`` and 18,841 ``hclk``
+cycles), but for 47 ``hclk`` cycles in which the read data show IRQ_ENABLE bit 1: the reads of
+IRQ_ENABLE, the data that the crossing returns for a write to it, and the bus holding those data
+through the next wait states. So the register block, the sequencer, the interrupt and the crossing of
+release 1.2 change nothing else at the ports on the locked bench; what the two comparisons together
+leave unshown is the patched slave after the sweep's first transfer to 0x020, whose change is the one
+address bound (``haddr < 12'h024``). The comparison script's own tests include a transfer that
+changes length with and without its explanation, a difference before it, and masked read data on
+reads, on a write's response and on held data (``scripts/test_compare_traces.py``).
 
 Sign-off's mutants on the ECO configuration caught 29 of 30 and 17 of 20 in control logic, with
 coverage of 99.76% of lines and 99.25% of branches (ten runs). The ``set_begin`` survivor of release

@@ -255,6 +255,15 @@ Each run that decided something has its record beside this file.
      - 
      - 0
      - 18,941 um2, 55%
+   * - r27
+     - r25's build, RTL of c55031f
+     - trace comparison of release 1.2 to the end of ``ahb``, with release 1.1's AHB slave
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell

@@ -95,34 +95,42 @@ class Explanation:
 
 
 def data_phase_addresses(lines):
-    """For each hclk line, the address of the transfer in its data phase (or None between transfers)
-    and the address of the last transfer that ended, whose read data hrdata still holds.
+    """For each hclk line, the address of the transfer in its data phase (or None between transfers),
+    the addresses of the last transfer and of the last read that ended, one of whose data hrdata still
+    holds, and whether the transfer in its data phase is a write.
 
     A transfer's address phase is a cycle with hsel, htrans[1] and hready high, and its data phase
     runs from the next cycle until hreadyout is high, ERROR's second cycle included."""
     addresses = []
     pending = None
     current = None
-    held = None
+    current_write = False
+    held = ()
+    last_read = None
     for _, _, text in lines:
         values = fields(text)
         if "haddr" not in values:
             return None
-        addresses.append((current, held))
+        addresses.append((current, held, current_write))
         try:
             ready = values["hreadyout"] == "1"
             starts = values["hsel"] == "1" and int(values["htrans"], 16) & 2 and values["hready"] == "1"
             address = int(values["haddr"], 16)
+            write = values.get("hwrite") == "1"
         except ValueError:
             starts = False
             ready = True
         if ready and current is not None:
-            held = current
+            # an ERROR leaves hrdata as it was
+            if values.get("hresp") != "1":
+                if not current_write:
+                    last_read = current
+                held = tuple(dict.fromkeys(item for item in (current, last_read) if item is not None))
             current = None
         if starts:
-            pending = address & ~3
+            pending = (address & ~3, write)
         if current is None and pending is not None:
-            current, pending = pending, None
+            (current, current_write), pending = pending, None
     return addresses
 
 
@@ -142,12 +150,23 @@ def compare_domain(domain, reference, new, refined, explanations=()):
                 continue
             address = None
             if addresses:
-                current, held = addresses[line_index]
-                # read data that a wait state or an idle bus still shows belongs to the transfer that ended last
+                current, held, current_write = addresses[line_index]
+                # read data that a wait state, an ERROR, an idle bus or a write still shows may belong to
+                # the last transfer or the last read; a write through the crossing also returns its own
+                # register's data
                 waiting = ref_fields.get("hreadyout") == "0" and new_fields.get("hreadyout") == "0"
-                address = held if (waiting or current is None) and changed == ["hrdata"] else current
-            covering = [item for item in explanations if address is not None
-                        and item.covers(address, changed, ref_fields, new_fields)]
+                error = ref_fields.get("hresp") == "1" and new_fields.get("hresp") == "1"
+                candidates = [current]
+                if changed == ["hrdata"] and (waiting or error or current is None):
+                    candidates = list(held)
+                elif changed == ["hrdata"] and current_write:
+                    candidates = [current, *held]
+                candidates = [item for item in candidates if item is not None]
+                address = candidates[0] if candidates else None
+            else:
+                candidates = []
+            covering = [item for item in explanations for candidate in candidates
+                        if item.covers(candidate, changed, ref_fields, new_fields)]
             if covering:
                 covering[0].used += 1
                 continue

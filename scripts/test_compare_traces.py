@@ -147,23 +147,27 @@ def test_partly_known_digit_changed(tmp_path):
 
 def ahb_lines(transfers, idle=3):
     """A trace of AHB transfers, each (address, response, data-phase cycles, read data), two clk cycles to
-    each hclk cycle, with the clk outputs the same in every run."""
+    each hclk cycle, with the clk outputs the same in every run. A response "write" is a write answered
+    OKAY, with the register's data on hrdata in its last cycle, as the register crossing gives it; hrdata
+    holds its last value through address phases, wait states, ERROR and idle cycles."""
     hclk = []
+    bus = 0
 
-    def line(readyout, resp, sel, address, rdata=0):
-        hclk.append(f"hrdata={rdata:08x} hreadyout={readyout} hresp={resp} irq=0 hsel={sel} "
-                    f"haddr={address:03x} htrans={2 if sel else 0} hwrite=0 hready={readyout}")
+    def line(readyout, resp, sel, address, write=False):
+        hclk.append(f"hrdata={bus:08x} hreadyout={readyout} hresp={resp} irq=0 hsel={sel} "
+                    f"haddr={address:03x} htrans={2 if sel else 0} hwrite={int(write)} hready={readyout}")
 
     for _ in range(idle):
         line(1, 0, 0, 0)
     for address, response, cycles, rdata in transfers:
-        line(1, 0, 1, address)
+        line(1, 0, 1, address, write=response == "write")
         for index in range(cycles):
             last = index == cycles - 1
-            line(1 if last else 0, 1 if response == "error" and (cycles - index) <= 2 else 0, 0, 0,
-                 rdata if last else 0)
+            if last and response != "error":
+                bus = rdata
+            line(1 if last else 0, 1 if response == "error" and (cycles - index) <= 2 else 0, 0, 0)
         for _ in range(idle):
-            line(1, 0, 0, 0, rdata)
+            line(1, 0, 0, 0)
     lines = []
     for index, text in enumerate(hclk, 1):
         for cycle in (2 * index - 1, 2 * index):
@@ -233,5 +237,18 @@ def test_read_data_masked(tmp_path):
     (tmp_path / "reference").rename(tmp_path / "first_reference")
     (tmp_path / "new").rename(tmp_path / "first_new")
     outside = ahb_lines(BEFORE + [(0x010, "okay", 3, 0x5)] + AFTER)
+    status, _ = compare_explained(tmp_path, reference, outside, "0x010:0x2=bit 1")
+    assert status != 0
+
+
+def test_write_response_masked(tmp_path):
+    # a write to 0x010 returns the register's data, which the bus holds through the next wait states
+    reference = ahb_lines(BEFORE + [(0x010, "write", 3, 0x1), (0x00c, "okay", 6, 0x5)] + AFTER, idle=0)
+    new = ahb_lines(BEFORE + [(0x010, "write", 3, 0x3), (0x00c, "okay", 6, 0x5)] + AFTER, idle=0)
+    status, _ = compare_explained(tmp_path, reference, new, "0x010:0x2=bit 1")
+    assert status == 0
+    (tmp_path / "reference").rename(tmp_path / "first_reference")
+    (tmp_path / "new").rename(tmp_path / "first_new")
+    outside = ahb_lines(BEFORE + [(0x010, "write", 3, 0x0)] + [(0x00c, "okay", 6, 0x5)] + AFTER, idle=0)
     status, _ = compare_explained(tmp_path, reference, outside, "0x010:0x2=bit 1")
     assert status != 0
