@@ -180,7 +180,14 @@ Before and after, release 1.1 (r21) against the ECO (r25):
      - 0.47%
      - 0.47%
 
-Worst paths (``scripts/path_excerpt.py`` on sign-off's reports)::
+Worst paths before, release 1.1 (run r21's record, ``scripts/path_excerpt.py``)::
+
+    func/SS/setup
+    u_sequencer.u_rsqrt.divisor_q[2][0]$_DFF_P_ -> u_sequencer.u_rsqrt.remainder_q[3][12]$_DFF_P_: slack +65.8 ps, 24 stages
+    func/FF/hold and shift/FF/hold
+    u_est_writer.est_wdata[47]$_DFF_P_ -> u_est_stream.u_est_1.u_macro: slack +8.1 ps, 5 stages
+
+and after, the ECO (this run's sign-off reports)::
 
     func/SS/setup
     u_sequencer.u_rsqrt.divisor_q[2][0]$_DFF_P_ -> u_sequencer.u_rsqrt.remainder_q[3][12]$_DFF_P_: slack +65.8 ps, 24 stages
