@@ -5,7 +5,7 @@ The block is verified against the reference model in ``model/``, which is writte
 specification and computes every result bit for bit. The model writes the bench cases into
 ``tests/cases/``, and the self-checking testbench ``tb/dupion_bre_tb.sv`` drives the block only through
 its ports and compares every estimate beat and every report register with them. The testbench was
-written from the specification by an engineer who did not write the RTL.
+written from the specification apart from the RTL, without its source.
 
 Bench runs
 ----------
@@ -134,7 +134,7 @@ Release 1.2
 -----------
 
 Release 1.2's bench is release 1.1's with ``eco/tb.patch``, in the patched copy that ``make eco-src``
-builds, and it was written from the interface by an engineer who did not write the RTL patch. It keeps
+builds, and it was written from the interface apart from the RTL patch, without its source. It keeps
 the eight runs and adds two, within the bench's limit of twelve:
 
 .. list-table::
