@@ -227,5 +227,7 @@ Picture
 -------
 
 ``make picture`` drew ``doc/eco_cells.png`` from this run's ECO layout: the 476 cells of the patch in
-green over the floorplan. Most lie between the AHB slave and the register block east of the die's
-middle; the trail to the south-east corner is the crossing's request, address and data registers.
+green over the floorplan. Most lie in and around the register block (``u_regs``, median at x = 174,
+y = 59 um), east of the die's middle; 116 lie within 30 um of the south edge, beside the AHB slave
+(x = 150, y = 6 um) and the ``hclk`` side of the crossing (x = 153, y = 15 um), whose transfer decode the
+patch changed. (Cell positions read from the ECO's DEF.)
