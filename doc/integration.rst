@@ -8,7 +8,7 @@ what the chip needs to place, power, clock and time the block. The ports and reg
 interface document (Dupion-BRE interface), the design in the specification.
 
 Figures with a run name were measured on the layout of that run (``runs/``). These notes are for
-release 1.2 (run r26), which is release 1.1's layout with a functional ECO (Dupion-BRE release notes,
+release 1.2 (run r28), which is release 1.1's layout with a functional ECO (Dupion-BRE release notes,
 section "Release 1.2"): outline, pins, power pins and clock tree are release 1.1's, and figures that the
 ECO did not change keep release 1.1's run (r21).
 
@@ -116,7 +116,7 @@ no bump map of the chip was given.
 .. list-table::
    :header-rows: 1
 
-   * - figure, r26 (release 1.2)
+   * - figure, r28 (release 1.2)
      - value
    * - power, workload at TT
      - 75.1 mW, of which 59.9 mW the macros' estimates (about 107 mA at 0.70 V)
@@ -138,7 +138,7 @@ Clocks
    * - clock
      - period
      - drives
-     - mean arrival at the registers, SS / FF (r26)
+     - mean arrival at the registers, SS / FF (r28)
    * - ``clk``
      - 941 ps (1.0625 GHz)
      - every register of the engine, the LLR stages, all clock gates and all 19 SRAMs
@@ -154,7 +154,7 @@ registers while they are idle; the chip sees none of them, and they are all open
 high. Both enter on M5 at the middle of the south edge.
 
 The port budgets below are counted from the mean clock arrival at the block's registers, and every port
-register is clocked within 30 ps of that mean (10.4 ps worst in r26, and 10.0 ps for release 1.1's layout in the same run). The chip can therefore treat the
+register is clocked within 30 ps of that mean (10.4 ps worst in r28, and 10.0 ps for release 1.1's layout in the same run). The chip can therefore treat the
 block's clock as one sink with the insertion delay above. Each Liberty model gives it as the clock pin's
 minimum and maximum clock-tree path.
 
@@ -255,7 +255,7 @@ latches are needed.
 
    * - chains
      - clock
-     - flops a chain (r26)
+     - flops a chain (r28)
    * - 0 to 14
      - ``clk``
      - 913 or 914; 915, 917 and 915 in chains 7, 8 and 9, which take the seven registers of release
@@ -305,10 +305,10 @@ three corners, with a 10% derate in place of the 5% on-chip variation. The figur
 estimates:
 
 * the minimum period of ``clk`` in each model, which covers the paths into and out of the macros
-  (883.4 ps slow, 624.1 ps typical, 483.8 ps fast, r26; the ``hclk`` minimum period of the slow
+  (883.4 ps slow, 624.1 ps typical, 483.8 ps fast, r28; the ``hclk`` minimum period of the slow
   model, 888.4 ps against 2.5 ns, comes from the ECO's address decode and rests on no macro),
 * any port arc whose path reaches a macro pin,
-* the block's setup slack at SS from sign-off (+65.8 ps, r26),
+* the block's setup slack at SS from sign-off (+65.8 ps, r28),
 * the power figures, whose macro share rests on the macro models and the specification's per-macro
   estimates.
 
@@ -342,7 +342,7 @@ writes release 1.1's to ``build/views``):
 
 Every view is rebuilt from the repository by ``make release``, run in a clean checkout with a fresh build
 folder (``build``, or a link of that name to a cache folder); with ``THREADS=8`` it repeats the layout of
-release 1.2 exactly (run r26), release 1.1's layout first and the ECO on it. It runs the whole flow
+release 1.2 exactly (runs r26 and r28), release 1.1's layout first and the ECO on it. It runs the whole flow
 and sign-off
 (``make signoff``), writes the views and checks them (``make check-views``). The check holds the LEF
 against the die of the final layout and the pin edges and layers, the LLR pins against the pin-order

@@ -18,10 +18,13 @@ next to a register on their own clock leaf, repairs, routes only the touched net
 (Dupion-BRE specification, section "Release 1.2: saturation report by ECO"). The change was reviewed
 before it was built (Dupion-BRE design review, section "Release 1.2 saturation report").
 
-``make release THREADS=8 SIGNOFF_ARGS=--record`` in a clean checkout of commit c55031f and a fresh
-build folder (run r26) rebuilt release 1.1's routed database, signed it off, made the ECO on it, signed
-that off with ``signoff/dupion_bre_eco.toml`` and wrote and checked both sets of views. It renewed
-``runs/signoff.csv`` for both configurations. The run ended with::
+``make release THREADS=8 SIGNOFF_ARGS=--record`` in a clean checkout of commit fce21f4 and a fresh
+build folder on a new machine (run r28) rebuilt release 1.1's routed database, signed it off, made the
+ECO on it, signed that off with ``signoff/dupion_bre_eco.toml`` and wrote and checked both sets of
+views. It renewed ``runs/signoff.csv`` for both configurations with the figures that the first release
+run of 1.2 (run r26, commit c55031f, the same RTL, patches and flow) had written, so the file did not
+change. Commit fce21f4 adds to c55031f the second trace comparison (run r27) and records. The run
+ended with::
 
     SIGNOFF PASS dupion_bre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     own check check-clock-tree: failed, pending in tb/pending
@@ -40,7 +43,7 @@ that target is met. Hold itself is met at sign-off.
 
    * - figure
      - 1.1 (42c3e4c, r21)
-     - 1.2 (c55031f, r26)
+     - 1.2 (fce21f4, r28)
    * - worst setup at SS, TT, FF
      - +65.8, +184.7, +245.2 ps
      - +65.8, +183.0, +243.9 ps
@@ -109,8 +112,9 @@ ns period; ``clk``'s stays 883.4 ps. The views are written to ``build/eco/views`
 Known limitations of release 1.2: those of release 1.1 below, and
 
 * the trace comparison against release 1.1 ends the bench run ``ahb`` at its first transfer to 0x020,
-  after which the run's stimulus differs; the rest of that run is judged by the bench's own checks
-  alone (Dupion-BRE verification, section "Release 1.2");
+  after which the run's stimulus differs; a second comparison, of the patched RTL with release 1.1's
+  AHB slave, covers the whole run, so the one address bound of the AHB slave (``haddr < 12'h024``) is
+  compared only up to that transfer (Dupion-BRE verification, section "Release 1.2");
 * SAT_INFO[15:8] holds the first tone of the saturated subband, not a single tone;
 * the bench cannot place a read of SAT_INFO exactly in the cycle a flag sets.
 

@@ -851,7 +851,7 @@ release builds in exactly the same way, and most of the old cones of these regis
      - about 1,100
 
 The ECO came out at 476 cells added (436 of 448 copied cells, 7 registers, 33 of timing repair), 283
-removed, none of release 1.1's cells resized or moved, and 1,616 nets rerouted (runs r25 and r26).
+removed, none of release 1.1's cells resized or moved, and 1,616 nets rerouted (runs r25, r26 and r28).
 More cells were copied than estimated because the checker's rounds copy a named register's whole cone
 by structure. The ECO script touched 1,151 nets (1,125 before the first routing, 26 after the repair
 on the routed wires); sign-off counts 1,616 nets whose wires differ from release 1.1's. The

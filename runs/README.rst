@@ -264,13 +264,22 @@ Each run that decided something has its record beside this file.
      - 
      - 
      - 
+   * - r28
+     - fce21f4 (release 1.2)
+     - clean checkout on a new machine, both levels, whole sign-off of each, both trace comparisons, views
+     - routed +65.8
+     - 0
+     - +8.3
+     - 
+     - 0
+     - 18,941 um2, 55%
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell
 counts are synthesized standard cells; the routed design adds the clock tree, hold buffers, taps and
 the scan-enable tree. Overflow is given as overflowed gcell edges (tracks over capacity) from the
 router's log. The 0 of runs r15 to r21 counts edges short of physical tracks; the router's final report
-of r21 (and of its rebuilds in r25 and r26) also has one gcell edge one track over its adjusted capacity,
+of r21 (and of its rebuilds in r25, r26 and r28) also has one gcell edge one track over its adjusted capacity,
 with free tracks. An ECO routes only the touched nets incrementally, so its runs give no overflow. Runs r09 to r14 were judged with the flow's own reports and the project's reports on the
 flow's extraction; "flow" marks the flow's final slack where sign-off did not run. A commit with "+"
 names the committed state and the change that the run tried, committed with the next commit.
