@@ -882,7 +882,7 @@ timing repair has resized and rebuilt logic since synthesis, and reuses only net
 drives. The patch of release 1.2 was proved in the sixth round (67 register inputs, 5 by the words and
 62 named by the checker, 448 cells copied, 127 nets of the database used as they are, 283 cells left
 dead; run r25). In run r28 the checker named other registers after the first rounds and the same
-patch was proved in the seventh round: which differing registers it lists varies from run to run.
+patch was proved in the seventh round: which differing registers it lists changed with the machine.
 
 ECO steps
 ~~~~~~~~~

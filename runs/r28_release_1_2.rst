@@ -54,8 +54,12 @@ The patch came out as in r25 and r26 (448 cells copied, 127 nets of the database
 inputs rewired, 283 dead cells swept, 7 registers), but the proof took seven rounds instead of six:
 the equivalence checker named 6 differing points after the first round (16 in r25), so the rounds
 grew the patch in other steps and one round more before it was proved. The checker lists only some of
-the differing points, and which ones it names varies from run to run; the patch, which copies whole
-cones of every named register, ends the same. No other step was seen to vary.
+the differing points; the patch, which copies whole cones of every named register, ends the same.
+Runs r25 and r26 ran on one machine and both took six rounds; this run is the first on a new one. The
+patch search and the ECO layout were then run again on this machine (``make eco-final THREADS=8`` in a
+copy of this run's build folder, with the ECO's stamps removed, at commit 06dc4d2): seven rounds again,
+the same patch files and a DEF equal byte for byte to this run's. So the checker's choice of points
+held on one machine and changed with the machine. No other step was seen to vary.
 
 The DEFs of this run, for comparison with later rebuilds (``md5sum``): release 1.1's
 ``build/final/dupion_bre.def`` f2d20ba32536714bdd75391a4abe51fd, the ECO's
