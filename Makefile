@@ -87,9 +87,8 @@ final_OUTPUTS = $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(T
 views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
 	$(VIEWS_DIR)/$(TOP)_typical.lib
 
-.PHONY: synth floorplan gplace place cts route final views views-release ci-flow equiv early signoff clean ci \
-	eco-src eco-synth eco-patch eco-layout eco-final eco-except signoff-release signoff-eco eco-trace-compare \
-	check-views-release ci-eco-bench ci-eco-test-model \
+.PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
+	eco-src eco-synth eco-patch eco-layout eco-final eco-views eco-except signoff-eco check-eco-views rtl-equiv \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
 	trace-compare gate-duty gate-estimate
@@ -204,20 +203,20 @@ define write_views
 	cp $(1)/scan_chains_leaf.txt $(3)/$(TOP)_scan_chains.txt
 endef
 
-# release 1.1's views, which the ECO's are checked against
-views-release: $(STAMPS)/views.done
+# the block's views
+views: $(STAMPS)/views.done
 
 $(STAMPS)/views.done: $(STAMPS)/views.want
 	$(call write_views,$(RESULTS),base,$(VIEWS_DIR))
 	touch $@
 
-# release 1.2's views, of the ECO layout
+# an ECO's views, of the ECO layout
 ECO_VIEWS_DIR = $(ECO_DIR)/views
 eco_views_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/scan_chains_leaf.txt \
 	$(FUNC_SDC) $(SHIFT_SDC) $(FLOW_CONFIG)
 eco_views_OUTPUTS = $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP)_slow.lib
 
-views: $(STAMPS)/eco_views.done
+eco-views: $(STAMPS)/eco_views.done
 
 $(STAMPS)/eco_views.want: $(STAMPS)/eco_final.done
 $(STAMPS)/eco_views.done: $(STAMPS)/eco_views.want
@@ -225,18 +224,20 @@ $(STAMPS)/eco_views.done: $(STAMPS)/eco_views.want
 	touch $@
 
 # hand-off views against the interface, the final DEF's die, the LLR pin orders and the sign-off
-# constraints; the ECO's LEF must also have release 1.1's size, pins and shapes
-check-views-release:
-	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/$(TOP).def --floorplan $(BUILD)/floorplan \
-	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC)
+# constraints; the LEF must also have release 1.2's size, pins and shapes (PINS_REFERENCE, generated
+# by scripts/lef_pins.py from release 1.2's LEF), and an ECO's LEF the block's
+PINS_REFERENCE := doc/views/release_1_2_pins.lef
 
 check-views:
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/$(TOP).def --floorplan $(BUILD)/floorplan \
+	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC) --same-pins-as $(PINS_REFERENCE)
+
+check-eco-views:
 	$(PYTHON) scripts/check_views.py --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL)/$(TOP).def --floorplan $(BUILD)/floorplan \
 	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC) --same-pins-as $(VIEWS_DIR)/$(TOP).lef
 
-# Release from a clean checkout into a fresh build folder, so that the views come from the layouts
-# that were signed off: release 1.1's, and the ECO of release 1.2 on it. Sign-off reads its files
-# under build/, so BUILD must be build or its target.
+# Release from a clean checkout into a fresh build folder, so that the views come from the layout
+# that was signed off. Sign-off reads its files under build/, so BUILD must be build or its target.
 release:
 	@[ -z "$$(git status --porcelain)" ] || { git status --short; echo "release: the checkout has changes"; exit 1; }
 	@[ "$$(realpath -m build)" = "$$(realpath -m $(BUILD))" ] || \
@@ -244,8 +245,8 @@ release:
 	@[ ! -e $(STAMPS) ] || { echo "release: $(BUILD) already holds stages; start from a fresh build folder"; exit 1; }
 	@echo "release: commit $$(git rev-parse HEAD), $(THREADS) threads, into $(BUILD_ABS)"
 	$(MAKE) --no-print-directory signoff
-	$(MAKE) --no-print-directory views-release views
-	$(MAKE) --no-print-directory check-views-release check-views
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory check-views
 
 # CI: synthesis, floorplan and global placement, held to the constraints and the floorplan
 ci-flow: $(STAMPS)/ci.done
@@ -279,6 +280,33 @@ $(STAMPS)/equiv.done: $(STAMPS)/equiv.want
 	  $(call equiv_run,job.yaml) 2>&1 | tee equiv.out
 	touch $@
 
+# The reference RTL of trace-compare (REF_COMMIT with REF_PATCHES) against the working tree's
+# synthesized netlist, output by output with the registers free; then the reference RTL's own
+# netlist, synthesized alike, against the working tree's, register by register. Scan outputs left out.
+RTL_EQUIV_DIR := $(BUILD)/rtl_equiv
+
+rtl-equiv: synth
+	git rev-parse --verify --quiet $(REF_COMMIT)^{commit} > /dev/null || { echo "rtl-equiv: no commit $(REF_COMMIT)"; exit 1; }
+	rm -rf $(RTL_EQUIV_DIR)
+	mkdir -p $(RTL_EQUIV_DIR)/src $(RTL_EQUIV_DIR)/ref $(RTL_EQUIV_DIR)/net
+	git archive $(REF_COMMIT) design.json rtl | tar -x -C $(RTL_EQUIV_DIR)/src
+	for patch in $(REF_PATCHES); do git show $(REF_COMMIT):$$patch | patch -p1 -s -N -d $(RTL_EQUIV_DIR)/src; done
+	cd $(RTL_EQUIV_DIR)/src && printf '$(abspath $(RTL_EQUIV_DIR))/src/%s\n' $$($(design_files) design.json) > ../rtl.f
+	$(call equiv_reference,$(RTL_EQUIV_DIR)/ref/$(TOP).v,$(RTL_EQUIV_DIR)/rtl.f,$(EQUIV_LIBS))
+	$(drop_scan_out) $(SYNTH_DIR)/$(TOP).v $(RTL_EQUIV_DIR)/net/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(RTL_EQUIV_DIR)/stages
+	cd $$(realpath $(RTL_EQUIV_DIR)) && $(call equiv_job,job.yaml,clk hclk,$(EQUIV_LIBS),$(EQUIV_WALL_S)) && \
+	  $(call equiv_run,job.yaml) 2>&1 | tee equiv.out
+	@echo "rtl-equiv: the reference RTL's own netlist against this one, register by register"
+	mkdir -p $(RTL_EQUIV_DIR)/synth $(RTL_EQUIV_DIR)/strict/in
+	$(call synthesize,$(RTL_EQUIV_DIR)/synth,$(RTL_EQUIV_DIR)/rtl.f,$(FUNC_SDC)) || { tail -n 40 $(RTL_EQUIV_DIR)/synth/synth.log; exit 1; }
+	$(drop_scan_out) $(RTL_EQUIV_DIR)/synth/$(TOP).v $(RTL_EQUIV_DIR)/strict/in/new.v
+	$(drop_scan_out) $(SYNTH_DIR)/$(TOP).v $(RTL_EQUIV_DIR)/strict/in/patched.v
+	cd $$(realpath $(RTL_EQUIV_DIR)/strict) && $(call eco_equiv_job,job.yaml,clk hclk,$(EQUIV_LIBS),$(EQUIV_WALL_S)) && \
+	  $(call eco_equiv_run,job.yaml,differences.txt)
+	@if cmp -s $(RTL_EQUIV_DIR)/synth/$(TOP).v $(SYNTH_DIR)/$(TOP).v; then echo "rtl-equiv: the two netlists are identical"; \
+	  else echo "rtl-equiv: the two netlists differ in their text"; fi
+
 # sign-off's early checks on the placed design
 early: $(STAMPS)/early.done
 
@@ -288,9 +316,11 @@ $(STAMPS)/early.done: $(STAMPS)/early.want
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/placed.def --out $(EARLY_DIR)
 	touch $@
 
-# ECO of release 1.2 on release 1.1's routed database. The sources of release 1.1 stay as they are,
-# and the patches in eco/ are applied to a copy of them in the build folder. Sign-off reads the copy
-# through its own design.json, whose paths are rewritten to point into the copy.
+# The block's ECO path, for a change on this release's routed database (the specification, section
+# "ECO path"). The sources stay as they are, and the patches in eco/ are applied to a copy of them in
+# the build folder. Sign-off reads the copy through its own design.json, whose paths are rewritten to
+# point into the copy, and signoff/dupion_bre_eco.toml, written for the change. This release has no
+# patch, so eco-src stops at once.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -310,7 +340,7 @@ $(STAMPS)/eco_src.done: $(STAMPS)/eco_src.want
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC)
 	touch $@
 
-# synthesis of the patched RTL with release 1.1's script, settings and constraints
+# synthesis of the patched RTL with the release's script, settings and constraints
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_RTL_SOURCES = $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
 eco_synth_INPUTS = $(ECO_SRC)/design.json $(ECO_RTL_SOURCES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
@@ -330,7 +360,7 @@ $(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.want
 	touch $@
 
 # The patch: endpoints that differ by function (scripts/eco_patch.py), applied by flow/eco.tcl to
-# release 1.1's routed netlist and proved equal to the patched RTL's netlist by the equivalence
+# the release's routed netlist and proved equal to the patched RTL's netlist by the equivalence
 # checker, scan outputs left out. An endpoint that the checker still finds different joins the patch, up to ECO_ROUNDS times.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco
 ECO_PATCH_DIR := $(ECO_DIR)/patch
@@ -376,7 +406,7 @@ $(STAMPS)/eco_patch.done: $(STAMPS)/eco_patch.want
 	done
 	touch $@
 
-# the ECO on release 1.1's routed database by flow/eco.tcl, which saves a database after each step
+# the ECO on the release's routed database by flow/eco.tcl, which saves a database after each step
 eco_layout_INPUTS = $(ECO_PATCH_DIR)/patch.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains_leaf.txt \
 	flow/eco.tcl flow/hold_repair.tcl $(FLOW_CONFIG)
 eco_layout_OUTPUTS = $(ECO_RESULTS)/6_1_fill.odb
@@ -409,35 +439,6 @@ $(STAMPS)/eco_final.done: $(STAMPS)/eco_final.want
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(TOP).v
 	touch $@
 
-# The locked bench on release 1.1's RTL and on the patched copy, every port in every cycle. Only reads
-# of IRQ_ENABLE may differ, in bit 1, which now holds. The locked bench never accesses 0x020, and may
-# fail only on its read-back of IRQ_ENABLE.
-RELEASE_1_1 := 42c3e4c
-# The locked bench of release 1.1 writes IRQ_ENABLE bit 1 and reads it back, and its unmapped-address
-# sweep writes and reads 0x020, which now answers OKAY through the crossing (eight cycles) instead of
-# ERROR (two): the ahb run is compared up to that transfer, and its bench checks may fail on those two alone.
-ECO_TRACE_EXPLAIN = --explain '0x010:0x2=IRQ_ENABLE bit 1 (SAT) keeps the 1 that the bench writes' \
-	--explain '0x020=SAT_INFO is mapped from release 1.2, so the unmapped-address sweep gets OKAY there'
-
-# The second comparison takes the patched RTL with release 1.1's AHB slave, whose map still ends below
-# 0x020, so that the locked bench's ahb run keeps release 1.1's timeline to its end: it shows that the
-# rest of the change (the register block, the sequencer and the interrupt) changes nothing but
-# IRQ_ENABLE bit 1 at the ports, in every cycle of every run.
-ECO_DECODE_SRC := $(ECO_DIR)/trace_decode_src
-
-eco-trace-compare: eco-src
-	$(MAKE) --no-print-directory trace-compare REF_COMMIT=$(RELEASE_1_1) TRACE_NEW_ROOT=$(ECO_SRC) TRACE_DIR=$(ECO_DIR)/trace \
-	  TRACE_EXPLAIN="$(ECO_TRACE_EXPLAIN)" TRACE_BENCH_FAILS_EXPLAINED='read of IRQ_ENABLE|address 0x020: OKAY, expected ERROR'
-	rm -rf $(ECO_DECODE_SRC)
-	mkdir -p $(ECO_DECODE_SRC)
-	cd $(ECO_SRC) && cp --parents $(RTL_SOURCES) $(abspath $(ECO_DECODE_SRC))/
-	git show $(RELEASE_1_1):rtl/bre_ahb_slave.sv > $(ECO_DECODE_SRC)/rtl/bre_ahb_slave.sv
-	! cmp -s $(ECO_SRC)/rtl/bre_ahb_slave.sv $(ECO_DECODE_SRC)/rtl/bre_ahb_slave.sv || \
-	  { echo "eco-trace-compare: the patch leaves the AHB slave as it was"; exit 1; }
-	$(MAKE) --no-print-directory trace-compare REF_COMMIT=$(RELEASE_1_1) TRACE_NEW_ROOT=$(ECO_DECODE_SRC) \
-	  TRACE_DIR=$(ECO_DIR)/trace_decode TRACE_EXPLAIN="--explain '0x010:0x2=IRQ_ENABLE bit 1 (SAT) keeps the 1 that the bench writes'" \
-	  TRACE_BENCH_FAILS_EXPLAINED='read of IRQ_ENABLE'
-
 # full sign-off of the final layout, then the project's own checks on the final netlist
 SIGNOFF_ARGS ?=
 
@@ -452,14 +453,7 @@ own_check = if $(MAKE) --no-print-directory $(1) $(2); then \
 	elif grep '^$(or $(3),$(1))[[:space:]]' $(PENDING) 2>/dev/null; then echo "own check $(or $(3),$(1)): failed, pending in $(PENDING)"; \
 	else echo "own check $(or $(3),$(1)): failed"; status=1; fi
 
-# both levels: release 1.1's layout, then the ECO of release 1.2 on it
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
-
-signoff-release: final
+signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(call own_check,check-llr,CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v); \
@@ -475,8 +469,10 @@ signoff-release: final
 	$(call own_check,gate-duty); \
 	exit $$status
 
-# the ECO's sign-off and the same own checks on its layout, its patched RTL and its chain list
+# an ECO's sign-off and the same own checks on its layout, its patched RTL and its chain list
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco
+# the commit whose RTL an ECO's patched RTL is compared with, port by port
+ECO_TRACE_REF ?= HEAD
 ECO_CHECK_VARS = RESULTS=$(ECO_RESULTS) BUS_SPEF_DIR=$(abspath $(ECO_SIGNOFF_OUT))/parasitics \
 	BUS_DIR=$(BUILD_ABS)/eco/bus_slack CLOCK_DIR=$(BUILD_ABS)/eco/clock_tree SPAN_DIR=$(BUILD_ABS)/eco/llr_span
 
@@ -497,7 +493,7 @@ signoff-eco: eco-final
 	$(call own_check,check-port-skew,$(ECO_CHECK_VARS),eco-check-port-skew); \
 	$(call own_check,check-llr-span,$(ECO_CHECK_VARS),eco-check-llr-span); \
 	$(call own_check,check-clock-tree,$(ECO_CHECK_VARS),eco-check-clock-tree); \
-	$(call own_check,eco-trace-compare,,eco-trace-compare); \
+	$(call own_check,trace-compare,REF_COMMIT=$(ECO_TRACE_REF) REF_PATCHES= TRACE_NEW_ROOT=$(ECO_SRC) TRACE_DIR=$(ECO_DIR)/trace,eco-trace-compare); \
 	$(call own_check,gate-duty,DUTY_ROOT=$(ECO_SRC) TRACE_DIR=$(ECO_DIR)/trace,eco-gate-duty); \
 	exit $$status
 
@@ -620,9 +616,12 @@ design_files = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys
 # file list of an RTL copy, the models, the bench and one monitor: $(call bench_file_list,RTL_ROOT,RTL_FILES,MONITOR,OUT)
 bench_file_list = { printf '$(abspath $(1))/%s\n' $(2); printf '%s\n' $(abspath $(BENCH_MODELS) $(BENCH_FILES) $(3)); } > $(4)
 
-# Every output port in every clk and hclk cycle of every bench run, on the RTL of REF_COMMIT and on
-# the working tree's. The simulator runs in the checkout, where the bench finds its cases.
-REF_COMMIT ?= 58abdc5
+# Every output port in every clk and hclk cycle of every bench run, on the RTL of REF_COMMIT with the
+# patches REF_PATCHES of that commit applied, and on the working tree's. The simulator runs in the
+# checkout, where the bench finds its cases. The reference is release 1.2: release 1.1's sources at
+# commit fce21f4 with that commit's RTL patch.
+REF_COMMIT ?= fce21f4
+REF_PATCHES ?= eco/rtl.patch
 BENCH_RUN_SECONDS ?= 600
 TRACE_LOGS = $(foreach side,reference new,$(foreach run,$(BENCH_RUNS),$(TRACE_DIR)/$(side)/$(run).log))
 
@@ -632,10 +631,11 @@ trace-compare:
 	rm -rf $(TRACE_DIR)/reference $(TRACE_DIR)/new
 	mkdir -p $(TRACE_DIR)/reference $(TRACE_DIR)/new
 	git archive $(REF_COMMIT) design.json rtl | tar -x -C $(TRACE_DIR)/reference
+	for patch in $(REF_PATCHES); do git show $(REF_COMMIT):$$patch | patch -p1 -s -N -d $(TRACE_DIR)/reference; done
 	cd $(TRACE_NEW_ROOT) && cp --parents $(RTL_SOURCES) $(abspath $(TRACE_DIR))/new/
 	$(call bench_file_list,$(TRACE_DIR)/reference,$$($(design_files) $(TRACE_DIR)/reference/design.json),tests/trace/port_trace.sv,$(TRACE_DIR)/reference/files.f)
 	$(call bench_file_list,$(TRACE_DIR)/new,$(RTL_SOURCES),tests/trace/port_trace.sv,$(TRACE_DIR)/new/files.f)
-	@echo "trace-compare: $(words $(TRACE_LOGS)) runs, $(THREADS) at a time, reference $$(git rev-parse --short $(REF_COMMIT))"
+	@echo "trace-compare: $(words $(TRACE_LOGS)) runs, $(THREADS) at a time, reference $$(git rev-parse --short $(REF_COMMIT))$(if $(REF_PATCHES), with $(REF_PATCHES))"
 	$(MAKE) --no-print-directory -j $(THREADS) $(TRACE_LOGS)
 	@status=0; \
 	$(PYTHON) scripts/compare_traces.py $(TRACE_DIR)/reference $(TRACE_DIR)/new $(BENCH_RUNS) $(TRACE_EXPLAIN) || status=1; \
@@ -699,7 +699,7 @@ drop: place
 	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/pdn_drop.tcl)
 
 # CI: every step runs, and the last line counts the steps that passed and failed
-CI_STEPS ?= bench test-model test-checks ci-flow equiv early ci-own-checks eco-bench eco-test-model
+CI_STEPS ?= bench test-model test-checks ci-flow equiv early ci-own-checks
 
 ci:
 	@passed=0; failed=0; failed_steps=""; \
@@ -714,14 +714,6 @@ ci:
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-
-# release 1.2: the patched copy's bench, and its model with the saturation cases
-ci-eco-bench: eco-src
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-eco-ci
-
-ci-eco-test-model: eco-src
-	BRE_PROJECT_ROOT=$(CURDIR) $(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
-	BRE_PROJECT_ROOT=$(CURDIR) $(PYTHON) $(ECO_SRC)/model/make_cases.py --check
 
 ci-test-model: test-model
 ci-test-checks: test-checks
@@ -753,8 +745,6 @@ picture:
 	mkdir -p $(BUILD)/pictures
 	$(call picture_run,$(PLACE_DIR)/placed.def,placed)
 	$(call picture_run,$(FINAL_DIR)/$(TOP).def,final)
-	$(call picture_run,$(ECO_FINAL)/$(TOP).def,eco)
-	PICTURE_CELLS=$(abspath $(ECO_PATCH_DIR))/cells.txt $(call picture_run,$(ECO_FINAL)/$(TOP).def,eco_cells)
 	$(PYTHON) scripts/congestion_map.py $(FLOW_WORK)/reports/asap7/$(TOP)/base/congestion.rpt \
 	  --floorplan $(BUILD)/floorplan/floorplan.json --def $(FINAL_DIR)/$(TOP).def --lef $(PICTURE_LEFS) \
 	  --log $(FLOW_WORK)/logs/asap7/$(TOP)/base/5_1_grt.log --out $(BUILD)/pictures/congestion.png

@@ -37,6 +37,7 @@ SINR_MAX = 65535
 STATUS_PIVOT_SAT = 1 << 2
 STATUS_COEF_SAT = 1 << 3
 STATUS_PREP_DONE = 1 << 4
+SAT_INFO_COEF_SHIFT = 8
 
 AMAT_ENTRIES = SUBBANDS * SETTINGS * ELEMENTS
 CODE_ENTRIES = BEAMS * ELEMENTS
@@ -344,6 +345,21 @@ def prepare(amat, lam, events):
     return [Preparation(amat[b], lam, events) for b in range(SUBBANDS)]
 
 
+def sat_info(chol):
+    """SAT_INFO after the preparation: the first subband of each kind of saturation.
+
+    The subbands are prepared in order, so the first saturation of a kind is in the lowest
+    subband that has one. A field whose flag stays clear reads 0."""
+    word = 0
+    pivot = [b for b, prep in enumerate(chol) if prep.pivot_sat]
+    coef = [b for b, prep in enumerate(chol) if prep.coef_sat]
+    if pivot:
+        word |= pivot[0]
+    if coef:
+        word |= (coef[0] * SUBBAND_TONES) << SAT_INFO_COEF_SHIFT
+    return word
+
+
 # per-tone program
 
 def tone_program(y, amat_subband, chol, code, events):
@@ -456,6 +472,7 @@ def refine(case):
     result.sinr = sinr
     result.best = best
     result.status = status
+    result.sat_info = sat_info(chol)
     result.discarded_sat = any(p.discarded_sat for p in chol)
     result.report = report_words(status, best, noise_sum, sinr, beam_sums)
     result.est = estimate_beats(estimates)
@@ -549,6 +566,9 @@ def check_case(folder):
         problems.append("report.hex differs")
     if read_hex(folder / "est.hex", 32, 2 * TONES) != result.est:
         problems.append("est.hex differs")
+
+    if read_hex(folder / "sat_info.hex", 8, 1) != [result.sat_info]:
+        problems.append("sat_info.hex differs")
     return result, problems
 
 
@@ -566,7 +586,8 @@ def dump(result, folder):
 
 def summary(result):
     lines = [
-        f"status 0x{result.status & 0x1C:02x}  best {result.best}  noise 0x{result.report[2]:08x}",
+        f"status 0x{result.status & 0x1C:02x}  sat_info 0x{result.sat_info:04x}  best {result.best}  "
+        f"noise 0x{result.report[2]:08x}",
         f"sinr of best {[result.sinr[j] for j in result.best]}",
         f"pivots {[p.pivot for p in result.chol]}",
     ]

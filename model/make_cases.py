@@ -196,6 +196,48 @@ def degenerate():
 
 CASES = {"workload": workload, "rep8": rep8, "degenerate": degenerate}
 
+
+# release 1.2 cases: saturations in chosen subbands, for SAT_INFO
+LOST_COLUMN = 5
+STRONG_COLUMN = 2
+STRONG_GAIN = 1.8
+SATURATING_PATHS = [(11, 1000), (24, 500), (2, 300)]
+
+
+def saturating(seed, pivot_subbands, coef_subbands):
+    rng = random.Random(seed)
+    amat = [random_matrix(rng, model.SETTINGS, model.ELEMENTS) for _ in range(model.SUBBANDS)]
+    code = random_matrix(rng, model.BEAMS, model.ELEMENTS)
+    refseq = [rng.getrandbits(32) for _ in range(16)]
+
+    # A zero column gives a pivot of exactly LAMBDA = 64, which saturates. A column of modulus
+    # 1.8 gives a Gram diagonal of 12 x 3.24, which clamps at 32.
+    for subband in pivot_subbands:
+        for row in amat[subband]:
+            row[LOST_COLUMN] = (0, 0)
+    for subband in coef_subbands:
+        for row in amat[subband]:
+            turn = random_phase(rng)
+            row[STRONG_COLUMN] = (nearest(STRONG_GAIN * turn[0]), nearest(STRONG_GAIN * turn[1]))
+    x = channel(rng, code, SATURATING_PATHS, 2048)
+    data = resources(rng, refseq, measurement(amat, x), 1, 100)
+    case = {"config": model.LAMBDA_MIN << 16 | 0, "refseq": refseq, "amat": amat, "code": code,
+            "fft": fft_beats(data)}
+    return case, peak(data), (pivot_subbands, coef_subbands)
+
+
+def sat_pivot_first():
+    return saturating(4004, (1, 3), (2, 3))
+
+
+def sat_coef_first():
+    return saturating(5005, (2, 3), (1, 3))
+
+
+# the saturation cases also check where their saturations fall
+SAT_CASES = {"sat_pivot_first": sat_pivot_first, "sat_coef_first": sat_coef_first}
+CASES = {**CASES, **SAT_CASES}
+
 # Corners where the specification's formats leave the result to the implementation. No case
 # may reach them, so the expected files hold whatever reading the hardware takes.
 FORBIDDEN_EVENTS = ("bank_first_overflow", "power_wrap", "pivot_wrap", "conj_sat")
@@ -239,10 +281,28 @@ def check_expectations(name, result, fft_peak):
     return problems
 
 
+def check_saturations(result, pivot_subbands, coef_subbands):
+    # The first subband of each kind must differ from 0 and from the other's, so that a field
+    # that is stuck, swapped or takes the latest subband reads wrong.
+    problems = []
+    pivot = tuple(b for b, prep in enumerate(result.chol) if prep.pivot_sat)
+    coef = tuple(b for b, prep in enumerate(result.chol) if prep.coef_sat)
+    if pivot != tuple(pivot_subbands) or coef != tuple(coef_subbands):
+        problems.append(f"pivot saturation in subbands {pivot}, coefficient saturation in {coef}")
+    if 0 in (pivot[:1] + coef[:1]) or pivot[:1] == coef[:1]:
+        problems.append("first saturations not in two different subbands other than 0")
+    if not any(result.est[:2]):
+        problems.append("tone 0 estimates are zero")
+    return problems
+
+
 def write_case(folder, name):
-    case, fft_peak = CASES[name]()
+    generated = CASES[name]()
+    case, fft_peak = generated[:2]
     result = model.refine(case)
     problems = check_expectations(name, result, fft_peak)
+    if name in SAT_CASES:
+        problems += check_saturations(result, *generated[2])
     if problems:
         raise RuntimeError(f"{name}: " + "; ".join(problems))
 
@@ -256,6 +316,7 @@ def write_case(folder, name):
         "est.hex": model.format_hex(result.est, 32),
         "report.hex": model.format_hex(result.report, 8),
         "cycles.txt": cycles_text(case["config"]),
+        "sat_info.hex": model.format_hex([result.sat_info], 8),
     }
     for file_name, text in files.items():
         (folder / file_name).write_text(text)

@@ -5,6 +5,7 @@ import subprocess
 import sys
 from fractions import Fraction
 from pathlib import Path
+from types import SimpleNamespace
 
 import numpy
 import pytest
@@ -14,7 +15,7 @@ import make_cases
 import schedule
 
 MODEL_DIR = Path(__file__).resolve().parent
-CASES_DIR = MODEL_DIR.parent / "tests" / "cases"
+CASES_DIR = make_cases.CASES_DIR
 
 
 def check_rsqrt(d, r):
@@ -171,6 +172,36 @@ def test_equal_phase_columns_fit_factor_format():
     assert largest < 32767
 
 
+# saturation report
+
+def flags(pivot, coef):
+    return [SimpleNamespace(pivot_sat=b in pivot, coef_sat=b in coef) for b in range(model.SUBBANDS)]
+
+
+def test_sat_info_takes_first_subband_of_each_kind():
+    assert model.sat_info(flags((), ())) == 0
+    assert model.sat_info(flags((0,), (0,))) == 0
+    assert model.sat_info(flags((2, 3), ())) == 0x0002
+    assert model.sat_info(flags((), (1, 2))) == 0x4000
+    assert model.sat_info(flags((3,), (1, 3))) == 0x4003
+    assert model.sat_info(flags((1, 2, 3), (3,))) == 0xC001
+
+
+def test_sat_info_of_lost_and_strong_columns():
+    rng, amat, _ = well_conditioned_case(13)
+    lost = [row[:] for row in amat]
+    for row in lost:
+        row[4] = (0, 0)
+    strong = [row[:] for row in amat]
+    for row in strong:
+        row[6] = (29000, 0)
+    lam = model.LAMBDA_MIN
+    chol = [model.Preparation(subband, lam, model.Events()) for subband in (amat, strong, lost, lost)]
+    assert [(prep.pivot_sat, prep.coef_sat) for prep in chol] == [(False, False), (False, True),
+                                                                   (True, False), (True, False)]
+    assert model.sat_info(chol) == 0x4002
+
+
 # synthesis
 
 def test_best_four_ties_go_to_lower_index():
@@ -242,6 +273,26 @@ def test_schedule_fails_when_tail_is_too_long(monkeypatch):
 def test_case_files_match_model(name):
     result, problems = model.check_case(CASES_DIR / name)
     assert not problems
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.SAT_CASES))
+def test_sat_case_files_match_model(name):
+    result, problems = model.check_case(CASES_DIR / name)
+    assert not problems
+    pivot = result.sat_info & 3
+    first_tone = result.sat_info >> model.SAT_INFO_COEF_SHIFT
+    assert result.status & model.STATUS_PIVOT_SAT and result.status & model.STATUS_COEF_SAT
+    assert pivot != 0 and first_tone != 0 and first_tone != pivot * model.SUBBAND_TONES
+
+
+def test_sat_info_file_is_checked(tmp_path):
+    folder = tmp_path / "case"
+    folder.mkdir()
+    for path in (CASES_DIR / "sat_pivot_first").iterdir():
+        (folder / path.name).write_text(path.read_text())
+    (folder / "sat_info.hex").write_text("00008002\n")
+    _, problems = model.check_case(folder)
+    assert problems == ["sat_info.hex differs"]
 
 
 def test_case_files_match_generator():

@@ -56,7 +56,7 @@ module bre_ahb_slave (
   assign take = hsel && hready && htrans[1] && hreadyout;
 
   always_comb begin
-    mapped = (haddr < 12'h020)
+    mapped = (haddr < 12'h024)
           || (haddr >= 12'h100 && haddr < 12'h140)
           || (haddr >= 12'h200 && haddr < 12'h300)
           || (haddr >= 12'h400 && haddr < 12'hA00)

@@ -23,6 +23,7 @@ module bre_sequencer
   output logic                    prep_done,
   output logic                    pivot_sat,
   output logic                    coef_sat,
+  output logic [1:0]              sat_band,
   input  logic                    meas_done,
 
   output logic                    fetch_mode,
@@ -1241,6 +1242,12 @@ module bre_sequencer
     end else begin
       pivot_sat <= root_valid && root_sat;
     end
+  end
+
+  // The preparation works one subband at a time and moves on only after its last CHOL write, so the
+  // subband taken in the cycle that forms pivot_sat and coef_sat is the one that saturated.
+  always_ff @(posedge clk) begin
+    sat_band <= subband;
   end
 
   // scale results for the scratch, registered once

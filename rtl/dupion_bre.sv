@@ -83,6 +83,7 @@ module dupion_bre
   logic                           prep_done;
   logic                           pivot_sat;
   logic                           coef_sat;
+  logic [1:0]                     sat_band;
   logic                           report_valid;
   logic [31:0]                    report_noise;
   logic [19:0]                    report_best;
@@ -243,6 +244,7 @@ module dupion_bre
     .prep_done    (prep_done),
     .pivot_sat    (pivot_sat),
     .coef_sat     (coef_sat),
+    .sat_band     (sat_band),
     .report_valid (report_valid),
     .noise        (report_noise),
     .best         (report_best),
@@ -532,6 +534,7 @@ module dupion_bre
     .prep_done    (prep_done),
     .pivot_sat    (pivot_sat),
     .coef_sat     (coef_sat),
+    .sat_band     (sat_band),
     .meas_done    (meas_done),
     .fetch_mode   (fetch_mode),
     .fetch_ce     (fetch_ce),
