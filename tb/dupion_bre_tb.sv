@@ -54,6 +54,12 @@ module dupion_bre_tb;
   localparam int EST_LOW = 1;
   localparam int EST_RANDOM = 2;
 
+  // accesses around the first saturation flag
+  localparam int ACCESS_READ_PAIR = 0;
+  localparam int ACCESS_DONE_W1C = 1;
+  localparam int ACCESS_STATUS = 2;
+  localparam int ACCESS_SAT_INFO = 3;
+
   // ports
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -1259,9 +1265,13 @@ module dupion_bre_tb;
     // before it, so a read that completed three cycles before the edge must show the field and
     // flag clear, and one whose address phase was taken two cycles before the edge or later must
     // show them set. Reads between are free, but the fields only ever take their case's value
-    // and nothing clears again. The preparation is then ended by a main reset.
+    // and nothing clears again. The preparation is then ended by a main reset. Other kinds of
+    // access repeat one transfer instead (a W1C of DONE, or a read of STATUS or of SAT_INFO), and
+    // are followed by reads of both registers once irq has risen. START waits `start_delay` more
+    // hclk cycles, which moves the phase of the crossing against clk.
     static task automatic watch_preparation(int slot, int delay, output longint rise_after, output int between,
-                                            output int between_set);
+                                            output int between_set, input int kind = ACCESS_READ_PAIR,
+                                            input int start_delay = 0);
       int ids [$];
       int id;
       int error_count;
@@ -1284,7 +1294,7 @@ module dupion_bre_tb;
       void'(write_ok(IRQ_ENABLE_ADDR, IRQ_SAT));
       void'(read_ok(SAT_INFO_ADDR, 32'h0));
       ahb_sync();
-      wait_hclk(4);
+      wait_hclk(4 + start_delay);
       if (irq !== 1'b0) fail("irq high before START with the flags clear");
       irq_rise_hcycle = -1;
       id = write_ok(CONTROL_ADDR, 32'h1);
@@ -1292,8 +1302,15 @@ module dupion_bre_tb;
       start_tick = ahb_done_tick[id];
       wait_hclk(delay);
       while ((irq_rise_hcycle < 0 || hcycle < irq_rise_hcycle + 24) && hcycle < start_tick + 6000) begin
-        ids.push_back(read_any(SAT_INFO_ADDR));
-        id = read_any(STATUS_ADDR);
+        case (kind)
+          ACCESS_DONE_W1C: id = write_ok(STATUS_ADDR, 32'h1 << DONE_BIT);
+          ACCESS_STATUS: id = read_any(STATUS_ADDR);
+          ACCESS_SAT_INFO: id = read_any(SAT_INFO_ADDR);
+          default: begin
+            ids.push_back(read_any(SAT_INFO_ADDR));
+            id = read_any(STATUS_ADDR);
+          end
+        endcase
         ids.push_back(id);
         ahb_wait(id);
       end
@@ -1310,7 +1327,7 @@ module dupion_bre_tb;
       // a read that got ERROR has failed already and shows nothing
       foreach (ids[n]) begin
         id = ids[n];
-        if (ahb_result[id] != RESULT_OKAY) continue;
+        if (ahb_result[id] != RESULT_OKAY || transfer_write[id]) continue;
         value = ahb_rdata[id];
         early = ahb_done_tick[id] <= rise - 3;
         late = ahb_taken_tick[id] >= rise - 2;
@@ -1346,6 +1363,15 @@ module dupion_bre_tb;
         seen = seen | shown;
       end
 
+      // the flag, its field and irq from SAT stay through the accesses
+      if (kind != ACCESS_READ_PAIR) begin
+        void'(read_ok(STATUS_ADDR, 32'h1 | flag, 32'h3 | flag));
+        void'(read_ok(SAT_INFO_ADDR, case_sat_info[slot] & field, field));
+        ahb_sync();
+        if (irq !== 1'b1) fail($sformatf("irq low with %s set and IRQ_ENABLE.SAT after the accesses of the preparation",
+                                         (field == PIVOT_FIELD) ? "PIVOT_SAT" : "COEF_SAT"));
+      end
+
       main_reset_pulse(4);
       wait_irq_level(1'b0, "the main reset");
       wait_alive(error_count);
@@ -1372,6 +1398,32 @@ module dupion_bre_tb;
       end
       $display("case %s: irq %0d hclk cycles after START; in %0d preparations %0d SAT_INFO reads spanned the flag, %0d of them saw it",
                case_label[slot], rise_after, runs, total, total_set);
+    endtask
+
+    // Each kind of access is swept over three START phases and seven hclk offsets around the dated
+    // flag. Its transfers come about seven hclk cycles apart, so the offsets cover one spacing and
+    // the phases move the crossing's latency, until some access is performed in the flag's cycle.
+    static task automatic sweep_accesses(int slot);
+      longint dated;
+      longint rise_after;
+      int between;
+      int between_set;
+      int delay;
+      string kind_name [4];
+      kind_name[ACCESS_DONE_W1C] = "W1C of DONE";
+      kind_name[ACCESS_STATUS] = "STATUS read";
+      kind_name[ACCESS_SAT_INFO] = "SAT_INFO read";
+      watch_preparation(slot, 0, dated, between, between_set);
+      for (int kind = ACCESS_DONE_W1C; kind <= ACCESS_SAT_INFO; kind++) begin
+        for (int phase = 0; phase < 3; phase++) begin
+          for (int offset = 0; offset < 7; offset++) begin
+            delay = int'(dated) - 24 + offset;
+            watch_preparation(slot, delay, rise_after, between, between_set, kind, phase);
+          end
+        end
+        $display("case %s: %s swept over 21 preparations, irq %0d hclk cycles after START, %0d in the last",
+                 case_label[slot], kind_name[kind], dated, rise_after);
+      end
     endtask
 
     // With DONE, the flags and both enables, irq goes low only when neither condition is left.
@@ -1479,6 +1531,16 @@ module dupion_bre_tb;
       wait_sets(2, 20000);
       void'(read_ok(SAT_INFO_ADDR, case_sat_info[1]));
       ahb_sync();
+    endtask
+
+    static task automatic test_sat_access();
+      load_case(0, "sat_pivot_first");
+      load_case(1, "sat_coef_first");
+      read_lanes();
+      program_tables(0);
+      sweep_accesses(0);
+      program_tables(1);
+      sweep_accesses(1);
     endtask
 
     static task automatic test_sat_reset();
@@ -1941,6 +2003,7 @@ module dupion_bre_tb;
       "llr": watchdog_cycles = 10000;
       "saturation": watchdog_cycles = 320000;
       "sat_reset": watchdog_cycles = 260000;
+      "sat_access": watchdog_cycles = 400000;
       default: watchdog_cycles = 150000;
     endcase
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
@@ -1961,6 +2024,7 @@ module dupion_bre_tb;
       "llr": bench::test_llr();
       "saturation": bench::test_saturation();
       "sat_reset": bench::test_sat_reset();
+      "sat_access": bench::test_sat_access();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::wait_cycles(20);
