@@ -91,7 +91,7 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 	eco-src eco-synth eco-patch eco-layout eco-final eco-views eco-except signoff-eco check-eco-views rtl-equiv \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
-	trace-compare gate-duty gate-estimate
+	trace-compare gate-duty gate-estimate sat-same-cycle
 
 FORCE:
 
@@ -467,6 +467,7 @@ signoff: final
 	$(call own_check,check-clock-tree); \
 	$(call own_check,trace-compare); \
 	$(call own_check,gate-duty); \
+	$(call own_check,sat-same-cycle); \
 	exit $$status
 
 # an ECO's sign-off and the same own checks on its layout, its patched RTL and its chain list
@@ -678,6 +679,26 @@ gate-duty:
 	@sram=$$(grep -c '^SRAM ' $(TRACE_DIR)/duty/workload.log || true); \
 	  [ "$$sram" = 19 ] || { echo "gate-duty: $$sram SRAMs reported their clock edges, the design has 19"; exit 1; }
 	@echo "gate-duty: every SRAM's clock edges equal its accesses"
+
+# The sat_access run with a monitor bound into the register block, which checks every access that
+# is performed in the cycle a saturation flag sets and fails unless a W1C of DONE, a STATUS read and
+# a SAT_INFO read each met one. The RTL is copied from SAT_CYCLE_ROOT (the checkout by default).
+SAT_CYCLE_ROOT ?= .
+SAT_CYCLE_DIR = $(TRACE_DIR)/sat_same_cycle
+sat-same-cycle:
+	@[ -n "$(RTL_SOURCES)" ] || { echo "sat-same-cycle: no RTL sources (design.json)"; exit 1; }
+	rm -rf $(SAT_CYCLE_DIR)
+	mkdir -p $(SAT_CYCLE_DIR)
+	cd $(SAT_CYCLE_ROOT) && cp --parents $(RTL_SOURCES) $(abspath $(SAT_CYCLE_DIR))/
+	$(call bench_file_list,$(SAT_CYCLE_DIR),$(RTL_SOURCES),tests/trace/sat_same_cycle.sv,$(SAT_CYCLE_DIR)/files.f)
+	@status=0; \
+	timeout $(BENCH_RUN_SECONDS) $(call simulate_bench,$(SAT_CYCLE_DIR)/files.f,$(BENCH_TOP),+test=sat_access,$(SAT_CYCLE_DIR)/sat_access.log) || status=$$?; \
+	grep '^sat_same_cycle: [0-9]' $(SAT_CYCLE_DIR)/sat_access.log; \
+	if [ $$status != 0 ] || ! grep -q '^BENCH PASS' $(SAT_CYCLE_DIR)/sat_access.log; then \
+	  grep -E 'BENCH FAIL|sat_same_cycle' $(SAT_CYCLE_DIR)/sat_access.log | tail -n 12; \
+	  echo "sat-same-cycle: FAIL (exit $$status, log $(SAT_CYCLE_DIR)/sat_access.log)"; exit 1; \
+	fi
+	@echo "sat-same-cycle: every access in a flag's cycle behaved as the interface says"
 
 # clock pin power that each gate saves at the workload, from the duty and the synthesized netlist
 gate-estimate: synth gate-duty
