@@ -119,6 +119,10 @@ Own checks
        of a reference commit (release 1.0's by default) and on the working tree's
        (``make trace-compare``). Where the reference shows an unknown value, any value conforms, so a
        register that now resets a cycle sooner, before the reset has reached the ports, passes.
+   * - ``tests/trace/sat_same_cycle.sv``
+     - in the ``sat_access`` run of ``make sat-same-cycle``, every W1C of DONE and every read of
+       STATUS or SAT_INFO that the register block performs in the cycle a saturation flag sets
+       behaves as the interface's saturation table says, and each of the three happens at least once
    * - ``tests/trace/sram_edges.sv``
      - in the workload run of ``make gate-duty``, every SRAM's clock edges equal its accesses, so a
        gate held open in front of a macro fails
@@ -223,3 +227,47 @@ coverage of 99.76% of lines and 99.25% of branches (ten runs). The ``set_begin``
        subbands of the model at LAMBDA = 64, a counted Cholesky-step clamp never came without a Gram
        clamp of the same subband, which comes first and sets COEF_SAT and SAT_INFO alike. This was
        judged from the mutant's text and the model, not by a proof.
+
+Accesses in the flag's cycle
+----------------------------
+
+The run ``test=sat_access``, added after release 1.2, tries two rows of the saturation table of the
+interface (section "Saturation report"): a W1C of DONE and a read of STATUS or SAT_INFO performed in
+the cycle in which a flag sets. Each of the two cases is dated once by the read sweep of
+``saturation``. Then a W1C of DONE, a STATUS read and a SAT_INFO read are each repeated back to back
+around the dated flag in 21 preparations, at seven ``hclk`` offsets from START and with START held
+back by zero to two more ``hclk`` cycles, which moves the crossing's phase against ``clk``. Every
+preparation ends with the flag set, DONE clear, the field at its subband and ``irq`` high, and the
+reads of the sweep are held to the ``irq`` edge as in ``saturation``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it checks
+   * - ``test=sat_access``
+     - cases ``sat_pivot_first`` and ``sat_coef_first``: W1C writes of DONE, STATUS reads and SAT_INFO
+       reads around the first flag, each in 21 preparations; after each, STATUS shows BUSY and the flag
+       with DONE clear, SAT_INFO its subband and ``irq`` is high; reads never lose a flag they have shown
+
+The ports cannot show which access met the flag, and sign-off does not let the bench reach inside
+the block. So ``make sat-same-cycle`` repeats the run with a monitor bound into the register block.
+When a W1C of DONE is performed in the flag's cycle, the next cycle must have DONE clear, the flag
+set and its field at the subband. When a read is performed in that cycle, it must return the state
+before, and the next read of either register must return the flag and the field. The run fails
+unless each of the three accesses met a flag at least once. On the working tree 3 writes, 6 STATUS
+reads and 6 SAT_INFO reads met one, on PIVOT_SAT in ``sat_pivot_first`` and on COEF_SAT in
+``sat_coef_first``.
+
+The monitor was seen to fail on copies of the RTL in the build folder where a W1C of DONE in the
+flag's cycle lost the flag, where a read in that cycle returned the new state, and where a read in
+that cycle kept the flag from setting. The bench alone passed the second of these, since its reads
+may fall on either side of the flag. Bound into ``saturation`` and ``sat_reset``, whose sweeps never
+met the flag's cycle, the monitor failed for want of a hit.
+
+DONE is always clear when a flag sets, because START clears it and the preparation runs only while
+BUSY is set, so the W1C row is seen only as DONE staying clear. A saturation in the same cycle as
+START is still not tried. The sweep's hits rest on the crossing's timing in this RTL: a change of
+that timing may move every access off the flag's cycle, and then ``make sat-same-cycle`` fails while
+the bench run still passes.
