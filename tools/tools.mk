@@ -50,7 +50,8 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 simulate_bench = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --threads 1 --build-threads 1 $(3) > $(4) 2>&1
 
 # ECO proof: the release's synthesized netlist with the patch against the patched RTL's, register by
-# register, in the folder where it runs: $(call eco_equiv_job,JOB,CLOCKS,LIBERTY_FILES,WALL_SECONDS)
+# register (or in MODE, such as settled, which frees the registers), in the folder where it runs:
+# $(call eco_equiv_job,JOB,CLOCKS,LIBERTY_FILES,WALL_SECONDS[,MODE])
 define eco_equiv_job
 { echo "input_paths:"; \
   echo "  - ['in/new.v']"; \
@@ -58,7 +59,7 @@ define eco_equiv_job
   echo "verilog_design1_top: '$(TOP)'"; \
   echo "verilog_design2_top: '$(TOP)'"; \
   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(3)))]"; \
-  echo "mode: strict"; \
+  echo "mode: $(or $(5),strict)"; \
   echo "clock: [$(subst $(eval) ,$(comma) ,$(strip $(2)))]"; \
   echo "control_rule: off"; \
   echo "constants: {scan_en: 0}"; \
