@@ -247,31 +247,32 @@ module bre_correlator (
     .gclk    (work_clk)
   );
 
-  // The slot stages below gate the working clock once more, each with the stage bits that load it.
+  // The slot stages take clk through gates of their own, each enabled by the working enable and the
+  // stage bits that load it, so that no gate stands behind another in the clock tree.
   bre_clock_gate u_launch_gate (
-    .clk     (work_clk),
-    .en      (launch),
+    .clk     (clk),
+    .en      (work_en & launch),
     .scan_en (scan_en),
     .gclk    (launch_gclk)
   );
 
   bre_clock_gate u_tone_gate (
-    .clk     (work_clk),
-    .en      (stage_q[1]),
+    .clk     (clk),
+    .en      (work_en & stage_q[1]),
     .scan_en (scan_en),
     .gclk    (tone_gclk)
   );
 
   bre_clock_gate u_delta_gate (
-    .clk     (work_clk),
-    .en      (stage_q[1] | stage_q[3]),
+    .clk     (clk),
+    .en      (work_en & (stage_q[1] | stage_q[3])),
     .scan_en (scan_en),
     .gclk    (delta_gclk)
   );
 
   bre_clock_gate u_wdata_gate (
-    .clk     (work_clk),
-    .en      (stage_q[3] | stage_q[5]),
+    .clk     (clk),
+    .en      (work_en & (stage_q[3] | stage_q[5])),
     .scan_en (scan_en),
     .gclk    (wdata_gclk)
   );

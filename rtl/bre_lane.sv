@@ -7,6 +7,7 @@ module bre_lane
   import bre_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       lane_en,
   input  logic                       rst,
   input  logic                       scan_en,
 
@@ -46,6 +47,18 @@ module bre_lane
 
   localparam int WORD = 2 * SAMPLE_BITS;
 
+  // lane clock
+  // The valids and the operand stage take clk through the lane's gate. Every other group has a gate
+  // of its own on clk, whose enable includes lane_en, so that no gate stands behind another.
+  logic lane_gclk;
+
+  bre_clock_gate u_lane_gate (
+    .clk(clk),
+    .en(lane_en),
+    .scan_en(scan_en),
+    .gclk(lane_gclk)
+  );
+
   // operand slots of both contexts
   logic [1:0][SETTINGS-1:0][WORD-1:0] y_view;
   logic [1:0][ELEMENTS-1:0][WORD-1:0] v_view;
@@ -73,14 +86,14 @@ module bre_lane
 
     bre_clock_gate u_y_gate (
       .clk(clk),
-      .en(y_load),
+      .en(lane_en & y_load),
       .scan_en(scan_en),
       .gclk(y_gclk)
     );
 
     bre_clock_gate u_v_gate (
       .clk(clk),
-      .en(v_write),
+      .en(lane_en & v_write),
       .scan_en(scan_en),
       .gclk(v_gclk)
     );
@@ -149,7 +162,7 @@ module bre_lane
   logic [WORD-1:0] operand_coef;
   logic [WORD-1:0] operand_init;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_gclk) begin
     if (rst) begin
       operand_valid <= 1'b0;
     end else begin
@@ -158,7 +171,7 @@ module bre_lane
   end
 
   // The shift is stored minus one, because the round stage shifts by S - 1 before its final halving.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_gclk) begin
     operand_ctx <= op_ctx;
     operand_first <= op_first;
     operand_conj <= op_conj;
@@ -209,7 +222,7 @@ module bre_lane
   logic signed [WORD-1:0]   product_qi;
   logic [WORD-1:0]          product_init;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_gclk) begin
     if (rst) begin
       product_valid <= 1'b0;
     end else begin
@@ -218,7 +231,7 @@ module bre_lane
   end
 
   // The conjugate flips the sign of the two coefficient-Q terms in opposite directions.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_gclk) begin
     product_ctx <= operand_ctx;
     product_first <= operand_first;
     product_last <= operand_last;
@@ -276,7 +289,7 @@ module bre_lane
 
     bre_clock_gate u_acc_gate (
       .clk(clk),
-      .en(acc_en),
+      .en(lane_en & acc_en),
       .scan_en(scan_en),
       .gclk(acc_gclk)
     );
@@ -287,7 +300,7 @@ module bre_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_gclk) begin
     if (rst) begin
       round_valid <= 1'b0;
     end else begin
@@ -305,7 +318,7 @@ module bre_lane
 
   bre_clock_gate u_round_gate (
     .clk(clk),
-    .en(round_en),
+    .en(lane_en & round_en),
     .scan_en(scan_en),
     .gclk(round_gclk)
   );
@@ -349,7 +362,7 @@ module bre_lane
   assign result = {rounded_q[SAMPLE_BITS-1:0], rounded_i[SAMPLE_BITS-1:0]};
   assign result_sat = rounded_i[SAMPLE_BITS] | rounded_q[SAMPLE_BITS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_gclk) begin
     if (rst) begin
       res_valid <= 1'b0;
     end else begin
@@ -364,7 +377,7 @@ module bre_lane
 
   bre_clock_gate u_res_gate (
     .clk(clk),
-    .en(res_en),
+    .en(lane_en & res_en),
     .scan_en(scan_en),
     .gclk(res_gclk)
   );

@@ -577,22 +577,15 @@ module dupion_bre
   // lanes
   // Bank k feeds operand slot y[k] of every lane, straight from its read station.
   // The lane array's clock runs only while an op or an operand load is issued or still in a lane. The
-  // lanes move in lock step, so each lane's gate takes its own lane's busy and the enable stays local.
+  // lanes move in lock step, so each lane's enable takes its own lane's busy and stays local.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic lane_en;
-    logic lane_gclk;
 
     assign lane_en = rst | op_valid | (|yload_en) | lane_busy[l];
 
-    bre_clock_gate u_lane_gate (
-      .clk     (clk),
-      .en      (lane_en),
-      .scan_en (scan_en),
-      .gclk    (lane_gclk)
-    );
-
     bre_lane u_lane (
-      .clk          (lane_gclk),
+      .clk          (clk),
+      .lane_en      (lane_en),
       .rst          (rst),
       .scan_en      (scan_en),
       .op_valid     (op_valid),
