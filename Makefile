@@ -91,7 +91,7 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 	eco-src eco-synth eco-patch eco-layout eco-final eco-views eco-except signoff-eco check-eco-views rtl-equiv \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
-	trace-compare gate-duty gate-estimate sat-same-cycle
+	trace-compare gate-duty gate-estimate sat-same-cycle clock-pairs
 
 FORCE:
 
@@ -280,32 +280,27 @@ $(STAMPS)/equiv.done: $(STAMPS)/equiv.want
 	  $(call equiv_run,job.yaml) 2>&1 | tee equiv.out
 	touch $@
 
-# The reference RTL of trace-compare (REF_COMMIT with REF_PATCHES) against the working tree's
-# synthesized netlist, output by output with the registers free; then the reference RTL's own
-# netlist, synthesized alike, against the working tree's, register by register. Scan outputs left out.
+# The reference RTL of trace-compare (REF_COMMIT with REF_PATCHES), synthesized alike, against the
+# working tree's synthesized netlist, with every output and SRAM pin compared and scan outputs left
+# out. RTL_EQUIV_MODE strict pairs the registers by name; settled frees them, for a change of the
+# clock-gate structure, whose gates then have no partner.
 RTL_EQUIV_DIR := $(BUILD)/rtl_equiv
+RTL_EQUIV_MODE ?= settled
 
 rtl-equiv: synth
 	git rev-parse --verify --quiet $(REF_COMMIT)^{commit} > /dev/null || { echo "rtl-equiv: no commit $(REF_COMMIT)"; exit 1; }
 	rm -rf $(RTL_EQUIV_DIR)
-	mkdir -p $(RTL_EQUIV_DIR)/src $(RTL_EQUIV_DIR)/ref $(RTL_EQUIV_DIR)/net
+	mkdir -p $(RTL_EQUIV_DIR)/src $(RTL_EQUIV_DIR)/synth $(RTL_EQUIV_DIR)/proof/in
 	git archive $(REF_COMMIT) design.json rtl | tar -x -C $(RTL_EQUIV_DIR)/src
 	for patch in $(REF_PATCHES); do git show $(REF_COMMIT):$$patch | patch -p1 -s -N -d $(RTL_EQUIV_DIR)/src; done
 	cd $(RTL_EQUIV_DIR)/src && printf '$(abspath $(RTL_EQUIV_DIR))/src/%s\n' $$($(design_files) design.json) > ../rtl.f
-	$(call equiv_reference,$(RTL_EQUIV_DIR)/ref/$(TOP).v,$(RTL_EQUIV_DIR)/rtl.f,$(EQUIV_LIBS))
-	$(drop_scan_out) $(SYNTH_DIR)/$(TOP).v $(RTL_EQUIV_DIR)/net/$(TOP).v
-	cp -r $(SYNTH_DIR)/stages $(RTL_EQUIV_DIR)/stages
-	cd $$(realpath $(RTL_EQUIV_DIR)) && $(call equiv_job,job.yaml,clk hclk,$(EQUIV_LIBS),$(EQUIV_WALL_S)) && \
-	  $(call equiv_run,job.yaml) 2>&1 | tee equiv.out
-	@echo "rtl-equiv: the reference RTL's own netlist against this one, register by register"
-	mkdir -p $(RTL_EQUIV_DIR)/synth $(RTL_EQUIV_DIR)/strict/in
 	$(call synthesize,$(RTL_EQUIV_DIR)/synth,$(RTL_EQUIV_DIR)/rtl.f,$(FUNC_SDC)) || { tail -n 40 $(RTL_EQUIV_DIR)/synth/synth.log; exit 1; }
-	$(drop_scan_out) $(RTL_EQUIV_DIR)/synth/$(TOP).v $(RTL_EQUIV_DIR)/strict/in/new.v
-	$(drop_scan_out) $(SYNTH_DIR)/$(TOP).v $(RTL_EQUIV_DIR)/strict/in/patched.v
-	cd $$(realpath $(RTL_EQUIV_DIR)/strict) && $(call eco_equiv_job,job.yaml,clk hclk,$(EQUIV_LIBS),$(EQUIV_WALL_S)) && \
-	  $(call eco_equiv_run,job.yaml,differences.txt)
+	$(drop_scan_out) $(RTL_EQUIV_DIR)/synth/$(TOP).v $(RTL_EQUIV_DIR)/proof/in/new.v
+	$(drop_scan_out) $(SYNTH_DIR)/$(TOP).v $(RTL_EQUIV_DIR)/proof/in/patched.v
 	@if cmp -s $(RTL_EQUIV_DIR)/synth/$(TOP).v $(SYNTH_DIR)/$(TOP).v; then echo "rtl-equiv: the two netlists are identical"; \
 	  else echo "rtl-equiv: the two netlists differ in their text"; fi
+	cd $$(realpath $(RTL_EQUIV_DIR)/proof) && $(call eco_equiv_job,job.yaml,clk hclk,$(EQUIV_LIBS),$(EQUIV_WALL_S),$(RTL_EQUIV_MODE)) && \
+	  $(call eco_equiv_run,job.yaml,differences.txt)
 
 # sign-off's early checks on the placed design
 early: $(STAMPS)/early.done
@@ -538,6 +533,18 @@ clock-report:
 	$(call clock_report_run,slow,SS)
 	$(call clock_report_run,fast,FF)
 
+# the tree's structure at each clk sink and the worst hold-skew pairs, one session a corner, on
+# sign-off's extraction
+clock_pairs_run = $(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/clock_pairs.tcl) RUN_LOG_NAME_STEM=clock_pairs_$(1) \
+	CLOCK_CORNER=$(1) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$(2).spef CLOCK_ODB=$(RESULTS)/6_final.odb \
+	CLOCK_SDC=$(abspath $(FUNC_SDC)) CLOCK_OUT=$(CLOCK_DIR) CLOCK_PATHS=$(CLOCK_PATHS)
+
+clock-pairs:
+	$(call clock_pairs_run,fast,FF)
+	$(call clock_pairs_run,slow,SS)
+	$(PYTHON) scripts/clock_pairs.py $(CLOCK_DIR)/clock_pairs_fast.txt --rst $(CLOCK_DIR)/clock_pairs_fast.rst
+	$(PYTHON) scripts/clock_pairs.py $(CLOCK_DIR)/clock_pairs_slow.txt --rst $(CLOCK_DIR)/clock_pairs_slow.rst > /dev/null
+
 check-clock-tree: clock-report
 	$(PYTHON) scripts/check_clock_tree.py --floorplan $(BUILD)/floorplan/floorplan.json --rst $(CLOCK_DIR)/clock_tree.rst \
 	  $(CLOCK_TARGETS) $(CLOCK_DIR)/clock_sinks_slow.txt $(CLOCK_DIR)/clock_sinks_fast.txt
@@ -708,7 +715,7 @@ test-checks:
 	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py tests/test_check_floorplan.py \
 	  scripts/test_check_llr_span.py scripts/test_check_views.py scripts/test_check_clock_tree.py \
 	  scripts/test_congestion_map.py scripts/test_bus_plan_table.py scripts/test_compare_traces.py \
-	  scripts/test_gate_estimate.py
+	  scripts/test_gate_estimate.py scripts/test_clock_pairs.py
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
