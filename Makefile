@@ -715,7 +715,7 @@ test-checks:
 	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py tests/test_check_floorplan.py \
 	  scripts/test_check_llr_span.py scripts/test_check_views.py scripts/test_check_clock_tree.py \
 	  scripts/test_congestion_map.py scripts/test_bus_plan_table.py scripts/test_compare_traces.py \
-	  scripts/test_gate_estimate.py scripts/test_clock_pairs.py
+	  scripts/test_gate_estimate.py scripts/test_clock_pairs.py scripts/test_lef_pins.py
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -756,6 +756,7 @@ ci-ci-own-checks: ci-flow
 	$(MAKE) --no-print-directory check-scan-flush SCAN_NETLIST=$(PLACE_DIR)/placed.v \
 	  SCAN_CHAINS=$(RESULTS)/scan_chains.txt
 	$(MAKE) --no-print-directory gate-duty
+	$(MAKE) --no-print-directory sat-same-cycle
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(PLACE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(EARLY_DIR)

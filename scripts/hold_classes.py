@@ -55,7 +55,12 @@ def chain_start(graph, index, hold):
         return driver
 
 
-def classify(graph, index, hold):
+def unit_of(name):
+    first = name.split(".")[0]
+    return "lanes" if first.startswith("g_lane") else first
+
+
+def classify(graph, index, hold, units=None):
     start = chain_start(graph, index, hold)
     if start[0] == -1:
         return "input port"
@@ -76,6 +81,9 @@ def classify(graph, index, hold):
             kinds.add("functional")
     for kind in CLASSES:
         if kind in kinds:
+            if kind == "functional" and units is not None:
+                unit = unit_of(graph.name(ends[0][0]))
+                units[unit] = units.get(unit, 0) + 1
             return kind
     raise NetlistError(f"{graph.name(index)}: no class")
 
@@ -84,6 +92,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the platform's cells and SRAMs)")
+    parser.add_argument("--by-unit", action="store_true", help="also count the functional ones by the unit of their first load")
     args = parser.parse_args()
 
     try:
@@ -96,8 +105,9 @@ def main():
         counts = {kind: 0 for kind in CLASSES}
         area = {kind: 0.0 for kind in CLASSES}
         masters = {}
+        units = {} if args.by_unit else None
         for index in sorted(hold):
-            kind = classify(graph, index, hold)
+            kind = classify(graph, index, hold, units)
             counts[kind] += 1
             area[kind] += areas[graph.cell(index)]
             masters[graph.cell(index)] = masters.get(graph.cell(index), 0) + 1
@@ -111,6 +121,9 @@ def main():
     print(f"  {'total':16s} {sum(counts.values()):7d} {sum(area.values()):9.1f}")
     print("  by cell: " + ", ".join(f"{name} {count}" for name, count in sorted(masters.items())))
     print(f"  cells in the netlist: {len(module.instances)}")
+    if units is not None:
+        print("  functional by unit: " + ", ".join(f"{name} {count}" for name, count in
+                                                   sorted(units.items(), key=lambda item: -item[1])))
 
 
 if __name__ == "__main__":
