@@ -774,6 +774,9 @@ picture:
 	mkdir -p $(BUILD)/pictures
 	$(call picture_run,$(PLACE_DIR)/placed.def,placed)
 	$(call picture_run,$(FINAL_DIR)/$(TOP).def,final)
+	@# the router writes its congestion report only where global routing left an overflow
+	@[ -f $(FLOW_WORK)/reports/asap7/$(TOP)/base/congestion.rpt ] || \
+	  { echo "picture: no congestion report, so global routing left no overflow; no congestion map"; exit 0; }; \
 	$(PYTHON) scripts/congestion_map.py $(FLOW_WORK)/reports/asap7/$(TOP)/base/congestion.rpt \
 	  --floorplan $(BUILD)/floorplan/floorplan.json --def $(FINAL_DIR)/$(TOP).def --lef $(PICTURE_LEFS) \
 	  --log $(FLOW_WORK)/logs/asap7/$(TOP)/base/5_1_grt.log --out $(BUILD)/pictures/congestion.png

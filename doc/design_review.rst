@@ -318,3 +318,134 @@ result of a subband included.
      - None in the design: the preparation knows no tone of a clamp. The interface states it.
      - bench runs ``saturation`` and ``sat_reset`` against the model's cases with coefficient
        saturations in subbands 1 and 2
+
+Release 1.3 clock structure
+---------------------------
+
+Release 1.3 changes the ``clk`` tree's structure to bring its hold skew at FF within the 40 ps target,
+so the plan went through the same review twice. Each time one reviewer who had no part in it, given
+the requirements and the plan alone, worked a gate copied across a scan chain boundary, scan shift
+with every gate forced open, the SRAM clock pins' gates at FF and SS, a reset of either domain alone
+and the LLR port registers' skew against their budget, and recomputed the plan's figures from the
+kit's Liberty tables.
+
+The first plan copied every clock gate by leaf cluster (at most 20 registers within 30 um, ``ICGx8DC``
+at the cluster's middle), made the copies leaves of the tree and stepped early copies down a ladder
+of weaker cells after the tree, on top of the RTL change below. Its review found K1 to K8. K3 was
+confirmed by the trial layouts (78.31 mW at the workload against the 75.9 mW goal, run r30), and
+the plan was dropped. Scan shift, copies across chain boundaries, either reset alone, the cascades'
+removal and the copies' enable timing and slew were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The builder balances the copies' clock pins against the open registers' pins, so a gated
+       register arrives one copy delay (37 to 46 ps at SS) after an open one, and the open LLR
+       stages sit up to 52 ps before the mean, against their 30 ps budget.
+     - serious
+     - Plan dropped (K3). In the trial layouts the builder did balance the gates' delay: sign-off's
+       ``clocks`` check, which holds each port register to its budget, passed on the trial with the
+       copies (run r30, trial 12).
+     - sign-off ``clocks``; ``make check-port-skew``
+   * - K2
+     - The SRAM gates stay ``ICGx4`` on 27 to 30 fF, 18 ps later than the copies at FF, so an open
+       address station launching into its SRAM pin reaches 53 ps of hold skew.
+     - moderate
+     - Plan dropped. In the final layout these are the worst pairs, at 35.6 ps (run r30).
+     - ``make clock-pairs``
+   * - K3
+     - Every copy's clock pin (5.94 fF on the DC cells) toggles every cycle: 617 more of them cost
+       about 1.9 mW, against 0.8 mW of margin to the power goal.
+     - moderate
+     - Confirmed at 78.31 mW (clock network 6.15 mW, release 1.1 2.96 mW), and 76.17 mW with the
+       plain ``ICGx5`` copies (2.19 fF). Plan dropped.
+     - sign-off ``power`` and ``goals`` on the trials (run r30)
+   * - K4
+     - The copies are made after the netlist that CI proves equal to the RTL, so a copy on the wrong
+       enable net would reach only ``make signoff``.
+     - moderate
+     - Plan dropped; no gate is copied in the layout.
+     - none needed
+   * - K5
+     - The ladder's slew limit lets it add only 6 to 10 ps at SS, and ``ICGx2`` and ``ICGx1`` exceed
+       75 ps of slew at 10 fF.
+     - minor
+     - Plan dropped.
+     - none needed
+   * - K6
+     - Leaf clusters are limited by count, so 40 copies (about 280 fF) on one leaf would give a slow
+       edge and bring back the ``ICGx1``'s corner scaling.
+     - minor
+     - Plan dropped.
+     - none needed
+   * - K7
+     - The 40 ps target leaves out the scan flop's hold time at FF and the data's early derate; the
+       skew at which a one-inverter path needs no delay cell is nearer 30 ps.
+     - minor
+     - The derivation in the specification (section "Clock trees") now names both. The target stays a
+       budget for hold buffers; hold itself is sign-off's ``slack`` at FF in both modes.
+     - sign-off ``slack``; ``make hold-classes``
+   * - K8
+     - The SRAM models have one typical corner, so every figure at an SRAM clock pin is an estimate.
+     - minor
+     - The records mark them so.
+     - none needed
+
+The second plan keeps only the RTL part: no clock gate behind another. Its review found T1 to T5.
+Scan shift, either reset alone, the SRAM gates' corner scaling (the ``ICGx4`` slows 1.73 to 1.89 times
+from FF to SS, as the buffers do), the port registers' budget, the enable timing, power and glitches
+were found sound, and the copy case no longer applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The derivation of the 40 ps target omits the capture flop's hold time at FF (7 to 11 ps) and
+       the data's 5% early derate, so a flop, inverter, flop path needs a delay cell from about 31 ps.
+     - moderate
+     - As K7. The target is kept as a budget for delay cells, and the pairs between 31 and 40 ps are
+       left to hold repair, which sign-off's ``slack`` checks at FF in both modes.
+     - sign-off ``slack``; ``make hold-classes``
+   * - T2
+     - The trial's 35.5 ps came from the flow's extraction, while the target and release 1.2's 49.2 ps
+       are read on sign-off's.
+     - moderate
+     - Measured on sign-off's extraction: 35.6 ps, no pair over 40 ps (run r30).
+     - ``make check-clock-tree``, ``make clock-pairs``
+   * - T3
+     - An equivalence check with the registers free may not see a gate on the wrong enable, for
+       example the round stage's gate given the result stage's enable.
+     - moderate
+     - Tried on that fault in a scratch copy: ``make rtl-equiv`` stops undecided (exit 2), naming
+       ``g_lane[2].u_lane.round_shift[0]`` as differing, so it fails; the port-trace comparison is
+       the second check.
+     - ``make rtl-equiv``, ``make trace-compare`` (run r30)
+   * - T4
+     - Counts: the plan's 11 gates that gain an AND of two enables are one lane's and the
+       correlator's; release 1.2's sink classes add up to 13,700 registers, not 13,811.
+     - minor
+     - Corrected: 28 gates gain an AND, 8 in each of three lanes (two operand slot, two vector slot,
+       two accumulator, round and result gates) and 4 in the correlator; the plan and the RTL change's
+       commit message said seven a lane. The reading was taken on release 1.1's layout, which
+       release 1.2 keeps: 13,700 ``clk`` registers and 104 ``hclk`` ones, before the ECO's seven.
+     - none needed
+   * - T5
+     - The tree is about 64 ps shorter at SS and 33 ps at FF, so a top level balanced to release 1.2's
+       timing model would lose that much at the block's ports.
+     - moderate
+     - The views are written from release 1.3's layout, and the integration notes give the clock
+       insertion of both releases.
+     - ``make views``, ``make check-views``

@@ -8,9 +8,9 @@ what the chip needs to place, power, clock and time the block. The ports and reg
 interface document (Dupion-BRE interface), the design in the specification.
 
 Figures with a run name were measured on the layout of that run (``runs/``). These notes are for
-release 1.2 (run r28), which is release 1.1's layout with a functional ECO (Dupion-BRE release notes,
-section "Release 1.2"): outline, pins, power pins and clock tree are release 1.1's, and figures that the
-ECO did not change keep release 1.1's run (r21).
+release 1.3 (run r30, and the release run named in the release notes), laid out anew from RTL on
+release 1.2's die, pins and pin orders. Its clock tree is shorter than release 1.2's (section
+"Clocks"), so a chip that timed release 1.2 must take release 1.3's timing models.
 
 Outline
 -------
@@ -105,7 +105,7 @@ Power
 -----
 
 The block's ``VDD`` and ``VSS`` pins are its M9 straps. They run north-south over the core height, 1.6 um
-wide at a pitch of 8.64 um for each net, with ``VSS`` 2.6 um west of ``VDD``. The layout of release 1.1 (run r21), which release 1.2 keeps, has 30
+wide at a pitch of 8.64 um for each net, with ``VSS`` 2.6 um west of ``VDD``. The grid is the one of releases 1.1 and 1.2, with 30
 ``VDD`` and 31 ``VSS`` straps. Below them M8 to M5 straps and the M1 and M2 rails cover the whole core,
 the macro rows included.
 
@@ -116,14 +116,14 @@ no bump map of the chip was given.
 .. list-table::
    :header-rows: 1
 
-   * - figure, r28 (release 1.2)
+   * - figure, r30 (release 1.3)
      - value
    * - power, workload at TT
      - 75.1 mW, of which 59.9 mW the macros' estimates (about 107 mA at 0.70 V)
    * - static drop on ``VDD``
-     - 0.47% (3.3 mV at 0.70 V)
+     - 0.42% (2.9 mV at 0.70 V)
    * - static drop on ``VSS``
-     - 0.45% (3.1 mV)
+     - 0.39% (2.75 mV)
 
 That drop is the block's share of the chip's budget. The chip's grid must feed every M9 strap along its
 length from above, as the analysis assumed, and keep its own drop at the straps within the chip's share.
@@ -138,15 +138,15 @@ Clocks
    * - clock
      - period
      - drives
-     - mean arrival at the registers, SS / FF (r28)
+     - mean arrival at the registers, SS / FF, release 1.3 (r30); release 1.2 (r28)
    * - ``clk``
      - 941 ps (1.0625 GHz)
      - every register of the engine, the LLR stages, all clock gates and all 19 SRAMs
-     - 374.2 ps / 209.2 ps
+     - 317.4 ps / 175.0 ps; 374.2 ps / 209.2 ps
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - the AHB slave and the ``hclk`` side of the register crossing
-     - 85.0 ps / 45.9 ps
+     - 84.1 ps / 45.2 ps; 85.0 ps / 45.9 ps
 
 The two clocks are asynchronous. Every crossing between them is inside the block, so the chip needs no
 phase relation between them. Inside the block 150 clock gates stop the clock of the SRAMs and of most
@@ -154,7 +154,7 @@ registers while they are idle; the chip sees none of them, and they are all open
 high. Both enter on M5 at the middle of the south edge.
 
 The port budgets below are counted from the mean clock arrival at the block's registers, and every port
-register is clocked within 30 ps of that mean (10.4 ps worst in r28, and 10.0 ps for release 1.1's layout in the same run). The chip can therefore treat the
+register is clocked within 30 ps of that mean (10.9 ps worst in r30). The chip can therefore treat the
 block's clock as one sink with the insertion delay above. Each Liberty model gives it as the clock pin's
 minimum and maximum clock-tree path.
 
@@ -255,11 +255,10 @@ latches are needed.
 
    * - chains
      - clock
-     - flops a chain (r28)
+     - flops a chain (r30)
    * - 0 to 14
      - ``clk``
-     - 913 or 914; 915, 917 and 915 in chains 7, 8 and 9, which take the seven registers of release
-       1.2's ECO
+     - 913 or 914
    * - 15
      - ``hclk``
      - 104
@@ -308,15 +307,14 @@ estimates:
   (883.4 ps slow, 624.1 ps typical, 483.8 ps fast, r28; the ``hclk`` minimum period of the slow
   model, 888.4 ps against 2.5 ns, comes from the ECO's address decode and rests on no macro),
 * any port arc whose path reaches a macro pin,
-* the block's setup slack at SS from sign-off (+65.8 ps, r28),
+* the block's setup slack at SS from sign-off (+51.4 ps, r30),
 * the power figures, whose macro share rests on the macro models and the specification's per-macro
   estimates.
 
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.2 to ``build/eco/views`` (``make views-release``
-writes release 1.1's to ``build/views``):
+``make views`` writes the hand-off views to ``build/views``:
 
 .. list-table::
    :header-rows: 1
@@ -341,10 +339,10 @@ writes release 1.1's to ``build/views``):
      - the scan chains, flop by flop in shift order
 
 Every view is rebuilt from the repository by ``make release``, run in a clean checkout with a fresh build
-folder (``build``, or a link of that name to a cache folder); with ``THREADS=8`` it repeats the layout of
-release 1.2 exactly (runs r26 and r28), release 1.1's layout first and the ECO on it. It runs the whole flow
-and sign-off
-(``make signoff``), writes the views and checks them (``make check-views``). The check holds the LEF
-against the die of the final layout and the pin edges and layers, the LLR pins against the pin-order
-files, the three models against the LEF's ports and clocks, and the shipped constraints against those
-that sign-off read. Its last line is ``views: pass``.
+folder (``build``, or a link of that name to a cache folder), with ``THREADS=8``. It runs the whole flow
+and sign-off (``make signoff``), writes the views and checks them (``make check-views``). The check
+holds the LEF against the die of the final layout and the pin edges and layers, the LEF's pins and
+their shapes against release 1.2's (``doc/views/release_1_2_pins.lef``), the LLR pins against the
+pin-order files, the three models against the LEF's ports and clocks, and the shipped constraints
+against those that sign-off read. Its last line is ``views: pass``. Releases 1.0 to 1.2 are rebuilt the
+same way from their own commits.

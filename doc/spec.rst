@@ -398,14 +398,14 @@ value until their next valid; the valid bits themselves reset.
      - MEAS 1.38%, EST 0.68%, AMAT 26.3%, CHOL 8.6%, CODE 30.3%
    * - lane array, one gate a lane
      - 3
-     - 933, and the lanes' 24 inner gates
+     - 933
      - reset, an op issued (``op_valid``), an operand load, or a valid in any lane stage
      - busy
      - 65.1%
    * - lane accumulators, round and result stages
      - 12
      - 660
-     - product valid of that context; round and result valid
+     - the lane's enable and: product valid of that context; round and result valid
      - exact, busy
      - 8.9 to 32.3%
    * - reciprocal square root
@@ -441,7 +441,7 @@ value until their next valid; the valid bits themselves reset.
    * - correlator
      - 5
      - 199
-     - the stage bits that load each group
+     - busy or start; for the four slot groups that and the stage bits that load each group
      - exact
      - 4.1 to 16.5%
    * - control and table registers (``bre_regs``)
@@ -489,15 +489,26 @@ group resets on the AHB reset: the registers that the synchronized ``hresetn`` c
 side of the crossing, which stays on the open clock. The lanes' stage valids are behind the lane gate,
 and the enable includes the reset, so they clear within the reset's four cycles.
 
-Scan. In shift every gate is open through its test enable, the cascaded ones too, and every SRAM's
-``ce_in`` is low, so the macros neither read nor write. In capture the gates follow their functional
-enables.
+Scan. In shift every gate is open through its test enable, and every SRAM's ``ce_in`` is low, so the
+macros neither read nor write. In capture the gates follow their functional enables.
+
+No gate stands behind another (since release 1.3). Up to release 1.2 each lane's gate fed the lane's
+operand slot, accumulator, round and result gates, 24 in all, and the correlator's working gate fed its
+four slot gates, so 4,687 registers sat behind two gates. Those gates now take ``clk`` themselves, each
+with the upper gate's enable ANDed into its own (``lane_en & y_load``, ``work_en & launch`` and so on),
+which opens them on exactly the same edges: a lower gate's latch is transparent while the upper gate's
+output is low and so samples its enable in the same low phase of ``clk``. The lane's valids and operand
+stage stay on the lane gate, which moved into the lane module. The reason is the clock tree's hold skew
+(section "Clock trees"). The change keeps every cycle: the port traces of all bench runs equal release
+1.2's (``make trace-compare``), and release 1.2's netlist is proved equal to the new one
+(``make rtl-equiv``, registers free, every output and SRAM pin).
 
 Clock trees
 ~~~~~~~~~~~
 
-``clk`` enters at the middle of the south edge (x = 133.8 um), inside the lane zone, and has 13,700
-register sinks, 150 clock gates (48 up to release 1.0) and the 19 SRAM clock pins. ``hclk`` enters beside it, 0.192 um east,
+``clk`` enters at the middle of the south edge (x = 133.8 um), inside the lane zone, and has 13,707
+register sinks (13,700 up to release 1.1), 150 clock gates (48 up to release 1.0) and the 19 SRAM
+clock pins. ``hclk`` enters beside it, 0.192 um east,
 and clocks only the 104 registers of the AHB slave and the ``hclk`` side of the crossings, which
 placement keeps in a patch of 13 x 10 um just above the AHB pins (x = 141 to 154 um in run r15).
 The tree builder builds both trees from the settings below
@@ -536,11 +547,12 @@ port registers are leaves of the same tree.
      - each pin loads 25 fF, as much as 40 register pins. Hung on a register leaf (run r08), a
        macro delayed that leaf by up to 120 ps and broke the slew limit
    * - clock gates
-     - placed with their group, built and balanced below the gate
+     - placed with their group, built and balanced below the gate, none behind another
      - placement puts each ``ICGx1`` at the middle of the registers that it drives, and the builder
        feeds it from the ungated tree at the depth where its own branch below makes up the rest: the
        48 gates' clock pins arrive 123 to 197 ps after the pin at SS (run r15), against about 320 ps
-       at the registers; the 150 gates of release 1.1 arrive at 149 to 324 ps (run r21), against 386 to 415 ps
+       at the registers; the 150 gates of release 1.1 at 149 to 324 ps (run r21), against 386 to
+       415 ps; those of release 1.3 at 150 to 267 ps (run r30), against 331 to 357 ps
    * - layers
      - M4 to M7 (``MIN_CLK_ROUTING_LAYER``), estimated with M5's resistance
      - keeps the trees off the pin-access layers M2 and M3; the platform's estimate for clock wire
@@ -554,18 +566,21 @@ port registers are leaves of the same tree.
      - the same cells, one level of leaves
      - 104 sinks in 13 x 10 um above the AHB pins
 
-Release 1.1 puts most registers and every SRAM behind a gate. The tree builder feeds each gate from
-the open tree at the depth where the gate's own branch below makes up the rest, so the gates join the
-tree at different heights (run r21, late arrivals at SS): the three lane-array gates at 149 to 161 ps,
-since a whole lane's branch of buffers and eight further gates hangs below each; the 24 gates behind
-them at 244 to 324 ps; the 19 SRAM gates, which drive their macro's clock pin directly, at 303 to
-324 ps; and the other 104 gates at 186 to 319 ps. The registers then arrive at 386 to 415 ps and the
-SRAM clock pins at 389 to 414 ps, each SRAM pin within -11.5 to +13.6 ps of its 20 nearest registers
-at FF. The builder's skew limit holds each branch, but it balances the gated branches against the
-open tree less closely than the leaves of one tree, and the ``ICGx1`` delay grows 2.34 times from FF
-to SS where the buffers' grows 1.72 to 1.90 times, so a branch balanced at one corner is off at the
-other. The hold skew target below was missed by every gated layout (runs r17 to r23); with every
-gate on the x4 cell it came to 43.6 ps (run r23).
+Release 1.1 put most registers and every SRAM behind a gate, and its tree missed the hold skew
+target at FF (49.2 ps, runs r17 to r28). Run r29 read that tree sink by sink: 4,687 registers sat
+behind two ``ICGx1`` in cascade (each lane's gate in front of its eight group gates, the correlator's
+working gate in front of its four slot gates), 7,492 behind one and 1,521 behind none. The builder
+balances at SS, where the three groups' mean arrivals lay within 3 ps, but the ``ICGx1`` delay grows
+2.34 times from FF to SS where the buffers' grows 1.72 to 1.90 times, so at FF the two-gate
+branches came 6 to 8 ps earlier than the rest, and the worst pairs were two-gate registers launching
+into SRAM clock pins. Since release 1.3 no gate stands behind another (section "Clock gating"), so
+every gated register passes exactly one gate, and the tree is also one to two levels shorter: the
+registers' late arrivals are 331 to 357 ps at SS and 181 to 200 ps at FF (run r30), against 386 to
+415 ps and 212 to 240 ps, and the SRAM clock pins lie within -4.4 to +9.7 ps of their 20 nearest
+registers at FF (release 1.1: -11.5 to +13.6 ps). A first attempt that
+copied every gate by leaf cluster and made the copies leaves of the tree came to 37.7 to 43.6 ps and
+cost 1.1 to 3.2 mW of clock power, over the power goal, and was dropped (run r30, design review,
+section "Release 1.3 clock structure").
 
 The targets come from the setup and hold budgets of the 941 ps period:
 
@@ -590,8 +605,12 @@ The targets come from the setup and hold budgets of the 941 ps period:
      - 10% of the period, over the 2,000 most critical register pairs
    * - hold skew, capture minus launch
      - at most 40 ps at FF
-     - ``SDFHx1`` launches 43 ps after its clock at FF and one inverter adds about 5 ps; against the
-       8 ps hold uncertainty a one-gate path then needs no delay cell
+     - ``SDFHx1`` launches 43 ps after its clock at FF and one inverter adds about 5 ps, against the
+       8 ps hold uncertainty. The capture flop's own hold time (7 to 11 ps at FF) and the data's 5%
+       early derate take about 10 ps more, so a one-inverter path needs a delay cell from about 31 ps
+       of skew; pairs between that and 40 ps are left to hold repair (design review, T1). The figure
+       counts the derates of the whole clock path on both sides, the shared part too, which the hold
+       check itself credits back
    * - ``hclk``
      - insertion at most 150 ps, skew at most 25 ps
      - no path of ``hclk`` crosses the die
@@ -723,7 +742,9 @@ outline. The clock gates of release 1.1 removed enable multiplexers, so its netl
 standard cells (49,454 cells) and fills the core to 51.59%. The script stops if a netlist grows past 1.05
 times the frozen area.
 
-The RTL freeze was lifted once, for the clock gating of release 1.1 and for nothing else. The reason is
+The RTL freeze was lifted for the clock gating of release 1.1, and for release 1.3's fold of release
+1.2 and its removal of cascaded clock gates (reason: the hold-skew reading of release 1.2's tree, run
+r29). For release 1.1 the reason is
 the power report of release 1.0 (run r16, ``power/instances.tsv`` of sign-off): every SRAM took its clock
 on every edge, which the macro models charge whether the macro is enabled or not, most registers took
 every edge while holding their value, and the plan's gate over the whole lane array had not been built.
@@ -762,14 +783,16 @@ each macro's M4 supply pins are fed by M5 and M6 from every side. The block's ``
 its M9 straps. The static drop limit is 3% a rail, with 3 mW for each 256-word macro and 2 mW for each
 128-word macro. That limit is for this block alone: the chip's own grid above it has a share of its own.
 
-Release 1.2: saturation report by ECO
--------------------------------------
+Saturation report (release 1.2, by ECO)
+---------------------------------------
 
-Release 1.2 adds IRQ_ENABLE.SAT and the SAT_INFO register (interface, section "Saturation report") to
+Release 1.2 added IRQ_ENABLE.SAT and the SAT_INFO register (interface, section "Saturation report") to
 the taped-out layout of release 1.1, as a functional ECO on its routed database. The sources of release
-1.1 (``rtl/``, ``tb/``, ``model/``, the flow scripts) stay as they are, so that ``make`` still rebuilds
-release 1.1's database exactly. The RTL, bench and model changes are patches in ``eco/``, which
-``make eco-src`` applies to a copy in the build folder.
+1.1 (``rtl/``, ``tb/``, ``model/``, the flow scripts) stayed as they were, so that ``make`` still rebuilt
+release 1.1's database exactly, and the RTL, bench and model changes were patches in ``eco/``, which
+``make eco-src`` applied to a copy in the build folder. This section describes that ECO as it was
+built. Release 1.3 folds it into the sources (section "Release 1.3"), and release 1.2 builds from its
+own commit (fce21f4).
 
 RTL change
 ~~~~~~~~~~
@@ -918,3 +941,38 @@ ECO steps
 With ``scan_en`` low, the ports behave cycle for cycle as in release 1.1 while IRQ_ENABLE.SAT is clear
 and 0x020 is never accessed. In scan shift they don't: the touched chains are longer and may have the
 other polarity, so test patterns of release 1.1 must be regenerated from the ECO's chain list.
+
+Release 1.3
+-----------
+
+Release 1.3 folds release 1.2 into the sources and lays the block out anew from RTL, on the same die,
+pins and pin orders.
+
+Fold. ``rtl/``, ``tb/``, ``model/`` and ``design.json`` take the patches of release 1.2's ``eco/`` as their
+own source, and the two saturation cases join the other generated cases in ``tests/cases/``, written
+by ``model/make_cases.py`` from fixed seeds. Every case now carries ``sat_info.hex``, so the bench reads
+it for every case and has no special case for the saturation cases' folder. ``eco/``, the patched copy
+and release 1.2's ECO sign-off configuration leave the sources. The folded RTL is the patched RTL of
+release 1.2 letter for letter, and its synthesized netlist is the same file as release 1.2's. The
+proofs of the fold (equivalence, port traces, mutants, coverage) are in the verification document,
+section "Release 1.3 fold". Release 1.2 itself builds from a checkout of fce21f4 with ``make release``.
+
+Clock structure. No clock gate stands behind another (section "Clock gating"); the flow and its
+settings are unchanged. Sections "Clock trees" and the run records r29 to r31 give the reason and the
+figures.
+
+ECO path
+~~~~~~~~
+
+The ECO scripts of release 1.2 stay as the block's way to make the next functional change on release
+1.3's routed database: ``make eco-src`` (patches in ``eco/`` on a copy of the sources), ``eco-synth``,
+``eco-patch`` (the patch found by register names, words and equivalence-checker rounds, and proved),
+``eco-layout`` (``flow/eco.tcl``, the steps above), ``eco-final``, ``eco-views`` and
+``check-eco-views`` (the ECO's LEF against the release's). Such a change writes its own sign-off
+configuration, ``signoff/dupion_bre_eco.toml``, on the model of release 1.2's (commit fce21f4): the
+same limits file, the design on the patched copy, a ``[frozen]`` table that starts on release 1.3's
+routed DEF, and its own goals. ``make signoff-eco`` then runs sign-off and the own checks on the ECO's
+layout, and its trace comparison takes the release commit as reference (``ECO_TRACE_REF``). Release 1.3
+itself has no patch, so these targets are not run on it: ``make eco-src`` stops at once with no
+patches in ``eco/``.
+

@@ -137,8 +137,9 @@ scripts), and each fails when its input is missing or cannot be read.
 Release 1.2
 -----------
 
-Release 1.2's bench is release 1.1's with ``eco/tb.patch``, in the patched copy that ``make eco-src``
-builds, and it was written from the interface apart from the RTL patch, without its source. It keeps
+Release 1.2's bench was release 1.1's with ``eco/tb.patch``, in the patched copy that ``make eco-src``
+built, and it was written from the interface apart from the RTL patch, without its source. Since
+release 1.3 it is ``tb/dupion_bre_tb.sv`` itself (section "Release 1.3 fold"). It keeps
 the eight runs and adds two, within the bench's limit of twelve:
 
 .. list-table::
@@ -165,20 +166,21 @@ the eight runs and adds two, within the bench's limit of twelve:
        flags set, and SAT_INFO and STATUS read in the first ``hclk`` cycle after it; a full measurement
        with SAT masked, where ``irq`` comes with DONE alone
 
-The two cases come from the patched model (``eco/cases/``, generator and commands in
-``eco/README.rst``). In ``sat_pivot_first`` the pivot saturates in subbands 1 and 3 and the
+The two cases come from the model (``tests/cases/sat_pivot_first`` and ``sat_coef_first``, written
+by ``model/make_cases.py``; up to release 1.2 they were in ``eco/cases/``). In ``sat_pivot_first`` the pivot saturates in subbands 1 and 3 and the
 coefficients clamp in 2 and 3 (SAT_INFO 0x8001), in ``sat_coef_first`` the other way round (0x4002),
 so a field that takes a later subband, or the other kind's, fails.
 
 The bench cannot place a read exactly in the cycle in which a flag sets, because the cycle in which
 the crossing performs a read is not visible at the ports: the sweep gave reads on both sides of the
 flag's cycle, and each is accepted either way. Nor can it see a field that lags its flag by a few
-cycles, since two reads are at least five ``hclk`` cycles apart. A saturation in the same cycle as a
-W1C of DONE or as START is not tried (the second cannot happen in operation). Only the first flag's
-timing is held to ``irq``; the second flag is held only to the reads around it. These are listed
-weaknesses.
+cycles, since two reads are at least five ``hclk`` cycles apart. In release 1.2 a saturation in the
+same cycle as a W1C of DONE was not tried; ``test=sat_access`` and ``make sat-same-cycle`` (below) try
+it and the read in the flag's cycle. A saturation in the cycle of START cannot happen in operation and
+is not tried. Only the first flag's timing is held to ``irq``; the second flag is held only to the
+reads around it. These are listed weaknesses.
 
-On the patched RTL, ``make eco-trace-compare`` runs the locked bench of release 1.1 on release 1.1's
+On the patched RTL, release 1.2's ``make eco-trace-compare`` ran the locked bench of release 1.1 on release 1.1's
 RTL and on the patched copy and compares every port in every cycle (run r25). Seven runs are alike in
 every cycle of both clocks. In ``ahb`` two kinds of transfer differ, both by the change:
 
@@ -271,3 +273,43 @@ BUSY is set, so the W1C row is seen only as DONE staying clear. A saturation in 
 START is still not tried. The sweep's hits rest on the crossing's timing in this RTL: a change of
 that timing may move every access off the flag's cycle, and then ``make sat-same-cycle`` fails while
 the bench run still passes.
+
+Release 1.3 fold
+----------------
+
+Release 1.3 takes release 1.2's patches into the sources (commit 7a07567). Before any other change,
+these ran on that commit (run r29):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - proof
+     - result
+   * - ``rtl/`` against release 1.2's patched copy
+     - identical, file for file
+   * - synthesized netlists of both
+     - identical
+   * - equivalence checker, release 1.2's patched RTL against the folded netlist
+     - equal at every output and SRAM pin (1,943 points), registers free
+   * - equivalence checker, release 1.2's netlist against the folded one
+     - equal, register by register
+   * - ``make trace-compare``, reference release 1.2 (fce21f4 with ``eco/rtl.patch``)
+     - all ten bench runs alike at every port in every ``clk`` and ``hclk`` cycle
+   * - sign-off mutants and coverage
+     - 29 of 30 and 17 of 20 caught, lines 99.755%, branches 99.247%, as in release 1.2
+
+The bench after the fold is release 1.2's patched bench but for the cases' folder: ``load_case`` reads
+every case from ``tests/cases/``, and ``sat_info.hex``, which the generator now writes for every case,
+is read for every case, so the special case for ``eco/cases/`` goes (the whole diff is in run r29's
+record). Its runs, the check of SAT_INFO included, are unchanged.
+
+The later RTL change of release 1.3, which takes the clock gates out of their cascades, keeps every
+cycle: ``make trace-compare`` against release 1.2 is alike in all eleven runs (``sat_access``
+included), and ``make rtl-equiv`` proves release 1.2's netlist equal to the new one with the
+registers free (settled mode), since the moved gates have no partner by name. On a copy with one
+fault (the round stage's gate given the result stage's enable) ``make rtl-equiv`` stopped undecided
+with exit 2, naming ``g_lane[2].u_lane.round_shift[0]``, and ``make trace-compare`` failed in every
+run from the first estimate beat (run r30). Mutants and coverage after that change are as after the
+fold: 29 of 30, 17 of 20, 99.755% and 99.247% (run r30).
+

@@ -273,6 +273,24 @@ Each run that decided something has its record beside this file.
      - 
      - 0
      - 18,941 um2, 55%
+   * - r29
+     - 7a07567 (fold); fce21f4 (release 1.2's tree)
+     - fold proofs; release 1.1's layout rebuilt and signed off, its tree read sink by sink
+     - routed +65.8 (release 1.1)
+     - 0
+     - +8.1
+     - 0 (one edge one track over its adjusted capacity in the final report)
+     - 0
+     - 18,924 um2, 55%
+   * - r30
+     - 7a07567 to a8b8ca5 + trials; a8b8ca5
+     - trial layouts of two tree structures; then clean checkout, whole sign-off, own checks
+     - routed +51.4 (flow +45.2)
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 18,814 um2, 55.5%
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell

@@ -71,12 +71,18 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "an AHB-Lite slave tells transfers from IDLE and BUSY by htrans[1] alone; NONSEQ and SEQ are handled alike"
 
-# release 1.1 power targets at the workload (TT), from the release 1.0 power report; they rest on the macro models
+# power at the workload (TT): release 1.2's 75.12 mW plus 1% since release 1.2, and the logic's share
+# of release 1.1; both rest on the macro models
 [[goal]]
 figure = "power_mw"
-max = 115.0
+max = 75.9
 
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 20.0
+
+# the flow's setup margin at SS, kept at sign-off since release 1.2
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
