@@ -304,8 +304,9 @@ three corners, with a 10% derate in place of the 5% on-chip variation. The figur
 estimates:
 
 * the minimum period of ``clk`` in each model, which covers the paths into and out of the macros
-  (883.4 ps slow, 624.1 ps typical, 483.8 ps fast, r28; the ``hclk`` minimum period of the slow
-  model, 888.4 ps against 2.5 ns, comes from the ECO's address decode and rests on no macro),
+  (895.8 ps slow, 628.3 ps typical, 487.1 ps fast, r30; release 1.2's were 883.4, 624.1 and
+  483.8 ps; the ``hclk`` minimum period of the slow model is 666.2 ps against 2.5 ns and rests on no
+  macro),
 * any port arc whose path reaches a macro pin,
 * the block's setup slack at SS from sign-off (+51.4 ps, r30),
 * the power figures, whose macro share rests on the macro models and the specification's per-macro

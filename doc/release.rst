@@ -4,6 +4,83 @@ Dupion-BRE release notes
 Each release is identified by its commit. A release's views are rebuilt from that commit by
 ``make release`` in a fresh build folder.
 
+Release 1.3
+-----------
+
+Release 1.3 folds release 1.2 into the sources and lays the block out anew from RTL, on release 1.2's
+die, pins and LLR pin orders. The saturation report of release 1.2 (IRQ_ENABLE.SAT and SAT_INFO) is
+now part of ``rtl/``, ``tb/`` and ``model/``, and its two cases are generated into ``tests/cases/`` with
+the others; ``eco/`` and the ECO's sign-off configuration are gone, and the ECO scripts stay as the
+block's way to make a later change on this release's routed database (Dupion-BRE specification,
+sections "Release 1.3" and "ECO path"). Release 1.2 is rebuilt from its own commit, fce21f4, with
+``make release`` in a clean checkout of it.
+
+The fold was proved before any other change (run r29): the folded RTL is release 1.2's patched RTL
+file for file, its netlist is release 1.2's and is proved equal to it, every bench run gives the same
+ports in every cycle, and mutants and coverage are as in release 1.2 (Dupion-BRE verification, section
+"Release 1.3 fold"). The bench changed only where the cases' folder required.
+
+The ``clk`` tree now meets its hold skew target at FF. No clock gate stands behind another any more:
+each lane's eight group gates and the correlator's four slot gates take ``clk`` with the upper gate's
+enable in their own, which keeps every cycle (trace comparison of all eleven bench runs, and
+equivalence with release 1.2's netlist). The flow and its settings did not change. The change was
+reviewed twice before sign-off, the first plan (gate copies as the tree's leaves) being dropped for
+its clock power (Dupion-BRE design review, section "Release 1.3 clock structure"; runs r29 and r30).
+The bench gained the run ``sat_access`` and ``make sat-same-cycle``, which try a W1C of DONE and reads
+of STATUS and SAT_INFO in the cycle a saturation flag sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (fce21f4, r28)
+     - release 1.3 (379a131, r31)
+   * - ``clk`` hold skew at FF (target 40 ps)
+     - 49.2 ps, pending
+     - 35.6 ps, met
+   * - ``clk`` insertion at SS, global skew at SS
+     - 414.9 ps, 28.5 ps
+     - 357.3 ps, 26.2 ps
+   * - worst setup at SS (goal +40 ps), worst hold at FF
+     - +65.8 ps, +8.3 ps
+     - +51.4 ps, +10.5 ps
+   * - power at the workload (goal 75.9 mW), logic power (goal 20 mW)
+     - 75.12 mW, 15.23 mW
+     - 75.12 mW, 15.23 mW
+   * - hold buffers (functional)
+     - 4,226 (2,880) and 17 of the ECO
+     - 5,679 (4,119)
+   * - cells placed, registers
+     - 62,172, 13,811
+     - 63,071, 13,811
+   * - global routing's final overflow
+     - one gcell edge one track over (release 1.1's route)
+     - none
+   * - pins
+     - release 1.1's
+     - release 1.2's, all 852 with their shapes (``make check-views``)
+
+``make release THREADS=8 SIGNOFF_ARGS=--record`` in a clean checkout of commit 379a131 and a fresh
+build folder (run r31) built the layout, signed it off and wrote and checked the views. It renewed
+``runs/signoff.csv``, and its layout is run r30's byte for byte. The run ended with::
+
+    SIGNOFF PASS dupion_bre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    clock tree: pass
+    views: 852 LEF pins with the shapes of doc/views/release_1_2_pins.lef
+    views: pass
+
+Every own check passed, so release 1.3 is signed off with nothing pending. The tree needs more hold
+buffers than release 1.2's, although its hold skew is lower; the counts and the likely cause are in
+run r30, and the README lists it as open.
+
+Known limitations of release 1.3: those of release 1.1 below but the hold skew, and
+
+* 5,679 hold buffers against release 1.2's 4,226, read by unit but not traced path by path;
+* the accesses in a saturation flag's cycle are seen only through the monitor of
+  ``make sat-same-cycle``, not from the ports, and a saturation in the cycle of START is not tried;
+* SAT_INFO[15:8] holds the first tone of the saturated subband, not a single tone;
+* the clock insertion is shorter than release 1.2's, so the chip must take release 1.3's timing models.
+
 Release 1.2
 -----------
 

@@ -291,6 +291,15 @@ Each run that decided something has its record beside this file.
      - 0
      - 0
      - 18,814 um2, 55.5%
+   * - r31
+     - 379a131 (release 1.3)
+     - clean checkout, whole sign-off, own checks, views
+     - routed +51.4
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 18,814 um2, 55.5%
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell

@@ -195,5 +195,8 @@ with the lanes' group gates now fed from the open tree rather than from one lane
 one lane share less of their clock path, and more short paths between them need delay. This was
 read from the counts, not traced path by path, and stays open.
 
+The layout picture of this run is ``doc/layout.png`` (``make picture``); global routing wrote no
+congestion report, so there is no overflow map.
+
 What was not run: attempt A's trials never had a whole sign-off; attempt B's layout was not tried
 with other settings.
