@@ -91,7 +91,7 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 	eco-src eco-synth eco-patch eco-layout eco-final eco-views eco-except signoff-eco check-eco-views rtl-equiv \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
-	trace-compare gate-duty gate-estimate sat-same-cycle clock-pairs
+	trace-compare gate-duty gate-estimate sat-same-cycle clock-pairs hold-pairs
 
 FORCE:
 
@@ -552,6 +552,17 @@ check-clock-tree: clock-report
 # hold buffers by path class, and hold slack per endpoint of a saved step against sign-off's extraction
 hold-classes:
 	$(PYTHON) scripts/hold_classes.py $(FINAL_DIR)/$(TOP).v
+
+# the clock side of the worst hold path into each register of HOLD_PAIRS_IN, at FF on sign-off's
+# extraction; with start pins in the file, the same paths can be read on another layout
+HOLD_PAIRS_IN ?=
+HOLD_PAIRS_OUT ?= $(BUILD_ABS)/hold_pairs.txt
+
+hold-pairs:
+	@[ -n "$(HOLD_PAIRS_IN)" ] || { echo "hold-pairs: give HOLD_PAIRS_IN"; exit 1; }
+	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/hold_pairs.tcl) RUN_LOG_NAME_STEM=hold_pairs \
+	  HOLD_PAIRS_IN=$(abspath $(HOLD_PAIRS_IN)) HOLD_PAIRS_OUT=$(HOLD_PAIRS_OUT) HOLD_PAIRS_ODB=$(RESULTS)/6_final.odb \
+	  HOLD_PAIRS_SPEF=$(BUS_SPEF_DIR)/FF.spef HOLD_PAIRS_SDC=$(abspath $(FUNC_SDC))
 
 HOLD_DIR := $(BUILD_ABS)/hold_slack
 HOLD_SPEF_DIR ?= $(BUS_SPEF_DIR)

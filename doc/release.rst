@@ -75,7 +75,8 @@ run r30, and the README lists it as open.
 
 Known limitations of release 1.3: those of release 1.1 below but the hold skew, and
 
-* 5,679 hold buffers against release 1.2's 4,226, read by unit but not traced path by path;
+* 5,679 hold buffers against release 1.2's 4,226: the pairs that gained one now mostly share only the
+  root buffer of the tree, so the hold check credits less of their clock path (run r30);
 * the accesses in a saturation flag's cycle are seen only through the monitor of
   ``make sat-same-cycle``, not from the ports, and a saturation in the cycle of START is not tried;
 * SAT_INFO[15:8] holds the first tone of the saturated subband, not a single tone;

@@ -189,11 +189,36 @@ Of the 1,453 more, 463 came from the repair after the tree (1,542 endpoints shor
 1,166) and 917 from the router's padding of endpoints that meet hold too narrowly for coupling
 (RSZ-9495: 1,612 endpoints against 556). By the unit of their first load the functional ones grew in
 the synthesis unit (1,657 to 2,464), the lanes (153 to 431), the sequencer (28 to 176) and the
-register block (2 to 71), and fell in the LLR stages (651 to 563). The hold skew figure counts no
-common path, while hold repair works on the hold check, which credits the shared part of the tree;
-with the lanes' group gates now fed from the open tree rather than from one lane gate, registers of
-one lane share less of their clock path, and more short paths between them need delay. This was
-read from the counts, not traced path by path, and stays open.
+register block (2 to 71), and fell in the LLR stages (651 to 563).
+
+The cause was then measured. 745 registers have a functional hold buffer in front of their data input
+here and none in release 1.2 (``make hold-classes`` with ``--registers`` on both netlists). For each,
+``make hold-pairs`` (``flow/hold_pairs.tcl``) took the worst hold path into it on this layout, and the
+same start and end on release 1.2's layout (run r29's build), both at FF on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 744 register pairs (one path starts at a port)
+     - release 1.2
+     - r30
+   * - skew that the hold check sees (capture late - launch early - common-path credit), mean
+     - 18.1 ps
+     - 25.0 ps
+   * - common-path credit, mean
+     - 14.3 ps
+     - 5.1 ps
+   * - pairs that share only the root buffer (credit 5 ps or less)
+     - 0%
+     - 94%
+
+By unit, the hold check's skew went from 21.2 to 27.6 ps in the lanes, 18.0 to 21.5 ps in the
+synthesis unit, 12.0 to 24.9 ps in the sequencer and 15.9 to 21.3 ps in the register block. In release
+1.2 these pairs shared their lane gate's or their group's branch below the gate, which the hold check
+credits. Without the cascades each group gate is a sink of the open tree, and the builder's first
+split below the root divides the lane zone by place, so most of these pairs now part at the root. The
+hold skew figure does not see this, since it credits no common path; hold repair does. A tree that
+also kept related gates under one branch would need fewer delay cells; that was not tried.
 
 The layout picture of this run is ``doc/layout.png`` (``make picture``); global routing wrote no
 congestion report, so there is no overflow map.

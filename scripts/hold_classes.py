@@ -60,6 +60,11 @@ def unit_of(name):
     return "lanes" if first.startswith("g_lane") else first
 
 
+def delayed_registers(graph, index, hold):
+    return {graph.name(instance) for instance, pin in chain_ends(graph, index, hold)
+            if instance >= 0 and is_flop(graph.cell(instance)) and pin == "D"}
+
+
 def classify(graph, index, hold, units=None):
     start = chain_start(graph, index, hold)
     if start[0] == -1:
@@ -93,6 +98,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the platform's cells and SRAMs)")
     parser.add_argument("--by-unit", action="store_true", help="also count the functional ones by the unit of their first load")
+    parser.add_argument("--registers", help="write the registers whose data input a functional hold buffer delays")
     args = parser.parse_args()
 
     try:
@@ -106,8 +112,11 @@ def main():
         area = {kind: 0.0 for kind in CLASSES}
         masters = {}
         units = {} if args.by_unit else None
+        registers = set()
         for index in sorted(hold):
             kind = classify(graph, index, hold, units)
+            if kind == "functional" and args.registers:
+                registers |= delayed_registers(graph, index, hold)
             counts[kind] += 1
             area[kind] += areas[graph.cell(index)]
             masters[graph.cell(index)] = masters.get(graph.cell(index), 0) + 1
@@ -121,6 +130,10 @@ def main():
     print(f"  {'total':16s} {sum(counts.values()):7d} {sum(area.values()):9.1f}")
     print("  by cell: " + ", ".join(f"{name} {count}" for name, count in sorted(masters.items())))
     print(f"  cells in the netlist: {len(module.instances)}")
+    if args.registers:
+        with open(args.registers, "w") as handle:
+            handle.write("".join(f"{name}\n" for name in sorted(registers)))
+        print(f"  {len(registers)} registers behind functional hold buffers written to {args.registers}")
     if units is not None:
         print("  functional by unit: " + ", ".join(f"{name} {count}" for name, count in
                                                    sorted(units.items(), key=lambda item: -item[1])))
