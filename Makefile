@@ -10,6 +10,12 @@ PYTHON ?= python3
 # threshold-voltage flavours for synthesis; the specification caps SLVT at 25% of cells
 SYNTH_VT ?= LVT RVT
 
+# The main clock's period (ps) for the constraints' CLK_PERIOD: synthesis and the flow build the one
+# layout at the 1200 MHz grade's 833 ps, and sign-off times it at both levels (941 and 833). The own
+# reports that depend on the period take it from here too; the 833 ps grade is the stricter one.
+CLK_PERIOD ?= 833
+export CLK_PERIOD
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := place
@@ -34,9 +40,11 @@ FLOW_CONFIG ?= flow/config.mk
 # the scripts that each layout stage runs; reports and pictures stay out, so that they never rebuild a stage
 FLOORPLAN_SCRIPTS = flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl
 GPLACE_SCRIPTS = flow/post_gpl.tcl flow/port_registers.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/hold_repair.tcl
-ROUTE_SCRIPTS = flow/post_grt.tcl flow/hold_repair.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/hold_repair.tcl flow/setup_repair.tcl \
+	tools/clock_tree_even.tcl
+ROUTE_SCRIPTS = flow/post_grt.tcl flow/hold_repair.tcl flow/setup_repair.tcl
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG_1200 := signoff/$(TOP)_1200.toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 FLOW_RUN = $(layout_tool_found)$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
@@ -91,7 +99,7 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 	eco-src eco-synth eco-patch eco-layout eco-final eco-views eco-except signoff-eco check-eco-views rtl-equiv \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
-	trace-compare gate-duty gate-estimate sat-same-cycle clock-pairs hold-pairs
+	trace-compare gate-duty gate-estimate sat-same-cycle clock-pairs hold-pairs setup-paths
 
 FORCE:
 
@@ -103,7 +111,7 @@ $(STAMPS)/%.want: FORCE
 	@missing=0; for file in $($*_INPUTS); do [ -f "$$file" ] || { echo "$*: missing input $$file"; missing=1; }; done; \
 	  [ $$missing = 0 ]
 	@for file in $($*_OUTPUTS); do [ -f "$$file" ] || rm -f $@; done
-	@{ sha256sum $($*_INPUTS) | sed 's|$(BUILD_ABS)/||; s|$(BUILD)/||'; echo "$(THREADS) $($*_SETTINGS)"; } | sha256sum > $@.new
+	@{ sha256sum $($*_INPUTS) | sed 's|$(BUILD_ABS)/||; s|$(BUILD)/||'; echo "$(THREADS) $(CLK_PERIOD) $($*_SETTINGS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis
@@ -448,8 +456,11 @@ own_check = if $(MAKE) --no-print-directory $(1) $(2); then \
 	elif grep '^$(or $(3),$(1))[[:space:]]' $(PENDING) 2>/dev/null; then echo "own check $(or $(3),$(1)): failed, pending in $(PENDING)"; \
 	else echo "own check $(or $(3),$(1)): failed"; status=1; fi
 
+# Both levels sign off the one layout, the 1200 MHz grade first; the own checks that depend on the
+# period run at CLK_PERIOD, the grade's 833 ps by default, which is the stricter for each of them.
 signoff: final
 	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_1200) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(call own_check,check-llr,CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v); \
 	$(call own_check,check-fetch,CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v); \
@@ -522,7 +533,11 @@ check-port-skew:
 CLOCK_DIR ?= $(BUILD_ABS)/clock_tree
 CLOCK_SPEF_DIR ?= $(BUS_SPEF_DIR)
 CLOCK_PATHS ?= 2000
-CLOCK_TARGETS ?= --target clk:insertion=420 --target clk:global_skew=47 --target clk:setup_skew@slow=94 \
+# the specification's targets (section "Clock trees"; at 833 ps, section "Speed grade 1200 MHz"): the one
+# layout is held to those of CLK_PERIOD, by default the 1200 MHz grade's, which are the stricter
+CLOCK_TARGETS_941 := --target clk:insertion=420 --target clk:global_skew=47 --target clk:setup_skew@slow=94
+CLOCK_TARGETS_833 := --target clk:insertion=375 --target clk:global_skew=41 --target clk:setup_skew@slow=83
+CLOCK_TARGETS ?= $(or $(CLOCK_TARGETS_$(CLK_PERIOD)),$(error no clock-tree targets for CLK_PERIOD $(CLK_PERIOD))) \
 	--target clk:hold_skew@fast=40 \
 	--target hclk:insertion=150 --target hclk:global_skew=25 --target hclk:local_skew=25
 clock_report_run = $(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$(1) \
@@ -563,6 +578,18 @@ hold-pairs:
 	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/hold_pairs.tcl) RUN_LOG_NAME_STEM=hold_pairs \
 	  HOLD_PAIRS_IN=$(abspath $(HOLD_PAIRS_IN)) HOLD_PAIRS_OUT=$(HOLD_PAIRS_OUT) HOLD_PAIRS_ODB=$(RESULTS)/6_final.odb \
 	  HOLD_PAIRS_SPEF=$(BUS_SPEF_DIR)/FF.spef HOLD_PAIRS_SDC=$(abspath $(FUNC_SDC))
+
+# every setup endpoint below SETUP_BOUND ps at SS on sign-off's extraction, with its path, classed
+# by unit and kind of path
+SETUP_BOUND ?= 0
+SETUP_PATHS_OUT ?= $(BUILD_ABS)/setup_paths/setup_$(CLK_PERIOD).txt
+setup-paths:
+	@mkdir -p $(dir $(SETUP_PATHS_OUT))
+	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/setup_paths.tcl) RUN_LOG_NAME_STEM=setup_paths \
+	  SETUP_PATHS_ODB=$(RESULTS)/6_final.odb SETUP_PATHS_SPEF=$(BUS_SPEF_DIR)/SS.spef \
+	  SETUP_PATHS_SDC=$(abspath $(FUNC_SDC)) SETUP_PATHS_OUT=$(SETUP_PATHS_OUT) SETUP_PATHS_BOUND=$(SETUP_BOUND)
+	$(PYTHON) scripts/setup_classes.py $(SETUP_PATHS_OUT) > $(basename $(SETUP_PATHS_OUT))_classes.txt
+	cat $(basename $(SETUP_PATHS_OUT))_classes.txt
 
 HOLD_DIR := $(BUILD_ABS)/hold_slack
 HOLD_SPEF_DIR ?= $(BUS_SPEF_DIR)

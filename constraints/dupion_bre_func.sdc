@@ -1,7 +1,21 @@
 # dupion_bre functional mode (ps, fF)
 
-# main clock
-create_clock -name clk -period 941 [get_ports clk]
+# main clock: its period (ps) is a variable of the mode, CLK_PERIOD, given by sign-off's [[mode]]
+# vars or by the environment: 941 for the 1.0625 GHz level, 833 for the 1200 MHz speed grade. The
+# flow builds the one layout at 833 (flow/config.mk). Without it the constraints stop.
+if {[info exists ::CLK_PERIOD]} {
+    set clk_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+    set clk_period $::env(CLK_PERIOD)
+} else {
+    error "CLK_PERIOD is not set: 941 (1.0625 GHz) or 833 (1200 MHz) ps"
+}
+if {$clk_period != 941 && $clk_period != 833} {
+    error "CLK_PERIOD $clk_period: the specification names 941 and 833 ps only"
+}
+# 40% of the period, the budget of the ports that the specification sizes by the period
+set clk_port_budget [expr {0.4 * $clk_period}]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # AHB fabric clock, asynchronous to clk
 create_clock -name hclk -period 2500 [get_ports hclk]
@@ -65,7 +79,7 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# scan ports, 40% of the period of the chain's clock
+# scan ports, 40% of the period of the chain's clock (376.4 ps at 941, 333.2 at 833)
 # Each chain holds registers of one clock. The scan stitch gives the hclk registers the last
 # chain, because chains go to the clocks in order of their flop counts.
 set fabric_chains {15}
@@ -78,11 +92,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend ${domain}_scan_in "scan_in\[$chain\]"
     lappend ${domain}_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$main -max 376.4 [get_ports scan_en]
+set_input_delay {*}$main -max $clk_port_budget [get_ports scan_en]
 set_input_delay {*}$main -min 0 [get_ports scan_en]
-set_input_delay {*}$main -max 376.4 [get_ports $main_scan_in]
+set_input_delay {*}$main -max $clk_port_budget [get_ports $main_scan_in]
 set_input_delay {*}$main -min 0 [get_ports $main_scan_in]
-set_output_delay {*}$main -max 376.4 [get_ports $main_scan_out]
+set_output_delay {*}$main -max $clk_port_budget [get_ports $main_scan_out]
 set_output_delay {*}$main -min 0 [get_ports $main_scan_out]
 set_input_delay {*}$fabric -max 1000 [get_ports $fabric_scan_in]
 set_input_delay {*}$fabric -min 0 [get_ports $fabric_scan_in]
@@ -90,26 +104,26 @@ set_output_delay {*}$fabric -max 1000 [get_ports $fabric_scan_out]
 set_output_delay {*}$fabric -min 0 [get_ports $fabric_scan_out]
 
 # resets
-set_input_delay {*}$main -max 376.4 [get_ports rst_n]
+set_input_delay {*}$main -max $clk_port_budget [get_ports rst_n]
 set_input_delay {*}$main -min 0 [get_ports rst_n]
 
 # rst_n is asynchronous at the pin and is sampled only by the reset synchronizer's first stage.
 # Its path is bounded to its 40% budget outside plus one clk period, and it has no hold check.
-set_max_delay -ignore_clock_latency 1317.4 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {$clk_port_budget + $clk_period}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # hresetn is an AHB input, but it also enters the clk domain through a two-flop synchronizer.
 # That path is bounded to the fabric's 1000 ps plus one clk period, and it has no hold check.
-set_max_delay -ignore_clock_latency 1941 -from [get_ports hresetn] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency [expr {1000 + $clk_period}] -from [get_ports hresetn] -to [get_clocks clk]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
 # clock domain crossings
 # Every hclk to clk crossing is a synchronized request or its held payload. The bound of one clk
 # period keeps the payload's skew below the synchronizer's delay. Hold has no meaning across it.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Every clk to hclk crossing is a synchronized acknowledge, alive flag or interrupt, or read data
 # held until the acknowledge is seen. Bounded and without hold for the same reason.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -12,8 +12,9 @@ FLOW_DIR := $(REPO_DIR)/flow
 export NUM_CORES ?= 4
 
 # libraries
-# RVT gives the taps, ties, fillers and hold buffers. Synthesis mixes RVT and LVT freely.
-export ASAP7_USE_VT = RVT LVT
+# RVT gives the taps, ties, fillers and hold buffers. Synthesis mixes RVT and LVT freely. SLVT is
+# loaded for setup repair alone (flow/setup_repair.tcl), and barred everywhere else.
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 SRAM_MACROS = fakeram7_256x34 fakeram_256x64 fakeram7_128x64
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -25,7 +26,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The platform sets its own list after this file, so ours overrides it. DFFHQx4 has no scan twin.
 # The platform's *xp* pattern also bars the hold-delay cells; flow/hold_repair.tcl frees them for
 # hold repair alone.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # synthesis
@@ -55,6 +56,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # at most 40 registers within 40 um, the builder's skew held to 30 ps so that routing stays within
 # the 47 ps target.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# units whose clk sinks hang on one branch buffer (flow/cts.tcl)
+export CLOCK_BRANCH_UNITS ?= g_lane[0].u_lane g_lane[1].u_lane g_lane[2].u_lane u_power u_correlator u_synthesis u_sequencer
+export CLOCK_BRANCH_CELL ?= BUFx24_ASAP7_75t_R
+# SLVT for setup repair (flow/setup_repair.tcl)
+export SETUP_SLVT ?= 1
 export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_R \
 	-buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
 	-sink_clustering_size 40 -sink_clustering_max_diameter 40 -max_skew 30 -apply_ndr none

@@ -1,12 +1,13 @@
 # After global routing (ORFS POST_GLOBAL_ROUTE_TCL): the repairs on global-route parasitics
 
 source [file join [file dirname [info script]] hold_repair.tcl]
+source [file join [file dirname [info script]] setup_repair.tcl]
 global_route -start_incremental
 estimate_parasitics -global_routing
 
 # slew, load and the LLR span rule, then setup, then hold
 repair_design -max_wire_length 60
-repair_timing_helper -setup
+repair_setup_with_slvt
 repair_hold_with_delay_cells
 
 # A delay cell that hold repair puts on a net with several loads, such as the write data shared by
@@ -14,6 +15,14 @@ repair_hold_with_delay_cells
 # this takes is given back.
 repair_design -max_wire_length 60
 repair_hold_with_delay_cells
+
+# The constraints hold scan_en at 0, and the slew repair passes by nets that carry a constant, but
+# sign-off limits the slew at every pin in both modes. In trial x2 (run r33) setup repair had put an
+# INVx1 in the scan-enable tree that drove 17 SE pins of the bank stations at 402 ps against the
+# 320 ps limit. Slew is repaired once more with scan_en free; this only buffers nets.
+unset_case_analysis [get_ports scan_en]
+repair_design -max_wire_length 60
+set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

@@ -1,0 +1,90 @@
+# Dupion-BRE beam-refinement engine, 1200 MHz speed grade: the specification's limits for the same
+# flat block and the same layout as the 1.0625 GHz level, with the main clock at 833 ps. Every other
+# limit is the 1.0625 GHz level's, port delays included, since the neighbors' distance stays.
+
+kind = "block"
+kit = "asap7"
+
+# Planned size is about 50,000 standard cells. This is the ceiling, twice the estimate,
+# because synthesis settings alone move the count by half.
+cells = 100000
+
+[limits]
+# Static IR drop per rail, with 3 mW per 256-word macro and 2 mW per 128-word macro.
+ir_drop_pct = 3.0
+
+[routing]
+# Signal routing on M1-M7. M8 and M9 carry power only.
+top_layer = "M7"
+
+[power.macro_mw]
+fakeram7_256x34 = 3.0
+fakeram_256x64 = 3.0
+fakeram7_128x64 = 2.0
+
+# Clocks. Functional mode: main clock 1.2 GHz (833 ps) and AHB fabric clock 400 MHz, asynchronous.
+# Scan shift mode: every clock shifts at 100 MHz.
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.833
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 2.5
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.028]
+
+# Port budgets, functional mode, by interface.
+[[timing.port]]
+name = ["llr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["fft_*", "est_*"]
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["h*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Every other port, and every port in scan shift: 40% of its clock's period each way.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Refinement time: 36,000 cycles with four lanes, scaling inversely with the lane count (3 to 5).
+# The testbench's workload run prints FIGURE refine_cycles and FIGURE lanes.
+[[goal]]
+figure = "refine_lane_cycles"
+value = "bench_refine_cycles * bench_lanes"
+max = 144000
+
+[[goal]]
+figure = "bench_lanes"
+min = 3
+max = 5
+
+# Outline, fixed at RTL freeze: a 2:1 rectangle at 52% starting utilization of the frozen netlist
+# (die 269.568 x 133.920 um from the derivation in the specification; an exact 2:1 die at the same
+# height, 267.840 x 133.920 um, also fits).
+[[goal]]
+figure = "die_area_um2"
+max = 36101
