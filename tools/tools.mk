@@ -9,9 +9,6 @@ SIM_TOOL := poppy
 export OPENROAD_EXE := $(shell command -v $(LAYOUT_TOOL))
 layout_tool_found = $(if $(OPENROAD_EXE),,$(error $(LAYOUT_TOOL) is not on PATH))
 
-# the hook that evens out the clock tree after its root has moved (flow/post_cts.tcl)
-export CLOCK_TREE_EVEN_TCL := $(abspath tools/clock_tree_even.tcl)
-
 # synthesis: $(call synthesize,OUT_DIR,FILE_LIST,SDC)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(SYNTH_VT) > $(1)/synth.log 2>&1
 
