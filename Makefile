@@ -40,8 +40,7 @@ FLOW_CONFIG ?= flow/config.mk
 # the scripts that each layout stage runs; reports and pictures stay out, so that they never rebuild a stage
 FLOORPLAN_SCRIPTS = flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl
 GPLACE_SCRIPTS = flow/post_gpl.tcl flow/port_registers.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/hold_repair.tcl flow/setup_repair.tcl \
-	tools/clock_tree_even.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/hold_repair.tcl flow/setup_repair.tcl
 ROUTE_SCRIPTS = flow/post_grt.tcl flow/hold_repair.tcl flow/setup_repair.tcl
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CONFIG_1200 := signoff/$(TOP)_1200.toml

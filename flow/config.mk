@@ -56,9 +56,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # at most 40 registers within 40 um, the builder's skew held to 30 ps so that routing stays within
 # the 47 ps target.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
-# units whose clk sinks hang on one branch buffer (flow/cts.tcl)
-export CLOCK_BRANCH_UNITS ?= g_lane[0].u_lane g_lane[1].u_lane g_lane[2].u_lane u_power u_correlator u_synthesis u_sequencer
-export CLOCK_BRANCH_CELL ?= BUFx24_ASAP7_75t_R
 # SLVT for setup repair (flow/setup_repair.tcl)
 export SETUP_SLVT ?= 1
 export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_R \

@@ -8,43 +8,6 @@ set block [ord::get_db_block]
 # their places, so the scan ports and the chain's end rule stay as they were.
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
-# clock root
-# The builder puts the root buffer at the centre of its children, 86 to 89 um above the clk pin in the
-# first layouts at 833 ps, so the port's BUFx4 driver (the specification's driver for every input)
-# drove that wire: 35 ps from the pin to the root's input, against 23 ps in release 1.3, where the root
-# stood 53 um up (run r34). The root moves straight down to the height of its lowest child. Every
-# child then lies at or above it, so each child's wire grows by the same height and the builder's
-# balance stays, while the port drives that much less wire. Every clk sink is behind the root.
-set clk_pin [$block findBTerm clk]
-set clk_loads [[$clk_pin getNet] getITerms]
-if {[llength $clk_loads] != 1} {
-  error "post_cts: net clk has [llength $clk_loads] loads, the tree's root alone was expected"
-}
-set root [[lindex $clk_loads 0] getInst]
-set lowest ""
-foreach iterm [[[$root findITerm Y] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    continue
-  }
-  set child_y [lindex [[$iterm getInst] getLocation] 1]
-  if {$lowest eq "" || $child_y < $lowest} {
-    set lowest $child_y
-  }
-}
-if {$lowest eq ""} {
-  error "post_cts: the clock root [$root getName] drives nothing"
-}
-set root_location [$root getLocation]
-if {$lowest < [lindex $root_location 1]} {
-  $root setLocation [lindex $root_location 0] $lowest
-  $root setPlacementStatus PLACED
-}
-set units_per_um [$block getDbUnitsPerMicron]
-puts "post_cts: clock root [$root getName] from y [format %.2f [expr {double([lindex $root_location 1]) / $units_per_um}]]\
-  to [format %.2f [expr {double([lindex [$root getLocation] 1]) / $units_per_um}]] um"
-estimate_parasitics -placement
-source $::env(CLOCK_TREE_EVEN_TCL)
-
 # timing repair
 # Port budgets now count from the registers' mean clock arrival, so the constraints are read again.
 set ::clock_tree_built 1
