@@ -316,6 +316,7 @@ $(STAMPS)/early.want: $(STAMPS)/gplace.done
 $(STAMPS)/early.done: $(STAMPS)/early.want
 	rm -rf $(EARLY_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/placed.def --out $(EARLY_DIR)
+	signoff run $(SIGNOFF_CONFIG_1200) -j $(THREADS) --early $(PLACE_DIR)/placed.def --out $(EARLY_DIR)_1200
 	touch $@
 
 # The block's ECO path, for a change on this release's routed database (the specification, section
@@ -779,6 +780,7 @@ ci:
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG_1200) -j $(THREADS) --only lock,design --out $(BUILD)/signoff-ci-1200
 
 ci-test-model: test-model
 ci-test-checks: test-checks
@@ -799,7 +801,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(PLACE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(EARLY_DIR)
 
 # layout pictures of the placed and the routed design, and the map of the router's overflow
-PICTURE_LEFS = $(FLOORPLAN_LEFS)
+PICTURE_LEFS = $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 picture_regions = $$($(PYTHON) -c 'import json, sys; regions = json.load(open(sys.argv[1]))["port_register_regions_um"]; \
 	print(" ".join(f"port_registers_{name} " + " ".join(map(str, box)) for name, box in regions.items()))' \
 	$(BUILD)/floorplan/floorplan.json)

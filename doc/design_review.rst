@@ -449,3 +449,82 @@ were found sound, and the copy case no longer applies.
      - The views are written from release 1.3's layout, and the integration notes give the clock
        insertion of both releases.
      - ``make views``, ``make check-views``
+
+Release 1.4 speed grade
+-----------------------
+
+The 1200 MHz grade changes the flow's aim, the cells it may use and the clock tree, so its plan
+(specification, section "Speed grade 1200 MHz", as first written after run r32) went through the same
+review. One reviewer who had no part in it, given the requirements, the specification with the plan
+and the two limits files, worked the path budgets at 833 ps at SS and FF, the triangular solves on
+the four-cycle fetch, the SLVT count and its leakage, the crossing at the faster clock and the mode
+changes, and recomputed the figures from the kit's Liberty tables. It found V1 to V8. The setup and
+port budgets, the hold skew target's independence of the period, the fetch and LLR cycle counts, the
+crossings' bounds and resets, the shared SDC and the one set of timing models were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A branch buffer adds a ``BUFx24`` level of 35 to 71 ps at SS to the deepest path, so the
+       insertion delay comes to 392 to 428 ps against the 375 ps target (release 1.3: 357.3 ps).
+     - serious
+     - Confirmed: 410.3 ps with the branches (trial x3). The branches were dropped. The open tree
+       still comes to 380.4 ps (trial x4b), and two more attempts (larger clusters, root near the
+       pin) missed the hold skew instead, so the insertion stays open in ``tb/pending``.
+     - ``make check-clock-tree``; runs r33, r34
+   * - V2
+     - SLVT only in setup repair does not bound the count. At 6.4 to 10.1 times LVT's leakage,
+       12% to 20% SLVT would break the 941 ps level's 78.0 mW power goal.
+     - serious
+     - Measured instead: 10.7% to 16.7% SLVT in the trials, leakage at TT 2.54 mW against 2.47 mW,
+       power at 941 ps 76.36 mW (trial x3). The cells that repair swaps are small gates, far below
+       the per-cell average the estimate assumed. The leakage is reported with each release.
+     - ``make check-slvt``; sign-off ``power`` at both levels
+   * - V3
+     - With ``-max_skew 30`` the builder expects routing to add 27 ps, so the global skew may exceed
+       the 41 ps target.
+     - moderate
+     - No change: the trials came to 23.4 to 40.0 ps at SS; the release's figure is in its record.
+     - ``make check-clock-tree``
+   * - V4
+     - The plan's table of failing paths disagrees with itself: credits of 44.9 and 46.0 ps exceed
+       10% of the insertion, 1,054 endpoints against sign-off's 989, -57.2 against -56.6 ps.
+     - moderate
+     - The credit is the timer's (the early clock path also has faster slews: 40.7 ps on the worst
+       path, shown in run r32's record); the counts and the worst slack differ between the two
+       sessions as the specification now says.
+     - run r32
+   * - V5
+     - ``est_ready`` into the stream's gate enables misses by 38.2 ps, more than SLVT on its whole
+       path can give.
+     - moderate
+     - No change: at 833 ps the flow closed the path with cells and placement (every trial from x1 on
+       meets setup at SS).
+     - sign-off ``slack`` at 833 ps; ``make setup-paths``
+   * - V6
+     - The grade has no power goal; at 833 ps the workload comes to about 84.5 mW.
+     - moderate
+     - The grade's configuration holds its logic power to 22.6 mW (20 mW scaled to 1.2 GHz), as the
+       specification asks; the 78.0 mW goal belongs to the 941 ps level. Measured: 78.61 mW in all,
+       18.45 mW logic at 833 ps (trial x3).
+     - sign-off ``goals`` of ``dupion_bre_1200``
+   * - V7
+     - Counts that cross into ``hclk`` change with the grade: the interrupt's synchronizer takes one
+       ``clk`` cycle more, so a refinement reads 46,178 cycles.
+     - minor
+     - Confirmed (46,178 in the grade's workload run); the specification says so. The limit is
+       48,000.
+     - sign-off ``power`` run of ``dupion_bre_1200`` (``FIGURE refine_cycles``)
+   * - V8
+     - The plan said an added lane stage would lengthen every solve step; it costs 264 cycles in all
+       (46,441, inside 48,000).
+     - minor
+     - Text corrected; the stage stays the fallback for the multipliers.
+     - specification

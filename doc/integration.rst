@@ -8,9 +8,10 @@ what the chip needs to place, power, clock and time the block. The ports and reg
 interface document (Dupion-BRE interface), the design in the specification.
 
 Figures with a run name were measured on the layout of that run (``runs/``). These notes are for
-release 1.3 (run r30, and the release run named in the release notes), laid out anew from RTL on
-release 1.2's die, pins and pin orders. Its clock tree is shorter than release 1.2's (section
-"Clocks"), so a chip that timed release 1.2 must take release 1.3's timing models.
+release 1.4 (run r35, and the release run named in the release notes), one layout on release 1.2's
+die, pins and pin orders that serves two speed grades: the 1.0625 GHz block (``clk`` at 941 ps) and
+the 1200 MHz grade (833 ps). Both grades use the same views. Its clock tree is longer than release
+1.3's (section "Clocks"), so a chip that timed release 1.3 must take release 1.4's timing models.
 
 Outline
 -------
@@ -116,14 +117,18 @@ no bump map of the chip was given.
 .. list-table::
    :header-rows: 1
 
-   * - figure, r30 (release 1.3)
-     - value
+   * - figure, r35 (release 1.4)
+     - 941 ps
+     - 833 ps
    * - power, workload at TT
-     - 75.1 mW, of which 59.9 mW the macros' estimates (about 107 mA at 0.70 V)
+     - 75.4 mW, of which 59.9 mW the macros' estimates (about 108 mA at 0.70 V)
+     - 77.5 mW, of which 60.2 mW the macros' estimates (about 111 mA)
    * - static drop on ``VDD``
-     - 0.42% (2.9 mV at 0.70 V)
+     - 0.41% (2.90 mV at 0.70 V)
+     - 0.43% (2.99 mV)
    * - static drop on ``VSS``
      - 0.39% (2.75 mV)
+     - 0.40% (2.83 mV)
 
 That drop is the block's share of the chip's budget. The chip's grid must feed every M9 strap along its
 length from above, as the analysis assumed, and keep its own drop at the straps within the chip's share.
@@ -138,15 +143,27 @@ Clocks
    * - clock
      - period
      - drives
-     - mean arrival at the registers, SS / FF, release 1.3 (r30); release 1.2 (r28)
+     - mean arrival at the registers, SS / FF, release 1.4 (r35); release 1.3 (r30)
    * - ``clk``
-     - 941 ps (1.0625 GHz)
+     - 941 ps (1.0625 GHz) or 833 ps (1.2 GHz grade)
      - every register of the engine, the LLR stages, all clock gates and all 19 SRAMs
-     - 317.4 ps / 175.0 ps; 374.2 ps / 209.2 ps
+     - 340.9 ps / 190.8 ps; 317.4 ps / 175.0 ps
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - the AHB slave and the ``hclk`` side of the register crossing
-     - 84.1 ps / 45.2 ps; 85.0 ps / 45.9 ps
+     - 88.7 ps / 48.3 ps; 84.1 ps / 45.2 ps
+
+The grade is chosen by the clock that the chip applies alone; no pin or register tells the grades
+apart. The shipped functional SDC takes the period from the Tcl or environment variable
+``CLK_PERIOD``, which must be set to 941 or 833 before it is read (it stops otherwise), for example::
+
+    set CLK_PERIOD 833
+    read_sdc dupion_bre_func.sdc
+
+At 833 ps the budgets that the specification sizes by the period follow it: ``rst_n``, ``scan_en`` and
+the ``clk`` scan ports get 40% of the period (333.2 ps), and the crossings' bounds one period. Every
+other port budget below is the same for both grades. The block meets both with the same layout and
+the same arrivals.
 
 The two clocks are asynchronous. Every crossing between them is inside the block, so the chip needs no
 phase relation between them. Inside the block 150 clock gates stop the clock of the SRAMs and of most
@@ -154,7 +171,7 @@ registers while they are idle; the chip sees none of them, and they are all open
 high. Both enter on M5 at the middle of the south edge.
 
 The port budgets below are counted from the mean clock arrival at the block's registers, and every port
-register is clocked within 30 ps of that mean (10.9 ps worst in r30). The chip can therefore treat the
+register is clocked within 30 ps of that mean (8.6 ps worst in r35). The chip can therefore treat the
 block's clock as one sink with the insertion delay above. Each Liberty model gives it as the clock pin's
 minimum and maximum clock-tree path.
 
@@ -255,7 +272,7 @@ latches are needed.
 
    * - chains
      - clock
-     - flops a chain (r30)
+     - flops a chain (r35)
    * - 0 to 14
      - ``clk``
      - 913 or 914
@@ -304,11 +321,11 @@ three corners, with a 10% derate in place of the 5% on-chip variation. The figur
 estimates:
 
 * the minimum period of ``clk`` in each model, which covers the paths into and out of the macros
-  (895.8 ps slow, 628.3 ps typical, 487.1 ps fast, r30; release 1.2's were 883.4, 624.1 and
-  483.8 ps; the ``hclk`` minimum period of the slow model is 666.2 ps against 2.5 ns and rests on no
-  macro),
+  (822.8 ps slow, 581.5 ps typical, 452.5 ps fast, r35, within the grade's 833 ps; release 1.3's were
+  895.8, 628.3 and 487.1 ps; the ``hclk`` minimum period of the slow model is 737.9 ps against 2.5 ns
+  and rests on no macro),
 * any port arc whose path reaches a macro pin,
-* the block's setup slack at SS from sign-off (+51.4 ps, r30),
+* the block's setup slack at SS from sign-off (+124.3 ps at 941 ps, +16.3 ps at 833 ps, r35),
 * the power figures, whose macro share rests on the macro models and the specification's per-macro
   estimates.
 

@@ -4,6 +4,70 @@ Dupion-BRE release notes
 Each release is identified by its commit. A release's views are rebuilt from that commit by
 ``make release`` in a fresh build folder.
 
+Release 1.4
+-----------
+
+Release 1.4 adds the 1200 MHz speed grade: one layout that signs off both as the 1.0625 GHz block
+(``clk`` at 941 ps) and as the grade (833 ps), with its own limits file and sign-off configuration
+(``signoff/dupion_bre_1200.toml``). The RTL, the bench and the SRAM models are release 1.3's, and the
+die, pins and pin orders release 1.2's. The functional SDC takes the period from ``CLK_PERIOD``, so
+both levels time the same files, and the integration notes say how a chip sets it.
+
+Release 1.3's layout missed 833 ps by 56.6 ps on 989 endpoints, in the lanes' multipliers and round
+stage, the reciprocal square root, the power and synthesis units and the correlator (run r32).
+Synthesis and the flow now aim at 833 ps, and setup repair alone may use SLVT cells, which took
+14.72% of the cells. No RTL change was needed, so every cycle at the ports is release 1.3's, but the
+refinement figure at 833 ps reads 46,178 cycles, since the bench counts to the interrupt, which passes
+the ``hclk`` synchronizer. Branch buffers for each unit's gates lengthened the clock's common path
+but added a level to the tree and missed its insertion and hold skew targets, and were dropped, as
+was moving the clock root toward the pin (runs r33 to r35; Dupion-BRE specification, section "Speed
+grade 1200 MHz"; design review, section "Release 1.4 speed grade").
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (379a131, r31)
+     - release 1.4, 941 ps (r35)
+     - release 1.4, 833 ps (r35)
+   * - worst setup at SS (goal)
+     - +51.4 ps (+40); -56.6 ps at 833 ps (r32)
+     - +124.3 ps (+40)
+     - +16.3 ps (+10)
+   * - worst hold at FF
+     - +10.5 ps
+     - +3.8 ps
+     - +3.8 ps
+   * - power at the workload, logic power (goals)
+     - 75.12 mW, 15.23 mW (75.9, 20.0)
+     - 75.35 mW, 15.47 mW (78.0, 20.0)
+     - 77.47 mW, 17.31 mW (logic 22.6)
+   * - leakage at TT, SLVT share
+     - 2.47 mW, 0%
+     - 2.56 mW, 14.72%
+     - the same layout
+   * - ``clk`` insertion at SS (target), hold skew at FF (target 40 ps)
+     - 357.3 ps (420), 35.6 ps
+     - 380.4 ps (420), 36.0 ps
+     - 380.4 ps (375, pending), 36.0 ps
+   * - hold buffers (functional)
+     - 5,679 (4,119)
+     - 3,437 (1,771)
+     - the same layout
+   * - cells synthesized, placed
+     - 49,740, 63,071
+     - 52,074, 62,055
+     - the same layout
+   * - ``clk`` minimum period of the slow model
+     - 895.8 ps
+     - 822.8 ps
+     - the same views
+
+Known limitations of release 1.4: the grade's ``clk`` insertion target (375 ps at SS) is missed by
+5.4 ps and listed in ``tb/pending``, so the grade is not fully signed off at its clock-tree targets
+although every sign-off check passes; hold at FF has 3.8 ps in hand; the tree is 23 ps longer at SS
+than release 1.3's, so a chip must take release 1.4's views; and those of release 1.3 below.
+
 Release 1.3
 -----------
 

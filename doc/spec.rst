@@ -617,7 +617,8 @@ The targets come from the setup and hold budgets of the 941 ps period:
 
 ``make check-clock-tree`` measures these from the routed database at SS and FF on sign-off's
 extraction, by floorplan region, and fails on a miss. The figures of the signed-off layout are in the
-README and its run record.
+README and its run record. Section "Speed grade 1200 MHz" derives
+the same targets for 833 ps, and the one layout is held to the stricter of the two.
 
 Timing targets
 --------------
@@ -628,7 +629,8 @@ Timing targets
    * - item
      - target
    * - ``clk``
-     - 941 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF; uncertainty 28 ps setup, 8 ps hold
+     - 941 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF; uncertainty 28 ps setup, 8 ps hold;
+       833 ps at SS for the 1200 MHz grade (section "Speed grade 1200 MHz")
    * - ``hclk``
      - 2.5 ns, asynchronous to ``clk``
    * - scan shift
@@ -976,3 +978,188 @@ layout, and its trace comparison takes the release commit as reference (``ECO_TR
 itself has no patch, so these targets are not run on it: ``make eco-src`` stops at once with no
 patches in ``eco/``.
 
+
+Speed grade 1200 MHz
+--------------------
+
+The product's faster part runs the engine at 1.2 GHz. Release 1.4 closes one layout that signs off
+both as the 1.0625 GHz block (941 ps) and as the 1200 MHz grade (833 ps). The grade has its own limits
+file, the 941 ps limits with ``clk`` at 833 ps in the functional mode, and its own sign-off
+configuration (``signoff/dupion_bre_1200.toml``); the port delays, the outline, the pins and every
+other limit are the same. Both configurations time the same constraint files: the functional SDC
+takes the period from the mode variable ``CLK_PERIOD`` (941 or 833), and the budgets that the
+specification sizes by the period follow it (40% for ``rst_n``, ``scan_en`` and the ``clk`` scan ports,
+one period for the crossings' bounds). Synthesis and the flow build the layout at 833 ps, and the
+workload power of the grade is taken with the bench's clock at 833 ps.
+
+Nothing in the RTL depends on the period, so the cycle counts inside the ``clk`` domain stay: the LLR
+path is exactly three cycles and the fetch four. A refinement at three lanes takes 46,177 cycles at
+941 ps and 46,178 at 833 ps (38.5 us at 1.2 GHz, against 43.5 us), because the bench counts up to the
+interrupt, which passes the ``hclk`` synchronizer and so takes one ``clk`` cycle more at the faster
+clock. Scan shift stays at 10 ns for both clocks. The grade is chosen only by
+the clock that the chip applies; no register or mode pin tells the grades apart.
+
+What fails at 833 ps
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's layout, timed by sign-off at 833 ps (run r32), misses setup at SS by 56.6 ps on 989 of
+28,807 endpoints (13.98 ns in all); hold is unchanged (+10.5 ps at FF). Every path that fails passes
+at 941 ps with 51.4 ps or more to spare, so each class needs 108 ps less at most. ``make setup-paths``
+lists the failing endpoints with their paths and ``scripts/setup_classes.py`` sorts them by kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - endpoints
+     - worst (ps)
+     - common-path credit (ps, mean)
+     - what it needs, and why
+   * - lane multiply (operand to product)
+     - 189
+     - -57.2
+     - 44.9
+     - faster cells on the multiplier cone: 16 to 22 cells deep, 92% LVT, and launch and capture
+       already share the lane's branch of the tree
+   * - triangular recurrence (round stage to the solution slots and result)
+     - 531
+     - -36.1
+     - 13.8
+     - the clock tree's common path, then cells: the round stage's gate and the slots' gates hang on
+       separate branches that part near the root, so the derates count on most of the tree
+   * - lane accumulate (product to accumulator)
+     - 43
+     - -29.5
+     - 15.8
+     - common path and cells, as above
+   * - reciprocal square root (divider rows)
+     - 122
+     - -41.3
+     - 46.0
+     - faster cells; the rows are 23 cells deep and share their branch already
+   * - beam power, synthesis unit, correlator
+     - 45, 46, 23
+     - -49.3, -37.0, -41.3
+     - 17.5, 19.2, 29.1
+     - common path and cells: each unit's gates are separate sinks of the open tree
+   * - ports (``est_ready`` to the stream's gate enables)
+     - 2
+     - -38.2
+     - 0
+     - cells and placement: the 425 ps input budget leaves 380 ps with the uncertainty, and a gate's
+       enable must arrive before the gate's clock, which is earlier than the registers'
+   * - LLR stages (``llr_in`` to the first stage)
+     - 48
+     - -6.9
+     - 0
+     - hold repair that respects the 833 ps setup check: the paths are an input buffer and two or three
+       RVT delay cells, which hold at FF needs only in part
+   * - crossing unit (held transfer address to the register read data, ``clk`` to ``clk``)
+     - 2
+     - -16.7
+     - 23.0
+     - faster cells; the crossings themselves keep 363 ps or more at their one-period bound
+   * - SRAM output, SRAM input, other
+     - 0, 0, 3
+     - none, none, -40.0
+     - the fetch and write stations meet 833 ps as placed; the three others are the sequencer's
+       eigenvalue registers into the reciprocal square root's operand, cells as above
+
+The worst miss is 6.8% of the period, and the recurrences' and the multipliers' paths are within the
+reach of cell choice and tree sharing. An RTL change is made only where a path report at 833 ps shows
+a path that no cell, placement or tree choice closes. The report's own session counts 1,054 endpoints
+where sign-off counts 989, since it times each register's data pin as one endpoint also where sign-off
+merges them, and its worst path reads 0.6 ps lower (-57.2 ps). The common-path credit is the timer's
+own figure, which is larger than the derates alone give because the early clock path also takes the
+faster slews.
+
+Levers
+~~~~~~
+
+The changes, in the order that the path report justified them, and what the trials of run r33 and
+r34 showed:
+
+1. Synthesis and every repair of the flow aim at 833 ps. Synthesis then builds faster adders and
+   multipliers (2,300 cells more, 52,074 in all), and setup repair keeps its 40 ps margin at the
+   grade's period. This alone, with the next item, closed every class (trial x1: +16.4 ps at SS).
+2. SLVT on the critical cones only. The flow loads the SLVT libraries but bars their cells
+   everywhere, and only setup repair may take them, on paths that miss (``flow/setup_repair.tcl``).
+   Synthesis, the tree, slew and hold repair keep to RVT and LVT. The trials took 10.7% to 16.7% of
+   cells to SLVT, and the leakage at TT rose from 2.47 to 2.54 mW, because most of them are small
+   gates on the multiplier, divider and round cones. ``make check-slvt`` holds the share to 25%.
+3. Branch buffers, tried and dropped. Each lane, the power unit, the correlator, the synthesis unit
+   and the sequencer got one ``BUFx24`` at the centre of their ``clk`` sinks, where release 1.2's
+   outer gate stood (trial x3). Launch and capture inside a unit then shared the branch: 10 ps more
+   setup at SS, and the mean common-path credit of release 1.3's hold pairs rose from 5.1 to 11.6 ps.
+   But the branch is one more level on the deepest path (the lanes' gated registers), so the
+   insertion delay at SS rose to 410.3 ps and the hold skew at FF to 43.6 ps, over both targets
+   below, and the flow needed no fewer delay cells (3,573 against 3,437 without it). Larger leaf
+   clusters under the branches (trial x4a) came to 398.0 and 47.0 ps.
+4. Root near the pin, tried and dropped. With the flow at 833 ps the builder puts the root buffer
+   86 um above the ``clk`` pin, so the port's driver takes 35 ps to reach it (23 ps in release 1.3).
+   Moving the root toward the pin after the tree (trials x5, x7, x8) brought the insertion to 352.6
+   to 360.5 ps, but unbalanced the root's children, and the hold skew at FF came to 45.5 to 53.1 ps
+   even after the tree was evened out again.
+
+The release keeps the open tree of release 1.3 (items 1 and 2 only). Its insertion delay at SS is
+380.4 ps, 5.4 ps over the 833 ps target (run r35), which stays open with its figure in
+``tb/pending``; every other target of the tree is met. A last trial gave the ``clk`` port's net the
+trunk rule and gained nothing.
+
+No class needed a new pipeline stage. An added stage in the lanes would cost 6 cycles a pass, 264 in
+all (46,441 cycles at three lanes, inside 48,000), and stays the fallback should a later change leave
+the multipliers short.
+
+Clock-tree targets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets of section "Clock trees" scale with the period as they were derived, and the one layout
+is held to the stricter set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 941 ps
+     - 833 ps
+     - derivation
+   * - insertion delay of ``clk`` at SS
+     - 420 ps
+     - 375 ps
+     - 10% of the insertion (the derate on both sides below the root) at most 4.5% of the period
+   * - global skew of ``clk``
+     - 47 ps
+     - 41 ps
+     - 5% of the period
+   * - setup skew at SS
+     - 94 ps
+     - 83 ps
+     - 10% of the period
+   * - hold skew at FF
+     - 40 ps
+     - 40 ps
+     - does not depend on the period
+   * - ``hclk``
+     - 150 ps, 25 ps
+     - 150 ps, 25 ps
+     - unchanged
+
+Bus plan, crossing and modes at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus plan keeps its stations: each bus over 60 um still gets one cycle a hop, and ``make bus-slack``
+times every entry at SS and FF at 833 ps (``flow/bus_plan.rst``). Setup at 941 ps then has 108 ps more
+on every entry, and hold does not change with the period.
+
+The crossing's scheme does not change. The request, acknowledge, alive and interrupt flags pass two
+flops, and the held address, data and answer are bounded to one ``clk`` period (833 ps) from launch
+to capture, well inside the two-cycle synchronizer delay. At 1.2 GHz the first synchronizer stage has
+one period less its clock-to-output, the wire and the second stage's setup time to resolve. On the
+routed layout the request synchronizer's first stage has 657 ps of setup slack at SS at 833 ps (765 ps
+at 941 ps), which is that time; the main reset synchronizer's has 264 ps, because hold delay cells
+sit on its short path. The clk side samples the 400 MHz fabric's request three
+times per ``hclk`` period instead of 2.7 times, which the handshake does not count on.
+
+Mode changes are the same as at 941 ps: ``scan_en`` selects shift at 10 ns on both clocks, and the
+functional mode runs either grade. The views (LEF, Liberty at SS, TT and FF, netlist, SPEF) are one set
+for both grades; the integration notes give each grade's SDC and clock arrivals.

@@ -313,3 +313,20 @@ with exit 2, naming ``g_lane[2].u_lane.round_shift[0]``, and ``make trace-compar
 run from the first estimate beat (run r30). Mutants and coverage after that change are as after the
 fold: 29 of 30, 17 of 20, 99.755% and 99.247% (run r30).
 
+
+Release 1.4 speed grade
+-----------------------
+
+Release 1.4 changes neither the RTL nor the bench nor the SRAM models, which are locked for it, so the
+function is release 1.3's. What changed is the netlist (synthesis at 833 ps, SLVT cells from setup
+repair), and sign-off checks that netlist as before at both levels: every bench run passes on the
+synthesized and the routed netlist from three random starts and from all ones, and the routed
+netlist is proved equal to the RTL (run r35). Mutants and coverage are release 1.3's: 29 of 30 and 17
+of 20 caught, lines 99.755%, branches 99.247%. ``make trace-compare`` still finds every port alike in
+all eleven runs against release 1.2's patched RTL, since the RTL did not change.
+
+The scan flush models SLVT cells by the RVT cells' models, as it already did for LVT, and flushes all
+16 chains of the routed netlist with its SLVT cells. The grade's workload runs with the bench's clock
+at 833 ps (``+period_ns=0.833`` ahead of the one that sign-off appends), so its activity and power are
+those of the faster clock; its refinement figure reads 46,178 cycles, one more than at 941 ps,
+because the bench counts to the interrupt's rise on the ``hclk`` side.

@@ -300,6 +300,105 @@ Each run that decided something has its record beside this file.
      - 0
      - 0
      - 18,814 um2, 55.5%
+   * - r32
+     - 379a131 + CLK_PERIOD
+     - release 1.3's layout timed at 833 ps (sign-off timing)
+     - routed -56.6 @833
+     - -13,980
+     - +10.5
+     - 0
+     - 0
+     - 18,814 um2, 55.5%
+   * - r33 x1
+     - 00280a3, no branches
+     - flow at 833 ps, SLVT in setup repair, 4 threads
+     - routed +16.4 @833
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 18,919 um2, 55%
+   * - r33 x2
+     - 00280a3 - slew fix
+     - x1 with branch buffers, 8 threads
+     - routed +26.6 @833
+     - 0
+     - +10.2
+     - 1 (first route)
+     - 0
+     - --
+   * - r33 x3
+     - 00280a3
+     - x2 with the scan-enable slew fix, whole sign-off of both levels
+     - routed +26.6 @833
+     - 0
+     - +10.3
+     - 1 (first route)
+     - 0
+     - 18,983 um2, 56%
+   * - r34 x4a
+     - 00280a3 + CTS_ARGS
+     - branches, leaf clusters of 64 within 60 um
+     - routed +26.0 @833
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 18,955 um2, 56%
+   * - r34 x4b
+     - 00280a3, no branches
+     - x1 with the slew fix, 4 threads
+     - routed +16.3 @833
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 18,922 um2, 55%
+   * - r34 x5
+     - 00280a3 + root move
+     - root at the clk pin
+     - routed +35.6 @833
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 18,950 um2, 55%
+   * - r34 x7
+     - efffb4d + root move
+     - root down to its lowest child, tree evened
+     - routed +9.9 @833
+     - 0
+     - +6.3
+     - 1 (first route)
+     - 0
+     - 18,874 um2, 55%
+   * - r34 x8
+     - efffb4d + root move
+     - as x7 without evening
+     - routed +26.7 @833
+     - 0
+     - +4.7
+     - 1 (first route)
+     - 0
+     - 18,897 um2, 55%
+   * - r35 x9
+     - 1587117
+     - clean checkout, make signoff of both levels, own checks, views
+     - routed +16.3 @833, +124.3 @941
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 18,922 um2, 55%
+   * - r35 x10
+     - 1587117 + port net rule
+     - trunk rule on the clk port's net
+     - routed -4.5 @833
+     - -4.5
+     - +3.6
+     - 0
+     - 0
+     - 18,903 um2, 55%
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell
@@ -311,5 +410,10 @@ with free tracks. An ECO routes only the touched nets incrementally, so its runs
 flow's extraction; "flow" marks the flow's final slack where sign-off did not run. A commit with "+"
 names the committed state and the change that the run tried, committed with the next commit.
 
-``signoff.csv`` holds the main figures of the last whole sign-off run, written by ``signoff run
---record``.
+From r32 on, WNS names the period it was timed at (@833 for the 1200 MHz grade's 833 ps, @941 for
+941 ps); the trials r33 to r34 were timed by sign-off with ``--only slack,electrical``. "First route"
+marks an overflow of one track over the adjusted capacity, with free tracks, in the first global route
+that the route after the repairs no longer had.
+
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by
+``signoff run --record``.
