@@ -63,8 +63,11 @@ FLOORPLAN_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/l
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(foreach macro,fakeram7_256x34 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# every cell flavour's LEF: setup repair takes SLVT cells (flow/setup_repair.tcl)
+CELL_LEFS := $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
 # Liberty for the equivalence check: the cells' functions and the macros' pins
-EQUIV_LIBS := $(foreach vt,RVT LVT,$(foreach group,SIMPLE_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
 	$(foreach macro,fakeram7_256x34 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -264,7 +267,7 @@ $(STAMPS)/ci.done: $(STAMPS)/ci.want
 	  CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(abspath $(FUNC_SDC))
 	$(PYTHON) scripts/check_floorplan.py --floorplan-def $(RESULTS)/2_floorplan.odb.def \
 	  --placed-def $(PLACE_DIR)/placed.def --chains $(RESULTS)/scan_chains.txt --config $(FLOW_CONFIG) \
-	  --lef $(FLOORPLAN_LEFS)
+	  --lef $(CELL_LEFS)
 	touch $@
 
 # a netlist with scan_out turned from an output into a wire, for the equivalence checks: IN OUT
@@ -801,7 +804,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(PLACE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(EARLY_DIR)
 
 # layout pictures of the placed and the routed design, and the map of the router's overflow
-PICTURE_LEFS = $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+PICTURE_LEFS = $(CELL_LEFS)
 picture_regions = $$($(PYTHON) -c 'import json, sys; regions = json.load(open(sys.argv[1]))["port_register_regions_um"]; \
 	print(" ".join(f"port_registers_{name} " + " ".join(map(str, box)) for name, box in regions.items()))' \
 	$(BUILD)/floorplan/floorplan.json)

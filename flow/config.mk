@@ -27,6 +27,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The platform's *xp* pattern also bars the hold-delay cells; flow/hold_repair.tcl frees them for
 # hold repair alone.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+# The repair's threshold-voltage swap takes cells that the list bars: in run r35 the floorplan's setup
+# repair swapped 13,815 cells and put 6,886 SLVT cells into the netlist before placement. Vt swaps are
+# therefore off in every repair but the setup repair after the tree (flow/setup_repair.tcl).
+export SKIP_VT_SWAP = 1
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # synthesis

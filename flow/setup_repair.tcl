@@ -29,7 +29,10 @@ proc repair_setup_with_slvt {} {
     error "setup_repair: no SLVT cells loaded"
   }
   unset_dont_use $freed
+  set skip_vt_swap $::env(SKIP_VT_SWAP)
+  set ::env(SKIP_VT_SWAP) 0
   repair_timing_helper -setup
+  set ::env(SKIP_VT_SWAP) $skip_vt_swap
   set_dont_use $freed
   puts "setup_repair: [llength $freed] SLVT cells were free for setup repair"
 }
