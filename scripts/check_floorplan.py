@@ -27,6 +27,7 @@ PORT_CLOCKS = [("rst_n", None), ("scan_*", "-"), ("hresetn", "hclk"), ("h*", "hc
 
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC)")
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^INV")
 CLOCK_PASS = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
@@ -494,21 +495,34 @@ def main():
     misses.check(not first_stage_ends, f"no chain ends on a flop fed from another domain ({first_stage_ends[:4]})")
 
     # scan_en tree
+    # Repair may drive a branch through a pair of inverters, so inverters are followed with their
+    # parity, and an SE pin counts only where it sees scan_en itself.
     enable = placed["pins"].get("scan_en", {}).get("net")
     widest = 0
     reached = set()
-    stack = [enable] if enable else []
+    inverted = set()
+    stack = [(enable, False)] if enable else []
+    seen = set()
     while stack:
-        net = stack.pop()
+        net, odd = stack.pop()
+        if (net, odd) in seen:
+            continue
+        seen.add((net, odd))
         loads = netlist.loads.get(net, [])
         widest = max(widest, len(loads))
         for inst, pin in loads:
-            if inst != "PIN" and PASS_THROUGH.match(netlist.master(inst)):
-                stack.append(netlist.pin_net.get((inst, "Y")))
+            master = "" if inst == "PIN" else netlist.master(inst)
+            if PASS_THROUGH.match(master):
+                stack.append((netlist.pin_net.get((inst, "Y")), odd))
+            elif INVERTER.match(master):
+                stack.append((netlist.pin_net.get((inst, "Y")), not odd))
+            elif odd:
+                inverted.add((inst, pin))
             else:
                 reached.add((inst, pin))
     enables = {(f, "SE") for f in scan_flops}
-    misses.check(enables <= reached, f"every SE pin on the scan_en tree ({len(enables - reached)} not)")
+    misses.check(enables <= reached, f"every SE pin on the scan_en tree ({len(enables - reached)} not,"
+                 f" {len(enables & inverted)} of them inverted)")
     misses.check(widest <= SCAN_ENABLE_FANOUT, f"scan_en tree fanout {widest}, at most {SCAN_ENABLE_FANOUT}")
 
     print(f"check_floorplan: {len(misses.items)} misses")

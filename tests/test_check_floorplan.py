@@ -25,7 +25,8 @@ def test_bad_layout_fails():
     for miss in ("is 2:1", "utilization at the floorplan", "every macro R0 or MY", "keep-out of a macro",
                  "north edge has no pins", "MAX_ROUTING_LAYER M9", "no signal wire above M7",
                  "VDD pins on M9", "1 chains, expected 16", "no register without scan",
-                 "no chain ends on a flop fed from another domain"):
+                 "no chain ends on a flop fed from another domain",
+                 "every SE pin on the scan_en tree (1 not, 1 of them inverted)"):
         assert any(line.startswith("MISS") and miss in line for line in result.stdout.splitlines()), miss
 
 

@@ -6,10 +6,11 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 100000 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 1772 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 97570 FS DO 1772 BY 1 STEP 54 0 ;
-COMPONENTS 3 ;
+COMPONENTS 4 ;
     - u_meas_bank_0/u_sram/u_macro fakeram7_256x34 + FIXED ( 10000 3000 ) W ;
     - u_lane_0/acc_reg SDFHx1_ASAP7_75t_R + PLACED ( 9018 2160 ) N ;
     - u_regs/ctrl_reg DFFHQNx1_ASAP7_75t_R + PLACED ( 60012 97570 ) FS ;
+    - scan_en_inverter INVx1_ASAP7_75t_R + PLACED ( 30024 2160 ) N ;
 END COMPONENTS
 PINS 7 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -41,9 +42,10 @@ PINS 7 ;
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 10004 42 ) N ;
 END PINS
-NETS 6 ;
+NETS 7 ;
     - clk ( PIN clk ) ( u_lane_0/acc_reg CLK ) ( u_regs/ctrl_reg CLK ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( u_lane_0/acc_reg SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( scan_en_inverter A ) + USE SIGNAL ;
+    - scan_en_n ( scan_en_inverter Y ) ( u_lane_0/acc_reg SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_lane_0/acc_reg SI ) + USE SIGNAL ;
     - acc ( u_lane_0/acc_reg QN ) ( PIN scan_out[0] ) ( u_regs/ctrl_reg D ) + USE SIGNAL
       + ROUTED M8 ( 9500 20100 ) ( 60100 * ) ;
