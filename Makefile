@@ -81,7 +81,8 @@ place_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG)
 cts_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) $(FLOW_CONFIG) $(CTS_SCRIPTS)
 route_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_CONFIG) $(ROUTE_SCRIPTS)
 final_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_CONFIG)
-views_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_CONFIG)
+views_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_CONFIG) \
+	$(SIGNOFF_OUT)/parasitics/SS.spef
 ci_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FUNC_SDC) flow/ci_checks.tcl scripts/check_floorplan.py $(FLOW_CONFIG)
 equiv_INPUTS = $(RTL_LIST) $(PLACE_DIR)/placed.v $(SYNTH_DIR)/$(TOP).v tools/tools.mk
 early_INPUTS = $(PLACE_DIR)/placed.def $(FUNC_SDC) $(SHIFT_SDC) $(wildcard signoff/*.toml) $(RTL_SOURCES)
@@ -194,13 +195,18 @@ $(STAMPS)/final.done: $(STAMPS)/final.want
 	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
 	touch $@
 
-# hand-off views: one session for each corner, from constraints without driving cells;
-# $(call write_views,RESULTS,FLOW_VARIANT,VIEWS_DIR)
+# hand-off views: one session for each corner, from constraints without driving cells and from
+# sign-off's extraction, which is one SPEF for every corner. The flow's own extraction read release
+# 1.4's worst path 13 ps slower than sign-off's (-1.2 against +12.3 ps at 833 ps, run r37), so views
+# from it gave the slow model a clk minimum period of 834.5 ps that sign-off does not see.
+# $(call write_views,RESULTS,FLOW_VARIANT,VIEWS_DIR,SIGNOFF_PARASITICS)
 define write_views
 	mkdir -p $(3)
+	cmp -s $(4)/SS.spef $(4)/FF.spef && cmp -s $(4)/SS.spef $(4)/TT.spef || \
+	  { echo "views: sign-off's SPEF differs between corners in $(4)"; exit 1; }
 	grep -v '^set_driving_cell' $(1)/6_final.sdc > $(1)/6_views.sdc
 	cp $(1)/6_final.odb $(1)/6_views.odb
-	cp $(1)/6_final.spef $(1)/6_views.spef
+	cp $(4)/SS.spef $(1)/6_views.spef
 	$(FLOW_RUN) FLOW_VARIANT=$(2) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
 	$(FLOW_RUN) FLOW_VARIANT=$(2) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
 	$(FLOW_RUN) FLOW_VARIANT=$(2) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical \
@@ -208,7 +214,7 @@ define write_views
 	cp $(1)/$(TOP)_slow.lib $(1)/$(TOP)_fast.lib $(1)/$(TOP)_typical.lib $(1)/$(TOP).lef $(3)/
 	cp $(1)/6_final.gds $(3)/$(TOP).gds
 	cp $(1)/6_final.v $(3)/$(TOP).v
-	cp $(1)/6_final.spef $(3)/$(TOP).spef
+	cp $(4)/SS.spef $(3)/$(TOP).spef
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/floorplan/llr_pin_order_*.txt $(3)/
 	cp $(1)/scan_chains_leaf.txt $(3)/$(TOP)_scan_chains.txt
 endef
@@ -217,7 +223,7 @@ endef
 views: $(STAMPS)/views.done
 
 $(STAMPS)/views.done: $(STAMPS)/views.want
-	$(call write_views,$(RESULTS),base,$(VIEWS_DIR))
+	$(call write_views,$(RESULTS),base,$(VIEWS_DIR),$(SIGNOFF_OUT)/parasitics)
 	touch $@
 
 # an ECO's views, of the ECO layout
@@ -230,7 +236,7 @@ eco-views: $(STAMPS)/eco_views.done
 
 $(STAMPS)/eco_views.want: $(STAMPS)/eco_final.done
 $(STAMPS)/eco_views.done: $(STAMPS)/eco_views.want
-	$(call write_views,$(ECO_RESULTS),eco,$(ECO_VIEWS_DIR))
+	$(call write_views,$(ECO_RESULTS),eco,$(ECO_VIEWS_DIR),$(ECO_SIGNOFF_OUT)/parasitics)
 	touch $@
 
 # hand-off views against the interface, the final DEF's die, the LLR pin orders and the sign-off
