@@ -476,16 +476,19 @@ crossings' bounds and resets, the shared SDC and the one set of timing models we
        insertion delay comes to 392 to 428 ps against the 375 ps target (release 1.3: 357.3 ps).
      - serious
      - Confirmed: 410.3 ps with the branches (trial x3). The branches were dropped. The open tree
-       still comes to 380.4 ps (trial x4b), and two more attempts (larger clusters, root near the
-       pin) missed the hold skew instead, so the insertion stays open in ``tb/pending``.
-     - ``make check-clock-tree``; runs r33, r34
+       came to 380.4 ps (run r35), and larger clusters and the root near the pin missed the hold skew
+       instead; with the Vt swaps confined to setup repair the open tree came to 363.9 ps (run r36),
+       which the release repeats.
+     - ``make check-clock-tree``; runs r33 to r37
    * - V2
      - SLVT only in setup repair does not bound the count. At 6.4 to 10.1 times LVT's leakage,
        12% to 20% SLVT would break the 941 ps level's 78.0 mW power goal.
      - serious
-     - Measured instead: 10.7% to 16.7% SLVT in the trials, leakage at TT 2.54 mW against 2.47 mW,
-       power at 941 ps 76.36 mW (trial x3). The cells that repair swaps are small gates, far below
-       the per-cell average the estimate assumed. The leakage is reported with each release.
+     - Measured instead: 10.7% to 16.7% SLVT in the trials, leakage at TT 2.54 to 2.56 mW against
+       2.47 mW, power at 941 ps 75.35 to 76.36 mW. The cells that repair swaps are small gates, far
+       below the per-cell average the estimate assumed. The count was bounded after all by keeping
+       Vt swaps out of every repair but setup repair (run r36: 13.1%). The leakage is reported with
+       each release.
      - ``make check-slvt``; sign-off ``power`` at both levels
    * - V3
      - With ``-max_skew 30`` the builder expects routing to add 27 ps, so the global skew may exceed

@@ -8,9 +8,9 @@ what the chip needs to place, power, clock and time the block. The ports and reg
 interface document (Dupion-BRE interface), the design in the specification.
 
 Figures with a run name were measured on the layout of that run (``runs/``). These notes are for
-release 1.4 (run r35, and the release run named in the release notes), one layout on release 1.2's
+release 1.4 (run r38, its release run), one layout on release 1.2's
 die, pins and pin orders that serves two speed grades: the 1.0625 GHz block (``clk`` at 941 ps) and
-the 1200 MHz grade (833 ps). Both grades use the same views. Its clock tree is longer than release
+the 1200 MHz grade (833 ps). Both grades use the same views. Its clock arrivals differ from release
 1.3's (section "Clocks"), so a chip that timed release 1.3 must take release 1.4's timing models.
 
 Outline
@@ -117,12 +117,12 @@ no bump map of the chip was given.
 .. list-table::
    :header-rows: 1
 
-   * - figure, r35 (release 1.4)
+   * - figure, r38 (release 1.4)
      - 941 ps
      - 833 ps
    * - power, workload at TT
-     - 75.4 mW, of which 59.9 mW the macros' estimates (about 108 mA at 0.70 V)
-     - 77.5 mW, of which 60.2 mW the macros' estimates (about 111 mA)
+     - 75.4 mW, of which 59.9 mW the macros' estimates
+     - 77.5 mW, of which 60.2 mW the macros' estimates (about 111 mA at 0.70 V)
    * - static drop on ``VDD``
      - 0.41% (2.90 mV at 0.70 V)
      - 0.43% (2.99 mV)
@@ -143,15 +143,15 @@ Clocks
    * - clock
      - period
      - drives
-     - mean arrival at the registers, SS / FF, release 1.4 (r35); release 1.3 (r30)
+     - mean arrival at the registers, SS / FF, release 1.4 (r38); release 1.3 (r30)
    * - ``clk``
      - 941 ps (1.0625 GHz) or 833 ps (1.2 GHz grade)
      - every register of the engine, the LLR stages, all clock gates and all 19 SRAMs
-     - 340.9 ps / 190.8 ps; 317.4 ps / 175.0 ps
+     - 326.5 ps / 179.3 ps; 317.4 ps / 175.0 ps
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - the AHB slave and the ``hclk`` side of the register crossing
-     - 88.7 ps / 48.3 ps; 84.1 ps / 45.2 ps
+     - 92.3 ps / 50.2 ps; 84.1 ps / 45.2 ps
 
 The grade is chosen by the clock that the chip applies alone; no pin or register tells the grades
 apart. The shipped functional SDC takes the period from the Tcl or environment variable
@@ -171,7 +171,7 @@ registers while they are idle; the chip sees none of them, and they are all open
 high. Both enter on M5 at the middle of the south edge.
 
 The port budgets below are counted from the mean clock arrival at the block's registers, and every port
-register is clocked within 30 ps of that mean (8.6 ps worst in r35). The chip can therefore treat the
+register is clocked within 30 ps of that mean (11.3 ps worst in r38). The chip can therefore treat the
 block's clock as one sink with the insertion delay above. Each Liberty model gives it as the clock pin's
 minimum and maximum clock-tree path.
 
@@ -272,7 +272,7 @@ latches are needed.
 
    * - chains
      - clock
-     - flops a chain (r35)
+     - flops a chain (r38)
    * - 0 to 14
      - ``clk``
      - 913 or 914
@@ -321,11 +321,11 @@ three corners, with a 10% derate in place of the 5% on-chip variation. The figur
 estimates:
 
 * the minimum period of ``clk`` in each model, which covers the paths into and out of the macros
-  (822.8 ps slow, 581.5 ps typical, 452.5 ps fast, r35, within the grade's 833 ps; release 1.3's were
-  895.8, 628.3 and 487.1 ps; the ``hclk`` minimum period of the slow model is 737.9 ps against 2.5 ns
+  (820.9 ps slow, 581.6 ps typical, 455.8 ps fast, r38, within the grade's 833 ps; release 1.3's were
+  895.8, 628.3 and 487.1 ps; the ``hclk`` minimum period of the slow model is 740.9 ps against 2.5 ns
   and rests on no macro),
 * any port arc whose path reaches a macro pin,
-* the block's setup slack at SS from sign-off (+124.3 ps at 941 ps, +16.3 ps at 833 ps, r35),
+* the block's setup slack at SS from sign-off (+120.3 ps at 941 ps, +12.3 ps at 833 ps, r38),
 * the power figures, whose macro share rests on the macro models and the specification's per-macro
   estimates.
 
@@ -348,7 +348,8 @@ Views
    * - ``dupion_bre.v``
      - routed netlist
    * - ``dupion_bre.spef``
-     - parasitics of the routed block as the flow extracted them
+     - parasitics of the routed block as sign-off extracted them, one file for every corner; the
+       timing models are written from it
    * - ``dupion_bre_func.sdc``, ``dupion_bre_shift.sdc``
      - constraints of the two modes, the files that sign-off read
    * - ``llr_pin_order_west.txt``, ``llr_pin_order_east.txt``

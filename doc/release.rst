@@ -7,66 +7,81 @@ Each release is identified by its commit. A release's views are rebuilt from tha
 Release 1.4
 -----------
 
-Release 1.4 adds the 1200 MHz speed grade: one layout that signs off both as the 1.0625 GHz block
-(``clk`` at 941 ps) and as the grade (833 ps), with its own limits file and sign-off configuration
-(``signoff/dupion_bre_1200.toml``). The RTL, the bench and the SRAM models are release 1.3's, and the
-die, pins and pin orders release 1.2's. The functional SDC takes the period from ``CLK_PERIOD``, so
-both levels time the same files, and the integration notes say how a chip sets it.
+Release 1.4 is commit 2409e21. It adds the 1200 MHz speed grade: one layout that signs off both as
+the 1.0625 GHz block (``clk`` at 941 ps) and as the grade (833 ps), with its own limits file and
+sign-off configuration (``signoff/dupion_bre_1200.toml``). The RTL, the bench and the SRAM models are
+release 1.3's, and the die, pins and pin orders release 1.2's. The functional SDC takes the period
+from ``CLK_PERIOD``, so both levels time the same files, and the integration notes say how a chip
+sets it.
 
 Release 1.3's layout missed 833 ps by 56.6 ps on 989 endpoints, in the lanes' multipliers and round
 stage, the reciprocal square root, the power and synthesis units and the correlator (run r32).
-Synthesis and the flow now aim at 833 ps, and setup repair alone may use SLVT cells, which took
-14.72% of the cells. No RTL change was needed, so every cycle at the ports is release 1.3's, but the
-refinement figure at 833 ps reads 46,178 cycles, since the bench counts to the interrupt, which passes
-the ``hclk`` synchronizer. Branch buffers for each unit's gates lengthened the clock's common path
-but added a level to the tree and missed its insertion and hold skew targets, and were dropped, as
-was moving the clock root toward the pin (runs r33 to r35; Dupion-BRE specification, section "Speed
-grade 1200 MHz"; design review, section "Release 1.4 speed grade").
+Synthesis and the flow now aim at 833 ps, and only the setup repair after the tree may use SLVT
+cells, which took 13.10% of the cells. No RTL change was needed, so every cycle at the ports is
+release 1.3's, but the refinement figure at 833 ps reads 46,178 cycles, since the bench counts to
+the interrupt, which passes the ``hclk`` synchronizer. Branch buffers for each unit's gates
+lengthened the clock's common path but added a level to the tree and missed its insertion and hold
+skew targets, and were dropped, as was moving the clock root toward the pin (runs r33 to r36;
+Dupion-BRE specification, section "Speed grade 1200 MHz"; design review, section "Release 1.4 speed
+grade").
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.3 (379a131, r31)
-     - release 1.4, 941 ps (r35)
-     - release 1.4, 833 ps (r35)
+     - release 1.4, 941 ps (r38)
+     - release 1.4, 833 ps (r38)
    * - worst setup at SS (goal)
      - +51.4 ps (+40); -56.6 ps at 833 ps (r32)
-     - +124.3 ps (+40)
-     - +16.3 ps (+10)
+     - +120.3 ps (+40)
+     - +12.3 ps (+10)
    * - worst hold at FF
      - +10.5 ps
-     - +3.8 ps
-     - +3.8 ps
+     - +7.1 ps
+     - +7.1 ps
    * - power at the workload, logic power (goals)
      - 75.12 mW, 15.23 mW (75.9, 20.0)
-     - 75.35 mW, 15.47 mW (78.0, 20.0)
-     - 77.47 mW, 17.31 mW (logic 22.6)
+     - 75.42 mW, 15.53 mW (78.0, 20.0)
+     - 77.55 mW, 17.39 mW (logic 22.6)
    * - leakage at TT, SLVT share
      - 2.47 mW, 0%
-     - 2.56 mW, 14.72%
+     - 2.54 mW, 13.10%
      - the same layout
-   * - ``clk`` insertion at SS (target), hold skew at FF (target 40 ps)
-     - 357.3 ps (420), 35.6 ps
-     - 380.4 ps (420), 36.0 ps
-     - 380.4 ps (375, pending), 36.0 ps
+   * - ``clk`` insertion at SS, hold skew at FF (targets 420 / 375 and 40 ps)
+     - 357.3 ps, 35.6 ps
+     - 363.9 ps, 38.4 ps
+     - the same tree
    * - hold buffers (functional)
      - 5,679 (4,119)
-     - 3,437 (1,771)
+     - 3,687 (2,021)
      - the same layout
    * - cells synthesized, placed
      - 49,740, 63,071
-     - 52,074, 62,055
+     - 52,074, 62,524
      - the same layout
    * - ``clk`` minimum period of the slow model
      - 895.8 ps
-     - 822.8 ps
+     - 820.9 ps
      - the same views
 
-Known limitations of release 1.4: the grade's ``clk`` insertion target (375 ps at SS) is missed by
-5.4 ps and listed in ``tb/pending``, so the grade is not fully signed off at its clock-tree targets
-although every sign-off check passes; hold at FF has 3.8 ps in hand; the tree is 23 ps longer at SS
-than release 1.3's, so a chip must take release 1.4's views; and those of release 1.3 below.
+``make release THREADS=8 SIGNOFF_ARGS=--record`` in a clean checkout of commit 2409e21 and a fresh
+build folder (run r38) built the layout, signed off both levels, ran every own check, and wrote and
+checked the views. It renewed ``runs/signoff.csv`` for both levels. The first release run (r37, commit
+9565913) had the same layout and sign-off, but its views came from the flow's own extraction and gave
+the slow model a ``clk`` minimum period of 834.5 ps; the views now come from sign-off's extraction.
+The run ended with::
+
+    release: commit 2409e21e3488b33961a405bb8d984ccba956703b, 8 threads, into /work/rel14b/build
+    SIGNOFF PASS dupion_bre_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dupion_bre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    views: 852 LEF pins with the shapes of doc/views/release_1_2_pins.lef
+    views: pass
+
+Known limitations of release 1.4: setup at SS at 833 ps has 12.3 ps in hand and hold at FF 7.1 ps;
+the grade's insertion target is met by 11.1 ps, which rests on where the builder put the root, not on
+a setting; the clock arrivals differ from release 1.3's, so a chip must take release 1.4's views; and
+those of release 1.3 below.
 
 Release 1.3
 -----------

@@ -1083,10 +1083,13 @@ r34 showed:
    multipliers (2,300 cells more, 52,074 in all), and setup repair keeps its 40 ps margin at the
    grade's period. This alone, with the next item, closed every class (trial x1: +16.4 ps at SS).
 2. SLVT on the critical cones only. The flow loads the SLVT libraries but bars their cells
-   everywhere, and only setup repair may take them, on paths that miss (``flow/setup_repair.tcl``).
-   Synthesis, the tree, slew and hold repair keep to RVT and LVT. The trials took 10.7% to 16.7% of
-   cells to SLVT, and the leakage at TT rose from 2.47 to 2.54 mW, because most of them are small
-   gates on the multiplier, divider and round cones. ``make check-slvt`` holds the share to 25%.
+   everywhere, and only the setup repair after the tree and after global routing may take them, on
+   paths that miss (``flow/setup_repair.tcl``). The repair's threshold-voltage swap does not heed the
+   don't-use list, so Vt swaps are off in every other repair (``SKIP_VT_SWAP``); before that the
+   floorplan's repair had put 6,886 SLVT cells into the netlist ahead of placement (run r36).
+   Synthesis, the tree, slew and hold repair keep to RVT and LVT. The release has 13.1% SLVT cells,
+   and the leakage at TT rose from 2.47 to about 2.55 mW, because most of them are small gates on the
+   multiplier, divider and round cones. ``make check-slvt`` holds the share to 25%.
 3. Branch buffers, tried and dropped. Each lane, the power unit, the correlator, the synthesis unit
    and the sequencer got one ``BUFx24`` at the centre of their ``clk`` sinks, where release 1.2's
    outer gate stood (trial x3). Launch and capture inside a unit then shared the branch: 10 ps more
@@ -1101,10 +1104,12 @@ r34 showed:
    to 360.5 ps, but unbalanced the root's children, and the hold skew at FF came to 45.5 to 53.1 ps
    even after the tree was evened out again.
 
-The release keeps the open tree of release 1.3 (items 1 and 2 only). Its insertion delay at SS is
-380.4 ps, 5.4 ps over the 833 ps target (run r35), which stays open with its figure in
-``tb/pending``; every other target of the tree is met. A last trial gave the ``clk`` port's net the
-trunk rule and gained nothing.
+The release keeps the open tree of release 1.3 (items 1 and 2 only). With the Vt swaps confined to
+the setup repair (run r36) the builder put the root 62 um above the pin instead of 86 um, and the
+insertion delay at SS came to 363.9 ps, inside the 375 ps target, with every other target of the
+tree met. That followed from the different netlist at placement, not from a setting of the tree, so
+a later layout may again come close to the target. A trial that gave the ``clk`` port's net the trunk
+rule gained nothing (run r35).
 
 No class needed a new pipeline stage. An added stage in the lanes would cost 6 cycles a pass, 264 in
 all (46,441 cycles at three lanes, inside 48,000), and stays the fallback should a later change leave
@@ -1162,4 +1167,6 @@ times per ``hclk`` period instead of 2.7 times, which the handshake does not cou
 
 Mode changes are the same as at 941 ps: ``scan_en`` selects shift at 10 ns on both clocks, and the
 functional mode runs either grade. The views (LEF, Liberty at SS, TT and FF, netlist, SPEF) are one set
-for both grades; the integration notes give each grade's SDC and clock arrivals.
+for both grades, written from sign-off's extraction; the integration notes give each grade's SDC and
+clock arrivals. With the flow's own extraction, whose worst path read 13 ps slower than sign-off's,
+the slow model's minimum period came to 834.5 ps (run r37); from sign-off's it is 820.9 ps.

@@ -321,7 +321,7 @@ Release 1.4 changes neither the RTL nor the bench nor the SRAM models, which are
 function is release 1.3's. What changed is the netlist (synthesis at 833 ps, SLVT cells from setup
 repair), and sign-off checks that netlist as before at both levels: every bench run passes on the
 synthesized and the routed netlist from three random starts and from all ones, and the routed
-netlist is proved equal to the RTL (run r35). Mutants and coverage are release 1.3's: 29 of 30 and 17
+netlist is proved equal to the RTL (runs r35 and r38). Mutants and coverage are release 1.3's: 29 of 30 and 17
 of 20 caught, lines 99.755%, branches 99.247%. ``make trace-compare`` still finds every port alike in
 all eleven runs against release 1.2's patched RTL, since the RTL did not change.
 

@@ -399,6 +399,33 @@ Each run that decided something has its record beside this file.
      - 0
      - 0
      - 18,903 um2, 55%
+   * - r36 x11
+     - 9565913
+     - Vt swaps only in the setup repair after the tree
+     - routed +12.3 @833
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 18,929 um2, 55%
+   * - r37
+     - 9565913 (first release 1.4 run)
+     - clean checkout, both levels' sign-off, own checks, views (slow model 834.5 ps)
+     - routed +12.3 @833, +120.3 @941
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 18,929 um2, 55%
+   * - r38
+     - 2409e21 (release 1.4)
+     - clean checkout, both levels' sign-off, own checks, views from sign-off's extraction
+     - routed +12.3 @833, +120.3 @941
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 18,929 um2, 55%
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell

@@ -69,3 +69,7 @@ Trial x10 then gave the ``clk`` port's net the trunk rule (double width and spac
 in ``flow/post_cts.tcl`` passes by a net with one load and the port's driver takes 35 ps to reach the
 root. The insertion came to 380.6 ps, no better, and setup at SS to -4.5 ps on one endpoint, so the
 change was undone. The insertion miss is listed in ``tb/pending`` with its figure and cause.
+
+This run's CI run then showed that SLVT cells entered the netlist before placement, against the
+specification; run r36 confined the Vt swaps to the setup repair, which also brought the insertion
+within its target, so the pending row was removed again.

@@ -1,18 +1,35 @@
 name,figure,value
 dupion_bre,bench_lanes,3
 dupion_bre,bench_refine_cycles,46177
-dupion_bre,cell_area_um2,10080.1
+dupion_bre,cell_area_um2,10048.7
 dupion_bre,core_area_um2,34152.2
 dupion_bre,die_area_um2,35869.1
 dupion_bre,excepted_endpoints,352
 dupion_bre,exceptions,18
-dupion_bre,hold_slack_ns,0.010454
-dupion_bre,logic_power_mw,15.2273
+dupion_bre,hold_slack_ns,0.00711
+dupion_bre,logic_power_mw,15.532
 dupion_bre,max_delays_ns,28.1994
 dupion_bre,period_ns,0.941
-dupion_bre,power_mw,75.1162
+dupion_bre,power_mw,75.4194
 dupion_bre,refine_lane_cycles,138531
-dupion_bre,setup_slack_ns,0.051423
-dupion_bre,synth_cells,49740
+dupion_bre,setup_slack_ns,0.120258
+dupion_bre,synth_cells,52074
 dupion_bre,timed_endpoints,58487
-dupion_bre,wire_length_um,543366
+dupion_bre,wire_length_um,554821
+dupion_bre_1200,bench_lanes,3
+dupion_bre_1200,bench_refine_cycles,46177
+dupion_bre_1200,cell_area_um2,10048.7
+dupion_bre_1200,core_area_um2,34152.2
+dupion_bre_1200,die_area_um2,35869.1
+dupion_bre_1200,excepted_endpoints,352
+dupion_bre_1200,exceptions,18
+dupion_bre_1200,hold_slack_ns,0.00711
+dupion_bre_1200,logic_power_mw,17.3882
+dupion_bre_1200,max_delays_ns,27.8322
+dupion_bre_1200,period_ns,0.833
+dupion_bre_1200,power_mw,77.545
+dupion_bre_1200,refine_lane_cycles,138531
+dupion_bre_1200,setup_slack_ns,0.012258
+dupion_bre_1200,synth_cells,52074
+dupion_bre_1200,timed_endpoints,58487
+dupion_bre_1200,wire_length_um,554821
