@@ -97,4 +97,5 @@ Release 1.3's 744 hold pairs (run r32), read on this layout at FF: mean common-p
 made from r37's build, whose layout this run repeats.
 
 CI (``.ci/run`` in a fresh clone with an empty ``HOME``) ended ``ci: 7 passed, 0 failed`` on 3a87905
-in 14.2 minutes.
+in 14.2 minutes, and on 75f901e, the commit with this record but for this line and the README's item
+on the flow's extraction, in 12.8 minutes.
