@@ -36,17 +36,20 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# sources in design order
+# sources in design order, and the part's macro definitions (+define+NAME=VALUE lines)
 set files {}
+set defines {}
 set list_handle [open $file_list]
 foreach line [split [read $list_handle] \n] {
     set line [string trim $line]
-    if {$line ne "" && ![string match #* $line]} {
+    if {[regexp {^\+define\+(\S+)$} $line -> definition]} {
+        lappend defines -define $definition
+    } elseif {$line ne "" && ![string match #* $line]} {
         lappend files $line
     }
 }
 close $list_handle
-read_rtl -top $top {*}$files
+read_rtl -top $top {*}$defines {*}$files
 link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc_file
