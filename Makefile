@@ -1,7 +1,6 @@
 # dupion_bre: synthesis, layout, equivalence, views and sign-off
 
 TOP := dupion_bre
-BUILD ?= build
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 EQUIV_WALL_S ?= 1800
@@ -10,10 +9,29 @@ PYTHON ?= python3
 # threshold-voltage flavours for synthesis; the specification caps SLVT at 25% of cells
 SYNTH_VT ?= LVT RVT
 
-# The main clock's period (ps) for the constraints' CLK_PERIOD: synthesis and the flow build the one
-# layout at the 1200 MHz grade's 833 ps, and sign-off times it at both levels (941 and 833). The own
-# reports that depend on the period take it from here too; the 833 ps grade is the stricter one.
-CLK_PERIOD ?= 833
+# Two parts share the RTL. The three-lane block (PART=base, design.json) has one layout that signs
+# off at 941 ps and as the 1200 MHz grade at 833 ps, so synthesis and the flow build it at 833 ps.
+# The four-lane derivative (PART=l4, designs/dupion_bre_l4.json) has its own netlist, outline and
+# layout in build/l4, built and signed off at 941 ps. CLK_PERIOD (ps) feeds the constraints and the
+# own reports that depend on the period.
+PART ?= base
+ifeq ($(PART),base)
+DESIGN_JSON := design.json
+BUILD ?= build
+PART_PERIOD := 833
+SIGNOFF_LEVELS := $(TOP)_1200 $(TOP)
+else ifeq ($(PART),l4)
+DESIGN_JSON := designs/$(TOP)_l4.json
+BUILD ?= build/l4
+PART_PERIOD := 941
+SIGNOFF_LEVELS := $(TOP)_l4
+else
+$(error PART is base or l4, not $(PART))
+endif
+# the part's period, unless the command line gives another (the environment's is the parent make's)
+ifneq ($(origin CLK_PERIOD),command line)
+CLK_PERIOD := $(PART_PERIOD)
+endif
 export CLK_PERIOD
 
 SHELL := /bin/bash
@@ -36,27 +54,38 @@ EARLY_DIR := $(BUILD)/early
 
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
+# the flow's settings: the block's, and the derivative's own on top of them
+ifeq ($(PART),l4)
+FLOW_CONFIG ?= flow/config_l4.mk
+else
 FLOW_CONFIG ?= flow/config.mk
+endif
+FLOW_SETTINGS = $(sort flow/config.mk $(FLOW_CONFIG))
 # the scripts that each layout stage runs; reports and pictures stay out, so that they never rebuild a stage
 FLOORPLAN_SCRIPTS = flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl
 GPLACE_SCRIPTS = flow/post_gpl.tcl flow/port_registers.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/hold_repair.tcl flow/setup_repair.tcl
 ROUTE_SCRIPTS = flow/post_grt.tcl flow/hold_repair.tcl flow/setup_repair.tcl
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_CONFIG_1200 := signoff/$(TOP)_1200.toml
+SIGNOFF_CONFIGS := $(foreach level,$(SIGNOFF_LEVELS),signoff/$(level).toml)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 FLOW_RUN = $(layout_tool_found)$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(FLOW_WORK) BUILD_DIR=$(BUILD_ABS) NUM_CORES=$(THREADS)
 
-# RTL sources in the order of design.json, unless RTL_FILES names them. Synthesis and the
-# equivalence reference read the same copy, taken when synthesis starts.
+# RTL sources in the order of the part's design file, unless RTL_FILES names them, and its macro
+# definitions (NAME=VALUE). Synthesis and the equivalence reference read the same copy, taken when
+# synthesis starts; the file list carries the definitions as +define+ lines.
 RTL_LIST := $(SYNTH_DIR)/rtl.f
 ifdef RTL_FILES
 RTL_SOURCES := $(RTL_FILES)
 else
-RTL_SOURCES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_SOURCES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 endif
+design_defines = $(PYTHON) -c 'import json, sys; defines = json.load(open(sys.argv[1])).get("defines") or {}; \
+	print(" ".join(f"{name}={value}" for name, value in defines.items()))'
+RTL_DEFINES := $(shell $(design_defines) $(DESIGN_JSON))
+# +define+ lines of a file list: $(call define_lines,DEFINES)
+define_lines = $(if $(strip $(1)),printf '+define+%s\n' $(1);,)
 
 # LEFs for the floorplan script: technology, both cell flavours, macros
 FLOORPLAN_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -74,18 +103,19 @@ EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE_$(vt)_SS_nldm_211
 
 # inputs of each stage, by content
 synth_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
-synth_SETTINGS = $(SYNTH_VT)
-floorplan_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) tools/tools.mk
-gplace_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) $(GPLACE_SCRIPTS)
-place_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG)
-cts_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) $(FLOW_CONFIG) $(CTS_SCRIPTS)
-route_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_CONFIG) $(ROUTE_SCRIPTS)
-final_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_CONFIG)
-views_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_CONFIG) \
+synth_SETTINGS = $(SYNTH_VT) $(RTL_DEFINES)
+floorplan_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_SETTINGS) $(FLOORPLAN_SCRIPTS) tools/tools.mk
+floorplan_SETTINGS = $(PART)
+gplace_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) $(GPLACE_SCRIPTS)
+place_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS)
+cts_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) $(FLOW_SETTINGS) $(CTS_SCRIPTS)
+route_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETTINGS) $(ROUTE_SCRIPTS)
+final_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_SETTINGS) flow/final_extract.tcl
+views_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) \
 	$(SIGNOFF_OUT)/parasitics/SS.spef
-ci_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FUNC_SDC) flow/ci_checks.tcl scripts/check_floorplan.py $(FLOW_CONFIG)
+ci_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FUNC_SDC) flow/ci_checks.tcl scripts/check_floorplan.py $(FLOW_SETTINGS)
 equiv_INPUTS = $(RTL_LIST) $(PLACE_DIR)/placed.v $(SYNTH_DIR)/$(TOP).v tools/tools.mk
-early_INPUTS = $(PLACE_DIR)/placed.def $(FUNC_SDC) $(SHIFT_SDC) $(wildcard signoff/*.toml) $(RTL_SOURCES)
+early_INPUTS = $(PLACE_DIR)/placed.def $(FUNC_SDC) $(SHIFT_SDC) $(wildcard signoff/*.toml) $(RTL_SOURCES) $(DESIGN_JSON)
 
 # outputs of each stage; a missing one runs the stage again
 synth_OUTPUTS = $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/stages/ladder.txt
@@ -94,7 +124,7 @@ gplace_OUTPUTS = $(RESULTS)/3_3_place_gp.odb $(PLACE_DIR)/placed.def $(PLACE_DIR
 place_OUTPUTS = $(RESULTS)/3_place.odb
 cts_OUTPUTS = $(RESULTS)/4_cts.odb
 route_OUTPUTS = $(RESULTS)/5_route.odb
-final_OUTPUTS = $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v
+final_OUTPUTS = $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef
 views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
 	$(VIEWS_DIR)/$(TOP)_typical.lib
 
@@ -102,7 +132,8 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 	eco-src eco-synth eco-patch eco-layout eco-final eco-views eco-except signoff-eco check-eco-views rtl-equiv \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
-	trace-compare gate-duty gate-estimate sat-same-cycle clock-pairs hold-pairs setup-paths
+	trace-compare gate-duty gate-estimate sat-same-cycle clock-pairs hold-pairs setup-paths extraction-compare unit-sizes \
+	ci-l4-early
 
 FORCE:
 
@@ -125,7 +156,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.want
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp --parents $(RTL_SOURCES) $(SYNTH_DIR)/rtl/
-	printf '$(abspath $(SYNTH_DIR))/rtl/%s\n' $(RTL_SOURCES) > $(RTL_LIST)
+	{ $(call define_lines,$(RTL_DEFINES)) printf '$(abspath $(SYNTH_DIR))/rtl/%s\n' $(RTL_SOURCES); } > $(RTL_LIST)
 	$(call synthesize,$(SYNTH_DIR),$(RTL_LIST),$(FUNC_SDC)) || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(call synthesis_summary,$(SYNTH_DIR))
 	cat $(SYNTH_DIR)/summary.txt
@@ -136,7 +167,7 @@ floorplan: $(STAMPS)/floorplan.done
 
 $(STAMPS)/floorplan.want: $(STAMPS)/synth.done
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.want
-	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --lef $(FLOORPLAN_LEFS) --build $(BUILD)/floorplan
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --lef $(FLOORPLAN_LEFS) --build $(BUILD)/floorplan --part $(PART)
 	$(FLOW_RUN) do-yosys do-1_synth
 	$(FLOW_RUN) do-floorplan
 	$(FLOW_RUN) 2_floorplan.odb.def
@@ -193,6 +224,11 @@ $(STAMPS)/final.done: $(STAMPS)/final.want
 	cp $(RESULTS)/6_final.odb.def $(FINAL_DIR)/$(TOP).def
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
 	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	EXTRACT_LEFS="$(CELL_LEFS)" EXTRACT_DEF=$(FINAL_DIR)/$(TOP).def EXTRACT_SPEF=$(FINAL_DIR)/$(TOP).spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -no_init -threads $(THREADS) -exit flow/final_extract.tcl \
+	  > $(FINAL_DIR)/extract.log 2>&1 || { tail -n 20 $(FINAL_DIR)/extract.log; exit 1; }
+	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=6_timing \
+	  REPORT_ODB=6_final.odb REPORT_SDC=$(abspath $(FUNC_SDC)) REPORT_SPEF=$(abspath $(FINAL_DIR)/$(TOP).spef)
 	touch $@
 
 # hand-off views: one session for each corner, from constraints without driving cells and from
@@ -229,7 +265,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.want
 # an ECO's views, of the ECO layout
 ECO_VIEWS_DIR = $(ECO_DIR)/views
 eco_views_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/scan_chains_leaf.txt \
-	$(FUNC_SDC) $(SHIFT_SDC) $(FLOW_CONFIG)
+	$(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS)
 eco_views_OUTPUTS = $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP)_slow.lib
 
 eco-views: $(STAMPS)/eco_views.done
@@ -241,12 +277,14 @@ $(STAMPS)/eco_views.done: $(STAMPS)/eco_views.want
 
 # hand-off views against the interface, the final DEF's die, the LLR pin orders and the sign-off
 # constraints; the LEF must also have release 1.2's size, pins and shapes (PINS_REFERENCE, generated
-# by scripts/lef_pins.py from release 1.2's LEF), and an ECO's LEF the block's
+# by scripts/lef_pins.py from release 1.2's LEF), the four-lane derivative's at the positions of its
+# own outline, and an ECO's LEF the block's
 PINS_REFERENCE := doc/views/release_1_2_pins.lef
 
 check-views:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/$(TOP).def --floorplan $(BUILD)/floorplan \
-	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC) --same-pins-as $(PINS_REFERENCE)
+	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC) --same-pins-as $(PINS_REFERENCE) \
+	  $(if $(filter l4,$(PART)),--moved-pins)
 
 check-eco-views:
 	$(PYTHON) scripts/check_views.py --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL)/$(TOP).def --floorplan $(BUILD)/floorplan \
@@ -259,10 +297,15 @@ release:
 	@[ "$$(realpath -m build)" = "$$(realpath -m $(BUILD))" ] || \
 	  { echo "release: BUILD is $(BUILD), but sign-off reads build/"; exit 1; }
 	@[ ! -e $(STAMPS) ] || { echo "release: $(BUILD) already holds stages; start from a fresh build folder"; exit 1; }
+	@[ $(PART) = base ] || { echo "release: run it for both parts with PART=base"; exit 1; }
 	@echo "release: commit $$(git rev-parse HEAD), $(THREADS) threads, into $(BUILD_ABS)"
-	$(MAKE) --no-print-directory signoff
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory check-views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory views && $(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 signoff || status=1; \
+	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 views && \
+	  $(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 check-views || status=1; \
+	exit $$status
 
 # CI: synthesis, floorplan and global placement, held to the constraints and the floorplan
 ci-flow: $(STAMPS)/ci.done
@@ -272,7 +315,7 @@ $(STAMPS)/ci.done: $(STAMPS)/ci.want
 	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks \
 	  CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(abspath $(FUNC_SDC))
 	$(PYTHON) scripts/check_floorplan.py --floorplan-def $(RESULTS)/2_floorplan.odb.def \
-	  --placed-def $(PLACE_DIR)/placed.def --chains $(RESULTS)/scan_chains.txt --config $(FLOW_CONFIG) \
+	  --placed-def $(PLACE_DIR)/placed.def --chains $(RESULTS)/scan_chains.txt --config flow/config.mk \
 	  --lef $(CELL_LEFS)
 	touch $@
 
@@ -303,12 +346,23 @@ $(STAMPS)/equiv.done: $(STAMPS)/equiv.want
 RTL_EQUIV_DIR := $(BUILD)/rtl_equiv
 RTL_EQUIV_MODE ?= settled
 
+# The four-lane derivative is compared with release 1.4's RTL with its lane count set to four:
+# $(call reference_lanes,SOURCE_FOLDER)
+REF_LANES := $(patsubst BRE_LANES=%,%,$(filter BRE_LANES=%,$(RTL_DEFINES)))
+define reference_lanes
+	$(if $(REF_LANES),grep -c '^  localparam int LANES = 3;$$' $(1)/rtl/bre_pkg.sv | grep -qx 1 || \
+	  { echo "reference: no single 'localparam int LANES = 3;' in $(1)/rtl/bre_pkg.sv"; exit 1; }; \
+	  sed -i 's/^  localparam int LANES = 3;$$/  localparam int LANES = $(REF_LANES);/' $(1)/rtl/bre_pkg.sv; \
+	  echo "reference: LANES set to $(REF_LANES) in $(1)/rtl/bre_pkg.sv",:)
+endef
+
 rtl-equiv: synth
 	git rev-parse --verify --quiet $(REF_COMMIT)^{commit} > /dev/null || { echo "rtl-equiv: no commit $(REF_COMMIT)"; exit 1; }
 	rm -rf $(RTL_EQUIV_DIR)
 	mkdir -p $(RTL_EQUIV_DIR)/src $(RTL_EQUIV_DIR)/synth $(RTL_EQUIV_DIR)/proof/in
 	git archive $(REF_COMMIT) design.json rtl | tar -x -C $(RTL_EQUIV_DIR)/src
 	for patch in $(REF_PATCHES); do git show $(REF_COMMIT):$$patch | patch -p1 -s -N -d $(RTL_EQUIV_DIR)/src; done
+	$(call reference_lanes,$(RTL_EQUIV_DIR)/src)
 	cd $(RTL_EQUIV_DIR)/src && printf '$(abspath $(RTL_EQUIV_DIR))/src/%s\n' $$($(design_files) design.json) > ../rtl.f
 	$(call synthesize,$(RTL_EQUIV_DIR)/synth,$(RTL_EQUIV_DIR)/rtl.f,$(FUNC_SDC)) || { tail -n 40 $(RTL_EQUIV_DIR)/synth/synth.log; exit 1; }
 	$(drop_scan_out) $(RTL_EQUIV_DIR)/synth/$(TOP).v $(RTL_EQUIV_DIR)/proof/in/new.v
@@ -324,8 +378,9 @@ early: $(STAMPS)/early.done
 $(STAMPS)/early.want: $(STAMPS)/gplace.done
 $(STAMPS)/early.done: $(STAMPS)/early.want
 	rm -rf $(EARLY_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/placed.def --out $(EARLY_DIR)
-	signoff run $(SIGNOFF_CONFIG_1200) -j $(THREADS) --early $(PLACE_DIR)/placed.def --out $(EARLY_DIR)_1200
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --early $(PLACE_DIR)/placed.def --out $(EARLY_DIR)/$$level || exit 1; \
+	done
 	touch $@
 
 # The block's ECO path, for a change on this release's routed database (the specification, section
@@ -383,7 +438,7 @@ ECO_RUN = $(FLOW_RUN) FLOW_VARIANT=eco
 eco_script_run = $(ECO_RUN) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_PATCH=$(abspath $(ECO_PATCH_DIR))/patch.tcl \
 	BASE_RESULTS_DIR=$(RESULTS)
 eco_patch_INPUTS = $(ECO_SYNTH)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).v $(RESULTS)/6_final.sdc \
-	scripts/eco_patch.py scripts/gate_netlist.py flow/eco.tcl tools/tools.mk tools/equiv_differences.py $(FLOW_CONFIG)
+	scripts/eco_patch.py scripts/gate_netlist.py flow/eco.tcl tools/tools.mk tools/equiv_differences.py $(FLOW_SETTINGS)
 eco_patch_OUTPUTS = $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/summary.json
 
 eco-patch: $(STAMPS)/eco_patch.done
@@ -420,7 +475,7 @@ $(STAMPS)/eco_patch.done: $(STAMPS)/eco_patch.want
 
 # the ECO on the release's routed database by flow/eco.tcl, which saves a database after each step
 eco_layout_INPUTS = $(ECO_PATCH_DIR)/patch.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains_leaf.txt \
-	flow/eco.tcl flow/hold_repair.tcl $(FLOW_CONFIG)
+	flow/eco.tcl flow/hold_repair.tcl $(FLOW_SETTINGS)
 eco_layout_OUTPUTS = $(ECO_RESULTS)/6_1_fill.odb
 
 eco-layout: $(STAMPS)/eco_layout.done
@@ -433,7 +488,7 @@ $(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.want
 	touch $@
 
 # final report, GDS and the files that sign-off reads, by the flow's own finish on the ECO's database
-eco_final_INPUTS = $(ECO_RESULTS)/6_1_fill.odb $(RESULTS)/6_final.sdc $(FLOW_CONFIG)
+eco_final_INPUTS = $(ECO_RESULTS)/6_1_fill.odb $(RESULTS)/6_final.sdc $(FLOW_SETTINGS)
 eco_final_OUTPUTS = $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).v
 
 eco-final: $(STAMPS)/eco_final.done
@@ -465,12 +520,14 @@ own_check = if $(MAKE) --no-print-directory $(1) $(2); then \
 	elif grep '^$(or $(3),$(1))[[:space:]]' $(PENDING) 2>/dev/null; then echo "own check $(or $(3),$(1)): failed, pending in $(PENDING)"; \
 	else echo "own check $(or $(3),$(1)): failed"; status=1; fi
 
-# Both levels sign off the one layout, the 1200 MHz grade first; the own checks that depend on the
-# period run at CLK_PERIOD, the grade's 833 ps by default, which is the stricter for each of them.
+# Every level of the part signs off its one layout, the three-lane block's 1200 MHz grade first; the
+# own checks that depend on the period run at CLK_PERIOD, for the three-lane block the grade's 833 ps,
+# which is the stricter for each of them.
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG_1200) $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
 	$(call own_check,check-llr,CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v); \
 	$(call own_check,check-fetch,CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v); \
 	$(call own_check,check-slvt,CHECK_DEF=$(FINAL_DIR)/$(TOP).def); \
@@ -515,7 +572,7 @@ signoff-eco: eco-final
 
 # bus plan's slack and the port registers' clock arrivals, one session a corner, on sign-off's extraction
 BUS_DIR ?= $(BUILD_ABS)/bus_slack
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(lastword $(SIGNOFF_LEVELS))
 BUS_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/parasitics
 bus_slack_run = $(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/bus_slack.tcl) RUN_LOG_NAME_STEM=bus_slack_$(1) \
 	BUS_CORNER=$(1) BUS_SPEF=$(BUS_SPEF_DIR)/$(2).spef BUS_ODB=$(RESULTS)/6_final.odb \
@@ -544,9 +601,10 @@ CLOCK_SPEF_DIR ?= $(BUS_SPEF_DIR)
 CLOCK_PATHS ?= 2000
 # the specification's targets (section "Clock trees"; at 833 ps, section "Speed grade 1200 MHz"): the one
 # layout is held to those of CLK_PERIOD, by default the 1200 MHz grade's, which are the stricter
-CLOCK_TARGETS_941 := --target clk:insertion=420 --target clk:global_skew=47 --target clk:setup_skew@slow=94
-CLOCK_TARGETS_833 := --target clk:insertion=375 --target clk:global_skew=41 --target clk:setup_skew@slow=83
-CLOCK_TARGETS ?= $(or $(CLOCK_TARGETS_$(CLK_PERIOD)),$(error no clock-tree targets for CLK_PERIOD $(CLK_PERIOD))) \
+CLOCK_TARGETS_base_941 := --target clk:insertion=420 --target clk:global_skew=47 --target clk:setup_skew@slow=94
+CLOCK_TARGETS_base_833 := --target clk:insertion=375 --target clk:global_skew=41 --target clk:setup_skew@slow=83
+CLOCK_TARGETS_l4_941 := --target clk:insertion=420 --target clk:global_skew=47 --target clk:setup_skew@slow=94
+CLOCK_TARGETS ?= $(or $(CLOCK_TARGETS_$(PART)_$(CLK_PERIOD)),$(error no clock-tree targets for $(PART) at CLK_PERIOD $(CLK_PERIOD))) \
 	--target clk:hold_skew@fast=40 \
 	--target hclk:insertion=150 --target hclk:global_skew=25 --target hclk:local_skew=25
 clock_report_run = $(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$(1) \
@@ -600,6 +658,30 @@ setup-paths:
 	$(PYTHON) scripts/setup_classes.py $(SETUP_PATHS_OUT) > $(basename $(SETUP_PATHS_OUT))_classes.txt
 	cat $(basename $(SETUP_PATHS_OUT))_classes.txt
 
+# stage delays and net parasitics of the worst clk paths on sign-off's extraction and on the router's
+# own, one session a corner; the router's side times the start and end points that sign-off's chose
+COMPARE_DIR ?= $(BUILD_ABS)/extraction_compare
+COMPARE_FLOW_SPEF ?= $(RESULTS)/6_final.spef
+extraction_compare_run = $(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/extraction_compare.tcl) \
+	RUN_LOG_NAME_STEM=extraction_compare_$(1)_$(2) COMPARE_CORNER=$(1) COMPARE_SPEF=$(3) \
+	COMPARE_ODB=$(RESULTS)/6_final.odb COMPARE_SDC=$(abspath $(FUNC_SDC)) COMPARE_OUT=$(COMPARE_DIR)/$(1)_$(2).txt \
+	$(if $(4),COMPARE_PATHS_FROM=$(COMPARE_DIR)/$(1)_$(4).txt)
+
+extraction-compare:
+	@mkdir -p $(COMPARE_DIR)
+	$(call extraction_compare_run,slow,signoff,$(BUS_SPEF_DIR)/SS.spef)
+	$(call extraction_compare_run,slow,flow,$(COMPARE_FLOW_SPEF),signoff)
+	$(call extraction_compare_run,fast,signoff,$(BUS_SPEF_DIR)/FF.spef)
+	$(call extraction_compare_run,fast,flow,$(COMPARE_FLOW_SPEF),signoff)
+	$(PYTHON) scripts/extraction_compare.py $(COMPARE_DIR)/slow_signoff.txt $(COMPARE_DIR)/slow_flow.txt \
+	  --def $(FINAL_DIR)/$(TOP).def --spef $(BUS_SPEF_DIR)/SS.spef $(COMPARE_FLOW_SPEF) | tee $(COMPARE_DIR)/slow.rst
+	$(PYTHON) scripts/extraction_compare.py $(COMPARE_DIR)/fast_signoff.txt $(COMPARE_DIR)/fast_flow.txt \
+	  --def $(FINAL_DIR)/$(TOP).def | tee $(COMPARE_DIR)/fast.rst
+
+# standard-cell size of the synthesized netlist by unit and per lane
+unit-sizes: synth
+	$(PYTHON) scripts/unit_sizes.py $(SYNTH_DIR)/$(TOP).v $(if $(UNIT_SIZES_COMPARE),--compare $(UNIT_SIZES_COMPARE))
+
 HOLD_DIR := $(BUILD_ABS)/hold_slack
 HOLD_SPEF_DIR ?= $(BUS_SPEF_DIR)
 HOLD_BOUND ?= 60
@@ -643,7 +725,7 @@ RESET_X_RTL ?=
 
 check-reset-x:
 	RESET_X_SIMULATOR=tools/sim_reset_x.sh $(PYTHON) scripts/check_reset_x.py --work $(RESET_X_WORK) \
-	  $(if $(strip $(RESET_X_RTL)),--rtl $(RESET_X_RTL))
+	  --design $(DESIGN_JSON) $(if $(strip $(RESET_X_RTL)),--rtl $(RESET_X_RTL))
 
 SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 SCAN_CHAINS ?= $(RESULTS)/scan_chains_leaf.txt
@@ -662,21 +744,23 @@ TRACE_NEW_ROOT ?= .
 TRACE_EXPLAIN ?=
 TRACE_BENCH_FAILS_EXPLAINED ?=
 BENCH_TOP := dupion_bre_tb
-BENCH_RUNS := $(shell $(PYTHON) -c 'import json; plusargs = json.load(open("design.json"))["bench"]["plusargs"]; \
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; plusargs = json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]; \
 	print(" ".join(arg[len("+test="):] for arg in plusargs if arg.startswith("+test=")))' 2>/dev/null)
-BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 BENCH_MODELS := $(wildcard tb/models/*.sv) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 design_files = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
 
-# file list of an RTL copy, the models, the bench and one monitor: $(call bench_file_list,RTL_ROOT,RTL_FILES,MONITOR,OUT)
-bench_file_list = { printf '$(abspath $(1))/%s\n' $(2); printf '%s\n' $(abspath $(BENCH_MODELS) $(BENCH_FILES) $(3)); } > $(4)
+# file list of an RTL copy, the models, the bench and one monitor, with the part's macro definitions
+# unless a fifth argument names others: $(call bench_file_list,RTL_ROOT,RTL_FILES,MONITOR,OUT[,DEFINES])
+bench_file_list = { $(call define_lines,$(if $(5),$(filter-out none,$(5)),$(RTL_DEFINES))) printf '$(abspath $(1))/%s\n' $(2); \
+	printf '%s\n' $(abspath $(BENCH_MODELS) $(BENCH_FILES) $(3)); } > $(4)
 
 # Every output port in every clk and hclk cycle of every bench run, on the RTL of REF_COMMIT with the
 # patches REF_PATCHES of that commit applied, and on the working tree's. The simulator runs in the
-# checkout, where the bench finds its cases. The reference is release 1.2: release 1.1's sources at
-# commit fce21f4 with that commit's RTL patch.
-REF_COMMIT ?= fce21f4
-REF_PATCHES ?= eco/rtl.patch
+# checkout, where the bench finds its cases. The reference is release 1.4 (commit 2409e21), for the
+# four-lane derivative with its lane count set to four.
+REF_COMMIT ?= 2409e21
+REF_PATCHES ?=
 BENCH_RUN_SECONDS ?= 600
 TRACE_LOGS = $(foreach side,reference new,$(foreach run,$(BENCH_RUNS),$(TRACE_DIR)/$(side)/$(run).log))
 
@@ -687,8 +771,9 @@ trace-compare:
 	mkdir -p $(TRACE_DIR)/reference $(TRACE_DIR)/new
 	git archive $(REF_COMMIT) design.json rtl | tar -x -C $(TRACE_DIR)/reference
 	for patch in $(REF_PATCHES); do git show $(REF_COMMIT):$$patch | patch -p1 -s -N -d $(TRACE_DIR)/reference; done
+	$(call reference_lanes,$(TRACE_DIR)/reference)
 	cd $(TRACE_NEW_ROOT) && cp --parents $(RTL_SOURCES) $(abspath $(TRACE_DIR))/new/
-	$(call bench_file_list,$(TRACE_DIR)/reference,$$($(design_files) $(TRACE_DIR)/reference/design.json),tests/trace/port_trace.sv,$(TRACE_DIR)/reference/files.f)
+	$(call bench_file_list,$(TRACE_DIR)/reference,$$($(design_files) $(TRACE_DIR)/reference/design.json),tests/trace/port_trace.sv,$(TRACE_DIR)/reference/files.f,none)
 	$(call bench_file_list,$(TRACE_DIR)/new,$(RTL_SOURCES),tests/trace/port_trace.sv,$(TRACE_DIR)/new/files.f)
 	@echo "trace-compare: $(words $(TRACE_LOGS)) runs, $(THREADS) at a time, reference $$(git rev-parse --short $(REF_COMMIT))$(if $(REF_PATCHES), with $(REF_PATCHES))"
 	$(MAKE) --no-print-directory -j $(THREADS) $(TRACE_LOGS)
@@ -762,7 +847,7 @@ test-checks:
 	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py tests/test_check_floorplan.py \
 	  scripts/test_check_llr_span.py scripts/test_check_views.py scripts/test_check_clock_tree.py \
 	  scripts/test_congestion_map.py scripts/test_bus_plan_table.py scripts/test_compare_traces.py \
-	  scripts/test_gate_estimate.py scripts/test_clock_pairs.py scripts/test_lef_pins.py
+	  scripts/test_gate_estimate.py scripts/test_clock_pairs.py scripts/test_lef_pins.py scripts/test_unit_sizes.py
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -774,7 +859,7 @@ drop: place
 	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/pdn_drop.tcl)
 
 # CI: every step runs, and the last line counts the steps that passed and failed
-CI_STEPS ?= bench test-model test-checks ci-flow equiv early ci-own-checks
+CI_STEPS ?= bench test-model test-checks ci-flow equiv early ci-own-checks l4-early
 
 ci:
 	@passed=0; failed=0; failed_steps=""; \
@@ -788,14 +873,17 @@ ci:
 	[ $$failed = 0 ]
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	signoff run $(SIGNOFF_CONFIG_1200) -j $(THREADS) --only lock,design --out $(BUILD)/signoff-ci-1200
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/$(TOP)_1200.toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff-ci-1200
+	signoff run signoff/$(TOP)_l4.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-l4
 
 ci-test-model: test-model
 ci-test-checks: test-checks
 ci-ci-flow: ci-flow
 ci-equiv: equiv
 ci-early: early
+ci-l4-early:
+	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 ci-flow early
 
 ci-ci-own-checks: ci-flow
 	$(MAKE) --no-print-directory check-llr check-fetch CHECK_NETLIST=$(PLACE_DIR)/placed.v

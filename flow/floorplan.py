@@ -22,16 +22,23 @@ STREAM_PIN_TRACKS = 2
 SOUTH_PIN_LAYER = "M5"
 SOUTH_PIN_TRACKS = 4
 
-# The outline was derived once, at RTL freeze, from the synthesized areas of that netlist, and stays
-# fixed. The clock gates of release 1.1 took out enable multiplexers, so later netlists are smaller;
-# the outline and the edge strips still come from the frozen areas, and the report gives the
-# utilization of the netlist at hand.
-FROZEN_CELL_AREA = 8148.762
-FROZEN_SCAN_GROWTH = 1006.312
+# Each part's outline was derived once from the synthesized areas of its first netlist, and stays
+# fixed: the three-lane block's at RTL freeze, the four-lane derivative's at its first synthesis
+# (run r39). The clock gates of release 1.1 took out enable multiplexers, so later three-lane netlists
+# are smaller; the outline and the edge strips still come from the frozen areas, and the report gives
+# the utilization of the netlist at hand.
+FROZEN_AREAS = {
+    "base": {"cell_area": 8148.762, "scan_growth": 1006.312},
+    "l4": {"cell_area": 9246.665, "scan_growth": 1144.894},
+}
 FROZEN_GROWTH_LIMIT = 1.05
 
 REGISTER_DENSITY = 0.3
 BANK_BAND_DENSITY = 45
+# The four-lane derivative's lane zone is 10% denser than the three-lane block's (40.1% against
+# 36.4%), and run r40's global route overflowed by one track where the operand and y buses from the
+# bank field enter it, at its west edge in the band. A density limit there spreads their first loads.
+LANE_ENTRY = {"l4": {"width_um": 16.0, "density": 55}}
 PORT_LOGIC_DEPTH = 2
 
 SCAN_TWIN = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
@@ -289,7 +296,10 @@ def main():
     parser.add_argument("--build", required=True, help="folder for the generated files")
     parser.add_argument("--pin-order", help="folder that also gets the LLR pin order files")
     parser.add_argument("--top", default="dupion_bre", help="top module")
+    parser.add_argument("--part", default="base", choices=sorted(FROZEN_AREAS),
+                        help="the part whose frozen areas give the outline")
     args = parser.parse_args()
+    frozen_cells = FROZEN_AREAS[args.part]["cell_area"] + FROZEN_AREAS[args.part]["scan_growth"]
 
     layers, sites, lefs = read_lefs(args.lef)
     ports, instances = read_netlist(args.netlist, args.top)
@@ -325,7 +335,7 @@ def main():
             flops += 1
             scan_growth += lefs[twin]["width"] * lefs[twin]["height"] - area
     placed_area = cell_area + scan_growth + macro_area
-    frozen_area = FROZEN_CELL_AREA + FROZEN_SCAN_GROWTH + macro_area
+    frozen_area = frozen_cells + macro_area
     if placed_area > FROZEN_GROWTH_LIMIT * frozen_area:
         sys.exit(f"floorplan: {placed_area:.1f} um2 to place, more than {FROZEN_GROWTH_LIMIT} times the "
                  f"{frozen_area:.1f} um2 of the frozen outline")
@@ -362,7 +372,7 @@ def main():
 
     # edge strips hold their edge's port registers at the mean cell density
     free_area = um(core_width) * um(core_height) - macro_area
-    density = (FROZEN_CELL_AREA + FROZEN_SCAN_GROWTH) / free_area
+    density = frozen_cells / free_area
     scan_flop_lef = lefs["SDFHx1_ASAP7_75t_R"]
     flop_area = scan_flop_lef["width"] * scan_flop_lef["height"]
     strips = {}
@@ -503,6 +513,13 @@ def main():
     band = (um(guides["west"][2]), um(band_low + nm(HALO)), um(margin + lane_x), um(band_high - nm(HALO)))
     tcl += ["", "# bank field band: stations and the correlator, not the lanes",
             f"create_blockage -region {{{' '.join(f'{v:.3f}' for v in band)}}} -max_density {BANK_BAND_DENSITY}"]
+    density_limits = 1
+    entry = LANE_ENTRY.get(args.part)
+    if entry:
+        entry_box = (um(margin + lane_x), band[1], um(margin + lane_x + snap_up(nm(entry["width_um"]), x_grid)), band[3])
+        tcl += ["", "# lane zone's west edge in the band, where the bank field's buses enter",
+                f"create_blockage -region {{{' '.join(f'{v:.3f}' for v in entry_box)}}} -max_density {entry['density']}"]
+        density_limits += 1
     tcl += ["", "# port registers, found by their paths to the ports, in guide regions beside them",
             "set stage1 [registers_after [port_nets {llr_in*}] $depth]",
             "set stage2 [registers_after [output_nets $stage1] $depth]",
@@ -533,7 +550,8 @@ def main():
     (build / "floorplan.mk").write_text(
         f"export DIE_AREA = 0 0 {um(die_width):.3f} {um(die_height):.3f}\n"
         f"export CORE_AREA = {um(margin):.3f} {um(margin):.3f} {um(margin + core_width):.3f} "
-        f"{um(margin + core_height):.3f}\n")
+        f"{um(margin + core_height):.3f}\n"
+        f"export FLOORPLAN_DENSITY_LIMITS = {density_limits}\n")
 
     # figures for the checks and the bus plan
     figures = {

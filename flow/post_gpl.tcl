@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] port_registers.tcl]
 
-# The density limit on the bank field's band only steers global placement. The legalizer counts the
-# taps under it as misplaced, so it goes now.
+# The density limits on the bank field's band (and the derivative's lane entry) only steer global
+# placement. The legalizer counts the taps under them as misplaced, so they go now.
 set removed 0
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
@@ -11,8 +11,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     incr removed
   }
 }
-if {$removed != 1} {
-  error "post_gpl: $removed density-limited blockages, the floorplan makes one"
+if {$removed != $::env(FLOORPLAN_DENSITY_LIMITS)} {
+  error "post_gpl: $removed density-limited blockages, the floorplan makes $::env(FLOORPLAN_DENSITY_LIMITS)"
 }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -1,10 +1,17 @@
-# timing of a saved step, read against the repository's constraints
+# timing of a saved step, read against the repository's constraints, with the placement's estimate
+# of the wires or a SPEF (REPORT_SPEF)
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF)]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(REPORT_SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # worst slack of each clock at each corner
 set report $::env(REPORTS_DIR)/[file rootname $::env(REPORT_ODB)]_timing.rpt

@@ -1,7 +1,11 @@
+`ifndef BRE_LANES
+`define BRE_LANES 3
+`endif
+
 package bre_pkg;
 
   // sizing
-  localparam int LANES = 3;
+  localparam int LANES = `BRE_LANES;
   localparam int CONTEXTS = 2 * LANES;
   localparam int SETTINGS = 12;
   localparam int ELEMENTS = 8;

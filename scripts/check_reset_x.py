@@ -20,17 +20,24 @@ BENCH = os.path.join(ROOT, "tests/reset_x/reset_x_tb.sv")
 BENCH_TOP = "reset_x_tb"
 
 
-def design_files():
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        files = json.load(handle)["files"]
+def read_design(path):
+    """RTL files and macro definitions (NAME=VALUE) of a design file."""
+    with open(path) as handle:
+        design = json.load(handle)
+    files = design["files"]
     if not files:
-        raise ValueError("design.json lists no RTL files")
-    return [os.path.join(ROOT, name) for name in files]
+        raise ValueError(f"{path} lists no RTL files")
+    defines = design.get("defines") or {}
+    if isinstance(defines, dict):
+        defines = [f"{name}={value}" for name, value in defines.items()]
+    return [os.path.join(ROOT, name) for name in files], list(defines)
 
 
 def main():
     parser = argparse.ArgumentParser(description="No control output of dupion_bre is unknown after reset.")
-    parser.add_argument("--rtl", nargs="+", help="RTL files in place of the design's (default: design.json)")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design file with the RTL files and macro definitions (default: design.json)")
+    parser.add_argument("--rtl", nargs="+", help="RTL files in place of the design file's")
     parser.add_argument("--simulator", default=os.environ.get("RESET_X_SIMULATOR",
                                                               os.path.join(ROOT, "tools/sim_reset_x.sh")),
                         help="command taking FILE_LIST TOP LOG")
@@ -40,7 +47,9 @@ def main():
 
     # sources: RTL, our SRAM models, the kit's clock gate model and the bench
     try:
-        rtl = [os.path.abspath(name) for name in args.rtl] if args.rtl else design_files()
+        rtl, defines = read_design(args.design)
+        if args.rtl:
+            rtl = [os.path.abspath(name) for name in args.rtl]
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL: cannot check: {error}")
         return 2
@@ -57,7 +66,7 @@ def main():
     file_list = os.path.join(args.work, "files.f")
     log = os.path.join(args.work, "reset_x.log")
     with open(file_list, "w") as handle:
-        handle.write("\n".join(files) + "\n")
+        handle.write("".join(f"+define+{define}\n" for define in defines) + "\n".join(files) + "\n")
     if os.path.exists(log):
         os.remove(log)
 

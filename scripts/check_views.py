@@ -659,7 +659,7 @@ def check_files(views, top, findings):
                 findings.fail("views", f"{netlist.name} has no module {top}")
 
 
-def check_same_pins(path, top, size, pins, findings):
+def check_same_pins(path, top, size, pins, findings, moved=False):
     if not path.is_file():
         findings.fail("lef", f"no earlier LEF {path}")
         return
@@ -667,6 +667,10 @@ def check_same_pins(path, top, size, pins, findings):
     earlier_size, earlier_pins = read_lef(path, top, earlier)
     for line in earlier.lines:
         findings.fail("lef", f"earlier LEF {path.name}: {line}")
+    if moved:
+        if earlier_size and size:
+            check_moved_pins(path, size, pins, earlier_size, earlier_pins, findings)
+        return
     if earlier_size != size:
         findings.fail("lef", f"SIZE differs from {path.name}: {size} against {earlier_size}")
     for name in sorted(set(pins) | set(earlier_pins)):
@@ -676,6 +680,125 @@ def check_same_pins(path, top, size, pins, findings):
             findings.fail("lef", f"pin {name} has other shapes than in {path.name}")
     if not earlier.lines and earlier_size == size and set(pins) == set(earlier_pins):
         print(f"views: {len(pins)} LEF pins with the shapes of {path}")
+
+
+# pins of an earlier release at a new outline
+
+def shape_sizes(pin):
+    return sorted((layer, x2 - x1, y2 - y1) for layer, (x1, y1, x2, y2) in pin["shapes"])
+
+
+def pin_edges(pin, size):
+    return set().union(*(edges_touched(rect, size) for _, rect in pin["shapes"]))
+
+
+def edge_rows(pins, size):
+    """Signal pins on exactly one edge, by (edge, layer): name -> centre along the edge in nm."""
+    rows = {}
+    for name, pin in pins.items():
+        edges = pin_edges(pin, size)
+        if pin["use"] in ("POWER", "GROUND") or len(edges) != 1:
+            continue
+        edge = edges.pop()
+        for layer in sorted({layer for layer, _ in pin["shapes"]}):
+            rects = [rect for shape_layer, rect in pin["shapes"] if shape_layer == layer]
+            if edge == "south":
+                centre = (min(r[0] for r in rects) + max(r[2] for r in rects)) / 2
+            else:
+                centre = (min(r[1] for r in rects) + max(r[3] for r in rects)) / 2
+            rows.setdefault((edge, layer), {})[name] = centre
+    return rows
+
+
+def pitch_runs(order, centres):
+    """Runs of at least three pins at one pitch: (pitch, names)."""
+    runs = []
+    for first, second in zip(order, order[1:]):
+        gap = centres[second] - centres[first]
+        if runs and runs[-1][0] == gap:
+            runs[-1][1].append(second)
+        else:
+            runs.append((gap, [first, second]))
+    return [(gap, names) for gap, names in runs if len(names) >= 3]
+
+
+def check_moved_pins(path, size, pins, earlier_size, earlier_pins, findings):
+    count = len(findings.lines)
+
+    # names, directions, layers and shape sizes
+    for name in sorted(set(pins) | set(earlier_pins)):
+        if name not in pins or name not in earlier_pins:
+            findings.fail("lef", f"pin {name} only in {'the earlier' if name in earlier_pins else 'this'} LEF")
+            continue
+        pin, before = pins[name], earlier_pins[name]
+        for key, label in (("dir", "DIRECTION"), ("use", "USE")):
+            if pin[key] != before[key]:
+                findings.fail("lef", f"pin {name} has {label} {pin[key]}, {before[key]} in {path.name}")
+        layers = sorted({layer for layer, _ in pin["shapes"]})
+        earlier_layers = sorted({layer for layer, _ in before["shapes"]})
+        if layers != earlier_layers:
+            findings.fail("lef", f"pin {name} on {', '.join(layers) or 'no layer'}, "
+                          f"on {', '.join(earlier_layers) or 'no layer'} in {path.name}")
+            continue
+        if before["use"] in ("POWER", "GROUND"):
+            # The straps' count and length follow the outline, so only their widths are held.
+            widths = {(layer, min(x2 - x1, y2 - y1)) for layer, (x1, y1, x2, y2) in pin["shapes"]}
+            earlier_widths = {(layer, min(x2 - x1, y2 - y1)) for layer, (x1, y1, x2, y2) in before["shapes"]}
+            if widths != earlier_widths:
+                findings.fail("lef", f"supply pin {name} has other strap widths than in {path.name}")
+            continue
+        if len(pin["shapes"]) != len(before["shapes"]):
+            findings.fail("lef", f"pin {name} has {len(pin['shapes'])} shapes, "
+                          f"{len(before['shapes'])} in {path.name}")
+        elif shape_sizes(pin) != shape_sizes(before):
+            sizes = ", ".join(f"{w / 1000:.3f} x {h / 1000:.3f}" for _, w, h in shape_sizes(pin))
+            earlier_sizes = ", ".join(f"{w / 1000:.3f} x {h / 1000:.3f}" for _, w, h in shape_sizes(before))
+            findings.fail("lef", f"pin {name} has shapes of {sizes} um, {earlier_sizes} um in {path.name}")
+
+    # edges
+    for name in sorted(set(pins) & set(earlier_pins)):
+        if earlier_pins[name]["use"] in ("POWER", "GROUND"):
+            continue
+        edges, earlier_edges = pin_edges(pins[name], size), pin_edges(earlier_pins[name], earlier_size)
+        if edges != earlier_edges:
+            findings.fail("lef", f"pin {name} on {', '.join(sorted(edges)) or 'no edge'}, "
+                          f"on {', '.join(sorted(earlier_edges)) or 'no edge'} in {path.name}")
+
+    # order and pitch along each edge and layer
+    rows, earlier_rows = edge_rows(pins, size), edge_rows(earlier_pins, earlier_size)
+    shifts = {}
+    for key in sorted(earlier_rows):
+        edge, layer = key
+        before, now = earlier_rows[key], rows.get(key, {})
+        earlier_order = sorted(before, key=lambda name: (before[name], name))
+        order = sorted(now, key=lambda name: (now[name], name))
+        common = set(before) & set(now)
+        earlier_common = [name for name in earlier_order if name in common]
+        now_common = [name for name in order if name in common]
+        if now_common != earlier_common:
+            place = next(i for i, (a, b) in enumerate(zip(now_common, earlier_common)) if a != b)
+            misplaced = sum(a != b for a, b in zip(now_common, earlier_common))
+            findings.fail("lef", f"{edge} {layer}: {misplaced} pins out of the order of {path.name}, "
+                          f"first {now_common[place]} where it has {earlier_common[place]}")
+        for pitch, names in pitch_runs(earlier_order, before):
+            wrong = [(a, b, now[b] - now[a]) for a, b in zip(names, names[1:])
+                     if a in now and b in now and now[b] - now[a] != pitch]
+            if wrong:
+                a, b, gap = wrong[0]
+                findings.fail("lef", f"{edge} {layer}: {names[0]} to {names[-1]} at a pitch of "
+                              f"{pitch / 1000:.3f} um in {path.name}, here {gap / 1000:.3f} um from {a} "
+                              f"to {b} ({len(wrong)} of {len(names) - 1} spacings)")
+        for name in sorted(common):
+            shift = now[name] - before[name]
+            if edge not in shifts or abs(shift) > abs(shifts[edge][0]):
+                shifts[edge] = (shift, name)
+
+    if len(findings.lines) == count:
+        print(f"views: {len(pins)} LEF pins with the names, layers, shapes, edges, orders and pitches of "
+              f"{path}, at this outline's positions")
+        print("views: largest pin shift along each edge: " + ", ".join(
+            f"{edge} {shift / 1000:+.3f} um ({name})" if shift else f"{edge} none"
+            for edge, (shift, name) in sorted(shifts.items())))
 
 
 def main(argv=None):
@@ -689,7 +812,12 @@ def main(argv=None):
     parser.add_argument("--top", default="dupion_bre")
     parser.add_argument("--same-pins-as", type=Path,
                         help="LEF of an earlier release whose size, pins and shapes this one must equal")
+    parser.add_argument("--moved-pins", action="store_true",
+                        help="with --same-pins-as, let the size and pin positions follow a new outline "
+                        "while the pins keep their shapes, edges, orders and pitches")
     args = parser.parse_args(argv)
+    if args.moved_pins and not args.same_pins_as:
+        parser.error("--moved-pins needs --same-pins-as")
     findings = Findings()
 
     try:
@@ -702,7 +830,7 @@ def main(argv=None):
         size, pins = read_lef(args.views / f"{args.top}.lef", args.top, findings)
         check_lef(size, pins, die, ports, findings)
         if args.same_pins_as:
-            check_same_pins(args.same_pins_as, args.top, size, pins, findings)
+            check_same_pins(args.same_pins_as, args.top, size, pins, findings, args.moved_pins)
         check_pin_orders(args.floorplan, args.views, pins, ports, die, findings)
 
         scan_clocks, held = read_scan_clocks(args.sdc[0], ports, findings)

@@ -449,3 +449,124 @@ def test_pin_moved_from_an_earlier_lef(tmp_path, capsys):
     lines = capsys.readouterr().out.strip().splitlines()
     assert code == 1
     assert any("pin est_valid has other shapes than in" in line for line in lines), lines
+
+
+# derivative outline
+NEW_SIZE = (21.0, 11.0)
+NEW_DIE = "21.000 x 11.000"
+
+
+def derivative(pins=PINS):
+    """The pins moved to the larger outline: side pins up, south pins right, the LLR pins further than the rest."""
+    result = []
+    for name, direction, layer, (x1, y1, x2, y2) in pins:
+        if y1 == 0:
+            x1, x2 = x1 + 0.5, x2 + 0.5
+        else:
+            rise = 0.5 if name.startswith("llr_") else 0.3
+            y1, y2 = y1 + rise, y2 + rise
+            if x2 == WIDTH:
+                x1, x2 = x1 + 1.0, x2 + 1.0
+        result.append((name, direction, layer, tuple(round(v, 3) for v in (x1, y1, x2, y2))))
+    return result
+
+
+def changed(pins, name, **changes):
+    return [(pin, direction, changes.get("layer", layer), changes.get("rect", rect)) if pin == name
+            else (pin, direction, layer, rect) for pin, direction, layer, rect in pins]
+
+
+def run_moved(tmp_path, capsys, pins, heights=(5.512, 5.608), moved_pins=True, straps=None):
+    earlier = make_block(tmp_path / "earlier")
+    root = make_block(tmp_path / "now", pins=pins, size=NEW_SIZE, die=(21000, 11000),
+                      west=pin_order("west", "llr_in", heights, die=NEW_DIE),
+                      east=pin_order("east", "llr_out", heights, die=NEW_DIE))
+    if straps:
+        lef = root / "views" / f"{TOP}.lef"
+        lef.write_text(lef.read_text().replace("        RECT  2 1 3.6 9 ;", straps, 1))
+    extra = ["--same-pins-as", str(earlier / "views" / f"{TOP}.lef")] + (["--moved-pins"] if moved_pins else [])
+    code = check_views.main(["--views", str(root / "views"), "--def", str(root / "final.def"),
+                             "--floorplan", str(root / "floorplan"), "--interface", str(root / "interface.rst"),
+                             "--sdc", str(root / "constraints" / f"{TOP}_func.sdc"),
+                             str(root / "constraints" / f"{TOP}_shift.sdc"), *extra])
+    return code, capsys.readouterr().out.strip().splitlines()
+
+
+def test_moved_pins_at_a_new_outline(tmp_path, capsys):
+    code, lines = run_moved(tmp_path, capsys, derivative())
+    assert code == 0 and lines[-1] == "views: pass", lines
+    assert any("20 LEF pins with the names, layers, shapes, edges, orders and pitches of" in line for line in lines)
+    assert "views: largest pin shift along each edge: east +0.500 um (llr_out[0]), " \
+           "south +0.500 um (clk), west +0.500 um (llr_in[0])" in lines
+
+
+def test_moved_pins_need_the_option(tmp_path, capsys):
+    code, lines = run_moved(tmp_path, capsys, derivative(), moved_pins=False)
+    assert code == 1
+    assert any(line.startswith("lef: SIZE differs from dupion_bre.lef") for line in lines)
+    assert "lef: pin clk has other shapes than in dupion_bre.lef" in lines
+
+
+def test_moved_pins_without_an_earlier_lef(tmp_path):
+    root = make_block(tmp_path)
+    with pytest.raises(SystemExit):
+        check_views.main(["--views", str(root / "views"), "--def", str(root / "final.def"),
+                          "--floorplan", str(root / "floorplan"), "--interface", str(root / "interface.rst"),
+                          "--sdc", str(root / "constraints" / f"{TOP}_func.sdc"), "--moved-pins"])
+
+
+def test_moved_pin_on_another_layer(tmp_path, capsys):
+    code, lines = run_moved(tmp_path, capsys, changed(derivative(), "fft_valid", layer="M6"))
+    assert code == 1
+    assert "lef: pin fft_valid on M6, on M4 in dupion_bre.lef" in lines
+
+
+def test_moved_llr_pins_swapped(tmp_path, capsys):
+    pins = derivative()
+    rects = {name: rect for name, _, _, rect in pins}
+    pins = changed(changed(pins, "llr_in[0]", rect=rects["llr_in[1]"]), "llr_in[1]", rect=rects["llr_in[0]"])
+    code, lines = run_moved(tmp_path, capsys, pins)
+    assert code == 1
+    assert "lef: west M4: 2 pins out of the order of dupion_bre.lef, first llr_in[1] where it has llr_in[0]" in lines
+
+
+def test_moved_group_at_another_pitch(tmp_path, capsys):
+    pins = derivative()
+    for step, name in enumerate(("htrans[0]", "htrans[1]", "irq"), 1):
+        x = round(12.5 + 0.6 * step, 3)
+        pins = changed(pins, name, rect=(x, 0, round(x + 0.024, 3), 0.084))
+    code, lines = run_moved(tmp_path, capsys, pins)
+    assert code == 1
+    assert "lef: south M5: hsel to irq at a pitch of 0.500 um in dupion_bre.lef, here 0.600 um from hsel " \
+           "to htrans[0] (3 of 3 spacings)" in lines
+    assert not any("out of the order" in line for line in lines)
+
+
+def test_moved_pin_on_another_edge(tmp_path, capsys):
+    code, lines = run_moved(tmp_path, capsys, changed(derivative(), "est_valid", rect=(0, 8.0, 0.084, 8.024)))
+    assert code == 1
+    assert "lef: pin est_valid on west, on east in dupion_bre.lef" in lines
+
+
+def test_moved_pins_one_missing(tmp_path, capsys):
+    pins = [pin for pin in derivative() if pin[0] != "scan_out[1]"]
+    code, lines = run_moved(tmp_path, capsys, pins)
+    assert code == 1
+    assert "lef: pin scan_out[1] only in the earlier LEF" in lines
+
+
+def test_moved_pin_of_another_size(tmp_path, capsys):
+    code, lines = run_moved(tmp_path, capsys, changed(derivative(), "irq", rect=(14.0, 0, 14.032, 0.084)))
+    assert code == 1
+    assert "lef: pin irq has shapes of 0.032 x 0.084 um, 0.024 x 0.084 um in dupion_bre.lef" in lines
+
+
+def test_moved_supply_straps(tmp_path, capsys):
+    longer = "        RECT  2 1 3.6 10 ;\n        RECT  12 1 13.6 10 ;"
+    code, lines = run_moved(tmp_path / "longer", capsys, derivative(), straps=longer)
+    assert code == 0 and lines[-1] == "views: pass", lines
+
+    narrower = "        RECT  2 1 3.2 10 ;"
+    code, lines = run_moved(tmp_path / "narrower", capsys, derivative(), straps=narrower)
+    assert code == 1
+    assert "lef: supply pin VDD has other strap widths than in dupion_bre.lef" in lines

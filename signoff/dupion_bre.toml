@@ -1,6 +1,11 @@
 # Sign-off configuration of the flat block at 1.0625 GHz. The limits come from the specification's
 # locked file; the files, macros, crossings and inserted ports are shared with the 1200 MHz grade.
 include = ["signoff/dupion_bre.limits.toml", "signoff/dupion_bre_common.toml"]
+design = "design.json"
+
+# the build folder; -D build=FOLDER signs off a trial layout built elsewhere
+[vars]
+build = "build"
 
 # both levels time the same constraint files; the main clock's period is a variable of the functional mode
 [[mode]]
@@ -28,3 +33,8 @@ max = 20.0
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.040
+
+# energy of one refinement at the workload (uJ), recorded beside the four-lane derivative's
+[[goal]]
+figure = "refine_energy_uj"
+value = "power_mw * bench_refine_cycles * 0.941e-6"

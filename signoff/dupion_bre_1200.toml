@@ -2,6 +2,11 @@
 # level (signoff/dupion_bre.toml), with the main clock at 833 ps. The limits come from the
 # specification's locked file for the grade.
 include = ["signoff/dupion_bre_1200.limits.toml", "signoff/dupion_bre_common.toml"]
+design = "design.json"
+
+# the build folder; -D build=FOLDER signs off a trial layout built elsewhere
+[vars]
+build = "build"
 
 [[mode]]
 name = "func"

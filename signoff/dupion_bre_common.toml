@@ -1,10 +1,7 @@
-# The implementation's part of the sign-off configuration, shared by both levels of the one layout:
-# signoff/dupion_bre.toml (main clock 941 ps) and signoff/dupion_bre_1200.toml (833 ps).
-design = "design.json"
-
-# the build folder; -D build=FOLDER signs off a trial layout built elsewhere
-[vars]
-build = "build"
+# The implementation's part of the sign-off configuration, shared by every level: the three-lane
+# block's signoff/dupion_bre.toml (main clock 941 ps) and signoff/dupion_bre_1200.toml (833 ps) on one
+# layout, and the four-lane derivative's signoff/dupion_bre_l4.toml on its own. Each level names its
+# design file and its build folder ($build).
 
 [files]
 synth = "$build/synth/dupion_bre.v"
