@@ -514,11 +514,14 @@ SIGNOFF_ARGS ?=
 # check runs even when sign-off fails, and the target fails at the end.
 PENDING := tb/pending
 # The key in tb/pending is the target's name, or a third argument (the ECO's checks take an eco- prefix).
+# The four-lane part's keys take an l4- prefix.
+OWN_PREFIX := $(if $(filter l4,$(PART)),l4-)
 own_check = if $(MAKE) --no-print-directory $(1) $(2); then \
-	  if grep -q '^$(or $(3),$(1))[[:space:]]' $(PENDING) 2>/dev/null; then \
-	    echo "own check $(or $(3),$(1)): passed, but $(PENDING) lists it"; status=1; fi; \
-	elif grep '^$(or $(3),$(1))[[:space:]]' $(PENDING) 2>/dev/null; then echo "own check $(or $(3),$(1)): failed, pending in $(PENDING)"; \
-	else echo "own check $(or $(3),$(1)): failed"; status=1; fi
+	  if grep -q '^$(OWN_PREFIX)$(or $(3),$(1))[[:space:]]' $(PENDING) 2>/dev/null; then \
+	    echo "own check $(OWN_PREFIX)$(or $(3),$(1)): passed, but $(PENDING) lists it"; status=1; fi; \
+	elif grep '^$(OWN_PREFIX)$(or $(3),$(1))[[:space:]]' $(PENDING) 2>/dev/null; then \
+	  echo "own check $(OWN_PREFIX)$(or $(3),$(1)): failed, pending in $(PENDING)"; \
+	else echo "own check $(OWN_PREFIX)$(or $(3),$(1)): failed"; status=1; fi
 
 # Every level of the part signs off its one layout, the three-lane block's 1200 MHz grade first; the
 # own checks that depend on the period run at CLK_PERIOD, for the three-lane block the grade's 833 ps,

@@ -1170,3 +1170,233 @@ functional mode runs either grade. The views (LEF, Liberty at SS, TT and FF, net
 for both grades, written from sign-off's extraction; the integration notes give each grade's SDC and
 clock arrivals. With the flow's own extraction, whose worst path read 13 ps slower than sign-off's,
 the slow model's minimum period came to 834.5 ps (run r37); from sign-off's it is 820.9 ps.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative is the block built with ``LANES`` = 4. It takes about 17% more standard-cell
+area than the three-lane block and finishes a refinement in 27% fewer cycles. The RTL, the testbench,
+the memories, the clocks and modes, the ports with their edges and the LLR pin orders are those of the
+three-lane block. The design file ``designs/dupion_bre_l4.json`` defines ``BRE_LANES`` = 4, from which
+``rtl/bre_pkg.sv`` takes ``LANES`` (3 when the macro is not defined), and ``design.json`` stays the
+three-lane block. The derivative has its own netlist, outline, layout, views and sign-off level. The
+make targets build it into ``build/l4`` with ``PART=l4``, at 941 ps. Both parts carry the cell name
+``dupion_bre``, so a chip takes one of them. Firmware tells them apart by the LANES register (interface,
+section "Register map"), which reads 4 here.
+
+The testbench's workload run on the RTL prints ``FIGURE lanes`` 4 and ``FIGURE refine_cycles`` 33,674
+(run r39), against the specification's limit of 144,000 / 4 = 36,000 cycles. That is 330 cycles above
+the 33,344 pass cycles of section "Schedule and cycle budget", as at three lanes (46,177 against 45,848
+cycles, 329 more).
+
+Size
+~~~~
+
+Synthesis at 941 ps gives 58,403 cells and 15,705 flops, with 9,246.7 um2 of standard cells and
+1,144.9 um2 of scan growth (run r39), well inside the specification's limit of 124,000 cells. The
+three-lane RTL synthesized at the same period gives 49,740 cells, 13,811 flops, 7,896.5 um2 and
+1,006.8 um2 (the release netlist, synthesized at 833 ps, has 52,074 cells). ``make unit-sizes`` gives
+each combinational cell to the unit that owns most of the first registers it reaches. From three lanes
+to four, each row rounded on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - standard cells (um2)
+   * - fourth lane (``g_lane[3]``)
+     - +7,569
+     - +1,811
+     - +1,213.2
+   * - lanes 0 to 2
+     - -337
+     - 0
+     - -16.7
+   * - power unit
+     - +783
+     - +77
+     - +101.6
+   * - synthesis unit
+     - +511
+     - 0
+     - +40.5
+   * - sequencer, estimate writer and all other units
+     - +137
+     - +6
+     - +11.6
+   * - total
+     - +8,663
+     - +1,894
+     - +1,350.1 (+17%)
+
+The new lane is as large as the others (1,224.2 um2 a lane on average, 1,233.5 um2 at three lanes), and
+the first three lanes moved only by the scatter of synthesis. The scan growth rises by 138.1 um2, of
+which 132.0 um2 is in the new lane. The power unit has an input and square stage of 77 flops for each
+lane (231 flops become 308). The synthesis unit's lane sum adds a fourth square at the same width and
+with no new register.
+
+Outline
+~~~~~~~
+
+The outline is derived from the first four-lane netlist as in section "RTL freeze":
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, synthesized (run r39)
+     - 9,246.7 um2 (58,403 cells, 15,705 flops)
+   * - growth of the flops to scan flops
+     - 1,144.9 um2
+   * - 19 SRAM macros
+     - 8,734.2 um2
+   * - core area at 52%
+     - (9,246.7 + 1,144.9 + 8,734.2) / 0.52 = 36,780 um2
+   * - core height h, from h (2h + 2m) = 36,780 um2 with the margin m = 2.16 um
+     - 134.53 um, snapped to the 2.16 um grid: 133.920 um
+   * - die, exactly 2:1
+     - 138.240 x 276.480 um = 38,221 um2
+   * - core
+     - 272.160 x 133.920 um = 36,448 um2, 52.47% utilization
+
+The floorplan script keeps these areas as the derivative's frozen constants (``--part l4``) and stops if
+a later four-lane netlist grows past 1.05 times them. The die is within the specification's limit of
+39,425 um2, and 4.320 um taller and 8.640 um wider than the three-lane die (133.920 x 267.840 um). Only
+the lane zone widens, from 124.990 to 133.630 um. The bank field (75.890 um), the coefficient column
+(16.720 um) and the estimate field (45.232 um) keep their widths. The lane zone holds 69.0% of the flops
+by instance name (64.7% at three lanes), and its estimated cell density rises from 36.4% to 40.1%
+(``build/l4/floorplan/floorplan_report.txt``).
+
+Lane zone and operand fetch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes have no region of their own. Placement spreads the four of them over the lane zone between the
+bank field and the coefficient column, as it did the three. The twelve banks in the west put out 408
+bits (12 x 34), their read stations keep the 384 operand bits, and each of these bits now loads eight y
+slots (four lanes, two contexts) instead of six. The fourth lane adds load to the buses but no hop.
+Every hop of the fetch stays one cycle (address station, SRAM, read station, operand register), and the
+longest, from a read station to the lane placed farthest east, can grow by the 8.6 um of extra width.
+Global routing in run r40 overflowed by one track where the buses from the bank field enter the lane
+zone in the band, so for the derivative the floorplan script holds the first 16 um of the lane zone in
+the band to 55% cell density.
+
+``make check-fetch`` checks the four stages on the netlist, and ``make bus-slack`` times every hop of
+the bus plan on the routed layout. On run r40's routed netlist ``make check-fetch`` finds four stages
+from each of the 15 read SRAMs, and ``make bus-slack`` was not run. Sign-off's worst setup slack at SS
+in run r40 was +34.0 ps, on a multiply path inside lane 0 (operand register to product register). Of the
+49 endpoints under 60 ps, 47 were such lane paths, one was in the power unit and one in the sequencer,
+and none was a fetch hop.
+
+LLR crossing and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The LLR bus keeps its three stages on the wider die, with stage 1 at the west edge, stage 2 in its
+region at the north end of the lane zone and stage 3 at the east edge. In run r40 the stage-2 region
+spans x = 127.872 to 161.568 um and y = 125.280 to 136.080 um (three lanes: 124.848 to 156.384 um and
+120.960 to 131.760 um). ``make check-llr`` on run r40's routed netlist finds all 264 bits passing three
+flops.
+
+The pins keep release 1.2's edges, layers, pitches and order, at positions that the floorplan script
+derives from the outline. The side pins are centred on the band between the bank rows, now y = 46.2 to
+92.1 um, so they stand 2.16 um higher than on the three-lane die (the stream pins 2.176 um, on their
+track grid). ``llr_in[0]`` and ``llr_out[0]`` are at y = 50.124 um and bit 263 at 87.996 um
+(``build/l4/floorplan/llr_pin_order_west.txt`` and ``llr_pin_order_east.txt``). The south pins keep
+their order around ``clk`` at the middle of the new width (x = 138.25 um), 4.416 um further east than
+before. ``make check-views`` holds the derivative's LEF to release 1.2's names, layers, shapes, edges,
+orders and pitches at its own positions (``scripts/check_views.py --moved-pins``).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built with the settings of section "Clock trees". Its targets come from the budgets of the
+941 ps period (the derate's share of the insertion, 5% and 10% of the period, and the hold skew that the
+flop's launch and the hold uncertainty allow), not from the die, so they do not change. The larger die
+lengthens the way from the ``clk`` pin to the farthest corner by its 4.3 um of extra height and half of
+its 8.6 um of extra width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - basis
+     - run r40
+   * - insertion delay of ``clk`` at SS
+     - at most 420 ps
+     - the derate on both sides below the root, 10% of the insertion, within 4.5% of the period
+     - 359.6 ps
+   * - global skew of ``clk``
+     - at most 47 ps at every corner
+     - 5% of the period
+     - 34.1 ps at SS, 24.0 ps at FF
+   * - setup skew at SS
+     - at most 94 ps
+     - 10% of the period, over the 2,000 most critical pairs
+     - 66.1 ps
+   * - hold skew at FF
+     - at most 40 ps
+     - the launch of ``SDFHx1`` and one inverter against the 8 ps hold uncertainty
+     - 40.4 ps, missed by 0.4 ps
+   * - ``hclk``
+     - insertion at most 150 ps, skew at most 25 ps
+     - no path of ``hclk`` crosses the die
+     - 90.8 ps, 1.7 ps at SS
+
+Root of the ``clk`` tree. The builder places the root buffer at the centre of the buffers that it
+drives. In run r40 the root ``clkbuf_0_clk`` (``BUFx24``) drives seven buffers between x = 58.8 um in
+the bank field and x = 207.7 um at the east end of the lane zone. Their mean is (134.6, 64.0) um, and
+the root stands at (134.8, 61.0) um, 61 um north of the ``clk`` pin. These buffers follow the data flow.
+The lane zone holds 69% of the registers (12,144 of the 15,620 ``clk`` sinks were placed there in run
+r40), while the bank field's stations draw branches west and the estimate field's synthesis unit and
+estimate writer draw them east. The root therefore lands near the middle of the die, inside the lane
+zone. The registers' own mean, (149.6, 65.4) um, lies 15 um further east, because the estimate field
+holds more registers than the bank field (20.5% of the flops against 5.4%). The position follows the
+placement and not a setting of the tree, so every layout has its own.
+
+In run r40 a single pair exceeds the hold-skew target. It launches from the correlator's read data
+(``u_correlator.rdata_q[32]``) and captures in a y slot of lane 0, and its two clock paths share one
+cell. Hold at FF was met with +11.1 ps of slack.
+
+Power grid, scan and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/pdn.tcl`` lays the same grid over the larger core, with the same straps and pitches. The static
+drop limit stays at 3% a rail with the same per-macro estimates. Release 1.4 of the three-lane block
+came to 0.41% on ``VDD`` and 0.39% on ``VSS`` (run r38). Run r40 did not run the drop analysis.
+
+The scan chains are stitched by location after global placement (``flow/scan_stitch.tcl``) into the same
+16 chains, so a chain holds about 14% more flops on average (15,705 against 13,811 registers, about 980
+a chain against 860). Shift stays at 10 ns, and its setup slack at SS was +5.35 ns in run r40.
+
+At the workload (TT, 941 ps, run r38) release 1.4 of the three-lane block drew 75.42 mW in all. Of that,
+15.53 mW is logic (sequential 4.78, combinational 7.81 and clock network 2.95 mW), with 2.54 mW of
+leakage. The lanes' share of the logic has not been measured, so we scale the whole logic figure with
+the growth of the standard cells: 15.53 mW x 1.171 = 18.2 mW, within the 20.0 mW goal. This is an
+estimate and not a bound, because the units behind the lanes take a third more results a cycle during
+the refinement while their area grows less. The refinement is 27% shorter (33,674 against 46,177
+cycles), so the energy of one refinement falls. With the macros' figure taken as unchanged it comes to
+about (75.42 - 15.53 + 18.2) mW x 33,674 x 0.941 ns = 2.47 uJ, against 75.42 mW x 46,177 x 0.941 ns =
+3.28 uJ.
+
+Sign-off level
+~~~~~~~~~~~~~~
+
+The derivative signs off at the level ``dupion_bre_l4`` (``signoff/dupion_bre_l4.toml``). It differs
+from the three-lane block's 941 ps level in the design file, the build folder (``build/l4``) and the
+limits file, which caps the cells at 124,000, holds the bench at exactly 4 lanes, the refinement at
+144,000 / ``LANES`` cycles and the die at 39,425 um2. The main clock is 941 ps, and the goals are:
+
+* setup slack at SS of at least +40 ps
+* logic power at the workload (``power_mw - macro_power_mw``) of at most 20.0 mW
+* the energy of one refinement (``power_mw`` x refinement cycles x 0.941 ns), recorded beside the
+  three-lane block's
+
+The constraint files, the common sign-off settings, the port budgets, the uncertainties, the drop limit
+and the routing layers are the three-lane block's. The flow's settings are the block's with
+``flow/config_l4.mk`` on top, which repairs setup to 60 ps instead of 40 ps (``SETUP_SLACK_MARGIN``).
+Run r40, repaired to 40 ps, met 50 ps at global routing and lost 16 ps to routing, so it came to
++34.0 ps at sign-off, 6.0 ps short of the goal. ``make release`` signs off both parts and writes and
+checks the views of each.
