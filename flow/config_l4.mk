@@ -11,7 +11,9 @@ export SETUP_SLACK_MARGIN = 90
 
 # clock tree
 # With the 90 ps margin the tree of the block's settings gave 47.5 ps of hold skew at FF (run r41,
-# trial f). The builder's skew limit of 20 ps brought it to 42.0 ps; 15 ps built the same tree.
+# trial f), from a routed spread of 22 ps at FF and the derates below the root, which most pairs
+# alone share. The builder's skew limit of 20 ps brought it to 42.0 ps (15 ps built the same tree),
+# and leaf clusters of at most 30 um, whose shorter leaf wires spread less, to 38.3 ps (trial j).
 export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_R \
 	-buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
-	-sink_clustering_size 40 -sink_clustering_max_diameter 40 -max_skew 20 -apply_ndr none
+	-sink_clustering_size 40 -sink_clustering_max_diameter 30 -max_skew 20 -apply_ndr none
