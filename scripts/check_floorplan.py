@@ -8,7 +8,11 @@ from collections import defaultdict
 from pathlib import Path
 
 UTILIZATION = 52.0
-UTILIZATION_TOLERANCE = 0.5
+# The core height moves in steps of two rows and the LLR pins' M4 pitch, so the utilization of a 2:1
+# outline moves by about 1.6% a step: the outline must be the step nearest to the target, and within
+# this bound of it.
+UTILIZATION_TOLERANCE = 1.0
+HEIGHT_STEP_UM = 2.16
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.04
 CHAINS = 16
@@ -347,10 +351,20 @@ def main():
     # utilization at the floorplan
     fp_core = core_box(floorplan["rows"], row_height)
     cells, macros = cell_area(floorplan, lefs)
-    utilization = 100 * (cells + macros) / ((fp_core[2] - fp_core[0]) * (fp_core[3] - fp_core[1]))
-    misses.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    core_height = fp_core[3] - fp_core[1]
+    margin = fp_core[1] - floorplan["die"][1]
+
+    def outline_utilization(height):
+        width = ASPECT * (height + 2 * margin) - 2 * margin
+        return 100 * (cells + macros) / (width * height)
+
+    utilization = 100 * (cells + macros) / ((fp_core[2] - fp_core[0]) * core_height)
+    neighbours = [outline_utilization(core_height + step) for step in (-HEIGHT_STEP_UM, HEIGHT_STEP_UM)]
+    nearest = all(abs(utilization - UTILIZATION) <= abs(other - UTILIZATION) for other in neighbours)
+    misses.check(nearest and abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"utilization at the floorplan {utilization:.2f}% (cells {cells:.1f}, macros {macros:.1f} um2), "
-                 f"target {UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE}")
+                 f"target {UTILIZATION:.0f}% at the nearest step of the {HEIGHT_STEP_UM} um height grid "
+                 f"(a core one step lower: {neighbours[0]:.2f}%, higher: {neighbours[1]:.2f}%), within {UTILIZATION_TOLERANCE}")
 
     # macros
     blocks = {n: c for n, c in placed["components"].items() if lefs[c["master"]]["class"].startswith("BLOCK")}
