@@ -531,3 +531,74 @@ crossings' bounds and resets, the shared SDC and the one set of timing models we
      - minor
      - Text corrected; the stage stays the fallback for the multipliers.
      - specification
+
+Release 1.5 four-lane derivative
+--------------------------------
+
+The four-lane derivative has its own outline, layout and sign-off level, so its plan (specification,
+section "Four-lane derivative", as first written on runs r39 and r40) went through the same review.
+One reviewer who had no part in it, given the requirements, the plan and the specification, worked
+the fetch from the farthest bank to the fourth lane, the triangular recurrences at four lanes, the
+cell and pin counts against the outline, the LLR hops on the wider die, the workload's refinement
+count against 36,000 cycles and the mode changes, and recomputed the figures from run r40's layout.
+It found L1 to L6. The schedule at four lanes (one preparation round, no partial group, 32 passes,
+33,674 cycles against 36,000), the outline's derivation, the 850 signal pins on their edges, the
+LLR's three stages (longest hop 236 um, about 134 ps to spare at 941 ps), the fetch's four cycles,
+the estimate write-back and the modes were found sound, and nothing in the RTL depends on three
+lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The tree misses its hold-skew target at FF on run r40: 40.4 ps against 40 ps, from the
+       correlator's read data into a y slot of lane 0, sharing one cell; the plan has no action.
+     - moderate
+     - Tried in run r41: the flow's margins and density moved it between 37.6 and 47.9 ps, and the
+       builder's skew limit of 20 ps took the 90 ps-margin layout from 47.5 to 42.0 ps. The worst
+       pairs capture at an SRAM clock pin, whose gate path the builder balances at SS only. Listed
+       in ``tb/pending`` with the release's figure.
+     - ``make check-clock-tree PART=l4``; runs r40, r41
+   * - L2
+     - Setup misses the +40 ps goal on run r40 (+34.0 ps), and the 60 ps repair margin that the
+       plan offers is untested on the 16 to 22 cell multiply cones.
+     - moderate
+     - Tested: at 60 ps a reset path to ``fft_ready`` through a length-repair chain lost 41 ps
+       after global routing (+19.5 ps, trial c); at 90 ps every endpoint came out above +80 ps with
+       7.4% SLVT (trial e), which the derivative's settings keep.
+     - sign-off goal ``setup_slack_func_SS_ns``; ``make check-slvt PART=l4``
+   * - L3
+     - The fetch's longest hop does not grow by the 8.6 um of width, as the plan said: the fetch
+       address to MEAS6's station is 218.1 um (197.9 um at three lanes), the coefficient broadcast
+       200.2 um (164.3 um), and no bus plan of the derivative was measured.
+     - moderate
+     - Text corrected with the measured lengths; ``make bus-slack PART=l4`` times every hop on the
+       derivative's routed layout, and ``flow/bus_plan_l4.rst`` holds its table.
+     - ``make bus-slack PART=l4`` (own check of ``make signoff PART=l4``)
+   * - L4
+     - Logic power scaled by area (18.2 mW) leaves out that four lanes and a wider power unit work
+       every cycle; by activity it comes to about 20.3 mW, over the 20.0 mW goal.
+     - moderate
+     - Measured instead: 16.22 mW of logic at the workload on trial c, and the release's figure in
+       the README; the estimate is removed from the plan.
+     - sign-off goal ``logic_power_mw`` of ``dupion_bre_l4``
+   * - L5
+     - The scan chains hold up to 1,041 flops, not about 980: the stitch keeps domains apart, so 15
+       ``clk`` chains take 1,040 or 1,041 and the ``hclk`` chain 104.
+     - minor
+     - Text corrected.
+     - ``make check-scan-flush PART=l4``
+   * - L6
+     - By placement the lane zone holds 79.5% of the flops (2,368 of the synthesis unit's 3,765
+       among them), not 69%, and the read stations stand 40 to 60 um from their macros' pins, not
+       next to them, as section "Operand fetch" said for both parts.
+     - minor
+     - Text corrected in both sections; the floorplan report's count by instance name is kept and
+       named as such.
+     - specification

@@ -330,3 +330,28 @@ The scan flush models SLVT cells by the RVT cells' models, as it already did for
 at 833 ps (``+period_ns=0.833`` ahead of the one that sign-off appends), so its activity and power are
 those of the faster clock; its refinement figure reads 46,178 cycles, one more than at 941 ps,
 because the bench counts to the interrupt's rise on the ``hclk`` side.
+
+Release 1.5 four-lane derivative
+--------------------------------
+
+The lane count now comes from the macro ``BRE_LANES`` (3 unless the design file defines it), so the
+three-lane RTL is the same logic: its synthesized netlist is byte-identical to release 1.4's, ``make
+rtl-equiv`` proved the two equal (``REF_COMMIT`` 2409e21, settled mode), and ``make trace-compare``
+found every port alike in all eleven runs against release 1.4's RTL. The bench and the SRAM models
+are locked and unchanged; the bench reads ``LANES`` from the register and holds the refinement to
+144,000 / ``LANES`` cycles.
+
+The derivative (``designs/dupion_bre_l4.json``) runs the same eleven runs. Its workload reads
+``FIGURE lanes 4`` and ``FIGURE refine_cycles 33674`` (limit 36,000). ``make rtl-equiv PART=l4``
+synthesized release 1.4's RTL with its localparam set to four: the netlist is byte-identical to the
+derivative's and proved equal, and ``make trace-compare PART=l4`` found all eleven runs alike at the
+ports against that reference. Sign-off's mutants at four lanes catch 29 of 30 and 17 of 20, as at
+three lanes. Lines reach 99.264% and branches 97.921%, against 99.755% and 99.247% at three lanes,
+because eight lines cannot run with four lanes and the bench can't reach them: the clamp of a partial
+last group (``bre_sequencer.sv`` line 205; 64 tones divide into groups of four), the preparation's
+second round (lines 267 to 269; with four lanes one round covers the eight elements) and its wait
+state ``G_HOLD`` (lines 516 and 517; every step is then a pivot step). The other four uncovered lines
+are the three-lane block's. Every own check runs for the derivative as for the block (``make signoff
+PART=l4``): the scan flush of its 16 chains (up to 1,041 flops), the four-state reset, the gate duty
+run with all 19 SRAMs, the saturation monitor run, LLR stages, fetch, SLVT, the bus plan, port skew,
+the LLR span and the clock tree.
