@@ -560,10 +560,11 @@ lanes.
      - The tree misses its hold-skew target at FF on run r40: 40.4 ps against 40 ps, from the
        correlator's read data into a y slot of lane 0, sharing one cell; the plan has no action.
      - moderate
-     - Tried in run r41: the flow's margins and density moved it between 37.6 and 47.9 ps, and the
-       builder's skew limit of 20 ps took the 90 ps-margin layout from 47.5 to 42.0 ps. The worst
-       pairs capture at an SRAM clock pin, whose gate path the builder balances at SS only. Listed
-       in ``tb/pending`` with the release's figure.
+     - Tried in run r41: the flow's margins and density moved it between 37.6 and 47.9 ps, the
+       builder's skew limit of 20 ps took the 90 ps-margin layout from 47.5 to 42.0 ps, and leaf
+       clusters of at most 30 um to 38.3 ps, which the release keeps. The worst pairs of the other
+       trials capture at an SRAM clock pin, whose gate path the builder balances at SS only; that
+       was not changed, so the margin is 1.7 ps.
      - ``make check-clock-tree PART=l4``; runs r40, r41
    * - L2
      - Setup misses the +40 ps goal on run r40 (+34.0 ps), and the 60 ps repair margin that the
