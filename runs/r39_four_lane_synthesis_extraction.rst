@@ -117,6 +117,83 @@ session, and compared the nets of those paths.
      - 0.1437
      - -5.4%
 
+.. list-table::
+   :header-rows: 1
+
+   * - via
+     - vias
+     - C difference (pF)
+     - R sign-off (ohm)
+     - R router (ohm)
+   * - V1
+     - 210,690
+     - -0.62
+     - 17.61
+     - 17.15
+   * - V2
+     - 264,905
+     - +2.25
+     - 17.75
+     - 17.00
+   * - V3
+     - 98,571
+     - +0.27
+     - 17.72
+     - 17.05
+   * - V4
+     - 47,871
+     - +0.48
+     - 12.24
+     - 11.67
+   * - V5
+     - 22,607
+     - +0.25
+     - 12.21
+     - 11.66
+   * - V6
+     - 10,199
+     - +0.15
+     - 8.54
+     - 8.09
+
+By stage kind, over the 100 setup paths at SS (delay differences summed over all paths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - nets
+     - mean C
+     - C difference
+     - R difference
+     - cell delay difference
+     - net delay difference
+   * - clock
+     - 134
+     - 5.66 fF
+     - +5.6%
+     - -1.6%
+     - -207.9 ps
+     - -234.0 ps
+   * - long repeater net (40 um and more)
+     - 3
+     - 8.23 fF
+     - +7.7%
+     - -2.0%
+     - +448.9 ps
+     - +36.4 ps
+   * - short local net
+     - 37
+     - 1.29 fF
+     - +10.7%
+     - -2.4%
+     - +828.9 ps
+     - -11.2 ps
+
+None of the paths runs into an SRAM pin. At FF the clock nets read +5.2% and the 354 short local nets
++13.7%; 88 of the 100 hold paths take another launch branch on the router's file, so only 12 could be
+compared stage by stage.
+
 Resistance agrees within 0.1% a layer; the vias read 2.6 to 5.3% lower in the router's file. In all
 the router's SPEF has 96.57 pF against 87.87 pF. Every one of the 100 setup paths loses 10.8 to
 14.5 ps (median 12.6 ps), all of it in cell delay behind the heavier loads of short local nets
