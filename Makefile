@@ -275,8 +275,9 @@ $(STAMPS)/eco_views.done: $(STAMPS)/eco_views.want
 	$(call write_views,$(ECO_RESULTS),eco,$(ECO_VIEWS_DIR),$(ECO_SIGNOFF_OUT)/parasitics)
 	touch $@
 
-# hand-off views against the interface, the final DEF's die, the LLR pin orders and the sign-off
-# constraints; the LEF must also have release 1.2's size, pins and shapes (PINS_REFERENCE, generated
+# hand-off views against the interface, the final DEF's die, the LLR pin orders, the sign-off
+# constraints and the part's period (the slow model's clk minimum period); the LEF must also have
+# release 1.2's size, pins and shapes (PINS_REFERENCE, generated
 # by scripts/lef_pins.py from release 1.2's LEF), the four-lane derivative's at the positions of its
 # own outline, and an ECO's LEF the block's
 PINS_REFERENCE := doc/views/release_1_2_pins.lef
@@ -284,7 +285,7 @@ PINS_REFERENCE := doc/views/release_1_2_pins.lef
 check-views:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/$(TOP).def --floorplan $(BUILD)/floorplan \
 	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC) --same-pins-as $(PINS_REFERENCE) \
-	  $(if $(filter l4,$(PART)),--moved-pins)
+	  $(if $(filter l4,$(PART)),--moved-pins) --max-period clk=$(CLK_PERIOD)
 
 check-eco-views:
 	$(PYTHON) scripts/check_views.py --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL)/$(TOP).def --floorplan $(BUILD)/floorplan \

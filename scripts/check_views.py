@@ -595,6 +595,37 @@ def check_liberty(path, corner, top, lef_pins, ports, scan_clocks, held_ports, u
         return None
 
 
+def check_min_period(path, top, bounds, findings):
+    """The slow model's minimum period of each bounded clock, from its minimum_period arcs."""
+    try:
+        library = read_liberty(path)
+    except (OSError, ValueError) as error:
+        findings.fail("liberty slow", f"{path.name}: {error}")
+        return
+    cells = [c for lib in library["groups"] if lib["type"] == "library"
+             for c in lib["groups"] if c["type"] == "cell" and c["args"] == [top]]
+    if len(cells) != 1:
+        findings.fail("liberty slow", f"{len(cells)} cells named {top}")
+        return
+    pins = liberty_pins(cells[0])
+    for clock, bound in sorted(bounds.items()):
+        values = []
+        for group in pins.get(clock, {"groups": []})["groups"]:
+            if group["type"] != "timing" or group["attrs"].get("timing_type") != "minimum_period":
+                continue
+            for table in group["groups"]:
+                for text in table["attrs"].get("values", []):
+                    values += [float(v) for v in text.replace(",", " ").split()]
+        if not values:
+            findings.fail("liberty slow", f"{path.name} gives {clock} no minimum period")
+            continue
+        period = max(values)
+        if period > bound:
+            findings.fail("liberty slow", f"{clock} minimum period {period:.1f} ps, more than {bound:g} ps")
+        else:
+            print(f"views: slow {clock} minimum period {period:.1f} ps (at most {bound:g} ps)")
+
+
 # constraints
 
 def read_scan_clocks(func_sdc, ports, findings):
@@ -810,6 +841,8 @@ def main(argv=None):
     parser.add_argument("--sdc", required=True, nargs="+", type=Path,
                         help="constraints that sign-off read, functional mode first")
     parser.add_argument("--top", default="dupion_bre")
+    parser.add_argument("--max-period", action="append", default=[], metavar="CLOCK=PS",
+                        help="bound on the slow model's minimum period of a clock (ps)")
     parser.add_argument("--same-pins-as", type=Path,
                         help="LEF of an earlier release whose size, pins and shapes this one must equal")
     parser.add_argument("--moved-pins", action="store_true",
@@ -854,6 +887,13 @@ def main(argv=None):
             if corners["slow"] != (SLOW_VOLTAGE, SLOW_TEMPERATURE):
                 findings.fail("liberty", f"slow corner at {corners['slow'][0]} V, {corners['slow'][1]} C, "
                               f"expected {SLOW_VOLTAGE} V, {SLOW_TEMPERATURE} C")
+
+        bounds = {}
+        for bound in args.max_period:
+            clock, _, value = bound.partition("=")
+            bounds[clock] = float(value)
+        if bounds:
+            check_min_period(args.views / f"{args.top}_slow.lib", args.top, bounds, findings)
 
         check_sdc(args.views, args.sdc, findings)
     except Exception as error:

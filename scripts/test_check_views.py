@@ -570,3 +570,38 @@ def test_moved_supply_straps(tmp_path, capsys):
     code, lines = run_moved(tmp_path / "narrower", capsys, derivative(), straps=narrower)
     assert code == 1
     assert "lef: supply pin VDD has other strap widths than in dupion_bre.lef" in lines
+
+
+def run_period(root, capsys, *bounds):
+    args = ["--views", str(root / "views"), "--def", str(root / "final.def"),
+            "--floorplan", str(root / "floorplan"), "--interface", str(root / "interface.rst"),
+            "--sdc", str(root / "constraints" / f"{TOP}_func.sdc"), str(root / "constraints" / f"{TOP}_shift.sdc")]
+    for bound in bounds:
+        args += ["--max-period", bound]
+    code = check_views.main(args)
+    return code, capsys.readouterr().out.strip().splitlines()
+
+
+def with_period():
+    arcs = liberty_arcs()
+    arcs["clk"] = [("clk", "minimum_period")]
+    return arcs
+
+
+def test_minimum_period_within_bound(tmp_path, capsys):
+    code, lines = run_period(make_block(tmp_path, arcs=with_period()), capsys, "clk=20")
+    assert code == 0, lines
+    assert "views: slow clk minimum period 10.0 ps (at most 20 ps)" in lines
+
+
+def test_minimum_period_over_bound(tmp_path, capsys):
+    code, lines = run_period(make_block(tmp_path, arcs=with_period()), capsys, "clk=9")
+    assert code == 1
+    assert any("clk minimum period 10.0 ps, more than 9 ps" in line for line in lines), lines
+
+
+def test_minimum_period_missing(tmp_path, capsys):
+    code, lines = run_period(make_block(tmp_path), capsys, "clk=941")
+    assert code == 1
+    assert any("gives clk no minimum period" in line for line in lines), lines
+
