@@ -8,10 +8,12 @@ what the chip needs to place, power, clock and time the block. The ports and reg
 interface document (Dupion-BRE interface), the design in the specification.
 
 Figures with a run name were measured on the layout of that run (``runs/``). These notes are for
-release 1.4 (run r38, its release run), one layout on release 1.2's
-die, pins and pin orders that serves two speed grades: the 1.0625 GHz block (``clk`` at 941 ps) and
-the 1200 MHz grade (833 ps). Both grades use the same views. Its clock arrivals differ from release
-1.3's (section "Clocks"), so a chip that timed release 1.3 must take release 1.4's timing models.
+release 1.5 (run r43, its release run). Its three-lane block is release 1.4's layout on release 1.2's
+die, pins and pin orders, and serves two speed grades: the 1.0625 GHz block (``clk`` at 941 ps) and
+the 1200 MHz grade (833 ps), with the same views. Its clock arrivals differ from release 1.3's
+(section "Clocks"), so a chip that timed release 1.3 must take release 1.4's or 1.5's timing models.
+Release 1.5 also ships a four-lane derivative with its own outline and views; section "Four-lane
+part" gives what differs. The sections before it describe the three-lane block.
 
 Outline
 -------
@@ -362,6 +364,59 @@ folder (``build``, or a link of that name to a cache folder), with ``THREADS=8``
 and sign-off (``make signoff``), writes the views and checks them (``make check-views``). The check
 holds the LEF against the die of the final layout and the pin edges and layers, the LEF's pins and
 their shapes against release 1.2's (``doc/views/release_1_2_pins.lef``), the LLR pins against the
-pin-order files, the three models against the LEF's ports and clocks, and the shipped constraints
+pin-order files, the three models against the LEF's ports and clocks, the slow model's ``clk``
+minimum period against the part's period (833 ps for the three-lane block, 941 ps for the derivative;
+in the check since commit 79424f3, run by hand on release 1.5's views), and the shipped constraints
 against those that sign-off read. Its last line is ``views: pass``. Releases 1.0 to 1.2 are rebuilt the
 same way from their own commits.
+
+Four-lane part
+--------------
+
+The four-lane derivative is the same block with four lanes: it refines in 33,674 cycles instead of
+46,177, reads 4 in its LANES register, and has its own outline, layout and views (``make release``
+writes them to ``build/l4/views``). Its cell is named ``dupion_bre`` like the three-lane block's, so a
+chip takes one part or the other, never both. Ports, their edges, layers, pitches and order, the LLR
+pin order, the port budgets, resets, modes and the scan scheme are those of the sections above. It is
+signed off at 941 ps only; its functional SDC is read with ``CLK_PERIOD`` set to 941.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - four-lane part (run r43)
+   * - die
+     - 276.480 x 138.240 um, exactly 2:1 (38,221 um2)
+   * - core
+     - 272.160 x 133.920 um, 2.16 um margin on every side
+   * - ``llr_in``, ``llr_out`` (M4, 0.144 um)
+     - y = 50.124 to 87.996 um on the west and east edges
+   * - FFT stream (M6, 0.128 um)
+     - y = 64.912 to 73.360 um, west
+   * - estimate stream (M6, 0.128 um)
+     - y = 60.816 to 77.456 um, east
+   * - south pins (M5, 0.192 um)
+     - x = 131.724 to 155.340 um; ``clk`` at 138.252 um, ``hclk`` at 138.444 um
+   * - ``clk`` mean arrival at the registers, SS / FF
+     - 342.9 ps / 188.0 ps
+   * - ``hclk`` mean arrival, SS / FF
+     - 90.6 ps / 49.2 ps
+   * - port registers against their clock's mean arrival
+     - 14.6 ps worst
+   * - power at the workload, TT
+     - 76.3 mW, of which 59.8 mW the macros' estimates
+   * - static drop
+     - 0.40% on ``VDD`` (2.79 mV at 0.70 V), 0.42% on ``VSS`` (2.95 mV)
+   * - ``VDD`` and ``VSS`` straps on M9
+     - 31 ``VDD`` and 32 ``VSS`` straps, 1.6 um wide at 8.64 um for each net, over the core height
+   * - scan chains
+     - 0 to 14 on ``clk`` with 1,040 or 1,041 flops, 15 on ``hclk`` with 104
+   * - timing models' ``clk`` minimum period
+     - 848.1 ps slow, 597.7 ps typical, 490.3 ps fast (estimates, the SRAMs typical-only); ``hclk`` 647.5 ps slow
+
+The pins stand at the positions that the floorplan script derives from the outline: the side pins
+2.16 um higher than on the three-lane die (the stream pins 2.176 um, on their track grid) and the
+south pins 4.416 um further east. The LLR pin-order files in the views give every height. A chip that
+changes parts moves its neighbours' LLR wiring by those offsets and its floorplan by the larger
+outline.
+

@@ -4,6 +4,80 @@ Dupion-BRE release notes
 Each release is identified by its commit. A release's views are rebuilt from that commit by
 ``make release`` in a fresh build folder.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 320150b. It adds the four-lane derivative: the same RTL, bench, memories,
+clocks, modes, ports, edges and LLR pin orders with ``LANES`` = 4, set by the derivative's design
+file (``designs/dupion_bre_l4.json``, macro ``BRE_LANES``), with its own netlist, outline, layout,
+views and sign-off level (``signoff/dupion_bre_l4.toml``, 941 ps). The three-lane block keeps release
+1.4's netlist and layout byte for byte and signs off again at both of its levels. Both parts carry
+the cell name ``dupion_bre``, so a chip takes one of them (integration notes, section "Four-lane
+part").
+
+The derivative's first synthesis (run r39) has 58,403 cells and 15,705 flops; its outline at 52% of
+that netlist is 276.480 x 138.240 um (38,221 um2, the limit is 39,425 um2), and the floorplan script
+keeps those areas as the derivative's frozen constants. Its layout needed three changes from the
+block's flow settings (runs r40 and r41; Dupion-BRE specification, section "Four-lane derivative";
+design review, section "Release 1.5 four-lane derivative"): a 55% density limit on the lane zone's
+first 16 um in the band, where the bank field's buses enter it and the first layout overflowed one
+track; setup repair to 90 ps, because routing took up to 41 ps of the repair's margin on a
+length-repair chain; and a tree with a 20 ps skew limit and leaf clusters of at most 30 um, which
+brought the hold skew at FF from 47.5 to 38.3 ps.
+
+The flow's final stage now extracts the layout in OpenROAD. The router's own extraction had read 9.9%
+more capacitance than sign-off's and the worst path 13 ps slow (run r39); OpenROAD's equals sign-off's
+SPEF. No cell moves for it, and the views were already written from sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - three lanes, 941 ps (r43)
+     - three lanes, 833 ps (r43)
+     - four lanes, 941 ps (r43)
+   * - worst setup at SS (goal)
+     - +120.3 ps (+40)
+     - +12.3 ps (+10)
+     - +93.4 ps (+40)
+   * - worst hold at FF
+     - +7.1 ps
+     - +7.1 ps
+     - +11.3 ps
+   * - refinement, cycles
+     - 46,177
+     - 46,178
+     - 33,674
+   * - power / logic at the workload, TT
+     - 75.42 / 15.53 mW
+     - 77.55 / 17.39 mW
+     - 76.29 / 16.53 mW
+   * - energy of one refinement
+     - 3.277 uJ
+     - 
+     - 2.417 uJ
+   * - ``clk`` insertion SS, hold skew FF
+     - 363.9, 38.4 ps
+     - the same
+     - 384.9, 38.3 ps
+   * - die
+     - 267.840 x 133.920 um
+     - the same
+     - 276.480 x 138.240 um
+   * - cells placed, SLVT
+     - 62,524, 13.10%
+     - the same
+     - 70,183, 9.17%
+   * - hold buffers
+     - 3,687
+     - the same
+     - 3,871 (0.246 a register against 0.267)
+
+Not changed: the three-lane block's worst path (the synthesis unit's select into a beam accumulator):
+a register copy fixed the path but moved the signed-off three-lane layout off its zero overflow and
+off 833 ps, so it is left for a release that rebuilds that layout (run r42). With four lanes the bench
+covers 99.264% of the lines (eight are unreachable with four lanes).
+
 Release 1.4
 -----------
 

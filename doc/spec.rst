@@ -316,8 +316,10 @@ Operand fetch
 ~~~~~~~~~~~~~
 
 A fetch takes exactly four cycles from the sequencer's address register to a lane's operand register:
-address station, SRAM, read station, operand register. Every station is a register placed next to its
-macro, so each hop is one cycle of wire and logic. The triangular solves are recurrences that run on this
+address station, SRAM, read station, operand register. Each hop is one cycle of wire and logic. The
+address stations stand beside their macros, while placement pulls the read stations 40 to 60 um toward
+the lanes, so the SRAM's read data carries the longer wire (about 140 um from the farthest macro pin,
+design review L6). The triangular solves are recurrences that run on this
 fetch, so the distance from the lanes to the farthest bank can't be pipelined away. It is closed by the
 floorplan (below). Assertions in the sequencer check the alignment in simulation.
 
@@ -744,9 +746,10 @@ outline. The clock gates of release 1.1 removed enable multiplexers, so its netl
 standard cells (49,454 cells) and fills the core to 51.59%. The script stops if a netlist grows past 1.05
 times the frozen area.
 
-The RTL freeze was lifted for the clock gating of release 1.1, and for release 1.3's fold of release
+The RTL freeze was lifted for the clock gating of release 1.1, for release 1.3's fold of release
 1.2 and its removal of cascaded clock gates (reason: the hold-skew reading of release 1.2's tree, run
-r29). For release 1.1 the reason is
+r29), and for release 1.5's lane macro, which lets the four-lane derivative set ``LANES`` from its
+design file (the three-lane netlist stays byte-identical, run r39). For release 1.1 the reason is
 the power report of release 1.0 (run r16, ``power/instances.tsv`` of sign-off): every SRAM took its clock
 on every edge, which the macro models charge whether the macro is enabled or not, most registers took
 every edge while holding their value, and the plan's gate over the whole lane array had not been built.
@@ -1273,49 +1276,58 @@ by instance name (64.7% at three lanes), and its estimated cell density rises fr
 Lane zone and operand fetch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lanes have no region of their own. Placement spreads the four of them over the lane zone between the
-bank field and the coefficient column, as it did the three. The twelve banks in the west put out 408
-bits (12 x 34), their read stations keep the 384 operand bits, and each of these bits now loads eight y
-slots (four lanes, two contexts) instead of six. The fourth lane adds load to the buses but no hop.
-Every hop of the fetch stays one cycle (address station, SRAM, read station, operand register), and the
-longest, from a read station to the lane placed farthest east, can grow by the 8.6 um of extra width.
-Global routing in run r40 overflowed by one track where the buses from the bank field enter the lane
-zone in the band, so for the derivative the floorplan script holds the first 16 um of the lane zone in
-the band to 55% cell density.
+The lanes have no region of their own. Placement spreads the four of them over the lane zone between
+the bank field and the coefficient column, as it did the three. The twelve banks in the west put out
+408 bits (12 x 34), their read stations keep the 384 operand bits, and each of these bits now loads
+eight y slots (four lanes, two contexts) instead of six. The fourth lane adds loads to the buses but
+no hop, so every hop of the fetch stays one cycle (address station, SRAM, read station, operand
+register). The hops do grow by more than the 8.6 um of width, because placement moves the stations
+with the wider lane zone (design review L6): on the release's layout the fetch address reaches
+MEAS6's station over 218.0 um (197.9 um at three lanes), the coefficient broadcast spans 154.0 um, and
+the y bus 83.7 um from a read station to a lane. ``make bus-slack PART=l4`` times every hop at SS and
+FF, and ``flow/bus_plan_l4.rst`` holds the derivative's table.
 
-``make check-fetch`` checks the four stages on the netlist, and ``make bus-slack`` times every hop of
-the bus plan on the routed layout. On run r40's routed netlist ``make check-fetch`` finds four stages
-from each of the 15 read SRAMs, and ``make bus-slack`` was not run. Sign-off's worst setup slack at SS
-in run r40 was +34.0 ps, on a multiply path inside lane 0 (operand register to product register). Of the
-49 endpoints under 60 ps, 47 were such lane paths, one was in the power unit and one in the sequencer,
-and none was a fetch hop.
+The floorplan script counts the lane zone's flops by instance name (69.0% at four lanes, 64.7% at
+three). By placement the zone holds more, 79.5% in run r40, because placement also pulls 2,368 of the
+synthesis unit's 3,765 flops into its east end. Run r40's global route overflowed by one track where
+the bank field's y and operand buses enter the zone in the band, so for the derivative the floorplan
+script holds the first 16 um of the lane zone in the band to 55% cell density during global
+placement. With it the global route had no overflow in any trial (run r41).
 
 LLR crossing and pins
 ~~~~~~~~~~~~~~~~~~~~~
 
 The LLR bus keeps its three stages on the wider die, with stage 1 at the west edge, stage 2 in its
-region at the north end of the lane zone and stage 3 at the east edge. In run r40 the stage-2 region
-spans x = 127.872 to 161.568 um and y = 125.280 to 136.080 um (three lanes: 124.848 to 156.384 um and
-120.960 to 131.760 um). ``make check-llr`` on run r40's routed netlist finds all 264 bits passing three
-flops.
+region at the north end of the lane zone (x = 127.872 to 161.568 um, y = 125.280 to 136.080 um) and
+stage 3 at the east edge. On the release's layout the longest hops are 235.6 um (stage 1 to 2) and
+215.8 um (stage 2 to 3), with +332.8 and +344.2 ps of setup at SS, and the longest unbuffered span is
+62.4 um against the 90 um rule. ``make check-llr`` finds all 264 bits passing three flops.
 
 The pins keep release 1.2's edges, layers, pitches and order, at positions that the floorplan script
-derives from the outline. The side pins are centred on the band between the bank rows, now y = 46.2 to
-92.1 um, so they stand 2.16 um higher than on the three-lane die (the stream pins 2.176 um, on their
-track grid). ``llr_in[0]`` and ``llr_out[0]`` are at y = 50.124 um and bit 263 at 87.996 um
-(``build/l4/floorplan/llr_pin_order_west.txt`` and ``llr_pin_order_east.txt``). The south pins keep
-their order around ``clk`` at the middle of the new width (x = 138.25 um), 4.416 um further east than
-before. ``make check-views`` holds the derivative's LEF to release 1.2's names, layers, shapes, edges,
-orders and pitches at its own positions (``scripts/check_views.py --moved-pins``).
+derives from the outline. The side pins are centred on the band between the bank rows, now y = 46.2
+to 92.1 um, so they stand 2.16 um higher than on the three-lane die (the stream pins 2.176 um, on
+their track grid). ``llr_in[0]`` and ``llr_out[0]`` are at y = 50.124 um and bit 263 at 87.996 um. The
+south pins keep their order around ``clk`` at the middle of the new width (x = 138.25 um), 4.416 um
+further east than before. ``make check-views PART=l4`` holds the derivative's LEF to release 1.2's
+names, layers, shapes, edges, orders and pitches at its own positions.
+
+Flow settings
+~~~~~~~~~~~~~
+
+``flow/config_l4.mk`` takes the block's settings and changes two. Setup is repaired to 90 ps at SS
+instead of 40 ps: the first layout (run r40) lost 16 ps from global routing to sign-off on the lanes'
+multiply paths, and with a 60 ps margin a reset path to ``fft_ready`` lost 41 ps, because its
+length-repair chain first runs 55 um away from the pin (run r41, trial c). The tree builder's skew
+limit is 20 ps and its leaf clusters at most 30 um across, which the hold skew needs (below).
 
 Clock tree
 ~~~~~~~~~~
 
-The tree is built with the settings of section "Clock trees". Its targets come from the budgets of the
-941 ps period (the derate's share of the insertion, 5% and 10% of the period, and the hold skew that the
-flop's launch and the hold uncertainty allow), not from the die, so they do not change. The larger die
-lengthens the way from the ``clk`` pin to the farthest corner by its 4.3 um of extra height and half of
-its 8.6 um of extra width.
+The targets come from the budgets of the 941 ps period (the derate's share of the insertion, 5% and
+10% of the period, and the hold skew that the flop's launch and the hold uncertainty allow), not from
+the die, so they are those of section "Clock trees". The larger die lengthens the way from the ``clk``
+pin to the farthest corner by its 4.3 um of extra height and half of its 8.6 um of extra width, about
+10 ps of trunk.
 
 .. list-table::
    :header-rows: 1
@@ -1323,63 +1335,65 @@ its 8.6 um of extra width.
    * - figure
      - target
      - basis
-     - run r40
+     - release layout
    * - insertion delay of ``clk`` at SS
      - at most 420 ps
      - the derate on both sides below the root, 10% of the insertion, within 4.5% of the period
-     - 359.6 ps
+     - 384.9 ps
    * - global skew of ``clk``
      - at most 47 ps at every corner
      - 5% of the period
-     - 34.1 ps at SS, 24.0 ps at FF
+     - 34.6 ps at SS, 20.9 ps at FF
    * - setup skew at SS
      - at most 94 ps
      - 10% of the period, over the 2,000 most critical pairs
-     - 66.1 ps
+     - 72.4 ps
    * - hold skew at FF
      - at most 40 ps
      - the launch of ``SDFHx1`` and one inverter against the 8 ps hold uncertainty
-     - 40.4 ps, missed by 0.4 ps
+     - 38.3 ps
    * - ``hclk``
      - insertion at most 150 ps, skew at most 25 ps
      - no path of ``hclk`` crosses the die
-     - 90.8 ps, 1.7 ps at SS
+     - 98.2 ps, 15.1 ps at SS
 
-Root of the ``clk`` tree. The builder places the root buffer at the centre of the buffers that it
-drives. In run r40 the root ``clkbuf_0_clk`` (``BUFx24``) drives seven buffers between x = 58.8 um in
-the bank field and x = 207.7 um at the east end of the lane zone. Their mean is (134.6, 64.0) um, and
-the root stands at (134.8, 61.0) um, 61 um north of the ``clk`` pin. These buffers follow the data flow.
-The lane zone holds 69% of the registers (12,144 of the 15,620 ``clk`` sinks were placed there in run
-r40), while the bank field's stations draw branches west and the estimate field's synthesis unit and
-estimate writer draw them east. The root therefore lands near the middle of the die, inside the lane
-zone. The registers' own mean, (149.6, 65.4) um, lies 15 um further east, because the estimate field
-holds more registers than the bank field (20.5% of the flops against 5.4%). The position follows the
-placement and not a setting of the tree, so every layout has its own.
+The hold skew is the spread of the registers' arrivals at FF (about 22 ps on every trial) plus the
+early and late derates on the clock paths below the point that the two registers share, which for
+most pairs is only the root. With the block's tree settings it came to 40.4 ps on run r40 and moved
+between 37.6 and 47.9 ps with the repair margin and the placement density (run r41). The worst pairs
+launched at a register and captured at an SRAM clock pin behind its ``ICGx4``, which the builder
+balances at SS, where the gate is slow, so that it comes late at FF. A skew limit of 20 ps took the
+layout with the 90 ps margin from 47.5 to 42.0 ps, and leaf clusters of 30 um, whose shorter leaf
+wires spread less, to 38.3 ps.
 
-In run r40 a single pair exceeds the hold-skew target. It launches from the correlator's read data
-(``u_correlator.rdata_q[32]``) and captures in a y slot of lane 0, and its two clock paths share one
-cell. Hold at FF was met with +11.1 ps of slack.
+Root of the ``clk`` tree. The root buffer (``BUFx24``) stands in the lane zone at (126.5, 61.8) um,
+62 um north of the ``clk`` pin and 12 um west of it, at the centre of the three buffers that it drives:
+one at (84.8, 79.1) um for the bank field and the west edge, one at (113.2, 60.8) um for the lanes,
+and one at (190.5, 69.1) um for the east end of the lane zone, the coefficient column, the estimate
+field and the east edge. The builder places the root at the centre of its first level, and that level
+follows the sinks: 79.5% of the registers are placed in the lane zone, and the bank field and the
+estimate field pull one branch each. A root nearer the pin would shorten the trunk but unbalance the
+branches, which broke the hold skew in release 1.4's trials (45.5 to 53.1 ps); a root farther north
+adds trunk to every branch. The position is the builder's for this netlist and these settings, and
+the release run rebuilds the same layout (run r41, trial j, and the release run give the same DEF).
 
 Power grid, scan and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/pdn.tcl`` lays the same grid over the larger core, with the same straps and pitches. The static
-drop limit stays at 3% a rail with the same per-macro estimates. Release 1.4 of the three-lane block
-came to 0.41% on ``VDD`` and 0.39% on ``VSS`` (run r38). Run r40 did not run the drop analysis.
+drop limit stays at 3% a rail with the same per-macro estimates; the release's layout drops 0.42%.
 
-The scan chains are stitched by location after global placement (``flow/scan_stitch.tcl``) into the same
-16 chains, so a chain holds about 14% more flops on average (15,705 against 13,811 registers, about 980
-a chain against 860). Shift stays at 10 ns, and its setup slack at SS was +5.35 ns in run r40.
+The scan chains are stitched by location after global placement (``flow/scan_stitch.tcl``) into the
+same 16 chains, and the stitch keeps the clock domains apart: 15 ``clk`` chains of 1,040 or 1,041 flops
+and one ``hclk`` chain of 104 (three lanes: 913 or 914, and 104). Shift stays at 10 ns, so a load takes
+10.41 us.
 
-At the workload (TT, 941 ps, run r38) release 1.4 of the three-lane block drew 75.42 mW in all. Of that,
-15.53 mW is logic (sequential 4.78, combinational 7.81 and clock network 2.95 mW), with 2.54 mW of
-leakage. The lanes' share of the logic has not been measured, so we scale the whole logic figure with
-the growth of the standard cells: 15.53 mW x 1.171 = 18.2 mW, within the 20.0 mW goal. This is an
-estimate and not a bound, because the units behind the lanes take a third more results a cycle during
-the refinement while their area grows less. The refinement is 27% shorter (33,674 against 46,177
-cycles), so the energy of one refinement falls. With the macros' figure taken as unchanged it comes to
-about (75.42 - 15.53 + 18.2) mW x 33,674 x 0.941 ns = 2.47 uJ, against 75.42 mW x 46,177 x 0.941 ns =
-3.28 uJ.
+The logic power at the workload (TT, 941 ps) is measured by sign-off: 16.53 mW on the release's
+layout (run r43), against 15.53 mW for the three-lane block (run r38), within the 20.0 mW goal; the
+design review's estimate by activity (L4) had come to 20.3 mW. Four lanes and the wider power unit work
+every cycle of the refinement, but the derivative has less SLVT (9.2% against 13.1%) and its
+refinement is 27% shorter (33,674 against 46,177 cycles), so the energy of one refinement falls from
+3.277 uJ to 2.417 uJ (76.29 mW in all).
 
 Sign-off level
 ~~~~~~~~~~~~~~
@@ -1395,8 +1409,12 @@ limits file, which caps the cells at 124,000, holds the bench at exactly 4 lanes
   three-lane block's
 
 The constraint files, the common sign-off settings, the port budgets, the uncertainties, the drop limit
-and the routing layers are the three-lane block's. The flow's settings are the block's with
-``flow/config_l4.mk`` on top, which repairs setup to 60 ps instead of 40 ps (``SETUP_SLACK_MARGIN``).
-Run r40, repaired to 40 ps, met 50 ps at global routing and lost 16 ps to routing, so it came to
-+34.0 ps at sign-off, 6.0 ps short of the goal. ``make release`` signs off both parts and writes and
-checks the views of each.
+and the routing layers are the three-lane block's. ``make signoff PART=l4`` runs the level and every
+own check of the derivative, whose rows in ``tb/pending`` take the prefix ``l4-``, and ``make
+release`` signs off both parts and writes and checks the views of each.
+
+At four lanes 12 lines of the RTL are not reached by the bench (99.264% of lines, against 99.755% at
+three lanes). Eight of them cannot be reached with four lanes: the clamp of a partial last group
+(64 tones divide into groups of four), the preparation's second round (two rounds of lanes cover the
+eight elements in one), and the waits that only that round takes. The other four are the three-lane
+block's.

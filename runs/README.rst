@@ -426,6 +426,78 @@ Each run that decided something has its record beside this file.
      - 0
      - 0
      - 18,929 um2, 55%
+   * - r39
+     - 7112d3e + four-lane part
+     - synthesis, LANES = 4 (58,403 cells); router's extraction against sign-off's on r38's layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17,760 um2 synthesized
+   * - r40
+     - 7112d3e + four-lane part
+     - four lanes, first layout, block's settings
+     - routed +34.0 @941
+     - 0
+     - +11.1
+     - 3 (one track)
+     - 0
+     - 20,274 um2, 56%
+   * - r41 a
+     - 69e0499 + margin 60
+     - four lanes, setup margin 60 ps
+     - routed +62.4 @941
+     - 
+     - 
+     - 2
+     - 0
+     - 
+   * - r41 c
+     - 69e0499
+     - a, lane-entry density limit
+     - routed +19.5 @941
+     - 
+     - 
+     - 0
+     - 0
+     - 
+   * - r41 e
+     - 12957f0
+     - c, margin 90 ps, builder skew 20 ps (hold skew 42.0 ps)
+     - routed +87.7 @941
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 
+   * - r41 j
+     - 12957f0 + leaf 30 um
+     - e, leaf clusters of 30 um (hold skew 38.3 ps)
+     - routed +93.4 @941
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 20,244 um2, 56%
+   * - r42
+     - 69e0499 + select copies
+     - three lanes (bx, bx2) and four lanes (h) with a select copy for each quarter of the bits
+     - routed +19.1 / -18.5 @833
+     - 
+     - 
+     - 1 / 0
+     - 0
+     - 
+   * - r43
+     - 320150b (release 1.5)
+     - clean checkout, three levels' sign-off, own checks of both parts, both parts' views
+     - routed +12.3 @833, +120.3 @941; four lanes +93.4 @941
+     - 0
+     - +7.1; +11.3
+     - 0
+     - 0
+     - 18,929 um2; 20,244 um2
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell
@@ -441,6 +513,11 @@ From r32 on, WNS names the period it was timed at (@833 for the 1200 MHz grade's
 941 ps); the trials r33 to r34 were timed by sign-off with ``--only slack,electrical``. "First route"
 marks an overflow of one track over the adjusted capacity, with free tracks, in the first global route
 that the route after the repairs no longer had.
+
+From r39 on, the four-lane derivative's trials are judged on OpenROAD's extraction of their final DEF
+(``flow/final_extract.tcl``), which equals sign-off's SPEF, with ``make setup-paths`` and ``make
+check-clock-tree``; r40 and trial j also ran sign-off. The area of a four-lane run is the placed cells'
+and macros' area over the derivative's core.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by
 ``signoff run --record``.

@@ -11,6 +11,7 @@ dupion_bre,logic_power_mw,15.532
 dupion_bre,max_delays_ns,28.1994
 dupion_bre,period_ns,0.941
 dupion_bre,power_mw,75.4194
+dupion_bre,refine_energy_uj,3.27717
 dupion_bre,refine_lane_cycles,138531
 dupion_bre,setup_slack_ns,0.120258
 dupion_bre,synth_cells,52074
@@ -33,3 +34,21 @@ dupion_bre_1200,setup_slack_ns,0.012258
 dupion_bre_1200,synth_cells,52074
 dupion_bre_1200,timed_endpoints,58487
 dupion_bre_1200,wire_length_um,554821
+dupion_bre_l4,bench_lanes,4
+dupion_bre_l4,bench_refine_cycles,33674
+dupion_bre_l4,cell_area_um2,11510.5
+dupion_bre_l4,core_area_um2,36447.7
+dupion_bre_l4,die_area_um2,38220.6
+dupion_bre_l4,excepted_endpoints,352
+dupion_bre_l4,exceptions,18
+dupion_bre_l4,hold_slack_ns,0.011288
+dupion_bre_l4,logic_power_mw,16.5321
+dupion_bre_l4,max_delays_ns,28.1994
+dupion_bre_l4,period_ns,0.941
+dupion_bre_l4,power_mw,76.2867
+dupion_bre_l4,refine_energy_uj,2.41732
+dupion_bre_l4,refine_lane_cycles,134696
+dupion_bre_l4,setup_slack_ns,0.09341
+dupion_bre_l4,synth_cells,58403
+dupion_bre_l4,timed_endpoints,66085
+dupion_bre_l4,wire_length_um,616563
