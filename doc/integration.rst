@@ -366,7 +366,7 @@ holds the LEF against the die of the final layout and the pin edges and layers, 
 their shapes against release 1.2's (``doc/views/release_1_2_pins.lef``), the LLR pins against the
 pin-order files, the three models against the LEF's ports and clocks, the slow model's ``clk``
 minimum period against the part's period (833 ps for the three-lane block, 941 ps for the derivative;
-in the check since commit 79424f3, run by hand on release 1.5's views), and the shipped constraints
+in the check since commit 79424f3, and passed on release 1.5's views in run r44), and the shipped constraints
 against those that sign-off read. Its last line is ``views: pass``. Releases 1.0 to 1.2 are rebuilt the
 same way from their own commits.
 

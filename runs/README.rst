@@ -498,6 +498,15 @@ Each run that decided something has its record beside this file.
      - 0
      - 0
      - 18,929 um2; 20,244 um2
+   * - r44
+     - 7716e85
+     - clean checkout, the same release run with the views' period bound, without --record
+     - routed +12.3 @833, +120.3 @941; four lanes +93.4 @941
+     - 0
+     - +7.1; +11.3
+     - 0
+     - 0
+     - 18,929 um2; 20,244 um2
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell

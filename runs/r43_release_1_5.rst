@@ -1,5 +1,5 @@
-r43: release 1.5 from a clean checkout
-======================================
+r43 and r44: release 1.5 from a clean checkout
+==============================================
 
 ``make release THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of commit 320150b, with ``build`` a
 link to a new, empty cache folder, built the three-lane block in ``build`` and the four-lane
@@ -84,3 +84,12 @@ writer's ``est_wdata[30]`` into EST2's write data (+12.1 ps, one inverter and a 
 against the SRAM's 50 ps hold time). Its layout picture is ``doc/layout_l4.png``. CI
 passed on 8db7fd1 beside this run (``ci: 8 passed, 0 failed``, 16.8 minutes), the derivative's
 floorplan check and early sign-off included.
+
+r44. The same command without ``--record``, in a clean clone of commit 7716e85 (the views check's
+period bound and the release documents on top of 320150b) and a new cache folder, took 53.5 minutes
+and ended with exit 0. All three levels gave SIGNOFF PASS with 29 checks passed, ``record`` among them
+(the figures within 2% of ``runs/signoff.csv``), every own check passed, both parts' views passed with
+the period bound in ``make check-views`` (``views: slow clk minimum period 820.9 ps (at most 833 ps)``
+and ``848.1 ps (at most 941 ps)``), and both DEFs are r43's byte for byte. CI passed on 7716e85 too
+(``ci: 8 passed, 0 failed``, 15.3 minutes).
+
