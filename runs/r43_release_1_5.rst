@@ -2,8 +2,9 @@ r43 and r44: release 1.5 from a clean checkout
 ==============================================
 
 A first release run from commit 12957f0, with trial e's settings and the derivative's hold skew in
-``tb/pending``, was stopped after both three-lane levels had passed (SIGNOFF PASS, and the three-lane
-DEF release 1.4's), when trial j met the hold skew; its derivative was not built.
+``tb/pending``, was stopped during the 941 ps level's sign-off, after the 1200 MHz level had passed
+(SIGNOFF PASS, the three-lane DEF release 1.4's), when trial j met the hold skew; its derivative was
+not built.
 
 r43. ``make release THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of commit 320150b, with ``build`` a
 link to a new, empty cache folder, built the three-lane block in ``build`` and the four-lane
