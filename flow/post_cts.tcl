@@ -1,4 +1,7 @@
-# After the tree (ORFS POST_CTS_TCL): scan order by leaf, timing repair, trunk rule
+# After the tree (ORFS POST_CTS_TCL): root and SRAM branches, scan order by leaf, timing repair, trunk rule
+
+source [file join [file dirname [info script]] clock_root.tcl]
+source [file join [file dirname [info script]] sram_clock.tcl]
 
 set block [ord::get_db_block]
 
@@ -27,7 +30,8 @@ repair_hold_with_delay_cells
 detailed_placement
 check_placement -verbose
 
-# trunk rule on the nets of the clk tree above its leaves
+# trunk rule on the nets of the clk tree above its leaves, and on the leaves of the SRAM clock gates
+# (flow/sram_clock.tcl)
 # The gated branches below the clock gates are short and local, so they keep the default rule: with
 # it, two gated roots took the last vertical track at the coefficient column's edge (run r13).
 proc reaches_clk_port {net} {
@@ -61,7 +65,7 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {!$leaf && [llength [$net getITerms]] > 1} {
+  if {(!$leaf || [lsearch -exact $::sram_leaf_nets [$net getName]] >= 0) && [llength [$net getITerms]] > 1} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk
   }
