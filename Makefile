@@ -53,6 +53,8 @@ EQUIV_DIR := $(BUILD)/equiv
 EARLY_DIR := $(BUILD)/early
 
 FUNC_SDC := constraints/$(TOP)_func.sdc
+# the part's spare modules (scripts/spare_plan.py)
+SPARE_PLAN := flow/spares_$(PART).json
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 # the flow's settings: the block's, and the derivative's own on top of them
 ifeq ($(PART),l4)
@@ -63,8 +65,9 @@ endif
 FLOW_SETTINGS = $(sort flow/config.mk $(FLOW_CONFIG))
 # the scripts that each layout stage runs; reports and pictures stay out, so that they never rebuild a stage
 FLOORPLAN_SCRIPTS = flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl
-GPLACE_SCRIPTS = flow/post_gpl.tcl flow/port_registers.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/hold_repair.tcl flow/setup_repair.tcl
+GPLACE_SCRIPTS = flow/post_gpl.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/spares.tcl scripts/spare_plan.py
+CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_root.tcl flow/sram_clock.tcl flow/scan_reorder.tcl flow/hold_repair.tcl \
+	flow/setup_repair.tcl
 ROUTE_SCRIPTS = flow/post_grt.tcl flow/hold_repair.tcl flow/setup_repair.tcl
 SIGNOFF_CONFIGS := $(foreach level,$(SIGNOFF_LEVELS),signoff/$(level).toml)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -106,7 +109,7 @@ synth_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
 synth_SETTINGS = $(SYNTH_VT) $(RTL_DEFINES)
 floorplan_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(FLOW_SETTINGS) $(FLOORPLAN_SCRIPTS) tools/tools.mk
 floorplan_SETTINGS = $(PART)
-gplace_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) $(GPLACE_SCRIPTS)
+gplace_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) $(GPLACE_SCRIPTS) $(SPARE_PLAN)
 place_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS)
 cts_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) $(FLOW_SETTINGS) $(CTS_SCRIPTS)
 route_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETTINGS) $(ROUTE_SCRIPTS)
@@ -120,7 +123,7 @@ early_INPUTS = $(PLACE_DIR)/placed.def $(FUNC_SDC) $(SHIFT_SDC) $(wildcard signo
 # outputs of each stage; a missing one runs the stage again
 synth_OUTPUTS = $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/stages/ladder.txt
 floorplan_OUTPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.odb.def
-gplace_OUTPUTS = $(RESULTS)/3_3_place_gp.odb $(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v
+gplace_OUTPUTS = $(RESULTS)/3_3_place_gp.odb $(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v $(PLACE_DIR)/spares.txt
 place_OUTPUTS = $(RESULTS)/3_place.odb
 cts_OUTPUTS = $(RESULTS)/4_cts.odb
 route_OUTPUTS = $(RESULTS)/5_route.odb
@@ -133,7 +136,7 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
 	trace-compare gate-duty gate-estimate sat-same-cycle clock-pairs hold-pairs setup-paths extraction-compare unit-sizes \
-	ci-l4-early
+	ci-l4-early spare-plan check-spares spare-power spare-reach spare-tables spare-patch spare-fit
 
 FORCE:
 
@@ -178,11 +181,14 @@ gplace: $(STAMPS)/gplace.done
 
 $(STAMPS)/gplace.want: $(STAMPS)/floorplan.done
 $(STAMPS)/gplace.done: $(STAMPS)/gplace.want
+	mkdir -p $(PLACE_DIR)
+	$(PYTHON) scripts/spare_plan.py tcl $(SPARE_PLAN) > $(PLACE_DIR)/spare_plan.tcl
 	$(FLOW_RUN) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(FLOW_RUN) 3_3_place_gp.odb.def 3_3_place_gp.odb.v
 	mkdir -p $(PLACE_DIR)
 	cp $(RESULTS)/3_3_place_gp.odb.def $(PLACE_DIR)/placed.def
 	cp $(RESULTS)/3_3_place_gp.odb.v $(PLACE_DIR)/placed.v
+	cp $(RESULTS)/spares.txt $(PLACE_DIR)/spares.txt
 	touch $@
 
 # detailed placement and its timing at the slow corner
@@ -347,11 +353,14 @@ $(STAMPS)/equiv.done: $(STAMPS)/equiv.want
 RTL_EQUIV_DIR := $(BUILD)/rtl_equiv
 RTL_EQUIV_MODE ?= settled
 
-# The four-lane derivative is compared with release 1.4's RTL with its lane count set to four:
-# $(call reference_lanes,SOURCE_FOLDER)
+# The four-lane derivative is compared with a reference at four lanes: a reference that takes its
+# lane count from the macro BRE_LANES (release 1.5 on) gets the part's definitions in its file list,
+# and an older one (release 1.4) its package's LANES set: $(call reference_lanes,SOURCE_FOLDER)
 REF_LANES := $(patsubst BRE_LANES=%,%,$(filter BRE_LANES=%,$(RTL_DEFINES)))
+REF_TAKES_MACRO = $(if $(REF_COMMIT),$(shell git show $(REF_COMMIT):rtl/bre_pkg.sv 2>/dev/null | grep -c '`BRE_LANES'),0)
+REF_DEFINES = $(if $(filter-out 0,$(REF_TAKES_MACRO)),$(RTL_DEFINES))
 define reference_lanes
-	$(if $(REF_LANES),grep -c '^  localparam int LANES = 3;$$' $(1)/rtl/bre_pkg.sv | grep -qx 1 || \
+	$(if $(and $(REF_LANES),$(filter 0,$(REF_TAKES_MACRO))),grep -c '^  localparam int LANES = 3;$$' $(1)/rtl/bre_pkg.sv | grep -qx 1 || \
 	  { echo "reference: no single 'localparam int LANES = 3;' in $(1)/rtl/bre_pkg.sv"; exit 1; }; \
 	  sed -i 's/^  localparam int LANES = 3;$$/  localparam int LANES = $(REF_LANES);/' $(1)/rtl/bre_pkg.sv; \
 	  echo "reference: LANES set to $(REF_LANES) in $(1)/rtl/bre_pkg.sv",:)
@@ -364,7 +373,8 @@ rtl-equiv: synth
 	git archive $(REF_COMMIT) design.json rtl | tar -x -C $(RTL_EQUIV_DIR)/src
 	for patch in $(REF_PATCHES); do git show $(REF_COMMIT):$$patch | patch -p1 -s -N -d $(RTL_EQUIV_DIR)/src; done
 	$(call reference_lanes,$(RTL_EQUIV_DIR)/src)
-	cd $(RTL_EQUIV_DIR)/src && printf '$(abspath $(RTL_EQUIV_DIR))/src/%s\n' $$($(design_files) design.json) > ../rtl.f
+	cd $(RTL_EQUIV_DIR)/src && { $(call define_lines,$(REF_DEFINES)) printf '$(abspath $(RTL_EQUIV_DIR))/src/%s\n' \
+	  $$($(design_files) design.json); } > ../rtl.f
 	$(call synthesize,$(RTL_EQUIV_DIR)/synth,$(RTL_EQUIV_DIR)/rtl.f,$(FUNC_SDC)) || { tail -n 40 $(RTL_EQUIV_DIR)/synth/synth.log; exit 1; }
 	$(drop_scan_out) $(RTL_EQUIV_DIR)/synth/$(TOP).v $(RTL_EQUIV_DIR)/proof/in/new.v
 	$(drop_scan_out) $(SYNTH_DIR)/$(TOP).v $(RTL_EQUIV_DIR)/proof/in/patched.v
@@ -544,6 +554,7 @@ signoff: final
 	$(call own_check,trace-compare); \
 	$(call own_check,gate-duty); \
 	$(call own_check,sat-same-cycle); \
+	$(call own_check,check-spares); \
 	exit $$status
 
 # an ECO's sign-off and the same own checks on its layout, its patched RTL and its chain list
@@ -711,6 +722,67 @@ check-llr-span:
 	$(PYTHON) scripts/check_llr_span.py $(SPAN_DIR)/llr_span.txt --max-span-um $(LLR_SPAN_UM) \
 	  --rst $(SPAN_DIR)/llr_span.rst
 
+# The part's spare plan, from the placed registers of a build of release 1.5 (commit 320150b):
+# make spare-plan SPARE_PLAN_FROM=FOLDER [PART=l4], FOLDER holding place/, floorplan/ and the flow's
+# results with the scan chain list, which tells the hclk registers
+SPARE_PLAN_FROM ?=
+SPARE_PLAN_SOURCE ?= release 1.5 (320150b)
+
+spare-plan:
+	@[ -n "$(SPARE_PLAN_FROM)" ] || { echo "spare-plan: give SPARE_PLAN_FROM, a build folder with place/ and floorplan/"; exit 1; }
+	$(PYTHON) scripts/spare_plan.py plan --placed-def $(SPARE_PLAN_FROM)/place/placed.def \
+	  --floorplan $(SPARE_PLAN_FROM)/floorplan/floorplan.json --floorplan-tcl $(SPARE_PLAN_FROM)/floorplan/floorplan.tcl \
+	  --lef $(filter %fakeram7_256x34.lef %fakeram_256x64.lef %fakeram7_128x64.lef,$(FLOORPLAN_LEFS)) --part $(PART) \
+	  --chains $(SPARE_PLAN_FROM)/flow/results/asap7/$(TOP)/base/scan_chains.txt \
+	  --source "$(SPARE_PLAN_SOURCE)" --out $(SPARE_PLAN)
+
+# Release 1.2's saturation change as a patch of the spare kinds alone, for the fit of check-spares.
+# The netlist is kept in the repository: run this after a change of the module or of the kinds.
+SPARE_SOURCE := tests/spares/sat_change.sv
+SPARE_PATCH_DIR := $(BUILD)/spare_patch
+
+spare-patch:
+	rm -rf $(SPARE_PATCH_DIR)
+	mkdir -p $(SPARE_PATCH_DIR)
+	$(call synthesize_spare_patch,$(SPARE_PATCH_DIR),$(SPARE_SOURCE),$(SPARE_PATCH)) || \
+	  { tail -n 20 $(SPARE_PATCH_DIR)/synth.log; exit 1; }
+	cat $(SPARE_PATCH_DIR)/summary.txt
+
+# the patch on the spares of the part's layout alone (SPARE_STAGE=placed for the placed design)
+spare-fit:
+	@mkdir -p $(BUILD)/spares
+	$(PYTHON) scripts/spare_fit.py --plan $(SPARE_PLAN) --def $(SPARE_DEF) --patch $(SPARE_PATCH) \
+	  --ports $(SPARE_PORTS) --rst $(BUILD)/spares/fit_$(SPARE_STAGE).rst
+
+# the tables of the integration notes: each part's modules with their cells' places in the layout
+spare-tables:
+	$(PYTHON) scripts/spare_plan.py rst $(SPARE_PLAN) $(PLACE_DIR)/spares.txt > doc/views/spare_modules_$(PART).rst
+
+# spare modules against their plan and the insertion record, with release 1.2's change fitted
+# onto them; SPARE_STAGE=placed checks the placed design
+SPARE_STAGE ?= final
+SPARE_DEF = $(if $(filter placed,$(SPARE_STAGE)),$(PLACE_DIR)/placed.def,$(FINAL_DIR)/$(TOP).def)
+SPARE_PATCH := tests/spares/sat_change_patch.v
+SPARE_PORTS := tests/spares/sat_change_ports.txt
+
+check-spares:
+	@mkdir -p $(BUILD)/spares
+	$(PYTHON) scripts/check_spares.py --plan $(SPARE_PLAN) --record $(PLACE_DIR)/spares.txt --def $(SPARE_DEF) \
+	  --lef $(CELL_LEFS) --fit-patch $(SPARE_PATCH) --fit-ports $(SPARE_PORTS) --rst $(BUILD)/spares/spares_$(SPARE_STAGE).rst
+
+# the spare cells' power at TT on the final database, on sign-off's extraction
+spare-power:
+	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/spare_power.tcl) RUN_LOG_NAME_STEM=spare_power \
+	  SPARE_POWER_ODB=$(RESULTS)/6_final.odb SPARE_POWER_SDC=$(abspath $(FUNC_SDC)) SPARE_POWER_SPEF=$(BUS_SPEF_DIR)/TT.spef \
+	  SPARE_POWER_OUT=$(BUILD_ABS)/spares/spare_power.txt 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	cat $(BUILD)/spares/spare_power.txt
+
+# every register's setup slack at SS and the delay of long routed nets, for the spares' distance bound
+spare-reach:
+	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/spare_reach.tcl) RUN_LOG_NAME_STEM=spare_reach \
+	  REACH_ODB=$(RESULTS)/6_final.odb REACH_SDC=$(abspath $(FUNC_SDC)) REACH_SPEF=$(BUS_SPEF_DIR)/SS.spef \
+	  REACH_OUT=$(BUILD_ABS)/spares/spare_reach_$(CLK_PERIOD).txt
+
 # own checks: LLR stage count, fetch latency, SLVT share, four-state reset
 CHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 CHECK_DEF ?= $(FINAL_DIR)/$(TOP).def
@@ -761,9 +833,9 @@ bench_file_list = { $(call define_lines,$(if $(5),$(filter-out none,$(5)),$(RTL_
 
 # Every output port in every clk and hclk cycle of every bench run, on the RTL of REF_COMMIT with the
 # patches REF_PATCHES of that commit applied, and on the working tree's. The simulator runs in the
-# checkout, where the bench finds its cases. The reference is release 1.4 (commit 2409e21), for the
-# four-lane derivative with its lane count set to four.
-REF_COMMIT ?= 2409e21
+# checkout, where the bench finds its cases. The reference is release 1.5 (commit 320150b), for the
+# four-lane derivative at four lanes.
+REF_COMMIT ?= 320150b
 REF_PATCHES ?=
 BENCH_RUN_SECONDS ?= 600
 TRACE_LOGS = $(foreach side,reference new,$(foreach run,$(BENCH_RUNS),$(TRACE_DIR)/$(side)/$(run).log))
@@ -777,7 +849,7 @@ trace-compare:
 	for patch in $(REF_PATCHES); do git show $(REF_COMMIT):$$patch | patch -p1 -s -N -d $(TRACE_DIR)/reference; done
 	$(call reference_lanes,$(TRACE_DIR)/reference)
 	cd $(TRACE_NEW_ROOT) && cp --parents $(RTL_SOURCES) $(abspath $(TRACE_DIR))/new/
-	$(call bench_file_list,$(TRACE_DIR)/reference,$$($(design_files) $(TRACE_DIR)/reference/design.json),tests/trace/port_trace.sv,$(TRACE_DIR)/reference/files.f,none)
+	$(call bench_file_list,$(TRACE_DIR)/reference,$$($(design_files) $(TRACE_DIR)/reference/design.json),tests/trace/port_trace.sv,$(TRACE_DIR)/reference/files.f,$(or $(REF_DEFINES),none))
 	$(call bench_file_list,$(TRACE_DIR)/new,$(RTL_SOURCES),tests/trace/port_trace.sv,$(TRACE_DIR)/new/files.f)
 	@echo "trace-compare: $(words $(TRACE_LOGS)) runs, $(THREADS) at a time, reference $$(git rev-parse --short $(REF_COMMIT))$(if $(REF_PATCHES), with $(REF_PATCHES))"
 	$(MAKE) --no-print-directory -j $(THREADS) $(TRACE_LOGS)
@@ -851,7 +923,8 @@ test-checks:
 	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_checks.py tests/test_check_floorplan.py \
 	  scripts/test_check_llr_span.py scripts/test_check_views.py scripts/test_check_clock_tree.py \
 	  scripts/test_congestion_map.py scripts/test_bus_plan_table.py scripts/test_compare_traces.py \
-	  scripts/test_gate_estimate.py scripts/test_clock_pairs.py scripts/test_lef_pins.py scripts/test_unit_sizes.py
+	  scripts/test_gate_estimate.py scripts/test_clock_pairs.py scripts/test_lef_pins.py scripts/test_unit_sizes.py \
+	  scripts/test_check_spares.py scripts/test_spare_fit.py
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -888,6 +961,7 @@ ci-equiv: equiv
 ci-early: early
 ci-l4-early:
 	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 ci-flow early
+	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 check-spares SPARE_STAGE=placed
 
 ci-ci-own-checks: ci-flow
 	$(MAKE) --no-print-directory check-llr check-fetch CHECK_NETLIST=$(PLACE_DIR)/placed.v
@@ -897,6 +971,7 @@ ci-ci-own-checks: ci-flow
 	  SCAN_CHAINS=$(RESULTS)/scan_chains.txt
 	$(MAKE) --no-print-directory gate-duty
 	$(MAKE) --no-print-directory sat-same-cycle
+	$(MAKE) --no-print-directory check-spares SPARE_STAGE=placed
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(PLACE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(EARLY_DIR)

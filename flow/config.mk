@@ -51,6 +51,8 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_gpl.tcl
+# the part's spare plan as Tcl lists, written by the Makefile from flow/spares_PART.json
+export SPARE_PLAN_TCL = $(BUILD_DIR)/place/spare_plan.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,4 +1,4 @@
-# After global placement (ORFS POST_GLOBAL_PLACE_TCL): port registers, density limits, scan chains
+# After global placement (ORFS POST_GLOBAL_PLACE_TCL): port registers, density limits, scan chains, spares
 
 source [file join [file dirname [info script]] port_registers.tcl]
 
@@ -16,3 +16,4 @@ if {$removed != $::env(FLOORPLAN_DENSITY_LIMITS)} {
 }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]

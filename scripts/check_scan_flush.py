@@ -118,9 +118,28 @@ def compare_wiring(instances, assigns, chains):
             net = pins.get("A", "")
         return net, inversions
 
+    # Spare flops (spare_*) stay off the chains with D, SI and SE on tie cells and no load.
+    loads = {}
+    for inst, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin not in ("Y", "QN", "L", "H"):
+                loads.setdefault(net, []).append(inst)
     flops = {inst for inst, (cell, _) in instances.items() if cell.startswith("SDF")}
+    spares = {inst for inst in flops if inst.startswith("spare_")}
+    ties = {net for inst, (cell, pins) in instances.items() if cell.startswith("TIE") for net in pins.values()}
     listed = [flop for chain in chains for flop in chain["flops"]]
     problems = []
+    for spare in sorted(spares):
+        pins = instances[spare][1]
+        for pin in ("D", "SI", "SE"):
+            if pins.get(pin) not in ties:
+                problems.append(f"spare flop {spare}: {pin} is on {pins.get(pin) or 'no net'}, not on a tie cell")
+                break
+        if pins.get("QN") and loads.get(pins["QN"]):
+            problems.append(f"spare flop {spare}: QN drives {loads[pins['QN']][0]}")
+        if spare in listed:
+            problems.append(f"spare flop {spare} is on a chain of the chain list")
+    flops -= spares
     if len(set(listed)) != len(listed):
         problems.append("the chain list names a flop twice")
     if len(flops) != len(listed):

@@ -121,7 +121,7 @@ def test_scan_flush_bad(case, tmp_path):
     else:
         code, output = run_scan_flush(tmp_path, netlist=case)
     assert code == 1
-    assert any(line.split()[4:5] == ["FAIL:"] for line in output.splitlines())
+    assert any(line.split()[4:5] == ["FAIL:"] or line.startswith("wiring: ") for line in output.splitlines())
 
 
 def test_scan_flush_missing_chains(tmp_path):

@@ -143,6 +143,10 @@ module dupion_bre (clk,
  wire scan_out_net_15;
 
  TIELOx1_ASAP7_75t_R tie_0 (.L(tie_lo));
+ SDFHx1_ASAP7_75t_R spare_m00_0 (.CLK(clknet_leaf_0_clk),
+    .D(tie_lo),
+    .SE(tie_lo),
+    .SI(tie_lo));
  BUFx4_ASAP7_75t_R clkbuf_0_clk (.A(clk),
     .Y(clknet_0_clk));
  BUFx4_ASAP7_75t_L clkbuf_leaf_0_clk (.A(clknet_0_clk),
