@@ -989,6 +989,7 @@ picture:
 	mkdir -p $(BUILD)/pictures
 	$(call picture_run,$(PLACE_DIR)/placed.def,placed)
 	$(call picture_run,$(FINAL_DIR)/$(TOP).def,final)
+	PICTURE_SPARES=$(abspath $(PLACE_DIR))/spare_plan.tcl $(call picture_run,$(FINAL_DIR)/$(TOP).def,spares)
 	@# the router writes its congestion report only where global routing left an overflow
 	@[ -f $(FLOW_WORK)/reports/asap7/$(TOP)/base/congestion.rpt ] || \
 	  { echo "picture: no congestion report, so global routing left no overflow; no congestion map"; exit 0; }; \

@@ -1,7 +1,8 @@
 # Layout picture of a DEF: macros, port-register regions, lane zone and the LLR bus
 # Environment: PICTURE_LEFS (technology first), PICTURE_DEF, PICTURE_OUT, PICTURE_WIDTH (pixels),
 # PICTURE_REGIONS (name and box in um of each region), and PICTURE_CELLS, a file of cell names to
-# highlight (an ECO's cells), with which the picture shows those cells in place of the LLR bus
+# highlight (an ECO's cells), with which the picture shows those cells in place of the LLR bus, or
+# PICTURE_SPARES, the spare plan as Tcl lists, with which it shows the spare modules over the units
 
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
@@ -77,6 +78,29 @@ if {[info exists ::env(PICTURE_CELLS)] && $::env(PICTURE_CELLS) ne ""} {
     }
 }
 
+# spare modules, and the units' registers that they serve
+set spare_modules {}
+set unit_groups {}
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES) ne ""} {
+    source $::env(PICTURE_SPARES)
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match spare_* $name]} {
+            lappend marked $inst
+            continue
+        }
+        if {[[$inst getMaster] findMTerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+        set plain [string map {\\ {}} $name]
+        foreach {group patterns} {1 {u_regs.* u_ahb_slave.* u_cdc_handshake.*} 2 u_sequencer.* 3 u_synthesis.*
+                                  4 g_lane* 5 {u_correlator.* u_meas_bank_*}} {
+            if {[llength [lmap pattern $patterns {expr {[string match $pattern $plain] ? 1 : [continue]}}]]} {
+                dict lappend unit_groups $group $name
+                break
+            }
+        }
+    }
+}
+
 # The gui commands work only inside the GUI. gui::show runs them there and returns their errors,
 # where openroad -gui would wait at its prompt after an error.
 proc draw {} {
@@ -90,8 +114,25 @@ proc draw {} {
         gui::set_display_controls Layers/$layer visible false
     }
 
-    global marked
-    if {[llength $marked]} {
+    global marked spare_modules unit_groups
+    if {[llength $spare_modules]} {
+        # the units' registers in colours, the spares in green above them, every wire hidden
+        foreach layer {V5 M6 V6 M7 V7 M8 V8 M9} {
+            gui::set_display_controls Layers/$layer visible false
+        }
+        dict for {group names} $unit_groups {
+            foreach name $names {
+                gui::highlight_inst $name $group
+            }
+        }
+        foreach inst $marked {
+            gui::highlight_inst [$inst getName] 0
+        }
+        foreach module $spare_modules {
+            lassign $module name x y
+            gui::add_label $x [expr {$y + 1.5}] $name "bottom center" white 5
+        }
+    } elseif {[llength $marked]} {
         # an ECO's cells alone, in green, over the placement with every wire hidden
         foreach layer {V5 M6 V6 M7 V7 M8 V8 M9} {
             gui::set_display_controls Layers/$layer visible false
@@ -149,7 +190,14 @@ proc draw {} {
         }
     }
 
-    if {[llength $marked]} {
+    if {[llength $spare_modules]} {
+        set x [expr {[$die xMin] / 1000.0 + 4}]
+        foreach {text colour} [list "[llength $spare_modules] spare modules" green "register block, AHB, crossing" yellow \
+            sequencer cyan "synthesis unit" magenta lanes red "correlator, banks" "#00a000"] {
+            gui::add_label $x [expr {[$die yMin] / 1000.0 - 6.5}] $text "top left" $colour 6
+            set x [expr {$x + 1.5 * [string length $text] + 4}]
+        }
+    } elseif {[llength $marked]} {
         gui::add_label [expr {([$die xMin] + [$die xMax]) / 2000.0}] [expr {[$die yMin] / 1000.0 - 2.5}] \
             "[llength $marked] ECO cells in green" "top center" green 6
     } else {

@@ -25,14 +25,14 @@ def read_plan(path):
         raise FitError(f"cannot read the plan: {error}")
     except ValueError as error:
         raise FitError(f"{path}: not JSON: {error}")
-    for key in ("cells", "modules", "clock"):
+    for key in ("cells", "modules"):
         if key not in plan:
             raise FitError(f"{path}: no '{key}'")
     try:
         kinds = [str(master) for master, _ in plan["cells"]]
-        modules = [str(module["name"]) for module in plan["modules"]]
+        modules = {str(module["name"]): str(module["clock"]) for module in plan["modules"]}
     except (TypeError, ValueError, KeyError) as error:
-        raise FitError(f"{path}: unreadable cells or modules: {error}")
+        raise FitError(f"{path}: unreadable cells or modules (each with its clock): {error}")
     return plan, kinds, modules
 
 
@@ -104,7 +104,7 @@ def read_ports(path, module, registers):
     return {bit: sorted(names) for bit, names in port_registers.items()}
 
 
-def anchors_of(graph, port_registers, registers, clock):
+def anchors_of(graph, port_registers, registers, clocks):
     """Each patch cell's anchor (x, y) in um.
 
     A cell on a port net takes the mean of those ports' registers. A cell among patch cells alone
@@ -112,8 +112,9 @@ def anchors_of(graph, port_registers, registers, clock):
     constants join nothing, because a spare flop's clock and its ties are wired already."""
     module = graph.module
     skip = set()
-    if clock in module.directions:
-        skip.update(graph.port_net(bit) for bit in module.bits(clock))
+    for clock in clocks:
+        if clock in module.directions:
+            skip.update(graph.port_net(bit) for bit in module.bits(clock))
     for index, instance in enumerate(graph.instances):
         if gn.is_flop(instance.cell) and "CLK" in graph.instance_pins[index]:
             skip.add(graph.instance_pins[index]["CLK"])
@@ -164,8 +165,18 @@ def anchors_of(graph, port_registers, registers, clock):
     return anchors, sources
 
 
-def fit(graph, anchors, spares, bound):
-    """Nearest free spare of each cell's master, flops first, each group by name.
+def flop_clock(graph, index):
+    # the patch port that clocks a flop, which must be its spare's module clock
+    net = graph.instance_pins[index].get("CLK")
+    for port in sorted(graph.module.directions):
+        if net in {graph.port_net(bit) for bit in graph.module.bits(port)}:
+            return port
+    raise FitError(f"patch flop {graph.name(index)} is clocked by no port of the patch")
+
+
+def fit(graph, anchors, spares, bound, module_clocks):
+    """Nearest free spare of each cell's master, flops first, each group by name; a flop takes a spare
+    whose module has its clock.
 
     Rows are (cell index, spare or None, distance or None, why none)."""
     order = sorted(range(len(graph.instances)),
@@ -175,11 +186,15 @@ def fit(graph, anchors, spares, bound):
     for index in order:
         master = graph.cell(index)
         x, y = anchors[index]
+        clock = flop_clock(graph, index) if gn.is_flop(master) else None
         choices = sorted((abs(sx - x) + abs(sy - y), name)
-                         for name, (kind, sx, sy, _) in free.items() if kind == master)
+                         for name, (kind, sx, sy, spare_module) in free.items()
+                         if kind == master and (clock is None or module_clocks[spare_module] == clock))
         if not choices:
-            taken = any(kind == master for kind, *_ in spares.values())
-            rows.append((index, None, None, "every one is taken" if taken else "the layout has none"))
+            taken = any(kind == master and (clock is None or module_clocks[spare_module] == clock)
+                        for kind, _, _, spare_module in spares.values())
+            where = f" on {clock}" if clock else ""
+            rows.append((index, None, None, f"every one{where} is taken" if taken else f"the layout has none{where}"))
             continue
         distance, name = choices[0]
         if distance > bound:
@@ -255,12 +270,12 @@ def main():
         named = sorted({name for names in port_registers.values() for name in names if name in unplaced})
         if named:
             raise FitError(f"{args.def_file}: registers {', '.join(named[:5])} are not placed")
-        anchors, sources = anchors_of(graph, port_registers, registers, plan["clock"])
+        anchors, sources = anchors_of(graph, port_registers, registers, set(plan_modules.values()))
+        rows = fit(graph, anchors, spares, bound, plan_modules)
     except (FitError, gn.NetlistError, OSError) as error:
         print(f"spare_fit: cannot run: {error}")
         return 2
 
-    rows = fit(graph, anchors, spares, bound)
     kinds_rows = kind_table(graph, spares, rows)
     absent_modules = sorted(set(plan_modules) - {entry[3] for entry in spares.values()})
     used_modules = {}

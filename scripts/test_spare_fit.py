@@ -19,6 +19,7 @@ FILES = {"--plan": "plan.json", "--def": "layout.def", "--patch": "patch.v", "--
 # 1: the patch does not fit; 2: the fit cannot run
 EXPECTED = {
     "too_many_flops": 1,
+    "wrong_clock": 1,
     "missing_kind": 1,
     "unknown_cell": 2,
     "unmapped_port": 2,
