@@ -603,3 +603,140 @@ lanes.
      - Text corrected in both sections; the floorplan report's count by instance name is kept and
        named as such.
      - specification
+
+Release 1.6 spare cells and clock trees
+---------------------------------------
+
+The spare cells and the two clock-tree changes of release 1.6 went through the same review, once the
+first plan (specification, sections "Spare cells" and "Clock trees of release 1.6", the plan files and
+the flow's scripts) was written. One reviewer who had no part in it, given the requirements, the
+architecture plan and the specification, worked a change in the register block that needs two flops
+and a dozen gates, a spare flop clocked from a clock gate, a spare at the four-lane part's lane entry,
+the spares inside the scan, equivalence, structure and constraint checks, and their power against the
+logic power goal. The reviewer read the logs, clock reports and sign-off timing of the first two trial
+layouts (run r45 and trial b of run r46), ran the spare check, the fit, the scan check's wiring part
+and the timer's ``check_setup`` on them, and took the other figures from the kit's Liberty tables as
+estimates. No layout, gate-level simulation or trial of the metal-only path was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The first SRAM clock step (a leaf buffer of its own for each late SRAM, sized on the placement
+       estimate) broke the global skew at SS: pins moved up to 29 ps (three lanes) and 43 ps (four
+       lanes) before the registers after routing, for 41.8 ps against 41 ps and 52.5 ps against 47 ps,
+       while the estimate it decided on was up to 7.6 ps off, and the latest pins at FF stayed late.
+     - serious
+     - Dropped (run r46). The cause, the minimum-width leaf wires to the SRAM gates, is fixed by giving
+       those nets the trunk rule; the SRAM pins' arrivals at both corners are reported after routing.
+     - ``make check-clock-tree`` on both parts (SRAM rows); run r46
+   * - S2
+     - That step's claim that the moved wire hangs on a trunk net was false in 4 of 5 moves, and it
+       shifted the registers' mean by up to 4.5 ps with no bound.
+     - moderate
+     - Moot with S1's fix, which changes no net's driver; the text is corrected.
+     - specification
+   * - S3
+     - Both first trials missed the hold-skew target that release 1.5 met (38.4 and 38.3 ps): 40.8 and
+       43.5 ps, then 44.5 and 42.8 ps with the tree evened out after the root move; the root's stated
+       reason (equal counts north and south) does not fit a first split that runs east to west, and the
+       trials could not tell what the spares, the root and the SRAM step each cost.
+     - serious
+     - Trials that isolate them (run r46): the step that evens the tree out again is dropped (it added
+       2 to 4 ps), the builder's own root gave 47.0 and 41.5 ps and a root at the sinks' centroid 39.6
+       and 44.4 ps, against 41.1 and 40.1 ps for the designed root; the reason is restated. The release
+       figure is in the README.
+     - ``make check-clock-tree`` on both parts; run r46
+   * - S4
+     - The scan flush check fails once spares are in: the netlist has 13,875 scan flops and the chain
+       list 13,811.
+     - serious
+     - The check leaves tied spare flops (``spare_*`` with ``D``, ``SI`` and ``SE`` on tie cells and an
+       open ``QN``) out of its count and fails on one that is untied or on a chain; new bad case
+       ``spare_untied.v``.
+     - ``make check-scan-flush`` (own check of both parts); ``make test-checks``
+   * - S5
+     - No step maps a real patch onto spare kinds: the ECO path copies cones in the full library (448
+       cells in release 1.2), and the complex gates that synthesis uses most are not in the modules.
+     - serious
+     - The specification's metal-only path now states the patch module, synthesis onto the spare
+       kinds alone, proof and fit, as ``make spare-patch`` and ``make spare-fit`` do for release 1.2's
+       change; the claim about complex gates is corrected. The path itself is not run in this release.
+     - fit item of ``make check-spares``; specification, section "Metal-only change"
+   * - S6
+     - The kind mix is short of NOR2: release 1.2's change takes 18 of its 66 cells in ``NOR2xp33``
+       against three a module, and a 2-bit status field needs more NOR2, NAND2 and NOR3 than one module.
+     - moderate
+     - Five ``NOR2xp33``, two ``NAND3xp33`` and two ``NOR3xp33`` a module.
+     - fit item of ``make check-spares``
+   * - S7
+     - A new read term in the register block costs about 55 to 95 ps (estimate), against +66 ps on the
+       worst read-data bit at 833 ps, and a metal-only change cannot resize.
+     - moderate
+     - None in this release; the specification says that a change there must be timed at 833 ps, and
+       the fit does not time its paths.
+     - sign-off of the later change at both levels
+   * - S8
+     - Over 90 um an ``xp33`` spare drives a 670 ps edge against the 320 ps limit (estimate); the bound
+       reads as a reach that the spares do not have.
+     - moderate
+     - The bound is stated as coverage; long new wires take the module's ``BUFx4``, and an ``xp33``
+       output reaches about 40 um.
+     - specification, section "Distance bound"
+   * - S9
+     - Every spare flop is on ``clk``, though all 104 registers of the AHB slave side are on ``hclk``.
+     - moderate
+     - Both AHB slave modules and one crossing module have ``hclk`` flops, by the domain of the
+       registers nearest to them; the check and the fit hold each module's clock (bad cases
+       ``wrong_clock``).
+     - ``make check-spares``; ``make test-checks``
+   * - S10
+     - Each ``TIELOx1`` drives 37 pins, there is no tie-high, and a gate used with fewer inputs then
+       costs an inverter.
+     - moderate
+     - Three tie-lows and a spare ``TIEHIx1`` a module.
+     - ``make check-spares``
+   * - S11
+     - A metal-only route also moves neighbouring wires (release 1.2's ECO rerouted 1,616 nets for
+       1,151 touched), and hold can be mended only with the module's buffers and inverter pairs.
+     - moderate
+     - Stated in the specification's metal-only path; the frozen check allows the metal layers to
+       change, and the change's sign-off times them.
+     - sign-off of the later change (``[frozen]``, slack)
+   * - S12
+     - A spare flop rewired to a clock gate's output arrives some tens of ps before the gate's own
+       registers (estimate), which the plan did not say.
+     - minor
+     - Stated; the plan's way is the spare flop's own clock with an enable mux.
+     - specification, section "Spare flops"
+   * - S13
+     - At the four-lane lane entry no spare stands in the box and the final density there is 39.7%,
+       but the 516 flops inside are 20 to 29 um from a module, so a change's wires would cross the band.
+     - minor
+     - None needed; the keep-out box holds.
+     - ``make check-spares PART=l4`` (keep-out item)
+   * - S14
+     - Spare leakage is about 0.1 uW, but the clocked spare flops take about 0.1 mW, which the plan
+       did not state.
+     - minor
+     - Both are reported (``make spare-power``) and given with the release figures.
+     - ``logic_power_mw`` goal at every level
+   * - S15
+     - What each sign-off check does with the spares was not written down; gate-level simulation was
+       not run.
+     - minor
+     - Run on the first trial (run r45): equivalence, structure, crossings, placement and the whole
+       timing group passed; the release runs every check, gate-level simulation included.
+     - sign-off of all three levels (run r48)
+   * - S16
+     - The clock-tree table said that each SRAM gate has a leaf of its own, the sizing analysis that the
+       kinds' section names was missing, and the fit's test did not exist.
+     - minor
+     - Texts corrected, the sizing section written, ``scripts/test_spare_fit.py`` added.
+     - ``make test-checks``

@@ -420,3 +420,33 @@ south pins 4.416 um further east. The LLR pin-order files in the views give ever
 changes parts moves its neighbours' LLR wiring by those offsets and its floorplan by the larger
 outline.
 
+
+Spare cells
+-----------
+
+From release 1.6 both parts carry spare cells for a later metal-only fix: 32 modules in the three-lane
+block and 35 in the four-lane part, each of 31 tied-off cells (two ``SDFHx1`` scan flops and 29 gates,
+inverters and buffers, all RVT) and two ``TIELOx1``. They add no port, pin or blockage, and the views
+describe the block with them: the netlist carries them as ``spare_<module>_<n>`` instances with open
+outputs, the timing models see no path through them, and their flops are clock sinks of ``clk`` (on
+no scan chain). The specification's section "Spare cells" gives the kinds and the reasons; the
+tables below give every module's place in each part's layout.
+
+A fix inside the block is made on the block's routed database with the spares alone, so the base
+layers of the block's GDS (every cell, its place and the fill) stay as released, and only the block's
+wiring and vias change. Sign-off's ``[frozen]`` table holds that, with the ports, pins, pin order and
+outline. The chip then takes the block's new GDS, netlist, SPEF and timing models in place of the old
+ones. Its LEF stays the same, so the chip's floorplan, its own wiring over and to the block, and its
+base masks are not touched; the chip re-times with the new models and re-runs its own DRC and LVS on
+the merged GDS. A fix that needs a new port, or more spares of a kind than the modules near its
+registers hold, can't be made this way and needs new base layers.
+
+Spare modules of the three-lane block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: views/spare_modules_base.rst
+
+Spare modules of the four-lane part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: views/spare_modules_l4.rst

@@ -224,7 +224,7 @@ so r is 1/sqrt(d) in Q5.10 when d is in Q5.10. It is pipelined, with two divide 
 and takes one pivot a cycle.
 
 LAMBDA must be at least 64 (1/16). Then R_i is at most 4.0, and with AMAT entries of modulus up to
-sqrt(2), |F_ij| and |B_ij| stay below sqrt((24 + LAMBDA)/LAMBDA) = 19.6, inside Q5.10. A pivot at or below
+sqrt(2), \|F_ij\| and \|B_ij\| stay below sqrt((24 + LAMBDA)/LAMBDA) = 19.6, inside Q5.10. A pivot at or below
 64 (which with a legal LAMBDA only a lost column gives) saturates r at 4096 and sets STATUS.PIVOT_SAT.
 Any lane result of the preparation that clamps sets STATUS.COEF_SAT. For example, two elements with
 equal phases in all twelve settings and LAMBDA = 64 give G_00 = G_11 = 12 + 1/16 and G_10 = 12, so
@@ -544,8 +544,9 @@ port registers are leaves of the same tree.
        (CTS-0912), inside the 47 ps target; with no limit, run r14's tree came to 41.9 ps and routed
        to 47.8 ps
    * - SRAM clock pins
-     - a leaf buffer of its own for each macro (since release 1.1 for the macro's gate, which drives
-       the pin)
+     - each macro's pin behind its gate and a buffer of its own; the gates fed from leaves that
+       hold only clock gates (19 gates on 7 or 8 leaves in release 1.6), which take the trunk rule
+       from release 1.6 (section "Clock trees of release 1.6")
      - each pin loads 25 fF, as much as 40 register pins. Hung on a register leaf (run r08), a
        macro delayed that leaf by up to 120 ps and broke the slew limit
    * - clock gates
@@ -1065,6 +1066,7 @@ lists the failing endpoints with their paths and ``scripts/setup_classes.py`` so
    * - SRAM output, SRAM input, other
      - 0, 0, 3
      - none, none, -40.0
+     - (not read)
      - the fetch and write stations meet 833 ps as placed; the three others are the sequencer's
        eigenvalue registers into the reciprocal square root's operand, cells as above
 
@@ -1418,3 +1420,266 @@ three lanes). Eight of them cannot be reached with four lanes: the clamp of a pa
 (64 tones divide into groups of four), the preparation's second round (two rounds of lanes cover the
 eight elements in one), and the waits that only that round takes. The other four are the three-lane
 block's.
+
+
+Spare cells
+-----------
+
+From release 1.6 both parts carry spare cells in their base layers, so that a fix found after the
+base masks are made can be taken by rewiring metal and vias alone. The spares are tied-off gates and
+flops in small groups (spare modules) placed where later changes are likely. They are added by the
+flow after global placement; the RTL and the synthesized netlists are those of release 1.5.
+
+Kinds and counts
+~~~~~~~~~~~~~~~~
+
+Every module holds the same 36 cells and three ``TIELOx1`` cells. The kinds are those that a change
+mapped onto simple cells needs: two- and three-input gates in both polarities, the simple complex
+gates, a 2:1 multiplexer and parity, inverters and buffers to mend drive and polarity, a tie-high
+for gates used with fewer inputs, and flops. Synthesis of the block itself uses larger complex
+gates (``AO32``, ``OA332``, ``AO21``) most; a change is not copied in those, but synthesized again
+onto the spare kinds alone (below). The kit has no multiplexer cell, so a mux is an ``AO22x1`` with
+one select inverted by a spare inverter. All cells are RVT (``_ASAP7_75t_R``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells a module
+     - use in a change
+   * - ``SDFHx1``
+     - 2
+     - a new register, in the block's only flop form: a scan flop without asynchronous reset
+   * - ``NOR2xp33``
+     - 5
+     - decodes and a synchronous reset in front of ``D``; the kind that release 1.2's change used
+       most (18 of its 66 cells)
+   * - ``NAND2xp5``
+     - 3
+     - decodes and enables
+   * - ``NAND3xp33``, ``NOR3xp33``
+     - 2 each
+     - wider decodes
+   * - ``AND2x2``, ``OR2x2``
+     - 2 each
+     - the same without an inverter; an OR2 joins a new term to an old cone
+   * - ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``
+     - 2 each
+     - enables and priority terms
+   * - ``OAI22xp5``
+     - 1
+     -
+   * - ``AO22x1``
+     - 2
+     - 2:1 multiplexer (read paths, load enables)
+   * - ``XOR2xp5``, ``XNOR2xp5``
+     - 1 each
+     - compares and parity
+   * - ``INVx1``, ``INVx2``
+     - 3 and 1
+     - polarity, mux selects, a hold pair
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - drive for a longer new wire
+   * - ``TIEHIx1``
+     - 1
+     - a constant high for a gate used with fewer inputs
+
+The three-lane block has 32 modules (1,248 cells with the ties) and the four-lane derivative 35
+(1,365 cells).
+
+Sizing from the block's own change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The set is sized on release 1.2's saturation change, the one functional change that the block has
+had. ``tests/spares/sat_change.sv`` states it as a patch on release 1.1's netlist: the seven new
+registers (``pivot_band``, ``coef_band``, ``irq_enable_sat``, ``sat_band``), the new decodes and read
+terms, and new ``D`` cones of the five changed registers and of ``irq_main``, which take the old
+cones as inputs. Synthesis onto the spare kinds alone (``make spare-patch``, every other cell barred)
+gives ``tests/spares/sat_change_patch.v``, 66 cells: 7 flops and 59 gates (18 ``NOR2xp33``, 8
+``INVx1``, 7 ``NAND2xp5``, 5 ``NOR3xp33``, 5 ``OAI21xp5``, 4 ``AOI21xp5``, 4 ``NAND3xp33``, 3
+``AO22x1``, 3 ``OR2x2``, one ``AND2x2`` and one ``OAI22xp5``). ``scripts/spare_fit.py`` (``make
+spare-fit``) maps it onto the spares of a layout: each patch cell is anchored at the mean place of
+the registers that its ports reach (``tests/spares/sat_change_ports.txt`` names them), and takes the
+nearest free spare of its kind, flops first. The release figures (run r47) give the modules used and
+the farthest spare. The fit is part of the spare check, and it fails on a patch that does not fit
+within the distance bound (``tests/cases/spare_fit_bad``).
+
+Modules and places
+~~~~~~~~~~~~~~~~~~
+
+The modules stand where the block's registers are, with more where changes are likely: the register
+block, the AHB slave and the crossing, the sequencer, the synthesis unit and the lanes' control hold
+the control state that changes touch; the lane contexts, the correlator and the data units get a few
+so that every register has a module within the distance bound. ``scripts/spare_plan.py`` (``make
+spare-plan``) finds the places by query from release 1.5's placed layout of each part: it splits each
+unit's registers into as many clusters as the unit has modules and puts a module at each cluster's
+centre, moved to the nearest free place that keeps 1 um from every keep-out box. A module's flops
+take ``hclk`` where most of the 40 registers nearest to its point are on ``hclk`` (by the chain list),
+which gives both AHB slave modules and one crossing module ``hclk`` flops. The result is committed as
+``flow/spares_base.json`` and ``flow/spares_l4.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (registers matched by name)
+     - modules
+   * - register block (``u_regs``)
+     - 4
+   * - AHB slave (``u_ahb_slave``)
+     - 2, ``hclk`` flops
+   * - crossing (``u_cdc_handshake``)
+     - 2, one with ``hclk`` flops
+   * - sequencer (``u_sequencer``)
+     - 4
+   * - synthesis unit (``u_synthesis``)
+     - 4
+   * - control of each lane (``g_lane[i].u_lane`` outside its contexts)
+     - 2 a lane
+   * - contexts of each lane (``g_lane[i].u_lane.g_context``)
+     - 1 a lane
+   * - correlator (``u_correlator``)
+     - 2
+   * - power unit, estimate writer, estimate stream
+     - 1 each
+   * - bank field (``u_meas_bank_*``)
+     - 2
+
+No module stands in the LLR stations (the three port-register regions), over or within 4 um of a
+macro (which covers the channels between macros), in the pin channels between facing SRAMs, or, in
+the four-lane part, in the lane entry under its 55% density limit. These are the plan's keep-out
+boxes, and the spare check holds every spare cell out of them.
+
+The flow (``flow/spares.tcl``, after the scan chains in the global-placement hook) lays each module's
+cells side by side on the three rows nearest its point, past the tap cells, and writes where each
+cell went (``spares.txt``). A module spans about 5.5 x 0.8 um.
+
+Tie-off and outputs
+~~~~~~~~~~~~~~~~~~~
+
+Each module's three ``TIELOx1`` cells drive every input of its cells but the flops' clock pins,
+about 30 pins each, so nothing in a spare ever toggles. No output of a spare is connected, the
+``TIEHIx1`` included. A tie cell has no timing arc, and the constraints set no fanout limit, so the
+tie nets need no buffering (the repair says so with RSZ-9918 and leaves them); the spare check holds
+that each tie net carries only its own module's pins.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop's ``CLK`` is a sink of the ungated tree of its module's clock, so the builder balances it
+with the registers and a change can use the flop without touching the tree; its arrival is that of its
+leaf. ``D``, ``SI`` and ``SE`` are tied low. The cell has no reset pin, like every register of the
+block: a change that needs a reset puts a spare ``NOR2xp33`` or ``AND2x2`` in front of ``D``, with the
+reset as synthesis builds it from ``rst_n``'s synchronizer. A register that must be gated takes the
+spare flop's own clock and an enable mux (``AO22x1``) on ``D``, since there is no spare clock gate.
+Rewiring the flop's ``CLK`` to a clock gate's output is possible in metal, but it arrives up to some
+tens of ps before the gate's own registers, whose branch the tree balanced without it, so it needs
+its hold checked as a new path.
+
+The spare flops are on no scan chain. A spare with a tied ``D`` and no load has nothing to test, and
+the chains, their lengths and the shift checks stay those of release 1.5; the scan flush check
+leaves tied spare flops (``spare_*``) out of its count and fails if one is on a chain or untied. A
+used spare flop can join a chain in the same metal change: its ``SE`` goes to the scan enable net of
+its neighbour and its ``SI`` to the neighbour's scan output, which is a change of the chain list and
+of the flush test. Left off the chain, its stuck-at faults are untested, which the change's record
+must state.
+
+Threshold voltage and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are RVT, the block's slowest and least leaky flavour, because a metal-only change cannot
+swap thresholds later and a spare spends its life tied off. At TT their leakage is about 0.1 uW for
+the whole set, against 2.5 mW for the block; the clocked spare flops cost about 0.1 mW of internal
+power. ``make spare-power`` reports both on the final database, and the release figures give them;
+they are part of the logic power that the sign-off power check measures against the 20.0 mW goal
+(22.6 mW at 833 ps).
+
+Held from insertion to the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are placed ``FIXED`` at insertion, and every spare and tie net is set ``dont_touch``, so
+that detailed placement, the clock tree, the setup, slew and hold repairs and routing neither move,
+resize, buffer nor remove them. The spare check (``make check-spares``, an own check of ``make
+signoff`` for each part, and run by CI on each part's placed design) compares the final DEF with the
+plan and the insertion record: the kinds, counts and names of every module; each cell's master, point,
+orientation and ``FIXED`` status; each module within 8 um of its point and out of the keep-out boxes;
+every input on a tie net of its own module and every flop clock on its module's clock tree; every
+output unloaded; the distance bound; and the fit of release 1.2's change.
+
+Distance bound
+~~~~~~~~~~~~~~
+
+Every register of the design has a module holding each spare kind within 90 um (Manhattan, from the
+register's place to the nearest spare of the kind). The farthest registers are the bank stations'
+address registers beside the SRAM pin channels of the bank field's top row (about 84 um), where no
+module may stand; the mean is about 15 um. The bound is one of coverage: it says how far a change
+may have to reach, not that every spare can drive that far. The routed timing at 941 ps supports it
+(``make spare-reach``, run r45): the 12 registers farther than 45 um from their nearest module have at
+least 165 ps of setup slack at SS, and those beyond 60 um at least 280 ps, while a detour of twice 90 um
+through one spare gate costs about 100 ps (the layout's long two-pin nets take 0.16 ps a um at the
+median, and a spare gate some 25 ps). A spare with an ``xp33`` output drives only about 40 um within
+the slew limit, so a long new wire takes the module's ``BUFx4``. At 833 ps the synthesis unit's
+registers have too little slack for a spare in series on their worst paths, which a change there
+must avoid.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A later fix starts on this release's routed database. Sign-off's ``[frozen]`` table then holds the
+base layers: ``start`` is this release's final DEF, and ``keep`` lists ``base_layers`` (the same cells
+in the same places, fill included), ``ports``, ``pins``, ``pin_order`` and ``outline``. The change is
+written as RTL and proved as in section "ECO path", but its logic is not copied from the new
+netlist, whose cells are mostly of other kinds: it is stated as a patch module, synthesized onto the
+spare kinds alone (as ``make spare-patch`` does for release 1.2's change), proved against the new
+RTL, and mapped onto free spares by ``scripts/spare_fit.py``. The ECO script then reconnects those
+spares (their tie connections removed) instead of placing new cells. What that path leaves out of
+the flow is every step that adds or moves a cell: placement, the tree, timing and hold repair, fill.
+Only global routing (incremental) and detailed routing run, on the changed nets, and sign-off runs
+as for any release. The router may also move neighbouring wires (release 1.2's ECO rerouted 1,616
+nets for 1,151 touched), which the frozen check allows on the metal layers and the sign-off timing
+then judges. Timing is mended by the choice of spares (a spare buffer on a long new wire) and hold by
+a spare buffer or inverter pair, not by delay cells. Release 1.6 writes no patch and runs no trial of
+this path.
+
+
+Clock trees of release 1.6
+--------------------------
+
+Two changes to both parts' ``clk`` trees, made by the tree scripts right after the builder and before
+any repair (``flow/post_cts.tcl``).
+
+Root position. ``flow/clock_root.tcl`` puts the root buffer at the ``clk`` pin's x and at the median
+height of the tree's sinks (register clock pins, the clock gates and the spare flops). The pin stands
+at the middle of the south edge, so the trunk rises straight from it with no jog and is the shortest
+way from the pin into the tree; the median height puts as many sinks above the root as below it, so
+that the first level's north and south branches, which the builder places by the sinks, are equally
+far from the root on average. The builder had put the root at the centre of its first level, which
+moved with every netlist: release 1.5 had it 4 um east of the pin in the three-lane block and 12 um
+west of it in the four-lane one, and 20 um north of the median in this release's first trial.
+Detailed placement legalizes the root where it is put. The tree is not rebuilt around the moved root:
+a trial that evened the tree out again after the move (run r46) gave more hold skew in both parts.
+
+SRAM clock pins at FF. The builder balances at SS. An SRAM's branch ends in its wrapper's clock gate
+(``ICGx4``), a ``BUFx24`` and the macro's 25 fF pin, and it holds more wire than a register's branch:
+the trunks to the die's edges, a leaf wire of 30 to 50 um (the builder feeds several SRAM gates from
+one leaf) and the wire to the pin. Wire delay shrinks far less from SS to FF than cell delay does. On
+the estimate of release 1.5's three-lane tree one SRAM branch took 0.50 of its SS delay at FF against
+0.47 for the registers: the trunks to its leaf came 5.3 ps late at FF, the leaf wire 5.4 ps (16.2 ps at
+SS, 13.0 at FF), the pin wire 2.4 ps. So SRAM pins that arrived with the registers at SS came up to 14
+ps after them at FF, where the hold checks into the macros are made, and the builder's balance cannot
+be moved to FF (run r46). ``flow/sram_clock.tcl`` answers it in each part's tree:
+
+* The nets that feed SRAM clock gates take the trunk rule (double width and spacing), which halves
+  the leaf wires' resistance.
+* Each SRAM pin is balanced against the registers' mean early arrival at FF by the cells of its own
+  branch, which no other sink shares: the gate (``ICGx1`` to ``ICGx5``) and the buffer behind it
+  (``BUFx6f`` to ``BUFx24``) take the sizes that put the pin nearest to 1 ps before that mean on the
+  placement estimate. Smaller cells load the long wires less, so the late pins take ``ICGx2`` and
+  ``BUFx12f`` mostly, and they then lead at SS. A pin may lead by no more than 5% of the period (the
+  global skew target) less 12 ps for routing, counted from the latest register, because the global
+  skew counts the SRAM pins.
+
+The step reports each SRAM's sizes and its offsets at both corners, and the clock-tree report gives
+them after routing on sign-off's extraction. A first design that gave each late SRAM a leaf buffer of
+its own was dropped (run r46, trial a): its estimate was several ps off after routing, and pins moved
+early at SS set the global skew.
