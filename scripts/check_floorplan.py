@@ -468,6 +468,15 @@ def main():
     misses.check(len(chains) == CHAINS, f"{len(chains)} chains, expected {CHAINS}")
     scan_flops = {n for n, c in placed["components"].items() if c["master"].startswith("SDF")}
     listed = [f for chain in chains for f in chain["flops"]]
+    # Spare flops (spare_*) stay off the chains, with D, SI and SE on tie cells.
+    tie_nets = {netlist.pin_net.get((n, pin)) for n, c in placed["components"].items()
+                if c["master"].startswith("TIE") for pin in ("L", "H")} - {None}
+    spares = {n for n in scan_flops if plain(n).startswith("spare_")}
+    untied = sorted(n for n in spares if any(netlist.pin_net.get((n, pin)) not in tie_nets for pin in ("D", "SI", "SE")))
+    misses.check(not untied and not spares & set(listed),
+                 f"spare flops tied off and on no chain ({len(spares)} spares; untied: {untied[:3]}, "
+                 f"chained: {sorted(spares & set(listed))[:3]})")
+    scan_flops -= spares
     misses.check(len(listed) == len(set(listed)) and set(listed) == scan_flops,
                  f"every scan flop in exactly one chain ({len(scan_flops)} flops, {len(listed)} listed)")
     plain_flops = sorted(n for n, c in placed["components"].items()

@@ -26,7 +26,8 @@ def test_bad_layout_fails():
                  "north edge has no pins", "MAX_ROUTING_LAYER M9", "no signal wire above M7",
                  "VDD pins on M9", "1 chains, expected 16", "no register without scan",
                  "no chain ends on a flop fed from another domain",
-                 "every SE pin on the scan_en tree (1 not, 1 of them inverted)"):
+                 "every SE pin on the scan_en tree (1 not, 1 of them inverted)",
+                 "spare flops tied off and on no chain (1 spares; untied: ['spare_m00_0']"):
         assert any(line.startswith("MISS") and miss in line for line in result.stdout.splitlines()), miss
 
 

@@ -6,7 +6,8 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 100000 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 1772 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 97570 FS DO 1772 BY 1 STEP 54 0 ;
-COMPONENTS 4 ;
+COMPONENTS 5 ;
+    - spare_m00_0 SDFHx1_ASAP7_75t_R + FIXED ( 9018 2430 ) FS ;
     - u_meas_bank_0/u_sram/u_macro fakeram7_256x34 + FIXED ( 10000 3000 ) W ;
     - u_lane_0/acc_reg SDFHx1_ASAP7_75t_R + PLACED ( 9018 2160 ) N ;
     - u_regs/ctrl_reg DFFHQNx1_ASAP7_75t_R + PLACED ( 60012 97570 ) FS ;
