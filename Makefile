@@ -724,7 +724,7 @@ check-llr-span:
 
 # The part's spare plan, from the placed registers of a build of release 1.5 (commit 320150b):
 # make spare-plan SPARE_PLAN_FROM=FOLDER [PART=l4], FOLDER holding place/, floorplan/ and the flow's
-# results with the scan chain list, which tells the hclk registers
+# results and logs, for the scan chain list (which tells the hclk registers) and the global route
 SPARE_PLAN_FROM ?=
 SPARE_PLAN_SOURCE ?= release 1.5 (320150b)
 
@@ -734,6 +734,7 @@ spare-plan:
 	  --floorplan $(SPARE_PLAN_FROM)/floorplan/floorplan.json --floorplan-tcl $(SPARE_PLAN_FROM)/floorplan/floorplan.tcl \
 	  --lef $(filter %fakeram7_256x34.lef %fakeram_256x64.lef %fakeram7_128x64.lef,$(FLOORPLAN_LEFS)) --part $(PART) \
 	  --chains $(SPARE_PLAN_FROM)/flow/results/asap7/$(TOP)/base/scan_chains.txt \
+	  --route-log $(SPARE_PLAN_FROM)/flow/logs/asap7/$(TOP)/base/5_1_grt.log \
 	  --source "$(SPARE_PLAN_SOURCE)" --out $(SPARE_PLAN)
 
 # Release 1.2's saturation change as a patch of the spare kinds alone, for the fit of check-spares.

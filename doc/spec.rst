@@ -1546,9 +1546,13 @@ which gives both AHB slave modules and one crossing module ``hclk`` flops. The r
      - 2
 
 No module stands in the LLR stations (the three port-register regions), over or within 4 um of a
-macro (which covers the channels between macros), in the pin channels between facing SRAMs, or, in
-the four-lane part, in the lane entry under its 55% density limit. These are the plan's keep-out
-boxes, and the spare check holds every spare cell out of them.
+macro (which covers the channels between macros), in the pin channels between facing SRAMs, within
+5 um of the global router's tightest area of release 1.5's layout of the part (its ``GRT-9011``
+line), or, in the four-lane part, in the lane entry under its 55% density limit. These are the plan's
+keep-out boxes, and the spare check holds every spare cell out of them. The tightest area came in
+after the first three-lane release run (run r48): a synthesis-unit module 1 um from that area, at
+the lane zone's edge by the coefficient column, left one M2 track over capacity there, and 5 um
+further west it left none.
 
 The flow (``flow/spares.tcl``, after the scan chains in the global-placement hook) lays each module's
 cells side by side on the three rows nearest its point, past the tap cells, and writes where each

@@ -63,6 +63,7 @@ HALF_WIDTH_UM = 2.8
 HALF_HEIGHT_UM = 0.6
 CLEARANCE_UM = 1.0
 MACRO_MARGIN_UM = 4.0
+TIGHT_MARGIN_UM = 5.0
 
 
 def load_floorplan_module():
@@ -118,6 +119,20 @@ def macro_sizes(lefs):
                 sizes[name] = (float(words[1]), float(words[3]))
                 name = None
     return sizes
+
+
+def tightest_area(path):
+    # the global router's tightest area of the source layout (GRT-9011), widened by a margin: a
+    # module's tie nets crowd M1 and M2, which release 1.6's first three-lane layout overflowed there
+    area = None
+    for line in open(path):
+        match = re.search(r"GRT-9011\] Tightest area \(([\d.]+), ([\d.]+)\) \(([\d.]+), ([\d.]+)\) um", line)
+        if match:
+            area = [float(value) for value in match.groups()]
+    if area is None:
+        raise gn.NetlistError(f"{path}: no GRT-9011 line")
+    return [round(area[0] - TIGHT_MARGIN_UM, 3), round(area[1] - TIGHT_MARGIN_UM, 3),
+            round(area[2] + TIGHT_MARGIN_UM, 3), round(area[3] + TIGHT_MARGIN_UM, 3)]
 
 
 def keep_out_boxes(floorplan, tcl_path, lefs, floorplan_module):
@@ -202,6 +217,7 @@ def plan(args):
     registers = read_placed(args.placed_def)
     hclk = read_hclk_registers(args.chains)
     boxes = keep_out_boxes(floorplan, args.floorplan_tcl, args.lef, floorplan_module)
+    boxes.append({"name": "tightest global-route area", "box": tightest_area(args.route_log)})
     lanes = sorted({int(m.group(1)) for name, _, _ in registers for m in [re.match(r"^g_lane\[(\d+)\]", name)] if m})
     modules, taken = [], []
     for unit, pattern, count in UNITS:
@@ -290,6 +306,7 @@ def main():
     make.add_argument("--floorplan-tcl", required=True, help="floorplan.tcl of the part")
     make.add_argument("--lef", nargs="+", required=True)
     make.add_argument("--chains", required=True, help="the layout's scan chain list, for the hclk registers")
+    make.add_argument("--route-log", required=True, help="the layout's global-route log, for its tightest area")
     make.add_argument("--part", required=True)
     make.add_argument("--out", required=True)
     make.add_argument("--source", default="a layout", help="the layout's name for the plan's header")
