@@ -194,7 +194,7 @@ proc draw {} {
         set x [expr {[$die xMin] / 1000.0 + 4}]
         foreach {text colour} [list "[llength $spare_modules] spare modules" green "register block, AHB, crossing" yellow \
             sequencer cyan "synthesis unit" magenta lanes red "correlator, banks" "#00a000"] {
-            gui::add_label $x [expr {[$die yMin] / 1000.0 - 6.5}] $text "top left" $colour 6
+            gui::add_label $x [expr {[$die yMin] / 1000.0 - 9.5}] $text "top left" $colour 6
             set x [expr {$x + 1.5 * [string length $text] + 4}]
         }
     } elseif {[llength $marked]} {
@@ -213,7 +213,7 @@ proc draw {} {
         }
     }
 
-    set margin 9.0
+    set margin [expr {[llength $spare_modules] ? 13.0 : 9.0}]
     save_image -width $::env(PICTURE_WIDTH) -area [list [expr {[$die xMin] / 1000.0}] \
         [expr {[$die yMin] / 1000.0 - $margin}] [expr {[$die xMax] / 1000.0}] \
         [expr {[$die yMax] / 1000.0 + $margin}]] $::env(PICTURE_OUT)
