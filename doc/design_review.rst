@@ -733,7 +733,7 @@ estimates. No layout, gate-level simulation or trial of the metal-only path was 
      - minor
      - Run on the first trial (run r45): equivalence, structure, crossings, placement and the whole
        timing group passed; the release runs every check, gate-level simulation included.
-     - sign-off of all three levels (run r48)
+     - sign-off of all three levels (run r49)
    * - S16
      - The clock-tree table said that each SRAM gate has a leaf of its own, the sizing analysis that the
        kinds' section names was missing, and the fit's test did not exist.

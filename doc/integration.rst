@@ -8,12 +8,14 @@ what the chip needs to place, power, clock and time the block. The ports and reg
 interface document (Dupion-BRE interface), the design in the specification.
 
 Figures with a run name were measured on the layout of that run (``runs/``). These notes are for
-release 1.5 (run r43, its release run). Its three-lane block is release 1.4's layout on release 1.2's
-die, pins and pin orders, and serves two speed grades: the 1.0625 GHz block (``clk`` at 941 ps) and
-the 1200 MHz grade (833 ps), with the same views. Its clock arrivals differ from release 1.3's
-(section "Clocks"), so a chip that timed release 1.3 must take release 1.4's or 1.5's timing models.
-Release 1.5 also ships a four-lane derivative with its own outline and views; section "Four-lane
-part" gives what differs. The sections before it describe the three-lane block.
+release 1.6 (run r49, its release run). Its three-lane block has release 1.2's die, pins and pin
+orders, and serves two speed grades: the 1.0625 GHz block (``clk`` at 941 ps) and the 1200 MHz grade
+(833 ps), with the same views. Release 1.6 lays both parts out again with spare cells (section
+"Spare cells") and changes the ``clk`` trees, so its clock arrivals and timing models differ from
+release 1.5's, and a chip must take release 1.6's models with its GDS. Release 1.6 also ships the
+four-lane derivative with its own outline and views; section "Four-lane part" gives what differs.
+The sections before it describe the three-lane block; figures of runs before r49 are release 1.5's
+where the section says so.
 
 Outline
 -------
@@ -119,18 +121,15 @@ no bump map of the chip was given.
 .. list-table::
    :header-rows: 1
 
-   * - figure, r38 (release 1.4)
+   * - figure, r49 (release 1.6)
      - 941 ps
      - 833 ps
    * - power, workload at TT
-     - 75.4 mW, of which 59.9 mW the macros' estimates
-     - 77.5 mW, of which 60.2 mW the macros' estimates (about 111 mA at 0.70 V)
-   * - static drop on ``VDD``
+     - 75.7 mW, of which 59.9 mW the macros' estimates
+     - 77.9 mW, of which 60.2 mW the macros' estimates (about 111 mA at 0.70 V)
+   * - static drop, the worse rail
      - 0.41% (2.90 mV at 0.70 V)
      - 0.43% (2.99 mV)
-   * - static drop on ``VSS``
-     - 0.39% (2.75 mV)
-     - 0.40% (2.83 mV)
 
 That drop is the block's share of the chip's budget. The chip's grid must feed every M9 strap along its
 length from above, as the analysis assumed, and keep its own drop at the straps within the chip's share.
@@ -145,15 +144,15 @@ Clocks
    * - clock
      - period
      - drives
-     - mean arrival at the registers, SS / FF, release 1.4 (r38); release 1.3 (r30)
+     - mean arrival at the registers, SS / FF, release 1.6 (r49); release 1.4 and 1.5 (r38)
    * - ``clk``
      - 941 ps (1.0625 GHz) or 833 ps (1.2 GHz grade)
      - every register of the engine, the LLR stages, all clock gates and all 19 SRAMs
-     - 326.5 ps / 179.3 ps; 317.4 ps / 175.0 ps
+     - 325.1 ps / 179.9 ps; 326.5 ps / 179.3 ps
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - the AHB slave and the ``hclk`` side of the register crossing
-     - 92.3 ps / 50.2 ps; 84.1 ps / 45.2 ps
+     - 83.7 ps / 45.5 ps; 92.3 ps / 50.2 ps
 
 The grade is chosen by the clock that the chip applies alone; no pin or register tells the grades
 apart. The shipped functional SDC takes the period from the Tcl or environment variable
@@ -173,7 +172,7 @@ registers while they are idle; the chip sees none of them, and they are all open
 high. Both enter on M5 at the middle of the south edge.
 
 The port budgets below are counted from the mean clock arrival at the block's registers, and every port
-register is clocked within 30 ps of that mean (11.3 ps worst in r38). The chip can therefore treat the
+register is clocked within 30 ps of that mean (10.6 ps worst in r49). The chip can therefore treat the
 block's clock as one sink with the insertion delay above. Each Liberty model gives it as the clock pin's
 minimum and maximum clock-tree path.
 
@@ -323,11 +322,10 @@ three corners, with a 10% derate in place of the 5% on-chip variation. The figur
 estimates:
 
 * the minimum period of ``clk`` in each model, which covers the paths into and out of the macros
-  (820.9 ps slow, 581.6 ps typical, 455.8 ps fast, r38, within the grade's 833 ps; release 1.3's were
-  895.8, 628.3 and 487.1 ps; the ``hclk`` minimum period of the slow model is 740.9 ps against 2.5 ns
-  and rests on no macro),
+  (820.4 ps in the slow model, r49, within the grade's 833 ps; release 1.4's and 1.5's were 820.9 ps
+  slow, 581.6 ps typical and 455.8 ps fast),
 * any port arc whose path reaches a macro pin,
-* the block's setup slack at SS from sign-off (+120.3 ps at 941 ps, +12.3 ps at 833 ps, r38),
+* the block's setup slack at SS from sign-off (+120.7 ps at 941 ps, +12.7 ps at 833 ps, r49),
 * the power figures, whose macro share rests on the macro models and the specification's per-macro
   estimates.
 
@@ -384,7 +382,7 @@ signed off at 941 ps only; its functional SDC is read with ``CLK_PERIOD`` set to
    :header-rows: 1
 
    * - item
-     - four-lane part (run r43)
+     - four-lane part (run r49)
    * - die
      - 276.480 x 138.240 um, exactly 2:1 (38,221 um2)
    * - core
@@ -398,21 +396,21 @@ signed off at 941 ps only; its functional SDC is read with ``CLK_PERIOD`` set to
    * - south pins (M5, 0.192 um)
      - x = 131.724 to 155.340 um; ``clk`` at 138.252 um, ``hclk`` at 138.444 um
    * - ``clk`` mean arrival at the registers, SS / FF
-     - 342.9 ps / 188.0 ps
+     - 355.3 ps / 195.3 ps
    * - ``hclk`` mean arrival, SS / FF
-     - 90.6 ps / 49.2 ps
+     - 87.9 ps / 47.6 ps
    * - port registers against their clock's mean arrival
-     - 14.6 ps worst
+     - 9.1 ps worst
    * - power at the workload, TT
-     - 76.3 mW, of which 59.8 mW the macros' estimates
-   * - static drop
-     - 0.40% on ``VDD`` (2.79 mV at 0.70 V), 0.42% on ``VSS`` (2.95 mV)
+     - 76.8 mW, of which 59.8 mW the macros' estimates
+   * - static drop, the worse rail
+     - 0.40% (2.79 mV at 0.70 V)
    * - ``VDD`` and ``VSS`` straps on M9
      - 31 ``VDD`` and 32 ``VSS`` straps, 1.6 um wide at 8.64 um for each net, over the core height
    * - scan chains
      - 0 to 14 on ``clk`` with 1,040 or 1,041 flops, 15 on ``hclk`` with 104
    * - timing models' ``clk`` minimum period
-     - 848.1 ps slow, 597.7 ps typical, 490.3 ps fast (estimates, the SRAMs typical-only); ``hclk`` 647.5 ps slow
+     - 840.8 ps slow (an estimate, the SRAMs typical-only)
 
 The pins stand at the positions that the floorplan script derives from the outline: the side pins
 2.16 um higher than on the three-lane die (the stream pins 2.176 um, on their track grid) and the
@@ -425,11 +423,12 @@ Spare cells
 -----------
 
 From release 1.6 both parts carry spare cells for a later metal-only fix: 32 modules in the three-lane
-block and 35 in the four-lane part, each of 31 tied-off cells (two ``SDFHx1`` scan flops and 29 gates,
-inverters and buffers, all RVT) and two ``TIELOx1``. They add no port, pin or blockage, and the views
-describe the block with them: the netlist carries them as ``spare_<module>_<n>`` instances with open
-outputs, the timing models see no path through them, and their flops are clock sinks of ``clk`` (on
-no scan chain). The specification's section "Spare cells" gives the kinds and the reasons; the
+block and 35 in the four-lane part, each of 36 tied-off cells (two ``SDFHx1`` scan flops, 33 gates,
+inverters and buffers and a ``TIEHIx1``, all RVT) and three ``TIELOx1``. They add no port, pin or
+blockage, and the views describe the block with them: the netlist carries them as
+``spare_<module>_<n>`` instances with open outputs, the timing models see no path through them, and
+their flops are clock sinks of ``clk``, or of ``hclk`` in the AHB slave's two modules and one crossing
+module, on no scan chain. The specification's section "Spare cells" gives the kinds and the reasons; the
 tables below give every module's place in each part's layout.
 
 A fix inside the block is made on the block's routed database with the spares alone, so the base

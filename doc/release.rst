@@ -4,6 +4,52 @@ Dupion-BRE release notes
 Each release is identified by its commit. A release's views are rebuilt from that commit by
 ``make release`` in a fresh build folder.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 0f6c760. It puts spare cells into the base layers of both parts, so that a fix
+found after the base masks are made can be taken by rewiring metal alone, and changes the ``clk``
+trees of both parts at two places. The RTL, bench, memories, clocks, modes, ports, outlines, pins
+and LLR pin orders are release 1.5's, and so are the synthesized netlists, byte for byte (run r45:
+``make rtl-equiv`` and ``make trace-compare`` against 320150b pass for both parts).
+
+Spare cells (Dupion-BRE specification, section "Spare cells"). The three-lane block has 32 modules
+and the four-lane derivative 35, each of 36 RVT cells (two ``SDFHx1`` scan flops, 29 gates,
+inverters and buffers, a spare ``TIEHIx1``) and three ``TIELOx1``, placed after global placement
+where the units' registers are (``flow/spares_base.json``, ``flow/spares_l4.json``, found from release
+1.5's placed layouts by ``make spare-plan``), held ``FIXED`` and ``dont_touch`` to the final database,
+with every input tied low, every output open and the flops' clocks on the ``clk`` tree (``hclk`` in
+the AHB slave's and one crossing module). The set is sized on release 1.2's saturation change, which,
+synthesized onto the spare kinds alone (66 cells), fits the spares of each release layout within 16.5
+and 28.1 um (run r47). ``make check-spares`` holds all of this in ``make signoff`` for each part and in
+CI on the placed designs. The design review of the plan (section "Release 1.6 spare cells and clock
+trees", S1 to S16) changed the kind mix, gave the AHB side ``hclk`` flops, added the tie cells, and
+found that the scan flush check counted the spare flops, which it now leaves out.
+
+``clk`` trees (specification, section "Clock trees of release 1.6"; run r46). The root buffer stands
+at the ``clk`` pin's x and the sinks' median height, set by ``flow/clock_root.tcl`` after the tree is
+built. The SRAM clock pins, which the builder balances at SS and which came up to 10 ps late at FF
+in release 1.5, are balanced at FF by sizing each SRAM's own gate and buffer, with the trunk rule on
+the gates' leaf nets; they now come at most 2.8 and 4.1 ps after the registers' mean at FF. The spare
+modules keep 5 um from the global router's tightest area of release 1.5's layout, which the first
+release run (r48) overflowed by one track beside a module.
+
+Release run r49 (``make release THREADS=8 SIGNOFF_ARGS=--record``, clean checkout of 0f6c760, fresh
+build folder, 57.7 min) gave SIGNOFF PASS at ``dupion_bre_1200``, ``dupion_bre`` and
+``dupion_bre_l4`` (28 checks each), every own check of both parts but the four-lane tree's hold skew
+(40.3 ps against 40 ps, in ``tb/pending``), and both parts' views (``views: pass``). The three-lane
+block meets every target of its tree (hold skew 37.3 ps) with zero global-route overflow and 3,508
+hold buffers (0.254 a register, against 0.267 in release 1.5), and signs off with +120.7 ps at 941 ps
+and +12.7 ps at 833 ps; the derivative with +83.4 ps. Logic power at the workload is 15.83 mW (941
+ps), 17.73 mW (833 ps) and 17.04 mW (four lanes), of which the spares' leakage is about 0.1 uW and
+their flops' clocks about 0.09 mW. Open, as the README lists: the derivative's hold skew and its
+4,476 hold buffers (0.285 a register, against 0.246), release 1.4's select path in the three-lane
+block, and the metal-only path itself, which no patch has yet used.
+
+The views carry the spares: the netlist has them as ``spare_<module>_<n>``, and the integration notes
+(section "Spare cells") list every module with its kinds and place and say how a chip-level fix
+reaches them.
+
 Release 1.5
 -----------
 

@@ -1368,16 +1368,10 @@ balances at SS, where the gate is slow, so that it comes late at FF. A skew limi
 layout with the 90 ps margin from 47.5 to 42.0 ps, and leaf clusters of 30 um, whose shorter leaf
 wires spread less, to 38.3 ps.
 
-Root of the ``clk`` tree. The root buffer (``BUFx24``) stands in the lane zone at (126.5, 61.8) um,
-62 um north of the ``clk`` pin and 12 um west of it, at the centre of the three buffers that it drives:
-one at (84.8, 79.1) um for the bank field and the west edge, one at (113.2, 60.8) um for the lanes,
-and one at (190.5, 69.1) um for the east end of the lane zone, the coefficient column, the estimate
-field and the east edge. The builder places the root at the centre of its first level, and that level
-follows the sinks: 79.5% of the registers are placed in the lane zone, and the bank field and the
-estimate field pull one branch each. A root nearer the pin would shorten the trunk but unbalance the
-branches, which broke the hold skew in release 1.4's trials (45.5 to 53.1 ps); a root farther north
-adds trunk to every branch. The position is the builder's for this netlist and these settings, and
-the release run rebuilds the same layout (run r41, trial j, and the release run give the same DEF).
+Root of the ``clk`` tree. In release 1.5 the root buffer (``BUFx24``) stood where the builder put it,
+at the centre of its first level, (126.5, 61.8) um, 12 um west of the ``clk`` pin. From release 1.6
+the tree script sets it at the pin's x and the sinks' median height in both parts (section "Clock
+trees of release 1.6"), (138.0, 65.3) um in the derivative's release layout, after legalization.
 
 Power grid, scan and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1618,10 +1612,10 @@ register's place to the nearest spare of the kind). The farthest registers are t
 address registers beside the SRAM pin channels of the bank field's top row (about 84 um), where no
 module may stand; the mean is about 15 um. The bound is one of coverage: it says how far a change
 may have to reach, not that every spare can drive that far. The routed timing at 941 ps supports it
-(``make spare-reach``, run r45): the 12 registers farther than 45 um from their nearest module have at
-least 165 ps of setup slack at SS, and those beyond 60 um at least 280 ps, while a detour of twice 90 um
-through one spare gate costs about 100 ps (the layout's long two-pin nets take 0.16 ps a um at the
-median, and a spare gate some 25 ps). A spare with an ``xp33`` output drives only about 40 um within
+(``make spare-reach`` on the three-lane release layout, run r49): the 15 registers farther than 45 um
+from their nearest module have at least 159 ps of setup slack at SS, and the 5 beyond 60 um at least
+300 ps, while a detour of twice 90 um through one spare gate costs about 100 ps (the layout's long
+two-pin nets take 0.15 ps a um at the median, and a spare gate some 25 ps). A spare with an ``xp33`` output drives only about 40 um within
 the slew limit, so a long new wire takes the module's ``BUFx4``. At 833 ps the synthesis unit's
 registers have too little slack for a spare in series on their worst paths, which a change there
 must avoid.
@@ -1660,8 +1654,11 @@ that the first level's north and south branches, which the builder places by the
 far from the root on average. The builder had put the root at the centre of its first level, which
 moved with every netlist: release 1.5 had it 4 um east of the pin in the three-lane block and 12 um
 west of it in the four-lane one, and 20 um north of the median in this release's first trial.
-Detailed placement legalizes the root where it is put. The tree is not rebuilt around the moved root:
-a trial that evened the tree out again after the move (run r46) gave more hold skew in both parts.
+Detailed placement legalizes the root where it is put: it stands at (133.2, 63.5) um in the
+three-lane release layout and at (138.0, 65.3) um in the four-lane one (run r49). The tree is not
+rebuilt around the moved root: a trial that evened the tree out again after the move (run r46) gave
+more hold skew in both parts. Over the trials of run r46 the designed root gave 41.1 and 40.1 ps of
+hold skew where the builder's own root gave 47.0 and 41.5 ps.
 
 SRAM clock pins at FF. The builder balances at SS. An SRAM's branch ends in its wrapper's clock gate
 (``ICGx4``), a ``BUFx24`` and the macro's 25 fF pin, and it holds more wire than a register's branch:

@@ -355,3 +355,37 @@ are the three-lane block's. Every own check runs for the derivative as for the b
 PART=l4``): the scan flush of its 16 chains (up to 1,041 flops), the four-state reset, the gate duty
 run with all 19 SRAMs, the saturation monitor run, LLR stages, fetch, SLVT, the bus plan, port skew,
 the LLR span and the clock tree.
+
+
+Release 1.6 spare cells
+-----------------------
+
+Release 1.6 keeps release 1.5's RTL and bench, and both parts' synthesized netlists are release 1.5's
+byte for byte. ``make rtl-equiv`` and ``make trace-compare`` take release 1.5 (320150b) as their
+reference from this release on: both netlists came out identical and proved equal, and all eleven
+runs were alike at the ports in both parts (run r45). The four-lane reference gets the part's
+``BRE_LANES`` definition in its file list, as release 1.5's package takes the lane count from it.
+
+The spares add registers and gates to the final netlist that the RTL does not have. What each check
+of the function does with them:
+
+* sign-off's equivalence check compares the final netlist with the synthesized one register by
+  register; the spare flops have a tied ``D`` and no load, and it passed (run r45, and every level of
+  run r49), as did the rtl check against the RTL;
+* the structure check passed: tied inputs and open outputs are no unread input, constant output or
+  badly driven net in its sense;
+* gate-level simulation of the final netlist, spares included, is sign-off's gatesim, run at every
+  level of the release;
+* the scan flush check (``make check-scan-flush``) and CI's floorplan check leave the tied spare flops
+  out of their chain counts and fail on a spare flop that is untied or on a chain (bad cases
+  ``tests/cases/scan_flush_bad/spare_untied.v`` and the spare flop of ``tests/cases/floorplan_bad``);
+  both failed on the first layouts before that, on the 64 extra scan flops;
+* mutants and coverage run on the RTL and are release 1.5's (three lanes 29 of 30, 17 of 20,
+  99.755% of lines; four lanes the same counts, 99.264%).
+
+The spare check itself (``scripts/check_spares.py``) and the fit (``scripts/spare_fit.py``) pass their
+good cases and fail every bad one in ``make test-checks`` (17 and 7 bad cases: a missing, moved,
+turned, resized or stray spare, one in a keep-out box or beyond its module's reach, an input on a
+functional net or on another module's tie, a flop clocked from a gate or from the wrong clock, a
+loaded output, a register too far away, unreadable inputs; a patch with too many flops, a kind that
+no spare has, a clock that no module has, and unreadable inputs).

@@ -507,6 +507,54 @@ Each run that decided something has its record beside this file.
      - 0
      - 0
      - 18,929 um2; 20,244 um2
+   * - r45
+     - 9c8b344 (first plan)
+     - both parts' first layouts with spares (trial a), rtl-equiv and trace-compare against 320150b,
+       sign-off groups
+     - routed +24.7 @833; four lanes +57.9 @941 (sign-off)
+     - 0
+     - +10.2; +10.0
+     - 11; 1 (first route)
+     - 0
+     -
+   * - r46
+     - cd94a9b to 62f8385
+     - clock-tree trials b to k of both parts (root, SRAM branches, builder settings), each judged on
+       the final extraction with make check-clock-tree
+     - flow's report +29.2 to +65.9 @833; +71.8 to +121.9 @941
+     - 0
+     - flow's report +13.0 to +15.6
+     - 0 to 12 (first route)
+     - 0
+     -
+   * - r47
+     - c22a931
+     - sizing: release 1.2's change synthesized onto the spare kinds (66 cells) and fitted on both
+       release layouts
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r48
+     - b704c6c
+     - clean checkout, first release run; three-lane levels signed off, then stopped
+     - routed +22.8 @833, +130.8 @941
+     - 0
+     - +7.0
+     - 1 (M2, one track)
+     - 0
+     -
+   * - r49
+     - 0f6c760 (release 1.6)
+     - clean checkout, three levels' sign-off, own checks of both parts, both parts' views
+     - routed +12.7 @833, +120.7 @941; four lanes +83.4 @941
+     - 0
+     - +7.9; +8.8
+     - 0
+     - 0
+     -
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell
@@ -530,3 +578,6 @@ and macros' area over the derivative's core.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by
 ``signoff run --record``.
+
+From r45 on, both parts carry the spare cells; r46's trials are listed one by one, with their hold
+skew, in ``r46_clock_tree_trials.rst``.
