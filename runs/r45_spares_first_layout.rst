@@ -29,7 +29,7 @@ Spares in the layout
 
 The modules went in after global placement: 32 in the three-lane block, 35 in the four-lane part. Two
 faults of the first script were found and fixed before the trials counted: the tap cells were not
-seen as obstacles (the flow sources the hook inside a procedure, so the script's helper read an empty
+seen as obstacles (the flow sources the hook inside a procedure, so the script's own procedure read an empty
 global list, and detailed placement then failed on 11 spares over taps, DPL-0033), and the flops'
 ``CLK`` pins were left open, since their pin type is ``CLOCK``, not ``SIGNAL`` (the spare check found
 it on all 64 flops). The first own-check run of ``scripts/check_spares.py`` on the routed three-lane

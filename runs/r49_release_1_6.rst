@@ -82,7 +82,7 @@ Figures
      -
      - leakage 0.11 uW, flop clocks 0.086 mW (trial i)
 
-Bold figures miss the issue's targets: the derivative's hold skew (40 ps) and its hold buffers a
+Bold figures miss their targets: the derivative's hold skew (40 ps) and its hold buffers a
 register (release 1.5: 3,871 for 15,705, 0.246).
 
 Worst paths
