@@ -1,7 +1,8 @@
-# gatesyn script: gatesyn tools/spare_patch.tcl OUT_DIR SOURCE NETLIST [TARGET]
-lassign $argv out_dir source netlist target
+# gatesyn script: gatesyn tools/spare_patch.tcl OUT_DIR SOURCE NETLIST [TARGET [SDC]]
+# With an SDC the patch is built for its budget, else for area.
+lassign $argv out_dir source netlist target sdc
 if {$out_dir eq "" || $source eq "" || $netlist eq ""} {
-    error "usage: gatesyn tools/spare_patch.tcl OUT_DIR SOURCE NETLIST \[TARGET\]"
+    error "usage: gatesyn tools/spare_patch.tcl OUT_DIR SOURCE NETLIST \[TARGET \[SDC\]\]"
 }
 if {$target eq ""} {
     set target spare-patch
@@ -34,7 +35,13 @@ set_design_rules -same_polarity
 
 read_rtl -top $top $source
 link_design $top
-synthesize -goal area
+if {$sdc eq ""} {
+    synthesize -goal area
+} else {
+    read_sdc $sdc
+    synthesize -goal speed -effort high
+    report_checks > $out_dir/timing.rpt
+}
 
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt

@@ -9,12 +9,15 @@ SIM_TOOL := poppy
 export OPENROAD_EXE := $(shell command -v $(LAYOUT_TOOL))
 layout_tool_found = $(if $(OPENROAD_EXE),,$(error $(LAYOUT_TOOL) is not on PATH))
 
+# the metal-only change's per-net layer range, by the router's own command
+export ECO_NET_LAYERS_HOOK := $(abspath tools/eco_net_layers.tcl)
+
 # synthesis: $(call synthesize,OUT_DIR,FILE_LIST,SDC)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(SYNTH_VT) > $(1)/synth.log 2>&1
 
 # spare-cell patch, flops as SDFHx1 with SE and SI low; the make target goes into the netlist's
-# first line: $(call synthesize_spare_patch,OUT_DIR,SOURCE,NETLIST)
-synthesize_spare_patch = $(SYNTH_TOOL) tools/spare_patch.tcl $(1) $(2) $(3) $@ > $(1)/synth.log 2>&1
+# first line: $(call synthesize_spare_patch,OUT_DIR,SOURCE,NETLIST[,SDC])
+synthesize_spare_patch = $(SYNTH_TOOL) tools/spare_patch.tcl $(1) $(2) $(3) $@ $(4) > $(1)/synth.log 2>&1
 
 # the timing estimate's summary line from the synthesis log: $(call synthesis_summary,OUT_DIR)
 synthesis_summary = grep -h "FLOW-040" $(1)/synth.log
