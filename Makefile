@@ -132,7 +132,7 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 	$(VIEWS_DIR)/$(TOP)_typical.lib
 
 .PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
-	eco-src eco-synth eco-patch eco-layout eco-final eco-views eco-except signoff-eco check-eco-views rtl-equiv \
+	eco-src eco-synth eco-patch eco-layout eco-metal-patch eco-metal-fit eco-metal-layout eco-metal-compare eco-final eco-views signoff-eco eco-start eco-unit-bench eco-mutants eco-coverage check-eco-views rtl-equiv \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
 	trace-compare gate-duty gate-estimate sat-same-cycle clock-pairs hold-pairs setup-paths extraction-compare unit-sizes \
@@ -394,18 +394,17 @@ $(STAMPS)/early.done: $(STAMPS)/early.want
 	done
 	touch $@
 
-# The block's ECO path, for a change on this release's routed database (the specification, section
-# "ECO path"). The sources stay as they are, and the patches in eco/ are applied to a copy of them in
-# the build folder. Sign-off reads the copy through its own design.json, whose paths are rewritten to
-# point into the copy, and signoff/dupion_bre_eco.toml, written for the change. This release has no
-# patch, so eco-src stops at once.
+# The block's ECO path, for a change on this release's routed database (the specification, sections
+# "ECO path" and "Metal-only change of release 1.7"). The sources stay as they are, and the patches in
+# eco/ are applied to a copy of them in the build folder. Sign-off reads the copy through its own
+# design file, whose paths are rewritten to point into the copy, and each level's signoff/LEVEL_eco.toml.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_SOURCES = design.json $(RTL_SOURCES) $(BENCH_FILES) $(wildcard model/*.py)
+ECO_LEVELS := $(addsuffix _eco,$(SIGNOFF_LEVELS))
+ECO_SOURCES = design.json designs/$(TOP)_l4.json $(RTL_SOURCES) $(BENCH_FILES) $(wildcard model/*.py)
 eco_src_INPUTS = $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
-eco_src_OUTPUTS = $(ECO_SRC)/design.json
+eco_src_OUTPUTS = $(ECO_SRC)/$(DESIGN_JSON)
 
 eco-src: $(STAMPS)/eco_src.done
 
@@ -415,14 +414,14 @@ $(STAMPS)/eco_src.done: $(STAMPS)/eco_src.want
 	mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do echo "eco-src: $$patch"; patch -p1 -s -N -d $(ECO_SRC) < $$patch; done
-	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC)
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/$(DESIGN_JSON) $(ECO_SRC)
 	touch $@
 
 # synthesis of the patched RTL with the release's script, settings and constraints
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_RTL_SOURCES = $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
-eco_synth_INPUTS = $(ECO_SRC)/design.json $(ECO_RTL_SOURCES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
-eco_synth_SETTINGS = $(SYNTH_VT)
+eco_synth_INPUTS = $(ECO_SRC)/$(DESIGN_JSON) $(ECO_RTL_SOURCES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+eco_synth_SETTINGS = $(SYNTH_VT) $(RTL_DEFINES)
 eco_synth_OUTPUTS = $(ECO_SYNTH)/$(TOP).v
 
 eco-synth: $(STAMPS)/eco_synth.done
@@ -431,7 +430,7 @@ $(STAMPS)/eco_synth.want: $(STAMPS)/eco_src.done
 $(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.want
 	rm -rf $(ECO_SYNTH)
 	mkdir -p $(ECO_SYNTH)
-	printf '$(abspath $(ECO_SRC))/%s\n' $(RTL_SOURCES) > $(ECO_SYNTH)/rtl.f
+	{ $(call define_lines,$(RTL_DEFINES)) printf '$(abspath $(ECO_SRC))/%s\n' $(RTL_SOURCES); } > $(ECO_SYNTH)/rtl.f
 	$(call synthesize,$(ECO_SYNTH),$(ECO_SYNTH)/rtl.f,$(FUNC_SDC)) || { tail -n 40 $(ECO_SYNTH)/synth.log; exit 1; }
 	$(call synthesis_summary,$(ECO_SYNTH))
 	cat $(ECO_SYNTH)/summary.txt
@@ -498,13 +497,72 @@ $(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.want
 	$(eco_script_run) RUN_LOG_NAME_STEM=eco ECO_LOG=$(abspath $(ECO_PATCH_DIR))/eco.txt
 	touch $@
 
+# The metal-only change (ECO_PATH=metal, release 1.7 on): the patch module is synthesized onto the
+# spare kinds alone, fitted onto the nearest spares of the routed layout, and applied to the routed
+# database by flow/eco_metal.tcl, which rewires pins and routes the touched nets again below M6. The
+# cell path above (ECO_PATH=cells) adds cells and is release 1.2's.
+ECO_PATH ?= metal
+ECO_METAL_SOURCE := eco/metal/sat_clear.sv
+ECO_METAL_PORTS := eco/metal/sat_clear_ports.txt
+ECO_METAL_SDC := eco/metal/sat_clear.sdc
+ECO_METAL_DIR := $(ECO_DIR)/metal
+ECO_TOP_LAYER := M5
+eco_metal_patch_INPUTS = $(ECO_METAL_SOURCE) $(ECO_METAL_SDC) tools/spare_patch.tcl tools/tools.mk
+eco_metal_patch_OUTPUTS = $(ECO_METAL_DIR)/patch.v
+eco_metal_fit_INPUTS = $(ECO_METAL_DIR)/patch.v $(ECO_METAL_PORTS) $(SPARE_PLAN) $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v \
+	scripts/spare_fit.py scripts/gate_netlist.py scripts/net_query.py scripts/eco_metal.py
+eco_metal_fit_OUTPUTS = $(ECO_METAL_DIR)/map.json $(ECO_METAL_DIR)/edits.tcl $(ECO_METAL_DIR)/goal.json
+eco_metal_layout_INPUTS = $(ECO_METAL_DIR)/edits.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/eco_metal.tcl \
+	tools/eco_net_layers.tcl tools/tools.mk $(FLOW_SETTINGS)
+eco_metal_layout_SETTINGS = $(ECO_TOP_LAYER)
+eco_metal_layout_OUTPUTS = $(ECO_RESULTS)/6_1_fill.odb
+
+eco-metal-patch: $(STAMPS)/eco_metal_patch.done
+
+$(STAMPS)/eco_metal_patch.done: $(STAMPS)/eco_metal_patch.want
+	rm -rf $(ECO_METAL_DIR)/synth
+	mkdir -p $(ECO_METAL_DIR)/synth
+	$(call synthesize_spare_patch,$(ECO_METAL_DIR)/synth,$(ECO_METAL_SOURCE),$(ECO_METAL_DIR)/patch.v,$(ECO_METAL_SDC)) || \
+	  { tail -n 20 $(ECO_METAL_DIR)/synth/synth.log; exit 1; }
+	cat $(ECO_METAL_DIR)/synth/summary.txt
+	touch $@
+
+# the fit on the routed layout, and the goal of nets rerouted that it sets before the layout changes
+eco-metal-fit: $(STAMPS)/eco_metal_fit.done
+
+$(STAMPS)/eco_metal_fit.want: $(STAMPS)/eco_metal_patch.done $(STAMPS)/final.done
+$(STAMPS)/eco_metal_fit.done: $(STAMPS)/eco_metal_fit.want
+	$(PYTHON) scripts/spare_fit.py --plan $(SPARE_PLAN) --def $(FINAL_DIR)/$(TOP).def --patch $(ECO_METAL_DIR)/patch.v \
+	  --ports $(ECO_METAL_PORTS) --netlist $(FINAL_DIR)/$(TOP).v --map $(ECO_METAL_DIR)/map.json --rst $(ECO_METAL_DIR)/fit.rst | tee $(ECO_METAL_DIR)/fit.txt
+	$(PYTHON) scripts/eco_metal.py tcl --map $(ECO_METAL_DIR)/map.json > $(ECO_METAL_DIR)/edits.tcl
+	$(PYTHON) scripts/eco_metal.py goal --map $(ECO_METAL_DIR)/map.json --def $(FINAL_DIR)/$(TOP).def --out $(ECO_METAL_DIR)/goal.json
+	touch $@
+
+eco-metal-layout: $(STAMPS)/eco_metal_layout.done
+
+$(STAMPS)/eco_metal_layout.want: $(STAMPS)/eco_metal_fit.done
+$(STAMPS)/eco_metal_layout.done: $(STAMPS)/eco_metal_layout.want
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
+	cp $(RESULTS)/scan_chains_leaf.txt $(ECO_RESULTS)/scan_chains_leaf.txt
+	$(ECO_RUN) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) RUN_LOG_NAME_STEM=eco_metal ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  ECO_EDITS=$(abspath $(ECO_METAL_DIR))/edits.tcl ECO_LOG=$(abspath $(ECO_METAL_DIR))/eco.txt
+	touch $@
+
+# the change against release 1.6's DEF: cells, nets rerouted against the goal, layers
+eco-metal-compare: eco-final
+	$(PYTHON) scripts/eco_metal.py compare --start $(FINAL_DIR)/$(TOP).def --final $(ECO_FINAL)/$(TOP).def \
+	  --map $(ECO_METAL_DIR)/map.json --goal $(ECO_METAL_DIR)/goal.json --touched $(ECO_METAL_DIR)/nets.txt \
+	  --out $(ECO_METAL_DIR)/change.json
+
 # final report, GDS and the files that sign-off reads, by the flow's own finish on the ECO's database
 eco_final_INPUTS = $(ECO_RESULTS)/6_1_fill.odb $(RESULTS)/6_final.sdc $(FLOW_SETTINGS)
 eco_final_OUTPUTS = $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).v
 
 eco-final: $(STAMPS)/eco_final.done
 
-$(STAMPS)/eco_final.want: $(STAMPS)/eco_layout.done
+$(STAMPS)/eco_final.want: $(STAMPS)/$(if $(filter metal,$(ECO_PATH)),eco_metal_layout,eco_layout).done
 $(STAMPS)/eco_final.done: $(STAMPS)/eco_final.want
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
@@ -557,20 +615,85 @@ signoff: final
 	$(call own_check,check-spares); \
 	exit $$status
 
-# an ECO's sign-off and the same own checks on its layout, its patched RTL and its chain list
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco
+# An ECO's sign-off at each of the part's ECO levels, and the own checks on its layout, its patched
+# RTL and its chain list. The base levels are not signed off again: eco-start holds the start layout
+# to the release's DEF (ECO_START_MD5, release 1.6's run r49).
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(lastword $(ECO_LEVELS))
+ECO_START_MD5_base := 27e6838136afe35663d0741fd4fc3a3f
+ECO_START_MD5_l4 := 1ba7cd275480dadbaeeb3da556c7335b
+ECO_START_MD5 ?= $(ECO_START_MD5_$(PART))
 # the commit whose RTL an ECO's patched RTL is compared with, port by port
 ECO_TRACE_REF ?= HEAD
+# Runs of the patched bench for the trace comparison: every run but those that write 1 to STATUS bits
+# 2 or 3 while a saturation flag may be set (degenerate, ahb, sat_clear); workload writes them with
+# both flags clear, so it stays in.
+ECO_TRACE_RUNS := workload rep8 stalls main_reset ahb_reset llr saturation sat_reset sat_access
 ECO_CHECK_VARS = RESULTS=$(ECO_RESULTS) BUS_SPEF_DIR=$(abspath $(ECO_SIGNOFF_OUT))/parasitics \
 	BUS_DIR=$(BUILD_ABS)/eco/bus_slack CLOCK_DIR=$(BUILD_ABS)/eco/clock_tree SPAN_DIR=$(BUILD_ABS)/eco/llr_span
 
-eco-except:
-	$(PYTHON) scripts/eco_except.py $(ECO_CONFIG) $(ECO_PATCH_DIR)/summary.json $(ECO_PATCH_DIR)/removed.txt
+eco-start:
+	$(PYTHON) scripts/eco_checks.py start --def $(FINAL_DIR)/$(TOP).def --md5 $(ECO_START_MD5)
+
+# the register block's own bench on the patched copy (tests/eco/regs_tb.sv)
+ECO_UNIT_DIR := $(ECO_DIR)/unit
+ECO_UNIT_RTL = rtl/bre_pkg.sv rtl/bre_clock_gate.sv rtl/bre_regs.sv
+SEQ_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+eco-unit-bench: eco-src
+	rm -rf $(ECO_UNIT_DIR)
+	mkdir -p $(ECO_UNIT_DIR)
+	printf '%s\n' $(abspath $(addprefix $(ECO_SRC)/,$(ECO_UNIT_RTL)) $(SEQ_MODEL) tests/eco/regs_tb.sv) > $(ECO_UNIT_DIR)/files.f
+	status=0; $(call simulate_bench,$(ECO_UNIT_DIR)/files.f,regs_tb,,$(ECO_UNIT_DIR)/unit.log) || status=$$?; \
+	tail -n 3 $(ECO_UNIT_DIR)/unit.log; \
+	[ $$status = 0 ] && [ "$$(grep -v '^\s*$$' $(ECO_UNIT_DIR)/unit.log | tail -n 1)" = "BENCH PASS" ] || \
+	  { echo "eco-unit-bench: FAIL (simulator exit $$status)"; exit 1; }
+
+# Hand-written mutants of the new logic (eco/mutants.txt): each runs the register block's bench and
+# the sat_clear run of the patched bench, and one of them must fail; without a mutant both pass.
+ECO_MUTANTS := eco/mutants.txt
+ECO_MUTANT_DIR := $(ECO_DIR)/mutants
+
+eco-mutants: eco-src
+	rm -rf $(ECO_MUTANT_DIR)
+	mkdir -p $(ECO_MUTANT_DIR)/none
+	$(PYTHON) scripts/eco_checks.py mutants-prepare --list $(ECO_MUTANTS) --source $(ECO_SRC) --out $(ECO_MUTANT_DIR) \
+	  > $(ECO_MUTANT_DIR)/list.txt
+	cp $(ECO_SRC)/rtl/bre_regs.sv $(ECO_MUTANT_DIR)/none/
+	for name in none $$(cut -d' ' -f1 $(ECO_MUTANT_DIR)/list.txt); do \
+	  folder=$(abspath $(ECO_MUTANT_DIR))/$$name; \
+	  printf '%s\n' $(abspath $(ECO_SRC)/rtl/bre_pkg.sv $(ECO_SRC)/rtl/bre_clock_gate.sv) $$folder/bre_regs.sv \
+	    $(abspath $(SEQ_MODEL) tests/eco/regs_tb.sv) > $$folder/unit.f; \
+	  { $(call define_lines,$(RTL_DEFINES)) for file in $(RTL_SOURCES); do \
+	      if [ $$file = rtl/bre_regs.sv ]; then echo $$folder/bre_regs.sv; else echo $(abspath $(ECO_SRC))/$$file; fi; done; \
+	    printf '%s\n' $(abspath $(BENCH_MODELS) $(ECO_SRC)/tb/dupion_bre_tb.sv); } > $$folder/top.f; \
+	done
+	$(MAKE) --no-print-directory -j $(THREADS) $(foreach name,none $(shell sed -n 's/^mutant \([^ ]*\) .*/\1/p' $(ECO_MUTANTS)),\
+	  $(ECO_MUTANT_DIR)/$(name)/unit.status $(ECO_MUTANT_DIR)/$(name)/top.status)
+	$(PYTHON) scripts/eco_checks.py mutants-judge --list $(ECO_MUTANTS) --out $(ECO_MUTANT_DIR)
+
+$(ECO_MUTANT_DIR)/%/unit.status:
+	@status=0; timeout $(BENCH_RUN_SECONDS) $(call simulate_bench,$(@D)/unit.f,regs_tb,,$(@D)/unit.log) || status=$$?; \
+	echo $$status > $@
+
+$(ECO_MUTANT_DIR)/%/top.status:
+	@status=0; timeout $(BENCH_RUN_SECONDS) $(call simulate_bench,$(@D)/top.f,$(BENCH_TOP),+test=sat_clear +period_ns=0.941,$(@D)/top.log) \
+	  || status=$$?; echo $$status > $@
+
+# every changed line of the RTL patch reached by the bench, from the ECO level's coverage report
+eco-coverage:
+	$(PYTHON) scripts/eco_checks.py coverage --patch eco/rtl.patch --uncovered $(ECO_SIGNOFF_OUT)/coverage/uncovered.txt
 
 signoff-eco: eco-final
 	@status=0; \
-	$(PYTHON) scripts/eco_except.py --check $(ECO_CONFIG) $(ECO_PATCH_DIR)/summary.json $(ECO_PATCH_DIR)/removed.txt || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	for level in $(ECO_LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(call own_check,eco-start,,eco-start); \
+	$(call own_check,eco-metal-compare,,eco-metal-compare); \
+	$(call own_check,check-spares,SPARE_STAGE=eco,eco-check-spares); \
+	$(call own_check,eco-unit-bench,,eco-unit-bench); \
+	$(call own_check,eco-mutants,,eco-mutants); \
+	$(call own_check,eco-coverage,,eco-coverage); \
 	$(call own_check,check-llr,CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v,eco-check-llr); \
 	$(call own_check,check-fetch,CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v,eco-check-fetch); \
 	$(call own_check,check-slvt,CHECK_DEF=$(ECO_FINAL)/$(TOP).def,eco-check-slvt); \
@@ -581,7 +704,8 @@ signoff-eco: eco-final
 	$(call own_check,check-port-skew,$(ECO_CHECK_VARS),eco-check-port-skew); \
 	$(call own_check,check-llr-span,$(ECO_CHECK_VARS),eco-check-llr-span); \
 	$(call own_check,check-clock-tree,$(ECO_CHECK_VARS),eco-check-clock-tree); \
-	$(call own_check,trace-compare,REF_COMMIT=$(ECO_TRACE_REF) REF_PATCHES= TRACE_NEW_ROOT=$(ECO_SRC) TRACE_DIR=$(ECO_DIR)/trace,eco-trace-compare); \
+	$(call own_check,trace-compare,REF_COMMIT=$(ECO_TRACE_REF) REF_PATCHES= TRACE_NEW_ROOT=$(ECO_SRC) TRACE_DIR=$(ECO_DIR)/trace \
+	  BENCH_FILES=$(ECO_SRC)/tb/dupion_bre_tb.sv 'BENCH_RUNS=$(ECO_TRACE_RUNS)',eco-trace-compare); \
 	$(call own_check,gate-duty,DUTY_ROOT=$(ECO_SRC) TRACE_DIR=$(ECO_DIR)/trace,eco-gate-duty); \
 	exit $$status
 

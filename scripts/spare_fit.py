@@ -69,8 +69,11 @@ def glob_regex(pattern):
     return re.compile("^" + "".join(parts) + "$")
 
 
-def read_ports(path, module, registers):
-    """Port bit -> sorted register names, from lines 'port direction pattern'."""
+def read_ports(path, module, registers, pins=None, queries=None):
+    """Port bit -> sorted register names, from lines 'port direction pattern'.
+
+    A pattern may end in /PIN (D, QN, or Q for the output of an inverter on QN): the bit's net is then
+    the one on that pin of exactly one register, which pins[bit] receives as (register, pin)."""
     if not os.path.isfile(path):
         raise FitError(f"missing ports file {path}")
     bits_of = {port: module.bits(port) for port in module.ports}
@@ -80,9 +83,24 @@ def read_ports(path, module, registers):
             words = line.split("#", 1)[0].split()
             if not words:
                 continue
+            if len(words) > 3 and words[2] == "query":
+                port, direction = words[:2]
+                if direction != "input" or port not in module.directions or module.directions[port] != "input":
+                    raise FitError(f"{path}:{number}: a query gives a one-bit input of the patch, not {port}")
+                if queries is None:
+                    raise FitError(f"{path}:{number}: a query is given, but this use takes registers alone")
+                queries[port] = " ".join(words[3:])
+                continue
             if len(words) != 3:
                 raise FitError(f"{path}:{number}: unparsed line: {line.strip()}")
             port, direction, pattern = words
+            pin = None
+            if "/" in pattern:
+                pattern, pin = pattern.rsplit("/", 1)
+                if pin not in ("D", "QN", "Q"):
+                    raise FitError(f"{path}:{number}: pin {pin} is not D, QN or Q")
+                if direction == "output" and pin != "D":
+                    raise FitError(f"{path}:{number}: an output of the patch takes a D pin, not {pin}")
             base = re.sub(r"\[\d+\]$", "", port)
             if base not in bits_of:
                 raise FitError(f"{path}:{number}: the patch has no port {port}")
@@ -96,12 +114,75 @@ def read_ports(path, module, registers):
             found = sorted(name for name in registers if regex.match(name))
             if not found:
                 raise FitError(f"{path}:{number}: no register of the layout matches {pattern} (port {port})")
+            if pin is not None:
+                if len(found) != 1:
+                    raise FitError(f"{path}:{number}: {pattern}/{pin} matches {len(found)} registers, not one")
+                if pins is None:
+                    raise FitError(f"{path}:{number}: a pin is given, but this use takes registers alone")
+                for bit in bits:
+                    if bit in pins and pins[bit] != (found[0], pin):
+                        raise FitError(f"{path}:{number}: {port} has two nets")
+                    pins[bit] = (found[0], pin)
             for bit in bits:
                 port_registers.setdefault(bit, set()).update(found)
-    missing = [bit for port in module.ports for bit in bits_of[port] if bit not in port_registers]
+    missing = [bit for port in module.ports for bit in bits_of[port]
+               if bit not in port_registers and bit not in (queries or {})]
     if missing:
         raise FitError(f"{path}: no register given for port {', '.join(gn.display_name(bit) for bit in missing)}")
     return {bit: sorted(names) for bit, names in port_registers.items()}
+
+
+def net_layers(def_file, names):
+    """Routing layers of some nets of a DEF."""
+    with open(def_file) as handle:
+        text = handle.read()
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M).group(1)
+    layers = {}
+    for statement in section.split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if head and head.group(1).replace("\\", "") in names:
+            layers[head.group(1).replace("\\", "")] = sorted(set(re.findall(r"\b(M\d)\b", statement)))
+    return layers
+
+
+def resolve_queries(args, queries, port_registers, port_pins, registers, layout):
+    """A queried port takes the layout's net of that function whose wires stay below M6 and whose
+    driver is nearest the registers of the patch's outputs; the driver stands in as its register."""
+    import net_query
+    if not args.netlist:
+        raise FitError("ports given by a query need --netlist")
+    graph = gn.Graph(gn.read_verilog(args.netlist), gn.read_lef(args.lef or gn.default_lef_files()))
+    functions = net_query.read_functions(net_query.default_liberty())
+    outputs = sorted({name for bit, (name, pin) in port_pins.items() if pin == "D" and bit in port_registers
+                      and bit not in queries} & set(registers))
+    if not outputs:
+        raise FitError("no register pins to measure a queried net's distance from")
+    centre = (sum(registers[name][0] for name in outputs) / len(outputs),
+              sum(registers[name][1] for name in outputs) / len(outputs))
+    for port, text in sorted(queries.items()):
+        try:
+            matches = net_query.find(graph, functions, text)
+        except net_query.QueryError as error:
+            raise FitError(f"query of {port}: {error}")
+        layers = net_layers(args.def_file, {net.replace("\\", "") for net, _, _ in matches})
+        choices = []
+        for net, index, level in matches:
+            plain = net.replace("\\", "")
+            driver = graph.name(index).replace("\\", "")
+            if driver not in layout or layout[driver][1] is None:
+                continue
+            if any(int(layer[1:]) >= 6 for layer in layers.get(plain, [])):
+                continue
+            x, y = layout[driver][1], layout[driver][2]
+            choices.append((abs(x - centre[0]) + abs(y - centre[1]), plain, driver, (x, y), level))
+        if not choices:
+            raise FitError(f"query of {port}: no net below M6 of the layout computes {text} "
+                           f"({len(matches)} above or unplaced)")
+        _, net, driver, place, level = min(choices)
+        print(f"spare_fit: {port} is net {net} (driver {driver}, depth {level}) of {len(matches)} for '{text}'")
+        registers[driver] = place
+        port_registers[port] = [driver]
+        port_pins[port] = (driver, "NET:" + net)
 
 
 def anchors_of(graph, port_registers, registers, clocks):
@@ -217,6 +298,46 @@ def kind_table(graph, spares, rows):
     return [(kind, needed[kind], present.get(kind, 0), used.get(kind, 0)) for kind in sorted(needed)]
 
 
+def write_map(args, graph, rows, spares, anchors, registers, port_registers, port_pins):
+    """Spare, pins and nets of every patch cell, and the layout's register pin behind each port."""
+    module = graph.module
+    port_of = {}
+    for port in module.ports:
+        for bit in module.bits(port):
+            port_of.setdefault(graph.port_net(bit), []).append(bit)
+    ports = {}
+    for bit, (register, pin) in sorted(port_pins.items()):
+        entry = {"direction": module.directions[re.sub(r"\[\d+\]$", "", bit)],
+                 "register": register, "pin": pin, "net": graph.port_net(bit)}
+        if pin.startswith("NET:"):
+            entry["pin"], entry["layout_net"] = "NET", pin[4:]
+        ports[gn.display_name(bit)] = entry
+    cells = []
+    for index, spare, distance, _ in sorted(rows, key=lambda row: graph.name(row[0])):
+        kind, sx, sy, spare_module = spares[spare]
+        served = sorted({name for net in graph.instance_pins[index].values()
+                         for bit in port_of.get(net, []) for name in port_registers.get(bit, [])})
+        nearest = min((abs(registers[name][0] - sx) + abs(registers[name][1] - sy), name) for name in served) \
+            if served else (None, None)
+        cells.append({"cell": graph.name(index), "kind": kind, "spare": spare, "module": spare_module,
+                      "place_um": [round(sx, 3), round(sy, 3)], "anchor_um": [round(value, 3) for value in anchors[index]],
+                      "distance_um": round(distance, 3),
+                      "register": nearest[1], "register_distance_um": None if nearest[0] is None else round(nearest[0], 3),
+                      "pins": {pin: net for pin, net in sorted(graph.instance_pins[index].items())}})
+    nets = sorted({net for index in range(len(graph.instances)) for net in graph.instance_pins[index].values()})
+    constants = [net for net in nets if net.startswith("#")]
+    if constants:
+        raise FitError(f"patch pins on constants ({', '.join(constants)}): the change must use a spare's tie")
+    document = {"generated_by": "scripts/spare_fit.py --map", "patch": args.patch, "ports_file": args.ports,
+                "layout": args.def_file, "ports": ports, "cells": cells,
+                "nets": {"from_layout": sorted({entry["net"] for entry in ports.values() if entry["direction"] == "input"}),
+                         "new": sorted(set(nets) - {entry["net"] for entry in ports.values() if entry["direction"] == "input"})}}
+    with open(args.map, "w") as out:
+        json.dump(document, out, indent=1)
+        out.write("\n")
+    print(f"spare_fit: map of {len(cells)} spares written to {args.map}")
+
+
 def rst_table(header, rows):
     columns = list(zip(header, *rows)) if rows else [[item] for item in header]
     widths = [max(len(str(item)) for item in column) for column in columns]
@@ -236,6 +357,8 @@ def main():
     parser.add_argument("--max-distance", type=float, help="um from anchor to spare (default: the plan's bound)")
     parser.add_argument("--lef", action="append", help="LEF with the cells' pins (default: the platform's)")
     parser.add_argument("--rst", help="tables for the run record")
+    parser.add_argument("--netlist", help="the layout's netlist, for ports given by a query of their function")
+    parser.add_argument("--map", help="JSON map of the fit for a metal-only change (needs REGISTER/PIN ports)")
     args = parser.parse_args()
 
     try:
@@ -266,7 +389,15 @@ def main():
         registers = {name: (x, y) for name, (master, x, y) in layout.items()
                      if gn.is_flop(master) and name not in spares}
         unplaced = sorted(name for name, (x, _) in registers.items() if x is None)
-        port_registers = read_ports(args.ports, module, registers)
+        port_pins = {}
+        queries = {}
+        port_registers = read_ports(args.ports, module, registers, port_pins, queries)
+        if queries:
+            resolve_queries(args, queries, port_registers, port_pins, registers, layout)
+        if args.map:
+            bare = sorted(gn.display_name(bit) for bit in port_registers if bit not in port_pins)
+            if bare:
+                raise FitError(f"{args.ports}: a map needs REGISTER/PIN for every port; none for {', '.join(bare)}")
         named = sorted({name for names in port_registers.values() for name in names if name in unplaced})
         if named:
             raise FitError(f"{args.def_file}: registers {', '.join(named[:5])} are not placed")
@@ -321,6 +452,16 @@ def main():
               f"{bound:.1f} um ({kinds_short})")
     else:
         print(f"spare_fit: FIT: {len(rows)} of {len(rows)} cells on spares of their kind within {bound:.1f} um")
+
+    if args.map:
+        if misses:
+            print(f"spare_fit: no map written, because the patch does not fit")
+        else:
+            try:
+                write_map(args, graph, rows, spares, anchors, registers, port_registers, port_pins)
+            except (FitError, OSError) as error:
+                print(f"spare_fit: cannot write the map: {error}")
+                return 2
 
     if args.rst:
         with open(args.rst, "w") as out:

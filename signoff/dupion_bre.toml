@@ -7,6 +7,11 @@ design = "design.json"
 [vars]
 build = "build"
 
+[files]
+synth = "$build/synth/dupion_bre.v"
+def = "$build/final/dupion_bre.def"
+gds = "$build/final/dupion_bre.gds"
+
 # both levels time the same constraint files; the main clock's period is a variable of the functional mode
 [[mode]]
 name = "func"

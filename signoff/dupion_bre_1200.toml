@@ -8,6 +8,11 @@ design = "design.json"
 [vars]
 build = "build"
 
+[files]
+synth = "$build/synth/dupion_bre.v"
+def = "$build/final/dupion_bre.def"
+gds = "$build/final/dupion_bre.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dupion_bre_func.sdc"]

@@ -8,6 +8,11 @@ design = "designs/dupion_bre_l4.json"
 [vars]
 build = "build/l4"
 
+[files]
+synth = "$build/synth/dupion_bre.v"
+def = "$build/final/dupion_bre.def"
+gds = "$build/final/dupion_bre.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dupion_bre_func.sdc"]
