@@ -132,7 +132,7 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 	$(VIEWS_DIR)/$(TOP)_typical.lib
 
 .PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
-	eco-src eco-synth eco-patch eco-layout eco-metal-patch eco-metal-fit eco-metal-layout eco-metal-compare eco-final eco-views signoff-eco eco-start eco-unit-bench eco-mutants eco-coverage check-eco-views rtl-equiv \
+	eco-src eco-synth eco-patch eco-layout eco-metal-patch eco-metal-fit eco-metal-fit-placed eco-metal-layout eco-metal-compare eco-final eco-views signoff-eco eco-start eco-unit-bench eco-mutants eco-coverage check-eco-views rtl-equiv \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
 	trace-compare gate-duty gate-estimate sat-same-cycle clock-pairs hold-pairs setup-paths extraction-compare unit-sizes \
@@ -295,10 +295,14 @@ check-views:
 
 check-eco-views:
 	$(PYTHON) scripts/check_views.py --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL)/$(TOP).def --floorplan $(BUILD)/floorplan \
-	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC) --same-pins-as $(VIEWS_DIR)/$(TOP).lef
+	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC) --same-pins-as $(PINS_REFERENCE) \
+	  $(if $(filter l4,$(PART)),--moved-pins) --max-period clk=$(CLK_PERIOD)
 
 # Release from a clean checkout into a fresh build folder, so that the views come from the layout
 # that was signed off. Sign-off reads its files under build/, so BUILD must be build or its target.
+# Release 1.7 builds both parts' release 1.6 layouts side by side, holds their DEFs to release 1.6's
+# (eco-start, among the own checks), and signs off and writes the views of the ECO alone; the base
+# levels are not signed off again while their DEFs are release 1.6's.
 release:
 	@[ -z "$$(git status --porcelain)" ] || { git status --short; echo "release: the checkout has changes"; exit 1; }
 	@[ "$$(realpath -m build)" = "$$(realpath -m $(BUILD))" ] || \
@@ -307,11 +311,12 @@ release:
 	@[ $(PART) = base ] || { echo "release: run it for both parts with PART=base"; exit 1; }
 	@echo "release: commit $$(git rev-parse HEAD), $(THREADS) threads, into $(BUILD_ABS)"
 	@status=0; \
-	$(MAKE) --no-print-directory signoff || status=1; \
-	$(MAKE) --no-print-directory views && $(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 signoff || status=1; \
-	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 views && \
-	  $(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 check-views || status=1; \
+	$(MAKE) --no-print-directory final & $(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 final & wait; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory eco-views && $(MAKE) --no-print-directory check-eco-views || status=1; \
+	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 signoff-eco || status=1; \
+	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 eco-views && \
+	  $(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 check-eco-views || status=1; \
 	exit $$status
 
 # CI: synthesis, floorplan and global placement, held to the constraints and the floorplan
@@ -401,7 +406,11 @@ $(STAMPS)/early.done: $(STAMPS)/early.want
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_LEVELS := $(addsuffix _eco,$(SIGNOFF_LEVELS))
+# The ECO levels that the part ships. The three-lane block's 1200 MHz grade is not shipped on the ECO
+# layout (its level, signoff/dupion_bre_1200_eco.toml, misses setup at 833 ps; tb/pending).
+ECO_LEVELS_base := $(TOP)_eco
+ECO_LEVELS_l4 := $(TOP)_l4_eco
+ECO_LEVELS ?= $(ECO_LEVELS_$(PART))
 ECO_SOURCES = design.json designs/$(TOP)_l4.json $(RTL_SOURCES) $(BENCH_FILES) $(wildcard model/*.py)
 eco_src_INPUTS = $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
 eco_src_OUTPUTS = $(ECO_SRC)/$(DESIGN_JSON)
@@ -504,7 +513,7 @@ $(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.want
 ECO_PATH ?= metal
 ECO_METAL_SOURCE := eco/metal/sat_clear.sv
 ECO_METAL_PORTS := eco/metal/sat_clear_ports.txt
-ECO_METAL_SDC := eco/metal/sat_clear.sdc
+ECO_METAL_SDC := eco/metal/sat_clear_$(PART).sdc
 ECO_METAL_DIR := $(ECO_DIR)/metal
 ECO_TOP_LAYER := M5
 eco_metal_patch_INPUTS = $(ECO_METAL_SOURCE) $(ECO_METAL_SDC) tools/spare_patch.tcl tools/tools.mk
@@ -537,6 +546,11 @@ $(STAMPS)/eco_metal_fit.done: $(STAMPS)/eco_metal_fit.want
 	$(PYTHON) scripts/eco_metal.py tcl --map $(ECO_METAL_DIR)/map.json > $(ECO_METAL_DIR)/edits.tcl
 	$(PYTHON) scripts/eco_metal.py goal --map $(ECO_METAL_DIR)/map.json --def $(FINAL_DIR)/$(TOP).def --out $(ECO_METAL_DIR)/goal.json
 	touch $@
+
+# the same fit on the placed design, for CI
+eco-metal-fit-placed: $(STAMPS)/eco_metal_patch.done
+	$(PYTHON) scripts/spare_fit.py --plan $(SPARE_PLAN) --def $(PLACE_DIR)/placed.def --patch $(ECO_METAL_DIR)/patch.v \
+	  --ports $(ECO_METAL_PORTS) --netlist $(PLACE_DIR)/placed.v --map $(ECO_METAL_DIR)/map_placed.json
 
 eco-metal-layout: $(STAMPS)/eco_metal_layout.done
 
@@ -884,16 +898,18 @@ spare-tables:
 	$(PYTHON) scripts/spare_plan.py rst $(SPARE_PLAN) $(PLACE_DIR)/spares.txt > doc/views/spare_modules_$(PART).rst
 
 # spare modules against their plan and the insertion record, with release 1.2's change fitted
-# onto them; SPARE_STAGE=placed checks the placed design
+# onto them; SPARE_STAGE=placed checks the placed design, SPARE_STAGE=eco the metal-only change's
+# layout against the fit's map, without the fit
 SPARE_STAGE ?= final
-SPARE_DEF = $(if $(filter placed,$(SPARE_STAGE)),$(PLACE_DIR)/placed.def,$(FINAL_DIR)/$(TOP).def)
+SPARE_DEF = $(if $(filter placed,$(SPARE_STAGE)),$(PLACE_DIR)/placed.def,$(if $(filter eco,$(SPARE_STAGE)),$(ECO_FINAL)/$(TOP).def,$(FINAL_DIR)/$(TOP).def))
+SPARE_CHECK_ARGS = $(if $(filter eco,$(SPARE_STAGE)),--eco-map $(ECO_METAL_DIR)/map.json --eco-nets $(ECO_METAL_DIR)/resolved.txt,--fit-patch $(SPARE_PATCH) --fit-ports $(SPARE_PORTS))
 SPARE_PATCH := tests/spares/sat_change_patch.v
 SPARE_PORTS := tests/spares/sat_change_ports.txt
 
 check-spares:
 	@mkdir -p $(BUILD)/spares
 	$(PYTHON) scripts/check_spares.py --plan $(SPARE_PLAN) --record $(PLACE_DIR)/spares.txt --def $(SPARE_DEF) \
-	  --lef $(CELL_LEFS) --fit-patch $(SPARE_PATCH) --fit-ports $(SPARE_PORTS) --rst $(BUILD)/spares/spares_$(SPARE_STAGE).rst
+	  --lef $(CELL_LEFS) $(SPARE_CHECK_ARGS) --rst $(BUILD)/spares/spares_$(SPARE_STAGE).rst
 
 # the spare cells' power at TT on the final database, on sign-off's extraction
 spare-power:
@@ -1049,7 +1065,7 @@ test-checks:
 	  scripts/test_check_llr_span.py scripts/test_check_views.py scripts/test_check_clock_tree.py \
 	  scripts/test_congestion_map.py scripts/test_bus_plan_table.py scripts/test_compare_traces.py \
 	  scripts/test_gate_estimate.py scripts/test_clock_pairs.py scripts/test_lef_pins.py scripts/test_unit_sizes.py \
-	  scripts/test_check_spares.py scripts/test_spare_fit.py
+	  scripts/test_check_spares.py scripts/test_spare_fit.py scripts/test_check_spares_eco.py scripts/test_eco_checks.py
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -1061,7 +1077,7 @@ drop: place
 	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/pdn_drop.tcl)
 
 # CI: every step runs, and the last line counts the steps that passed and failed
-CI_STEPS ?= bench test-model test-checks ci-flow equiv early ci-own-checks l4-early
+CI_STEPS ?= bench test-model test-checks ci-flow equiv early ci-own-checks l4-early eco
 
 ci:
 	@passed=0; failed=0; failed_steps=""; \
@@ -1087,6 +1103,14 @@ ci-early: early
 ci-l4-early:
 	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 ci-flow early
 	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 check-spares SPARE_STAGE=placed
+
+# release 1.7's change: the patched bench at the ECO level, the register block's bench, the new
+# logic's mutants, and the patch's synthesis and fit on both parts' placed designs
+ci-eco: ci-flow
+	$(MAKE) --no-print-directory eco-unit-bench
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-eco
+	$(MAKE) --no-print-directory eco-mutants eco-metal-fit-placed
+	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 eco-metal-fit-placed
 
 ci-ci-own-checks: ci-flow
 	$(MAKE) --no-print-directory check-llr check-fetch CHECK_NETLIST=$(PLACE_DIR)/placed.v

@@ -53,6 +53,8 @@ proc eco_floating_inputs {} {
 set floating_before [eco_floating_inputs]
 set cells_before [llength [$block getInsts]]
 array set touched {}
+array set grown {}
+array set cut {}
 
 # Both routers keep the flow's layer range: a narrower one makes every existing wire above it
 # illegal, and the detailed router then routes the whole block again (run r50).
@@ -102,6 +104,7 @@ foreach port $eco_inputs {
   }
   set net_of($name) $net
   set touched([$net getName]) $net
+  set grown([$net getName]) 1
   eco_note "input $name: net [$net getName] ($register/$pin)"
 }
 
@@ -122,6 +125,7 @@ foreach port $eco_outputs {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     set touched([$old getName]) $old
+    set cut([$old getName]) 1
   }
   $iterm disconnect
   $iterm connect $net_of($name)
@@ -148,6 +152,7 @@ foreach cell $eco_cells {
         error "eco: the output $spare/$pin already drives [$old getName]"
       }
       set touched([$old getName]) $old
+      set cut([$old getName]) 1
       set held [$old isDoNotTouch]
       $old setDoNotTouch 0
       $iterm disconnect
@@ -187,18 +192,24 @@ eco_note "netlist: $cells_before cells, $floating_after input pins on no net as 
 write_verilog $results/eco_1_netlist.v
 write_db $results/eco_1_netlist.odb
 
-# 5. routing: the touched nets alone are routed again, below the layers that the change must keep
-set rerouted 0
+# 5. routing: the new nets and those that lost pins are routed again, below the layers that the
+# change must keep; a net that only gained pins keeps its wires, and the router adds the branches
+set rerouted {}
+set kept {}
 foreach name [lsort [array names touched]] {
   set net $touched($name)
+  if {[info exists grown($name)] && ![info exists cut($name)]} {
+    lappend kept $name
+    continue
+  }
+  lappend rerouted $name
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
 }
-eco_note "route: wires of $rerouted nets destroyed, [array size touched] nets touched, layers $::env(MIN_ROUTING_LAYER) to $::env(ECO_TOP_LAYER)"
+eco_note "route: [llength $rerouted] nets routed again, [llength $kept] keep their wires and gain branches, layers $::env(MIN_ROUTING_LAYER) to $::env(ECO_TOP_LAYER)"
 
-# the touched nets alone are held below the layers that the change keeps (the router's hook)
+# the touched nets are held below the layers that the change keeps (the router's hook)
 source $::env(ECO_NET_LAYERS_HOOK)
 eco_net_layers [lsort [array names touched]] $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER)
 set stream [open [file join [file dirname $::env(ECO_LOG)] nets.txt] w]

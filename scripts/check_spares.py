@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Spare modules of a layout against their plan and the insertion record"""
+"""Spare modules of a layout against their plan and the insertion record
+
+With --eco-map and --eco-nets, the layout is that of a metal-only change: the spares that the fit's
+map names must sit on the layout nets of their patch nets, the change's new nets must carry exactly
+the pins of the map, and every other spare must be tied and open as the insertion left it.
+"""
 
 import argparse
 import json
@@ -115,6 +120,78 @@ def read_record(path):
         record[name] = {"master": master, "x": x, "y": y, "orient": ORIENTS.get(orient, orient),
                         "module": module, "line": number}
     return record, duplicates
+
+
+# metal-only change: the fit's map and the layout nets of its patch nets
+
+SPARE_NAME_RE = re.compile(r"spare_(.+)_(\d+)")
+
+
+def read_eco_map(path):
+    try:
+        document = json.loads(read_file(path, "map"))
+    except json.JSONDecodeError as error:
+        raise Unreadable(f"map {path}: {error}") from None
+    try:
+        cells = [{"cell": str(entry["cell"]), "kind": str(entry["kind"]), "spare": str(entry["spare"]),
+                  "module": str(entry["module"]), "pins": {str(pin): str(net) for pin, net in entry["pins"].items()},
+                  "distance_um": float(entry["distance_um"]),
+                  "register": None if entry["register"] is None else str(entry["register"]),
+                  "register_distance_um": None if entry["register_distance_um"] is None
+                  else float(entry["register_distance_um"])}
+                 for entry in document["cells"]]
+        ports = {str(name): {"direction": str(entry["direction"]), "net": str(entry["net"]),
+                             "register": str(entry["register"]), "pin": str(entry["pin"])}
+                 for name, entry in document["ports"].items()}
+        new = [str(net) for net in document["nets"]["new"]]
+        from_layout = [str(net) for net in document["nets"]["from_layout"]]
+    except (KeyError, TypeError, ValueError, AttributeError) as error:
+        raise Unreadable(f"map {path}: missing or malformed entry ({error!r})") from None
+    if not cells:
+        raise Unreadable(f"map {path}: no cells")
+    taken = {}
+    for cell in cells:
+        match = SPARE_NAME_RE.fullmatch(cell["spare"])
+        if not match or match.group(1) != cell["module"]:
+            raise Unreadable(f"map {path}: spare {cell['spare']} of cell {cell['cell']} is not a spare of "
+                             f"module {cell['module']}")
+        if cell["spare"] in taken:
+            raise Unreadable(f"map {path}: spare {cell['spare']} takes cells {taken[cell['spare']]} "
+                             f"and {cell['cell']}")
+        taken[cell["spare"]] = cell["cell"]
+        if not cell["pins"]:
+            raise Unreadable(f"map {path}: cell {cell['cell']} has no pins")
+        unknown = sorted(set(cell["pins"].values()) - set(new) - set(from_layout))
+        if unknown:
+            raise Unreadable(f"map {path}: cell {cell['cell']} names net {unknown[0]}, "
+                             f"neither new nor from the layout")
+    if set(new) & set(from_layout):
+        raise Unreadable(f"map {path}: net {sorted(set(new) & set(from_layout))[0]} is both new and from the layout")
+    for name, port in ports.items():
+        if port["direction"] not in ("input", "output"):
+            raise Unreadable(f"map {path}: port {name} has direction {port['direction']}")
+        if port["direction"] == "output" and port["net"] not in new:
+            raise Unreadable(f"map {path}: output port {name} is on net {port['net']}, which is not new")
+    return {"cells": cells, "ports": ports, "new": new, "from_layout": from_layout}
+
+
+def read_resolved(path, eco):
+    """Layout net of each patch net, from lines 'patch_net layout_net'."""
+    resolved = {}
+    for number, line in enumerate(read_file(path, "resolved nets").splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 2:
+            raise Unreadable(f"{path}:{number}: unparsed line '{line}'")
+        if fields[0] in resolved:
+            raise Unreadable(f"{path}:{number}: patch net {fields[0]} is given twice")
+        resolved[fields[0]] = fields[1]
+    missing = [net for net in eco["new"] + eco["from_layout"] if net not in resolved]
+    if missing:
+        raise Unreadable(f"resolved nets {path}: no layout net for patch net {missing[0]}"
+                         + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
+    return resolved
 
 
 # LEF sizes and clock pins
@@ -236,14 +313,18 @@ def read_def(path):
 
 
 class Connectivity:
-    """Drivers and pins of every net; a port pin is (None, port name)."""
+    """Drivers and pins of every net; a port pin is (None, port name).
 
-    def __init__(self, components, ports, nets, lef):
+    A pin on two nets makes the DEF unreadable, unless strict is off: the pin then keeps its first
+    net in net_of and is listed in doubled, for the check of a change that rewired it."""
+
+    def __init__(self, components, ports, nets, lef, strict=True):
         self.components = components
         self.lef = lef
         self.net_of = {}
         self.pins = {}
         self.drivers = {}
+        self.doubled = []
         for net, connections in nets.items():
             pins = []
             drivers = []
@@ -264,9 +345,12 @@ class Connectivity:
                 if pin not in cell.pins:
                     raise Unreadable(f"net {plain(net)}: {component.master} of {plain(owner)} has no pin {pin}")
                 if (owner, pin) in self.net_of:
-                    raise Unreadable(f"pin {plain(owner)}/{pin} is on nets {plain(self.net_of[owner, pin])} "
-                                     f"and {plain(net)}")
-                self.net_of[owner, pin] = net
+                    if strict:
+                        raise Unreadable(f"pin {plain(owner)}/{pin} is on nets {plain(self.net_of[owner, pin])} "
+                                         f"and {plain(net)}")
+                    self.doubled.append((owner, pin, self.net_of[owner, pin], net))
+                else:
+                    self.net_of[owner, pin] = net
                 pins.append((owner, pin))
                 if cell.pins[pin] == "OUTPUT":
                     drivers.append((owner, pin))
@@ -334,8 +418,9 @@ def box_of(component, sizes, scale):
     return component.x, component.y, component.x + width, component.y + height
 
 
-def check(plan, record, duplicates, scale, components, connectivity, sizes, clock_pins):
+def check(plan, record, duplicates, scale, components, connectivity, sizes, clock_pins, eco=None, resolved=None):
     by_plain = {plain(name): name for name in components}
+    used = {cell["spare"] for cell in eco["cells"]} if eco else set()
     expected = {}
     owner = {}
     for module in plan["modules"]:
@@ -432,7 +517,7 @@ def check(plan, record, duplicates, scale, components, connectivity, sizes, cloc
         members = {by_plain[name] for name, _ in named + ties if name in by_plain}
         tie_names = {by_plain[name] for name, _ in ties if name in by_plain}
         for name, master in named:
-            if name not in by_plain:
+            if name not in by_plain or name in used:
                 continue
             instance = by_plain[name]
             master = components[instance].master
@@ -472,6 +557,8 @@ def check(plan, record, duplicates, scale, components, connectivity, sizes, cloc
     if not checked:
         item.fail("no spare input pin in the DEF")
     item.detail = f"{checked} input pins on their module's ties or, for flop clocks, on their module's clock"
+    if eco:
+        item.detail += f", the {len(used)} spares of the change aside"
     items.append(item)
 
     # unloaded
@@ -480,7 +567,7 @@ def check(plan, record, duplicates, scale, components, connectivity, sizes, cloc
     for module in plan["modules"]:
         named, _ = expected[module["name"]]
         for name, _ in named:
-            if name not in by_plain:
+            if name not in by_plain or name in used:
                 continue
             instance = by_plain[name]
             for pin in connectivity.outputs(instance):
@@ -496,7 +583,15 @@ def check(plan, record, duplicates, scale, components, connectivity, sizes, cloc
     if not checked:
         item.fail("no spare output pin in the DEF")
     item.detail = f"{checked} output pins open"
+    if eco:
+        item.detail += f", the {len(used)} spares of the change aside"
     items.append(item)
+
+    report = None
+    if eco:
+        eco_checks, report = check_change(plan, eco, resolved, expected, owner, by_plain, components, connectivity,
+                                          clock_pins)
+        items += eco_checks
 
     # distance bound
     registers = [component for name, component in components.items()
@@ -540,7 +635,186 @@ def check(plan, record, duplicates, scale, components, connectivity, sizes, cloc
         else:
             item.detail = f"worst {text}"
         items.append(item)
-    return items, spread, distances
+    return items, spread, distances, report
+
+
+def pin_name(owner, pin):
+    return f"{plain(owner)}/{plain(pin)}" if owner else f"port {plain(pin)}"
+
+
+def spare_order(name):
+    match = SPARE_NAME_RE.fullmatch(name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
+
+
+def check_change(plan, eco, resolved, expected, owner, by_plain, components, connectivity, clock_pins):
+    """Items of a metal-only change on the spares, and what it used and left of them."""
+    nets = {plain(net): net for net in connectivity.pins}
+    used = {cell["spare"] for cell in eco["cells"]}
+    clocks = {module["name"]: module["clock"] for module in plan["modules"]}
+    ties_of = {module["name"]: sorted(by_plain[name] for name, _ in expected[module["name"]][1] if name in by_plain)
+               for module in plan["modules"]}
+    items = []
+
+    # used spares
+    item = Item("used spares")
+    checked = 0
+    for cell in eco["cells"]:
+        spare = cell["spare"]
+        if spare not in owner:
+            item.fail(f"{spare} of patch cell {cell['cell']} is in no module of the plan")
+            continue
+        if spare not in by_plain:
+            item.fail(f"{spare} of patch cell {cell['cell']} is not in the DEF")
+            continue
+        instance = by_plain[spare]
+        master = components[instance].master
+        if master != cell["kind"]:
+            item.fail(f"{spare} is {master}, the map has {cell['kind']} for patch cell {cell['cell']}")
+            continue
+        pins = connectivity.lef[master].pins
+        for pin, patch_net in sorted(cell["pins"].items()):
+            checked += 1
+            want = resolved[patch_net]
+            have = connectivity.net_of.get((instance, pin))
+            if pin not in pins:
+                item.fail(f"{spare} ({master}) has no pin {pin}, which the map puts on patch net {patch_net}")
+            elif have is None:
+                item.fail(f"{spare}/{pin} is on no net, the map puts it on {want} (patch net {patch_net})")
+            elif plain(have) != want:
+                item.fail(f"{spare}/{pin} is on net {plain(have)}, the map puts it on {want} (patch net {patch_net})")
+
+        # A pin that the map leaves out keeps release 1.6's wiring: the module's tie, its clock, or open.
+        for pin, direction in sorted(pins.items()):
+            if pin in cell["pins"]:
+                continue
+            net = connectivity.net_of.get((instance, pin))
+            if direction == "OUTPUT":
+                others = [pair for pair in connectivity.pins.get(net, []) if pair != (instance, pin)]
+                if others:
+                    item.fail(f"{spare}/{pin} drives net {plain(net)}, with {pin_name(*others[0])}, "
+                              f"which the map does not give it")
+                continue
+            if net is None:
+                item.fail(f"{spare}/{pin} is on no net, and the map gives it none")
+                continue
+            if gn.is_flop(master) and pin in clock_pins.get(master, set()):
+                if connectivity.clock_source(net, clocks[owner[spare]]) is None:
+                    continue
+            drivers = connectivity.drivers[net]
+            if len(drivers) != 1 or drivers[0][0] not in ties_of[owner[spare]]:
+                item.fail(f"{spare}/{pin} is on net {plain(net)}, which the map does not give it")
+    item.detail = (f"{len(eco['cells'])} spares as the map has them, {checked} pins on the layout nets "
+                   f"of their patch nets")
+    items.append(item)
+
+    # new nets
+    item = Item("new nets")
+    wanted = {net: set() for net in eco["new"]}
+    for cell in eco["cells"]:
+        for pin, patch_net in cell["pins"].items():
+            if patch_net in wanted:
+                wanted[patch_net].add((cell["spare"], pin))
+    registers = 0
+    for port in eco["ports"].values():
+        if port["direction"] == "output":
+            wanted[port["net"]].add((port["register"], port["pin"]))
+            registers += 1
+    for patch_net in eco["new"]:
+        layout = resolved[patch_net]
+        if not layout.startswith("eco_"):
+            item.fail(f"patch net {patch_net} is on layout net {layout}, not on a new eco_ net")
+        if layout not in nets:
+            item.fail(f"net {layout} (patch net {patch_net}) is not in the DEF")
+            continue
+        have = {(plain(pin_owner) if pin_owner else None, plain(pin))
+                for pin_owner, pin in connectivity.pins[nets[layout]]}
+        for pair in sorted(wanted[patch_net] - have):
+            item.fail(f"net {layout} (patch net {patch_net}) lacks {pin_name(*pair)}")
+        for pair in sorted(have - wanted[patch_net], key=str):
+            item.fail(f"net {layout} (patch net {patch_net}) also carries {pin_name(*pair)}, "
+                      f"which the map does not give it")
+        drivers = connectivity.drivers[nets[layout]]
+        if len(drivers) != 1:
+            item.fail(f"net {layout} (patch net {patch_net}) has {len(drivers)} drivers")
+    item.detail = (f"{len(eco['new'])} nets with exactly the pins of the map, the register pins of the "
+                   f"patch's {registers} outputs among them")
+    items.append(item)
+
+    # tie nets
+    item = Item("tie nets")
+    checked = 0
+    for module in plan["modules"]:
+        for tie in ties_of[module["name"]]:
+            for pin in connectivity.outputs(tie):
+                net = connectivity.net_of.get((tie, pin))
+                if net is None:
+                    continue
+                checked += 1
+                others = [pair for pair in connectivity.drivers[net] if pair != (tie, pin)]
+                if others:
+                    item.fail(f"tie net {plain(net)} of {plain(tie)} is also driven by "
+                              + ", ".join(pin_name(*pair) for pair in others))
+    if not checked:
+        item.fail("no tie net in the DEF")
+    item.detail = f"{checked} tie nets driven by their tie cell alone"
+    items.append(item)
+
+    # one net a pin
+    item = Item("one net a pin")
+    for pin_owner, pin, first, second in connectivity.doubled:
+        item.fail(f"{pin_name(pin_owner, pin)} is on nets {plain(first)} and {plain(second)}")
+    item.detail = "no pin on two nets"
+    items.append(item)
+
+    # used and left
+    left = []
+    for module in plan["modules"]:
+        named, _ = expected[module["name"]]
+        counts = {}
+        for kind, count in plan["cells"]:
+            counts[kind] = counts.get(kind, 0) + count
+        row = []
+        for kind, count in counts.items():
+            names = [name for name, master in named if master == kind]
+            taken = sum(1 for name in names if name in used)
+            present = sum(1 for name in names if name not in used and name in by_plain
+                          and components[by_plain[name]].master == kind)
+            row.append((kind, count, taken, present))
+        left.append((module["name"], row))
+    report = {"used": sorted(eco["cells"], key=lambda cell: spare_order(cell["spare"])), "left": left}
+    return items, report
+
+
+def report_lines(report):
+    lines = []
+    per_module = {}
+    for cell in report["used"]:
+        per_module[cell["module"]] = per_module.get(cell["module"], 0) + 1
+    lines.append(f"spares: used: {len(report['used'])} spares in {len(per_module)} modules ("
+                 + ", ".join(f"{module} {count}" for module, count in sorted(per_module.items())) + ")")
+    for cell in report["used"]:
+        register = "no register"
+        if cell["register"]:
+            register = f"register {cell['register']}"
+            if cell["register_distance_um"] is not None:
+                register += f" at {cell['register_distance_um']:.3f} um"
+        lines.append(f"spares: used in {cell['module']}: {cell['spare']} {cell['kind']} for patch cell "
+                     f"{cell['cell']}, {cell['distance_um']:.3f} um from its anchor, {register}")
+    whole = []
+    for module, row in report["left"]:
+        planned = sum(count for _, count, _, _ in row)
+        short = [entry for entry in row if entry[3] != entry[1]]
+        if not short:
+            whole.append(module)
+            continue
+        lines.append(f"spares: left in {module}: {sum(entry[3] for entry in row)} of {planned}; "
+                     + ", ".join(f"{kind} {present} of {count}" for kind, count, _, present in short)
+                     + "; the other kinds as planned")
+    if whole:
+        planned = sum(count for _, count, _, _ in report["left"][0][1])
+        lines.append(f"spares: left in {len(whole)} other modules: all {planned} cells of each ({', '.join(whole)})")
+    return lines
 
 
 def run_fit(args):
@@ -564,7 +838,7 @@ def run_fit(args):
     return item
 
 
-def write_rst(path, plan, components, scale, spread, distances):
+def write_rst(path, plan, components, scale, spread, distances, report=None):
     by_plain = {plain(name): name for name in components}
     lines = [".. list-table:: Spare modules", "   :header-rows: 1", "",
              "   * - module", "     - unit", "     - place (um)", "     - kinds placed", "     - cells and ties",
@@ -586,8 +860,36 @@ def write_rst(path, plan, components, scale, spread, distances):
                   f"     - {module}"]
     lines += ["", f"Distances are Manhattan, from the register's origin to the cell's origin, against the "
                   f"bound of {plan['distance_bound_um']:g} um."]
+    if report:
+        lines += eco_rst(report)
     with open(path, "w", encoding="utf-8") as stream:
         stream.write("\n".join(lines) + "\n")
+
+
+def eco_rst(report):
+    lines = ["", ".. list-table:: Spares used by the metal-only change", "   :header-rows: 1", "",
+             "   * - module", "     - kind", "     - spare", "     - patch cell", "     - from its anchor (um)",
+             "     - register", "     - to the register (um)"]
+    for cell in report["used"]:
+        distance = "" if cell["register_distance_um"] is None else f"{cell['register_distance_um']:.3f}"
+        register = f"``{cell['register']}``" if cell["register"] else ""
+        lines += [f"   * - {cell['module']}", f"     - {cell['kind']}", f"     - {cell['spare']}",
+                  f"     - ``{cell['cell']}``", f"     - {cell['distance_um']:.3f}", f"     - {register}",
+                  f"     - {distance}"]
+    rows = [(module, kind, count, taken, present) for module, row in report["left"]
+            for kind, count, taken, present in row if present != count]
+    short = sorted({module for module, *_ in rows})
+    lines += [""]
+    if rows:
+        lines += [".. list-table:: Spares left, where a module holds fewer of a kind than the plan",
+                  "   :header-rows: 1", "", "   * - module", "     - kind", "     - plan", "     - used", "     - left"]
+        for module, kind, count, taken, present in rows:
+            lines += [f"   * - {module}", f"     - {kind}", f"     - {count}", f"     - {taken}", f"     - {present}"]
+        lines += ["", f"Every other kind of modules {', '.join(short)}, and every kind of the other "
+                      f"{len(report['left']) - len(short)} modules, is left at the plan's count."]
+    else:
+        lines += ["Every module holds every kind at the plan's count."]
+    return lines
 
 
 class Parser(argparse.ArgumentParser):
@@ -606,14 +908,22 @@ def main(argv=None):
     parser.add_argument("--fit-patch")
     parser.add_argument("--fit-ports")
     parser.add_argument("--fit-timeout", type=float, default=3600.0)
+    parser.add_argument("--eco-map", help="the fit's map of a metal-only change, with --def of that change's layout")
+    parser.add_argument("--eco-nets", help="layout net of each patch net of the change (resolved.txt)")
     parser.add_argument("--rst", help="file for the tables of the run record")
     args = parser.parse_args(argv)
     if (args.fit_patch is None) != (args.fit_ports is None):
         parser.error("--fit-patch and --fit-ports go together")
+    if (args.eco_map is None) != (args.eco_nets is None):
+        parser.error("--eco-map and --eco-nets go together")
+    if args.eco_map and args.fit_patch:
+        parser.error("--fit-patch does not go with --eco-map: the fit would count the spares of the change as free")
 
     try:
         plan = read_plan(args.plan)
         record, duplicates = read_record(args.record)
+        eco = read_eco_map(args.eco_map) if args.eco_map else None
+        resolved = read_resolved(args.eco_nets, eco) if eco else None
         try:
             lef = gn.read_lef(args.lef)
         except gn.NetlistError as error:
@@ -630,15 +940,18 @@ def main(argv=None):
         for clock in sorted({module["clock"] for module in plan["modules"]}):
             if clock not in ports:
                 raise Unreadable(f"clock port {clock} is not in the DEF's PINS")
-        connectivity = Connectivity(components, ports, nets, lef)
-        items, spread, distances = check(plan, record, duplicates, scale, components, connectivity, sizes,
-                                         clock_pins)
+        connectivity = Connectivity(components, ports, nets, lef, strict=eco is None)
+        items, spread, distances, report = check(plan, record, duplicates, scale, components, connectivity, sizes,
+                                                 clock_pins, eco, resolved)
     except Unreadable as error:
         print(f"spares: cannot check: {error}")
         return 2
 
     for item in items:
         print(item.line())
+    if report:
+        for line in report_lines(report):
+            print(line)
     if args.fit_patch:
         try:
             items.append(run_fit(args))
@@ -647,7 +960,7 @@ def main(argv=None):
             return 2
         print(items[-1].line())
     if args.rst:
-        write_rst(args.rst, plan, components, scale, spread, distances)
+        write_rst(args.rst, plan, components, scale, spread, distances, report)
 
     failed = sum(1 for item in items if item.problems)
     if failed:

@@ -215,7 +215,7 @@ def main():
         out.write("\n")
     print(f"eco_metal: components added {len(components['added'])}, removed {len(components['removed'])}, "
           f"changed {len(components['changed'])}")
-    print(f"eco_metal: nets changed {len(nets)}, rerouted {len(routed)} (goal at most {target})")
+    print(f"eco_metal: nets changed {len(nets)}, rerouted {len(routed)} (goal {target})")
     print("eco_metal: layers with changed wires or vias: " + (", ".join(f"{k} ({len(v)} nets)" for k, v in layers.items()) or "none"))
     print(f"eco_metal: special nets changed: {', '.join(special) or 'none'}")
     failed = []

@@ -66,10 +66,12 @@ class Vector:
     def __eq__(self, value):
         if not isinstance(value, int):
             raise QueryError("a register vector is compared with a number alone")
+        # the vector's lowest bit is its value's bit 0, as in a comparison of bus_addr[11:2] in the RTL
+        low = min(self.bits)
         result = ALL
         for index, table in self.bits.items():
-            result &= table if (value >> index) & 1 else ~table & ALL
-        if value >> (max(self.bits) + 1):
+            result &= table if (value >> (index - low)) & 1 else ~table & ALL
+        if value >> (max(self.bits) - low + 1):
             result = 0
         return result
 

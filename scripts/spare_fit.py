@@ -146,8 +146,8 @@ def net_layers(def_file, names):
 
 
 def resolve_queries(args, queries, port_registers, port_pins, registers, layout):
-    """A queried port takes the layout's net of that function whose wires stay below M6 and whose
-    driver is nearest the registers of the patch's outputs; the driver stands in as its register."""
+    """A queried port takes the layout's net of that function whose driver is nearest the registers
+    of the patch's outputs, one with wires below M6 first; the driver stands in as its register."""
     import net_query
     if not args.netlist:
         raise FitError("ports given by a query need --netlist")
@@ -171,14 +171,12 @@ def resolve_queries(args, queries, port_registers, port_pins, registers, layout)
             driver = graph.name(index).replace("\\", "")
             if driver not in layout or layout[driver][1] is None:
                 continue
-            if any(int(layer[1:]) >= 6 for layer in layers.get(plain, [])):
-                continue
+            above = any(int(layer[1:]) >= 6 for layer in layers.get(plain, []))
             x, y = layout[driver][1], layout[driver][2]
-            choices.append((abs(x - centre[0]) + abs(y - centre[1]), plain, driver, (x, y), level))
+            choices.append((above, abs(x - centre[0]) + abs(y - centre[1]), plain, driver, (x, y), level))
         if not choices:
-            raise FitError(f"query of {port}: no net below M6 of the layout computes {text} "
-                           f"({len(matches)} above or unplaced)")
-        _, net, driver, place, level = min(choices)
+            raise FitError(f"query of {port}: no placed net of the layout computes {text}")
+        _, _, net, driver, place, level = min(choices)
         print(f"spare_fit: {port} is net {net} (driver {driver}, depth {level}) of {len(matches)} for '{text}'")
         registers[driver] = place
         port_registers[port] = [driver]
