@@ -697,7 +697,7 @@ $(ECO_MUTANT_DIR)/%/top.status:
 eco-coverage:
 	$(PYTHON) scripts/eco_checks.py coverage --patch eco/rtl.patch --uncovered $(ECO_SIGNOFF_OUT)/coverage/uncovered.txt
 
-signoff-eco: eco-final
+signoff-eco: eco-final eco-synth
 	@status=0; \
 	for level in $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || status=1; \
