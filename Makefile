@@ -132,7 +132,7 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 	$(VIEWS_DIR)/$(TOP)_typical.lib
 
 .PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
-	eco-src eco-synth eco-patch eco-layout eco-metal-patch eco-metal-fit eco-metal-fit-placed eco-metal-layout eco-metal-compare eco-final eco-views signoff-eco eco-start eco-unit-bench eco-mutants eco-coverage check-eco-views rtl-equiv \
+	eco-src eco-synth eco-patch eco-layout eco-metal-patch eco-metal-fit eco-metal-fit-placed eco-metal-layout eco-metal-compare eco-picture eco-final eco-views signoff-eco eco-start eco-unit-bench eco-mutants eco-coverage check-eco-views rtl-equiv \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
 	trace-compare gate-duty gate-estimate sat-same-cycle clock-pairs hold-pairs setup-paths extraction-compare unit-sizes \
@@ -296,7 +296,7 @@ check-views:
 check-eco-views:
 	$(PYTHON) scripts/check_views.py --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL)/$(TOP).def --floorplan $(BUILD)/floorplan \
 	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC) --same-pins-as $(PINS_REFERENCE) \
-	  $(if $(filter l4,$(PART)),--moved-pins) --max-period clk=$(CLK_PERIOD)
+	  $(if $(filter l4,$(PART)),--moved-pins) --max-period clk=$(ECO_VIEWS_PERIOD)
 
 # Release from a clean checkout into a fresh build folder, so that the views come from the layout
 # that was signed off. Sign-off reads its files under build/, so BUILD must be build or its target.
@@ -411,6 +411,8 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_LEVELS_base := $(TOP)_eco
 ECO_LEVELS_l4 := $(TOP)_l4_eco
 ECO_LEVELS ?= $(ECO_LEVELS_$(PART))
+# the period of the fastest shipped ECO level, which the ECO views' slow clk minimum period must meet
+ECO_VIEWS_PERIOD ?= 941
 ECO_SOURCES = design.json designs/$(TOP)_l4.json $(RTL_SOURCES) $(BENCH_FILES) $(wildcard model/*.py)
 eco_src_INPUTS = $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
 eco_src_OUTPUTS = $(ECO_SRC)/$(DESIGN_JSON)
@@ -516,10 +518,13 @@ ECO_METAL_PORTS := eco/metal/sat_clear_ports.txt
 ECO_METAL_SDC := eco/metal/sat_clear_$(PART).sdc
 ECO_METAL_DIR := $(ECO_DIR)/metal
 ECO_TOP_LAYER := M5
+# a weak spare's loads beyond this (um) go behind a spare buffer (scripts/spare_fit.py)
+ECO_BUFFER_BEYOND := 30
 eco_metal_patch_INPUTS = $(ECO_METAL_SOURCE) $(ECO_METAL_SDC) tools/spare_patch.tcl tools/tools.mk
 eco_metal_patch_OUTPUTS = $(ECO_METAL_DIR)/patch.v
 eco_metal_fit_INPUTS = $(ECO_METAL_DIR)/patch.v $(ECO_METAL_PORTS) $(SPARE_PLAN) $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v \
 	scripts/spare_fit.py scripts/gate_netlist.py scripts/net_query.py scripts/eco_metal.py
+eco_metal_fit_SETTINGS = $(ECO_BUFFER_BEYOND)
 eco_metal_fit_OUTPUTS = $(ECO_METAL_DIR)/map.json $(ECO_METAL_DIR)/edits.tcl $(ECO_METAL_DIR)/goal.json
 eco_metal_layout_INPUTS = $(ECO_METAL_DIR)/edits.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/eco_metal.tcl \
 	tools/eco_net_layers.tcl tools/tools.mk $(FLOW_SETTINGS)
@@ -542,7 +547,7 @@ eco-metal-fit: $(STAMPS)/eco_metal_fit.done
 $(STAMPS)/eco_metal_fit.want: $(STAMPS)/eco_metal_patch.done $(STAMPS)/final.done
 $(STAMPS)/eco_metal_fit.done: $(STAMPS)/eco_metal_fit.want
 	$(PYTHON) scripts/spare_fit.py --plan $(SPARE_PLAN) --def $(FINAL_DIR)/$(TOP).def --patch $(ECO_METAL_DIR)/patch.v \
-	  --ports $(ECO_METAL_PORTS) --netlist $(FINAL_DIR)/$(TOP).v --map $(ECO_METAL_DIR)/map.json --rst $(ECO_METAL_DIR)/fit.rst | tee $(ECO_METAL_DIR)/fit.txt
+	  --ports $(ECO_METAL_PORTS) --netlist $(FINAL_DIR)/$(TOP).v --buffer-beyond $(ECO_BUFFER_BEYOND) --map $(ECO_METAL_DIR)/map.json --rst $(ECO_METAL_DIR)/fit.rst | tee $(ECO_METAL_DIR)/fit.txt
 	$(PYTHON) scripts/eco_metal.py tcl --map $(ECO_METAL_DIR)/map.json > $(ECO_METAL_DIR)/edits.tcl
 	$(PYTHON) scripts/eco_metal.py goal --map $(ECO_METAL_DIR)/map.json --def $(FINAL_DIR)/$(TOP).def --out $(ECO_METAL_DIR)/goal.json
 	touch $@
@@ -1133,6 +1138,17 @@ picture_regions = $$($(PYTHON) -c 'import json, sys; regions = json.load(open(sy
 picture_run = PICTURE_REGIONS="$(picture_regions)" \
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(1) PICTURE_OUT=$(BUILD_ABS)/pictures/$(2).png PICTURE_WIDTH=700 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
+# the metal-only change over the units: its spares and rerouted nets, from the ECO's DEF
+eco-picture:
+	mkdir -p $(BUILD)/pictures
+	$(PYTHON) -c 'import json, sys; print("\n".join(cell["spare"] for cell in json.load(open(sys.argv[1]))["cells"]))' \
+	  $(ECO_METAL_DIR)/map.json > $(BUILD)/pictures/eco_spares.txt
+	$(PYTHON) -c 'import json, sys; change = json.load(open(sys.argv[1])); \
+	  print("\n".join(name for name, entry in change["nets"].items() if entry["layers"] and not entry["gone"]))' \
+	  $(ECO_METAL_DIR)/change.json > $(BUILD)/pictures/eco_nets.txt
+	PICTURE_CELLS=$(BUILD_ABS)/pictures/eco_spares.txt PICTURE_NETS=$(BUILD_ABS)/pictures/eco_nets.txt PICTURE_MARGIN=12 \
+	  $(call picture_run,$(ECO_FINAL)/$(TOP).def,eco)
 
 picture:
 	mkdir -p $(BUILD)/pictures

@@ -236,6 +236,7 @@ report_checks -path_delay max -through [get_pins $spare_pins] -format full_clock
   -digits 1 > $timing_file
 report_checks -path_delay min -through [get_pins $spare_pins] -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 >> $timing_file
+report_check_types -max_slew -max_capacitance -violators -digits 1 >> $timing_file
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

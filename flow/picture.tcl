@@ -2,7 +2,8 @@
 # Environment: PICTURE_LEFS (technology first), PICTURE_DEF, PICTURE_OUT, PICTURE_WIDTH (pixels),
 # PICTURE_REGIONS (name and box in um of each region), and PICTURE_CELLS, a file of cell names to
 # highlight (an ECO's cells), with which the picture shows those cells in place of the LLR bus, or
-# PICTURE_SPARES, the spare plan as Tcl lists, with which it shows the spare modules over the units
+# PICTURE_SPARES, the spare plan as Tcl lists, with which it shows the spare modules over the units,
+# or PICTURE_NETS (below)
 
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
@@ -78,15 +79,36 @@ if {[info exists ::env(PICTURE_CELLS)] && $::env(PICTURE_CELLS) ne ""} {
     }
 }
 
+# A metal-only change: PICTURE_NETS names its rerouted nets, drawn over the units' registers
+# beside its spares (PICTURE_CELLS), in the box around them with PICTURE_MARGIN um
+set eco_nets {}
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+    set stream [open $::env(PICTURE_NETS)]
+    foreach name [split [read $stream] \n] {
+        if {$name eq ""} continue
+        if {[$block findNet $name] eq "NULL"} {
+            error "picture: no net $name in $::env(PICTURE_DEF)"
+        }
+        lappend eco_nets $name
+    }
+    close $stream
+}
+
 # spare modules, and the units' registers that they serve
 set spare_modules {}
 set unit_groups {}
+set with_units [expr {[llength $eco_nets] > 0}]
 if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES) ne ""} {
     source $::env(PICTURE_SPARES)
+    set with_units 1
+}
+if {$with_units} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[string match spare_* $name]} {
-            lappend marked $inst
+            if {[llength $spare_modules]} {
+                lappend marked $inst
+            }
             continue
         }
         if {[[$inst getMaster] findMTerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
@@ -114,8 +136,24 @@ proc draw {} {
         gui::set_display_controls Layers/$layer visible false
     }
 
-    global marked spare_modules unit_groups
-    if {[llength $spare_modules]} {
+    global marked spare_modules unit_groups eco_nets
+    if {[llength $eco_nets]} {
+        # the change's spares in green and its rerouted nets in blue, over the units' registers
+        foreach layer {V5 M6 V6 M7 V7 M8 V8 M9} {
+            gui::set_display_controls Layers/$layer visible false
+        }
+        dict for {group names} $unit_groups {
+            foreach name $names {
+                gui::highlight_inst $name $group
+            }
+        }
+        foreach name $eco_nets {
+            gui::highlight_net $name 7
+        }
+        foreach inst $marked {
+            gui::highlight_inst [$inst getName] 0
+        }
+    } elseif {[llength $spare_modules]} {
         # the units' registers in colours, the spares in green above them, every wire hidden
         foreach layer {V5 M6 V6 M7 V7 M8 V8 M9} {
             gui::set_display_controls Layers/$layer visible false
@@ -197,6 +235,7 @@ proc draw {} {
             gui::add_label $x [expr {[$die yMin] / 1000.0 - 9.5}] $text "top left" $colour 6
             set x [expr {$x + 1.5 * [string length $text] + 4}]
         }
+    } elseif {[llength $eco_nets]} {
     } elseif {[llength $marked]} {
         gui::add_label [expr {([$die xMin] + [$die xMax]) / 2000.0}] [expr {[$die yMin] / 1000.0 - 2.5}] \
             "[llength $marked] ECO cells in green" "top center" green 6
@@ -213,6 +252,37 @@ proc draw {} {
         }
     }
 
+    if {[llength $eco_nets]} {
+        # the box around the change's spares and nets
+        set xs {}
+        set ys {}
+        foreach inst $marked {
+            set box [$inst getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        foreach name $eco_nets {
+            foreach iterm [[$block findNet $name] getITerms] {
+                set box [[$iterm getInst] getBBox]
+                lappend xs [$box xMin] [$box xMax]
+                lappend ys [$box yMin] [$box yMax]
+            }
+        }
+        set pad [expr {$::env(PICTURE_MARGIN) * 1000}]
+        set x0 [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $pad)}]
+        set x1 [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $pad)}]
+        set y0 [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $pad)}]
+        set y1 [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $pad)}]
+        set x [expr {$x0 / 1000.0 + 1}]
+        foreach {text colour} [list "[llength $marked] spares" green "[llength $eco_nets] rerouted nets" "#4060ff" \
+            "register block, AHB, crossing" yellow sequencer cyan "synthesis unit" magenta lanes red] {
+            gui::add_label $x [expr {$y0 / 1000.0 - 1.0}] $text "top left" $colour 8
+            set x [expr {$x + 1.4 * [string length $text] + 3}]
+        }
+        save_image -width $::env(PICTURE_WIDTH) -area [list [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0 - 6.0}] \
+            [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]] $::env(PICTURE_OUT)
+        return
+    }
     set margin [expr {[llength $spare_modules] ? 13.0 : 9.0}]
     save_image -width $::env(PICTURE_WIDTH) -area [list [expr {[$die xMin] / 1000.0}] \
         [expr {[$die yMin] / 1000.0 - $margin}] [expr {[$die xMax] / 1000.0}] \

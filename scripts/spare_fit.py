@@ -296,6 +296,64 @@ def kind_table(graph, spares, rows):
     return [(kind, needed[kind], present.get(kind, 0), used.get(kind, 0)) for kind in sorted(needed)]
 
 
+WEAK_KINDS = ("NOR2xp33", "NOR3xp33", "NAND3xp33")
+BUFFER_KINDS = ("BUFx4_ASAP7_75t_R", "BUFx2_ASAP7_75t_R")
+
+
+def buffer_far_loads(graph, rows, spares, registers, ports, cells, beyond):
+    """Spare buffers for the far loads of weak patch cells.
+
+    The loads more than BEYOND um from a weak driver (an xp33 kind) move onto the output of the free
+    spare buffer nearest to that driver, BUFx4 first, so that the buffer drives the long wire. The first release run of 1.7 (r51)
+    broke the slew limit by 0.9 ps at two loads 25 and 40 um from a NOR3xp33."""
+    if beyond is None:
+        return []
+    used = {spare for _, spare, _, _ in rows if spare}
+    place_of = {cell["cell"]: cell["place_um"] for cell in cells}
+    register_pins = {}
+    for name, entry in ports.items():
+        if entry["direction"] == "output":
+            register_pins.setdefault(entry["net"], []).append(entry["register"])
+    buffers = []
+    for cell in cells:
+        if not cell["kind"].startswith(WEAK_KINDS):
+            continue
+        net = cell["pins"]["Y"]
+        source = cell["place_um"]
+        far = []
+        for other in cells:
+            for pin, other_net in other["pins"].items():
+                if other_net == net and pin != "Y" and other is not cell:
+                    x, y = other["place_um"]
+                    if abs(x - source[0]) + abs(y - source[1]) > beyond:
+                        far.append((other, pin, (x, y)))
+        for register in register_pins.get(net, []):
+            x, y = registers[register]
+            if abs(x - source[0]) + abs(y - source[1]) > beyond:
+                raise FitError(f"{cell['cell']} drives register {register} {abs(x - source[0]) + abs(y - source[1]):.1f} um "
+                               "away; a patch output is not buffered")
+        if not far:
+            continue
+        centre = (source[0], source[1])
+        choices = sorted((BUFFER_KINDS.index(kind), abs(x - centre[0]) + abs(y - centre[1]), name)
+                         for name, (kind, x, y, _) in spares.items() if kind in BUFFER_KINDS and name not in used)
+        if not choices:
+            raise FitError(f"no free spare buffer for the far loads of {cell['cell']}")
+        _, distance, name = choices[0]
+        used.add(name)
+        kind, x, y, module = spares[name]
+        buffered = f"{net}_buffered"
+        for other, pin, _ in far:
+            other["pins"][pin] = buffered
+        buffers.append({"cell": f"{cell['cell']}_buffer", "kind": kind, "spare": name, "module": module,
+                        "place_um": [round(x, 3), round(y, 3)], "anchor_um": [round(value, 3) for value in centre],
+                        "distance_um": round(distance, 3), "register": None, "register_distance_um": None,
+                        "pins": {"A": net, "Y": buffered}})
+        print(f"spare_fit: {name} ({kind}) buffers {len(far)} loads of {cell['cell']} ({cell['kind']}) "
+              f"more than {beyond:.0f} um away")
+    return buffers
+
+
 def write_map(args, graph, rows, spares, anchors, registers, port_registers, port_pins):
     """Spare, pins and nets of every patch cell, and the layout's register pin behind each port."""
     module = graph.module
@@ -323,6 +381,9 @@ def write_map(args, graph, rows, spares, anchors, registers, port_registers, por
                       "register": nearest[1], "register_distance_um": None if nearest[0] is None else round(nearest[0], 3),
                       "pins": {pin: net for pin, net in sorted(graph.instance_pins[index].items())}})
     nets = sorted({net for index in range(len(graph.instances)) for net in graph.instance_pins[index].values()})
+    buffers = buffer_far_loads(graph, rows, spares, registers, ports, cells, args.buffer_beyond)
+    nets = sorted(set(nets) | {cell["pins"]["Y"] for cell in buffers})
+    cells += buffers
     constants = [net for net in nets if net.startswith("#")]
     if constants:
         raise FitError(f"patch pins on constants ({', '.join(constants)}): the change must use a spare's tie")
@@ -355,6 +416,8 @@ def main():
     parser.add_argument("--max-distance", type=float, help="um from anchor to spare (default: the plan's bound)")
     parser.add_argument("--lef", action="append", help="LEF with the cells' pins (default: the platform's)")
     parser.add_argument("--rst", help="tables for the run record")
+    parser.add_argument("--buffer-beyond", type=float,
+                        help="with --map, put a spare buffer before the loads of a weak cell that lie farther (um)")
     parser.add_argument("--netlist", help="the layout's netlist, for ports given by a query of their function")
     parser.add_argument("--map", help="JSON map of the fit for a metal-only change (needs REGISTER/PIN ports)")
     args = parser.parse_args()
