@@ -3,6 +3,11 @@
 include = ["signoff/dupion_bre_l4.limits.toml", "signoff/dupion_bre_common.toml"]
 design = "$build/eco/src/designs/dupion_bre_l4.json"
 
+# The patched RTL's synthesis draws the four lanes' multipliers anew, unlike the layout's, so the
+# equivalence check must prove them, not match them: at the default time-outs 376 product registers
+# were left undecided after 986 s (run r52). Every tool here gets four times its time-out.
+patience = 4
+
 # the build folder; -D build=FOLDER signs off a trial layout built elsewhere
 [vars]
 build = "build/l4"
