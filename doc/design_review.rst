@@ -740,3 +740,226 @@ estimates. No layout, gate-level simulation or trial of the metal-only path was 
      - minor
      - Texts corrected, the sizing section written, ``scripts/test_spare_fit.py`` added.
      - ``make test-checks``
+
+Release 1.7 metal-only change
+-----------------------------
+
+Release 1.7's write-1-to-clear of PIVOT_SAT and COEF_SAT was reviewed after its trials, by one
+reviewer who had no part in it, from the requirements, the specification (sections "Spare cells",
+"Clock trees of release 1.6" and "Metal-only change of release 1.7"), the interface (sections
+"Register map" and "Saturation report" with its table of events in the same cycle), the patch, its
+scripts and make targets, and the trial layouts of run r50 as the development build held them (three
+lanes with 27 spares after the fit's buffer step, four lanes with 24). The reviewer timed release 1.6
+and the three-lane trial again with the timer on the flow's extraction (slow and fast corners, 833
+and 941 ps), compared their netlists and DEFs, ran the register block's bench on eight mutants and
+the ``sat_clear`` run on the four that it let through, and read the sign-off figures of run r51 and
+of the release run on commit 7b9fe36 (its log, read while it ran). Sign-off, the layout flow,
+sign-off's extraction, the equivalence checker and gate-level simulation were not run, and the
+four-lane trial was not timed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 48 8 22
+
+   * - id
+     - case
+     - finding
+     - severity
+     - settled by
+   * - E1
+     - A saturation in the cycle of its own flag's clear: the flag stays set and the field takes this
+       subband.
+     - Implemented. Release 1.6's cone is old_d = rst ? 0 : sat ? 1 : START ? 0 : flag, and
+       ``eco/metal/sat_clear.sv`` gives flag_d = old_d & (sat | ~clear), which sets the flag on a
+       saturation, clears it on a clear alone and leaves reset and START to the old cone. The band takes
+       ``sat_band`` exactly when sat & clear & ~rst, because old_d stands in for ~rst while sat is high.
+       The 27 spares of the trial's map were traced by hand to the same functions; ``pivot_band[1]``
+       shares the flag's OAI21 (``_09_``), which cannot pick the old band while the capture is on. The
+       exact cycle is tested on the RTL only, by tests ``same_cycle_pivot`` and ``same_cycle_coef`` of
+       ``tests/eco/regs_tb.sv`` (flag set, and flag clear, before the cycle); their two mutants are
+       killed by that bench alone, the ``sat_clear`` run passes them. On the netlist the case rests on
+       equivalence. No port-level run meets it, and ``make signoff-eco`` does not run
+       ``sat-same-cycle``, whose monitor showed release 1.2's same-cycle accesses at the ports.
+     - moderate
+     - ``make eco-unit-bench`` (the two tests); sign-off ``equiv`` of both ECO levels. At the ports
+       open: a bound monitor like ``sat-same-cycle`` that fails unless a W1C of a flag meets its own
+       saturation in a top-level run.
+   * - E2
+     - A spare gate feeding a clock gate's enable.
+     - Not the case. The six changed registers hang on ungated leaves (``clknet_leaf_101_clk`` and
+       ``clknet_leaf_102_clk``, ``BUFx12f`` leaf buffers under the root, no gate on the clock path in the
+       flow's report), and in the trial's final netlist the 27 used spares drive only other spares and
+       the six D pins; no ENA, CLK, SI or SE pin changed its net. The patch's inputs load nets in the
+       enable cones of the register block's rdata, wdata, hold, request and config gates. Timed again at
+       833 ps, paths through those nets lose up to 24.6 ps, and every one of the five enables keeps at
+       least 178.0 ps. Had a patch needed an enable, ``scripts/spare_fit.py`` takes no patch output but
+       a flop's D pin and would stop; ``flow/eco_metal.tcl`` and the spare check trust the map, so
+       sign-off's ``equiv`` (clocks item) and ``slack`` (gate enables) would be the checks that see it.
+     - minor
+     - none needed; sign-off ``equiv`` and ``slack`` of both ECO levels
+   * - E3
+     - Hold at FF on the shortest spare connection.
+     - No path runs from an old D net through one spare to D: old D nets pass two spares (NAND2 and
+       OAI21, two OAI21, or OAI21 and INV). The shortest paths are ``sat_band`` QN through one
+       ``OAI21xp5`` to a band D (``_28_``, ``_32_``, ``_40_``, ``_44_``). The flow's min path through the
+       spares is at the fast corner with FF Liberty on the flow's extraction, not slow-only as run r50
+       records: +49.0 ps from ``sat_band[1]`` through ``spare_m01_17`` to ``pivot_band[1]``, with 30.3 ps
+       of clock skew against it. Timed again, the band D pins have +47.9 to +66.1 ps (release 1.6 +50.8
+       to +53.4 ps) and the flags +104.2 and +122.4 ps. Sign-off's worst hold of the three-lane ECO level
+       is +8.3 ps at FF in the release run, a floor for these paths. Sign-off uses one set of RC rules
+       for both corners, shift mode was not looked at, and the four-lane +67.7 ps is the flow's alone.
+       No step repairs hold with spares; it would be a hand edit of the map. The five modules used each
+       keep a ``BUFx2`` and an ``INVx2``, and m02, m03 and m07 keep ``INVx1`` cells for a pair.
+     - minor
+     - sign-off ``slack`` at FF of both ECO levels (run r51, release run)
+   * - E4
+     - A spare output reaching a scan input, ``scan_en`` or a chain.
+     - None does. No spare flop is used (all 64 stay tied), and outside the spares the trial's final
+       netlist differs from release 1.6 only at the six D pins; SI, SE and CLK pins are unchanged. Five
+       patch inputs are scan links (the QN of ``bus_valid``, ``bus_write``, ``bus_wdata[3]`` and
+       ``sat_band[1:0]`` also feed an SI), which the spares only load. The router moved one untouched
+       scan-enable leaf net by a jog (``net15227``, from ``load_slew15899`` to SE pins of ``u_regs.hold``,
+       ``lambda`` and ``refseq``). ``scripts/check_scan_flush.py`` traces each listed flop's SI back
+       through buffers and inverters to its predecessor, checks chain ends, counts and polarity, holds
+       every spare flop tied, unloaded and off the list, and simulates a shift through every chain. It
+       does not look at the SE pins of chain flops, and a spare buffer put into a chain link would pass
+       its trace.
+     - minor
+     - ``make check-scan-flush`` on the ECO netlist (``eco-check-scan-flush``); sign-off ``slack`` in
+       mode ``shift``
+   * - E5
+     - Equivalence with tied spares left open and used spares rewired.
+     - Sign-off's equivalence matches registers, outputs and macro inputs against the patched RTL's
+       synthesis with ``scan_en`` = 0. Tied spares reach no compare point and fall out of every cone,
+       which is sound, since an open output changes nothing. A tied spare could hide a difference only as
+       a pin left on its tie where the map wanted a patch net, with a constant that happens to agree at
+       ``scan_en`` = 0; the spare check's "used spares" item holds every mapped pin to its net and every
+       other pin to its own module's tie, so the two together cover it. Weaker: nothing proves the patch
+       before layout. ``make eco-metal-patch`` only synthesizes, and run r50's wrong decode (address 0)
+       was found by sign-off's equivalence after a full layout, although ``eco_1_netlist.v`` is written
+       before routing. In the release run the four-lane level's equivalence gave no answer in 313 s.
+     - moderate
+     - sign-off ``equiv`` of ``dupion_bre_l4_eco`` (open); open: a proof of ``eco_1_netlist.v`` against
+       ``make eco-synth`` before routing
+   * - E6
+     - The register block's read terms at 833 ps, loaded by the change.
+     - The decode net ``_015938_`` feeds the OA332 read terms of ``bus_rdata[4:0]``, gains two
+       ``NOR3xp33`` inputs and is routed again in full (E10). Timed at 833 ps and SS on the flow's
+       extraction, paths through it lose 14.0 to 16.8 ps (worst ``bus_rdata[3]``, 171.6 to 154.8 ps).
+       The worst read bit, ``bus_rdata[8]``, is not on it and goes from +31.6 to +31.0 ps, and the
+       crossing's QN nets cost at most 24.6 ps on paths with more than 300 ps. The read terms are not at
+       risk; the patch is. The flow's worst path (``bus_addr[4]`` through the decode and six spares to
+       ``coef_band[0]``) takes 841.9 ps from clock pin to D against the grade's 833 ps period, -108.4 ps,
+       and four band D pins fail at 833 ps (-108.2, -98.6, -44.3 and -10.8 ps timed again).
+     - minor
+     - the timing through the spares of ``make eco-metal-layout``; the grade in E9
+   * - E7
+     - The flow's estimate that judged every build of run r50.
+     - At 941 ps the three-lane trial timed again has -0.2 ps on ``coef_band[0]`` and +9.4 ps on
+       ``coef_band[1]`` (release 1.6 +112.8 ps), where sign-off's extraction of the same 27 spares gave
+       +47.9 ps; on four lanes the flow gives +28.2 ps and the release run's sign-off, which did not complete, +60.9 ps. The flow
+       is 33 to 48 ps pessimistic on these thin spare wires, yet every choice of run r50 was made on it:
+       the grade's -104 ps in tb/pending, "about +4 ps at 941 ps", and the budget file of each part. The
+       three-lane level meets its +40 ps goal by 7.9 ps. Run r51's ECO views read a slow minimum period of
+       884.6 ps, so by sign-off's extraction the grade misses by about 52 ps, not 104 ps.
+     - moderate
+     - sign-off ``slack`` and ``goals`` of both ECO levels (run r51, release run); open: the grade's
+       level signed off on the final patch
+   * - E8
+     - Where the fit puts the worst path.
+     - The path zig-zags over four modules: decode driver ``_055579_`` at (168.9, 50.8) um, NOR3
+       ``spare_m07_27`` (163.2, 38.3), AND2 ``m02_11`` (162.4, 65.9), NAND2 ``m01_4`` (169.6, 54.3),
+       INV ``m00_30`` (158.8, 54.5), INV ``m02_31`` (164.5, 65.9), OAI21 ``m03_16`` (176.1, 66.4) and
+       ``coef_band[0]`` (164.9, 51.8). That is 131 um of hops between a net and a register 5.1 um apart,
+       and the NOR3 stage alone takes 157 ps with 284 ps of slew at SS. ``spare_fit.py`` anchors each
+       cell at the mean of its ports' registers (the crossing's at y = 30 to 38 um, the sequencer's near
+       y = 72 um), not along the path, and the three-lane budget's fanout bound of two added the INV pair.
+       Every build of run r50 used this fit, so the grade's attempts varied synthesis and the decode
+       alone.
+     - moderate
+     - open: a fit anchored on the changed registers or along the critical path, signed off at 833 ps
+   * - E9
+     - The 1200 MHz grade not shipped on the ECO layout.
+     - Release 1.6 signed off the grade (run r49, +12.7 ps), and release 1.7 leaves it out under the
+       tb/pending row ``eco-1200-grade``. Its figure is the flow's (E7), its "three attempts" list four
+       builds, one of them on the wrong decode, and none varied the fit (E8). The specification's
+       section still opens by saying that the three-lane block signs off as the grade. Neither
+       ``eco-1200-grade`` nor ``eco-layers-m6`` is the name of a check that ``make signoff-eco`` runs, so
+       the pending mechanism never tests either row.
+     - moderate
+     - open: ``dupion_bre_1200_eco`` signed off on the final patch, then on a patch placed as in E8
+   * - E10
+     - The query's decode net with wires on M6.
+     - ``_015938_`` is the only match of its query in the three-lane layout, and the fit's preference for
+       nets below M6 is a tie-break only, so it is taken whatever its layers. It was not kept with a new
+       branch: the per-net range M2 to M5 that ``tools/eco_net_layers.tcl`` gives every touched net made
+       the net's own 7.2 um M6 segment illegal, and the router routed the whole net again (nearly every
+       segment changed, both VIA56 removed, the branch to m07 on M2 to M5). So the M6 and V5 change comes from
+       the range, not from the branch, against the specification ("its new branch moves one via") and
+       the reason in tb/pending. The three-lane frozen table holds M7 up only and
+       ``scripts/eco_metal.py compare`` fails on no layer, so a second net changed on M6 would pass too.
+     - moderate
+     - open: the range of a kept net up to its own top layer (M6 for ``_015938_``), then ``make
+       eco-metal-layout eco-metal-compare`` and M6 and V5 back in the three-lane frozen layers
+   * - E11
+     - Nets rerouted against the goal, and the neighbours that the router moves.
+     - The goal counts the nets whose pins change (57 in the three-lane trial), and each trial moved one
+       more: ``net15227`` (scan enable) now, ``_002527_`` on four lanes, and in the earlier three-lane
+       trial that sign-off's frozen and equivalence checks read (``build/signoff-try``),
+       ``clknet_0__014676_``, the tree net from one refseq word's gate to ``u_regs.refseq[191:160]`` (one
+       pin access moved 0.144 um, under 0.1 ps by estimate). The frozen ``clock_tree`` item passed that
+       layout with "0 changes", so it does not hold clock wires, and ``eco_metal.py compare`` only prints
+       a missed goal. The four-lane pending row for the clock tree rests on the tree being frozen by that
+       item.
+     - moderate
+     - ``make check-clock-tree`` on both ECO layouts (it measures); open: a compare that fails on a moved
+       clock or scan-enable net
+   * - E12
+     - The budget files per part.
+     - ``eco/metal/sat_clear_l4.sdc`` takes the three-lane arrivals at 833 ps, though the four-lane part
+       runs at 941 ps and its decode, five cells deep, arrives 436.3 ps after its launching clock pin
+       against 330 ps in the file (316.7 ps on three lanes). Each part keeps the file that gave the
+       better flow figure on one build, so neither budget is derived, and the three-lane budget promised
+       833 ps where the flow then found -108 ps.
+     - minor
+     - specification (the budget's derivation)
+   * - E13
+     - Slew of a weak spare under the buffer rule.
+     - ``--buffer-beyond 30`` moves only loads farther than 30 um. In the trial the coefficient
+       ``NOR3xp33`` (``spare_m07_27``) keeps loads at 28.3 and 21.2 um and drives 284.1 ps of slew at SS by
+       the flow against the 320 ps limit, where run r51 broke the limit at 320.9 ps with loads at 25 and
+       40 um. The rule looks at each load's distance, not at the wire a driver carries in all.
+     - minor
+     - sign-off ``electrical`` (passed in the release run)
+   * - E14
+     - Mutants of the new logic.
+     - The ten listed mutants are killed in the release run, eight of them by the register bench alone.
+       Of six more, a clear at address 0 and a capture on the other flag's clear are killed, and four
+       survive both benches: a clear at any address (one each for the pivot and the coefficient flag), a
+       clear also at SAT_INFO, and a band capture without ``bus_valid``. No test writes 1 to bit 2 or 3
+       of another register while a flag is set, or brings two saturations of a kind after a clear while
+       the crossing still holds that write. Run r50's wrong decode was such an address fault, which
+       equivalence found only because it sat in the netlist and not in the RTL. The mutants change the
+       RTL only.
+     - moderate
+     - open: those mutants in ``eco/mutants.txt`` and tests in ``tests/eco/regs_tb.sv`` that kill them
+       (``make eco-mutants``)
+   * - E15
+     - The trace comparison's run list.
+     - ``ECO_TRACE_RUNS`` leaves out ``degenerate``, ``ahb`` and ``sat_clear`` whole. ``ahb`` carries the
+       refusals, table accesses and IRQ_ENABLE writes that the change must leave cycle for cycle, and only
+       its writes of 0xFFFFFFFF to STATUS may differ. The comparison's ``TRACE_EXPLAIN`` (addresses whose
+       transfers may differ, with a reason) could keep it in. The nine runs compared were alike at the
+       ports in the release run.
+     - minor
+     - open: ``make eco-trace-compare`` with ``ahb`` and ``degenerate`` in and STATUS and SAT_INFO
+       explained
+   * - E16
+     - Figures of the specification's section and of run r50.
+     - The section says "24 new nets" (run r50 made 26 and 23, the trials 27 and 24), "rewired in M1 to
+       M5" (three lanes change M6), -104 ps at 833 ps (the trial with the buffer step has -108.4 ps, run
+       r51's views 884.6 ps), and does not describe the buffer step. Run r50 calls the flow's hold figure
+       slow-corner only, while its report is at the fast corner, and the tb/pending row's "three
+       attempts" lists four builds.
+     - minor
+     - specification; run r50's record

@@ -8,7 +8,8 @@ what the chip needs to place, power, clock and time the block. The ports and reg
 interface document (Dupion-BRE interface), the design in the specification.
 
 Figures with a run name were measured on the layout of that run (``runs/``). These notes are for
-release 1.6 (run r49, its release run). Its three-lane block has release 1.2's die, pins and pin
+release 1.6 (run r49, its release run); section "Release 1.7" gives what its metal-only change
+alters. Its three-lane block has release 1.2's die, pins and pin
 orders, and serves two speed grades: the 1.0625 GHz block (``clk`` at 941 ps) and the 1200 MHz grade
 (833 ps), with the same views. Release 1.6 lays both parts out again with spare cells (section
 "Spare cells") and changes the ``clk`` trees, so its clock arrivals and timing models differ from
@@ -449,3 +450,36 @@ Spare modules of the four-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: views/spare_modules_l4.rst
+
+Release 1.7
+-----------
+
+Release 1.7 changes the register interface (STATUS bits 2 and 3 write-1-to-clear) by a metal-only
+change of both parts (run r52). Every cell, its place and the fill are release 1.6's, so a chip that
+has release 1.6's base layers keeps them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.7
+   * - ``dupion_bre.lef``
+     - kept: the same 852 pins, shapes, layers and blockages (``make check-eco-views`` against the pin
+       reference); the chip's floorplan and its wiring to the block stay
+   * - ``dupion_bre.gds``
+     - taken anew: wires and vias change on M1 to M5 and V1 to V4 in both parts, and on M6 and V5 in
+       one net of the three-lane part; M7 to M9 and V6 to V9 are release 1.6's in both parts, and M6
+       and V5 too in the four-lane part
+   * - ``dupion_bre.v``
+     - taken anew: the used spares are wired in (27 in the three-lane part), the rest stay tied
+   * - ``dupion_bre.spef``
+     - taken anew
+   * - ``dupion_bre_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - taken anew; slow ``clk`` minimum period 893.4 ps (three lanes) and 877.6 ps (four lanes)
+   * - constraints, LLR pin orders, scan chain list
+     - unchanged
+
+The three-lane block's ECO views are for 941 ps only: the 1200 MHz grade stays on release 1.6's views.
+The chip re-times with the new models, merges the new GDS, and runs its DRC and LVS again. The chip's
+own base masks and its metal above the block are not touched, but for the three-lane part the block's
+M6 and V5 masks change with M1 to M5 and V1 to V4.

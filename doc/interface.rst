@@ -246,7 +246,8 @@ Register map
      - STATUS
      - R, W1C
      - 0
-     - [0] BUSY; [1] DONE, write 1 to clear; [2] PIVOT_SAT; [3] COEF_SAT; [4] PREP_DONE
+     - [0] BUSY; [1] DONE, write 1 to clear; [2] PIVOT_SAT and [3] COEF_SAT, write 1 to clear
+       from release 1.7; [4] PREP_DONE
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -301,9 +302,10 @@ Register map
      - beam codebook, entry n = (address - 0xC00)/4
 
 Bits not named read 0. STATUS.BUSY is set by START and cleared when the report is complete, in the
-same cycle as DONE sets. START clears DONE, PIVOT_SAT, COEF_SAT and PREP_DONE. PIVOT_SAT and
-COEF_SAT are sticky until the next START. PREP_DONE sets when the preparation of all four subbands
-has been written.
+same cycle as DONE sets. START clears DONE, PIVOT_SAT, COEF_SAT and PREP_DONE. A write to STATUS
+clears each of DONE, PIVOT_SAT and COEF_SAT whose bit is 1 and leaves the others, so one write may
+clear any mix of the three (0x2 clears DONE alone, 0xC both saturation flags). Bits 0 and 4 ignore
+writes. PREP_DONE sets when the preparation of all four subbands has been written.
 
 The reference symbol of a tone is 2 bits {b1, b0} and stands for (1 - 2 b0) + j (1 - 2 b1), so the four
 5G QPSK points without their 1/sqrt(2) factor.
@@ -317,24 +319,26 @@ happen in the preparation, which works on one subband at a time (subband b serve
 64b+63). A pivot saturation is a pivot at or below 64 in a Cholesky step, and a coefficient saturation is
 any clamped result of the preparation (specification, section "Arithmetic").
 
-SAT_INFO[1:0] holds the subband in which the first pivot saturation since START happened.
-SAT_INFO[15:8] holds the first tone of the subband in which the first coefficient saturation since START
-happened, so 0, 64, 128 or 192: a clamped coefficient belongs to its subband's factor and reaches every
-tone of that subband. Each field takes its value in the cycle in which its STATUS flag sets, holds it
-until the next START, and reads 0 while its flag is clear. The preparation finishes one subband before
-it starts the next, so all saturations of one cycle belong to one subband, and that one is recorded.
-Later saturations change nothing.
+SAT_INFO[1:0] holds the subband of the first pivot saturation since START or since the last clear
+of PIVOT_SAT. SAT_INFO[15:8] holds the first tone of the subband of the first coefficient saturation
+since START or since the last clear of COEF_SAT, so 0, 64, 128 or 192: a clamped coefficient belongs
+to its subband's factor and reaches every tone of that subband. Each field takes its value in the
+cycle in which its STATUS flag sets and reads 0 while its flag is clear. The preparation finishes
+one subband before it starts the next, so all saturations of one cycle belong to one subband, and
+that one is recorded. Further saturations of a kind whose flag is set change nothing.
+
+From release 1.7 an interrupt handler acknowledges a saturation by writing 1 to its flag. It reads
+STATUS, reads SAT_INFO if a flag was set, and writes the set flags back (0x4 after a pivot
+saturation). After the clear, the next saturation of that kind in the same measurement sets the flag
+again with its own subband. A field of 0 is also a valid subband, so firmware uses a field only when
+its flag was set. A field keeps its value until the next START or the next clear of its flag, so the
+two reads may come in either order as long as the clear comes after both.
 
 With IRQ_ENABLE.SAT set, ``irq`` is also high while PIVOT_SAT or COEF_SAT is set, with the timing
-given for DONE below. The flags clear only at START and at a main-domain reset, so an interrupt
-handler that wants no second interrupt for the same measurement clears IRQ_ENABLE.SAT. Clearing
-DONE leaves the flags, SAT_INFO and the interrupt from SAT as they are. Because the flags of the
-last measurement stay set, firmware writes START before it sets IRQ_ENABLE.SAT again, or the old
-flags raise ``irq`` at once.
-
-A field of 0 is also a valid subband, so firmware reads STATUS first and uses a field only when its
-flag was set. Once set, a field keeps its value until the next START, so the order of the two reads
-does not matter after that.
+given for DONE below. It falls once writes have cleared both flags (unless DONE's condition holds),
+and it rises again when a later saturation sets a flag. Clearing DONE alone leaves the flags,
+SAT_INFO and the interrupt from SAT as they are. Firmware clears both flags (or writes START) before
+it sets IRQ_ENABLE.SAT, or flags left from an earlier measurement raise ``irq`` at once.
 
 Where a saturation meets another event, the outcome is this:
 
@@ -350,11 +354,21 @@ Where a saturation meets another event, the outcome is this:
        preparation runs only while BUSY is set.
    * - W1C of DONE performed
      - both take effect: DONE clears, the flag sets and the field takes the subband
+   * - W1C of its own flag performed (from release 1.7)
+     - the saturation wins: the flag is set after the cycle, whether it was set before or not, and
+       the field holds this saturation's subband
+   * - W1C of the other kind's flag performed (from release 1.7)
+     - both take effect: the other flag clears and its field reads 0, and this saturation's flag
+       sets and its field takes the subband
    * - read of SAT_INFO or STATUS performed
-     - the read returns the state before the cycle: the flag clear and the field 0. The next read
-       returns both set. STATUS and SAT_INFO always agree.
+     - the read returns the state before the cycle, so for a flag that was clear it returns the flag
+       clear and the field 0, and the next read returns both set. STATUS and SAT_INFO always agree.
    * - a second saturation of the other kind
      - both flags set, each field takes the subband
+   * - START and a W1C write, or either of them and a read
+     - can't happen. The register block performs one access a cycle, in the order issued, so a
+       saturation meets at most one of them and the rows above apply. A read that follows a clear
+       returns the cleared state, or the state that a later saturation set.
 
 ``rst_n`` clears both flags, SAT_INFO and IRQ_ENABLE, so ``irq`` falls. ``hresetn`` alone changes
 none of them: ``irq`` is low while the ``hclk`` domain is in reset and rises again two or three
@@ -363,6 +377,11 @@ none of them: ``irq`` is low while the ``hclk`` domain is in reset and rises aga
 With IRQ_ENABLE.SAT clear and 0x020 never accessed, every port behaves cycle for cycle as in release
 1.1. Release 1.1 answered 0x020 with ERROR, and release 1.2 answers a read with SAT_INFO and a write
 with OKAY, changing nothing. A write of 1 to IRQ_ENABLE bit 1 was ignored in release 1.1.
+
+Software that never writes 1 to STATUS bits 2 and 3 sees every port behave cycle for cycle as in
+release 1.6, where a write ignored those bits. A driver of an earlier release that cleared DONE by
+writing 0xFFFFFFFF, or any other word with bit 2 or 3 set, now also clears the saturation flags.
+Such a driver must write 0x2 instead.
 
 Tables
 ~~~~~~

@@ -4,6 +4,43 @@ Dupion-BRE release notes
 Each release is identified by its commit. A release's views are rebuilt from that commit by
 ``make release`` in a fresh build folder.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit 5df7ea2; its release run r52 ran on 7b9fe36, which differs only in the
+four-lane ECO level's time-outs (below). STATUS bits 2 (PIVOT_SAT) and 3 (COEF_SAT) are write-1-to-clear, so an
+interrupt handler can acknowledge a saturation without turning the interrupt off (interface, section
+"Saturation report"). Software that never writes 1 to those bits sees release 1.6's behaviour cycle
+for cycle. The change is a metal-only ECO on release 1.6's routed databases of both parts
+(specification, section "Metal-only change of release 1.7"): the RTL and bench changes are patches in
+``eco/``, the new logic (``eco/metal/sat_clear.sv``) is synthesized onto the spare kinds alone,
+mapped onto the nearest spares, and wired in by ``flow/eco_metal.tcl``, which rewires pins and routes
+only the touched nets, below M6, with a database saved after each step.
+
+Release run r52 (``make release THREADS=8 SIGNOFF_ARGS=--record``, clean checkout of 7b9fe36, fresh
+build folder) rebuilt both release 1.6 layouts, whose DEFs equal run r49's (md5 ``27e68381...`` and
+``1ba7cd27...``; the base levels were therefore not signed off again), and gave SIGNOFF PASS at
+``dupion_bre_eco`` (three lanes, 941 ps) and ``dupion_bre_l4_eco`` (four lanes, 941 ps), every
+``eco-`` own check of both parts but the four-lane tree's carried-over hold skew, and both parts' ECO
+views (``views: pass``). The three-lane ECO uses 27 spares in five modules (26 patch cells and one
+``BUFx4`` before a far load), reroutes 58 nets against a goal of 57, adds, removes, moves and resizes
+no cell, and has +47.9 ps of setup at 941 ps, +8.3 ps of hold, and 15.83 mW of logic power.
+The four-lane ECO uses 24 spares in four modules (23 and a ``BUFx4``), reroutes 52 nets against a
+goal of 51 on M1 to M5 alone, and has +63.4 ps of setup, +8.8 ps of hold and 17.04 mW of logic
+power. In r52 its level failed only on equivalence, which left 376 lane product registers undecided
+(the patched RTL's synthesis draws the multipliers anew); with four times the tools' time-outs
+(commit 5df7ea2) the four-lane part was signed off again in a clean checkout (run r53), whose result the README gives.
+
+Not shipped: the three-lane 1200 MHz grade on the ECO layout (its level
+``signoff/dupion_bre_1200_eco.toml`` misses setup at 833 ps by about 52 ps; release 1.6 stays the
+grade's release), and the mask goal on the three-lane layout, where M6 and V5 change in the one STATUS
+decode net. Both are in ``tb/pending`` with the attempts of run r50. The design review of the change
+(section "Release 1.7 metal-only change", E1 to E16) is answered in the README's open items.
+
+A chip takes anew each part's GDS (metal and via masks M1 to M5 and V1 to V4 change, and M6 and V5 in
+the three-lane part), netlist (with the used spares), SPEF and timing models, and keeps the LEF and
+its floorplan (integration notes, section "Release 1.7").
+
 Release 1.6
 -----------
 

@@ -1684,3 +1684,218 @@ The step reports each SRAM's sizes and its offsets at both corners, and the cloc
 them after routing on sign-off's extraction. A first design that gave each late SRAM a leaf buffer of
 its own was dropped (run r46, trial a): its estimate was several ps off after routing, and pins moved
 early at SS set the global skew.
+
+
+Metal-only change of release 1.7
+--------------------------------
+
+Release 1.7 makes STATUS.PIVOT_SAT and STATUS.COEF_SAT write-1-to-clear (interface, section
+"Saturation report"). It is built as a metal-only ECO on release 1.6's routed databases of both
+parts: the three-lane block, which signs off at 941 ps and as the 1200 MHz grade at 833 ps, and the
+four-lane derivative at 941 ps. The cells of release 1.6 stay where they are, fill included, and the
+new logic is made of spare cells (section "Spare cells") that are rewired in M1 to M5. This section
+follows the path of section "Metal-only change" through this first use of it.
+
+RTL change
+~~~~~~~~~~
+
+The change touches six registers of the register block and adds none: ``u_regs.pivot_flag`` and
+``u_regs.coef_flag``, which now also clear on a write of 1 to their STATUS bit, and
+``u_regs.pivot_band[1:0]`` and ``u_regs.coef_band[1:0]``, which now also take the subband of a
+saturation that comes in the cycle of their flag's clear. The RTL and bench changes are patches in
+``eco/`` (``eco/rtl.patch``, ``eco/tb.patch`` and the design files' patches), which ``make eco-src``
+applies to a copy of the sources in the build folder. The sources themselves stay release 1.6's, and
+so does the bench's lock. No spare flop is used, so the scan chains and their list stay release
+1.6's as well.
+
+The patch
+~~~~~~~~~
+
+``eco/metal/sat_clear.sv`` states the change as logic on release 1.6's netlist, from nets that
+already exist to the six D pins. For each changed register it takes the register's present D net,
+which is the release 1.6 cone and is kept and reused, and puts a little logic behind it::
+
+   flag_d = old_d & (sat | ~clear)
+   band_d = (sat & clear & old_flag_d) ? sat_band : old_band_d
+
+``clear`` is a write to STATUS with the flag's bit set. A saturation wins over the clear of its own
+flag, and a band register takes the subband of a saturation in the cycle of that clear. Everything
+else, START and reset included, is still done by the old cones. The old flag D is 0 under reset and
+1 with a saturation otherwise, so in the band's capture it stands in for the reset, and the patch
+needs no reset net of its own.
+
+The ports file ``eco/metal/sat_clear_ports.txt`` says where each input comes from, as
+``REGISTER/PIN`` or as ``query SCOPE: EXPRESSION``. The block's flops have only a ``QN`` output, so
+the patch takes most signals complemented. Where it needs a true value (pin ``Q`` in the file), it
+uses an inverter that is already on the register's ``QN``, the one nearest the spares that take it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - patch input
+     - layout net
+     - arrival in the budget (ps)
+   * - ``bus_valid_n``, ``bus_write_n``, ``bus_wdata_n[3:2]``
+     - ``QN`` of the crossing's registers ``bus_valid``, ``bus_write``, ``bus_wdata[3:2]``
+     - 130
+   * - ``other_address``
+     - the layout's decode of any address but STATUS, found by the query
+       ``u_cdc_handshake: ~(bus_addr == 3)``
+     - 330
+   * - ``pivot_sat``, ``coef_sat``
+     - output of the inverter on the ``QN`` of ``u_sequencer.pivot_sat`` and ``coef_sat``, beside the
+       register block
+     - 200
+   * - ``sat_band_n[1:0]``
+     - ``QN`` of ``u_sequencer.sat_band[1:0]``
+     - 150
+   * - ``pivot_flag_old``, ``coef_flag_old``, ``pivot_band_old[1:0]``, ``coef_band_old[1:0]``
+     - D nets of the six changed registers (release 1.6's cones)
+     - 450
+
+``scripts/net_query.py`` answers a query from the layout's netlist. It evaluates every net whose cone
+reaches only the named registers over all values of those registers, through the cells' Liberty
+functions, and lists the nets that equal the expression. A vector compares from its lowest bit, as
+in the RTL, so ``bus_addr == 3`` is the STATUS address for ``bus_addr[11:2]``. ``scripts/spare_fit.py``
+then takes the match whose driver stands nearest the changed registers, one with no wire on M6 or
+above first. In run r50 each part had one match: ``_015938_`` in the three-lane layout, four cells
+deep and with wires on M6, and ``_017962_`` in the four-lane one, five cells deep and below M6.
+
+Synthesis onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-metal-patch`` synthesizes the patch onto the spare kinds alone (``tools/spare_patch.tcl``)
+for a budget at 833 ps, given per part in ``eco/metal/sat_clear_base.sdc`` and
+``eco/metal/sat_clear_l4.sdc``. The arrivals of the crossing's registers, the decode, the saturation
+events and the old cones in the table above were measured in release 1.6 at the slow corner beside
+the register block, and each D pin keeps 150 ps for setup, uncertainty and the spare wires. The
+three-lane file also bounds the fanout of each patch cell at two and puts 6 fF on every output,
+because the spares stand 10 to 15 um apart and a weak cell with several spread loads was the worst
+stage. The builds of run r50, each timed by the flow on the routed and extracted layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - build
+     - cells
+     - setup at 833 ps, SS
+   * - three lanes, for area, with the 13-input decode rebuilt from the address registers (nine
+       levels of ``xp33`` cells)
+     - 26
+     - -343 ps
+   * - three lanes, for area, with a decode net that the query's first version took for STATUS (it
+       decoded address 0, and sign-off's equivalence check named the six registers)
+     - 22
+     - -257 ps
+   * - three lanes, for the budget, with the 13-input decode from the address registers
+     - 28
+     - -216 ps
+   * - three lanes, for the budget with fanout and load bounds, with the layout's decode
+     - 26
+     - -104 ps
+   * - four lanes, for the budget without those bounds, with the layout's decode
+     - 23
+     - +23.9 ps at 941 ps
+
+These are the flow's own estimates, not sign-off's. With the bounds the four-lane patch came out
+118 ps short at 941 ps, so each part keeps the budget that served it. No build reached 833 ps on the
+three-lane layout, so its 1200 MHz grade is not shipped on the ECO layout (tb/pending). Figures of
+the release run are in the release note.
+
+The fit
+~~~~~~~
+
+``make eco-metal-fit`` runs ``scripts/spare_fit.py --map`` on the part's routed layout. Each patch
+cell is anchored at the registers of its ports and takes the nearest free spare of its kind, within
+the spare plan's distance bound of 90 um. In run r50 the three-lane patch's 26 cells fit in five
+modules, each within 13.1 um of its anchor, and the four-lane patch's 23 cells in four modules,
+within 21.6 um. A weak spare (an ``xp33`` kind) whose load lies more than 30 um away then gets the
+free spare ``BUFx4`` nearest to it, which takes those loads (``--buffer-beyond``). The first release
+run without it (r51) broke sign-off's 320 ps slew limit by 0.9 ps at two inputs 25 and 40 um from
+the status decode's ``NOR3xp33``; with the buffer each part's patch has one ``BUFx4`` more. The map lists each spare with its pins and nets, and from it ``scripts/eco_metal.py`` writes
+the edits for the layout stage and the goal of nets rerouted.
+
+Layout
+~~~~~~
+
+``make eco-metal-layout`` runs ``flow/eco_metal.tcl`` on a copy of release 1.6's routed and filled
+database, which ``make eco-start`` holds to the DEF of release 1.6's run r49 by its checksum:
+
+1. Netlist. The input nets are found in the database as the ports file says, and the 24 new nets are
+   created. Each changed D pin is cut from its old net and connected to the patch output. Each used
+   spare's pins move from their tie net, or from the open output, to the patch nets, with its
+   ``dont_touch`` lifted for the move and put back after it. The step fails if the cell count
+   changed or an input pin floats. The replaced cones stay in place with their inputs driven, and
+   now feed the patch (``eco_1_netlist.odb``).
+2. Routing. The new nets and the nets that lost pins lose their wires and are routed again. A net
+   that only gains pins keeps its wires, and the router adds the branches. Global routing runs
+   incrementally and then detailed routing, with the router's per-net layer range M2 to M5 on every
+   touched net (the hook ``tools/eco_net_layers.tcl``). Both routers keep the flow's range of M2 to
+   M7 for every other net (``eco_2_route.odb``).
+3. Extraction and timing through the spares, then the flow's final report and GDS (``make
+   eco-final``).
+
+A first attempt narrowed the global layer range instead. That made every existing wire above M5
+illegal, so the detailed router rerouted the whole block and left 1,021 violations (run r50).
+Without the per-net range on the nets that keep their wires, their new branches went up to M7. No
+timing repair was needed. Had it been, only spare buffers and routing could have been used.
+
+Masks and nets
+~~~~~~~~~~~~~~
+
+A metal-only change at chip level is priced by the masks that it changes, so the goal is that M6 to
+M9 and their vias from V5 up stay release 1.6's. Sign-off's ``[frozen]`` table holds this, with
+``keep`` = ``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers``, ``clock_tree``, and
+``layers`` = M6 to M9 and V5 to V9 on the four-lane level. On the three-lane layout the decode net
+``_015938_`` has wires on M6, and its new branch moves one via between M5 and M6, so M6 and V5 change
+in that one net; the three-lane levels hold M7 to M9 and V6 to V9, and the miss is listed in
+tb/pending. ``make eco-metal-compare`` (``scripts/eco_metal.py
+compare``) compares the ECO's DEF with release 1.6's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - run r50
+     - three lanes
+     - four lanes
+   * - layers changed (goal M1 to M5, V1 to V4)
+     - M1 to M6, V1 to V5 (M6 and V5 in one net)
+     - M1 to M5, V1 to V4
+   * - cells added, removed, resized or moved (goal 0)
+     - 0
+     - 0
+   * - nets rerouted, against the goal
+     - 58 against 56 (15 layout nets into the patch, 26 new, 15 tie nets)
+     - 50 against 50 (15, 23, 12)
+
+With the buffer of the release layouts the goals are one net higher (57 and 51); the release
+note gives the release's figures.
+
+The goal was set from each patch before its first layout, as the nets whose pins change. The two
+extra three-lane nets were not touched by the script, and the detailed router moved them to clear
+spacing.
+Figures of the release run are in the release note.
+
+Sign-off and verification
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-eco`` signs off the part's shipped ECO levels: ``dupion_bre_eco`` on the three-lane
+ECO database and ``dupion_bre_l4_eco`` on the four-lane one. ``dupion_bre_1200_eco`` is written for
+the grade but not shipped. Each includes the locked
+limits file of its base level. The RTL checks run on the patched RTL, and equivalence compares the
+final netlist with the synthesized netlist of the patched RTL (``make eco-synth``). The change is
+verified by:
+
+* the bench's run ``test=sat_clear``, through the ports, in both parts,
+* a cycle-level bench of the register block (``tests/eco/regs_tb.sv``, ``make eco-unit-bench``) for
+  the same-cycle cases, which the crossing's jitter keeps the top-level bench from placing on a given
+  cycle,
+* hand-written mutants of the new logic (``eco/mutants.txt``, ``make eco-mutants``), each of which one
+  of the two benches must catch,
+* coverage of the changed lines of ``eco/rtl.patch`` (``make eco-coverage``),
+* trace comparison with release 1.6 on the runs that write no 1 to STATUS bits 2 and 3 while a flag
+  may be set,
+* gate simulation of the final netlist.

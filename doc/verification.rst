@@ -389,3 +389,38 @@ turned, resized or stray spare, one in a keep-out box or beyond its module's rea
 functional net or on another module's tie, a flop clocked from a gate or from the wrong clock, a
 loaded output, a register too far away, unreadable inputs; a patch with too many flops, a kind that
 no spare has, a clock that no module has, and unreadable inputs).
+
+Release 1.7 metal-only change
+-----------------------------
+
+The write-1-to-clear of PIVOT_SAT and COEF_SAT is verified on the patched copy of the sources that
+``make eco-src`` writes (``eco/*.patch``), at the ECO sign-off levels and by the ``eco-`` own checks
+of ``make signoff-eco``:
+
+* The bench's run ``test=sat_clear`` (``eco/tb.patch``) goes through the ports: each flag cleared
+  alone, both, and with DONE in one write; writes of 0; a cleared field reading 0 while the other keeps
+  its value; a later saturation setting the flag again with its own subband; ``irq`` falling two
+  ``hclk`` cycles after the clear's transfer and rising on the next saturation; each reset alone in
+  mid-traffic, with an access in the first cycle after it ends. It also makes the existing runs that
+  wrote 1 to those bits (``degenerate``, the saturation run's interrupt step) expect or avoid the
+  clear.
+* The register block's own bench (``tests/eco/regs_tb.sv``, ``make eco-unit-bench``) drives the
+  block on exact ``clk`` cycles for what the crossing's jitter keeps the top-level bench from placing:
+  a saturation in the cycle of its own flag's clear, one cycle before and after it, the clear of the
+  other flag, START with a saturation, DONE's report in the cycle of its clear, ``irq_main``'s
+  timing, and reads with stale write data. It fails on release 1.6's RTL (40 checks in 10 of its 14
+  tests).
+* ``make eco-mutants`` applies each mutant of ``eco/mutants.txt`` (the bit index of each clear and
+  of each capture, the same-cycle capture of each band, which of set and clear wins for each flag, a
+  clear on a read) and runs both benches; all ten are killed in run r52. Four more that the design
+  review found (E14) survive and are open.
+* ``make eco-coverage`` finds none of the eight changed lines of ``eco/rtl.patch`` in the ECO
+  level's list of unreached lines.
+* ``make trace-compare`` at the ECO levels compares the patched RTL with release 1.6's on the patched
+  bench's runs that write no 1 to STATUS bits 2 and 3 while a flag may be set (nine runs): alike in
+  run r52.
+* Sign-off's equivalence compares the ECO netlist with the patched RTL's synthesis, its rtl check
+  with the patched RTL, and its gate simulation runs the final ECO netlist.
+* ``scripts/test_eco_checks.py`` and ``scripts/test_check_spares_eco.py`` (``make test-checks``) show
+  the coverage, mutant, start-layout, DEF comparison, net query and ECO spare checks failing on bad
+  inputs.

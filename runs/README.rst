@@ -555,6 +555,34 @@ Each run that decided something has its record beside this file.
      - 0
      - 0
      -
+   * - r50
+     - 74211a9 to 7b9fe36
+     - metal-only change trials on both parts' release 1.6 databases (``r50_metal_only_trials.rst``)
+     - flow's estimate through the patch: three lanes -343 to -104 @833, four lanes +23.9 @941
+     - 
+     - flow +48.0; +67.7
+     - 
+     - 0 (1,021 in the trial that rerouted the block)
+     - 
+   * - r51
+     - c6fb32b, 394ad90, 7b9fe36
+     - release runs that failed (``r51_release_1_7_attempts.rst``)
+     - three lanes +56.6 @941 (394ad90, electrical failed)
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - r52
+     - 7b9fe36 (release 1.7)
+     - clean checkout, both parts' release 1.6 layouts rebuilt and the two shipped ECO levels' sign-off,
+       own checks and ECO views
+     - routed +47.9 @941; four lanes +63.4 @941
+     - 0
+     - +8.3; +8.8
+     - 
+     - 0
+     - 
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell
@@ -579,5 +607,6 @@ and macros' area over the derivative's core.
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by
 ``signoff run --record``.
 
-From r45 on, both parts carry the spare cells; r46's trials are listed one by one, with their hold
+From r50 on, the rows are release 1.7's metal-only change on release 1.6's layouts. From r45 on,
+both parts carry the spare cells; r46's trials are listed one by one, with their hold
 skew, in ``r46_clock_tree_trials.rst``.

@@ -34,6 +34,24 @@ dupion_bre_1200,setup_slack_ns,0.012717
 dupion_bre_1200,synth_cells,52074
 dupion_bre_1200,timed_endpoints,58487
 dupion_bre_1200,wire_length_um,555954
+dupion_bre_eco,bench_lanes,3
+dupion_bre_eco,bench_refine_cycles,46177
+dupion_bre_eco,cell_area_um2,10156.9
+dupion_bre_eco,core_area_um2,34152.2
+dupion_bre_eco,die_area_um2,35869.1
+dupion_bre_eco,excepted_endpoints,352
+dupion_bre_eco,exceptions,18
+dupion_bre_eco,hold_slack_ns,0.008319
+dupion_bre_eco,logic_power_mw,15.8345
+dupion_bre_eco,max_delays_ns,28.1994
+dupion_bre_eco,period_ns,0.941
+dupion_bre_eco,power_mw,75.7219
+dupion_bre_eco,refine_energy_uj,3.29031
+dupion_bre_eco,refine_lane_cycles,138531
+dupion_bre_eco,setup_slack_ns,0.047861
+dupion_bre_eco,synth_cells,52349
+dupion_bre_eco,timed_endpoints,58487
+dupion_bre_eco,wire_length_um,556675
 dupion_bre_l4,bench_lanes,4
 dupion_bre_l4,bench_refine_cycles,33674
 dupion_bre_l4,cell_area_um2,11698.5
@@ -52,3 +70,21 @@ dupion_bre_l4,setup_slack_ns,0.083435
 dupion_bre_l4,synth_cells,58403
 dupion_bre_l4,timed_endpoints,66085
 dupion_bre_l4,wire_length_um,617515
+dupion_bre_l4_eco,bench_lanes,4
+dupion_bre_l4_eco,bench_refine_cycles,33674
+dupion_bre_l4_eco,cell_area_um2,11698.5
+dupion_bre_l4_eco,core_area_um2,36447.7
+dupion_bre_l4_eco,die_area_um2,38220.6
+dupion_bre_l4_eco,excepted_endpoints,352
+dupion_bre_l4_eco,exceptions,18
+dupion_bre_l4_eco,hold_slack_ns,0.008808
+dupion_bre_l4_eco,logic_power_mw,17.0439
+dupion_bre_l4_eco,max_delays_ns,28.1994
+dupion_bre_l4_eco,period_ns,0.941
+dupion_bre_l4_eco,power_mw,76.7987
+dupion_bre_l4_eco,refine_energy_uj,2.43354
+dupion_bre_l4_eco,refine_lane_cycles,134696
+dupion_bre_l4_eco,setup_slack_ns,0.063361
+dupion_bre_l4_eco,synth_cells,59107
+dupion_bre_l4_eco,timed_endpoints,66085
+dupion_bre_l4_eco,wire_length_um,618177
