@@ -583,6 +583,16 @@ Each run that decided something has its record beside this file.
      - 
      - 0
      - 
+   * - r53
+     - 5df7ea2
+     - four-lane part again with four times the sign-off time-outs; equiv still undecided
+       (``r53_four_lane_eco_rerun.rst``)
+     - four lanes +63.4 @941
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell
