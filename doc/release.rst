@@ -29,7 +29,8 @@ The four-lane ECO uses 24 spares in four modules (23 and a ``BUFx4``), reroutes 
 goal of 51 on M1 to M5 alone, and has +63.4 ps of setup, +8.8 ps of hold and 17.04 mW of logic
 power. In r52 its level failed only on equivalence, which left 376 lane product registers undecided
 (the patched RTL's synthesis draws the multipliers anew); with four times the tools' time-outs
-(commit 5df7ea2) the four-lane part was signed off again in a clean checkout (run r53), whose result the README gives.
+(commit 5df7ea2) the four-lane part was signed off again in a clean checkout (run r53, 52.1 min): equivalence was again the one failure, with the same 376 registers
+undecided after 2,817 s, so the four-lane ECO level is not signed off in release 1.7 (``tb/pending``).
 
 Not shipped: the three-lane 1200 MHz grade on the ECO layout (its level
 ``signoff/dupion_bre_1200_eco.toml`` misses setup at 833 ps by about 52 ps; release 1.6 stays the
