@@ -46,7 +46,7 @@ package bre_pkg;
   localparam int RSQRT_LAT = 14;
 
   // power unit and synthesis
-  localparam int POWER_BITS = 31;
+  localparam int POWER_BITS = 32;
   localparam int POWER_LAT = 2;
   localparam int NOISE_BITS = 44;
   localparam int BEAM_POWER_BITS = 40;
