@@ -132,7 +132,7 @@ views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR
 	$(VIEWS_DIR)/$(TOP)_typical.lib
 
 .PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
-	eco-src eco-synth eco-patch eco-layout eco-metal-patch eco-metal-fit eco-metal-fit-placed eco-metal-layout eco-metal-compare eco-picture eco-final eco-views signoff-eco eco-start eco-unit-bench eco-mutants eco-coverage check-eco-views rtl-equiv \
+	rtl-equiv \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
 	trace-compare gate-duty gate-estimate sat-same-cycle clock-pairs hold-pairs setup-paths extraction-compare unit-sizes \
@@ -268,24 +268,11 @@ $(STAMPS)/views.done: $(STAMPS)/views.want
 	$(call write_views,$(RESULTS),base,$(VIEWS_DIR),$(SIGNOFF_OUT)/parasitics)
 	touch $@
 
-# an ECO's views, of the ECO layout
-ECO_VIEWS_DIR = $(ECO_DIR)/views
-eco_views_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/scan_chains_leaf.txt \
-	$(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS)
-eco_views_OUTPUTS = $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP)_slow.lib
-
-eco-views: $(STAMPS)/eco_views.done
-
-$(STAMPS)/eco_views.want: $(STAMPS)/eco_final.done
-$(STAMPS)/eco_views.done: $(STAMPS)/eco_views.want
-	$(call write_views,$(ECO_RESULTS),eco,$(ECO_VIEWS_DIR),$(ECO_SIGNOFF_OUT)/parasitics)
-	touch $@
-
 # hand-off views against the interface, the final DEF's die, the LLR pin orders, the sign-off
 # constraints and the part's period (the slow model's clk minimum period); the LEF must also have
 # release 1.2's size, pins and shapes (PINS_REFERENCE, generated
 # by scripts/lef_pins.py from release 1.2's LEF), the four-lane derivative's at the positions of its
-# own outline, and an ECO's LEF the block's
+# own outline
 PINS_REFERENCE := doc/views/release_1_2_pins.lef
 
 check-views:
@@ -293,16 +280,9 @@ check-views:
 	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC) --same-pins-as $(PINS_REFERENCE) \
 	  $(if $(filter l4,$(PART)),--moved-pins) --max-period clk=$(CLK_PERIOD)
 
-check-eco-views:
-	$(PYTHON) scripts/check_views.py --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL)/$(TOP).def --floorplan $(BUILD)/floorplan \
-	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC) --same-pins-as $(PINS_REFERENCE) \
-	  $(if $(filter l4,$(PART)),--moved-pins) --max-period clk=$(ECO_VIEWS_PERIOD)
-
 # Release from a clean checkout into a fresh build folder, so that the views come from the layout
 # that was signed off. Sign-off reads its files under build/, so BUILD must be build or its target.
-# Release 1.7 builds both parts' release 1.6 layouts side by side, holds their DEFs to release 1.6's
-# (eco-start, among the own checks), and signs off and writes the views of the ECO alone; the base
-# levels are not signed off again while their DEFs are release 1.6's.
+# Both parts' layouts are built side by side, then signed off one after the other.
 release:
 	@[ -z "$$(git status --porcelain)" ] || { git status --short; echo "release: the checkout has changes"; exit 1; }
 	@[ "$$(realpath -m build)" = "$$(realpath -m $(BUILD))" ] || \
@@ -312,11 +292,11 @@ release:
 	@echo "release: commit $$(git rev-parse HEAD), $(THREADS) threads, into $(BUILD_ABS)"
 	@status=0; \
 	$(MAKE) --no-print-directory final & $(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 final & wait; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory eco-views && $(MAKE) --no-print-directory check-eco-views || status=1; \
-	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 signoff-eco || status=1; \
-	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 eco-views && \
-	  $(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 check-eco-views || status=1; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory views && $(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 signoff || status=1; \
+	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 views && \
+	  $(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 check-views || status=1; \
 	exit $$status
 
 # CI: synthesis, floorplan and global placement, held to the constraints and the floorplan
@@ -399,201 +379,6 @@ $(STAMPS)/early.done: $(STAMPS)/early.want
 	done
 	touch $@
 
-# The block's ECO path, for a change on this release's routed database (the specification, sections
-# "ECO path" and "Metal-only change of release 1.7"). The sources stay as they are, and the patches in
-# eco/ are applied to a copy of them in the build folder. Sign-off reads the copy through its own
-# design file, whose paths are rewritten to point into the copy, and each level's signoff/LEVEL_eco.toml.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-# The ECO levels that the part ships. The three-lane block's 1200 MHz grade is not shipped on the ECO
-# layout (its level, signoff/dupion_bre_1200_eco.toml, misses setup at 833 ps; tb/pending).
-ECO_LEVELS_base := $(TOP)_eco
-ECO_LEVELS_l4 := $(TOP)_l4_eco
-ECO_LEVELS ?= $(ECO_LEVELS_$(PART))
-# the period of the fastest shipped ECO level, which the ECO views' slow clk minimum period must meet
-ECO_VIEWS_PERIOD ?= 941
-ECO_SOURCES = design.json designs/$(TOP)_l4.json $(RTL_SOURCES) $(BENCH_FILES) $(wildcard model/*.py)
-eco_src_INPUTS = $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
-eco_src_OUTPUTS = $(ECO_SRC)/$(DESIGN_JSON)
-
-eco-src: $(STAMPS)/eco_src.done
-
-$(STAMPS)/eco_src.done: $(STAMPS)/eco_src.want
-	@[ -n "$(ECO_PATCHES)" ] || { echo "eco-src: no patches in eco/"; exit 1; }
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do echo "eco-src: $$patch"; patch -p1 -s -N -d $(ECO_SRC) < $$patch; done
-	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/$(DESIGN_JSON) $(ECO_SRC)
-	touch $@
-
-# synthesis of the patched RTL with the release's script, settings and constraints
-ECO_SYNTH := $(ECO_DIR)/synth
-ECO_RTL_SOURCES = $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
-eco_synth_INPUTS = $(ECO_SRC)/$(DESIGN_JSON) $(ECO_RTL_SOURCES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
-eco_synth_SETTINGS = $(SYNTH_VT) $(RTL_DEFINES)
-eco_synth_OUTPUTS = $(ECO_SYNTH)/$(TOP).v
-
-eco-synth: $(STAMPS)/eco_synth.done
-
-$(STAMPS)/eco_synth.want: $(STAMPS)/eco_src.done
-$(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.want
-	rm -rf $(ECO_SYNTH)
-	mkdir -p $(ECO_SYNTH)
-	{ $(call define_lines,$(RTL_DEFINES)) printf '$(abspath $(ECO_SRC))/%s\n' $(RTL_SOURCES); } > $(ECO_SYNTH)/rtl.f
-	$(call synthesize,$(ECO_SYNTH),$(ECO_SYNTH)/rtl.f,$(FUNC_SDC)) || { tail -n 40 $(ECO_SYNTH)/synth.log; exit 1; }
-	$(call synthesis_summary,$(ECO_SYNTH))
-	cat $(ECO_SYNTH)/summary.txt
-	touch $@
-
-# The patch: endpoints that differ by function (scripts/eco_patch.py), applied by flow/eco.tcl to
-# the release's routed netlist and proved equal to the patched RTL's netlist by the equivalence
-# checker, scan outputs left out. An endpoint that the checker still finds different joins the patch, up to ECO_ROUNDS times.
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco
-ECO_PATCH_DIR := $(ECO_DIR)/patch
-ECO_PROOF := $(ECO_PATCH_DIR)/proof
-ECO_FINAL := $(ECO_DIR)/final
-ECO_ROUNDS ?= 10
-ECO_RUN = $(FLOW_RUN) FLOW_VARIANT=eco
-eco_script_run = $(ECO_RUN) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_PATCH=$(abspath $(ECO_PATCH_DIR))/patch.tcl \
-	BASE_RESULTS_DIR=$(RESULTS)
-eco_patch_INPUTS = $(ECO_SYNTH)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).v $(RESULTS)/6_final.sdc \
-	scripts/eco_patch.py scripts/gate_netlist.py flow/eco.tcl tools/tools.mk tools/equiv_differences.py $(FLOW_SETTINGS)
-eco_patch_OUTPUTS = $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/summary.json
-
-eco-patch: $(STAMPS)/eco_patch.done
-
-$(STAMPS)/eco_patch.want: $(STAMPS)/final.done $(STAMPS)/eco_synth.done
-$(STAMPS)/eco_patch.done: $(STAMPS)/eco_patch.want
-	rm -rf $(ECO_PATCH_DIR)
-	mkdir -p $(ECO_PROOF)/in $(ECO_RESULTS)
-	cp $(FINAL_DIR)/$(TOP).v $(ECO_RESULTS)/eco_0_synth.v
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
-	$(drop_scan_out) $(ECO_SYNTH)/$(TOP).v $(ECO_PROOF)/in/new.v
-	: > $(ECO_PATCH_DIR)/changed.txt
-	@round=1; while :; do \
-	  echo "eco-patch: round $$round"; \
-	  $(PYTHON) scripts/eco_patch.py --old $(SYNTH_DIR)/$(TOP).v --new $(ECO_SYNTH)/$(TOP).v --routed $(FINAL_DIR)/$(TOP).v \
-	    --changed $(ECO_PATCH_DIR)/changed.txt --tcl $(ECO_PATCH_DIR)/patch.tcl --summary $(ECO_PATCH_DIR)/summary.json; \
-	  $(eco_script_run) RUN_LOG_NAME_STEM=eco_netlist ECO_LOG=$(abspath $(ECO_PROOF))/eco_netlist.txt \
-	    ECO_NETLIST=$(abspath $(ECO_PROOF))/patched.v > $(ECO_PROOF)/eco_netlist_$$round.log 2>&1 || \
-	    { tail -n 20 $(ECO_PROOF)/eco_netlist_$$round.log; exit 1; }; \
-	  $(drop_scan_out) $(ECO_PROOF)/patched.v $(ECO_PROOF)/in/patched.v; \
-	  cd $$(realpath $(ECO_PROOF)); \
-	  $(call eco_equiv_job,job.yaml,clk hclk,$(EQUIV_LIBS),$(EQUIV_WALL_S)); \
-	  if $(call eco_equiv_run,job.yaml,differences.txt); then result=0; else result=$$?; fi; \
-	  cp report.json report_$$round.json; \
-	  cd $(CURDIR); \
-	  if [ $$result = 0 ]; then echo "eco-patch: the patched netlist is proved equal to the new one in round $$round"; break; fi; \
-	  [ $$result = 1 ] || { echo "eco-patch: the equivalence check gave no answer"; exit 1; }; \
-	  [ $$round -lt $(ECO_ROUNDS) ] || { echo "eco-patch: still different after $(ECO_ROUNDS) rounds"; exit 1; }; \
-	  echo "eco-patch: the check names $$(wc -l < $(ECO_PROOF)/differences.txt) more endpoints"; \
-	  cat $(ECO_PROOF)/differences.txt >> $(ECO_PATCH_DIR)/changed.txt; sort -u -o $(ECO_PATCH_DIR)/changed.txt $(ECO_PATCH_DIR)/changed.txt; \
-	  round=$$((round + 1)); \
-	done
-	touch $@
-
-# the ECO on the release's routed database by flow/eco.tcl, which saves a database after each step
-eco_layout_INPUTS = $(ECO_PATCH_DIR)/patch.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains_leaf.txt \
-	flow/eco.tcl flow/hold_repair.tcl $(FLOW_SETTINGS)
-eco_layout_OUTPUTS = $(ECO_RESULTS)/6_1_fill.odb
-
-eco-layout: $(STAMPS)/eco_layout.done
-
-$(STAMPS)/eco_layout.want: $(STAMPS)/eco_patch.done
-$(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.want
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
-	$(eco_script_run) RUN_LOG_NAME_STEM=eco ECO_LOG=$(abspath $(ECO_PATCH_DIR))/eco.txt
-	touch $@
-
-# The metal-only change (ECO_PATH=metal, release 1.7 on): the patch module is synthesized onto the
-# spare kinds alone, fitted onto the nearest spares of the routed layout, and applied to the routed
-# database by flow/eco_metal.tcl, which rewires pins and routes the touched nets again below M6. The
-# cell path above (ECO_PATH=cells) adds cells and is release 1.2's.
-ECO_PATH ?= metal
-ECO_METAL_SOURCE := eco/metal/sat_clear.sv
-ECO_METAL_PORTS := eco/metal/sat_clear_ports.txt
-ECO_METAL_SDC := eco/metal/sat_clear_$(PART).sdc
-ECO_METAL_DIR := $(ECO_DIR)/metal
-ECO_TOP_LAYER := M5
-# a weak spare's loads beyond this (um) go behind a spare buffer (scripts/spare_fit.py)
-ECO_BUFFER_BEYOND := 30
-eco_metal_patch_INPUTS = $(ECO_METAL_SOURCE) $(ECO_METAL_SDC) tools/spare_patch.tcl tools/tools.mk
-eco_metal_patch_OUTPUTS = $(ECO_METAL_DIR)/patch.v
-eco_metal_fit_INPUTS = $(ECO_METAL_DIR)/patch.v $(ECO_METAL_PORTS) $(SPARE_PLAN) $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v \
-	scripts/spare_fit.py scripts/gate_netlist.py scripts/net_query.py scripts/eco_metal.py
-eco_metal_fit_SETTINGS = $(ECO_BUFFER_BEYOND)
-eco_metal_fit_OUTPUTS = $(ECO_METAL_DIR)/map.json $(ECO_METAL_DIR)/edits.tcl $(ECO_METAL_DIR)/goal.json
-eco_metal_layout_INPUTS = $(ECO_METAL_DIR)/edits.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/eco_metal.tcl \
-	tools/eco_net_layers.tcl tools/tools.mk $(FLOW_SETTINGS)
-eco_metal_layout_SETTINGS = $(ECO_TOP_LAYER)
-eco_metal_layout_OUTPUTS = $(ECO_RESULTS)/6_1_fill.odb
-
-eco-metal-patch: $(STAMPS)/eco_metal_patch.done
-
-$(STAMPS)/eco_metal_patch.done: $(STAMPS)/eco_metal_patch.want
-	rm -rf $(ECO_METAL_DIR)/synth
-	mkdir -p $(ECO_METAL_DIR)/synth
-	$(call synthesize_spare_patch,$(ECO_METAL_DIR)/synth,$(ECO_METAL_SOURCE),$(ECO_METAL_DIR)/patch.v,$(ECO_METAL_SDC)) || \
-	  { tail -n 20 $(ECO_METAL_DIR)/synth/synth.log; exit 1; }
-	cat $(ECO_METAL_DIR)/synth/summary.txt
-	touch $@
-
-# the fit on the routed layout, and the goal of nets rerouted that it sets before the layout changes
-eco-metal-fit: $(STAMPS)/eco_metal_fit.done
-
-$(STAMPS)/eco_metal_fit.want: $(STAMPS)/eco_metal_patch.done $(STAMPS)/final.done
-$(STAMPS)/eco_metal_fit.done: $(STAMPS)/eco_metal_fit.want
-	$(PYTHON) scripts/spare_fit.py --plan $(SPARE_PLAN) --def $(FINAL_DIR)/$(TOP).def --patch $(ECO_METAL_DIR)/patch.v \
-	  --ports $(ECO_METAL_PORTS) --netlist $(FINAL_DIR)/$(TOP).v --buffer-beyond $(ECO_BUFFER_BEYOND) --map $(ECO_METAL_DIR)/map.json --rst $(ECO_METAL_DIR)/fit.rst | tee $(ECO_METAL_DIR)/fit.txt
-	$(PYTHON) scripts/eco_metal.py tcl --map $(ECO_METAL_DIR)/map.json > $(ECO_METAL_DIR)/edits.tcl
-	$(PYTHON) scripts/eco_metal.py goal --map $(ECO_METAL_DIR)/map.json --def $(FINAL_DIR)/$(TOP).def --out $(ECO_METAL_DIR)/goal.json
-	touch $@
-
-# the same fit on the placed design, for CI
-eco-metal-fit-placed: $(STAMPS)/eco_metal_patch.done
-	$(PYTHON) scripts/spare_fit.py --plan $(SPARE_PLAN) --def $(PLACE_DIR)/placed.def --patch $(ECO_METAL_DIR)/patch.v \
-	  --ports $(ECO_METAL_PORTS) --netlist $(PLACE_DIR)/placed.v --map $(ECO_METAL_DIR)/map_placed.json
-
-eco-metal-layout: $(STAMPS)/eco_metal_layout.done
-
-$(STAMPS)/eco_metal_layout.want: $(STAMPS)/eco_metal_fit.done
-$(STAMPS)/eco_metal_layout.done: $(STAMPS)/eco_metal_layout.want
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
-	cp $(RESULTS)/scan_chains_leaf.txt $(ECO_RESULTS)/scan_chains_leaf.txt
-	$(ECO_RUN) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) RUN_LOG_NAME_STEM=eco_metal ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
-	  ECO_EDITS=$(abspath $(ECO_METAL_DIR))/edits.tcl ECO_LOG=$(abspath $(ECO_METAL_DIR))/eco.txt
-	touch $@
-
-# the change against release 1.6's DEF: cells, nets rerouted against the goal, layers
-eco-metal-compare: eco-final
-	$(PYTHON) scripts/eco_metal.py compare --start $(FINAL_DIR)/$(TOP).def --final $(ECO_FINAL)/$(TOP).def \
-	  --map $(ECO_METAL_DIR)/map.json --goal $(ECO_METAL_DIR)/goal.json --touched $(ECO_METAL_DIR)/nets.txt \
-	  --out $(ECO_METAL_DIR)/change.json
-
-# final report, GDS and the files that sign-off reads, by the flow's own finish on the ECO's database
-eco_final_INPUTS = $(ECO_RESULTS)/6_1_fill.odb $(RESULTS)/6_final.sdc $(FLOW_SETTINGS)
-eco_final_OUTPUTS = $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).v
-
-eco-final: $(STAMPS)/eco_final.done
-
-$(STAMPS)/eco_final.want: $(STAMPS)/$(if $(filter metal,$(ECO_PATH)),eco_metal_layout,eco_layout).done
-$(STAMPS)/eco_final.done: $(STAMPS)/eco_final.want
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_RUN) do-6_report
-	$(ECO_RUN) do-gds
-	$(ECO_RUN) 6_final.odb.def
-	mkdir -p $(ECO_FINAL)
-	cp $(ECO_RESULTS)/6_final.odb.def $(ECO_FINAL)/$(TOP).def
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(TOP).gds
-	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(TOP).v
-	touch $@
-
 # full sign-off of the final layout, then the project's own checks on the final netlist
 SIGNOFF_ARGS ?=
 
@@ -601,7 +386,7 @@ SIGNOFF_ARGS ?=
 # with its figure and cause; a listed check that passes fails, so that its row is removed. Every own
 # check runs even when sign-off fails, and the target fails at the end.
 PENDING := tb/pending
-# The key in tb/pending is the target's name, or a third argument (the ECO's checks take an eco- prefix).
+# The key in tb/pending is the target's name, or a third argument.
 # The four-lane part's keys take an l4- prefix.
 OWN_PREFIX := $(if $(filter l4,$(PART)),l4-)
 own_check = if $(MAKE) --no-print-directory $(1) $(2); then \
@@ -611,6 +396,8 @@ own_check = if $(MAKE) --no-print-directory $(1) $(2); then \
 	  echo "own check $(OWN_PREFIX)$(or $(3),$(1)): failed, pending in $(PENDING)"; \
 	else echo "own check $(OWN_PREFIX)$(or $(3),$(1)): failed"; status=1; fi
 
+# trace-compare is not among them: the register crossing answers back-to-back transfers and
+# resets in other cycles than any earlier release, so port traces differ by design.
 # Every level of the part signs off its one layout, the three-lane block's 1200 MHz grade first; the
 # own checks that depend on the period run at CLK_PERIOD, for the three-lane block the grade's 833 ps,
 # which is the stricter for each of them.
@@ -628,104 +415,9 @@ signoff: final
 	$(call own_check,check-port-skew); \
 	$(call own_check,check-llr-span); \
 	$(call own_check,check-clock-tree); \
-	$(call own_check,trace-compare); \
 	$(call own_check,gate-duty); \
 	$(call own_check,sat-same-cycle); \
 	$(call own_check,check-spares); \
-	exit $$status
-
-# An ECO's sign-off at each of the part's ECO levels, and the own checks on its layout, its patched
-# RTL and its chain list. The base levels are not signed off again: eco-start holds the start layout
-# to the release's DEF (ECO_START_MD5, release 1.6's run r49).
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(lastword $(ECO_LEVELS))
-ECO_START_MD5_base := 27e6838136afe35663d0741fd4fc3a3f
-ECO_START_MD5_l4 := 1ba7cd275480dadbaeeb3da556c7335b
-ECO_START_MD5 ?= $(ECO_START_MD5_$(PART))
-# the commit whose RTL an ECO's patched RTL is compared with, port by port
-ECO_TRACE_REF ?= HEAD
-# Runs of the patched bench for the trace comparison: every run but those that write 1 to STATUS bits
-# 2 or 3 while a saturation flag may be set (degenerate, ahb, sat_clear); workload writes them with
-# both flags clear, so it stays in.
-ECO_TRACE_RUNS := workload rep8 stalls main_reset ahb_reset llr saturation sat_reset sat_access
-ECO_CHECK_VARS = RESULTS=$(ECO_RESULTS) BUS_SPEF_DIR=$(abspath $(ECO_SIGNOFF_OUT))/parasitics \
-	BUS_DIR=$(BUILD_ABS)/eco/bus_slack CLOCK_DIR=$(BUILD_ABS)/eco/clock_tree SPAN_DIR=$(BUILD_ABS)/eco/llr_span
-
-eco-start:
-	$(PYTHON) scripts/eco_checks.py start --def $(FINAL_DIR)/$(TOP).def --md5 $(ECO_START_MD5)
-
-# the register block's own bench on the patched copy (tests/eco/regs_tb.sv)
-ECO_UNIT_DIR := $(ECO_DIR)/unit
-ECO_UNIT_RTL = rtl/bre_pkg.sv rtl/bre_clock_gate.sv rtl/bre_regs.sv
-SEQ_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-
-eco-unit-bench: eco-src
-	rm -rf $(ECO_UNIT_DIR)
-	mkdir -p $(ECO_UNIT_DIR)
-	printf '%s\n' $(abspath $(addprefix $(ECO_SRC)/,$(ECO_UNIT_RTL)) $(SEQ_MODEL) tests/eco/regs_tb.sv) > $(ECO_UNIT_DIR)/files.f
-	status=0; $(call simulate_bench,$(ECO_UNIT_DIR)/files.f,regs_tb,,$(ECO_UNIT_DIR)/unit.log) || status=$$?; \
-	tail -n 3 $(ECO_UNIT_DIR)/unit.log; \
-	[ $$status = 0 ] && [ "$$(grep -v '^\s*$$' $(ECO_UNIT_DIR)/unit.log | tail -n 1)" = "BENCH PASS" ] || \
-	  { echo "eco-unit-bench: FAIL (simulator exit $$status)"; exit 1; }
-
-# Hand-written mutants of the new logic (eco/mutants.txt): each runs the register block's bench and
-# the sat_clear run of the patched bench, and one of them must fail; without a mutant both pass.
-ECO_MUTANTS := eco/mutants.txt
-ECO_MUTANT_DIR := $(ECO_DIR)/mutants
-
-eco-mutants: eco-src
-	rm -rf $(ECO_MUTANT_DIR)
-	mkdir -p $(ECO_MUTANT_DIR)/none
-	$(PYTHON) scripts/eco_checks.py mutants-prepare --list $(ECO_MUTANTS) --source $(ECO_SRC) --out $(ECO_MUTANT_DIR) \
-	  > $(ECO_MUTANT_DIR)/list.txt
-	cp $(ECO_SRC)/rtl/bre_regs.sv $(ECO_MUTANT_DIR)/none/
-	for name in none $$(cut -d' ' -f1 $(ECO_MUTANT_DIR)/list.txt); do \
-	  folder=$(abspath $(ECO_MUTANT_DIR))/$$name; \
-	  printf '%s\n' $(abspath $(ECO_SRC)/rtl/bre_pkg.sv $(ECO_SRC)/rtl/bre_clock_gate.sv) $$folder/bre_regs.sv \
-	    $(abspath $(SEQ_MODEL) tests/eco/regs_tb.sv) > $$folder/unit.f; \
-	  { $(call define_lines,$(RTL_DEFINES)) for file in $(RTL_SOURCES); do \
-	      if [ $$file = rtl/bre_regs.sv ]; then echo $$folder/bre_regs.sv; else echo $(abspath $(ECO_SRC))/$$file; fi; done; \
-	    printf '%s\n' $(abspath $(BENCH_MODELS) $(ECO_SRC)/tb/dupion_bre_tb.sv); } > $$folder/top.f; \
-	done
-	$(MAKE) --no-print-directory -j $(THREADS) $(foreach name,none $(shell sed -n 's/^mutant \([^ ]*\) .*/\1/p' $(ECO_MUTANTS)),\
-	  $(ECO_MUTANT_DIR)/$(name)/unit.status $(ECO_MUTANT_DIR)/$(name)/top.status)
-	$(PYTHON) scripts/eco_checks.py mutants-judge --list $(ECO_MUTANTS) --out $(ECO_MUTANT_DIR)
-
-$(ECO_MUTANT_DIR)/%/unit.status:
-	@status=0; timeout $(BENCH_RUN_SECONDS) $(call simulate_bench,$(@D)/unit.f,regs_tb,,$(@D)/unit.log) || status=$$?; \
-	echo $$status > $@
-
-$(ECO_MUTANT_DIR)/%/top.status:
-	@status=0; timeout $(BENCH_RUN_SECONDS) $(call simulate_bench,$(@D)/top.f,$(BENCH_TOP),+test=sat_clear +period_ns=0.941,$(@D)/top.log) \
-	  || status=$$?; echo $$status > $@
-
-# every changed line of the RTL patch reached by the bench, from the ECO level's coverage report
-eco-coverage:
-	$(PYTHON) scripts/eco_checks.py coverage --patch eco/rtl.patch --uncovered $(ECO_SIGNOFF_OUT)/coverage/uncovered.txt
-
-signoff-eco: eco-final eco-synth
-	@status=0; \
-	for level in $(ECO_LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || status=1; \
-	done; \
-	$(call own_check,eco-start,,eco-start); \
-	$(call own_check,eco-metal-compare,,eco-metal-compare); \
-	$(call own_check,check-spares,SPARE_STAGE=eco,eco-check-spares); \
-	$(call own_check,eco-unit-bench,,eco-unit-bench); \
-	$(call own_check,eco-mutants,,eco-mutants); \
-	$(call own_check,eco-coverage,,eco-coverage); \
-	$(call own_check,check-llr,CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v,eco-check-llr); \
-	$(call own_check,check-fetch,CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v,eco-check-fetch); \
-	$(call own_check,check-slvt,CHECK_DEF=$(ECO_FINAL)/$(TOP).def,eco-check-slvt); \
-	$(call own_check,check-reset-x,RESET_X_RTL="$(ECO_RTL_SOURCES)" RESET_X_WORK=$(ECO_DIR)/reset_x,eco-check-reset-x); \
-	$(call own_check,check-scan-flush,SCAN_NETLIST=$(ECO_FINAL)/$(TOP).v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains_leaf.txt \
-	  SCAN_WORK=$(ECO_DIR)/scan_flush,eco-check-scan-flush); \
-	$(call own_check,bus-slack,$(ECO_CHECK_VARS),eco-bus-slack); \
-	$(call own_check,check-port-skew,$(ECO_CHECK_VARS),eco-check-port-skew); \
-	$(call own_check,check-llr-span,$(ECO_CHECK_VARS),eco-check-llr-span); \
-	$(call own_check,check-clock-tree,$(ECO_CHECK_VARS),eco-check-clock-tree); \
-	$(call own_check,trace-compare,REF_COMMIT=$(ECO_TRACE_REF) REF_PATCHES= TRACE_NEW_ROOT=$(ECO_SRC) TRACE_DIR=$(ECO_DIR)/trace \
-	  BENCH_FILES=$(ECO_SRC)/tb/dupion_bre_tb.sv 'BENCH_RUNS=$(ECO_TRACE_RUNS)',eco-trace-compare); \
-	$(call own_check,gate-duty,DUTY_ROOT=$(ECO_SRC) TRACE_DIR=$(ECO_DIR)/trace,eco-gate-duty); \
 	exit $$status
 
 # bus plan's slack and the port registers' clock arrivals, one session a corner, on sign-off's extraction
@@ -903,11 +595,10 @@ spare-tables:
 	$(PYTHON) scripts/spare_plan.py rst $(SPARE_PLAN) $(PLACE_DIR)/spares.txt > doc/views/spare_modules_$(PART).rst
 
 # spare modules against their plan and the insertion record, with release 1.2's change fitted
-# onto them; SPARE_STAGE=placed checks the placed design, SPARE_STAGE=eco the metal-only change's
-# layout against the fit's map, without the fit
+# onto them; SPARE_STAGE=placed checks the placed design
 SPARE_STAGE ?= final
-SPARE_DEF = $(if $(filter placed,$(SPARE_STAGE)),$(PLACE_DIR)/placed.def,$(if $(filter eco,$(SPARE_STAGE)),$(ECO_FINAL)/$(TOP).def,$(FINAL_DIR)/$(TOP).def))
-SPARE_CHECK_ARGS = $(if $(filter eco,$(SPARE_STAGE)),--eco-map $(ECO_METAL_DIR)/map.json --eco-nets $(ECO_METAL_DIR)/resolved.txt,--fit-patch $(SPARE_PATCH) --fit-ports $(SPARE_PORTS))
+SPARE_DEF = $(if $(filter placed,$(SPARE_STAGE)),$(PLACE_DIR)/placed.def,$(FINAL_DIR)/$(TOP).def)
+SPARE_CHECK_ARGS = --fit-patch $(SPARE_PATCH) --fit-ports $(SPARE_PORTS)
 SPARE_PATCH := tests/spares/sat_change_patch.v
 SPARE_PORTS := tests/spares/sat_change_ports.txt
 
@@ -960,7 +651,7 @@ check-scan-flush:
 
 # bench runs with monitors bound into the design, on copies of the RTL in the build folder
 TRACE_DIR ?= $(BUILD)/trace
-# the RTL under test is copied from this folder's RTL sources: the checkout, or the ECO's patched copy
+# the RTL under test is copied from this folder's RTL sources
 TRACE_NEW_ROOT ?= .
 # addresses whose transfers may differ, with their reasons, and the bench checks that may fail for them
 TRACE_EXPLAIN ?=
@@ -1070,7 +761,7 @@ test-checks:
 	  scripts/test_check_llr_span.py scripts/test_check_views.py scripts/test_check_clock_tree.py \
 	  scripts/test_congestion_map.py scripts/test_bus_plan_table.py scripts/test_compare_traces.py \
 	  scripts/test_gate_estimate.py scripts/test_clock_pairs.py scripts/test_lef_pins.py scripts/test_unit_sizes.py \
-	  scripts/test_check_spares.py scripts/test_spare_fit.py scripts/test_check_spares_eco.py scripts/test_eco_checks.py
+	  scripts/test_check_spares.py scripts/test_spare_fit.py
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -1082,7 +773,7 @@ drop: place
 	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/pdn_drop.tcl)
 
 # CI: every step runs, and the last line counts the steps that passed and failed
-CI_STEPS ?= bench test-model test-checks ci-flow equiv early ci-own-checks l4-early eco
+CI_STEPS ?= bench test-model test-checks ci-flow equiv early ci-own-checks l4-early
 
 ci:
 	@passed=0; failed=0; failed_steps=""; \
@@ -1109,14 +800,6 @@ ci-l4-early:
 	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 ci-flow early
 	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 check-spares SPARE_STAGE=placed
 
-# release 1.7's change: the patched bench at the ECO level, the register block's bench, the new
-# logic's mutants, and the patch's synthesis and fit on both parts' placed designs
-ci-eco: ci-flow
-	$(MAKE) --no-print-directory eco-unit-bench
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-eco
-	$(MAKE) --no-print-directory eco-mutants eco-metal-fit-placed
-	$(MAKE) --no-print-directory PART=l4 BUILD=$(BUILD)/l4 eco-metal-fit-placed
-
 ci-ci-own-checks: ci-flow
 	$(MAKE) --no-print-directory check-llr check-fetch CHECK_NETLIST=$(PLACE_DIR)/placed.v
 	$(MAKE) --no-print-directory check-slvt CHECK_DEF=$(PLACE_DIR)/placed.def
@@ -1138,17 +821,6 @@ picture_regions = $$($(PYTHON) -c 'import json, sys; regions = json.load(open(sy
 picture_run = PICTURE_REGIONS="$(picture_regions)" \
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(1) PICTURE_OUT=$(BUILD_ABS)/pictures/$(2).png PICTURE_WIDTH=700 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
-
-# the metal-only change over the units: its spares and rerouted nets, from the ECO's DEF
-eco-picture:
-	mkdir -p $(BUILD)/pictures
-	$(PYTHON) -c 'import json, sys; print("\n".join(cell["spare"] for cell in json.load(open(sys.argv[1]))["cells"]))' \
-	  $(ECO_METAL_DIR)/map.json > $(BUILD)/pictures/eco_spares.txt
-	$(PYTHON) -c 'import json, sys; change = json.load(open(sys.argv[1])); \
-	  print("\n".join(name for name, entry in change["nets"].items() if entry["layers"] and not entry["gone"]))' \
-	  $(ECO_METAL_DIR)/change.json > $(BUILD)/pictures/eco_nets.txt
-	PICTURE_CELLS=$(BUILD_ABS)/pictures/eco_spares.txt PICTURE_NETS=$(BUILD_ABS)/pictures/eco_nets.txt PICTURE_MARGIN=12 \
-	  $(call picture_run,$(ECO_FINAL)/$(TOP).def,eco)
 
 picture:
 	mkdir -p $(BUILD)/pictures

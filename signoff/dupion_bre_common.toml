@@ -1,8 +1,7 @@
 # The implementation's part of the sign-off configuration, shared by every level: the three-lane
 # block's signoff/dupion_bre.toml (main clock 941 ps) and signoff/dupion_bre_1200.toml (833 ps) on one
-# layout, the four-lane derivative's signoff/dupion_bre_l4.toml on its own, and the three ECO levels
-# of release 1.7 (signoff/*_eco.toml). Each level names its design file, its build folder ($build)
-# and its files.
+# layout and the four-lane derivative's signoff/dupion_bre_l4.toml on its own. Each level names its
+# design file, its build folder ($build) and its files.
 
 # our overwrite models: the platform's OR each write into the old word, and the 128-word macro ships none
 [[macro]]
