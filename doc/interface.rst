@@ -186,8 +186,10 @@ An estimate set holds the eight element coefficients h0 to h7 of each of the 256
 ``est_first`` is high on beat 0 of each set and low on every other beat. ``est_valid``, ``est_first`` and
 ``est_data`` are register outputs and stay unchanged while ``est_valid`` is high and ``est_ready`` is low.
 Tone t of a set is sent once the refinement has written it, so a set starts streaming during its
-refinement. A new refinement never overwrites tone t before tone t of the previous set has been sent:
-the engine stalls instead, and the refinement time grows by the stall. During a main-domain reset
+refinement. With ``est_ready`` held high, the last beat of a set leaves before DONE sets. A new
+refinement never overwrites tone t before tone t of the previous set has been sent: the engine stalls
+instead, and the refinement time grows by the stall. Nothing else stalls it, so with no unsent tone of
+the previous set a refinement finishes whatever ``est_ready`` does. During a main-domain reset
 ``est_valid`` is low, and after it the stream holds nothing: a set that was partly sent is dropped and the
 next set starts with ``est_first``.
 
@@ -202,10 +204,11 @@ AHB-Lite slave
 --------------
 
 The slave accepts 32-bit transfers at word addresses. Every register and table sits in the ``clk`` domain
-behind a request/acknowledge crossing, so every NONSEQ or SEQ transfer has four to eight wait states
-in ``hclk`` cycles. IDLE and BUSY transfers get a zero-wait OKAY. An ERROR response takes the usual two
-cycles (``hreadyout`` low with ``hresp`` high, then both high). A transfer gets ERROR, and changes
-nothing, in these cases:
+behind a request/acknowledge crossing. A NONSEQ or SEQ transfer with a fault of size, alignment or
+address gets the two-cycle ERROR response without wait states, and every other NONSEQ or SEQ transfer,
+ERROR or OKAY, has at most eight wait states in ``hclk`` cycles. IDLE and BUSY transfers get a
+zero-wait OKAY. An ERROR response takes the usual two cycles (``hreadyout`` low with ``hresp`` high,
+then both high). A transfer gets ERROR, and changes nothing, in these cases:
 
 * ``hsize`` is not 3'b010, or ``haddr[1:0]`` is not 0, or the address is not in the map below,
 * the main domain is in reset, or its side of the crossing has not been released after a reset (see
@@ -302,10 +305,12 @@ Register map
      - beam codebook, entry n = (address - 0xC00)/4
 
 Bits not named read 0. STATUS.BUSY is set by START and cleared when the report is complete, in the
-same cycle as DONE sets. START clears DONE, PIVOT_SAT, COEF_SAT and PREP_DONE. A write to STATUS
-clears each of DONE, PIVOT_SAT and COEF_SAT whose bit is 1 and leaves the others, so one write may
-clear any mix of the three (0x2 clears DONE alone, 0xC both saturation flags). Bits 0 and 4 ignore
-writes. PREP_DONE sets when the preparation of all four subbands has been written.
+same cycle as DONE sets. BEST, NOISE, SINR and POWER hold the previous report (0 after ``rst_n``) from
+START until the whole new report loads into them in one cycle, one ``clk`` cycle before DONE sets.
+START clears DONE, PIVOT_SAT, COEF_SAT and PREP_DONE. A write to STATUS clears each of DONE,
+PIVOT_SAT and COEF_SAT whose bit is 1 and leaves the others, so one write may clear any mix of the
+three (0x2 clears DONE alone, 0xC both saturation flags). Bits 0 and 4 ignore writes. PREP_DONE
+sets when the preparation of all four subbands has been written.
 
 The reference symbol of a tone is 2 bits {b1, b0} and stands for (1 - 2 b0) + j (1 - 2 b1), so the four
 5G QPSK points without their 1/sqrt(2) factor.
@@ -316,8 +321,10 @@ Saturation report
 This register and IRQ_ENABLE.SAT are part of the block from release 1.2. STATUS.PIVOT_SAT and
 STATUS.COEF_SAT tell that a refinement saturated, and SAT_INFO tells where. Both kinds of saturation
 happen in the preparation, which works on one subband at a time (subband b serves tones 64b to
-64b+63). A pivot saturation is a pivot at or below 64 in a Cholesky step, and a coefficient saturation is
-any clamped result of the preparation (specification, section "Arithmetic").
+64b+63). A pivot saturation is a pivot at or below 64 in a Cholesky step. A coefficient saturation is
+a clamp of a Gram entry, of t_ji with i >= j, of U_ji with i > j, or of a stored F or B entry (the
+conjugation of F included), and other lane results of the preparation do not set COEF_SAT
+(specification, sections "Preparation" and "Arithmetic").
 
 SAT_INFO[1:0] holds the subband of the first pivot saturation since START or since the last clear
 of PIVOT_SAT. SAT_INFO[15:8] holds the first tone of the subband of the first coefficient saturation
@@ -390,7 +397,8 @@ AMAT entry n = 96b + 8k + i holds A[b][k][i], the response of element i in phase
 subband b, in Q1.14 (16384 is 1.0). CODE entry n = 8j + i holds element i of beam j, also in Q1.14.
 The SRAMs hold two entries a word. A write to an even entry is held in a holding register, and a write to
 the following odd entry writes both to the SRAM. So firmware writes each even entry before its odd
-neighbour, and a write of an odd entry always pairs with the last even entry written. A read returns the
+neighbour. A write of an odd entry pairs with the last even entry written, and ``rst_n`` clears the
+holding register, so an odd entry written first after it pairs with 0. A read returns the
 entry from the SRAM. Tables keep their contents through either reset.
 
 Requests that meet

@@ -226,9 +226,11 @@ and takes one pivot a cycle.
 LAMBDA must be at least 64 (1/16). Then R_i is at most 4.0, and with AMAT entries of modulus up to
 sqrt(2), \|F_ij\| and \|B_ij\| stay below sqrt((24 + LAMBDA)/LAMBDA) = 19.6, inside Q5.10. A pivot at or below
 64 (which with a legal LAMBDA only a lost column gives) saturates r at 4096 and sets STATUS.PIVOT_SAT.
-Any lane result of the preparation that clamps sets STATUS.COEF_SAT. For example, two elements with
-equal phases in all twelve settings and LAMBDA = 64 give G_00 = G_11 = 12 + 1/16 and G_10 = 12, so
-L_11^2 is about 2 LAMBDA and F_10 is about 12 / sqrt(12.06 x 0.125) = 9.8, which fits.
+A clamp of a Gram entry, of t_ji with i >= j, of U_ji with i > j, or of a stored F or B entry (the
+conjugation of F included) sets STATUS.COEF_SAT, and other lane results of the preparation do not.
+For example, two elements with equal phases in all twelve settings and LAMBDA = 64 give
+G_00 = G_11 = 12 + 1/16 and G_10 = 12, so L_11^2 is about 2 LAMBDA and F_10 is about
+12 / sqrt(12.06 x 0.125) = 9.8, which fits.
 
 Schedule and cycle budget
 -------------------------
