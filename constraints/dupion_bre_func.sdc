@@ -27,10 +27,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan
-# scan_en is low in functional operation. Shift timing has its own mode.
-set_case_analysis 0 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -92,6 +88,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend ${domain}_scan_in "scan_in\[$chain\]"
     lappend ${domain}_scan_out "scan_out\[$chain\]"
 }
+# scan_en is left free here, so that its paths to every scan flop's SE pin, the clock gates' test
+# enables and the SRAM enable masking are timed against its budget as a clk input.
 set_input_delay {*}$main -max $clk_port_budget [get_ports scan_en]
 set_input_delay {*}$main -min 0 [get_ports scan_en]
 set_input_delay {*}$main -max $clk_port_budget [get_ports $main_scan_in]
@@ -127,3 +125,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # held until the acknowledge is seen. Bounded and without hold for the same reason.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# scan_en reaches the hclk domain only at the SE pins of the hclk chain's registers. It stays low
+# in functional operation, and the test controller changes it only while hclk is stopped (the
+# integration notes, section "Scan"), so no hclk capture depends on when it arrives.
+set_false_path -from [get_ports scan_en] -to [get_clocks hclk]

@@ -16,14 +16,6 @@ repair_hold_with_delay_cells
 repair_design -max_wire_length 60
 repair_hold_with_delay_cells
 
-# The constraints hold scan_en at 0, and the slew repair passes by nets that carry a constant, but
-# sign-off limits the slew at every pin in both modes. In trial x2 (run r33) setup repair had put an
-# INVx1 in the scan-enable tree that drove 17 SE pins of the bank stations at 402 ps against the
-# 320 ps limit. Slew is repaired once more with scan_en free; this only buffers nets.
-unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length 60
-set_case_analysis 0 [get_ports scan_en]
-
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 check_placement -verbose
