@@ -64,11 +64,11 @@
     "plusargs": [
       "+test=workload",
       "+test=rep8",
-      "+test=degenerate",
+      "+test=degenerate,fullscale",
       "+test=stalls",
-      "+test=main_reset",
+      "+test=main_reset,reset_sweep",
       "+test=ahb_reset",
-      "+test=ahb",
+      "+test=ahb,back_to_back",
       "+test=llr",
       "+test=saturation",
       "+test=sat_reset",

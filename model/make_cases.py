@@ -194,7 +194,48 @@ def degenerate():
             "fft": beats}, 0
 
 
-CASES = {"workload": workload, "rep8": rep8, "degenerate": degenerate}
+# Random full-scale tables and tones. Many residuals and beam outputs clamp, and some land on
+# -32768 - 32768j, whose power 2^31 takes the whole 32-bit square.
+FULLSCALE_SEED = 6007
+FULLSCALE_LAMBDA_MAX = 2000
+FULL_SCALE = (-32768, -32768)
+
+
+def fullscale(seed=FULLSCALE_SEED):
+    rng = random.Random(seed)
+
+    def entry():
+        return (rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+
+    amat = [[[entry() for _ in range(model.ELEMENTS)] for _ in range(model.SETTINGS)]
+            for _ in range(model.SUBBANDS)]
+    code = [[entry() for _ in range(model.ELEMENTS)] for _ in range(model.BEAMS)]
+    refseq = [rng.getrandbits(32) for _ in range(16)]
+    lam = rng.randint(model.LAMBDA_MIN, FULLSCALE_LAMBDA_MAX)
+    # tones stop at +-32767, because check_expectations refuses a magnitude of 32768
+    data = [[(rng.randint(-32767, 32767), rng.randint(-32767, 32767)) for _ in range(model.TONES)]
+            for _ in range(model.SETTINGS)]
+    return {"config": lam << 16 | 0, "refseq": refseq, "amat": amat, "code": code,
+            "fft": fft_beats(data)}, peak(data)
+
+
+def full_scale_outputs(case):
+    """Count the residuals and beam outputs at FULL_SCALE, over the model's tone programs."""
+    events = model.Events()
+    banks = model.correlate(case["fft"], case["refseq"], case["config"] & 3, events)
+    chol = model.prepare(case["amat"], case["config"] >> 16, events)
+    residuals = beams = 0
+    for tone in range(model.TONES):
+        subband = tone // model.SUBBAND_TONES
+        y = [model.lane_operand(banks[k][tone]) for k in range(model.SETTINGS)]
+        _, residual, beam = model.tone_program(y, case["amat"][subband], chol[subband], case["code"],
+                                               events)
+        residuals += residual.count(FULL_SCALE)
+        beams += beam.count(FULL_SCALE)
+    return residuals, beams
+
+
+CASES = {"workload": workload, "rep8": rep8, "degenerate": degenerate, "fullscale": fullscale}
 
 
 # release 1.2 cases: saturations in chosen subbands, for SAT_INFO
@@ -303,6 +344,11 @@ def write_case(folder, name):
     problems = check_expectations(name, result, fft_peak)
     if name in SAT_CASES:
         problems += check_saturations(result, *generated[2])
+    if name == "fullscale":
+        residuals, beams = full_scale_outputs(case)
+        if not residuals or not beams:
+            problems.append(f"{residuals} residuals and {beams} beam outputs at {FULL_SCALE}, "
+                            "expected some of each")
     if problems:
         raise RuntimeError(f"{name}: " + "; ".join(problems))
 

@@ -65,6 +65,31 @@ module dupion_bre_tb;
   localparam int LAST_SAT_SUBBAND = 3;
   localparam logic [31:0] STATUS_BUT_PREP_DONE = 32'hFFFF_FFEF;
 
+  // reset sweep: the registers read back, how a write shows, and the kinds of reset
+  localparam int SLOT_STATUS = 0;
+  localparam int SLOT_CONFIG = 1;
+  localparam int SLOT_REFSEQ = 2;
+  localparam int SLOT_FIRST = 3;
+  localparam int SWEEP_SLOTS = 4;
+  localparam int SHOWS_NOT = 0;
+  localparam int SHOWS = 1;
+  localparam int SHOWS_EITHER = 2;
+  localparam int SWEEP_MAIN = 0;
+  localparam int SWEEP_DOUBLE = 1;
+  localparam int SWEEP_BOTH = 2;
+  localparam int SWEEP_AHB = 3;
+  localparam int SWEEP_POLLS = 3;
+  localparam real SWEEP_STEP_NS = 0.25;
+  localparam real SWEEP_COARSE_NS = 0.4;
+  localparam real SWEEP_FIRST_NS = -40.0;
+  localparam real SWEEP_NEAR_NS = -16.0;
+  localparam real SWEEP_LAST_NS = 20.0;
+
+  // wait states of a transfer through the crossing
+  localparam int WAITS_LEAST = 4;
+  localparam int WAITS_MOST = 8;
+  localparam int B2B_ROUNDS = 30;
+
   // ports
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -168,6 +193,18 @@ module dupion_bre_tb;
   longint rst_fall_tick = 0;
   longint rst_rise_tick = -1000;
   longint rst_rise_hcycle = -1000;
+  longint rst_rise_late = -1000;
+  real rst_fall_time = 0.0;
+  real rst_rise_time = -1000.0;
+
+  // rst_n pulses at set times, which the reset sweep places between clk edges
+  bit rst_timed = 1'b0;
+  bit rst_seen = 1'b0;
+  bit timed_pending = 1'b0;
+  real timed_delay = 0.0;
+  real timed_low = 0.0;
+  real timed_gap = 0.0;
+  int timed_pulses = 1;
 
   // LLR bus
   logic [263:0] llr_history [3];
@@ -245,6 +282,9 @@ module dupion_bre_tb;
   logic [31:0] ahb_rdata [int];
   longint ahb_taken_tick [int];
   longint ahb_done_tick [int];
+  real ahb_taken_time [int];
+  real ahb_done_time [int];
+  bit address_late = 1'b0;
   longint hcycle = 0;
   bit ahb_checks = 1'b0;
   bit bus_took = 1'b0;
@@ -259,11 +299,29 @@ module dupion_bre_tb;
   int hreset_low_ticks = 0;
   longint hreset_fall_tick = -1000;
   longint hreset_rise_tick = -1000;
+  real hreset_rise_time = -1000.0;
 
   // test state
   int lanes = 4;
   logic [31:0] amat_image [AMAT_ENTRIES];
   logic [31:0] code_image [CODE_ENTRIES];
+
+  // reset sweep and back-to-back figures
+  int recovery_okay_worst = -1;
+  int recovery_error_worst = -1;
+  int recovery_tries = 0;
+  int both_okay_worst = -1;
+  int both_error_worst = -1;
+  int probe_tries = 0;
+  int probe_error_last = 0;
+  int probe_okay_first = 99;
+  int hreset_first_okay = 0;
+  int hreset_tries = 0;
+  int wait_histogram [17];
+  int waits_least = 99;
+  int waits_most = -1;
+  string waits_most_name = "";
+  int reset_errors_seen = 0;
 
   // Checks and test steps, kept in a class so that the simulator compiles each once
   class bench;
@@ -381,7 +439,7 @@ module dupion_bre_tb;
     endfunction
 
     static function automatic bit main_settling(longint tick);
-      return !rst_n || tick <= rst_rise_tick + 6 || tick < rst_fall_tick + 4;
+      return !rst_n || tick <= rst_rise_late + 6 || tick < rst_fall_tick + 4;
     endfunction
 
     static task automatic main_reset_pulse(int low_cycles);
@@ -1938,6 +1996,631 @@ module dupion_bre_tb;
       wait_cycles(300);
     endtask
 
+    // Tests of a run in turn
+
+    static function automatic longint watchdog_of(string name);
+      case (name)
+        "rep8": return 200000;
+        "stalls": return 300000;
+        "main_reset": return 220000;
+        "ahb": return 120000;
+        "llr": return 10000;
+        "saturation": return 320000;
+        "sat_reset": return 260000;
+        "sat_access": return 400000;
+        "sat_clear": return 160000;
+        "reset_sweep": return 900000;
+        "back_to_back": return 200000;
+        default: return 150000;
+      endcase
+    endfunction
+
+    static task automatic run_test(string name);
+      case (name)
+        "workload": test_workload();
+        "rep8": test_case("rep8");
+        "degenerate": test_degenerate();
+        "fullscale": test_case("fullscale");
+        "stalls": test_stalls();
+        "main_reset": test_main_reset();
+        "ahb_reset": test_ahb_reset();
+        "ahb": test_ahb();
+        "llr": test_llr();
+        "saturation": test_saturation();
+        "sat_reset": test_sat_reset();
+        "sat_access": test_sat_access();
+        "sat_clear": test_sat_clear();
+        "reset_sweep": test_reset_sweep();
+        "back_to_back": test_back_to_back();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+    // Both resets, an empty stream and fresh counts, so that the next test starts as after power-up
+    static task automatic restart();
+      int error_count;
+      ahb_sync();
+      fft_queue = {};
+      fft_gap_max = 0;
+      est_mode = EST_HIGH;
+      address_late = 1'b0;
+      rst_low_left = 8;
+      hreset_low_left = 6;
+      wait (!rst_n);
+      wait (rst_n && hresetn);
+      wait (!fft_valid);
+      est_expect = {};
+      est_beat = 0;
+      est_sets_done = 0;
+      est_received = 0;
+      last_beat_cycle = -1;
+      irq_rise_cycle = -1;
+      irq_rise_hcycle = -1;
+      wait_alive(error_count);
+    endtask
+
+    // Reset sweep
+    //
+    // One write meets a four-cycle rst_n that falls at a swept time around its address phase.
+    // A write taken before rst_n rose must leave nothing behind: with ERROR it changed nothing, and
+    // with OKAY it was performed before the reset ended and then cleared. A write taken after
+    // rst_n rose is performed exactly when it gets OKAY. hresetn aborts the write instead, which
+    // then may or may not be performed, but never after a later transfer. Each try reads back
+    // STATUS (START shows as BUSY), CONFIG, REFSEQ[3] and IRQ_ENABLE. The transfers after the
+    // reset, from its first hclk cycle until one gets OKAY, write IRQ_ENABLE, because BUSY
+    // refuses none of its writes.
+
+    static function automatic logic [11:0] sweep_register(int slot);
+      case (slot)
+        SLOT_STATUS: return STATUS_ADDR;
+        SLOT_CONFIG: return CONFIG_ADDR;
+        SLOT_REFSEQ: return REFSEQ_ADDR + 12'h00C;
+        default: return IRQ_ENABLE_ADDR;
+      endcase
+    endfunction
+
+    // what the slot reads after its write
+    static function automatic logic [31:0] sweep_value(int slot);
+      case (slot)
+        SLOT_STATUS: return 32'h1;
+        SLOT_CONFIG: return 32'h07C0_0002;
+        SLOT_REFSEQ: return 32'hEDCB_A987;
+        default: return 32'h1;
+      endcase
+    endfunction
+
+    // reset values, or the values that an AHB reset must keep
+    static function automatic logic [31:0] sweep_baseline(int slot, bit kept);
+      if (!kept) return 32'h0;
+      case (slot)
+        SLOT_CONFIG: return 32'h0100_0001;
+        SLOT_REFSEQ: return 32'h1234_5678;
+        default: return 32'h0;
+      endcase
+    endfunction
+
+    static function automatic logic [31:0] sweep_mask(int slot);
+      return (slot == SLOT_STATUS) ? 32'h3 : '1;
+    endfunction
+
+    static function automatic string sweep_request(int slot);
+      return $sformatf("write of 0x%08h to %s", sweep_value(slot), (slot == SLOT_STATUS) ? "CONTROL" : register_name(sweep_register(slot)));
+    endfunction
+
+    static function automatic int sweep_write(int slot, bit after_main_reset);
+      logic [11:0] address;
+      address = (slot == SLOT_STATUS) ? CONTROL_ADDR : sweep_register(slot);
+      return issue(address, 1'b1, sweep_value(slot), EXPECT_NONE, '0, '0, SIZE_WORD, TRANS_NONSEQ, 1'b1, 0,
+                   after_main_reset);
+    endfunction
+
+    // A write taken within a picosecond of the rise of rst_n may go either way.
+    static function automatic int sweep_shows(int id, bit main_reset, real rise);
+      if (!ahb_taken_time.exists(id) || ahb_result[id] == RESULT_ERROR) return SHOWS_NOT;
+      if (main_reset && ahb_taken_time[id] < rise - 0.001) return SHOWS_NOT;
+      if (main_reset && ahb_taken_time[id] < rise + 0.001) return SHOWS_EITHER;
+      return (ahb_result[id] == RESULT_OKAY) ? SHOWS : SHOWS_EITHER;
+    endfunction
+
+    // hclk edges after `since`, up to the one that took the transfer
+    static function automatic int edges_after(int id, real since);
+      return int'($ceil((ahb_taken_time[id] - since) / hclk_period - 0.0001));
+    endfunction
+
+    static task automatic timed_reset(int cycles);
+      timed_delay = 0.0;
+      timed_low = real'(cycles) * clk_period;
+      timed_pulses = 1;
+      timed_pending = 1'b1;
+      wait (!timed_pending);
+    endtask
+
+    static task automatic sweep_restore();
+      int error_count;
+      timed_reset(8);
+      wait_alive(error_count);
+      for (int slot = SLOT_CONFIG; slot < SWEEP_SLOTS; slot++) void'(write_ok(sweep_register(slot), sweep_baseline(slot, 1'b1)));
+      ahb_sync();
+    endtask
+
+    // One try. rst_n falls `offset` ns from the planned address phase of the write, twice with
+    // `gap` clk cycles between for SWEEP_DOUBLE, and hresetn falls `hreset_at` hclk cycles into
+    // its data phase for SWEEP_AHB and SWEEP_BOTH (-1: as the address phase would be driven).
+    static task automatic sweep_try(int mode, int slot, real offset, int hreset_at, int gap,
+                                    output int result, output bit seen);
+      int id;
+      int first_id;
+      int poll_id;
+      int okay_edges;
+      int edges;
+      int polls;
+      int lead;
+      int firsts;
+      int firsts_okay;
+      int read_ids [SWEEP_SLOTS];
+      int shows [SWEEP_SLOTS];
+      bit main_reset;
+      bit aborts;
+      bit prompt;
+      bit good;
+      real rise;
+      real ended;
+      string scene;
+      logic [31:0] value [SWEEP_SLOTS];
+      logic [31:0] base;
+      logic [31:0] performed;
+
+      main_reset = mode != SWEEP_AHB;
+      aborts = mode == SWEEP_AHB || mode == SWEEP_BOTH;
+      case (mode)
+        SWEEP_MAIN: scene = $sformatf("rst_n falling at %0.2f ns, the address phase at 0", offset);
+        SWEEP_DOUBLE: scene = $sformatf("two rst_n pulses %0d clk cycles apart, the first falling at %0.2f ns, the address phase at 0",
+                                          gap, offset);
+        SWEEP_BOTH: scene = $sformatf("rst_n falling at %0.2f ns, the address phase at 0, hresetn %0d hclk cycles into the data phase",
+                                        offset, hreset_at);
+        default: scene = $sformatf("hresetn falling %0d hclk cycles into the data phase", hreset_at);
+      endcase
+
+      // the write is issued `lead` hclk cycles after the reset is armed and taken 1.75 cycles later
+      lead = (offset < -1.75 * hclk_period) ? int'($ceil(-offset / hclk_period - 1.75)) : 0;
+      ahb_sync();
+      wait_hclk(1);
+      if (main_reset) begin
+        timed_delay = (lead + 1.75) * hclk_period + offset;
+        timed_low = 4.0 * clk_period;
+        timed_pulses = (mode == SWEEP_DOUBLE) ? 2 : 1;
+        timed_gap = real'(gap) * clk_period;
+        timed_pending = 1'b1;
+      end
+      wait_hclk(lead);
+      id = sweep_write(slot, 1'b0);
+      if (aborts) begin
+        wait_hclk(1 + hreset_at);
+        hreset_low_left = 4 + random_below(3);
+        wait (!hresetn);
+      end
+
+      // the first access after the resets and the next ones, back to back
+      first_id = sweep_write(SLOT_FIRST, main_reset);
+      if (mode == SWEEP_AHB) transfer_expect[first_id] = EXPECT_OKAY;
+      if (main_reset) begin
+        for (int j = 0; j < SWEEP_POLLS; j++) void'(sweep_write(SLOT_FIRST, 1'b1));
+      end
+      ahb_sync();
+      wait (!timed_pending);
+      rise = main_reset ? rst_rise_time : -1000.0;
+      ended = rise;
+      if (aborts && hreset_rise_time > ended) ended = hreset_rise_time;
+      if (ahb_result[id] == RESULT_ABORTED && !aborts) fail($sformatf("%s: %s aborted with no AHB reset", scene, transfer_name(id)));
+
+      // taken in the first hclk cycle after the resets, unless the swept write still held the bus
+      prompt = ahb_taken_time[first_id] - ended < 1.75 * hclk_period + 0.002;
+      if (mode == SWEEP_AHB) hreset_tries++;
+      if (mode == SWEEP_AHB && prompt && ahb_result[first_id] == RESULT_OKAY) hreset_first_okay++;
+      if (!prompt && !(ahb_done_time.exists(id) && ahb_done_time[id] > ahb_taken_time[first_id] - 0.001)) begin
+        fail($sformatf("%s: %s taken %0.3f ns after the reset ended, not in the first hclk cycle", scene,
+                       transfer_name(first_id), ahb_taken_time[first_id] - ended));
+      end
+
+      // Once the crossing takes a transfer after rst_n, it takes every later one.
+      if (main_reset) begin
+        okay_edges = -1;
+        polls = 0;
+        poll_id = id;
+        while (okay_edges < 0) begin
+          if (poll_id >= ahb_next_id) begin
+            polls++;
+            if (polls > 40) begin
+              fail($sformatf("%s: the crossing still answers ERROR 40 transfers after the reset", scene));
+              finish_run();
+            end
+            void'(sweep_write(SLOT_FIRST, 1'b0));
+            ahb_sync();
+          end
+          if (ahb_taken_time.exists(poll_id) && ahb_taken_time[poll_id] > ended + 0.001 && ahb_result[poll_id] != RESULT_ABORTED) begin
+            edges = edges_after(poll_id, ended);
+            if (ahb_result[poll_id] == RESULT_OKAY) begin
+              okay_edges = edges;
+            end else if (mode == SWEEP_BOTH) begin
+              if (edges > both_error_worst) both_error_worst = edges;
+            end else if (edges > recovery_error_worst) begin
+              recovery_error_worst = edges;
+            end
+          end
+          poll_id++;
+        end
+        for (int n = poll_id; n < ahb_next_id; n++) begin
+          if (ahb_result[n] != RESULT_OKAY) begin
+            fail($sformatf("%s: %s got ERROR at hclk edge %0d after the reset, after a transfer at edge %0d got OKAY", scene,
+                           transfer_name(n), edges_after(n, ended), okay_edges));
+          end
+        end
+        if (prompt && mode == SWEEP_BOTH) begin
+          if (okay_edges > both_okay_worst) both_okay_worst = okay_edges;
+        end else if (prompt) begin
+          recovery_tries++;
+          if (okay_edges > recovery_okay_worst) recovery_okay_worst = okay_edges;
+        end
+      end
+
+      // what the registers show
+      for (int k = 0; k < SWEEP_SLOTS; k++) read_ids[k] = issue(sweep_register(k), 1'b0, '0, EXPECT_NONE);
+      ahb_sync();
+      for (int k = 0; k < SWEEP_SLOTS; k++) shows[k] = SHOWS_NOT;
+      shows[slot] = sweep_shows(id, main_reset, rise);
+      firsts = 0;
+      firsts_okay = 0;
+      for (int n = first_id; n < read_ids[0]; n++) begin
+        if (transfer_address[n] != IRQ_ENABLE_ADDR || !transfer_write[n]) continue;
+        firsts++;
+        firsts_okay += ahb_result[n] == RESULT_OKAY;
+        case (sweep_shows(n, main_reset, rise))
+          SHOWS: shows[SLOT_FIRST] = SHOWS;
+          SHOWS_EITHER: if (shows[SLOT_FIRST] == SHOWS_NOT) shows[SLOT_FIRST] = SHOWS_EITHER;
+          default: ;
+        endcase
+      end
+      result = ahb_result[id];
+      seen = 1'b0;
+      for (int k = 0; k < SWEEP_SLOTS; k++) begin
+        if (ahb_result[read_ids[k]] != RESULT_OKAY) begin
+          fail($sformatf("%s: read of %s after the try got %s", scene, register_name(sweep_register(k)),
+                         result_name(ahb_result[read_ids[k]])));
+          value[k] = 'x;
+          continue;
+        end
+        value[k] = ahb_rdata[read_ids[k]] & sweep_mask(k);
+        base = sweep_baseline(k, !main_reset) & sweep_mask(k);
+        performed = sweep_value(k) & sweep_mask(k);
+        if (k == slot && value[k] === performed) seen = 1'b1;
+        case (shows[k])
+          SHOWS: good = value[k] === performed;
+          SHOWS_NOT: good = value[k] === base;
+          default: good = value[k] === base || value[k] === performed;
+        endcase
+        if (good) continue;
+        if (k == SLOT_FIRST) begin
+          fail($sformatf("%s: of %0d writes of 0x%08h to IRQ_ENABLE from %0.3f ns after the end of the reset, %0d got OKAY, %s",
+                         scene, firsts, sweep_value(SLOT_FIRST), ahb_taken_time[first_id] - ended, firsts_okay,
+                         $sformatf("and IRQ_ENABLE reads 0x%08h afterwards, expected 0x%08h", value[k], (shows[k] == SHOWS) ? performed : base)));
+        end else if (k == slot) begin
+          fail($sformatf("%s: %s, taken %0.3f ns from the end of the reset, got %s, and %s reads 0x%08h afterwards, expected 0x%08h",
+                         scene, transfer_name(id), ahb_taken_time[id] - ended, result_name(ahb_result[id]),
+                         register_name(sweep_register(k)), value[k], (shows[k] == SHOWS) ? performed : base));
+        end else begin
+          fail($sformatf("%s: %s reads 0x%08h after the try, expected 0x%08h", scene, register_name(sweep_register(k)),
+                         value[k], base));
+        end
+      end
+
+      // an aborted write is not performed later either
+      if (aborts) begin
+        wait_hclk(20);
+        for (int k = 0; k < SWEEP_SLOTS; k++) begin
+          if (shows[k] == SHOWS_EITHER) read_ids[k] = issue(sweep_register(k), 1'b0, '0, EXPECT_OKAY);
+        end
+        ahb_sync();
+        for (int k = 0; k < SWEEP_SLOTS; k++) begin
+          if (shows[k] == SHOWS_EITHER && (ahb_rdata[read_ids[k]] & sweep_mask(k)) !== value[k]) begin
+            fail($sformatf("%s: %s reads 0x%08h, 20 hclk cycles after it read 0x%08h, so the aborted write came after a later transfer",
+                           scene, register_name(sweep_register(k)), ahb_rdata[read_ids[k]] & sweep_mask(k), value[k]));
+          end
+        end
+      end
+
+      if (mode == SWEEP_AHB) begin
+        if (value[SLOT_STATUS][0] !== 1'b0) begin
+          sweep_restore();
+        end else begin
+          for (int k = SLOT_CONFIG; k < SWEEP_SLOTS; k++) begin
+            if (value[k] !== sweep_baseline(k, 1'b1)) void'(write_ok(sweep_register(k), sweep_baseline(k, 1'b1)));
+          end
+          ahb_sync();
+        end
+      end
+    endtask
+
+    // One write of IRQ_ENABLE alone on the bus, `delay` hclk cycles after a four-cycle rst_n, and
+    // IRQ_ENABLE read back once the crossing answers. Returns the hclk edges from the rise of
+    // rst_n to the one that took the write, and whether it got OKAY.
+    static task automatic probe_after_reset(int delay, real shift, output int edges, output bit okay);
+      int id;
+      int read_id;
+      int reads;
+      logic [31:0] expected;
+      ahb_sync();
+      wait_hclk(1);
+      timed_delay = shift;
+      timed_low = 4.0 * clk_period;
+      timed_pulses = 1;
+      timed_pending = 1'b1;
+      wait (!timed_pending);
+      wait_hclk(delay);
+      id = sweep_write(SLOT_FIRST, 1'b0);
+      ahb_sync();
+      edges = edges_after(id, rst_rise_time);
+      okay = ahb_result[id] == RESULT_OKAY;
+      expected = okay ? sweep_value(SLOT_FIRST) : 32'h0;
+      reads = 0;
+      do begin
+        reads++;
+        if (reads > 40) begin
+          fail("the crossing still answers ERROR 40 transfers after a four-cycle rst_n");
+          finish_run();
+        end
+        read_id = issue(IRQ_ENABLE_ADDR, 1'b0, '0, EXPECT_NONE);
+        ahb_sync();
+      end while (ahb_result[read_id] != RESULT_OKAY);
+      if (ahb_rdata[read_id] !== expected) begin
+        fail($sformatf("%s taken at hclk edge %0d after rst_n rose got %s, and IRQ_ENABLE reads 0x%08h afterwards, expected 0x%08h",
+                       transfer_name(id), edges, result_name(ahb_result[id]), ahb_rdata[read_id], expected));
+      end
+    endtask
+
+    static task automatic test_reset_sweep();
+      int steps;
+      int result;
+      int results [3];
+      int slots [3];
+      int seen_count;
+      int tries;
+      int modes [3];
+      string mode_name [4];
+      real first;
+      real step_ns;
+      bit seen;
+      bit okay;
+      int edges;
+      slots = '{SLOT_STATUS, SLOT_CONFIG, SLOT_REFSEQ};
+      modes = '{SWEEP_MAIN, SWEEP_DOUBLE, SWEEP_BOTH};
+      mode_name[SWEEP_MAIN] = "rst_n alone";
+      mode_name[SWEEP_DOUBLE] = "two rst_n pulses";
+      mode_name[SWEEP_BOTH] = "rst_n and hresetn";
+      mode_name[SWEEP_AHB] = "hresetn alone";
+      rst_timed = 1'b1;
+
+      // Only rst_n alone reaches back to where the crossing has opened again before the write,
+      // in fine steps. A pair of pulses spans about eight more nanoseconds.
+      foreach (modes[m]) begin
+        case (modes[m])
+          SWEEP_MAIN: first = SWEEP_FIRST_NS;
+          SWEEP_DOUBLE: first = SWEEP_NEAR_NS - 8.0;
+          default: first = SWEEP_NEAR_NS;
+        endcase
+        step_ns = (modes[m] == SWEEP_MAIN) ? SWEEP_STEP_NS : SWEEP_COARSE_NS;
+        steps = int'((SWEEP_LAST_NS - first) / step_ns) + 1;
+        foreach (slots[s]) begin
+          results = '{0, 0, 0};
+          seen_count = 0;
+          for (int step = 0; step < steps; step++) begin
+            sweep_try(modes[m], slots[s], first + step * step_ns, (step % 3 == 2) ? 3 : step % 3, 1 + step % 5, result, seen);
+            results[result]++;
+            seen_count += seen;
+          end
+          $display("reset sweep, %s: %s over %0d tries from %0.1f to %0.1f ns in steps of %0.2f ns: %0d OKAY, %0d ERROR, %0d aborted, %s",
+                   mode_name[modes[m]], sweep_request(slots[s]), steps, first, SWEEP_LAST_NS, step_ns, results[RESULT_OKAY],
+                   results[RESULT_ERROR], results[RESULT_ABORTED], $sformatf("its value read back %0d times", seen_count));
+        end
+      end
+
+      // how soon after rst_n a lone transfer is taken, at six phases of rst_n against hclk
+      for (int phase = 0; phase < 6; phase++) begin
+        for (int delay = 0; delay < 20; delay++) begin
+          probe_after_reset(delay, 0.41 * phase, edges, okay);
+          if (okay && edges < probe_okay_first) probe_okay_first = edges;
+          if (!okay && edges > probe_error_last) probe_error_last = edges;
+          probe_tries++;
+        end
+      end
+      $display("after rst_n: a lone transfer taken at hclk edge %0d or later after the rise got OKAY in all %0d tries, %s",
+               probe_error_last + 1, probe_tries,
+               $sformatf("the last ERROR at edge %0d, the first OKAY at edge %0d (edge 1 is the first after the rise)", probe_error_last,
+                         probe_okay_first));
+      if (probe_error_last >= 19) fail($sformatf("a transfer at hclk edge %0d after rst_n rose still got ERROR", probe_error_last));
+
+      // hresetn alone, over eleven points of the flight and four phases of clk
+      sweep_restore();
+      foreach (slots[s]) begin
+        results = '{0, 0, 0};
+        seen_count = 0;
+        tries = 0;
+        for (int phase = 0; phase < 4; phase++) begin
+          for (int at = -1; at < 10; at++) begin
+            sweep_try(SWEEP_AHB, slots[s], 0.0, at, 0, result, seen);
+            results[result]++;
+            seen_count += seen;
+            tries++;
+          end
+          wait_cycles(1 + phase);
+        end
+        $display("reset sweep, %s: %s over %0d tries: %0d OKAY, %0d ERROR, %0d aborted, its value read back %0d times",
+                 mode_name[SWEEP_AHB], sweep_request(slots[s]), tries, results[RESULT_OKAY], results[RESULT_ERROR],
+                 results[RESULT_ABORTED], seen_count);
+      end
+      rst_timed = 1'b0;
+      $display("after hresetn: the first transfer, taken at the first hclk edge after the rise, got OKAY in %0d of %0d tries",
+               hreset_first_okay, hreset_tries);
+
+      $display("after rst_n in the sweep: the last ERROR at hclk edge %0d, the first OKAY by edge %0d in every try (%0d tries)",
+               recovery_error_worst, recovery_okay_worst, recovery_tries);
+      $display("after rst_n and hresetn: the last ERROR at edge %0d, the first OKAY by edge %0d after the later rise",
+               both_error_worst, both_okay_worst);
+    endtask
+
+    // Back-to-back transfers
+    //
+    // Each round queues a mix of transfers, so that every address phase is taken in the cycle in
+    // which the one before completes, and counts the wait states of each. A transfer through the
+    // crossing, OKAY or refused in the clk domain, has four to eight. A fault of size, alignment or
+    // address gets the two-cycle ERROR at once. A main reset cuts the last transfers of the round:
+    // those taken while it is on get ERROR, and none waits more than eight cycles.
+
+    static function automatic int wait_states(int id);
+      int cycles;
+      cycles = int'(ahb_done_tick[id] - ahb_taken_tick[id]) - 1;
+      return (ahb_result[id] == RESULT_ERROR) ? cycles - 1 : cycles;
+    endfunction
+
+    static task automatic count_waits(int id, int least);
+      int waits;
+      waits = wait_states(id);
+      if (least > 0) begin
+        wait_histogram[(waits > 16) ? 16 : (waits < 0) ? 0 : waits]++;
+        if (waits < waits_least) waits_least = waits;
+        if (waits > waits_most) begin
+          waits_most = waits;
+          waits_most_name = transfer_name(id);
+        end
+      end
+      if (waits < least || waits > WAITS_MOST) begin
+        fail($sformatf("%s, back to back: %s after %0d wait states, expected %0d to %0d", transfer_name(id), result_name(ahb_result[id]),
+                       waits, least, WAITS_MOST));
+      end
+    endtask
+
+    static task automatic b2b_round(bit late);
+      int crossing [$];
+      int faults [$];
+      int cut [$];
+      int first_cut;
+      int error_count;
+      int p;
+      int q;
+      int w;
+      bit during;
+      logic [31:0] config_word;
+      logic [31:0] a0;
+      logic [31:0] a1;
+      logic [31:0] c0;
+      logic [31:0] c1;
+      logic [31:0] word;
+      address_late = late;
+      p = random_below(AMAT_ENTRIES / 2);
+      q = random_below(CODE_ENTRIES / 2);
+      w = random_below(REFSEQ_WORDS);
+      config_word = {16'(64 + random_below(4000)), 14'h0, 2'(random_below(4))};
+      a0 = random_word();
+      a1 = random_word();
+      c0 = random_word();
+      c1 = random_word();
+      word = random_word();
+
+      // registers and tables, each odd entry right after its even one
+      crossing.push_back(write_ok(CONFIG_ADDR, config_word));
+      crossing.push_back(write_ok(AMAT_ADDR + 12'(8 * p), a0));
+      crossing.push_back(issue(AMAT_ADDR + 12'(8 * p + 4), 1'b1, a1, EXPECT_OKAY, '0, '0, SIZE_WORD, TRANS_SEQ));
+      crossing.push_back(read_ok(CONFIG_ADDR, config_word));
+      crossing.push_back(read_ok(AMAT_ADDR + 12'(8 * p + 4), a1));
+      crossing.push_back(read_ok(AMAT_ADDR + 12'(8 * p), a0));
+      crossing.push_back(write_ok(CODE_ADDR + 12'(8 * q), c0));
+      crossing.push_back(issue(CODE_ADDR + 12'(8 * q + 4), 1'b1, c1, EXPECT_OKAY, '0, '0, SIZE_WORD, TRANS_SEQ));
+      crossing.push_back(read_ok(CODE_ADDR + 12'(8 * q), c0));
+      crossing.push_back(issue(CODE_ADDR + 12'(8 * q + 4), 1'b0, '0, EXPECT_OKAY, c1, '1, SIZE_WORD, TRANS_SEQ));
+      crossing.push_back(write_ok(REFSEQ_ADDR + 12'(4 * w), word));
+      crossing.push_back(read_ok(REFSEQ_ADDR + 12'(4 * w), word));
+      crossing.push_back(write_ok(IRQ_ENABLE_ADDR, 32'h0));
+      crossing.push_back(read_ok(IRQ_ENABLE_ADDR, 32'h0));
+      faults.push_back(read_err(12'h030));
+      faults.push_back(write_err(CONFIG_ADDR + 12'h2, config_word));
+      faults.push_back(read_err(STATUS_ADDR, 3'b000));
+      crossing.push_back(read_ok(STATUS_ADDR, 32'h0, 32'h3));
+      crossing.push_back(read_ok(ID_ADDR, ID_VALUE));
+
+      // START, then what BUSY refuses
+      crossing.push_back(write_ok(CONTROL_ADDR, 32'h1));
+      crossing.push_back(read_ok(STATUS_ADDR, 32'h1, 32'h3));
+      crossing.push_back(write_err(CONFIG_ADDR, ~config_word));
+      crossing.push_back(read_err(AMAT_ADDR + 12'(8 * p)));
+      crossing.push_back(write_err(CODE_ADDR + 12'(8 * q + 4), ~c1));
+      crossing.push_back(write_err(CONTROL_ADDR, 32'h1));
+      crossing.push_back(write_err(REFSEQ_ADDR + 12'(4 * w), ~word));
+      faults.push_back(write_err(12'hA00, 32'h0));
+      crossing.push_back(read_ok(CONFIG_ADDR, config_word));
+      crossing.push_back(read_ok(REFSEQ_ADDR + 12'(4 * w), word));
+
+      // a main reset cuts reads and writes
+      first_cut = ahb_next_id;
+      for (int j = 0; j < 10; j++) begin
+        if (j == 6) faults.push_back(read_err(ID_ADDR + 12'h1));
+        else cut.push_back(issue((j % 3 == 2) ? IRQ_ENABLE_ADDR : ID_ADDR, j % 3 == 2, 32'h1, EXPECT_NONE));
+      end
+      wait (ahb_taken > first_cut + 1);
+      rst_low_left = 20 + random_below(8);
+      wait (!rst_n);
+      ahb_sync();
+      wait (rst_n);
+
+      foreach (crossing[k]) count_waits(crossing[k], WAITS_LEAST);
+      foreach (faults[k]) begin
+        if (ahb_done_tick[faults[k]] - ahb_taken_tick[faults[k]] != 2) begin
+          fail($sformatf("%s, back to back: %s after %0d hclk cycles, expected the two-cycle ERROR", transfer_name(faults[k]),
+                         result_name(ahb_result[faults[k]]), ahb_done_tick[faults[k]] - ahb_taken_tick[faults[k]]));
+        end
+      end
+      foreach (cut[k]) begin
+        during = ahb_taken_time[cut[k]] >= rst_fall_time + 3.0 * clk_period && ahb_taken_time[cut[k]] < rst_rise_time;
+        if (during) reset_errors_seen++;
+        if (during && ahb_result[cut[k]] != RESULT_ERROR) begin
+          fail($sformatf("%s, taken %0.3f ns after rst_n fell and before it rose: %s", transfer_name(cut[k]),
+                         ahb_taken_time[cut[k]] - rst_fall_time, result_name(ahb_result[cut[k]])));
+        end
+        if (!transfer_write[cut[k]] && ahb_result[cut[k]] == RESULT_OKAY && ahb_rdata[cut[k]] !== ID_VALUE) begin
+          fail($sformatf("%s around a main reset: 0x%08h", transfer_name(cut[k]), ahb_rdata[cut[k]]));
+        end
+        count_waits(cut[k], (ahb_result[cut[k]] == RESULT_OKAY) ? WAITS_LEAST : 0);
+      end
+      wait_alive(error_count);
+    endtask
+
+    static task automatic test_back_to_back();
+      real main_period;
+      string counts;
+      main_period = clk_period;
+      for (int grade = 0; grade < 2; grade++) begin
+        // the 1200 MHz grade runs the same RTL with clk at 833 ps
+        if (grade == 1) begin
+          clk_period = 0.833;
+          wait_cycles(4);
+        end
+        for (int n = 0; n < 17; n++) wait_histogram[n] = 0;
+        waits_least = 99;
+        waits_most = -1;
+        reset_errors_seen = 0;
+        for (int round = 0; round < B2B_ROUNDS; round++) begin
+          b2b_round(round % 2 == 1);
+          wait_hclk(random_below(4));
+        end
+        counts = "";
+        for (int n = 0; n < 17; n++) if (wait_histogram[n] > 0) counts = {counts, $sformatf(" %0d:%0d", n, wait_histogram[n])};
+        $display("back to back at clk %0.3f ns: %0d rounds, wait states through the crossing%s (wait states:transfers), %s",
+                 clk_period, B2B_ROUNDS, counts, $sformatf("%0d to %0d, most for the %s; %0d transfers taken in a main reset", waits_least,
+                                                           waits_most, waits_most_name, reset_errors_seen));
+        if (reset_errors_seen == 0) fail($sformatf("no transfer was taken during a main reset at clk %0.3f ns", clk_period));
+      end
+      clk_period = main_period;
+      address_late = 1'b0;
+    endtask
+
   endclass
 
   // Per-cycle drivers and monitors. They stay outside the class because the simulator
@@ -2065,10 +2748,29 @@ module dupion_bre_tb;
     est_data_held = est_data;
   endtask
 
+  // A timed edge falls somewhere since the last tick, so it acts at the last clk edge or the
+  // next one. The quiet check takes the earlier reading of a rise, settling the later one.
+  task automatic date_timed_reset();
+    if (!rst_timed) return;
+    if (!rst_n && rst_seen) begin
+      rst_fall_tick = cycle;
+      est_ignore = 1'b1;
+    end
+    if (rst_n && !rst_seen) begin
+      rst_rise_tick = cycle - 1;
+      rst_rise_late = cycle;
+      rst_rise_hcycle = hcycle;
+    end
+    rst_seen = rst_n;
+  endtask
+
   task automatic drive_main_reset();
-    if (rst_low_left > 0) begin
+    if (rst_timed) begin
+      // the timed process drives rst_n
+    end else if (rst_low_left > 0) begin
       if (rst_n) begin
         rst_fall_tick = cycle;
+        rst_fall_time = $realtime;
         est_ignore = 1'b1;
       end
       rst_n = 1'b0;
@@ -2076,11 +2778,14 @@ module dupion_bre_tb;
     end else if (!rst_n) begin
       rst_n = 1'b1;
       rst_rise_tick = cycle;
+      rst_rise_late = cycle;
       rst_rise_hcycle = hcycle;
+      rst_rise_time = $realtime;
     end
+    rst_seen = rst_n;
 
     // a reset drops the set being sent and any set not yet started
-    if (est_ignore && rst_n && cycle == rst_rise_tick + 3) begin
+    if (est_ignore && rst_n && cycle == rst_rise_late + 3) begin
       est_ignore = 1'b0;
       est_expect = {};
       est_beat = 0;
@@ -2092,6 +2797,7 @@ module dupion_bre_tb;
     if (irq === 1'b1 && irq_last !== 1'b1) irq_rise_cycle = cycle;
     irq_last = irq;
     check_llr();
+    date_timed_reset();
     check_main_outputs();
     drive_main_reset();
     drive_fft();
@@ -2109,6 +2815,7 @@ module dupion_bre_tb;
     ahb_result[id] = result;
     ahb_rdata[id] = rdata;
     ahb_done_tick[id] = hcycle;
+    ahb_done_time[id] = $realtime - hclk_period / 4.0;
     ahb_completed++;
     if (transfer_expect[id] == EXPECT_OKAY && result != RESULT_OKAY) begin
       bench::fail($sformatf("%s: %s, expected OKAY", bench::transfer_name(id), bench::result_name(result)));
@@ -2157,6 +2864,7 @@ module dupion_bre_tb;
       data_waits = 0;
       if (data_valid) begin
         ahb_taken_tick[data_phase] = hcycle;
+        ahb_taken_time[data_phase] = $realtime - hclk_period / 4.0;
         ahb_taken++;
         other_left = transfer_select[data_phase] ? 0 : transfer_other_waits[data_phase];
       end
@@ -2171,8 +2879,8 @@ module dupion_bre_tb;
 
   task automatic ahb_drive();
     bit ready_now;
-    if (!address_valid && hresetn && ahb_queue.size() > 0) begin
-      if (!transfer_after_main_reset[ahb_queue[0]] || rst_n) begin
+    if (!address_valid && hresetn && ahb_queue.size() > 0 && (!address_late || !data_valid || hreadyout === 1'b1)) begin
+      if (!transfer_after_main_reset[ahb_queue[0]] || (rst_n && !timed_pending)) begin
         address_phase = ahb_queue.pop_front();
         address_valid = 1'b1;
       end
@@ -2245,6 +2953,7 @@ module dupion_bre_tb;
     end else if (!hresetn) begin
       hresetn = 1'b1;
       hreset_rise_tick = hcycle;
+      hreset_rise_time = $realtime;
       address_valid = 1'b0;
       data_valid = 1'b0;
     end
@@ -2285,6 +2994,22 @@ module dupion_bre_tb;
     end
   end
 
+  initial begin : timed_main_reset
+    forever begin
+      wait (timed_pending);
+      #(timed_delay);
+      for (int pulse = 0; pulse < timed_pulses; pulse++) begin
+        if (pulse > 0) #(timed_gap);
+        rst_n = 1'b0;
+        rst_fall_time = $realtime;
+        #(timed_low);
+        rst_n = 1'b1;
+        rst_rise_time = $realtime;
+      end
+      timed_pending = 1'b0;
+    end
+  end
+
   initial begin : main_domain
     llr_history[0] = '0;
     llr_history[1] = '0;
@@ -2306,44 +3031,41 @@ module dupion_bre_tb;
 
   initial begin : test_sequence
     int error_count;
+    int start;
+    string run_name;
+    string tests [$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
     if (random_state == 0) random_state = 1;
-    case (test_name)
-      "rep8": watchdog_cycles = 200000;
-      "stalls": watchdog_cycles = 300000;
-      "main_reset": watchdog_cycles = 220000;
-      "ahb": watchdog_cycles = 120000;
-      "llr": watchdog_cycles = 10000;
-      "saturation": watchdog_cycles = 320000;
-      "sat_reset": watchdog_cycles = 260000;
-      "sat_access": watchdog_cycles = 400000;
-      "sat_clear": watchdog_cycles = 160000;
-      default: watchdog_cycles = 150000;
-    endcase
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+
+    // A run may chain tests, as in +test=ahb,back_to_back, because sign-off takes at most twelve runs.
+    run_name = test_name;
+    start = 0;
+    for (int c = 0; c <= run_name.len(); c++) begin
+      if (c == run_name.len() || run_name[c] == ",") begin
+        tests.push_back(run_name.substr(start, c - 1));
+        start = c + 1;
+      end
+    end
+    watchdog_cycles = 0;
+    foreach (tests[n]) watchdog_cycles += bench::watchdog_of(tests[n]);
+    $display("test %s, seed %0d, clk period %0.3f ns", run_name, seed, clk_period);
 
     wait (cycle == 6);
     main_checks = 1'b1;
     ahb_checks = 1'b1;
     wait (hresetn && rst_n);
     bench::wait_alive(error_count);
-    case (test_name)
-      "workload": bench::test_workload();
-      "rep8": bench::test_case("rep8");
-      "degenerate": bench::test_degenerate();
-      "stalls": bench::test_stalls();
-      "main_reset": bench::test_main_reset();
-      "ahb_reset": bench::test_ahb_reset();
-      "ahb": bench::test_ahb();
-      "llr": bench::test_llr();
-      "saturation": bench::test_saturation();
-      "sat_reset": bench::test_sat_reset();
-      "sat_access": bench::test_sat_access();
-      "sat_clear": bench::test_sat_clear();
-      default: bench::fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[n]) begin
+      if (n > 0) bench::restart();
+      test_name = tests[n];
+      bench::run_test(test_name);
+      if (tests.size() > 1) begin
+        $display("test %s ends at %0.3f ns, %0d check(s) failed so far in the run", test_name, $realtime, errors);
+      end
+    end
+    test_name = run_name;
     bench::wait_cycles(20);
     bench::finish_run();
   end
