@@ -110,11 +110,6 @@ set_input_delay {*}$main -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency [expr {$clk_port_budget + $clk_period}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# hresetn is an AHB input, but it also enters the clk domain through a two-flop synchronizer.
-# That path is bounded to the fabric's 1000 ps plus one clk period, and it has no hold check.
-set_max_delay -ignore_clock_latency [expr {1000 + $clk_period}] -from [get_ports hresetn] -to [get_clocks clk]
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
-
 # clock domain crossings
 # Every hclk to clk crossing is a synchronized request or its held payload. The bound of one clk
 # period keeps the payload's skew below the synchronizer's delay. Hold has no meaning across it.

@@ -86,11 +86,6 @@ set_input_delay {*}$main -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 14000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# hresetn is an AHB input, but it also enters the clk domain through a two-flop synchronizer.
-# That path is bounded to its budget outside plus one clk period, and it has no hold check.
-set_max_delay -ignore_clock_latency 14000 -from [get_ports hresetn] -to [get_clocks clk]
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
-
 # clock domain crossings
 # No chain mixes the clocks, so only functional paths cross, and shifting never uses them.
 # They keep the functional mode's bound of one capture period and have no hold check.

@@ -23,11 +23,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# clock-domain crossings, all inside the register crossing but the resets and the interrupt
+# clock-domain crossings, all inside the register crossing but the reset and the interrupt
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_handshake.ack", "u_cdc_handshake.armed", "u_cdc_handshake.req", "u_regs.irq_main"]
-reason = "single-bit level flags of the four-phase handshake, the main side's release and the interrupt, each through a two-flop synchronizer"
+from = ["u_cdc_handshake.ack", "u_cdc_handshake.armed", "u_cdc_handshake.req", "u_cdc_handshake.closed", "u_regs.irq_main"]
+reason = "single-bit level flags: the request and acknowledge toggles of the two-phase handshake, the main side's armed flag, the hclk side's closed flag and the interrupt, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -37,21 +37,14 @@ modes = ["func"]
 reason = "the main reset is asynchronous at the pin and enters the clk domain only through its reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_cdc_handshake.u_hresetn_sync.meta"]
-modes = ["func"]
-reason = "the AHB reset is synchronous to hclk and enters the clk domain only through a synchronizer, which clears the clk side of the crossing"
+scheme = "qualified"
+from = ["u_cdc_handshake.req_addr", "u_cdc_handshake.req_write", "u_cdc_handshake.req_wdata"]
+reason = "the transfer's address, direction and data are loaded in the cycle the request toggles and held until the acknowledge matches it, and the clk side takes them when the synchronized request differs from the last one taken"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc_handshake.req_addr", "u_cdc_handshake.req_write", "u_cdc_handshake.req_wdata", "u_cdc_handshake.req_tag"]
-reason = "the transfer's address, direction, data and tag are held from before the request rises until it is acknowledged, and the clk side takes them when the synchronized request rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc_handshake.rsp_rdata", "u_cdc_handshake.rsp_error", "u_cdc_handshake.rsp_tag"]
-reason = "the answer is held from before the acknowledge rises until the request falls, and the hclk side takes it only while the synchronized acknowledge is high"
+from = ["u_cdc_handshake.rsp_rdata", "u_cdc_handshake.rsp_error"]
+reason = "the answer is loaded before the acknowledge toggles and held until the next transfer is answered, and the hclk side takes it only once the synchronized acknowledge equals the request"
 
 # structure
 [[allow]]
