@@ -336,16 +336,17 @@ only the AHB slave and the ``hclk`` side of the crossings. The two are asynchron
 
    * - crossing
      - scheme
-   * - AHB transfer request, ``hclk`` to ``clk``
-     - two-flop synchronizer; address, write flag and data held in registers without reset until acknowledged
-   * - acknowledge, read data, error flag, ``clk`` to ``hclk``
-     - two-flop synchronizer; read data held until the request falls
-   * - main side released (``main_alive``), ``clk`` to ``hclk``
+   * - AHB transfer request (``req``), ``hclk`` to ``clk``
+     - two-flop synchronizer on a toggle; address, write flag and data held in registers without reset
+       from the toggle until the acknowledge matches
+   * - acknowledge (``ack``), read data, error flag, ``clk`` to ``hclk``
+     - two-flop synchronizer on a toggle; read data and error flag held until the next transfer is answered
+   * - main side armed (``armed``), ``clk`` to ``hclk``
+     - two-flop synchronizer
+   * - ``hclk`` side closed (``closed``), ``hclk`` to ``clk``
      - two-flop synchronizer
    * - DONE and IRQ_ENABLE to ``irq``
      - two-flop synchronizer, then a register
-   * - ``hresetn`` into ``clk``
-     - two-flop synchronizer, clears the ``clk`` side of the crossing only
    * - ``rst_n`` into ``clk``
      - two-flop reset synchronizer
 
@@ -353,8 +354,26 @@ No ASAP7 scan flop has an asynchronous reset, so every register resets synchrono
 each reset alone is given in the interface document (section "Resets"). In short, no port accepts a
 transfer while the logic behind it is in reset: ``fft_ready`` and ``est_valid`` are low in a main reset, and
 the AHB slave answers ERROR for registers in the ``clk`` domain until that side of the crossing has been
-released. A request that waited in the crossing when the main domain was reset is never performed after
-the reset, because the ``clk`` side accepts a request only after it has seen the request line low.
+released.
+
+The transfer crossing is a two-phase handshake. The ``hclk`` side flips ``req`` to ask, once ``armed``
+is seen and ``ack`` equals ``req``, and the ``clk`` side flips ``ack`` to the same level when the
+register bus has answered. Nothing returns to zero, so a transfer that follows another at once waits
+only for its own round trip, and every transfer through the crossing has at most eight wait states.
+
+A main reset disarms the ``clk`` side. The ``hclk`` side sees ``armed`` fall within three ``hclk``
+cycles, answers a waiting transfer with ERROR and raises ``closed``. The ``clk`` side waits 16 ``clk``
+cycles after the reset and then for ``closed``, takes the request level as it finds it, sets ``ack`` to
+it and arms again. A request raised before or around the reset, even on an ``armed`` that was still
+high in ``hclk``, is therefore dropped and never performed. The 16 cycles cover an ``armed`` pulse cut
+short by a second reset: its echo needs at most three ``hclk`` cycles to arrive, one to close and three
+``clk`` cycles to come back, 12.5 ns at 833 ps.
+
+``hresetn`` resets the AHB slave and the ``hclk`` side's state but not ``req``, and never reaches the
+``clk`` side. A flip of ``req`` would look like a new request to an armed ``clk`` side, so a transfer in
+flight is performed, and the first transfer after ``hresetn`` waits only for it. ``req`` is cleared
+only after six cycles of ``hresetn`` while the ``clk`` side is disarmed, which is how it gets a value
+at power-on.
 
 Full scan uses 16 chains stitched by location after placement. No chain mixes ``clk`` and ``hclk``
 registers, so no lockup latches are needed, and no chain ends on the first stage of a synchronizer. Once
