@@ -12,6 +12,9 @@ layout_tool_found = $(if $(OPENROAD_EXE),,$(error $(LAYOUT_TOOL) is not on PATH)
 # the metal-only change's per-net layer range, by the router's own command
 export ECO_NET_LAYERS_HOOK := $(abspath tools/eco_net_layers.tcl)
 
+# the routed-database timing ECO's setup repair, with the router's own options
+export ROUTE_ECO_REPAIR_HOOK := $(abspath tools/route_eco_repair.tcl)
+
 # synthesis: $(call synthesize,OUT_DIR,FILE_LIST,SDC)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(SYNTH_VT) > $(1)/synth.log 2>&1
 
