@@ -113,6 +113,9 @@ gplace_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SET
 place_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS)
 cts_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) $(FLOW_SETTINGS) $(CTS_SCRIPTS)
 route_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETTINGS) $(ROUTE_SCRIPTS)
+route_eco_INPUTS = $(RESULTS)/5_4_routed.odb $(RESULTS)/5_route.sdc $(FUNC_SDC) $(FLOW_SETTINGS) flow/route_eco.tcl \
+	flow/final_extract.tcl flow/hold_repair.tcl tools/route_eco_repair.tcl tools/tools.mk
+route_eco_SETTINGS = $(ROUTE_ECO_MARGIN)
 final_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_SETTINGS) flow/final_extract.tcl
 views_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) \
 	$(SIGNOFF_OUT)/parasitics/SS.spef
@@ -126,12 +129,13 @@ floorplan_OUTPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.odb.def
 gplace_OUTPUTS = $(RESULTS)/3_3_place_gp.odb $(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v $(PLACE_DIR)/spares.txt
 place_OUTPUTS = $(RESULTS)/3_place.odb
 cts_OUTPUTS = $(RESULTS)/4_cts.odb
-route_OUTPUTS = $(RESULTS)/5_route.odb
+route_OUTPUTS = $(RESULTS)/5_4_routed.odb
+route_eco_OUTPUTS = $(RESULTS)/5_route.odb
 final_OUTPUTS = $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef
 views_OUTPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
 	$(VIEWS_DIR)/$(TOP)_typical.lib
 
-.PHONY: synth floorplan gplace place cts route final views ci-flow equiv early signoff clean ci \
+.PHONY: synth floorplan gplace place cts route route-eco final views ci-flow equiv early signoff clean ci \
 	rtl-equiv \
 	check-llr check-fetch check-slvt check-reset-x check-scan-flush test-checks test-model drop picture \
 	bus-slack gate-enable-slack check-port-skew check-llr-span hold-classes hold-margin check-views release clock-report check-clock-tree \
@@ -216,12 +220,31 @@ $(STAMPS)/route.want: $(STAMPS)/cts.done
 $(STAMPS)/route.done: $(STAMPS)/route.want
 	rm -f $(FLOW_WORK)/reports/asap7/$(TOP)/base/congestion*.rpt
 	$(FLOW_RUN) do-route
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb
+	touch $@
+
+# Timing ECO on the routed database: setup below ROUTE_ECO_MARGIN (ps) on OpenROAD's extraction,
+# which equals sign-off's, is repaired by flow/route_eco.tcl, which routes only the changed cells'
+# nets again and writes 5_route.odb for the final stage. The routed database stays as 5_4_routed.odb.
+ROUTE_ECO_MARGIN ?= 30
+route-eco: $(STAMPS)/route_eco.done
+
+$(STAMPS)/route_eco.want: $(STAMPS)/route.done
+$(STAMPS)/route_eco.done: $(STAMPS)/route_eco.want
+	rm -f $(RESULTS)/5_4_routed.odb.def
+	$(FLOW_RUN) 5_4_routed.odb.def
+	EXTRACT_LEFS="$(CELL_LEFS)" EXTRACT_DEF=$(RESULTS)/5_4_routed.odb.def EXTRACT_SPEF=$(RESULTS)/5_4_routed.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -no_init -threads $(THREADS) -exit flow/final_extract.tcl \
+	  > $(RESULTS)/5_4_extract.log 2>&1 || { tail -n 20 $(RESULTS)/5_4_extract.log; exit 1; }
+	$(FLOW_RUN) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco \
+	  ROUTE_ECO_SPEF=$(RESULTS)/5_4_routed.spef ROUTE_ECO_SDC=$(abspath $(FUNC_SDC)) ROUTE_ECO_MARGIN=$(ROUTE_ECO_MARGIN) \
+	  ROUTE_ECO_LOG=$(BUILD_ABS)/route_eco.txt
 	touch $@
 
 # fill, final report, GDS, and the files that sign-off reads
 final: $(STAMPS)/final.done
 
-$(STAMPS)/final.want: $(STAMPS)/route.done
+$(STAMPS)/final.want: $(STAMPS)/route_eco.done
 $(STAMPS)/final.done: $(STAMPS)/final.want
 	$(FLOW_RUN) do-finish
 	$(FLOW_RUN) do-gds

@@ -3,13 +3,21 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
-read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# A SPEF comes with the built tree: the clocks are propagated and the port budgets follow the tree,
+# so the parasitics are read before the constraints and again after them.
 if {[info exists ::env(REPORT_SPEF)]} {
+  set ::clock_tree_built 1
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(REPORT_SPEF)
+  }
+  read_sdc $::env(REPORT_SDC)
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(REPORT_SPEF)
   }
 } else {
+  read_sdc $::env(REPORT_SDC)
   estimate_parasitics -placement
 }
 
