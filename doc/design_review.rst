@@ -84,9 +84,13 @@ the first review, C1 to C5 from a second one. Bench runs are named by their plus
        request, so the main side leaves reset, sees the old request and performs it while AHB reports
        ERROR.
      - serious
-     - After any reset the ``clk`` side of the crossing accepts a request only after it has seen the request
-       line low, and AHB gets ERROR until then.
-     - bench ``test=main_reset`` (four-cycle reset with a waiting write)
+     - After a main reset the ``clk`` side of the crossing stays disarmed for 16 ``clk`` cycles and until the
+       ``hclk`` side reports it closed, then takes the request level as it finds it, and AHB gets ERROR
+       until then (specification, section "Clocks, resets and test"). Seeing the request line low was not
+       enough: a request raised on a stale armed flag could still be on its way.
+     - bench ``test=main_reset,reset_sweep`` (four-cycle ``rst_n`` swept in 0.25 ns steps against START,
+       CONFIG and REFSEQ writes in flight, pulse pairs, both resets); ``test=main_reset`` alone did not
+       reach the late request
    * - C2
      - With the minimum LAMBDA chosen only from 1/sqrt(LAMBDA), an entry L_ij/L_ii can exceed the format
        while no flag is set.
@@ -963,3 +967,71 @@ four-lane trial was not timed again.
        attempts" lists four builds.
      - minor
      - specification; run r50's record
+
+Release 1.8 register crossing
+-----------------------------
+
+The two-phase crossing of release 1.8 changes the architecture of the clock-domain crossing, so its
+plan went through the same review: one reviewer who had no part in it, given the requirements, the
+specification (section "Clocks, resets and test") and the interface (sections "AHB-Lite slave" and
+"Resets"), worked cases cycle by cycle at 941 and 833 ps with synchronizers that may take a change
+one cycle late. The RTL and the bench were not read, and nothing was run. The reviewer found no fault
+for two ``rst_n`` pulses close together, back-to-back transfers, a transfer refused in the ``clk``
+domain, deadlock, the 16-cycle count at both periods, the recovery bound of 12 ``hclk`` cycles, or the
+one-period bound on the held payload and answer. The plan's text lacked which registers each reset
+clears, which the RTL had settled, so X1 to X3 were answered in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 47
+
+   * - id
+     - failing case
+     - severity
+     - fix and test
+   * - X1
+     - ``rst_n`` clears ``ack`` or the held read data: a read whose ``req`` has flipped finds ``ack``
+       equal to ``req`` while ``armed`` is still seen high, and ends OKAY with zeros without being
+       performed.
+     - serious
+     - The RTL leaves ``ack``, the read data and the error flag without reset; ``ack`` changes only on an
+       answer or at the re-arm. The specification now names what the main reset clears and what it
+       leaves. Bench ``test=main_reset,reset_sweep`` (every try judged by what it did).
+   * - X2
+     - ``hresetn`` resets the synchronizers of ``armed`` or ``ack``: the six-cycle clear of ``req`` then
+       runs while the ``clk`` side is armed and the held write is performed again, or a stale ``ack``
+       ends the next transfer with the last one's answer.
+     - serious
+     - The RTL leaves both synchronizers, ``req``, the payload and the held start without the AHB reset;
+       the specification names them. Bench ``reset_sweep`` (``hresetn`` alone in the flight, both resets).
+   * - X3
+     - ``closed`` high through ``hresetn``: the ``clk`` side re-arms while ``req`` is still cleared by the
+       six-cycle rule, and performs a write answered ERROR.
+     - serious
+     - The RTL holds ``closed`` low through ``hresetn`` and clears ``req`` only with ``armed`` seen low;
+       the specification says so. Bench ``reset_sweep`` (both resets, swept offsets).
+   * - X4
+     - Power-on with ``hresetn`` exactly six cycles: in four-state simulation ``req`` can stay unknown.
+     - moderate
+     - The interface's power-on rule is ``hresetn`` low for at least eight ``hclk`` cycles after
+       ``rst_n`` falls; the count of the rule is a shift of ones, known after six cycles. ``make
+       check-reset-x`` (four states from X).
+   * - X5
+     - ``hresetn`` asserted asynchronously lands near an edge, so the payload and ``req`` see it in
+       different cycles.
+     - moderate
+     - The interface and the specification state that ``hresetn`` is asserted and released on ``hclk``
+       edges, and the constraints time it as an AHB input with its 1.0 ns budget.
+   * - X6
+     - The outcomes were stated from the reset pin, but the ``clk`` side acts for two or three cycles
+       after it, so a transfer answered in that time gets OKAY and was performed.
+     - minor
+     - The interface and the specification state the outcomes from the cycle in which the synchronized
+       reset takes effect.
+   * - X7
+     - The bound of eight wait states is not derived, and the first transfer after ``hresetn`` can wait
+       for a transfer that the reset cut off.
+     - minor
+     - The specification gives the register bus's answer times and the bench's four to seven wait
+       states (``test=ahb,back_to_back``); the interface allows the first transfer after ``hresetn`` up
+       to two more wait states. The bound is measured, not proved.

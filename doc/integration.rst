@@ -256,11 +256,12 @@ So each clock must run while its reset is asserted.
        AHB slave answers ERROR for registers until the main side is released
    * - ``hresetn``
      - active low, released on an ``hclk`` edge as an AHB fabric does, at least four ``hclk`` cycles
-     - resets the AHB slave and the ``clk`` side of the crossing; a measurement or refinement runs on
-       and the estimate stream keeps sending
+     - resets the AHB slave and the ``hclk`` side of the crossing; the ``clk`` side, a measurement or
+       refinement and the estimate stream run on
 
 The two resets need no order. Either may be asserted alone or both together. At power-up both must be
-asserted, because each resets only its own side. The interface document (section "Resets") gives what happens to a transfer that a reset
+asserted, because each resets only its own side, and ``hresetn`` stays low for at least eight ``hclk``
+cycles after ``rst_n`` falls, so that the crossing's request flag starts known. The interface document (section "Resets") gives what happens to a transfer that a reset
 meets.
 
 Scan
@@ -283,8 +284,10 @@ latches are needed.
      - 104
 
 Both clocks shift at 10 ns. ``scan_en`` must be high through the whole shift and low in functional
-operation. It is timed as a ``clk`` input, so the test controller drives it from a ``clk`` register
-within the budgets above. While it is high every SRAM chip enable is held low and every clock gate is
+operation. In functional mode it is timed as a ``clk`` input to every scan flop's SE pin, every clock
+gate's test enable and the SRAM enable masking, so the test controller drives it from a ``clk``
+register within the budget above. Its paths into the ``hclk`` chain are not timed, so the test
+controller changes ``scan_en`` only while ``hclk`` is stopped. While it is high every SRAM chip enable is held low and every clock gate is
 open. The chain list in the views (``dupion_bre_scan_chains.txt``) gives each chain's flops in shift
 order and whether its ``scan_out`` is inverted (``SDFHx1`` has only an inverted output, so a chain of odd
 length inverts). The order follows the clock tree's leaves, as the specification's clocking section
@@ -308,15 +311,9 @@ Timing models
 The models are extracted from the routed block in functional mode, one session for each corner with
 only that corner's libraries loaded. The block was signed off for setup at SS and for hold at SS, TT
 and FF, and the chip can use the three models in the same way. The constraints they were written from have no driving cell, so the input
-transition is an index of the tables and the chip's own drivers apply. ``scan_en`` is held low in
-functional mode and has no arcs. ``htrans[0]`` is not read by the slave and has none either. Scan
+transition is an index of the tables and the chip's own drivers apply. ``scan_en`` has setup and hold
+arcs against ``clk``. ``htrans[0]`` is not read by the slave and has none either. Scan
 shift is not modelled. It can be timed with the netlist, the SPEF and the shift-mode constraints.
-
-The layout tool leaves out path exceptions given with ``-to`` when it writes a model. The functional
-constraints bound the path from ``hresetn`` into the ``clk`` domain (its synchronizer) to 1941 ps without
-a hold check, and the models show it as setup and hold arcs of ``hresetn`` against ``clk``. At chip level
-those arcs must be treated as the bounded path of the constraints, not as a synchronous input of
-``clk``.
 
 The SRAM macros have a typical timing view only, so every path through a macro is timed with it at all
 three corners, with a 10% derate in place of the 5% on-chip variation. The figures that rest on it are

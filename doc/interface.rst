@@ -426,15 +426,17 @@ Resets
 ------
 
 ``rst_n`` and ``hresetn`` may be asserted independently, each for at least four cycles of its own clock.
-At power-on both are asserted, ``hresetn`` for at least six ``hclk`` cycles while ``rst_n`` is low.
+``hresetn`` is asserted and released on ``hclk`` edges, as an AHB fabric drives it. At power-on both are
+asserted, and ``hresetn`` stays low for at least eight ``hclk`` cycles after ``rst_n`` falls.
 
 ``rst_n`` alone resets the whole ``clk`` domain: registers, REFSEQ, the report, BUSY and DONE, the
 correlator and the estimate stream. SRAM contents are kept. The reset synchronizer takes ``rst_n`` at the
 second ``clk`` edge after it changes (the third if the first sample is metastable). So ``fft_ready`` and
 ``est_valid`` fall one or two ``clk`` cycles after ``rst_n`` falls, and stay low until the synchronized
-reset ends, at the second or third ``clk`` edge after ``rst_n`` rises. A transfer that is waiting in the
-crossing when the reset comes gets ERROR, and a write aborted this way may or may not have been
-performed before the reset. After the reset the ``clk`` side of the crossing stays closed for 16 ``clk``
+reset ends, at the second or third ``clk`` edge after ``rst_n`` rises. The reset takes effect when the
+synchronized reset starts. A transfer answered before that gets OKAY and was performed. A transfer
+that is waiting in the crossing then gets ERROR, and a write aborted this way may or may not have
+been performed. After the reset the ``clk`` side of the crossing stays closed for 16 ``clk``
 cycles and until it has seen the ``hclk`` side closed, so no request from before or during the reset is
 performed afterwards. Until then transfers get ERROR. Transfers are taken again within 12 ``hclk``
 cycles after ``rst_n`` rises, at 941 and at 833 ps. ``irq`` falls.
@@ -443,7 +445,8 @@ cycles after ``rst_n`` rises, at 941 and at 833 ps. ``irq`` falls.
 engine keep running: a measurement or refinement completes, and the estimate stream keeps sending. A
 transfer that was in flight when the reset came may or may not be performed, and when it is, its
 address and data are those of the transfer. The first transfer after ``hresetn`` ends is taken at once,
-or once the answer of such a transfer has come back, within two ``hclk`` cycles. With both resets,
+or once the answer of such a transfer has come back, so it may have up to two more wait states than
+the eight of section "AHB-Lite slave". With both resets,
 transfers are taken again within 12 ``hclk`` cycles after the later of the two ends.
 
 The LLR stages have no reset.

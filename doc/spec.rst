@@ -357,23 +357,33 @@ the AHB slave answers ERROR for registers in the ``clk`` domain until that side 
 released.
 
 The transfer crossing is a two-phase handshake. The ``hclk`` side flips ``req`` to ask, once ``armed``
-is seen and ``ack`` equals ``req``, and the ``clk`` side flips ``ack`` to the same level when the
-register bus has answered. Nothing returns to zero, so a transfer that follows another at once waits
-only for its own round trip, and every transfer through the crossing has at most eight wait states.
+is seen and ``ack`` equals ``req``, and loads the address, write flag and data in the same cycle. The
+``clk`` side takes them when the synchronized ``req`` differs from the last level it took, and flips
+``ack`` to that level when the register bus has answered. A register answers in the next ``clk``
+cycle and a table access when the sequencer's table port acknowledges it. Nothing returns to zero,
+so a transfer that follows another at once waits only for its own round trip: four to seven wait
+states in the bench at 941 and at 833 ps (``test=ahb,back_to_back``), the most for an odd table write.
 
-A main reset disarms the ``clk`` side. The ``hclk`` side sees ``armed`` fall within three ``hclk``
-cycles, answers a waiting transfer with ERROR and raises ``closed``. The ``clk`` side waits 16 ``clk``
-cycles after the reset and then for ``closed``, takes the request level as it finds it, sets ``ack`` to
-it and arms again. A request raised before or around the reset, even on an ``armed`` that was still
-high in ``hclk``, is therefore dropped and never performed. The 16 cycles cover an ``armed`` pulse cut
-short by a second reset: its echo needs at most three ``hclk`` cycles to arrive, one to close and three
-``clk`` cycles to come back, 12.5 ns at 833 ps.
+A main reset takes effect at the second or third ``clk`` edge after ``rst_n`` falls. It clears
+``armed``, the ``clk`` side's busy flag, the last level taken and ``bus_valid``, and loads a count of 16
+``clk`` cycles. It leaves ``ack``, the held read data and error flag and the payload alone, because a
+cleared ``ack`` could equal a waiting ``req`` and end a transfer that was never performed. The ``hclk``
+side sees ``armed`` fall within three ``hclk`` cycles, answers a waiting transfer with ERROR and
+raises ``closed``. Once the count has run out and ``closed`` is seen, the ``clk`` side takes the
+request level as it finds it, sets ``ack`` to it and arms again. A request raised before or around the
+reset, even on an ``armed`` that was still high in ``hclk``, is therefore dropped and never performed.
+A transfer answered before the reset took effect gets OKAY and was performed. The 16 cycles cover an
+``armed`` pulse cut short by a second reset: its echo needs at most three ``hclk`` cycles to arrive,
+one to close and three ``clk`` cycles to come back, 12.5 ns at 833 ps.
 
-``hresetn`` resets the AHB slave and the ``hclk`` side's state but not ``req``, and never reaches the
-``clk`` side. A flip of ``req`` would look like a new request to an armed ``clk`` side, so a transfer in
-flight is performed, and the first transfer after ``hresetn`` waits only for it. ``req`` is cleared
-only after six cycles of ``hresetn`` while the ``clk`` side is disarmed, which is how it gets a value
-at power-on.
+``hresetn`` is asserted and released on ``hclk`` edges and timed as an AHB input. It resets the AHB
+slave, the ``hclk`` side's state and ``closed``, which stays low through it, so the ``clk`` side never
+arms while ``req`` may still change. It leaves ``req``, the payload, the held start and the
+synchronizers of ``armed`` and ``ack`` alone, and never reaches the ``clk`` side. A flip of ``req``
+would look like a new request to an armed ``clk`` side, so a transfer in flight is performed, and the
+first transfer after ``hresetn`` waits for its answer, at most two more ``hclk`` cycles. ``req`` is
+cleared only once ``hresetn`` has lasted six ``hclk`` cycles and ``armed`` is seen low, which is how it
+gets a value at power-on.
 
 Full scan uses 16 chains stitched by location after placement. No chain mixes ``clk`` and ``hclk``
 registers, so no lockup latches are needed, and no chain ends on the first stage of a synchronizer. Once
@@ -508,8 +518,7 @@ first fetch cycle. The gates in front of the SRAMs are ``ICGx4_ASAP7_75t_R`` (``
 ``ICGx1`` gives a 370 ps edge into the 26 fF of a macro clock pin at SS.
 
 Resets. Every exact group with a reset has the reset in its enable, so the gate opens for it. No gated
-group resets on the AHB reset: the registers that the synchronized ``hresetn`` clears are the ``clk``
-side of the crossing, which stays on the open clock. The lanes' stage valids are behind the lane gate,
+group resets on the AHB reset, which reaches no ``clk`` register. The lanes' stage valids are behind the lane gate,
 and the enable includes the reset, so they clear within the reset's four cycles.
 
 Scan. In shift every gate is open through its test enable, and every SRAM's ``ce_in`` is low, so the
