@@ -20,11 +20,13 @@ DESIGN_JSON := design.json
 BUILD ?= build
 PART_PERIOD := 833
 SIGNOFF_LEVELS := $(TOP)_1200 $(TOP)
+SDC_VIEW_PERIODS := 941 833
 else ifeq ($(PART),l4)
 DESIGN_JSON := designs/$(TOP)_l4.json
 BUILD ?= build/l4
 PART_PERIOD := 941
 SIGNOFF_LEVELS := $(TOP)_l4
+SDC_VIEW_PERIODS := 941
 else
 $(error PART is base or l4, not $(PART))
 endif
@@ -117,7 +119,8 @@ route_eco_INPUTS = $(RESULTS)/5_4_routed.odb $(RESULTS)/5_route.sdc $(FUNC_SDC) 
 	flow/final_extract.tcl flow/hold_repair.tcl tools/route_eco_repair.tcl tools/tools.mk
 route_eco_SETTINGS = $(ROUTE_ECO_MARGIN)
 final_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_SETTINGS) flow/final_extract.tcl
-views_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) \
+views_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) flow/sdc_view.tcl \
+	$(FINAL_DIR)/$(TOP).def \
 	$(SIGNOFF_OUT)/parasitics/SS.spef
 ci_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FUNC_SDC) flow/ci_checks.tcl scripts/check_floorplan.py $(FLOW_SETTINGS)
 equiv_INPUTS = $(RTL_LIST) $(PLACE_DIR)/placed.v $(SYNTH_DIR)/$(TOP).v tools/tools.mk
@@ -264,6 +267,18 @@ $(STAMPS)/final.done: $(STAMPS)/final.want
 # sign-off's extraction, which is one SPEF for every corner. The flow's own extraction read release
 # 1.4's worst path 13 ps slower than sign-off's (-1.2 against +12.3 ps at 833 ps, run r37), so views
 # from it gave the slow model a clk minimum period of 834.5 ps that sign-off does not see.
+# the SDC views: functional at each period the part signs off at, and shift (NAME=PS for check-views)
+SDC_VIEWS = $(foreach period,$(SDC_VIEW_PERIODS),$(TOP)_func_$(period).sdc=$(period)) $(TOP)_shift.sdc
+
+# A stand-alone SDC view of one mode, written flat from the final layout and sign-off's extraction at both
+# corners. It runs in OpenROAD, whose timer places the port budgets' reference pins as sign-off does; the
+# router's own timer picked other registers and moved port slacks by up to 2.2 ps.
+# $(call sdc_view,VIEWS_DIR,NAME,SDC,SIGNOFF_PARASITICS[,CLK_PERIOD])
+sdc_view = $(FLOW_RUN) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(abspath flow/sdc_view.tcl) \
+	RUN_LOG_NAME_STEM=sdc_view_$(2) SDC_VIEW_LEFS="$(CELL_LEFS)" SDC_VIEW_DEF=$(abspath $(FINAL_DIR)/$(TOP).def) \
+	SDC_VIEW_SDC=$(abspath $(3)) SDC_VIEW_OUT=$(abspath $(1))/$(TOP)_$(2).sdc \
+	SDC_VIEW_SLOW_SPEF=$(abspath $(4))/SS.spef SDC_VIEW_FAST_SPEF=$(abspath $(4))/FF.spef $(if $(5),CLK_PERIOD=$(5))
+
 # $(call write_views,RESULTS,FLOW_VARIANT,VIEWS_DIR,SIGNOFF_PARASITICS)
 define write_views
 	mkdir -p $(3)
@@ -280,7 +295,10 @@ define write_views
 	cp $(1)/6_final.gds $(3)/$(TOP).gds
 	cp $(1)/6_final.v $(3)/$(TOP).v
 	cp $(4)/SS.spef $(3)/$(TOP).spef
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/floorplan/llr_pin_order_*.txt $(3)/
+	cp $(BUILD)/floorplan/llr_pin_order_*.txt $(3)/
+	rm -f $(3)/$(TOP)_*.sdc
+	for period in $(SDC_VIEW_PERIODS); do $(call sdc_view,$(3),func_$$period,$(FUNC_SDC),$(4),$$period); done
+	$(call sdc_view,$(3),shift,$(SHIFT_SDC),$(4))
 	cp $(1)/scan_chains_leaf.txt $(3)/$(TOP)_scan_chains.txt
 endef
 
@@ -300,7 +318,7 @@ PINS_REFERENCE := doc/views/release_1_2_pins.lef
 
 check-views:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/$(TOP).def --floorplan $(BUILD)/floorplan \
-	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC) --same-pins-as $(PINS_REFERENCE) \
+	  --interface doc/interface.rst --sdc $(FUNC_SDC) $(SHIFT_SDC) --sdc-views $(SDC_VIEWS) --same-pins-as $(PINS_REFERENCE) \
 	  $(if $(filter l4,$(PART)),--moved-pins) --max-period clk=$(CLK_PERIOD)
 
 # Release from a clean checkout into a fresh build folder, so that the views come from the layout

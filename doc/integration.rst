@@ -155,12 +155,41 @@ Clocks
      - the AHB slave and the ``hclk`` side of the register crossing
      - 83.7 ps / 45.5 ps; 92.3 ps / 50.2 ps
 
-The grade is chosen by the clock that the chip applies alone; no pin or register tells the grades
-apart. The shipped functional SDC takes the period from the Tcl or environment variable
-``CLK_PERIOD``, which must be set to 941 or 833 before it is read (it stops otherwise), for example::
+The grade is chosen by the clock that the chip applies alone, and no pin or register tells the grades
+apart. The views hold one constraints file for each mode and period:
 
-    set CLK_PERIOD 833
-    read_sdc dupion_bre_func.sdc
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - mode
+     - ``clk``
+     - ``hclk``
+   * - ``dupion_bre_func_941.sdc``
+     - functional
+     - 941 ps
+     - 2.5 ns
+   * - ``dupion_bre_func_833.sdc``
+     - functional, 1.2 GHz grade (three-lane part only)
+     - 833 ps
+     - 2.5 ns
+   * - ``dupion_bre_shift.sdc``
+     - scan shift
+     - 10 ns
+     - 10 ns
+
+Each file is flat. It sets every clock, exception, derate, driver, load and port delay itself, in ps
+and fF. It sources no other file, reads no variable and uses only standard SDC commands, so the chip
+reads the file for its grade as it is::
+
+    read_sdc dupion_bre_func_833.sdc
+
+Every input and output delay is given against its clock with a reference pin: the clock pin of one
+register of the delivered layout, named in the file, whose clock arrival is nearest the mean arrival at
+the block's registers at both SS and FF. So the budgets below count from that mean, as at sign-off. The
+reference pins name instances of the routed netlist (``dupion_bre.v``), so the files belong to this
+layout and are read with that netlist and ``dupion_bre.spef``. The first line of each file names the
+sign-off constraints and the layout it was written from (``flow/sdc_view.tcl``).
 
 At 833 ps the budgets that the specification sizes by the period follow it: ``rst_n``, ``scan_en`` and
 the ``clk`` scan ports get 40% of the period (333.2 ps), and the crossings' bounds one period. Every
@@ -348,8 +377,9 @@ Views
    * - ``dupion_bre.spef``
      - parasitics of the routed block as sign-off extracted them, one file for every corner; the
        timing models are written from it
-   * - ``dupion_bre_func.sdc``, ``dupion_bre_shift.sdc``
-     - constraints of the two modes, the files that sign-off read
+   * - ``dupion_bre_func_941.sdc``, ``dupion_bre_func_833.sdc``, ``dupion_bre_shift.sdc``
+     - constraints of each mode and period, flat, with port delays referenced to register clock pins of
+       this layout (section "Clocks"); the four-lane part has no 833 ps file
    * - ``llr_pin_order_west.txt``, ``llr_pin_order_east.txt``
      - LLR pin order for the demapper and the decoder
    * - ``dupion_bre_scan_chains.txt``
@@ -362,8 +392,9 @@ holds the LEF against the die of the final layout and the pin edges and layers, 
 their shapes against release 1.2's (``doc/views/release_1_2_pins.lef``), the LLR pins against the
 pin-order files, the three models against the LEF's ports and clocks, the slow model's ``clk``
 minimum period against the part's period (833 ps for the three-lane block, 941 ps for the derivative;
-in the check since commit 79424f3, and passed on release 1.5's views in run r44), and the shipped constraints
-against those that sign-off read. Its last line is ``views: pass``. Releases 1.0 to 1.2 are rebuilt the
+in the check since commit 79424f3, and passed on release 1.5's views in run r44), and each SDC view
+against the sign-off constraints read at its period, with every reference pin on a register of the
+shipped netlist. Its last line is ``views: pass``. Releases 1.0 to 1.2 are rebuilt the
 same way from their own commits.
 
 Four-lane part
@@ -374,7 +405,7 @@ The four-lane derivative is the same block with four lanes: it refines in 33,674
 writes them to ``build/l4/views``). Its cell is named ``dupion_bre`` like the three-lane block's, so a
 chip takes one part or the other, never both. Ports, their edges, layers, pitches and order, the LLR
 pin order, the port budgets, resets, modes and the scan scheme are those of the sections above. It is
-signed off at 941 ps only; its functional SDC is read with ``CLK_PERIOD`` set to 941.
+signed off at 941 ps only; its views hold ``dupion_bre_func_941.sdc`` and ``dupion_bre_shift.sdc``.
 
 .. list-table::
    :header-rows: 1

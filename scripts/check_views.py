@@ -653,18 +653,764 @@ def read_scan_clocks(func_sdc, ports, findings):
     return clocks, held
 
 
-def check_sdc(views, references, findings):
+# SDC views
+
+# A view's port delays count from one register's clock pin of the delivered layout.
+REGISTER_CLOCK_PINS = {"CLK"}
+CLOCK_GATE_CELLS = "ICG*"
+
+OBJECT_COMMANDS = {"get_ports": "port", "get_pins": "pin", "get_clocks": "clock", "get_cells": "cell",
+                   "get_nets": "net", "get_lib_cells": "lib_cell"}
+HELPER_COMMANDS = {"source", "at_mean_arrival", "mean_clock_arrival"}
+QUERY_COMMANDS = set(OBJECT_COMMANDS) | HELPER_COMMANDS | {"all_inputs", "all_outputs", "all_clocks", "current_design"}
+LIST_SPECIAL = set(" \t\n{}[]$\";\\")
+
+
+class TclError(Exception):
+    pass
+
+
+def glob_regex(pattern):
+    """SDC name patterns: * and ? only, brackets are part of the name."""
+    return re.compile("".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern))
+
+
+def glob_match(pattern, name):
+    return glob_regex(pattern).fullmatch(name) is not None
+
+
+def matching_brace(text, start):
+    depth = 0
+    index = start
+    while index < len(text):
+        char = text[index]
+        if char == "\\":
+            index += 2
+            continue
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+        index += 1
+    raise TclError("missing close-brace")
+
+
+def matching_bracket(text, start):
+    depth = 0
+    index = start
+    while index < len(text):
+        char = text[index]
+        if char == "\\":
+            index += 2
+            continue
+        if char == "{":
+            index = matching_brace(text, index) + 1
+            continue
+        if char == '"':
+            index += 1
+            while index < len(text) and text[index] != '"':
+                index += 2 if text[index] == "\\" else 1
+        elif char == "[":
+            depth += 1
+        elif char == "]":
+            depth -= 1
+            if depth == 0:
+                return index
+        index += 1
+    raise TclError("missing close-bracket")
+
+
+def backslash(text, index):
+    """The value of the backslash sequence at index, and the index after it."""
+    char = text[index + 1] if index + 1 < len(text) else "\\"
+    if char == "\n":
+        end = index + 2
+        while end < len(text) and text[end] in " \t":
+            end += 1
+        return " ", end
+    return {"n": "\n", "t": "\t"}.get(char, char), index + 2
+
+
+def split_list(text):
+    items = []
+    index = 0
+    while True:
+        while index < len(text) and text[index] in " \t\n":
+            index += 1
+        if index >= len(text):
+            return items
+        if text[index] == "{":
+            end = matching_brace(text, index)
+            items.append(text[index + 1:end])
+            index = end + 1
+            continue
+        quoted = text[index] == '"'
+        index += quoted
+        item = ""
+        while index < len(text) and (text[index] != '"' if quoted else text[index] not in " \t\n"):
+            if text[index] == "\\":
+                value, index = backslash(text, index)
+                item += value
+            else:
+                item += text[index]
+                index += 1
+        index += quoted
+        items.append(item)
+
+
+def format_list(items):
+    return " ".join("{" + item + "}" if not item or set(item) & LIST_SPECIAL else item for item in items)
+
+
+def tcl_value(value):
+    if isinstance(value, bool):
+        return str(int(value))
+    if isinstance(value, float):
+        return repr(value)
+    return str(value)
+
+
+def tcl_number(value):
+    if isinstance(value, (int, float)):
+        return value
+    text = str(value).strip()
+    try:
+        return int(text)
+    except ValueError:
+        pass
+    try:
+        return float(text)
+    except ValueError:
+        raise TclError(f"expected a number, got {text!r}") from None
+
+
+def tcl_true(value):
+    if isinstance(value, str) and value.strip().lower() in ("true", "yes", "on", "false", "no", "off"):
+        return value.strip().lower() in ("true", "yes", "on")
+    return tcl_number(value) != 0
+
+
+class SdcReader:
+    """Runs the Tcl of an SDC file and records its constraint commands. Object queries return tagged names
+    (port:NAME, clock:PATTERN and so on); get_ports and all_inputs expand to the interface's port bits."""
+
+    def __init__(self, ports, variables=None):
+        self.ports = ports
+        self.variables = dict(variables or {})
+        self.calls = []
+        self.reads = set()
+        self.unmatched = set()
+
+    # parser
+
+    def run(self, script):
+        result = ""
+        index = 0
+        while index < len(script):
+            char = script[index]
+            if char in " \t\n;":
+                index += 1
+            elif char == "\\" and script.startswith("\\\n", index):
+                index += 2
+            elif char == "#":
+                while index < len(script) and script[index] != "\n":
+                    index += 2 if script[index] == "\\" else 1
+            else:
+                words, index = self.command_words(script, index)
+                if words:
+                    result = self.call(words)
+        return result
+
+    def command_words(self, script, index):
+        words = []
+        while index < len(script):
+            char = script[index]
+            if char in " \t":
+                index += 1
+                continue
+            if script.startswith("\\\n", index):
+                index = backslash(script, index)[1]
+                continue
+            if char in "\n;":
+                return words, index + 1
+            expand = script.startswith("{*}", index) and index + 3 < len(script) and script[index + 3] not in " \t\n;"
+            if expand:
+                index += 3
+            value, index = self.word(script, index)
+            words += split_list(value) if expand else [value]
+        return words, index
+
+    def word(self, script, index):
+        if script[index] == "{":
+            end = matching_brace(script, index)
+            return re.sub(r"\\\n[ \t]*", " ", script[index + 1:end]), end + 1
+        if script[index] == '"':
+            return self.substitute(script, index + 1, '"')
+        return self.substitute(script, index, None)
+
+    def substitute(self, script, index, close):
+        value = ""
+        while index < len(script):
+            char = script[index]
+            if close and char == close:
+                return value, index + 1
+            if not close and (char in " \t\n;" or script.startswith("\\\n", index)):
+                return value, index
+            if char == "\\":
+                text, index = backslash(script, index)
+                value += text
+            elif char == "[":
+                end = matching_bracket(script, index)
+                value += self.run(script[index + 1:end])
+                index = end + 1
+            elif char == "$":
+                text, index = self.variable(script, index)
+                value += text
+            else:
+                value += char
+                index += 1
+        if close:
+            raise TclError("missing close-quote")
+        return value, index
+
+    def variable(self, script, index):
+        if script.startswith("${", index):
+            end = script.index("}", index)
+            name, index = script[index + 2:end], end + 1
+        else:
+            match = re.compile(r"(?:::)?[A-Za-z0-9_]+(?:::[A-Za-z0-9_]+)*").match(script, index + 1)
+            if not match:
+                return "$", index + 1
+            name, index = match.group(0), match.end()
+            if script.startswith("(", index):
+                key, index = self.substitute(script, index + 1, ")")
+                name += f"({key})"
+        return self.get(name), index
+
+    def get(self, name):
+        name = name.removeprefix("::")
+        self.reads.add(name)
+        if name not in self.variables:
+            raise TclError(f"can't read {name}: no such variable")
+        return self.variables[name]
+
+    # expressions
+
+    def expr(self, text):
+        tokens = self.expr_tokens(text)
+        value, position = self.expr_ternary(tokens, 0)
+        if position != len(tokens):
+            raise TclError(f"unparsed expression {text!r}")
+        return value
+
+    def expr_tokens(self, text):
+        tokens = []
+        index = 0
+        operators = ("||", "&&", "==", "!=", "<=", ">=", "**", "<", ">", "+", "-", "*", "/", "%", "!", "(",
+                     ")", "?", ":", ",")
+        while index < len(text):
+            char = text[index]
+            if char in " \t\n":
+                index += 1
+                continue
+            number = re.compile(r"\d+\.?\d*(?:[eE][-+]?\d+)?|\.\d+(?:[eE][-+]?\d+)?").match(text, index)
+            word = re.compile(r"[A-Za-z_]\w*").match(text, index)
+            if number:
+                tokens.append(("value", tcl_number(number.group(0))))
+                index = number.end()
+            elif char == "$":
+                value, index = self.variable(text, index)
+                tokens.append(("value", value))
+            elif char == "[":
+                end = matching_bracket(text, index)
+                tokens.append(("value", self.run(text[index + 1:end])))
+                index = end + 1
+            elif char == '"':
+                value, index = self.substitute(text, index + 1, '"')
+                tokens.append(("value", value))
+            elif char == "{":
+                end = matching_brace(text, index)
+                tokens.append(("value", text[index + 1:end]))
+                index = end + 1
+            elif word:
+                name = word.group(0)
+                if name in ("eq", "ne", "in", "ni"):
+                    tokens.append(("op", name))
+                elif name in ("true", "false"):
+                    tokens.append(("value", int(name == "true")))
+                else:
+                    tokens.append(("function", name))
+                index = word.end()
+            else:
+                operator = next((o for o in operators if text.startswith(o, index)), None)
+                if operator is None:
+                    raise TclError(f"unparsed expression {text!r}")
+                tokens.append(("op", operator))
+                index += len(operator)
+        return tokens
+
+    LEVELS = [("||",), ("&&",), ("in", "ni"), ("eq", "ne"), ("==", "!="), ("<", ">", "<=", ">="), ("+", "-"),
+              ("*", "/", "%"), ("**",)]
+
+    def expr_ternary(self, tokens, position):
+        condition, position = self.expr_binary(tokens, position, 0)
+        if position < len(tokens) and tokens[position] == ("op", "?"):
+            when_true, position = self.expr_ternary(tokens, position + 1)
+            if position >= len(tokens) or tokens[position] != ("op", ":"):
+                raise TclError("expected : in a ternary expression")
+            when_false, position = self.expr_ternary(tokens, position + 1)
+            return (when_true if tcl_true(condition) else when_false), position
+        return condition, position
+
+    def expr_binary(self, tokens, position, level):
+        if level == len(self.LEVELS):
+            return self.expr_unary(tokens, position)
+        left, position = self.expr_binary(tokens, position, level + 1)
+        while position < len(tokens) and tokens[position][0] == "op" and tokens[position][1] in self.LEVELS[level]:
+            operator = tokens[position][1]
+            right, position = self.expr_binary(tokens, position + 1, level + 1)
+            left = self.apply(operator, left, right)
+        return left, position
+
+    def expr_unary(self, tokens, position):
+        if position >= len(tokens):
+            raise TclError("unexpected end of expression")
+        kind, value = tokens[position]
+        if kind == "op" and value in ("-", "+", "!"):
+            operand, position = self.expr_unary(tokens, position + 1)
+            if value == "!":
+                return int(not tcl_true(operand)), position
+            return (-tcl_number(operand) if value == "-" else tcl_number(operand)), position
+        if kind == "op" and value == "(":
+            inner, position = self.expr_ternary(tokens, position + 1)
+            if position >= len(tokens) or tokens[position] != ("op", ")"):
+                raise TclError("missing ) in expression")
+            return inner, position + 1
+        if kind == "function":
+            if position + 1 >= len(tokens) or tokens[position + 1] != ("op", "("):
+                raise TclError(f"unknown word {value} in expression")
+            arguments = []
+            position += 2
+            while tokens[position] != ("op", ")"):
+                argument, position = self.expr_ternary(tokens, position)
+                arguments.append(tcl_number(argument))
+                if tokens[position] == ("op", ","):
+                    position += 1
+            functions = {"abs": abs, "double": float, "int": int, "round": round, "max": max, "min": min}
+            if value not in functions:
+                raise TclError(f"unknown function {value}")
+            return functions[value](*arguments), position + 1
+        if kind == "value":
+            return value, position + 1
+        raise TclError(f"unexpected {value} in expression")
+
+    def apply(self, operator, left, right):
+        if operator in ("||", "&&"):
+            if operator == "||":
+                return int(tcl_true(left) or tcl_true(right))
+            return int(tcl_true(left) and tcl_true(right))
+        if operator in ("in", "ni"):
+            return int((tcl_value(left) in split_list(tcl_value(right))) == (operator == "in"))
+        if operator in ("eq", "ne"):
+            return int((tcl_value(left) == tcl_value(right)) == (operator == "eq"))
+        try:
+            left_number, right_number = tcl_number(left), tcl_number(right)
+        except TclError:
+            if operator in ("==", "!=", "<", ">", "<=", ">="):
+                left_number, right_number = tcl_value(left), tcl_value(right)
+            else:
+                raise
+        if operator == "/" and isinstance(left_number, int) and isinstance(right_number, int):
+            return left_number // right_number
+        result = {"==": lambda a, b: a == b, "!=": lambda a, b: a != b, "<": lambda a, b: a < b,
+                  ">": lambda a, b: a > b, "<=": lambda a, b: a <= b, ">=": lambda a, b: a >= b,
+                  "+": lambda a, b: a + b, "-": lambda a, b: a - b, "*": lambda a, b: a * b,
+                  "/": lambda a, b: a / b, "%": lambda a, b: a % b, "**": lambda a, b: a ** b}[operator](
+                      left_number, right_number)
+        return int(result) if isinstance(result, bool) else result
+
+    # commands
+
+    def call(self, words):
+        name, arguments = words[0], words[1:]
+        if name == "set":
+            if len(arguments) == 2:
+                self.variables[arguments[0].removeprefix("::")] = arguments[1]
+                return arguments[1]
+            return self.get(arguments[0])
+        if name == "lappend":
+            key = arguments[0].removeprefix("::")
+            items = split_list(self.variables.get(key, "")) + arguments[1:]
+            self.variables[key] = format_list(items)
+            return self.variables[key]
+        if name == "incr":
+            key = arguments[0].removeprefix("::")
+            step = tcl_number(arguments[1]) if len(arguments) > 1 else 1
+            self.variables[key] = tcl_value(tcl_number(self.get(key)) + step)
+            return self.variables[key]
+        if name == "expr":
+            return tcl_value(self.expr(" ".join(arguments)))
+        if name == "if":
+            return self.call_if(arguments)
+        if name == "for":
+            start, test, step, body = arguments
+            self.run(start)
+            for _ in range(100000):
+                if not tcl_true(self.expr(test)):
+                    return ""
+                self.run(body)
+                self.run(step)
+            raise TclError("for loop did not end")
+        if name == "foreach":
+            variable, items, body = arguments
+            for item in split_list(items):
+                self.variables[variable] = item
+                self.run(body)
+            return ""
+        if name == "info" and arguments[:1] == ["exists"]:
+            return str(int(arguments[1].removeprefix("::") in self.variables))
+        if name == "list":
+            return format_list(arguments)
+        if name == "concat":
+            return format_list([item for argument in arguments for item in split_list(argument)])
+        if name == "llength":
+            return str(len(split_list(arguments[0])))
+        if name == "lindex":
+            items = split_list(arguments[0])
+            position = int(arguments[1])
+            return items[position] if 0 <= position < len(items) else ""
+        if name == "error":
+            raise TclError(arguments[0] if arguments else "error")
+        if name in ("puts", "return"):
+            return ""
+        self.calls.append((name, arguments))
+        if name in OBJECT_COMMANDS:
+            patterns = [item for argument in arguments if not argument.startswith("-") for item in split_list(argument)]
+            kind = OBJECT_COMMANDS[name]
+            if kind == "port":
+                return format_list(f"port:{bit}" for bit in self.match_ports(patterns))
+            return format_list(f"{kind}:{pattern}" for pattern in patterns)
+        if name in ("all_inputs", "all_outputs"):
+            direction = "in" if name == "all_inputs" else "out"
+            return format_list(f"port:{bit}" for bit, port in self.ports.items() if port["dir"] == direction)
+        if name == "all_clocks":
+            return "clock:*"
+        if name == "at_mean_arrival":
+            return format_list(["-clock", arguments[0]])
+        if name == "mean_clock_arrival":
+            return "0.0"
+        return ""
+
+    def call_if(self, arguments):
+        index = 0
+        while index < len(arguments):
+            condition, body = arguments[index], arguments[index + 1]
+            if body == "then":
+                index += 1
+                body = arguments[index + 1]
+            if tcl_true(self.expr(condition)):
+                return self.run(body)
+            index += 2
+            if index >= len(arguments):
+                return ""
+            if arguments[index] == "else":
+                return self.run(arguments[index + 1])
+            if arguments[index] != "elseif":
+                raise TclError(f"unparsed if: {arguments[index]}")
+            index += 1
+        return ""
+
+    def match_ports(self, patterns):
+        bits = []
+        for pattern in patterns:
+            if "*" in pattern or "?" in pattern:
+                regex = glob_regex(pattern)
+                found = [bit for bit in self.ports if regex.fullmatch(bit)]
+            else:
+                found = [pattern] if pattern in self.ports else []
+            if not found:
+                self.unmatched.add(pattern)
+            bits += found
+        return bits
+
+
+# options of the constraint commands that a view is compared by: flags, then options with a value
+SDC_OPTIONS = {
+    "create_clock": ({"-add"}, {"-name", "-period", "-waveform", "-comment"}),
+    "set_clock_uncertainty": ({"-setup", "-hold", "-rise", "-fall"},
+                              {"-from", "-to", "-rise_from", "-fall_from", "-rise_to", "-fall_to"}),
+    "set_propagated_clock": (set(), set()),
+    "set_input_delay": ({"-min", "-max", "-rise", "-fall", "-add_delay", "-clock_fall", "-level_sensitive",
+                         "-network_latency_included", "-source_latency_included"}, {"-clock", "-reference_pin"}),
+    "set_case_analysis": (set(), set()),
+    "set_timing_derate": ({"-early", "-late", "-rise", "-fall", "-clock", "-data", "-net_delay", "-cell_delay",
+                           "-cell_check"}, set()),
+    "set_driving_cell": ({"-rise", "-fall", "-min", "-max", "-dont_scale", "-no_design_rule"},
+                         {"-lib_cell", "-library", "-pin", "-from_pin", "-input_transition_rise",
+                          "-input_transition_fall", "-multiply_by"}),
+    "set_load": ({"-pin_load", "-wire_load", "-min", "-max", "-subtract_pin_load", "-rise", "-fall"}, {"-corner"}),
+    "set_max_delay": ({"-ignore_clock_latency", "-rise", "-fall", "-reset_path"}, {"-from", "-to", "-through"}),
+    "set_false_path": ({"-setup", "-hold", "-rise", "-fall", "-reset_path"}, {"-from", "-to", "-through"}),
+    "set_multicycle_path": ({"-setup", "-hold", "-start", "-end", "-rise", "-fall", "-reset_path"},
+                            {"-from", "-to", "-through"}),
+}
+SDC_OPTIONS["set_output_delay"] = SDC_OPTIONS["set_input_delay"]
+SDC_OPTIONS["set_min_delay"] = SDC_OPTIONS["set_max_delay"]
+
+
+def sdc_options(command, arguments):
+    flags, keys = SDC_OPTIONS[command]
+    options, positional = {}, []
+    index = 0
+    while index < len(arguments):
+        word = arguments[index]
+        if word in flags:
+            options[word] = True
+        elif word in keys and index + 1 < len(arguments):
+            options[word] = arguments[index + 1]
+            index += 1
+        elif word.startswith("-") and not re.fullmatch(r"-[\d.]+", word):
+            raise TclError(f"{command}: unknown option {word}")
+        else:
+            positional.append(word)
+        index += 1
+    return options, positional
+
+
+def chosen(options, pairs):
+    """The sides that a pair of flags picks: both where neither is given."""
+    picked = [name for flag, name in pairs if options.get(flag)]
+    return picked or [name for _, name in pairs]
+
+
+def tagged(value, default="name"):
+    result = []
+    for item in split_list(value):
+        kind, _, name = item.partition(":")
+        result.append((kind, name) if name and kind in set(OBJECT_COMMANDS.values()) else (default, item))
+    return result
+
+
+def sdc_facts(reader):
+    """Each constraint of a read SDC file as {key: value}, with the reference pin of each port delay apart."""
+    facts, references = {}, {}
+    clocks = [sdc_options("create_clock", a)[0].get("-name") for c, a in reader.calls if c == "create_clock"]
+
+    def clock_names(value):
+        names = []
+        for kind, name in tagged(value, "clock"):
+            if kind != "clock":
+                raise TclError(f"{kind} {name} where a clock is expected")
+            names += [clock for clock in clocks if glob_match(name, clock)] or [name]
+        return names
+
+    def objects(value):
+        found = []
+        for kind, name in tagged(value):
+            if kind == "clock":
+                found += [("clock", clock) for clock in clock_names(f"clock:{name}")]
+            elif kind == "lib_cell":
+                found.append((kind, name.rpartition("/")[2]))
+            else:
+                found.append((kind, name))
+        return tuple(sorted(found))
+
+    def number(text):
+        return round(float(text), 6)
+
+    for command, arguments in reader.calls:
+        if command in QUERY_COMMANDS:
+            continue
+        if command not in SDC_OPTIONS:
+            facts[("command", command)] = True
+            continue
+        options, positional = sdc_options(command, arguments)
+        if command == "create_clock":
+            period = number(options["-period"])
+            waveform = tuple(number(v) for v in split_list(options.get("-waveform", f"0 {period / 2}")))
+            facts[("clock", options.get("-name"))] = (period, waveform, objects(positional[0]) if positional else ())
+        elif command == "set_clock_uncertainty":
+            for clock in clock_names(positional[1]) if len(positional) > 1 else ["*"]:
+                for side in chosen(options, (("-setup", "setup"), ("-hold", "hold"))):
+                    key = ("uncertainty", clock, side, options.get("-from"), options.get("-to"))
+                    facts[key] = number(positional[0])
+        elif command == "set_propagated_clock":
+            for _, name in objects(positional[0]):
+                facts[("propagated", name)] = True
+        elif command in ("set_input_delay", "set_output_delay"):
+            clock = clock_names(options["-clock"])[0] if "-clock" in options else None
+            for _, port in objects(positional[1]):
+                for side in chosen(options, (("-min", "min"), ("-max", "max"))):
+                    for edge in chosen(options, (("-rise", "rise"), ("-fall", "fall"))):
+                        key = ("delay", command, port, clock, side, edge, bool(options.get("-clock_fall")))
+                        facts[key] = number(positional[0])
+                        references[key] = tagged(options["-reference_pin"], "pin")[0] \
+                            if "-reference_pin" in options else None
+        elif command == "set_case_analysis":
+            for _, port in objects(positional[1]):
+                facts[("case", port)] = positional[0]
+        elif command == "set_timing_derate":
+            targets = objects(positional[1]) if len(positional) > 1 else (("global", ""),)
+            types = [t for t in ("net_delay", "cell_delay", "cell_check") if options.get(f"-{t}")]
+            if not types:
+                types = ["net_delay", "cell_delay"] if len(positional) == 1 else ["cell_delay"]
+            for target in targets:
+                for kind in types:
+                    for path in chosen(options, (("-clock", "clock"), ("-data", "data"))):
+                        for edge in chosen(options, (("-rise", "rise"), ("-fall", "fall"))):
+                            for side in chosen(options, (("-early", "early"), ("-late", "late"))):
+                                facts[("derate", target, kind, path, edge, side)] = number(positional[0])
+        elif command == "set_driving_cell":
+            for _, port in objects(positional[0]):
+                facts[("driving_cell", port)] = (options.get("-lib_cell"), options.get("-pin"))
+        elif command == "set_load":
+            kind = "wire" if options.get("-wire_load") else "pin"
+            for _, port in objects(positional[1]):
+                for side in chosen(options, (("-min", "min"), ("-max", "max"))):
+                    facts[("load", port, kind, side)] = number(positional[0])
+        else:
+            flags = tuple(sorted(option for option, value in options.items() if value is True))
+            ends = tuple(objects(options[key]) if key in options else () for key in ("-from", "-through", "-to"))
+            value = number(positional[0]) if positional else None
+            facts[("exception", command, flags, value) + ends] = True
+    return facts, references
+
+
+def describe(key):
+    if isinstance(key, tuple):
+        return " ".join(describe(part) for part in key if part not in (None, False, True, "", ()))
+    return str(key)
+
+
+def read_netlist_instances(path, top, findings):
+    """Instances of the top module of a flat netlist: name -> cell."""
+    try:
+        text = path.read_text(errors="replace")
+    except OSError as error:
+        findings.fail("sdc", f"no netlist: {error}")
+        return {}
+    match = re.search(rf"^\s*module\s+{top}\b(.*?)^\s*endmodule", text, re.M | re.S)
+    if not match:
+        findings.fail("sdc", f"{path.name} has no module {top}")
+        return {}
+    instances = {}
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+    for cell, name in pattern.findall(match.group(1)):
+        if cell not in ("module", "input", "output", "inout", "wire", "assign"):
+            instances[name.removeprefix("\\")] = cell
+    return instances
+
+
+def view_sources(names, sources, findings):
+    """Each expected view with its source constraints and clk period: NAME=PS or NAME."""
+    views = []
+    for entry in names:
+        name, _, period = entry.partition("=")
+        source = next((s for s in sorted(sources, key=lambda s: -len(s.stem))
+                       if name == s.name or name.startswith(s.stem + "_")), None)
+        if source is None:
+            findings.fail("sdc", f"view {name} belongs to none of {', '.join(s.name for s in sources)}")
+            continue
+        if period and not re.fullmatch(r"\d+(\.\d+)?", period):
+            findings.fail("sdc", f"unparsed view period {entry!r}")
+            continue
+        views.append((name, source, float(period) if period else None))
+    return views
+
+
+def read_sdc_file(path, ports, variables, findings, label):
+    reader = SdcReader(ports, variables)
+    try:
+        reader.run(path.read_text())
+        facts, references = sdc_facts(reader)
+    except (OSError, TclError, IndexError, KeyError, ValueError) as error:
+        findings.fail("sdc", f"{label} {path.name}: {error}")
+        return None, None, None
+    for pattern in sorted(reader.unmatched):
+        findings.fail("sdc", f"{label} {path.name}: get_ports {pattern} matches no port of the interface")
+    return reader, facts, references
+
+
+def check_sdc(views, sources, expected, ports, top, findings):
+    instances = read_netlist_instances(views / f"{top}.v", top, findings)
+    named = view_sources(expected, sources, findings)
     shipped = {p.name for p in views.glob("*.sdc")}
-    for reference in references:
-        copy = views / reference.name
-        if not reference.is_file():
-            findings.fail("sdc", f"missing {reference}")
-        elif not copy.is_file():
-            findings.fail("sdc", f"missing {copy}")
-        elif copy.read_bytes() != reference.read_bytes():
-            findings.fail("sdc", f"{copy} differs from {reference}")
-    for name in sorted(shipped - {r.name for r in references}):
-        findings.fail("sdc", f"{views / name} is not one of the sign-off constraints")
+    for name in sorted(shipped - {name for name, _, _ in named}):
+        findings.fail("sdc", f"{views / name} is not one of the expected views")
+    for name, source, period in named:
+        path = views / name
+        if not path.is_file():
+            findings.fail("sdc", f"missing view {path}")
+            continue
+        check_sdc_view(path, source, period, ports, instances, findings)
+
+
+def check_sdc_view(path, source, period, ports, instances, findings):
+    count = len(findings.lines)
+    text = path.read_text()
+    first = text.splitlines()[0] if text else ""
+    if not first.startswith("#") or "flow/sdc_view.tcl" not in first or source.name not in first:
+        findings.fail("sdc", f"{path.name} does not open with a line naming flow/sdc_view.tcl and {source.name}")
+    body = "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#"))
+    for word in ("::env", "CLK_PERIOD"):
+        if word in body:
+            findings.fail("sdc", f"{path.name} reads {word}")
+
+    variables = {"clock_tree_built": "1"}
+    if period is not None:
+        variables["CLK_PERIOD"] = tcl_value(int(period) if period.is_integer() else period)
+    source_reader, source_facts, _ = read_sdc_file(source, ports, variables, findings, "source")
+    view_reader, view_facts, references = read_sdc_file(path, ports, {}, findings, "view")
+    if view_reader is None or source_reader is None:
+        return
+
+    for command in sorted({c for c, _ in view_reader.calls} & HELPER_COMMANDS):
+        findings.fail("sdc", f"{path.name} calls {command}")
+    if view_reader.reads:
+        findings.fail("sdc", f"{path.name} reads the variables {', '.join(sorted(view_reader.reads))}")
+
+    clock = view_facts.get(("clock", "clk"))
+    if clock is None:
+        findings.fail("sdc", f"{path.name} creates no clock clk")
+    elif period is not None and clock[0] != round(period, 6):
+        findings.fail("sdc", f"{path.name} gives clk a period of {clock[0]:g} ps, expected {period:g} ps")
+
+    # port delays against a register clock pin of this layout
+    pins = {}
+    for key, reference in references.items():
+        pins.setdefault(reference[1] if reference else None, []).append(key)
+    for pin, keys in sorted(pins.items(), key=lambda item: str(item[0])):
+        if pin is None:
+            findings.fail("sdc", f"{path.name}: {len({key[2] for key in keys})} ports with delays without "
+                          f"-reference_pin, such as {describe(keys[0])}")
+            continue
+        instance, _, name = pin.rpartition("/")
+        if not instance or name not in REGISTER_CLOCK_PINS:
+            findings.fail("sdc", f"{path.name}: reference pin {pin} is no register clock pin "
+                          f"({', '.join(sorted(REGISTER_CLOCK_PINS))})")
+        elif instance not in instances:
+            findings.fail("sdc", f"{path.name}: reference pin {pin} names an instance that the views' netlist lacks")
+        elif glob_match(CLOCK_GATE_CELLS, instances[instance]):
+            findings.fail("sdc", f"{path.name}: reference pin {pin} is on the clock gate {instances[instance]}")
+        else:
+            delayed = {key[2] for key in keys}
+            findings.note("sdc", f"{path.name} times {len(delayed)} ports from {pin} ({instances[instance]})")
+
+    # the source's constraints, as read at this period
+    missing = [describe(key) for key in source_facts if key not in view_facts]
+    differing = [f"{describe(key)}: {describe(source_facts[key])} in the source, {describe(view_facts[key])} here"
+                 for key in source_facts if key in view_facts and source_facts[key] != view_facts[key]]
+    extra = [describe(key) for key in view_facts if key not in source_facts and key[0] != "command"]
+    for label, items in (("missing", missing), ("different", differing), ("added", extra)):
+        if items:
+            findings.fail("sdc", f"{path.name} against {source.name}, {len(items)} {label}: " + "; ".join(items[:3])
+                          + ("; ..." if len(items) > 3 else ""))
+    if len(findings.lines) == count:
+        delayed = {key[2] for key in view_facts if key[0] == "delay"}
+        findings.note("sdc", f"{path.name} stands alone and holds the {len(source_facts)} constraints of "
+                      f"{source.name}, with delays on {len(delayed)} ports")
 
 
 def check_files(views, top, findings):
@@ -840,6 +1586,9 @@ def main(argv=None):
     parser.add_argument("--interface", required=True, type=Path, help="interface document")
     parser.add_argument("--sdc", required=True, nargs="+", type=Path,
                         help="constraints that sign-off read, functional mode first")
+    parser.add_argument("--sdc-views", required=True, nargs="+", metavar="NAME[=PS]",
+                        help="SDC views that the folder must hold, each named after its source constraints, "
+                        "with the clk period (ps) that the source is read at")
     parser.add_argument("--top", default="dupion_bre")
     parser.add_argument("--max-period", action="append", default=[], metavar="CLOCK=PS",
                         help="bound on the slow model's minimum period of a clock (ps)")
@@ -895,7 +1644,7 @@ def main(argv=None):
         if bounds:
             check_min_period(args.views / f"{args.top}_slow.lib", args.top, bounds, findings)
 
-        check_sdc(args.views, args.sdc, findings)
+        check_sdc(args.views, args.sdc, args.sdc_views, ports, args.top, findings)
     except Exception as error:
         findings.fail("check", f"stopped by {type(error).__name__}: {error}")
 
