@@ -123,5 +123,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # scan_en reaches the hclk domain only at the SE pins of the hclk chain's registers. It stays low
 # in functional operation, and the test controller changes it only while hclk is stopped (the
-# integration notes, section "Scan"), so no hclk capture depends on when it arrives.
-set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
+# integration notes, section "Scan"), so it is bounded to one hclk period instead of one clk
+# period: it must settle within the first hclk cycle after the clock starts.
+set_max_delay -ignore_clock_latency 2500 -from [get_ports scan_en] -to [get_clocks hclk]

@@ -315,8 +315,8 @@ latches are needed.
 Both clocks shift at 10 ns. ``scan_en`` must be high through the whole shift and low in functional
 operation. In functional mode it is timed as a ``clk`` input to every scan flop's SE pin, every clock
 gate's test enable and the SRAM enable masking, so the test controller drives it from a ``clk``
-register within the budget above. Its paths into the ``hclk`` chain are not timed, so the test
-controller changes ``scan_en`` only while ``hclk`` is stopped. While it is high every SRAM chip enable is held low and every clock gate is
+register within the budget above. Its paths into the ``hclk`` chain are bounded to one ``hclk``
+period, so the test controller changes ``scan_en`` only while ``hclk`` is stopped. While it is high every SRAM chip enable is held low and every clock gate is
 open. The chain list in the views (``dupion_bre_scan_chains.txt``) gives each chain's flops in shift
 order and whether its ``scan_out`` is inverted (``SDFHx1`` has only an inverted output, so a chain of odd
 length inverts). The order follows the clock tree's leaves, as the specification's clocking section

@@ -392,6 +392,57 @@ foreach iterm [$enable getITerms] {
 if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
   set enable [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 }
+
+# Placement's timing-driven repair may have buffered scan_en already, inverter pairs included, now
+# that the constraints time it. Every scan flop's SE pin goes back onto the enable net, and the
+# buffers and inverters that this leaves without loads go, back to the enable net.
+set moved 0
+set emptied {}
+foreach flop $flops {
+  set se [$flop findITerm SE]
+  set net [$se getNet]
+  if {$net ne $enable} {
+    $se disconnect
+    $se connect $enable
+    if {$net ne "NULL"} {
+      lappend emptied [$net getName]
+    }
+    incr moved
+  }
+}
+set dropped 0
+while {[llength $emptied]} {
+  set net [$block findNet [lindex $emptied end]]
+  set emptied [lrange $emptied 0 end-1]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  set used 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      set used 1
+    }
+  }
+  if {$used || [llength [$net getBTerms]] || $driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr dropped
+  if {$input ne "NULL" && $input ne $enable} {
+    lappend emptied [$input getName]
+  }
+}
+puts "scan stitch: $moved SE pins moved back onto scan_en, $dropped repair buffers and inverters taken out"
+
 set sinks {}
 set stack [list $enable]
 set old_buffers {}
