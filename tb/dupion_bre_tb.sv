@@ -85,6 +85,17 @@ module dupion_bre_tb;
   localparam real SWEEP_NEAR_NS = -16.0;
   localparam real SWEEP_LAST_NS = 20.0;
 
+  // reset sweep with BUSY set
+  localparam logic [31:0] BUSY_CONFIG = 32'h0B40_0003;
+  localparam logic [31:0] REFUSED_CONFIG = 32'h0280_0001;
+  localparam real BUSY_FIRST_NS = -10.0;
+  localparam real BUSY_LAST_NS = 24.0;
+  localparam logic [11:0] BUSY_TABLE_ADDR = AMAT_ADDR + 12'h014;
+  localparam int BUSY_WRITE = 0;
+  localparam int BUSY_READ = 1;
+  localparam int BUSY_TABLE = 2;
+  localparam int BUSY_KINDS = 3;
+
   // wait states of a transfer through the crossing
   localparam int WAITS_LEAST = 4;
   localparam int WAITS_MOST = 8;
@@ -2377,6 +2388,146 @@ module dupion_bre_tb;
       end
     endtask
 
+    // Reset sweep with BUSY set
+    //
+    // A four-cycle rst_n falls at a swept time against a CONFIG write or an AMAT read, both
+    // refused while BUSY is set, or a read of CONFIG, from before the address phase to after the
+    // answer. A transfer answered before the reset takes effect keeps its answer even while the
+    // acknowledge is still on its way to hclk, so a refused transfer always gets ERROR, and a read
+    // of CONFIG taken before rst_n rose returns CONFIG as it was before the reset when it gets
+    // OKAY. A transfer taken after the rise gets ERROR for the 16 clk cycles in which the crossing
+    // stays closed.
+
+    static function automatic int busy_transfer(int kind);
+      case (kind)
+        BUSY_WRITE: return issue(CONFIG_ADDR, 1'b1, REFUSED_CONFIG, EXPECT_NONE);
+        BUSY_READ: return issue(CONFIG_ADDR, 1'b0, '0, EXPECT_NONE);
+        default: return issue(BUSY_TABLE_ADDR, 1'b0, '0, EXPECT_NONE);
+      endcase
+    endfunction
+
+    static function automatic string busy_name(int kind);
+      case (kind)
+        BUSY_WRITE: return $sformatf("write of 0x%08h to CONFIG", REFUSED_CONFIG);
+        BUSY_READ: return $sformatf("read of CONFIG holding 0x%08h", BUSY_CONFIG);
+        default: return $sformatf("read of %s", register_name(BUSY_TABLE_ADDR));
+      endcase
+    endfunction
+
+    static task automatic busy_start();
+      void'(write_ok(CONFIG_ADDR, BUSY_CONFIG));
+      void'(write_ok(CONTROL_ADDR, 32'h1));
+      void'(read_ok(STATUS_ADDR, 32'h1, 32'h1));
+      ahb_sync();
+    endtask
+
+    static task automatic busy_try(int kind, real offset, output int result, output bit flight);
+      int id;
+      int check_id;
+      int lead;
+      int error_count;
+      bit performed;
+      real taken;
+      real closed_until;
+      logic [31:0] expected;
+      string scene;
+
+      // the transfer is taken 1.75 hclk cycles after it is issued, as in sweep_try
+      busy_start();
+      lead = (offset < -1.75 * hclk_period) ? int'($ceil(-offset / hclk_period - 1.75)) : 0;
+      wait_hclk(1);
+      timed_delay = (lead + 1.75) * hclk_period + offset;
+      timed_low = 4.0 * clk_period;
+      timed_pulses = 1;
+      timed_pending = 1'b1;
+      wait_hclk(lead);
+      id = busy_transfer(kind);
+      ahb_sync();
+      wait (!timed_pending);
+
+      // the answer
+      result = ahb_result[id];
+      taken = ahb_taken_time[id];
+      closed_until = rst_rise_time + 16.0 * clk_period;
+      flight = rst_fall_time > taken - 0.001 && rst_fall_time < ahb_done_time[id];
+      performed = 1'b0;
+      scene = $sformatf("rst_n falling %0.2f ns after the address phase of a %s with BUSY set", rst_fall_time - taken,
+                        transfer_name(id));
+      if (result == RESULT_ABORTED) begin
+        fail($sformatf("%s: aborted with no AHB reset", scene));
+      end else if (taken < rst_rise_time + 0.001) begin
+        if (kind != BUSY_READ && result != RESULT_ERROR) begin
+          fail($sformatf("%s: got OKAY with 0x%08h, expected ERROR (refused while BUSY, or cut by the reset)", scene,
+                         ahb_rdata[id]));
+        end else if (kind == BUSY_READ && result == RESULT_OKAY && ahb_rdata[id] !== BUSY_CONFIG) begin
+          fail($sformatf("%s: got OKAY with 0x%08h, expected 0x%08h from before the reset (or ERROR)", scene, ahb_rdata[id],
+                         BUSY_CONFIG));
+        end
+      end else if (taken < closed_until) begin
+        if (result != RESULT_ERROR) begin
+          fail($sformatf("%s: taken %0.3f ns after rst_n rose, with the crossing closed, got OKAY", scene, taken - rst_rise_time));
+        end
+      end else if (result == RESULT_OKAY) begin
+        performed = kind == BUSY_WRITE;
+        if (kind == BUSY_READ && ahb_rdata[id] !== 32'h0) begin
+          fail($sformatf("%s: taken %0.3f ns after rst_n rose, got OKAY with 0x%08h, expected the reset value 0", scene,
+                         taken - rst_rise_time, ahb_rdata[id]));
+        end
+      end
+
+      // CONFIG after the reset
+      wait_alive(error_count);
+      expected = performed ? REFUSED_CONFIG : 32'h0;
+      check_id = issue(CONFIG_ADDR, 1'b0, '0, EXPECT_OKAY);
+      ahb_sync();
+      if (ahb_rdata[check_id] !== expected) begin
+        fail($sformatf("%s: got %s, and CONFIG reads 0x%08h after the reset, expected 0x%08h", scene, result_name(result),
+                       ahb_rdata[check_id], expected));
+      end
+    endtask
+
+    static task automatic busy_sweep();
+      int steps;
+      int result;
+      int error_count;
+      int okay [BUSY_KINDS];
+      int refused [BUSY_KINDS];
+      int flights [BUSY_KINDS];
+      string counts [BUSY_KINDS];
+      bit flight;
+
+      steps = int'((BUSY_LAST_NS - BUSY_FIRST_NS) / SWEEP_STEP_NS) + 1;
+      okay = '{0, 0, 0};
+      refused = '{0, 0, 0};
+      flights = '{0, 0, 0};
+      timed_reset(8);
+      wait_alive(error_count);
+      for (int step = 0; step < steps; step++) begin
+        for (int kind = 0; kind < BUSY_KINDS; kind++) begin
+          busy_try(kind, BUSY_FIRST_NS + step * SWEEP_STEP_NS, result, flight);
+          if (result == RESULT_OKAY) okay[kind]++;
+          if (result == RESULT_ERROR) refused[kind]++;
+          if (flight && result == ((kind == BUSY_READ) ? RESULT_OKAY : RESULT_ERROR)) flights[kind]++;
+        end
+      end
+
+      // summary
+      for (int kind = 0; kind < BUSY_KINDS; kind++) begin
+        counts[kind] = $sformatf("%s: %0d OKAY, %0d ERROR, %0d %s with rst_n falling in the data phase", busy_name(kind), okay[kind],
+                                 refused[kind], flights[kind], result_name((kind == BUSY_READ) ? RESULT_OKAY : RESULT_ERROR));
+      end
+      $display("reset sweep, rst_n with BUSY set over %0d tries each from %0.1f to %0.1f ns in steps of %0.2f ns, %s, %s, %s",
+               steps, BUSY_FIRST_NS, BUSY_LAST_NS, SWEEP_STEP_NS, counts[BUSY_WRITE], counts[BUSY_READ], counts[BUSY_TABLE]);
+
+      // The answer in flight is the case this sweep is for.
+      for (int kind = 0; kind < BUSY_KINDS; kind++) begin
+        if (flights[kind] == 0) begin
+          fail($sformatf("reset sweep with BUSY set: rst_n never fell in the data phase of a %s that got %s", busy_name(kind),
+                         result_name((kind == BUSY_READ) ? RESULT_OKAY : RESULT_ERROR)));
+        end
+      end
+    endtask
+
     static task automatic test_reset_sweep();
       int steps;
       int result;
@@ -2457,6 +2608,7 @@ module dupion_bre_tb;
                  mode_name[SWEEP_AHB], sweep_request(slots[s]), tries, results[RESULT_OKAY], results[RESULT_ERROR],
                  results[RESULT_ABORTED], seen_count);
       end
+      busy_sweep();
       rst_timed = 1'b0;
       $display("after hresetn: the first transfer, taken at the first hclk edge after the rise, got OKAY in %0d of %0d tries",
                hreset_first_okay, hreset_tries);
