@@ -1000,17 +1000,19 @@ figures.
 ECO path
 ~~~~~~~~
 
-The ECO scripts of release 1.2 stay as the block's way to make the next functional change on release
-1.3's routed database: ``make eco-src`` (patches in ``eco/`` on a copy of the sources), ``eco-synth``,
-``eco-patch`` (the patch found by register names, words and equivalence-checker rounds, and proved),
-``eco-layout`` (``flow/eco.tcl``, the steps above), ``eco-final``, ``eco-views`` and
-``check-eco-views`` (the ECO's LEF against the release's). Such a change writes its own sign-off
-configuration, ``signoff/dupion_bre_eco.toml``, on the model of release 1.2's (commit fce21f4): the
-same limits file, the design on the patched copy, a ``[frozen]`` table that starts on release 1.3's
-routed DEF, and its own goals. ``make signoff-eco`` then runs sign-off and the own checks on the ECO's
-layout, and its trace comparison takes the release commit as reference (``ECO_TRACE_REF``). Release 1.3
-itself has no patch, so these targets are not run on it: ``make eco-src`` stops at once with no
-patches in ``eco/``.
+The functional ECO scripts (``flow/eco.tcl`` for release 1.2's cell path, ``flow/eco_metal.tcl``
+with ``scripts/spare_fit.py``, ``scripts/net_query.py`` and ``scripts/eco_metal.py`` for release 1.7's
+metal-only path) stay in the tree, with release 1.7's patches in ``eco/`` and its three sign-off
+configurations in ``eco/signoff/``. Their make rules are not part of the build: they run at commit
+a698131, where ``make signoff-eco`` builds and signs off release 1.7's change. A later functional
+change on a routed database takes them back into the Makefile with its own patches.
+
+The layout flow has one ECO of its own, on timing. After routing, ``make route-eco``
+(``flow/route_eco.tcl``) extracts the routed database with OpenROAD, as sign-off does, times it with
+the tree propagated, repairs the setup paths below 30 ps with a few cells of each, and hold only where
+that broke it, legalizes the changed cells alone and routes only their nets again. The routed database
+stays as ``5_4_routed.odb`` and the ECO writes ``5_route.odb``, from which the final stage builds the
+GDS. On release 1.8's three-lane layout it changed about a hundred cells (run r56).
 
 
 Speed grade 1200 MHz

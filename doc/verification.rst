@@ -21,23 +21,38 @@ Bench runs
        beats; prints ``FIGURE refine_cycles`` and ``FIGURE lanes``; the activity for power
    * - ``test=rep8``
      - R = 8 with near-full-scale tones, so the repetition scaling and the 17-bit saturation matter
-   * - ``test=degenerate``
-     - a zero AMAT column, LAMBDA = 64 and all-zero data: PIVOT_SAT, SINR over one LSB, best four 0 to 3
+   * - ``test=degenerate,fullscale``
+     - a zero AMAT column, LAMBDA = 64 and all-zero data: PIVOT_SAT, SINR over one LSB, best four 0 to 3.
+       Then random full-scale tables and tones (``tests/cases/fullscale``, seed 6007, LAMBDA 176), where
+       62 residuals and 103 beam outputs land on -32768 - 32768j, whose power 2^31 NOISE and POWER must
+       count; the generator refuses the case unless both kinds occur
    * - ``test=stalls``
      - random gaps on ``fft_valid`` and random ``est_ready`` low phases, then ``est_ready`` held low from
        mid-set through the next measurement: both sets arrive whole and in order
-   * - ``test=main_reset``
-     - ``rst_n`` alone in mid-resource and in mid-tone; ERROR while the main side is not released; the
-       four-cycle reset with a write waiting in the crossing; a full correct measurement afterwards
+   * - ``test=main_reset,reset_sweep``
+     - ``rst_n`` alone in mid-resource and in mid-tone; ERROR while the main side is not released; a
+       full correct measurement afterwards. Then a four-cycle ``rst_n`` swept in 0.25 ns steps against
+       START, CONFIG and REFSEQ writes in flight, two pulses 1 to 5 cycles apart, both resets together
+       and ``hresetn`` alone, each try judged by what is visible afterwards (a transfer answered ERROR
+       changed nothing, one answered OKAY was performed before the reset ended and cleared by it); an
+       access in the first ``hclk`` cycle after each reset; the ``hclk`` edge after the rise of ``rst_n``
+       from which every transfer is taken (printed)
    * - ``test=ahb_reset``
      - ``hresetn`` alone in mid-traffic while the engine completes; a write and a read in the first
        ``hclk`` cycle after it
-   * - ``test=ahb``
+   * - ``test=ahb,back_to_back``
      - every register, reset values, W1C, ERROR cases, read-only writes, table write and read-back
-       including a rewritten word, accesses during BUSY, ``irq``
+       including a rewritten word, accesses during BUSY, ``irq``. Then 30 rounds at 941 ps and 30 at
+       833 ps of every transfer kind with each address phase in the cycle the last ``hreadyout`` rises:
+       four to eight wait states through the crossing, OKAY or refused in the ``clk`` domain, none for a
+       size, alignment or address fault, at most eight for ERROR in a main reset
    * - ``test=llr``
      - ``llr_out`` equals ``llr_in`` of three cycles earlier with new data every cycle, across both
        resets (also checked in the background of every run)
+   * - ``test=sat_clear``
+     - the write-1-to-clear of STATUS bits 2 and 3 through the ports: each bit alone and both, with the
+       other flag set or clear, each reset alone in mid-traffic, and an access in the first cycle after
+       each reset
 
 Mutants and coverage
 --------------------
