@@ -130,10 +130,10 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     -
+     - clk
      - south
      - M5
-     - scan shift enable, low in functional mode
+     - scan shift enable, low in functional mode, timed there as a ``clk`` input
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - 16
