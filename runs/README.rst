@@ -593,6 +593,53 @@ Each run that decided something has its record beside this file.
      - 
      - 0
      - 
+   * - r54
+     - 076c8d5 + ``scan_en`` free
+     - trial t1, both parts routed, sign-off slack, electrical and clocks (``r54_scan_en_timed.rst``)
+     - +20.0 @833; four lanes +40.9 @941
+     - 0
+     - +9.7; +11.3
+     - 
+     - 0
+     - 
+   * - r55
+     - d82c4f1
+     - trial t2, two-phase crossing, both parts routed; three-lane sign-off (``r55_crossing_first_layout.rst``)
+     - -71.4 @833
+     - -71.4
+     - +10.3
+     - 
+     - 0
+     - 
+   * - r56
+     - 13faccf
+     - trial t2 with the routed-database ECO, four attempts (``r56_routed_eco.rst``)
+     - +10.4 @833 (attempt c)
+     - 0
+     - +10.9
+     - 
+     - 0
+     - 
+   * - r57
+     - c08f69f, then 2b1acba
+     - release attempt and CI on c08f69f (CI 3 of 8); trial t3 with the rebuilt ``scan_en`` tree
+       (``r57_scan_en_tree.rst``)
+     - t3: +30.9 @833; four lanes +74.6 @941
+     - 0
+     - +4.6; +10.8
+     - 
+     - 0
+     - 
+   * - r58
+     - 6deaa2c (release 1.8)
+     - clean checkout, both parts to GDS, every level's sign-off, own checks and views
+       (``r58_release_1_8.rst``)
+     - +96.9 @941, +30.9 @833; four lanes +74.6 @941
+     - 0
+     - +4.6; +10.8
+     - 
+     - 0
+     - 10,353 um2 cells (three lanes)
 
 Area is the flow's design area (standard cells and macros) and its share of the core. The core is
 265.2 x 129.6 um (34,376 um2) from r03 to r07 and 263.5 x 129.6 um (34,152 um2) from r08 on. Cell
@@ -617,6 +664,8 @@ and macros' area over the derivative's core.
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by
 ``signoff run --record``.
 
-From r50 on, the rows are release 1.7's metal-only change on release 1.6's layouts. From r45 on,
+From r50 to r53, the rows are release 1.7's metal-only change on release 1.6's layouts. From r55 on,
+the three-lane layout passes through the routed-database timing ECO, and its figures are after it
+unless the record says otherwise. From r45 on,
 both parts carry the spare cells; r46's trials are listed one by one, with their hold
 skew, in ``r46_clock_tree_trials.rst``.
