@@ -8,15 +8,12 @@ what the chip needs to place, power, clock and time the block. The ports and reg
 interface document (Dupion-BRE interface), the design in the specification.
 
 Figures with a run name were measured on the layout of that run (``runs/``). These notes are for
-release 1.6 (run r49, its release run); section "Release 1.7" gives what its metal-only change
-alters. Its three-lane block has release 1.2's die, pins and pin
+release 1.8 (run r58, its release run). Its three-lane block has release 1.2's die, pins and pin
 orders, and serves two speed grades: the 1.0625 GHz block (``clk`` at 941 ps) and the 1200 MHz grade
-(833 ps), with the same views. Release 1.6 lays both parts out again with spare cells (section
-"Spare cells") and changes the ``clk`` trees, so its clock arrivals and timing models differ from
-release 1.5's, and a chip must take release 1.6's models with its GDS. Release 1.6 also ships the
-four-lane derivative with its own outline and views; section "Four-lane part" gives what differs.
-The sections before it describe the three-lane block; figures of runs before r49 are release 1.5's
-where the section says so.
+(833 ps), with the same layout, netlist, SPEF and timing models, and an SDC view for each grade. The
+four-lane derivative has its own outline and views; section "Four-lane part" gives what differs. The
+sections before it describe the three-lane block; figures of earlier runs are those of the release
+that the text names. Section "Release 1.8" gives what a chip takes anew.
 
 Outline
 -------
@@ -122,15 +119,15 @@ no bump map of the chip was given.
 .. list-table::
    :header-rows: 1
 
-   * - figure, r49 (release 1.6)
+   * - figure, r58 (release 1.8)
      - 941 ps
      - 833 ps
    * - power, workload at TT
-     - 75.7 mW, of which 59.9 mW the macros' estimates
-     - 77.9 mW, of which 60.2 mW the macros' estimates (about 111 mA at 0.70 V)
+     - 76.3 mW, of which 60.0 mW the macros' estimates
+     - 78.5 mW, of which 60.2 mW the macros' estimates (about 112 mA at 0.70 V)
    * - static drop, the worse rail
-     - 0.41% (2.90 mV at 0.70 V)
-     - 0.43% (2.99 mV)
+     - 0.42% (2.93 mV at 0.70 V)
+     - 0.43% (3.02 mV)
 
 That drop is the block's share of the chip's budget. The chip's grid must feed every M9 strap along its
 length from above, as the analysis assumed, and keep its own drop at the straps within the chip's share.
@@ -145,15 +142,15 @@ Clocks
    * - clock
      - period
      - drives
-     - mean arrival at the registers, SS / FF, release 1.6 (r49); release 1.4 and 1.5 (r38)
+     - mean arrival at the registers, SS / FF, release 1.8 (r58)
    * - ``clk``
      - 941 ps (1.0625 GHz) or 833 ps (1.2 GHz grade)
      - every register of the engine, the LLR stages, all clock gates and all 19 SRAMs
-     - 325.1 ps / 179.9 ps; 326.5 ps / 179.3 ps
+     - 326.0 ps / 180.6 ps
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - the AHB slave and the ``hclk`` side of the register crossing
-     - 83.7 ps / 45.5 ps; 92.3 ps / 50.2 ps
+     - 89.0 ps / 48.3 ps
 
 The grade is chosen by the clock that the chip applies alone, and no pin or register tells the grades
 apart. The views hold one constraints file for each mode and period:
@@ -202,7 +199,7 @@ registers while they are idle; the chip sees none of them, and they are all open
 high. Both enter on M5 at the middle of the south edge.
 
 The port budgets below are counted from the mean clock arrival at the block's registers, and every port
-register is clocked within 30 ps of that mean (10.6 ps worst in r49). The chip can therefore treat the
+register is clocked within 30 ps of that mean (15.5 ps worst in r58). The chip can therefore treat the
 block's clock as one sink with the insertion delay above. Each Liberty model gives it as the clock pin's
 minimum and maximum clock-tree path.
 
@@ -349,10 +346,9 @@ three corners, with a 10% derate in place of the 5% on-chip variation. The figur
 estimates:
 
 * the minimum period of ``clk`` in each model, which covers the paths into and out of the macros
-  (820.4 ps in the slow model, r49, within the grade's 833 ps; release 1.4's and 1.5's were 820.9 ps
-  slow, 581.6 ps typical and 455.8 ps fast),
+  (802.1 ps in the slow model, r58, within the grade's 833 ps),
 * any port arc whose path reaches a macro pin,
-* the block's setup slack at SS from sign-off (+120.7 ps at 941 ps, +12.7 ps at 833 ps, r49),
+* the block's setup slack at SS from sign-off (+96.9 ps at 941 ps, +30.9 ps at 833 ps, r58),
 * the power figures, whose macro share rests on the macro models and the specification's per-macro
   estimates.
 
@@ -479,35 +475,19 @@ Spare modules of the four-lane part
 
 .. include:: views/spare_modules_l4.rst
 
-Release 1.7
+Release 1.8
 -----------
 
-Release 1.7 changes the register interface (STATUS bits 2 and 3 write-1-to-clear) by a metal-only
-change of both parts (run r52). Every cell, its place and the fill are release 1.6's, so a chip that
-has release 1.6's base layers keeps them.
+Release 1.8 lays both parts out again, so a chip takes every view anew: GDS, netlist, SPEF, the three
+timing models and the SDC views. The LEF keeps release 1.2's 852 pins with their names, layers, shapes
+and orders (``make check-views``), and the die, the LLR pin orders and the power straps are
+release 1.7's, so the chip's floorplan and its wiring to the block stay. What the chip sees change:
 
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - release 1.7
-   * - ``dupion_bre.lef``
-     - kept: the same 852 pins, shapes, layers and blockages (``make check-eco-views`` against the pin
-       reference); the chip's floorplan and its wiring to the block stay
-   * - ``dupion_bre.gds``
-     - taken anew: wires and vias change on M1 to M5 and V1 to V4 in both parts, and on M6 and V5 in
-       one net of the three-lane part; M7 to M9 and V6 to V9 are release 1.6's in both parts, and M6
-       and V5 too in the four-lane part
-   * - ``dupion_bre.v``
-     - taken anew: the used spares are wired in (27 in the three-lane part), the rest stay tied
-   * - ``dupion_bre.spef``
-     - taken anew
-   * - ``dupion_bre_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - taken anew; slow ``clk`` minimum period 893.4 ps (three lanes) and 877.6 ps (four lanes)
-   * - constraints, LLR pin orders, scan chain list
-     - unchanged
-
-The three-lane block's ECO views are for 941 ps only: the 1200 MHz grade stays on release 1.6's views.
-The chip re-times with the new models, merges the new GDS, and runs its DRC and LVS again. The chip's
-own base masks and its metal above the block are not touched, but for the three-lane part the block's
-M6 and V5 masks change with M1 to M5 and V1 to V4.
+* the timing models have ``scan_en`` arcs against ``clk`` (section "Scan") and no ``hresetn`` arcs
+  against ``clk``, since ``hresetn`` no longer enters the ``clk`` domain;
+* the SDC views are stand-alone files, one for each mode and period (section "Clocks");
+* AHB transfers through the crossing have four to eight wait states also back to back, a main reset
+  keeps transfers at ERROR for about 16 ``clk`` cycles longer than before, and ``hresetn`` leaves the
+  ``clk`` side running (interface, section "Resets");
+* at power-on ``hresetn`` stays low for at least eight ``hclk`` cycles after ``rst_n`` falls (section
+  "Resets").

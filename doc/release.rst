@@ -4,6 +4,63 @@ Dupion-BRE release notes
 Each release is identified by its commit. A release's views are rebuilt from that commit by
 ``make release`` in a fresh build folder.
 
+Release 1.8
+-----------
+
+Release 1.8 is commit 7c7e495; its release run r58 ran on 6deaa2c, which differs only in the
+interface's port table (below). It repairs the register crossing, the power of a full-scale sample
+and the timing of ``scan_en``, ships constraint views that stand alone, and lays both parts out
+again from sources that hold release 1.7's write-1-to-clear of STATUS bits 2 and 3.
+
+Register crossing (specification, section "Clocks, resets and test"; interface, sections "AHB-Lite
+slave" and "Resets"). The crossing is a two-phase handshake: a transfer flips the request and the
+answer flips the acknowledge to the same level, so a transfer that follows another at once no
+longer waits for a return to zero. Back to back, every transfer through the crossing has four to
+seven wait states at 941 and 833 ps (the bench's ``back_to_back``), where release 1.7 took nine in
+53 of 924 transfers at 941 ps. After a main reset the ``clk`` side stays closed for 16 ``clk``
+cycles and until the ``hclk`` side reports it has seen the reset, and then takes the request level as
+it finds it, so no request raised before or around the reset is performed afterwards (the bench's
+``reset_sweep``: release 1.7 performed a START answered ERROR in 14 tries). Transfers are taken again
+within 12 ``hclk`` cycles after ``rst_n`` rises. ``hresetn`` no longer reaches the ``clk`` side: the
+engine and the ``clk`` side run on, a transfer in flight may be performed, and the first transfer after
+it is taken at once or after that transfer's answer. At power-on ``hresetn`` must stay low at least
+eight ``hclk`` cycles after ``rst_n`` falls.
+
+Beam power. A square of -32768 - 32768j is 2^31, which release 1.7 wrapped to 0 in NOISE and POWER
+(the RTL and the reference model had 31 bits). Both now use 32 bits, so every NOISE, POWER, SINR
+and BEST is exact for full-scale inputs (case ``fullscale``).
+
+``scan_en`` is timed in functional mode as a ``clk`` input against its 40% budget, to every scan
+flop's SE pin, every clock gate's test enable and the SRAM enable masking; its paths into the
+``hclk`` chain are bounded to one ``hclk`` period, so the test controller changes it only while
+``hclk`` is stopped. The timing models have ``scan_en`` arcs against ``clk``.
+
+The SDC views are flat files, one for each mode and period (``dupion_bre_func_941.sdc``,
+``dupion_bre_func_833.sdc`` for the three-lane part, ``dupion_bre_shift.sdc``), each port delay
+referenced to a named register clock pin of the delivered layout, and need no file of the sign-off
+tool (integration notes, section "Clocks").
+
+The layout flow gains a timing ECO on the routed database (``make route-eco``), which repairs the
+last setup misses on the extraction that sign-off reads (run r56), and the scan stitch rebuilds the
+``scan_en`` tree after placement's repair (run r57). Release 1.7's metal-only ECO and its make rules
+are not part of this release's build; they run at commit a698131.
+
+Release run r58 (``make release THREADS=8 SIGNOFF_ARGS=--record``, clean checkout of 6deaa2c,
+fresh build folder, 78.3 min) gave SIGNOFF PASS at ``dupion_bre_1200``, ``dupion_bre`` and
+``dupion_bre_l4`` (28 checks each) and every own check of both parts. The three-lane layout has
++96.9 ps of setup at 941 ps and +30.9 ps at 833 ps, +4.6 ps of hold at FF, 16.34 mW of logic power
+(76.32 mW in all) and a ``clk`` tree within its 833 ps targets (insertion 368.1 ps, hold skew
+36.2 ps). The four-lane layout has +74.6 ps at 941 ps, +10.8 ps of hold, 17.17 mW of logic power
+and a hold skew of 36.9 ps, so the miss that release 1.6 carried is gone. ``make check-views``
+failed on each part's three timing models, whose new ``scan_en`` arcs had no clock in the interface;
+commit 7c7e495 adds it to the interface's port table, and the check then passes on run r58's views
+of both parts. Both layouts equal trial t3's by DEF md5 (``95186c91...`` and ``b9a9f4bd...``).
+
+Compatibility. Registers, addresses, ports, pins, the outline and the LLR pin orders are release
+1.7's. Firmware sees fewer wait states on back-to-back transfers, ERROR for 16 more ``clk`` cycles after
+a main reset, and the first transfer after ``hresetn`` taken without waiting for the ``clk`` side. A
+chip takes every view anew: the layouts, netlists, SPEF, timing models and SDC files of both parts.
+
 Release 1.7
 -----------
 

@@ -439,3 +439,43 @@ of ``make signoff-eco``:
 * ``scripts/test_eco_checks.py`` and ``scripts/test_check_spares_eco.py`` (``make test-checks``) show
   the coverage, mutant, start-layout, DEF comparison, net query and ECO spare checks failing on bad
   inputs.
+
+Release 1.8
+-----------
+
+The bench of release 1.8 holds every earlier check and adds three tests, chained behind related runs
+because sign-off takes at most twelve bench runs: ``reset_sweep`` after ``main_reset``,
+``back_to_back`` after ``ahb`` and ``fullscale`` after ``degenerate`` (table above). Each was seen to fail
+on the RTL before its repair and passes after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - test
+     - on the RTL before the repair
+   * - ``reset_sweep``
+     - release 1.7's crossing performed a write answered ERROR after the reset in 14 tries, for
+       example "write of 0x00000001 to CONTROL, taken 0.636 ns from the end of the reset, got ERROR, and
+       STATUS reads 0x00000001 afterwards"
+   * - ``back_to_back``
+     - 53 of 924 transfers at 941 ps took nine wait states ("write of 0x9ab45b86 to AMAT entry 231,
+       back to back: OKAY after 9 wait states, expected 4 to 8")
+   * - ``fullscale``
+     - NOISE read 0x2d395835 where the model gives 0x31195835, 62 x 2^31 short, and BEST and SINR
+       differed
+
+The sweep of ``reset_sweep`` with BUSY set (a refused write, a read and a refused table read against
+a four-cycle ``rst_n``, 137 offsets each) was added after sign-off's mutant check let through the
+crossing's answer capture inverted, in trial t2 (run r55): that mutant turns a refused transfer
+answered just before the reset into OKAY, and the sweep fails it ("read of AMAT entry 5 with BUSY set:
+got OKAY with 0x00000001, expected ERROR"). In the release run the survivors at both part sizes are
+the four of the table above.
+
+Coverage of the crossing. Lines 134 and 135 of ``rtl/bre_cdc_handshake.sv`` are the state machine's
+default, which no state reaches. The ``else`` of line 123 (a transfer waiting with ``armed`` seen while
+the last request is still being answered) is reached only after an ``hresetn`` that cuts a transfer
+off, and no bench run makes that wait: ``reset_sweep``'s ``hresetn`` tries always found the answer back
+by the first transfer. The wait was exercised only in a directed simulation outside the bench, during
+the RTL's development, and stays a gap of the bench. The simulator does not model metastability, so
+the sweeps take each synchronizer change at the next edge.
